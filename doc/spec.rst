@@ -1,0 +1,1106 @@
+ENPING-HPS specification
+========================
+
+ENPING-HPS is the hitless protection selector of the line card. It serves four
+protection groups of 200G. Each group receives the same stamped packet stream
+on two Interlaken links, a working link and a standby link, from two fabric
+cards. The block delivers one stream per group to the traffic manager, with no
+packet lost or repeated when it moves from one link to the other.
+
+The far-end bridge stamps every packet with a 16-bit sequence number per
+channel and sends the same order on both links. We keep both copies in delay
+buffers, deliver from the active copy, and use the stamps to discard the
+standby's duplicates. Because the buffer absorbs the path skew between the two
+links, a switch can pick up the new copy at the packet, and even the word,
+where the old one stopped.
+
+The block is built in ASAP7 and runs at 1.125 GHz (889 ps) at the SS corner
+(0.63 V, 100 C).
+
+
+Levels and names
+----------------
+
+The design has three levels. The group partition is hardened once and placed
+four times. The packer partition merges the groups onto the egress bus. The
+top holds the input retiming, the lane-status fan-in and the head node of the
+register ring.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 22 16 26
+
+   * - Level
+     - Module
+     - Instances
+     - Own cells (estimate)
+     - Macros
+   * - Group
+     - ``enping_group``
+     - ``u_group0`` to ``u_group3``
+     - 21,000
+     - 8 ``fakeram_256x128``, 4 ``fakeregfile_128x64``
+   * - Packer
+     - ``enping_packer``
+     - ``u_packer``
+     - 23,000
+     - none
+   * - Top
+     - ``enping_top``
+     - ``top``
+     - 9,000
+     - the five partitions
+
+The unique logic is about 53,000 cells and the placed total about 116,000,
+with 48 SRAM macros. Each level has its own sign-off configuration, and the
+variants ``base``, ``eco1`` and ``eco2`` are chosen with ``-D variant=...``.
+Two revisions ship. Revision A is ``base``. Revision B is ``eco2``, which
+contains ECO 1 and ECO 2. Each ECO step is signed off at the group level, and
+both revisions at the top.
+
+The delay-buffer depth is the parameter ``BUFFER_WORDS`` of ``enping_group``.
+It is 512 words per copy, which gives four ``fakeram_256x128`` per copy and 48
+macros in all. The specification accepts 256 to 1,024 words, with the skew
+tolerance following, but the depth stays at 512 and is never overridden. The
+descriptor queue holds ``BUFFER_WORDS / 2`` = 256 descriptors per copy,
+because the shortest packet is two words.
+
+
+Clocks, resets and test
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 40 34
+
+   * - Clock
+     - Port
+     - Functional mode ``func``
+     - Scan shift mode ``shift``
+   * - Core
+     - ``clk``
+     - 889 ps, uncertainty 25 ps setup and 8 ps hold
+     - 10 ns
+   * - Ring
+     - ``ring_clk``
+     - 10 ns, asynchronous to ``clk``, uncertainty 300 ps setup and 8 ps hold
+     - 10 ns
+
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Both are
+active low and asynchronous at the pins. Every partition, and the top's own
+logic, synchronizes each reset for its own domain with two plain flops
+(``enping_reset_sync``). All other flops reset synchronously, because no ASAP7
+scan flop has an asynchronous reset. A reset therefore takes effect two cycles
+of its clock after the pin falls, and it ends two cycles after the pin rises.
+In scan, ``test_mode`` bypasses the two flops so that the reset stays
+controllable.
+
+Every level has ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` in its
+RTL. The flow stitches the chains: 8 in a group, 16 in the packer and 4 in the
+top's own logic, so the top has 52. In ``shift`` both ``scan_en`` and
+``test_mode`` are 1. Clock gates are ICG cells behind ``enping_clock_gate``,
+with SE driven by ``scan_en``. A flop with a synchronous reset behind a clock
+gate gets the synchronized reset ORed into the gate's enable, so that reset
+acts even when the load condition is false.
+
+SRAMs, clock gates and synchronizers are used only through their wrappers
+(``enping_sram_256x128``, ``enping_rf_128x64``, ``enping_clock_gate`` and
+``enping_sync``).
+
+
+Data flow and latency
+---------------------
+
+A link word crosses the top's retiming register, the group and the packer.
+Packets keep their format on the way through. The stamp and the CRC32 trailer
+are still in the packet at the egress, and the traffic manager strips both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 10 50
+
+   * - Level
+     - Stage
+     - Cycles
+     - Work
+   * - Top
+     - retiming
+     - 1
+     - link word and lane status registered beside the pins
+   * - Group
+     - port register
+     - 1
+     - word registered at the partition pin
+   * -
+     - parse and CRC
+     - 2
+     - stamp and channel taken at SOP, CRC32 folded per word, residue check at
+       EOP
+   * -
+     - buffer write
+     - 1 to 2
+     - word written to its half of the copy's buffer, header or trailer
+       written to the descriptor queue
+   * -
+     - buffer read
+     - 2
+     - word read from the active copy and registered
+   * -
+     - select and output
+     - 1
+     - decision at SOP, formatting, output register at the north pins
+   * - Packer
+     - FIFO register
+     - 1
+     - word taken into the group's FIFO
+   * -
+     - crossbar
+     - 1
+     - segments compacted
+   * -
+     - egress register
+     - 1
+     - segments registered at the north pins
+   * - Total
+     -
+     - 11 to 12
+     - pins to pins without contention, against the specification's 15
+
+The second buffer-write cycle is taken only when the word meets a read in its
+buffer half. The selector can read a word in the cycle after it is written,
+and it takes a packet's header straight from the ingress when the queue is
+empty, so a packet on the active copy does not wait in the buffer unless the
+egress stalls. The testbench measures the latency on every word of the runs
+without contention.
+
+
+Ingress
+-------
+
+Each copy has its own ingress (``u_ingress_wrk`` and ``u_ingress_stb``). It
+takes the stamp and channel at SOP, folds CRC32 over every word, and writes the
+words back to back into its delay buffer. At SOP it writes the header of a new
+descriptor, and when the packet closes it writes the trailer.
+
+CRC32 is checked by residue. The ingress folds whole 32-byte words, with the
+bytes above ``bytes`` zeroed in the EOP word, and compares the result with one
+of 32 constants chosen by ``bytes``. Each constant is the good-packet residue
+advanced over the 31 - ``bytes`` zero bytes that were folded in.
+
+A link has at most one open packet. The ingress closes an open packet as
+truncated in three cases:
+
+* A new SOP arrives, which then starts the next packet in the same cycle.
+* Any lane of that link goes down.
+* The packet runs past ``MAXLEN`` bytes (a word without EOP counts 32). The
+  word that crosses the limit is kept as the last word, ``too_long`` is set,
+  and the words up to the next SOP are dropped.
+
+A one-word packet (SOP and EOP together) is a runt. It is delivered with
+``err`` and treated as truncated. A word with ``valid`` set outside a packet
+is dropped. While any lane of a link is down, its words are dropped, and the
+ingress takes the next packet only at a SOP after every lane is up again.
+
+A packet is accepted at its SOP only if a descriptor is free and the buffer
+has room for two words. Otherwise it is dropped whole and counted as lost. A
+packet that finds the buffer full part way through is closed as truncated at
+that word, and the rest of it is dropped. Unread words are never overwritten.
+In a long egress stall the active copy's buffer fills, the open packet is
+truncated, and whole packets are then dropped and counted until there is room
+again.
+
+Because a truncation and the next SOP fall in the same cycle, the trailer of
+one packet and the header of the next can be written together. They always go
+to different macros, because consecutive descriptors alternate between the
+two regfiles.
+
+
+Memories
+--------
+
+Delay buffer
+~~~~~~~~~~~~
+
+A copy's buffer (``u_buffer_wrk``, ``u_buffer_stb``) is four
+``fakeram_256x128``. Macros 0 and 1 hold the even words (low and high 128
+bits) and macros 2 and 3 the odd words, so one entry across the four macros is
+a 512-bit buffer word made of two link words. The entry is ``ptr[8:1]`` of the
+10-bit word pointer (9 address bits and a wrap bit).
+
+Each half (even or odd) is single-port. In a cycle a half either reads or
+writes. The read has priority, and a write that meets a read in its half waits
+one cycle in a holding register. Sequential streams alternate between the
+halves, so both sides run at one word per cycle. The read grant drops only
+when the holding register is full and its word must go in, so no word is ever
+lost. The buffer reports ``wr_done_ptr``, one past the last word actually
+written into the SRAM, and the selector never reads at or beyond it. Read data
+is valid exactly two cycles after a granted request (SRAM, then register).
+
+Descriptor queue
+~~~~~~~~~~~~~~~~
+
+A copy's queue (``u_queue_wrk``, ``u_queue_stb``) is two
+``fakeregfile_128x64``. Even descriptors are in macro 0 and odd ones in
+macro 1, at entry ``index[7:1]`` of the 9-bit descriptor index (8 address bits
+and a wrap bit). The header is written by mask into bits 31:0 at SOP and the
+trailer into bits 63:32 when the packet closes. A runt writes both halves of
+the same descriptor in one write. A read returns the macro output in the next
+cycle, and a read of an entry that is written in the same cycle returns the
+old contents. The selector therefore takes a header from the ingress directly
+when the queue is empty, and learns the end of a packet that is still arriving
+from the trailer write of the same copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 15:0
+     - stamp
+     - sequence number from bytes 0 and 1 of the SOP word
+   * - 21:16
+     - chan
+     - channel
+   * - 31:22
+     - start
+     - word pointer of the SOP word
+   * - 41:32
+     - end
+     - word pointer of the last word kept
+   * - 46:42
+     - bytes
+     - valid bytes minus one in the last word
+   * - 47
+     - crc24_err
+     - some word of the packet had a CRC24 error
+   * - 48
+     - crc32_err
+     - the residue check failed
+   * - 49
+     - truncated
+     - closed by the ingress, for any of the reasons above, or a runt
+   * - 50
+     - lane_down
+     - closed because a lane went down
+   * - 51
+     - too_long
+     - closed at ``MAXLEN``
+   * - 52
+     - closed
+     - set once the trailer is written
+   * - 63:53
+     - unused
+     - written as zero
+
+Macro models
+~~~~~~~~~~~~
+
+The kit's Verilog models of both macros merge every write into the old
+contents, and its regfile model has a single address and no mask, which
+differs from its LEF and Liberty. We use our own models, with exactly the
+ports of the LEF and Liberty. ``fakeram_256x128`` writes the whole entry when
+``we_in`` is 1 and leaves ``rd_out`` unchanged on a write cycle.
+``fakeregfile_128x64`` writes only the bits whose ``wmask_in`` is 1. Both have
+a 218 ps clock-to-output (240 ps with the 10% derate of a typical-only view)
+and 50 ps setup and hold on every input. Timing figures that rest on these
+typical-only views are estimates.
+
+
+Stamp rules
+-----------
+
+Delivered-stamp table
+~~~~~~~~~~~~~~~~~~~~~
+
+The table holds, for each of the 64 channels, the last delivered stamp and a
+valid bit, 64 x 17 flops. It has two read ports. The selector uses one for the
+active copy and the tracker uses the other for the standby. Only the selector
+writes it.
+
+The compare
+~~~~~~~~~~~
+
+Every compare site computes the difference ``d = stamp - delivered`` over 16
+bits with its borrow ``b``, and in parallel an equality ``e`` of the two
+stamps. The equality is not derived from ``d``, because a 16-bit zero test
+behind the subtractor would not fit in the stamp loop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - Revision
+     - Packet is new when
+     - Window
+   * - Base
+     - ``not b and not e``
+     - stamp above delivered as unsigned numbers
+   * - ECO 1
+     - ``not d[15] and not e``
+     - stamp 1 to 32,767 ahead, modulo 2\ :sup:`16`
+
+ECO 1 thus changes one gate input at each compare site, from the borrow to
+``d[15]``. There is one site in the selector and one in the tracker. ``d``,
+``b`` and ``e`` of the first packet decided after a switch are kept in the
+``SWITCH_GAP`` register, so synthesis keeps the full subtractor in both
+revisions. An entry that is not valid takes any stamp as new.
+
+Some examples, with the delivered stamp in the first column:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 26 26
+
+   * - Delivered
+     - Stamp
+     - ``d``
+     - Base
+     - ECO 1
+   * - 100
+     - 101
+     - 1
+     - new
+     - new
+   * - 100
+     - 100
+     - 0
+     - not new (``e``)
+     - not new (``e``)
+   * - 65,535
+     - 0
+     - 1, ``b`` = 1
+     - not new, resynchronizes
+     - new
+   * - 100
+     - 32,867
+     - 32,767
+     - new
+     - new
+   * - 100
+     - 32,868
+     - 32,768
+     - new
+     - not new
+   * - 100
+     - 90
+     - 65,526, ``b`` = 1
+     - not new
+     - not new
+
+The stamp loop
+~~~~~~~~~~~~~~
+
+The decision at SOP must forward the channel's entry, compare, decide and
+write the entry back in one cycle, because the next packet may be on the same
+channel. The entry is read one cycle ahead of the decision, from the
+descriptor at the head of the queue, and the two commits made since then are
+forwarded into it. The loop left in the decision cycle is forward, compare,
+decide and commit. It must keep at least 100 ps of setup slack at SS in the
+base revision, which leaves room for the ECO 1 change with placement frozen.
+
+Delivery on the active copy
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* At SOP a new packet is delivered.
+* At EOP a clean packet commits its stamp, and the entry becomes valid. A
+  packet with an error commits only when its stamp is exactly one past the
+  delivered stamp (``d`` = 1), so a corrupted stamp never moves the table. A
+  truncated packet never commits.
+* Outside catch-up (below), a packet that is not new resynchronizes its
+  channel. It is delivered, and at its EOP, if it is free of errors and not
+  truncated, its stamp is written as the delivered stamp and a guard starts on
+  the channel. A not-new packet with an error is delivered with ``err`` and
+  changes nothing, so one corrupted stamp cannot start a resync.
+* During catch-up a packet that is not new is discarded as a duplicate.
+
+Take a resync in the base revision. Channel 5 has delivered 65,535 and the
+next packet carries 0. It is not new, so it is delivered, and at its clean EOP
+the table takes 0 and the guard starts. ECO 1 removes this case, because 0 is
+then one ahead of 65,535.
+
+The guard runs for ``BUFFER_WORDS`` words received on the standby link. While
+it runs, the tracker discards the channel's standby packets, and after a
+switch the selector discards the channel's packets on the new active copy as
+well. A resync during a guard restarts it. A resync can lose packets of its
+channel but never repeats them, and other channels are not touched. The
+standby queue is never flushed.
+
+Errors on the output
+~~~~~~~~~~~~~~~~~~~~
+
+The selector folds its own CRC32 over the words it sends. ``out_err`` is set
+on the EOP word when that fold fails, when a descriptor that supplied words of
+the packet shows a CRC24 error or truncation, or when the selector closes the
+packet itself. For a packet sent from one copy this gives the same result as
+the ingress check. For a packet continued from the other copy it is the only
+check that covers the words actually sent, so a continued packet whose two
+parts do not join is never marked clean.
+
+
+Standby tracker
+---------------
+
+The tracker keeps the standby buffer down to the standby's lead. It reads the
+table through the second port and discards standby packets that are not new.
+It holds the first new one. When that packet is the one the active copy is
+delivering (same channel and stamp), the tracker frees its words as the active
+copy passes them, and discards it when the active copy finishes it.
+
+When the standby buffer or queue is full, the tracker discards its head packet
+and counts the standby out of window. This also clears a head that the active
+copy skipped. If a switch to the standby is pending (hold-off running), the
+discarded packet is counted as lost instead.
+
+For example, let the standby lead by 40 words while the active copy is in word
+10 of packet P. The tracker holds P's copy on the standby, has freed its first
+10 words, and keeps its remaining words and the 40 words of lead behind them.
+
+
+Switching
+---------
+
+Taking effect
+~~~~~~~~~~~~~
+
+A switch takes effect between two output words, never inside one and never
+waiting for an EOP. The new copy's first new packet is then one of two:
+
+* The packet in progress, identified by the same channel and stamp. It
+  continues from the new copy at the same word offset, and the tracker has
+  already freed the words before that offset.
+* A later packet. The packet in progress is closed with ``err`` and does not
+  commit. The selector closes it by sending one word with EOP and ``err`` set,
+  whose data is not meaningful.
+
+If the new copy lags, the selector waits for the packet in progress to reach
+it. The lag is at most the skew tolerance, so the wait ends within about
+441 ns.
+
+When a lane drop truncates the packet in progress on the active copy, the
+selector holds the packet open and the tracker keeps the standby's remaining
+words. If a switch follows, the packet continues from the standby at the same
+offset. It is closed with ``err`` only if no switch follows, because the
+standby has failed too, lockout is set, or the fail cleared during the
+hold-off.
+
+Catch-up
+~~~~~~~~
+
+After a switch the new active copy may still hold packets that the old copy
+delivered. During catch-up, not-new packets of the new copy are discarded as
+duplicates instead of resynchronizing. The count of ``BUFFER_WORDS`` starts at
+the first word that arrives on the new copy after the switch. Catch-up lasts
+until the selector has read or discarded every word that was in the new
+copy's buffer at the switch and those ``BUFFER_WORDS`` later words. It does
+not end at the first new packet, because a later packet that is old can still
+follow after a drop on the other copy.
+
+Skew tolerance
+~~~~~~~~~~~~~~
+
+The standby can lead or lag the active copy by the buffer less the pipeline,
+about 496 words or 441 ns. The tolerance does not depend on packet length,
+since a packet in progress continues from the other copy and the standby only
+keeps the part not yet sent.
+
+
+Protection switching
+--------------------
+
+Requests
+~~~~~~~~
+
+The group follows the priorities of 1+1 protection. The highest request
+present wins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 30 52
+
+   * - Priority
+     - Code
+     - Request
+     - Selects
+   * - 1
+     - 7
+     - lockout of protection (LO)
+     - working
+   * - 2
+     - 6
+     - signal fail on the standby (SF-P)
+     - working
+   * - 3
+     - 5
+     - forced switch (FS)
+     - standby
+   * - 4
+     - 4
+     - signal fail on the working copy (SF-W)
+     - standby
+   * - 5
+     - 3
+     - signal degrade (SD)
+     - the copy that is not degraded
+   * - 6
+     - 2
+     - manual switch (MS)
+     - standby
+   * - 7
+     - 1
+     - wait-to-restore (WTR)
+     - standby
+   * - 8
+     - 0
+     - no request (NR)
+     - working
+
+The code is the winning request in ``STATUS[7:5]``. Apart from lockout, which
+takes the standby out of service, a copy with signal fail is never selected
+while the other is good. When both links fail together, SF-P outranks SF-W and
+the working copy is selected. SD counts only when exactly one copy is
+degraded, and with both degraded the group stays where it is.
+
+Signal fail of a copy is any of its eight lanes down, as seen after the group's
+port register. Signal degrade of a copy is set when its CRC24 errors (words)
+plus CRC32 errors (packets) reach the threshold within one window of ticks. It
+clears at the end of the first window that ends below the threshold.
+
+The commands LO, FS and MS are written to ``CONTROL[1:0]`` and act at once.
+Command 0 clears them. A command written in the same cycle as an automatic
+switch takes effect from the next cycle, after that switch. The protection is
+revertive: when FS or MS is cleared the group returns to working at once.
+
+Hold-off and wait-to-restore
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A new signal fail or degrade that would move the selection waits for the
+hold-off. If the condition is still present at the end, it enters the
+priority logic, and if it has gone, nothing happens. When the group is on the
+standby because of SF-W or SD and the condition clears, it waits for
+wait-to-restore before it returns to working. A new SF-W or SD during WTR
+stops it and the group stays on the standby. Command 0 during WTR ends it at
+once.
+
+Both timers count ticks, whose length is set in ``TICK`` (1 us after reset),
+so the testbench can run them in microseconds. Hold-off is 0 and
+wait-to-restore 300 ticks after reset.
+
+The hitless limit
+~~~~~~~~~~~~~~~~~
+
+On signal fail the failed copy stops delivering while the standby keeps
+arriving at one word per cycle into its buffer. The switch is hitless only
+while the detection time plus the hold-off, in cycles, is at most the
+standby's free buffer, ``BUFFER_WORDS`` less its lead. Beyond that the tracker
+discards standby packets, and they are counted as lost.
+
+For example, with the standby leading by 100 words the free buffer is 412
+words, 366 ns. A hold-off of 2 us (2,250 cycles) then loses about 1,840 words.
+With hold-off 0 the detection takes a few cycles from the lane-status pins and
+the switch is hitless. The limit matters only for signal fail, because a
+degraded copy keeps delivering during its hold-off.
+
+
+Stamp-gap flag (ECO 2)
+----------------------
+
+ECO 2 adds a sticky flag to each group. It is set when the first packet
+decided after a switch is new and more than one stamp beyond the delivered
+stamp of its channel (valid entry, ``d`` not 1). A continued packet was
+decided before the switch and does not set it. The flag reads in
+``EVENTS[4]`` and ``STATUS[16]``, clears by writing 1 to ``EVENTS[4]``, and
+raises the ring's attention bit through ``ATTN_MASK[4]``, which is set after
+reset in every revision. The base revision reserves both bits and reads them
+as zero. The revision field of the group's ``ID`` register reads 0x01 after
+ECO 1 and 0x02 after ECO 2.
+
+
+Packer
+------
+
+Each group feeds a FIFO of eight words in the packer. The group may send only
+with a credit. It holds eight after reset, and the packer returns one
+(``in<g>_credit``) for every word it pops. The credit loop is shorter than
+eight cycles, so a group can send one word per cycle.
+
+A group word gives two 128-bit segments, its low half (bytes 0 to 15) then its
+high half. An EOP word with ``bytes`` below 16 gives the low half alone. Every
+cycle the packer takes all FIFO heads that are present together. Each gives
+at most two segments, so they always fit the eight output segments. The
+crossbar packs them into segments 0 upward in group order, and each segment
+carries its group and channel. Only ``eg_ready`` stalls the packer.
+
+The egress register loads when ``eg_ready`` is high or when it holds no valid
+segment, so valid never waits for ready. ``eg_ready`` drives the egress clock
+gates and the FIFO pop enables directly, with no skid register. At 1.125 GHz
+the bus carries 1,152 Gb/s, which covers four groups of 200G.
+
+
+Register ring
+-------------
+
+The ring carries frames of 8-bit symbols on ``ring_clk``, from ``ring_in``
+through the top's head node, ``u_group0`` to ``u_group3`` and ``u_packer``,
+and back through the top to ``ring_out``. One node design
+(``enping_ring_node``) serves every stop. The node addressed by hop count
+performs the access across to ``clk`` with a synchronized four-phase
+handshake and puts the response and a status into the frame. Every node ORs
+its attention into each frame header. An attention-summary frame collects one
+bit per node, each node setting the bit of its own position, in the way the
+attention summary register of a Massbus controller gathers the attention flags
+of its drives (RH11/RH70 workbook, Drive Status and Attention Summary
+Registers). The frame format, status codes and register maps are in the
+interface specification.
+
+
+Reset of one clock domain
+-------------------------
+
+Either domain can be reset while the other runs. No port accepts a transfer
+while the logic behind it is in reset. The two cases differ in what that
+means at each port.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+Two ``clk`` cycles after ``rst_n`` falls, every partition's core logic is in
+reset. The synchronizers of different partitions can resolve one cycle apart.
+A group forgets its buffers and queues (the pointers reset, the SRAM contents
+stay), clears the valid bits of the stamp table, returns its registers and
+counters to their reset values, selects the working copy with no request
+pending, and holds eight credits. The packer empties its FIFOs and clears its
+egress register. The ring keeps running.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Port
+     - Behaviour in and after a core reset
+   * - Link inputs
+     - The links have no backpressure, so words that arrive while a group is
+       in reset are dropped and counted nowhere. The top's retiming registers
+       and the group's port registers carry no reset. They delay a word by two
+       cycles, as the synchronizer delays the end of reset, so a word at the
+       top's pins in the first cycle after ``rst_n`` rises reaches the ingress
+       in its first cycle out of reset. A packet whose SOP arrives in that
+       cycle or later is accepted. The rest of a packet that began earlier is
+       dropped up to the next SOP. If ``rst_n`` rises within a setup time of a
+       clock edge, reset can end one cycle later and a SOP in the first cycle
+       may be dropped whole, never in part.
+   * - Lane status
+     - Passes the same unreset registers, so signal fail is known from the
+       first cycle out of reset.
+   * - Group to packer
+     - ``out_valid`` and ``in<g>_credit`` are low in reset. The group cannot
+       send earlier than its pipeline depth after it leaves reset, so a group
+       and packer that leave reset a cycle apart still agree on eight credits
+       and eight free FIFO entries.
+   * - Egress
+     - Every ``eg_valid`` bit is 0 from two cycles after ``rst_n`` falls until
+       new data arrives, whatever ``eg_ready`` does, because the reset is ORed
+       into the egress clock-gate enables. A packet that was leaving is cut
+       without EOP, and the next segment of its group after reset is a SOP.
+   * - Ring
+     - A frame addressed to a node whose core is in reset returns status 3
+       with its data unchanged and is not performed. Frames to other nodes are
+       served. The ring side learns the core reset through a synchronizer, so
+       within three ``ring_clk`` cycles of the reset starting or ending a frame
+       may get either answer. An access that meets the start of a core reset
+       returns status 3 or 4 and is never performed after the reset ends.
+
+Ring reset alone
+~~~~~~~~~~~~~~~~
+
+Two ``ring_clk`` cycles after ``ring_rst_n`` falls, the ring side of every
+node is in reset. ``ring_out`` shows idle (0x00), frames in flight are lost,
+and symbols at ``ring_in`` are ignored. The core keeps running, and traffic,
+registers, counters and pending attention are not touched.
+
+A handshake that the core side has started completes there and returns to
+idle. A posted write that the core side had taken is done whole, and one it
+had not seen is not done. After the reset a node starts no handshake until it
+sees the acknowledge low.
+
+The ring domain leaves reset two ``ring_clk`` cycles after ``ring_rst_n``
+rises, three if the rise meets no setup time. A frame whose header reaches
+``ring_in`` from the third cycle after the rise is served. The ring master must
+hold ``ring_in`` at idle until then. A node that left reset inside a frame
+would take the next symbol with bit 7 set as a header and misframe, which the
+parity check catches only with a probability of 255/256.
+
+
+Floorplan
+---------
+
+Utilization here is standard-cell plus macro area over the core area, as the
+flow counts it at the first placement.
+
+Group
+~~~~~
+
+The twelve macros take 12,360 um\ :sup:`2`:
+
+* Eight ``fakeram_256x128`` of 16.72 x 84.00 um, 11,236 um\ :sup:`2`.
+* Four ``fakeregfile_128x64`` of 8.36 x 33.60 um, 1,124 um\ :sup:`2`.
+
+With about 4,200 um\ :sup:`2` of cells the core area at 50% is
+(12,360 + 4,200) / 0.50 = 33,120 um\ :sup:`2`. The height is set by the
+84 um macros plus a 5.5 um band of rows above and below them for the
+north-edge and south-edge logic, 95 um. The width follows as
+33,120 / 95 = 349 um. Across that width the macros take 134 um and their pin
+channels about 56 um, which leaves about 160 um for the ingress units at both
+edges and the logic in the centre.
+
+Working links enter from the west and standby links from the east, and every
+group must reach both, so each group is a full-width stripe. From west to
+east it holds the working ingress, the working copy's four macros with their
+pins facing east, the selector, stamp table, tracker and descriptor queues in
+the centre, and then the standby copy mirrored. Every macro pin edge gets a
+logic channel of 6 to 8 um.
+
+A ``fakeram_256x128`` has all its pins on one long edge: read data in the
+lower 37 um, write data from 39 to 76 um, and address and controls at the
+top. Alternate macros are flipped about the x axis (FN and S in the west, N
+and FS in the east), so the read bands of neighbouring macros do not stack on
+the same tracks.
+
+The macros block M1 to M4 and M5 is vertical, so east-west wires over a macro
+row have M6 alone. The 84 um row gives 84 / 0.064 = 1,312 M6 tracks. The M6
+straps of the grid (two 0.288 um straps every 5.4 um) take about 220, which
+leaves about 1,090. Over any macro of a copy the data alone is 384 wires,
+128 read bits for each macro farther out and 128 write bits for each one
+nearer the ingress. The descriptor buses, addresses and controls bring the
+estimate to about 700, 64% of the free tracks. The first global route of the
+group replaces this estimate.
+
+Packer
+~~~~~~
+
+The packer holds about 11,000 flops (FIFOs, FIFO registers and the egress
+register) and is flop-bound at about 5,200 um\ :sup:`2` of cells. At 48% it
+needs 5,200 / 0.48 = 10,830 um\ :sup:`2`, 31 um at the groups' width of
+349 um. Its outline is set from the first synthesis and is expected between
+31 and 36 um tall. It is laid out in segment slices: output segment s sits
+under ``eg_data[128s+127:128s]`` at the north edge, and group g's FIFO sits
+under segments 2g and 2g + 1, which it feeds when all groups send. About 900
+segment wires cross a vertical cut of the crossbar.
+
+Top
+~~~
+
+The groups are stacked from the south, group 0 lowest, with the packer above
+them at the north edge. With the packer at 35 um the height is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Height (um)
+   * - south strip (ring head, lane-status retiming, clock trunk)
+     - 20
+   * - four groups, 4 x 95
+     - 380
+   * - packer
+     - 35
+   * - four channels between partitions, 4 x 10
+     - 40
+   * - north strip (egress pins)
+     - 7
+   * - total
+     - 482
+
+The specification asks for a 1.3:1 rectangle, so the width is
+482 / 1.3 = 371, rounded to 370 um. That leaves (370 - 349) / 2 = 10.5 um
+strips on the west and east sides, which hold the link retiming registers. The
+channels stay under the specification's 12 um. With a packer of 31 um the
+outline is about 368 x 478 um.
+
+Channel cells are clock and signal repeaters only. The top routes over the
+partitions on M7 alone, which is vertical. A lower group's output bus
+therefore runs north on M7 over the groups above it, on tracks interleaved
+with the other groups' buses, and jogs into its packer slice in the channel
+below the packer. The group's north pins sit in a central band of about
+120 um, 1,875 M7 tracks, against at most 1,088 output-bus wires above
+group 3.
+
+Layers and pins
+~~~~~~~~~~~~~~~
+
+Partitions route on M2 to M6, with their power grid and pins on M6. The top
+routes on M2 to M7 and owns the power straps on M8 and M9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Edge
+     - Top
+     - Group
+   * - West
+     - working links, each at its group's height
+     - ``wrk_*`` from the west retiming
+   * - East
+     - standby links, each at its group's height
+     - ``stb_*`` from the east retiming
+   * - North
+     - egress and ``eg_ready``
+     - ``out_*``, ``out_credit`` and ``ring_out`` in the central band
+   * - South
+     - lane status, ring, ``rst_n``, test, ``clk`` at the southwest corner
+     - lane status, ``ring_in``, resets, test, ``clk`` and ``ring_clk`` at the
+       centre
+
+The packer has its group inputs, credits, ``ring_in``, clocks, resets and test
+on the south edge, and the egress, ``eg_ready`` and ``ring_out`` on the north.
+The pin orders of the partitions are generated by the floorplan scripts and
+handed over with both revisions.
+
+
+Clocking
+--------
+
+``clk`` enters at the southwest corner. The top's trunk runs east along the
+south strip to the centre and then north on a central spine, with one buffer
+stage in each channel. Each partition's ``clk`` pin is at the centre of its
+south edge, so the group trees are symmetric.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Budget at SS
+     - ps
+   * - top trunk, pin to partition clock pin
+     - 300
+   * - partition tree
+     - 250
+   * - total insertion
+     - 550
+   * - specification's cap
+     - 595
+   * - margin
+     - 45
+
+Skew is held to 35 ps inside a partition and 30 ps between trunk arrivals. Two
+registers in different partitions can then differ by 35 + 30 + 35 = 100 ps,
+the specification's limit across the hierarchy. The trunk reaches group 0
+after about 205 um of wire and the packer after about 625 um. It matches the
+nearer partitions to the farthest with wire of equal length where it can,
+because cell delay shrinks to about 0.59 of its SS value at FF while wire
+delay does not, and a tree balanced with cells at SS drifts apart at FF.
+
+The SRAM inputs need 50 ps of hold, 55 ps with the derate of a typical-only
+view, which would cost about five hold buffers per input, some 8,400 per group.
+We tap each SRAM clock pin about 40 ps ahead of the registers that drive it.
+The hold need drops to about 15 ps plus the 8 ps uncertainty, which the
+register's clock-to-output covers, and the 240 ps read path gains the same
+40 ps. The write setup loses 40 ps out of an 864 ps cycle. The macro clock pins
+are left out of the register skew.
+
+``ring_clk`` has its own small tree from the south edge to each partition's
+``ring_clk`` pin. It is not balanced with ``clk``, and its skew between
+partitions is taken up by the ring port budgets below.
+
+
+Power grid and IR drop
+----------------------
+
+The specification allows 3% static IR drop per rail, 18.9 mV at 0.63 V. The
+drops of the levels add, so the limit is shared out:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Level
+     - Share
+     - mV at 0.63 V
+   * - each partition
+     - 0.5%
+     - 3.15
+   * - top
+     - 2.5%
+     - 15.75
+   * - sum on any path
+     - 3.0%
+     - 18.9
+
+The partition's share is small because its grid (M1 and M2 rails, M5 and M6
+straps) is fed from the top over its whole area. The top's share is large
+because the macros alone draw 60 mW per group (8 x 6 mW + 4 x 3 mW, estimates)
+over 33,155 um\ :sup:`2`, 1.8 W/mm\ :sup:`2`. Scaled from the kit's 2.7% at
+1.6 W/mm\ :sup:`2` with one feed point per bump, the top would drop more than
+3%. The top's power sources are therefore bump-sized feed points on the M9
+straps, at most 50 um apart per rail and closer over the groups. LVT is the
+main threshold flavour, and SLVT stays under 25% of cells.
+
+
+Port budgets
+------------
+
+Every budget counts from the mean clock arrival at the level's own registers,
+and the internal time left at a port is the period less the uncertainty less
+the port delay. For the core clock that is 889 - 25 = 864 ps.
+
+Top
+~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 32
+
+   * - Ports
+     - Input (ps)
+     - Output (ps)
+     - Left inside the top (ps)
+   * - links and lane status (``wrk*``, ``stb*``)
+     - 355
+     -
+     - 509 to the retiming registers
+   * - egress (``eg_*``)
+     -
+     - 445
+     - 419 from the packer's flops, through the packer
+   * - ``eg_ready``
+     - 445
+     -
+     - 419 to the packer's clock gates and pop enables
+   * - ring (``ring_in``, ``ring_out``), ring clock
+     - 4,000
+     - 4,000
+     - 5,700
+   * - every port in ``shift``
+     - 4,000
+     - 4,000
+     - 5,700
+
+Partitions
+~~~~~~~~~~
+
+A core path between two partitions, or from the top's retiming registers into
+a group, is split into three shares of the 864 ps: 300 ps in the driving
+partition from its clock to its pin, 264 ps for the top's wire and repeaters,
+and 300 ps in the receiving partition from its pin to the register. A
+partition port therefore gets a delay of 864 - 300 = 564 ps on either side.
+When the top itself drives, as the retiming registers do, it has the 564 ps
+outside the group to itself.
+
+The top's share also absorbs the difference between the two partitions' clock
+arrivals, at most 30 ps. The longest such wire is group 0's output bus, about
+330 um of M7 to the packer. With the kit's extraction values for M7
+(12.5 ohm/um and 0.147 fF/um) and a repeater in each of the three channels it
+crosses, it needs an estimated 130 ps, about half of its share.
+
+The packer's egress ports face the top's pins across the 7 um north strip. We
+give that strip 20 ps, so the packer sees 445 + 20 = 465 ps outside and keeps
+399 ps inside on both the egress outputs and ``eg_ready``.
+
+A ring path between two partitions has 10,000 - 300 = 9,700 ps. It is split
+3,700 / 2,300 / 3,700, so partition ring ports have 6,000 ps on either side.
+The 2,300 ps in the middle covers the short wire between neighbours and the
+skew between the partitions' ``ring_clk`` trees. In ``shift`` a partition's
+scan ports connect straight to the top's pins, so they get the top's 4,000 ps
+plus 1,000 ps of top wiring, 5,000 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Partition ports
+     - Mode
+     - Input (ps)
+     - Output (ps)
+   * - group ``wrk_*``, ``stb_*``, lane status, ``out_credit``
+     - ``func``
+     - 564
+     -
+   * - group ``out_*``
+     - ``func``
+     -
+     - 564
+   * - packer ``in<g>_*``
+     - ``func``
+     - 564
+     -
+   * - packer ``in<g>_credit``
+     - ``func``
+     -
+     - 564
+   * - packer ``eg_ready``
+     - ``func``
+     - 465
+     -
+   * - packer ``eg_*``
+     - ``func``
+     -
+     - 465
+   * - ring ports of both
+     - ``func``
+     - 6,000
+     - 6,000
+   * - every port
+     - ``shift``
+     - 5,000
+     - 5,000
+
+``rst_n`` and ``ring_rst_n`` go to the reset synchronizers and are bounded
+by a maximum delay of one core period, as are the ring-to-core crossings.
+``scan_en`` and ``test_mode`` are constant in ``func``.
+
+
+Design for ECO
+--------------
+
+Each ECO may add at most 150 cells and move at most 2% of the instances of a
+partition, about 420 in a group, with the clock tree, macros, pins and outline
+frozen. New flops join existing clock leaves and scan chains. The base layout
+prepares for both ECOs:
+
+* The stamp compare is the shared subtraction above, so ECO 1 moves one gate
+  input per compare site and changes the revision field.
+* The register map reserves ``STATUS[16]`` and ``EVENTS[4]`` for ECO 2, and
+  ``ATTN_MASK`` already has bit 4 set after reset.
+* A spare-cell cluster sits beside the stamp logic and the selector.
+* The clock leaves and scan chains near the selector have room for the flag's
+  flop.
+
+An ECO is a script on the frozen database, with any RTL change as a patch that
+the build applies to a copy. Each is proved equivalent to its changed RTL and
+reports the cells added and moved against the limits.
+
+
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Figure
+     - Group (each)
+     - Packer
+     - Top (own)
+     - Unique
+   * - Planned cells
+     - 21,000
+     - 23,000
+     - 9,000
+     - 53,000
+   * - Planned flops
+     -
+     - 11,000
+     -
+     -
+   * - Measured at first synthesis
+     -
+     -
+     -
+     -
+
+The delay-buffer depth moves the size most. At 1,024 words per copy the
+buffer macros would double and the group would widen. At 256 words the skew
+tolerance would fall to about 240 words (213 ns).
