@@ -1,0 +1,164 @@
+// Delay buffer of one copy, 512 link words in four single-port SRAMs.
+// Even words sit in macros 0 and 1 and odd words in macros 2 and 3, so a
+// sequential stream alternates between the two halves. A read has priority
+// in its half, and a write that meets it waits in a holding register, which
+// goes in at the first cycle its half is free.
+module enping_delay_buffer
+  import enping_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      rst_n,
+
+  // Write side from the ingress
+  input  logic                      buf_wr_valid,
+  input  logic [WORD_PTR_WIDTH-1:0] buf_wr_ptr,
+  input  logic [DATA_WIDTH-1:0]     buf_wr_data,
+
+  // Read side
+  input  logic                      rd_req,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [WORD_PTR_WIDTH-1:0] rd_ptr,
+  // verilator lint_on UNUSEDSIGNAL
+  output logic                      rd_gnt,
+  output logic [DATA_WIDTH-1:0]     rd_data,
+  output logic                      rd_data_valid,
+
+  output logic [WORD_PTR_WIDTH-1:0] wr_done_ptr
+);
+
+  localparam int HALF = DATA_WIDTH / 2;
+  localparam int ENTRY_WIDTH = WORD_PTR_WIDTH - 2;
+
+  // Holding register
+  logic                      hold_valid;
+  logic [WORD_PTR_WIDTH-1:0] hold_ptr;
+  logic [DATA_WIDTH-1:0]     hold_data;
+
+  logic write_half;
+  logic hold_half;
+  logic read_half;
+
+  assign write_half = buf_wr_ptr[0];
+  assign hold_half = hold_ptr[0];
+  assign read_half = rd_ptr[0];
+
+  // Grant
+
+  // A read is refused only when the held word and the incoming word both
+  // need the read's half, because the held word must then go in.
+  logic hold_must_go;
+  logic hold_write;
+  logic direct_write;
+  logic to_hold;
+
+  assign hold_must_go = hold_valid && buf_wr_valid && (write_half == hold_half);
+  assign rd_gnt = rd_req && !(hold_must_go && (read_half == hold_half));
+
+  assign hold_write = hold_valid && !(rd_gnt && (read_half == hold_half));
+  assign direct_write = buf_wr_valid
+                      && !(rd_gnt && (read_half == write_half))
+                      && !(hold_write && (hold_half == write_half));
+  assign to_hold = buf_wr_valid && !direct_write;
+
+  // Macro controls per half
+  logic [1:0]                   ram_enable;
+  logic [1:0]                   ram_write;
+  logic [1:0][ENTRY_WIDTH-1:0]  ram_address;
+  logic [1:0][DATA_WIDTH-1:0]   ram_write_data;
+  logic [1:0][DATA_WIDTH-1:0]   ram_read_data;
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      logic read_here;
+      logic hold_here;
+      logic direct_here;
+
+      read_here = rd_gnt && (read_half == h[0]);
+      hold_here = hold_write && (hold_half == h[0]);
+      direct_here = direct_write && (write_half == h[0]);
+
+      ram_enable[h] = read_here || hold_here || direct_here;
+      ram_write[h] = !read_here;
+
+      if (read_here) begin
+        ram_address[h] = rd_ptr[ENTRY_WIDTH:1];
+      end else if (hold_here) begin
+        ram_address[h] = hold_ptr[ENTRY_WIDTH:1];
+      end else begin
+        ram_address[h] = buf_wr_ptr[ENTRY_WIDTH:1];
+      end
+
+      ram_write_data[h] = hold_here ? hold_data : buf_wr_data;
+    end
+  end
+
+  // Macros
+  for (genvar m = 0; m < 4; m++) begin : g_sram
+    enping_sram_256x128 u_sram (
+      .clk        (clk),
+      .enable     (ram_enable[m / 2]),
+      .write      (ram_write[m / 2]),
+      .address    (ram_address[m / 2]),
+      .write_data (ram_write_data[m / 2][HALF * (m % 2) +: HALF]),
+      .read_data  (ram_read_data[m / 2][HALF * (m % 2) +: HALF])
+    );
+  end
+
+  // Holding register and written pointer
+
+  // The held word is always the oldest one not yet in the SRAM, so the
+  // written pointer stops at it while it waits.
+  logic [WORD_PTR_WIDTH-1:0] received_ptr;
+  logic                      hold_valid_next;
+  logic [WORD_PTR_WIDTH-1:0] hold_ptr_next;
+  logic [WORD_PTR_WIDTH-1:0] received_ptr_next;
+
+  assign hold_valid_next = to_hold || (hold_valid && !hold_write);
+  assign hold_ptr_next = to_hold ? buf_wr_ptr : hold_ptr;
+  assign received_ptr_next = buf_wr_valid ? buf_wr_ptr + 1'b1 : received_ptr;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_valid <= 1'b0;
+      received_ptr <= '0;
+      wr_done_ptr <= '0;
+    end else begin
+      hold_valid <= hold_valid_next;
+      received_ptr <= received_ptr_next;
+      wr_done_ptr <= hold_valid_next ? hold_ptr_next : received_ptr_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (to_hold) begin
+      hold_ptr <= buf_wr_ptr;
+      hold_data <= buf_wr_data;
+    end
+  end
+
+  // Read data register
+
+  // The half select moves only with a granted read and the macros hold their
+  // outputs between reads, so rd_data keeps the last word read.
+  logic read_pending;
+  logic read_pending_half;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_pending <= 1'b0;
+      read_pending_half <= 1'b0;
+      rd_data_valid <= 1'b0;
+    end else begin
+      read_pending <= rd_gnt;
+      if (rd_gnt) begin
+        read_pending_half <= read_half;
+      end
+      rd_data_valid <= read_pending;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rd_data <= ram_read_data[read_pending_half];
+  end
+
+endmodule

@@ -1,0 +1,184 @@
+// Descriptor prefetch for one reader of a copy's queue (the selector or the tracker). It
+// keeps the next two descriptors in registers, each with its channel's table entry read when
+// it is loaded and updated by every later commit, so the reader decides from flops alone. A
+// descriptor comes from the queue when it is already there, or straight off the ingress
+// header bus when the queue is empty. Trailers written while a descriptor is held or being
+// read are merged in from the trailer bus.
+module enping_desc_fetch (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        restart,
+  input  logic [8:0]  restart_index,
+
+  input  logic [8:0]  desc_ptr,
+  input  logic        hdr_valid,
+  input  logic [8:0]  hdr_index,
+  input  logic [31:0] hdr_word,
+  input  logic        trl_valid,
+  input  logic [8:0]  trl_index,
+  input  logic [20:0] trl_word,
+
+  output logic        queue_rd_en,
+  output logic [8:0]  queue_rd_index,
+  input  logic [63:0] queue_rd_data,
+
+  output logic [5:0]  table_chan,
+  input  logic        table_valid,
+  input  logic [15:0] table_stamp,
+
+  input  logic        commit_valid,
+  input  logic [5:0]  commit_chan,
+  input  logic [15:0] commit_stamp,
+
+  input  logic        pop,
+  output logic        head_valid,
+  output logic [8:0]  head_index,
+  output logic [31:0] head_header,
+  output logic [20:0] head_trailer,
+  output logic        head_entry_valid,
+  output logic [15:0] head_delivered
+);
+
+  logic [1:0]  slot_valid;
+  logic [8:0]  slot_index [2];
+  logic [31:0] slot_header [2];
+  logic [20:0] slot_trailer [2];
+  logic [1:0]  slot_entry_valid;
+  logic [15:0] slot_delivered [2];
+
+  logic [8:0]  fetch_index;
+  logic        inflight;
+  logic [8:0]  inflight_index;
+  logic        early_trailer_valid;
+  logic [20:0] early_trailer;
+
+  // Snooped slots
+  logic [20:0] snoop_trailer [2];
+  logic [1:0]  snoop_entry_valid;
+  logic [15:0] snoop_delivered [2];
+
+  for (genvar slot = 0; slot < 2; slot++) begin : g_snoop
+    logic commit_hit;
+    assign commit_hit = commit_valid && commit_chan == slot_header[slot][21:16];
+    assign snoop_trailer[slot] = trl_valid && trl_index == slot_index[slot] ? trl_word : slot_trailer[slot];
+    assign snoop_entry_valid[slot] = commit_hit || slot_entry_valid[slot];
+    assign snoop_delivered[slot] = commit_hit ? commit_stamp : slot_delivered[slot];
+  end
+
+  // Fetch
+  logic [1:0] occupied;
+  logic       room;
+  logic       bypass;
+  logic       load;
+  logic [8:0] load_index;
+  logic [31:0] load_header;
+  logic [20:0] load_trailer;
+  logic        load_entry_valid;
+  logic [15:0] load_delivered;
+
+  assign occupied = {1'b0, slot_valid[0]} + {1'b0, slot_valid[1]} + {1'b0, inflight};
+  assign room = occupied < 2'd2 && !restart;
+  logic header_now;
+
+  // desc_ptr already counts a header in the cycle it is written, when the queue still
+  // holds the old entry, so that descriptor is taken from the header bus instead.
+  assign header_now = hdr_valid && hdr_index == fetch_index;
+  assign queue_rd_en = room && fetch_index != desc_ptr && !header_now;
+  assign queue_rd_index = fetch_index;
+  assign bypass = room && !inflight && header_now;
+
+  // A trailer written in the cycle of the read is missing from the read data, so it is held.
+  always_ff @(posedge clk) begin
+    if (!rst_n || restart) begin
+      inflight <= 1'b0;
+      early_trailer_valid <= 1'b0;
+    end else begin
+      inflight <= queue_rd_en;
+      early_trailer_valid <= queue_rd_en && trl_valid && trl_index == fetch_index;
+    end
+    inflight_index <= fetch_index;
+    early_trailer <= trl_word;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fetch_index <= 9'd0;
+    end else if (restart) begin
+      fetch_index <= restart_index;
+    end else if (queue_rd_en || bypass) begin
+      fetch_index <= fetch_index + 9'd1;
+    end
+  end
+
+  // Load
+  assign load = inflight || bypass;
+  assign load_index = inflight ? inflight_index : fetch_index;
+  assign load_header = inflight ? queue_rd_data[31:0] : hdr_word;
+
+  always_comb begin
+    if (trl_valid && trl_index == load_index) begin
+      load_trailer = trl_word;
+    end else if (inflight && early_trailer_valid) begin
+      load_trailer = early_trailer;
+    end else if (inflight) begin
+      load_trailer = queue_rd_data[52:32];
+    end else begin
+      load_trailer = 21'd0;
+    end
+  end
+
+  assign table_chan = load_header[21:16];
+  assign load_entry_valid = (commit_valid && commit_chan == table_chan) || table_valid;
+  assign load_delivered = commit_valid && commit_chan == table_chan ? commit_stamp : table_stamp;
+
+  // Slots
+  logic [1:0] kept;
+  logic       load_slot;
+
+  assign kept = pop ? {1'b0, slot_valid[1]} : slot_valid;
+  assign load_slot = kept[0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || restart) begin
+      slot_valid <= 2'b00;
+    end else begin
+      slot_valid[0] <= kept[0] || load;
+      slot_valid[1] <= kept[1] || (load && kept[0]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      slot_index[0]       <= slot_index[1];
+      slot_header[0]      <= slot_header[1];
+      slot_trailer[0]     <= snoop_trailer[1];
+      slot_entry_valid[0] <= snoop_entry_valid[1];
+      slot_delivered[0]   <= snoop_delivered[1];
+    end else begin
+      slot_trailer[0]     <= snoop_trailer[0];
+      slot_entry_valid[0] <= snoop_entry_valid[0];
+      slot_delivered[0]   <= snoop_delivered[0];
+    end
+    slot_trailer[1]     <= snoop_trailer[1];
+    slot_entry_valid[1] <= snoop_entry_valid[1];
+    slot_delivered[1]   <= snoop_delivered[1];
+
+    if (load) begin
+      slot_index[load_slot]       <= load_index;
+      slot_header[load_slot]      <= load_header;
+      slot_trailer[load_slot]     <= load_trailer;
+      slot_entry_valid[load_slot] <= load_entry_valid;
+      slot_delivered[load_slot]   <= load_delivered;
+    end
+  end
+
+  // Head
+  assign head_valid       = slot_valid[0];
+  assign head_index       = slot_index[0];
+  assign head_header      = slot_header[0];
+  assign head_trailer     = slot_trailer[0];
+  assign head_entry_valid = slot_entry_valid[0];
+  assign head_delivered   = slot_delivered[0];
+
+endmodule

@@ -1,0 +1,693 @@
+// Selector of one group. It takes packets from the active copy in descriptor order, decides at
+// each SOP from the stamp table whether the packet is delivered, and reads its words through the
+// two-cycle buffer read into the output register, one word per credit. We issue the SOP read in
+// the decision cycle and drop that word at the output if the packet turns out to be discarded,
+// so the decision never drives the SRAM pins. The stamp commits when the EOP word is issued.
+// A switch lands between two issued words. A packet in progress stays open and is continued on
+// the new copy at the same word offset when its channel and stamp turn up there first.
+module enping_selector
+  import enping_pkg::CRC32_INIT;
+  import enping_group_pkg::*;
+#(
+  parameter int BUFFER_WORDS = 512
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  // Active copy
+  input  logic [8:0]   desc_ptr,
+  input  logic         hdr_valid,
+  input  logic [8:0]   hdr_index,
+  input  logic [31:0]  hdr_word,
+  input  logic         trl_valid,
+  input  logic [8:0]   trl_index,
+  input  logic [20:0]  trl_word,
+  output logic         queue_rd_en,
+  output logic [8:0]   queue_rd_index,
+  input  logic [63:0]  queue_rd_data,
+  input  logic [9:0]   wr_done_ptr,
+  output logic         rd_req,
+  output logic [9:0]   rd_ptr,
+  input  logic         rd_gnt,
+  input  logic [255:0] wrk_rd_data,
+  input  logic [255:0] stb_rd_data,
+  output logic [9:0]   free_ptr,
+  output logic [8:0]   done_index,
+
+  // Standby copy, taken over at a switch
+  input  logic [9:0]   standby_wr_ptr,
+  input  logic [8:0]   tracker_done_index,
+  input  logic [9:0]   tracker_free_ptr,
+
+  // Stamp table
+  output logic [5:0]   table_chan,
+  input  logic         table_valid,
+  input  logic [15:0]  table_stamp,
+  output logic [5:0]   guard_chan,
+  input  logic         guard_active,
+  input  logic         guard_copy,
+  output logic         commit_valid,
+  output logic [5:0]   commit_chan,
+  output logic [15:0]  commit_stamp,
+  output logic         guard_start,
+  output logic         guard_suspect,
+
+  // Switch control
+  input  logic         select_copy,
+  input  logic         switch_pending,
+  output logic         active,
+  output logic         switch_now,
+  output logic         catchup,
+
+  // Packet in progress, for the tracker
+  output logic         cur_valid,
+  output logic [5:0]   cur_chan,
+  output logic [15:0]  cur_stamp,
+  output logic [9:0]   cur_offset,
+  output logic         cur_done,
+  output logic [5:0]   done_chan,
+  output logic [15:0]  done_stamp,
+
+  // Output
+  input  logic         credit_return,
+  output logic         out_valid,
+  output logic         out_sop,
+  output logic         out_eop,
+  output logic         out_err,
+  output logic [4:0]   out_bytes,
+  output logic [5:0]   out_chan,
+  output logic [255:0] out_data,
+
+  // Events
+  output logic         ev_delivered,
+  output logic         ev_duplicate,
+  output logic         ev_resync,
+  output logic         gap_valid,
+  output logic [15:0]  gap_difference,
+  output logic         gap_borrow,
+  output logic         gap_equal
+);
+
+  typedef enum logic [2:0] {
+    STATE_IDLE,
+    STATE_READ,
+    STATE_SKIP,
+    STATE_OPEN,
+    STATE_CRC_WAIT
+  } state_t;
+
+  // Trailer fields
+  localparam int TRL_CLOSED    = 20;
+  localparam int TRL_TOO_LONG  = 19;
+  localparam int TRL_LANE_DOWN = 18;
+  localparam int TRL_TRUNCATED = 17;
+  localparam int TRL_CRC32     = 16;
+  localparam int TRL_CRC24     = 15;
+
+  state_t      state_q;
+  logic        active_q;
+  logic [9:0]  rd_ptr_q;
+  logic [8:0]  done_index_q;
+  logic [3:0]  credit_q;
+  logic [10:0] catchup_left_q;
+  logic        gap_armed_q;
+
+  logic [8:0]  cur_index_q;
+  logic [5:0]  cur_chan_q;
+  logic [15:0] cur_stamp_q;
+  logic [20:0] cur_trailer_q;
+  logic        cur_new_q;
+  logic        cur_one_past_q;
+  logic        cur_continued_q;
+  logic        cur_crc24_seen_q;
+  logic [9:0]  cur_offset_q;
+  logic        open_resolve_q;
+  logic        skip_active_q;
+  logic [9:0]  skip_target_q;
+
+  // Head of the active queue
+  logic        head_valid;
+  logic [8:0]  head_index;
+  logic [31:0] head_header;
+  logic [20:0] head_trailer;
+  logic        head_entry_valid;
+  logic [15:0] head_delivered;
+  logic        fetch_pop;
+  logic        fetch_restart;
+
+  enping_desc_fetch u_fetch (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .restart          (fetch_restart),
+    .restart_index    (tracker_done_index),
+    .desc_ptr         (desc_ptr),
+    .hdr_valid        (hdr_valid),
+    .hdr_index        (hdr_index),
+    .hdr_word         (hdr_word),
+    .trl_valid        (trl_valid),
+    .trl_index        (trl_index),
+    .trl_word         (trl_word),
+    .queue_rd_en      (queue_rd_en),
+    .queue_rd_index   (queue_rd_index),
+    .queue_rd_data    (queue_rd_data),
+    .table_chan       (table_chan),
+    .table_valid      (table_valid),
+    .table_stamp      (table_stamp),
+    .commit_valid     (commit_valid),
+    .commit_chan      (commit_chan),
+    .commit_stamp     (commit_stamp),
+    .pop              (fetch_pop),
+    .head_valid       (head_valid),
+    .head_index       (head_index),
+    .head_header      (head_header),
+    .head_trailer     (head_trailer),
+    .head_entry_valid (head_entry_valid),
+    .head_delivered   (head_delivered)
+  );
+
+  logic [15:0] head_stamp;
+  logic [5:0]  head_chan;
+  logic [9:0]  head_start;
+  logic [9:0]  head_end;
+  logic [20:0] head_trailer_now;
+
+  assign head_stamp = head_header[15:0];
+  assign head_chan  = head_header[21:16];
+  assign head_start = head_header[31:22];
+  assign head_end   = head_trailer[9:0];
+  assign head_trailer_now = trl_valid && trl_index == head_index ? trl_word : head_trailer;
+
+  // Stamp decision
+  logic [15:0] head_difference;
+  logic        head_borrow;
+  logic        head_equal;
+  logic        head_newer;
+  logic        head_new;
+  logic        head_one_past;
+  logic        head_guarded;
+  logic        head_deliver;
+  logic        head_match;
+
+  enping_stamp_compare u_compare (
+    .stamp      (head_stamp),
+    .delivered  (head_delivered),
+    .difference (head_difference),
+    .borrow     (head_borrow),
+    .equal      (head_equal)
+  );
+
+  // Base revision: new when the stamp is above the delivered one as an unsigned number
+  assign head_newer = !head_borrow && !head_equal;
+
+  assign head_new      = !head_entry_valid || head_newer;
+  assign head_one_past = head_entry_valid && head_difference == 16'd1;
+  assign guard_chan    = head_chan;
+  assign head_guarded  = guard_active && guard_copy == active_q;
+  assign head_deliver  = !head_guarded && (head_new || !catchup);
+  assign head_match    = head_chan == cur_chan_q && head_stamp == cur_stamp_q;
+
+  // Current packet
+  logic       cur_closed;
+  logic [9:0] cur_end;
+  logic       cur_cut;
+  logic       cur_hold;
+  logic       head_cut;
+  logic       head_hold;
+  logic       head_last;
+
+  assign cur_closed = cur_trailer_q[TRL_CLOSED];
+  assign cur_end    = cur_trailer_q[9:0];
+  assign cur_cut    = cur_trailer_q[TRL_TRUNCATED] || cur_trailer_q[TRL_TOO_LONG];
+  assign head_cut   = head_trailer[TRL_TRUNCATED] || head_trailer[TRL_TOO_LONG];
+  assign head_last  = head_trailer[TRL_CLOSED] && head_start == head_end;
+
+  // A packet cut by a lane drop stays open while a switch away from this copy is coming.
+  assign cur_hold  = cur_trailer_q[TRL_TRUNCATED] && cur_trailer_q[TRL_LANE_DOWN] && switch_pending;
+  assign head_hold = head_trailer[TRL_TRUNCATED] && head_trailer[TRL_LANE_DOWN] && switch_pending;
+
+  // Read request
+  logic switch_request;
+  logic credit_ok;
+  logic sop_written;
+  logic word_written;
+  logic is_last;
+  logic all_read;
+  logic start_ready;
+  logic read_ready;
+  logic start_now;
+  logic read_now;
+
+  assign switch_request = select_copy != active_q && state_q != STATE_CRC_WAIT;
+  assign credit_ok      = credit_q != 4'd0;
+  assign sop_written    = word_ahead(wr_done_ptr, head_start);
+  assign word_written   = word_ahead(wr_done_ptr, rd_ptr_q);
+  assign is_last        = cur_closed && rd_ptr_q == cur_end;
+  assign all_read       = cur_closed && word_ahead(rd_ptr_q, cur_end);
+
+  assign start_ready = state_q == STATE_IDLE && head_valid && sop_written && credit_ok;
+  assign read_ready  = state_q == STATE_READ && !skip_active_q && word_written && credit_ok && !all_read;
+  assign rd_req      = !switch_request && (start_ready || read_ready);
+  assign rd_ptr      = state_q == STATE_READ ? rd_ptr_q : head_start;
+  assign start_now   = rd_req && rd_gnt && state_q == STATE_IDLE;
+  assign read_now    = rd_req && rd_gnt && state_q == STATE_READ;
+
+  // Sent CRC result of a continued packet
+  logic crc_result_valid;
+  logic crc_result_bad;
+
+  // Issue
+  logic        issue;
+  logic        issue_keep;
+  logic        issue_sop;
+  logic        issue_eop;
+  logic        issue_filler;
+  logic        issue_err;
+  logic [4:0]  issue_bytes;
+
+  state_t      state_d;
+  logic [9:0]  rd_ptr_d;
+  logic [8:0]  done_index_d;
+  logic        finish;
+  logic        commit;
+  logic        decided;
+  logic        duplicate;
+  logic        continue_now;
+  logic        open_resolve_d;
+  logic        skip_active_d;
+  logic [9:0]  skip_limit;
+
+  assign skip_limit = cur_closed ? cur_end + 10'd1 : wr_done_ptr;
+
+  always_comb begin
+    state_d        = state_q;
+    rd_ptr_d       = rd_ptr_q;
+    done_index_d   = done_index_q;
+    open_resolve_d = open_resolve_q;
+    skip_active_d  = skip_active_q;
+    fetch_pop      = 1'b0;
+    fetch_restart  = 1'b0;
+    finish         = 1'b0;
+    commit         = 1'b0;
+    decided        = 1'b0;
+    duplicate      = 1'b0;
+    continue_now   = 1'b0;
+    issue          = 1'b0;
+    issue_keep     = 1'b1;
+    issue_sop      = 1'b0;
+    issue_eop      = 1'b0;
+    issue_filler   = 1'b0;
+    issue_err      = 1'b0;
+    issue_bytes    = 5'd31;
+
+    if (switch_request) begin
+      fetch_restart = 1'b1;
+      done_index_d  = tracker_done_index;
+      rd_ptr_d      = tracker_free_ptr;
+      skip_active_d = 1'b0;
+      if (state_q == STATE_READ || state_q == STATE_OPEN) begin
+        state_d        = STATE_OPEN;
+        open_resolve_d = 1'b1;
+      end else begin
+        state_d = STATE_IDLE;
+      end
+    end else begin
+      case (state_q)
+        STATE_IDLE: begin
+          if (start_now) begin
+            fetch_pop   = 1'b1;
+            decided     = 1'b1;
+            issue       = 1'b1;
+            issue_keep  = head_deliver;
+            issue_sop   = 1'b1;
+            issue_eop   = head_last && !head_hold;
+            issue_err   = head_cut || head_trailer[TRL_CRC24] || head_trailer[TRL_CRC32];
+            issue_bytes = head_cut ? 5'd31 : head_trailer[14:10];
+            rd_ptr_d    = head_start + 10'd1;
+            if (!head_deliver) begin
+              duplicate = 1'b1;
+              if (head_trailer[TRL_CLOSED]) begin
+                rd_ptr_d     = head_end + 10'd1;
+                done_index_d = head_index + 9'd1;
+              end else begin
+                state_d      = STATE_SKIP;
+                done_index_d = head_index;
+              end
+            end else if (head_last && !head_hold) begin
+              // A one-word packet is a runt, which the ingress marks truncated, so it never commits.
+              finish       = 1'b1;
+              done_index_d = head_index + 9'd1;
+            end else begin
+              state_d        = head_last ? STATE_OPEN : STATE_READ;
+              open_resolve_d = 1'b0;
+              done_index_d   = head_index;
+            end
+          end
+        end
+
+        STATE_READ: begin
+          if (skip_active_q) begin
+            if (word_ahead(skip_target_q, skip_limit)) begin
+              rd_ptr_d      = skip_limit;
+              skip_active_d = !cur_closed;
+            end else begin
+              rd_ptr_d      = skip_target_q;
+              skip_active_d = 1'b0;
+            end
+          end else if (read_now) begin
+            issue       = 1'b1;
+            issue_eop   = is_last && !cur_hold;
+            issue_err   = cur_cut || cur_trailer_q[TRL_CRC24] || cur_crc24_seen_q
+                          || (cur_trailer_q[TRL_CRC32] && !cur_continued_q);
+            issue_bytes = cur_cut ? 5'd31 : cur_trailer_q[14:10];
+            rd_ptr_d    = rd_ptr_q + 10'd1;
+            if (is_last) begin
+              if (cur_hold) begin
+                state_d        = STATE_OPEN;
+                open_resolve_d = 1'b0;
+              end else if (cur_continued_q) begin
+                state_d = STATE_CRC_WAIT;
+              end else begin
+                finish       = 1'b1;
+                commit       = !cur_cut && (!(cur_trailer_q[TRL_CRC24] || cur_trailer_q[TRL_CRC32])
+                                            || (cur_new_q && cur_one_past_q));
+                done_index_d = cur_index_q + 9'd1;
+                state_d      = STATE_IDLE;
+              end
+            end
+          end else if (all_read) begin
+            if (cur_hold) begin
+              state_d        = STATE_OPEN;
+              open_resolve_d = 1'b0;
+            end else if (credit_ok) begin
+              issue        = 1'b1;
+              issue_eop    = 1'b1;
+              issue_filler = 1'b1;
+              finish       = 1'b1;
+              rd_ptr_d     = cur_end + 10'd1;
+              done_index_d = cur_index_q + 9'd1;
+              state_d      = STATE_IDLE;
+            end
+          end
+        end
+
+        STATE_SKIP: begin
+          if (cur_closed) begin
+            rd_ptr_d     = cur_end + 10'd1;
+            done_index_d = cur_index_q + 9'd1;
+            state_d      = STATE_IDLE;
+          end
+        end
+
+        STATE_OPEN: begin
+          if (!open_resolve_q) begin
+            if (!switch_pending && credit_ok) begin
+              issue        = 1'b1;
+              issue_eop    = 1'b1;
+              issue_filler = 1'b1;
+              finish       = 1'b1;
+              done_index_d = cur_index_q + 9'd1;
+              state_d      = STATE_IDLE;
+            end
+          end else if (head_valid) begin
+            if (head_match) begin
+              fetch_pop     = 1'b1;
+              continue_now  = 1'b1;
+              rd_ptr_d      = head_start;
+              skip_active_d = 1'b1;
+              done_index_d  = head_index;
+              state_d       = STATE_READ;
+            end else if (!head_deliver) begin
+              if (head_trailer[TRL_CLOSED]) begin
+                fetch_pop    = 1'b1;
+                decided      = 1'b1;
+                duplicate    = 1'b1;
+                rd_ptr_d     = head_end + 10'd1;
+                done_index_d = head_index + 9'd1;
+              end
+            end else if (credit_ok) begin
+              issue        = 1'b1;
+              issue_eop    = 1'b1;
+              issue_filler = 1'b1;
+              finish       = 1'b1;
+              state_d      = STATE_IDLE;
+            end
+          end
+        end
+
+        STATE_CRC_WAIT: begin
+          if (crc_result_valid) begin
+            finish       = 1'b1;
+            commit       = !cur_cut && (!(crc_result_bad || cur_trailer_q[TRL_CRC24] || cur_crc24_seen_q)
+                                        || (cur_new_q && cur_one_past_q));
+            done_index_d = cur_index_q + 9'd1;
+            state_d      = STATE_IDLE;
+          end
+        end
+
+        default: state_d = STATE_IDLE;
+      endcase
+    end
+  end
+
+  // Control registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state_q        <= STATE_IDLE;
+      active_q       <= 1'b0;
+      rd_ptr_q       <= 10'd0;
+      done_index_q   <= 9'd0;
+      open_resolve_q <= 1'b0;
+      skip_active_q  <= 1'b0;
+    end else begin
+      state_q        <= state_d;
+      active_q       <= active_q ^ switch_request;
+      rd_ptr_q       <= rd_ptr_d;
+      done_index_q   <= done_index_d;
+      open_resolve_q <= open_resolve_d;
+      skip_active_q  <= skip_active_d;
+    end
+  end
+
+  // Packet registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cur_offset_q <= 10'd0;
+    end else if (start_now) begin
+      cur_index_q      <= head_index;
+      cur_chan_q       <= head_chan;
+      cur_stamp_q      <= head_stamp;
+      cur_trailer_q    <= head_trailer_now;
+      cur_new_q        <= head_new;
+      cur_one_past_q   <= head_one_past;
+      cur_continued_q  <= 1'b0;
+      cur_crc24_seen_q <= 1'b0;
+      cur_offset_q     <= 10'd1;
+    end else if (continue_now) begin
+      cur_index_q      <= head_index;
+      cur_trailer_q    <= head_trailer_now;
+      cur_continued_q  <= 1'b1;
+      cur_crc24_seen_q <= cur_crc24_seen_q || cur_trailer_q[TRL_CRC24];
+      skip_target_q    <= head_start + cur_offset_q;
+    end else begin
+      if (state_q != STATE_OPEN && trl_valid && trl_index == cur_index_q) begin
+        cur_trailer_q <= trl_word;
+      end
+      if (read_now) begin
+        cur_offset_q <= cur_offset_q + 10'd1;
+      end
+    end
+  end
+
+  // Catch-up
+  logic [9:0]  advance;
+  logic [10:0] catchup_start;
+
+  assign advance       = word_ahead(rd_ptr_d, rd_ptr_q) ? rd_ptr_d - rd_ptr_q : 10'd0;
+  assign catchup_start = {1'b0, standby_wr_ptr - tracker_free_ptr} + 11'(BUFFER_WORDS);
+  assign catchup       = catchup_left_q != 11'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      catchup_left_q <= 11'd0;
+    end else if (switch_request) begin
+      catchup_left_q <= catchup_start;
+    end else if (catchup_left_q > {1'b0, advance}) begin
+      catchup_left_q <= catchup_left_q - {1'b0, advance};
+    end else begin
+      catchup_left_q <= 11'd0;
+    end
+  end
+
+  // Read pipeline
+  logic        s1_valid;
+  logic        s1_keep;
+  logic        s1_copy;
+  logic        s1_sop;
+  logic        s1_eop;
+  logic        s1_filler;
+  logic        s1_err;
+  logic        s1_continued;
+  logic [4:0]  s1_bytes;
+  logic [5:0]  s1_chan;
+  logic        s2_valid;
+  logic        s2_keep;
+  logic        s2_copy;
+  logic        s2_sop;
+  logic        s2_eop;
+  logic        s2_filler;
+  logic        s2_err;
+  logic        s2_continued;
+  logic [4:0]  s2_bytes;
+  logic [5:0]  s2_chan;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s1_valid <= 1'b0;
+      s2_valid <= 1'b0;
+    end else begin
+      s1_valid <= issue;
+      s2_valid <= s1_valid;
+    end
+    s1_keep      <= issue_keep;
+    s1_copy      <= active_q;
+    s1_sop       <= issue_sop;
+    s1_eop       <= issue_eop;
+    s1_filler    <= issue_filler;
+    s1_err       <= issue_err;
+    s1_continued <= cur_continued_q && !start_now;
+    s1_bytes     <= issue_bytes;
+    s1_chan      <= start_now ? head_chan : cur_chan_q;
+    s2_keep      <= s1_keep;
+    s2_copy      <= s1_copy;
+    s2_sop       <= s1_sop;
+    s2_eop       <= s1_eop;
+    s2_filler    <= s1_filler;
+    s2_err       <= s1_err;
+    s2_continued <= s1_continued;
+    s2_bytes     <= s1_bytes;
+    s2_chan      <= s1_chan;
+  end
+
+  // Sent CRC
+  logic [255:0] s2_data;
+  logic [31:0]  crc_q;
+  logic [31:0]  crc_data_term;
+  logic [31:0]  crc_state_term;
+  logic [31:0]  crc_residue;
+  logic [31:0]  crc_next;
+  logic         send;
+  logic         fold_bad;
+
+  assign s2_data = s2_copy ? stb_rd_data : wrk_rd_data;
+  assign send    = s2_valid && s2_keep;
+
+  enping_crc32 u_crc32 (
+    .data       (s2_data),
+    .eop        (s2_eop),
+    .bytes      (s2_bytes),
+    .state      (s2_sop ? CRC32_INIT : crc_q),
+    .data_term  (crc_data_term),
+    .state_term (crc_state_term),
+    .residue    (crc_residue)
+  );
+
+  assign crc_next = crc_data_term ^ crc_state_term;
+  assign fold_bad = crc_next != crc_residue;
+
+  always_ff @(posedge clk) begin
+    if (send && !s2_filler) begin
+      crc_q <= crc_next;
+    end
+  end
+
+  assign crc_result_valid = send && s2_eop && s2_continued;
+  assign crc_result_bad   = fold_bad || s2_filler;
+
+  // Output register
+  logic data_clk;
+
+  enping_clock_gate u_data_gate (
+    .clk       (clk),
+    .enable    (send),
+    .scan_en   (scan_en),
+    .gated_clk (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    out_data <= s2_filler ? 256'd0 : s2_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      out_sop   <= 1'b0;
+      out_eop   <= 1'b0;
+      out_err   <= 1'b0;
+      out_bytes <= 5'd0;
+      out_chan  <= 6'd0;
+    end else begin
+      out_valid <= send;
+      out_sop   <= send && s2_sop;
+      out_eop   <= send && s2_eop;
+      out_err   <= send && s2_eop && (s2_err || s2_filler || fold_bad);
+      if (send) begin
+        out_bytes <= s2_eop ? s2_bytes : 5'd31;
+        out_chan  <= s2_chan;
+      end
+    end
+  end
+
+  // Credits
+  logic refund;
+
+  assign refund = s2_valid && !s2_keep;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_q <= CREDITS;
+    end else begin
+      credit_q <= credit_q + {3'd0, credit_return} + {3'd0, refund} - {3'd0, issue};
+    end
+  end
+
+  // Switch gap
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      gap_armed_q <= 1'b0;
+    end else if (switch_request) begin
+      gap_armed_q <= 1'b1;
+    end else if (decided) begin
+      gap_armed_q <= 1'b0;
+    end
+  end
+
+  assign gap_valid      = decided && gap_armed_q;
+  assign gap_difference = head_difference;
+  assign gap_borrow     = head_borrow;
+  assign gap_equal      = head_equal;
+
+  // Commit
+  assign commit_valid  = commit;
+  assign commit_chan   = cur_chan_q;
+  assign commit_stamp  = cur_stamp_q;
+  assign guard_start   = !cur_new_q;
+  assign guard_suspect = !active_q;
+
+  // Outputs
+  assign active       = active_q;
+  assign switch_now   = switch_request;
+  assign free_ptr     = rd_ptr_q;
+  assign done_index   = done_index_q;
+  assign cur_valid    = state_q == STATE_READ || state_q == STATE_OPEN || state_q == STATE_CRC_WAIT;
+  assign cur_chan     = cur_chan_q;
+  assign cur_stamp    = cur_stamp_q;
+  assign cur_offset   = cur_offset_q;
+  assign cur_done     = finish;
+  assign done_chan    = start_now ? head_chan : cur_chan_q;
+  assign done_stamp   = start_now ? head_stamp : cur_stamp_q;
+  assign ev_delivered = send && s2_eop;
+  assign ev_duplicate = duplicate;
+  assign ev_resync    = commit && !cur_new_q;
+
+endmodule

@@ -1,0 +1,102 @@
+// Delivered-stamp table of the 64 channels, with the resync guard of each channel. The
+// selector writes an entry when a packet commits its stamp at EOP; the selector and the
+// tracker each read through their own port. Every entry sits behind its own clock gate,
+// because an entry changes at most once per packet. A guard remembers the copy it protects
+// against and the 128-word epoch of that copy's write pointer at its start.
+module enping_stamp_table
+  import enping_group_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  input  logic        commit_valid,
+  input  logic [5:0]  commit_chan,
+  input  logic [15:0] commit_stamp,
+  input  logic        guard_start,
+  input  logic        guard_copy,
+  input  logic [2:0]  wrk_epoch,
+  input  logic [2:0]  stb_epoch,
+
+  input  logic [5:0]  read_a_chan,
+  output logic        read_a_valid,
+  output logic [15:0] read_a_stamp,
+  input  logic [5:0]  read_b_chan,
+  output logic        read_b_valid,
+  output logic [15:0] read_b_stamp,
+
+  input  logic [5:0]  guard_a_chan,
+  output logic        guard_a_active,
+  output logic        guard_a_copy,
+  input  logic [5:0]  guard_b_chan,
+  output logic        guard_b_active,
+  output logic        guard_b_copy
+);
+
+  logic [15:0] entry_stamp [64];
+  logic [63:0] entry_valid;
+  logic [63:0] guard_active;
+  logic [63:0] guard_suspect;
+  logic [2:0]  guard_epoch [64];
+
+  for (genvar channel = 0; channel < 64; channel++) begin : g_channel
+    logic write;
+    logic gated_clk;
+    logic [2:0] elapsed;
+    logic expired;
+    logic starts;
+
+    assign write = commit_valid && commit_chan == channel;
+
+    // Entry
+    enping_clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (write || !rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      if (!rst_n) begin
+        entry_valid[channel] <= 1'b0;
+      end else begin
+        entry_valid[channel] <= 1'b1;
+        entry_stamp[channel] <= commit_stamp;
+      end
+    end
+
+    // Guard
+    assign starts  = write && guard_start;
+    assign elapsed = (guard_suspect[channel] ? stb_epoch : wrk_epoch) - guard_epoch[channel];
+    assign expired = elapsed >= GUARD_EPOCHS;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        guard_active[channel] <= 1'b0;
+      end else if (starts) begin
+        guard_active[channel] <= 1'b1;
+      end else if (expired) begin
+        guard_active[channel] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (starts) begin
+        guard_suspect[channel] <= guard_copy;
+        guard_epoch[channel]   <= guard_copy ? stb_epoch : wrk_epoch;
+      end
+    end
+  end
+
+  // Read ports
+  assign read_a_valid = entry_valid[read_a_chan];
+  assign read_a_stamp = read_a_valid ? entry_stamp[read_a_chan] : 16'd0;
+  assign read_b_valid = entry_valid[read_b_chan];
+  assign read_b_stamp = read_b_valid ? entry_stamp[read_b_chan] : 16'd0;
+
+  assign guard_a_active = guard_active[guard_a_chan];
+  assign guard_a_copy   = guard_suspect[guard_a_chan];
+  assign guard_b_active = guard_active[guard_b_chan];
+  assign guard_b_copy   = guard_suspect[guard_b_chan];
+
+endmodule

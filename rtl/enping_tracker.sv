@@ -1,0 +1,212 @@
+// Standby tracker. It walks the standby queue with the table's second read port and discards
+// every standby packet that is not new or whose channel is guarded against this copy. It holds
+// the first new packet. While that packet is the one the selector is sending, its words are
+// freed up to the selector's word offset, and it is discarded once the selector finishes it.
+// When the standby buffer or queue is nearly full the head is discarded whatever it is.
+module enping_tracker
+  import enping_group_pkg::*;
+#(
+  parameter int BUFFER_WORDS = 512
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // Standby copy
+  input  logic [8:0]  desc_ptr,
+  input  logic        hdr_valid,
+  input  logic [8:0]  hdr_index,
+  input  logic [31:0] hdr_word,
+  input  logic        trl_valid,
+  input  logic [8:0]  trl_index,
+  input  logic [20:0] trl_word,
+  output logic        queue_rd_en,
+  output logic [8:0]  queue_rd_index,
+  input  logic [63:0] queue_rd_data,
+  input  logic [9:0]  wr_ptr,
+  output logic [9:0]  free_ptr,
+  output logic [8:0]  done_index,
+
+  // Switch
+  input  logic        active,
+  input  logic        switch_now,
+  input  logic        switch_pending,
+  input  logic [8:0]  selector_done_index,
+  input  logic [9:0]  selector_free_ptr,
+
+  // Stamp table
+  output logic [5:0]  table_chan,
+  input  logic        table_valid,
+  input  logic [15:0] table_stamp,
+  output logic [5:0]  guard_chan,
+  input  logic        guard_active,
+  input  logic        guard_copy,
+  input  logic        commit_valid,
+  input  logic [5:0]  commit_chan,
+  input  logic [15:0] commit_stamp,
+
+  // Packet in progress on the active copy
+  input  logic        cur_valid,
+  input  logic [5:0]  cur_chan,
+  input  logic [15:0] cur_stamp,
+  input  logic [9:0]  cur_offset,
+  input  logic        cur_done,
+  input  logic [5:0]  done_chan,
+  input  logic [15:0] done_stamp,
+
+  // Events
+  output logic        ev_discard,
+  output logic        ev_out_of_window,
+  output logic        ev_lost
+);
+
+  localparam logic [9:0] FULL_WORDS = 10'(BUFFER_WORDS) - STANDBY_WORD_MARGIN;
+  localparam logic [8:0] FULL_DESCS = 9'(BUFFER_WORDS / 2) - STANDBY_DESC_MARGIN;
+
+  logic [9:0] free_q;
+  logic [8:0] done_q;
+
+  // Head of the standby queue
+  logic        head_valid;
+  logic [8:0]  head_index;
+  logic [31:0] head_header;
+  logic [20:0] head_trailer;
+  logic        head_entry_valid;
+  logic [15:0] head_delivered;
+  logic        pop;
+
+  enping_desc_fetch u_fetch (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .restart          (switch_now),
+    .restart_index    (selector_done_index),
+    .desc_ptr         (desc_ptr),
+    .hdr_valid        (hdr_valid),
+    .hdr_index        (hdr_index),
+    .hdr_word         (hdr_word),
+    .trl_valid        (trl_valid),
+    .trl_index        (trl_index),
+    .trl_word         (trl_word),
+    .queue_rd_en      (queue_rd_en),
+    .queue_rd_index   (queue_rd_index),
+    .queue_rd_data    (queue_rd_data),
+    .table_chan       (table_chan),
+    .table_valid      (table_valid),
+    .table_stamp      (table_stamp),
+    .commit_valid     (commit_valid),
+    .commit_chan      (commit_chan),
+    .commit_stamp     (commit_stamp),
+    .pop              (pop),
+    .head_valid       (head_valid),
+    .head_index       (head_index),
+    .head_header      (head_header),
+    .head_trailer     (head_trailer),
+    .head_entry_valid (head_entry_valid),
+    .head_delivered   (head_delivered)
+  );
+
+  logic [15:0] head_stamp;
+  logic [5:0]  head_chan;
+  logic [9:0]  head_start;
+  logic [9:0]  head_end;
+  logic        head_closed;
+
+  assign head_stamp  = head_header[15:0];
+  assign head_chan   = head_header[21:16];
+  assign head_start  = head_header[31:22];
+  assign head_end    = head_trailer[9:0];
+  assign head_closed = head_trailer[20];
+
+  // Stamp decision
+  // The tracker needs only the top bit of the difference, and only for the serial-number rule.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [15:0] head_difference;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        head_borrow;
+  logic        head_equal;
+  logic        head_newer;
+  logic        head_new;
+
+  enping_stamp_compare u_compare (
+    .stamp      (head_stamp),
+    .delivered  (head_delivered),
+    .difference (head_difference),
+    .borrow     (head_borrow),
+    .equal      (head_equal)
+  );
+
+  // Base revision: new when the stamp is above the delivered one as an unsigned number
+  assign head_newer = !head_borrow && !head_equal;
+
+  assign head_new = !head_entry_valid || head_newer;
+
+  // Packet finished by the selector
+  logic        finished_valid;
+  logic [5:0]  finished_chan;
+  logic [15:0] finished_stamp;
+  logic        head_finished;
+  logic        head_matched;
+
+  assign head_finished = (finished_valid && head_chan == finished_chan && head_stamp == finished_stamp)
+                         || (cur_done && head_chan == done_chan && head_stamp == done_stamp);
+  assign head_matched  = cur_valid && head_chan == cur_chan && head_stamp == cur_stamp;
+
+  // Discard
+  logic [9:0] words_used;
+  logic [8:0] descs_used;
+  logic       full;
+  logic       guarded;
+  logic       drop_old;
+  logic       drop_full;
+
+  assign words_used = wr_ptr - free_q;
+  assign descs_used = desc_ptr - done_q;
+  assign full       = words_used >= FULL_WORDS || descs_used >= FULL_DESCS;
+  assign guard_chan = head_chan;
+  assign guarded    = guard_active && guard_copy != active;
+  assign drop_old   = guarded || !head_new || head_finished;
+  assign drop_full  = !drop_old && full;
+  assign pop        = head_valid && head_closed && (drop_old || drop_full) && !switch_now;
+
+  // Words passed by the selector
+  logic [9:0] passed;
+  logic [9:0] passed_limit;
+
+  assign passed       = head_start + cur_offset;
+  assign passed_limit = head_closed ? head_end + 10'd1 : wr_ptr;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_q <= 10'd0;
+      done_q <= 9'd0;
+    end else if (switch_now) begin
+      free_q <= selector_free_ptr;
+      done_q <= selector_done_index;
+    end else if (pop) begin
+      free_q <= head_end + 10'd1;
+      done_q <= head_index + 9'd1;
+    end else if (head_valid && head_matched) begin
+      free_q <= word_ahead(passed, passed_limit) ? passed_limit : passed;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      finished_valid <= 1'b0;
+    end else if (cur_done) begin
+      finished_valid <= 1'b1;
+    end else if (pop && head_finished) begin
+      finished_valid <= 1'b0;
+    end
+    if (cur_done) begin
+      finished_chan  <= done_chan;
+      finished_stamp <= done_stamp;
+    end
+  end
+
+  assign free_ptr         = free_q;
+  assign done_index       = done_q;
+  assign ev_discard       = pop && drop_old;
+  assign ev_out_of_window = pop && drop_full && !switch_pending;
+  assign ev_lost          = pop && drop_full && switch_pending;
+
+endmodule
