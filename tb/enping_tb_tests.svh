@@ -1,0 +1,1274 @@
+  // Ring access
+
+  function automatic string node_name(int hop);
+    if (hop == HEAD)
+      return "head";
+    if (hop == PACKER)
+      return "packer";
+    return $sformatf("group %0d", hop - 1);
+  endfunction
+
+  task automatic ring_frame(input int command, input int hop, input bit [7:0] address, input bit [31:0] data,
+                            input bit bad_parity, output bit [31:0] data_back, output int status,
+                            output bit attention, output bit answered);
+    bit [7:0] frame [14];
+    bit [7:0] response [14];
+    bit [7:0] parity;
+
+    frame[0] = {1'b1, 2'(command), 1'b0, 4'(hop)};
+    frame[1] = address;
+    for (int k = 2; k < 8; k++)
+      frame[k] = 8'h00;
+    frame[8] = data[31:24];
+    frame[9] = data[23:16];
+    frame[10] = data[15:8];
+    frame[11] = data[7:0];
+    frame[12] = 8'h00;
+    parity = 8'h00;
+    for (int k = 0; k < 13; k++)
+      parity = parity ^ frame[k];
+    frame[13] = parity ^ {7'd0, bad_parity};
+
+    ring.transact(frame, 120, response, answered);
+    data_back = {response[8], response[9], response[10], response[11]};
+    status = int'(response[12][2:0]);
+    attention = response[0][4];
+    if (!answered)
+      return;
+
+    parity = 8'h00;
+    for (int k = 0; k < 13; k++)
+      parity = parity ^ response[k];
+    if (parity != response[13])
+      fail($sformatf("ring response to %s: parity %02h, expected %02h", node_name(hop), response[13], parity));
+    if (response[0][7] != 1'b1 || response[0][6:5] != 2'(command) || response[0][3:0] != 4'(hop - RING_NODES))
+      fail($sformatf("ring response to %s: header %02h", node_name(hop), response[0]));
+    if (response[1] != address)
+      fail($sformatf("ring response to %s: address %02h, sent %02h", node_name(hop), response[1], address));
+    for (int k = 2; k < 8; k++)
+      if (response[k] != 8'h00)
+        fail($sformatf("ring response to %s: gap symbol %0d is %02h", node_name(hop), k, response[k]));
+    if (response[12][7:3] != 0)
+      fail($sformatf("ring response to %s: status symbol %02h", node_name(hop), response[12]));
+  endtask
+
+  task automatic read_reg(input int hop, input bit [7:0] address, output bit [31:0] value);
+    int status;
+    bit attention;
+    bit answered;
+    ring_frame(0, hop, address, 32'h0, 0, value, status, attention, answered);
+    if (!answered)
+      fail($sformatf("read of %s register %02h: no response", node_name(hop), address));
+    else if (status != ST_OK)
+      fail($sformatf("read of %s register %02h: status %0d", node_name(hop), address, status));
+  endtask
+
+  task automatic write_reg(input int hop, input bit [7:0] address, input bit [31:0] value);
+    bit [31:0] data_back;
+    int status;
+    bit attention;
+    bit answered;
+    ring_frame(1, hop, address, value, 0, data_back, status, attention, answered);
+    if (!answered)
+      fail($sformatf("write of %s register %02h: no response", node_name(hop), address));
+    else if (status != ST_OK)
+      fail($sformatf("write of %s register %02h: status %0d", node_name(hop), address, status));
+    else if (data_back != value)
+      fail($sformatf("write of %s register %02h: data came back as %08h", node_name(hop), address, data_back));
+  endtask
+
+  task automatic expect_reg(input int hop, input bit [7:0] address, input bit [31:0] expected,
+                            input bit [31:0] mask = 32'hFFFF_FFFF, input string what = "");
+    bit [31:0] value;
+    read_reg(hop, address, value);
+    if ((value & mask) != (expected & mask))
+      fail($sformatf("%s register %02h %s: read %08h, expected %08h (mask %08h)",
+                     node_name(hop), address, what, value, expected, mask));
+  endtask
+
+  task automatic expect_frame_status(input int command, input int hop, input bit [7:0] address,
+                                     input int expected, input string what);
+    bit [31:0] data_back;
+    int status;
+    bit attention;
+    bit answered;
+    ring_frame(command, hop, address, 32'h0, 0, data_back, status, attention, answered);
+    if (!answered)
+      fail($sformatf("%s: no response from %s", what, node_name(hop)));
+    else if (status != expected)
+      fail($sformatf("%s: %s answered status %0d, expected %0d", what, node_name(hop), status, expected));
+  endtask
+
+  // Group control
+
+  int command_of [GROUPS];
+
+  task automatic command(int group, int value);
+    command_of[group] = value;
+    write_reg(group + 1, REG_CONTROL, 32'(value));
+  endtask
+
+  task automatic clear_counters(int group);
+    write_reg(group + 1, REG_CONTROL, 32'(command_of[group]) | 32'h100);
+  endtask
+
+  task automatic expect_selection(int group, int active, int request, string what);
+    bit [31:0] status;
+    read_reg(group + 1, REG_STATUS, status);
+    if (status[0] != active[0] || int'(status[7:5]) != request)
+      fail($sformatf("group %0d %s: STATUS %08h, expected active copy %0d and request %0d",
+                     group, what, status, active, request));
+  endtask
+
+  // Common steps
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_ring(int count);
+    repeat (count) @(posedge ring_clk);
+  endtask
+
+  task automatic power_up(int initial_ready);
+    ready_mode = initial_ready;
+    wait_ring(4);
+    @(posedge ring_clk);
+    ring_rst_n <= 1;
+    wait_cycles(3);
+    core_reset_request = 0;
+    wait_cycles(10);
+  endtask
+
+  task automatic identify();
+    bit [31:0] id;
+    read_reg(1, REG_ID, id);
+    revision = int'(id[7:0]);
+    if (id[31:8] != 24'h470000 || revision > 2)
+      fail($sformatf("group 0 ID %08h", id));
+    note($sformatf("group revision %0d", revision));
+  endtask
+
+  task automatic traffic(int group, int mode, int gap, int span, int skew, int size = 64);
+    size_mode[group] = mode;
+    fixed_size[group] = size;
+    gap_max[group] = gap;
+    chan_span[group] = span;
+    chan_base[group] = 0;
+    hot_percent[group] = 0;
+    if (skew > 0)
+      pause[2*group+1] += skew;
+    else
+      pause[2*group] += -skew;
+  endtask
+
+  task automatic wait_sent(packet_t packet, int copy);
+    while (packet.sop_cycle[copy] < 0)
+      @(posedge clk);
+  endtask
+
+  task automatic wait_fired(int link);
+    while (!trigger_fired[link])
+      @(posedge clk);
+    trigger_fired[link] = 0;
+  endtask
+
+  task automatic arm_lane_failure(int group, int copy, packet_t packet, int word, logic [7:0] mask);
+    trigger_armed[2*group+copy] = 1;
+    trigger_fired[2*group+copy] = 0;
+    trigger_tag[2*group+copy] = packet.tag;
+    trigger_word[2*group+copy] = word;
+    trigger_mask[2*group+copy] = mask;
+  endtask
+
+  task automatic drain(int quiet_cycles = 400);
+    int quiet;
+    for (int group = 0; group < GROUPS; group++)
+      generate_on[group] = 0;
+    for (int link = 0; link < LINKS; link++)
+      while (pos[link] < schedule[link / 2].size())
+        @(posedge clk);
+    ready_mode = READY_HIGH;
+    stall_left = 0;
+    quiet = 0;
+    while (quiet < quiet_cycles) begin
+      @(posedge clk);
+      quiet = eg_valid != 0 ? 0 : quiet + 1;
+    end
+  endtask
+
+  task automatic check_delivered_counter(int group);
+    expect_reg(group + 1, CNT_DELIVERED, 32'(delivered_packets[group]), 32'hFFFF_FFFF, "(delivered packets)");
+  endtask
+
+  task automatic check_packer_counters();
+    expect_reg(PACKER, CNT_SEGMENTS, 32'(egress_segments), 32'hFFFF_FFFF, "(segments)");
+    for (int group = 0; group < GROUPS; group++)
+      expect_reg(PACKER, CNT_GROUP_WORDS + 8'(group), 32'(group_words[group]), 32'hFFFF_FFFF,
+                 $sformatf("(words of group %0d)", group));
+  endtask
+
+  task automatic finish_run();
+    for (int group = 0; group < GROUPS; group++) begin
+      for (int chan = 0; chan < CHANNELS; chan++)
+        for (int index = next_index[group][chan]; index < channel_list[group][chan].size(); index++)
+          if (channel_list[group][chan][index].delivered == 0)
+            lose(channel_list[group][chan][index]);
+      if (open_packet[group] != null)
+        fail($sformatf("group %0d: packet %0d never ended", group, open_packet[group].serial));
+      note($sformatf("group %0d: %0d packets delivered, %0d with err, %0d lost where allowed, %0d delivered again after err",
+                     group, delivered_packets[group], delivered_err[group], lost[group], redelivered[group]));
+    end
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d checks failed, first: %s", errors, first_error);
+    $finish;
+  endtask
+
+  // Sustained workload: four groups at line rate
+
+  task automatic test_workload();
+    int skews [GROUPS];
+    longint start;
+    real gbps;
+
+    skews = '{100, -200, 300, -50};
+    power_up(READY_HIGH);
+    identify();
+    for (int group = 0; group < GROUPS; group++) begin
+      traffic(group, SIZE_MIX, 0, CHANNELS, skews[group]);
+      generate_on[group] = 1;
+    end
+
+    wait_cycles(800);
+    measuring = 1;
+    start = cycle;
+    wait_cycles(16000);
+    measuring = 0;
+    gbps = real'(measured_bytes) * 8.0 / (real'(cycle - start) * period_ns);
+    $display("FIGURE egress_gbps %0.1f", gbps);
+    if (gbps < 800.0)
+      fail($sformatf("egress throughput %0.1f Gb/s below 800", gbps));
+
+    drain();
+    for (int group = 0; group < GROUPS; group++)
+      check_delivered_counter(group);
+    check_packer_counters();
+  endtask
+
+  // Latency without contention, and register reset values
+
+  task automatic check_reset_values(int group, bit counters = 1);
+    int hop;
+    hop = group + 1;
+    expect_reg(hop, REG_SCRATCH, 32'h0);
+    expect_reg(hop, REG_CONTROL, 32'h0);
+    expect_reg(hop, REG_HOLDOFF, 32'h0);
+    expect_reg(hop, REG_WTR, 32'd300);
+    expect_reg(hop, REG_TICK, 32'd1124);
+    expect_reg(hop, REG_DEGRADE, {16'd1000, 16'd16});
+    expect_reg(hop, REG_MAXLEN, 32'd9728);
+    if (counters) begin
+      expect_reg(hop, REG_STATUS, 32'h0);
+      expect_reg(hop, REG_EVENTS, 32'h0);
+    end
+    expect_reg(hop, REG_ATTN_MASK, 32'h12);
+    if (counters)
+      for (int address = 8'h10; address <= 8'h1C; address++)
+        expect_reg(hop, 8'(address), 32'h0, 32'hFFFF_FFFF, "(counter after reset)");
+  endtask
+
+  task automatic check_scratch(int hop);
+    bit [31:0] patterns [4];
+    patterns = '{32'hA5A5_5A5A, 32'hFFFF_FFFF, 32'h0000_0001, 32'h8000_0000};
+    foreach (patterns[k]) begin
+      write_reg(hop, REG_SCRATCH, patterns[k]);
+      expect_reg(hop, REG_SCRATCH, patterns[k], 32'hFFFF_FFFF, "(scratch)");
+    end
+    write_reg(hop, REG_SCRATCH, 32'h0);
+  endtask
+
+  task automatic test_latency();
+    power_up(READY_HIGH);
+    identify();
+    expect_reg(HEAD, REG_ID, 32'h4800_0000);
+    expect_reg(PACKER, REG_ID, 32'h5000_0000);
+    for (int group = 1; group < GROUPS; group++)
+      expect_reg(group + 1, REG_ID, {24'h470000, 8'(revision)});
+    check_reset_values(2);
+
+    measure_latency = 1;
+    for (int group = 0; group < GROUPS; group++) begin
+      traffic(group, SIZE_MIX, 16, CHANNELS, 40);
+      generate_on[group] = 1;
+    end
+    wait_cycles(6000);
+    drain();
+    measure_latency = 0;
+    $display("FIGURE latency_cycles %0d", max_latency);
+    if (max_latency > 15)
+      fail($sformatf("latency %0d cycles from link pins to egress pins, more than 15", max_latency));
+    if (max_latency == 0)
+      fail("no word was measured for latency");
+    check_delivered_counter(1);
+  endtask
+
+  // Stamp wrap, forced switch with the standby lagging and then leading
+
+  task automatic wait_wrap_sent(int group, int chan);
+    packet_t packet;
+    packet = null;
+    while (packet == null) begin
+      @(posedge clk);
+      foreach (channel_list[group][chan][k])
+        if (channel_list[group][chan][k].stamp == 0 && channel_list[group][chan][k].sop_cycle[WRK] >= 0)
+          packet = channel_list[group][chan][k];
+    end
+  endtask
+
+  task automatic wrap_group(int group, int lag, int lead, int switch_delay);
+    int first_chan;
+    int second_chan;
+    first_chan = 5;
+    second_chan = 6;
+    stamp_next[group][first_chan] = 65536 - 40;
+    stamp_next[group][second_chan] = 65536 - 160;
+    if (!stamp_is_new(0)) begin
+      lossy_chan[group][first_chan] = 1;
+      lossy_chan[group][second_chan] = 1;
+    end
+    traffic(group, SIZE_SHORT, 0, CHANNELS, lag);
+    hot_chan[group] = first_chan;
+    hot_percent[group] = 50;
+    generate_on[group] = 1;
+
+    wait_wrap_sent(group, first_chan);
+    wait_cycles(switch_delay);
+    command(group, CMD_FORCED);
+    wait_cycles(800);
+    expect_selection(group, 1, REQ_FS, "after forced switch");
+    command(group, CMD_CLEAR);
+    wait_cycles(800);
+    expect_selection(group, 0, REQ_NR, "after clear");
+
+    hot_chan[group] = second_chan;
+    pause[2*group] += lag + lead;
+    wait_wrap_sent(group, second_chan);
+    wait_cycles(switch_delay);
+    command(group, CMD_FORCED);
+    wait_cycles(800);
+    command(group, CMD_CLEAR);
+    wait_cycles(800);
+  endtask
+
+  task automatic forced_then_standby_failure(int group);
+    traffic(group, SIZE_MIX, 0, CHANNELS, -100);
+    generate_on[group] = 1;
+    wait_cycles(1500);
+    command(group, CMD_FORCED);
+    wait_cycles(600);
+    expect_selection(group, 1, REQ_FS, "forced switch");
+    lane_up[2*group+1] = 8'hF7;
+    wait_cycles(600);
+    expect_selection(group, 0, REQ_SF_P, "standby lane down under forced switch");
+    expect_reg(group + 1, REG_STATUS, 32'h4, 32'h6, "(signal fail bits)");
+    lane_up[2*group+1] = 8'hFF;
+    wait_cycles(600);
+    expect_selection(group, 1, REQ_FS, "standby lane restored");
+    command(group, CMD_CLEAR);
+    wait_cycles(600);
+    expect_selection(group, 0, REQ_NR, "after clear");
+  endtask
+
+  task automatic test_wrap();
+    power_up(READY_HIGH);
+    identify();
+    fork
+      wrap_group(0, 200, 200, 900);
+      wrap_group(1, 150, 150, 100);
+      forced_then_standby_failure(2);
+      begin
+        traffic(3, SIZE_MIX, 2, CHANNELS, 60);
+        generate_on[3] = 1;
+      end
+    join
+    drain();
+
+    for (int group = 0; group < 2; group++) begin
+      if (stamp_is_new(0))
+        expect_reg(group + 1, CNT_RESYNCS, 32'h0, 32'hFFFF_FFFF, "(resyncs across a wrap)");
+      else
+        expect_reg(group + 1, CNT_RESYNCS, 32'h2, 32'hFFFF_FFFF, "(resyncs at two wraps)");
+      expect_reg(group + 1, CNT_SWITCHES, 32'h4, 32'hFFFF_FFFF, "(switches)");
+    end
+    expect_reg(3, CNT_SWITCHES, 32'h4, 32'hFFFF_FFFF, "(switches)");
+    expect_reg(4, CNT_SWITCHES, 32'h0, 32'hFFFF_FFFF, "(switches)");
+    expect_reg(4, REG_STATUS, 32'h0);
+    expect_reg(3, REG_EVENTS, 32'h1, 32'h1, "(switch done)");
+    write_reg(3, REG_EVENTS, 32'h1);
+    expect_reg(3, REG_EVENTS, 32'h0, 32'h1, "(switch done cleared)");
+    for (int group = 0; group < GROUPS; group++)
+      check_delivered_counter(group);
+  endtask
+
+  // Long packets, lane failure mid-packet, hold-off, continued packet with a bit error
+
+  task automatic jumbo_failure(int group, int skew);
+    packet_t target;
+    write_reg(group + 1, REG_TICK, 32'd99);
+    write_reg(group + 1, REG_WTR, 32'd3);
+    traffic(group, SIZE_FIXED, 0, CHANNELS, skew, MAX_LEN);
+    for (int k = 0; k < 6; k++)
+      target = make_packet(group, int'(random_below(CHANNELS)), MAX_LEN);
+    target = schedule[group][3];
+    arm_lane_failure(group, WRK, target, 150, 8'h7F);
+    generate_on[group] = 1;
+
+    wait_fired(2*group);
+    wait_cycles(1500);
+    expect_selection(group, 1, REQ_SF_W, "working lane down mid-packet");
+    lane_up[2*group] = 8'hFF;
+    wait_cycles(1500);
+    expect_selection(group, 0, REQ_NR, "after wait-to-restore");
+  endtask
+
+  task automatic holdoff_failure(int group);
+    packet_t target;
+    write_reg(group + 1, REG_TICK, 32'd0);
+    write_reg(group + 1, REG_HOLDOFF, 32'd50);
+    write_reg(group + 1, REG_WTR, 32'd300);
+    traffic(group, SIZE_MIX, 0, CHANNELS, -100);
+    generate_on[group] = 1;
+    wait_cycles(1200);
+    generate_on[group] = 0;
+    target = make_packet(group, 17, MAX_LEN);
+    arm_lane_failure(group, WRK, target, 100, 8'hEF);
+    generate_on[group] = 1;
+
+    wait_fired(2*group);
+    wait_cycles(1000);
+    expect_selection(group, 1, REQ_SF_W, "after hold-off");
+    lane_up[2*group] = 8'hFF;
+    wait_cycles(1200);
+    expect_selection(group, 0, REQ_NR, "after wait-to-restore");
+  endtask
+
+  task automatic continued_with_bit_error(int group);
+    packet_t first;
+    packet_t second;
+    write_reg(group + 1, REG_TICK, 32'd99);
+    write_reg(group + 1, REG_WTR, 32'd3);
+    traffic(group, SIZE_FIXED, 0, CHANNELS, -60, 1500);
+    generate_on[group] = 1;
+    wait_cycles(600);
+
+    generate_on[group] = 0;
+    first = make_packet(group, 30, 1500);
+    first.fault[WRK] = FAULT_BIT;
+    first.fault_word[WRK] = 3;
+    arm_lane_failure(group, WRK, first, 20, 8'hFD);
+    generate_on[group] = 1;
+    wait_fired(2*group);
+    wait_cycles(800);
+    lane_up[2*group] = 8'hFF;
+    wait_cycles(1200);
+    expect_selection(group, 0, REQ_NR, "after wait-to-restore");
+
+    generate_on[group] = 0;
+    second = make_packet(group, 31, 1500);
+    second.fault[STB] = FAULT_BIT;
+    second.fault_word[STB] = 3;
+    arm_lane_failure(group, WRK, second, 20, 8'hFD);
+    generate_on[group] = 1;
+    wait_fired(2*group);
+    wait_cycles(800);
+    lane_up[2*group] = 8'hFF;
+    wait_cycles(1200);
+
+    if (first.delivered != 1)
+      fail($sformatf("group %0d: continued packet with a bit error on the failed copy was not delivered with err", group));
+    if (second.delivered != 2)
+      fail($sformatf("group %0d: continued packet with a bit error only in the unused part of the standby was not delivered clean", group));
+  endtask
+
+  task automatic test_long_packets();
+    power_up(READY_HIGH);
+    identify();
+    fork
+      jumbo_failure(0, -480);
+      jumbo_failure(1, 480);
+      holdoff_failure(2);
+      continued_with_bit_error(3);
+    join
+    drain();
+    for (int group = 0; group < 3; group++)
+      expect_reg(group + 1, CNT_SWITCHES, 32'h2, 32'hFFFF_FFFF, "(switches)");
+    expect_reg(4, CNT_SWITCHES, 32'h4, 32'hFFFF_FFFF, "(switches)");
+    for (int group = 0; group < GROUPS; group++) begin
+      expect_reg(group + 1, CNT_LOST, 32'h0, 32'hFFFF_FFFF, "(packets lost)");
+      check_delivered_counter(group);
+    end
+  endtask
+
+  // Corrupted stamps, cut and long packets, CRC errors
+
+  task automatic corrupted_stamp_then_switch(int group);
+    packet_t corrupted;
+    int chan;
+    chan = 9;
+    stamp_next[group][chan] = stamp_case_delivered(2) - 10;
+    traffic(group, SIZE_FIXED, 0, 1, -80, 64);
+    chan_base[group] = chan;
+    for (int k = 0; k < 11; k++)
+      corrupted = make_packet(group, chan, 64);
+    corrupted = make_packet(group, chan, 64);
+    corrupted.fault[WRK] = FAULT_STAMP;
+    corrupted.fault_stamp[WRK] = stamp_case_stamp(2);
+    generate_on[group] = 1;
+
+    wait_sent(corrupted, WRK);
+    wait_cycles(60);
+    command(group, CMD_FORCED);
+    wait_cycles(600);
+    expect_reg(group + 1, REG_SWITCH_GAP, 32'h1, 32'h3_FFFF, "(gap at a hitless switch)");
+    command(group, CMD_CLEAR);
+    wait_cycles(600);
+    if (corrupted.delivered != 1)
+      fail($sformatf("group %0d: packet with corrupted stamp and CRC32 error not delivered once with err", group));
+  endtask
+
+  task automatic corrupted_stamp_then_degrade(int group);
+    packet_t packet;
+    int chan;
+    chan = 12;
+    stamp_next[group][chan] = stamp_case_delivered(3) - 10;
+    write_reg(group + 1, REG_TICK, 32'd99);
+    write_reg(group + 1, REG_DEGRADE, {16'd50, 16'd3});
+    write_reg(group + 1, REG_WTR, 32'd10);
+    traffic(group, SIZE_FIXED, 0, 1, -40, 128);
+    chan_base[group] = chan;
+    for (int k = 0; k < 11; k++)
+      packet = make_packet(group, chan, 128);
+    packet = make_packet(group, chan, 128);
+    packet.fault[WRK] = FAULT_STAMP;
+    packet.fault_stamp[WRK] = stamp_case_stamp(3);
+    for (int k = 0; k < 16; k++) begin
+      packet = make_packet(group, chan, k % 4 == 3 ? 1024 : 128);
+      if (k % 4 == 3) begin
+        packet.fault[WRK] = FAULT_CRC24;
+        packet.fault_word[WRK] = 1;
+        packet.intact_err = ERR_FREE;
+      end
+    end
+    generate_on[group] = 1;
+
+    wait_sent(packet, WRK);
+    wait_cycles(400);
+    expect_reg(group + 1, REG_STATUS, 32'h1, 32'h1, "(active copy after degrade)");
+    wait_cycles(8000);
+    expect_selection(group, 0, REQ_NR, "after degrade window and wait-to-restore");
+    expect_reg(group + 1, CNT_RESYNCS, 32'h0, 32'hFFFF_FFFF, "(resyncs after a corrupted stamp)");
+  endtask
+
+  task automatic cut_and_long_packets(int group);
+    packet_t cut;
+    packet_t longest;
+    packet_t too_long;
+    packet_t runt;
+    packet_t glitched;
+    packet_t packet;
+
+    write_reg(group + 1, REG_MAXLEN, 32'd2048);
+    write_reg(group + 1, REG_TICK, 32'd0);
+    write_reg(group + 1, REG_HOLDOFF, 32'd100);
+    traffic(group, SIZE_SHORT, 2, 8, 30);
+    for (int k = 0; k < 4; k++)
+      packet = make_packet(group, k, 128, 2);
+    cut = make_packet(group, 1, 1024, 2);
+    cut.fault[WRK] = FAULT_CUT;
+    cut.fault_word[WRK] = 5;
+    packet = make_packet(group, 2, 256, 0);
+    for (int k = 0; k < 3; k++)
+      packet = make_packet(group, k, 96, 2);
+    longest = make_packet(group, 3, 2048, 2);
+    too_long = make_packet(group, 4, 2200, 2);
+    too_long.intact_err = ERR_ALWAYS;
+    packet = make_packet(group, 4, 2080, 2);
+    packet.intact_err = ERR_ALWAYS;
+    packet = make_packet(group, 4, 64, 2);
+    runt = make_packet(group, 5, 32, 2);
+    runt.intact_err = ERR_ALWAYS;
+    packet = make_stray(group, 2);
+    packet = make_packet(group, 5, 64, 2);
+    packet = make_stray(group, 1);
+    packet = make_packet(group, 6, 64, 0);
+    glitched = make_packet(group, 6, 1024, 2);
+    arm_lane_failure(group, WRK, glitched, 10, 8'hFB);
+    for (int k = 0; k < 3; k++)
+      packet = make_packet(group, 7, 128, 2);
+    generate_on[group] = 1;
+
+    wait_fired(2*group);
+    loss_window[group] = 1;
+    wait_cycles(3);
+    lane_up[2*group] = 8'hFF;
+    wait_cycles(2);
+    loss_window[group] = 0;
+    wait_cycles(1500);
+
+    if (cut.delivered != 1)
+      fail($sformatf("group %0d: cut packet not delivered with err", group));
+    if (longest.delivered != 2)
+      fail($sformatf("group %0d: packet of exactly the largest length not delivered clean", group));
+    if (too_long.delivered != 1)
+      fail($sformatf("group %0d: packet over the largest length not delivered with err", group));
+    if (glitched.delivered != 1)
+      fail($sformatf("group %0d: packet cut by a lane glitch not delivered with err", group));
+    expect_selection(group, 0, REQ_NR, "after a glitch shorter than hold-off");
+    expect_reg(group + 1, CNT_WRK_TRUNCATED, 32'd5, 32'hFFFF_FFFF, "(working truncated)");
+    expect_reg(group + 1, CNT_STB_TRUNCATED, 32'd3, 32'hFFFF_FFFF, "(standby truncated)");
+    expect_reg(group + 1, CNT_SWITCHES, 32'd0, 32'hFFFF_FFFF, "(switches)");
+  endtask
+
+  task automatic crc_errors(int group);
+    packet_t flagged;
+    packet_t packet;
+    traffic(group, SIZE_SHORT, 1, 16, -20);
+    chan_base[group] = 16;
+    for (int k = 0; k < 5; k++)
+      packet = make_packet(group, 16 + k, 96, 1);
+    flagged = make_packet(group, 20, 256, 1);
+    flagged.fault[WRK] = FAULT_FLAG24;
+    flagged.fault_word[WRK] = 2;
+    flagged.intact_err = ERR_ALWAYS;
+    packet = make_packet(group, 21, 256, 1);
+    packet.fault[WRK] = FAULT_CRC24;
+    packet.fault_word[WRK] = 3;
+    packet = make_packet(group, 22, 256, 1);
+    packet.fault[WRK] = FAULT_BIT;
+    packet.fault_word[WRK] = 4;
+    packet = make_packet(group, 23, 256, 1);
+    packet.fault[STB] = FAULT_CRC24;
+    packet.fault_word[STB] = 2;
+    packet = make_packet(group, 24, 256, 1);
+    packet.fault[STB] = FAULT_BIT;
+    packet.fault_word[STB] = 5;
+    packet = make_packet(group, 25, MAX_LEN, 1);
+    packet = make_packet(group, 26, MAX_LEN + 32, 1);
+    packet.intact_err = ERR_ALWAYS;
+    for (int k = 0; k < 5; k++)
+      packet = make_packet(group, 16 + k, 96, 1);
+    generate_on[group] = 1;
+    wait_cycles(3000);
+
+    if (flagged.delivered != 1)
+      fail($sformatf("group %0d: packet with a CRC24 error on one word not delivered with err", group));
+    expect_reg(group + 1, CNT_WRK_CRC24, 32'd2, 32'hFFFF_FFFF, "(working CRC24 words)");
+    expect_reg(group + 1, CNT_STB_CRC24, 32'd1, 32'hFFFF_FFFF, "(standby CRC24 words)");
+    expect_reg(group + 1, CNT_WRK_CRC32, 32'd2, 32'hFFFF_FFFF, "(working CRC32 packets)");
+    expect_reg(group + 1, CNT_STB_CRC32, 32'd2, 32'hFFFF_FFFF, "(standby CRC32 packets)");
+    expect_reg(group + 1, CNT_WRK_TRUNCATED, 32'd1, 32'hFFFF_FFFF, "(working truncated)");
+    expect_reg(group + 1, CNT_STB_TRUNCATED, 32'd1, 32'hFFFF_FFFF, "(standby truncated)");
+  endtask
+
+  task automatic test_errors();
+    power_up(READY_HIGH);
+    identify();
+    fork
+      corrupted_stamp_then_switch(0);
+      corrupted_stamp_then_degrade(1);
+      cut_and_long_packets(2);
+      crc_errors(3);
+    join
+    drain();
+    for (int group = 0; group < GROUPS; group++)
+      check_delivered_counter(group);
+  endtask
+
+  // Hold-off against the free standby buffer, and switching priorities
+
+  task automatic holdoff_limit(int group, int holdoff, bit beyond);
+    write_reg(group + 1, REG_TICK, 32'd0);
+    write_reg(group + 1, REG_HOLDOFF, 32'(holdoff));
+    write_reg(group + 1, REG_WTR, 32'd100);
+    traffic(group, SIZE_SHORT, 0, CHANNELS, -100);
+    generate_on[group] = 1;
+    wait_cycles(1500);
+
+    if (beyond) begin
+      mark_pending_may_lose(group);
+      loss_window[group] = 1;
+    end
+    lane_up[2*group] = 8'hBF;
+    wait_cycles(holdoff + 300);
+    loss_window[group] = 0;
+    wait_cycles(500);
+    expect_selection(group, 1, REQ_SF_W, "after hold-off");
+    lane_up[2*group] = 8'hFF;
+    wait_cycles(1200);
+    expect_selection(group, 0, REQ_NR, "after wait-to-restore");
+  endtask
+
+  task automatic manual_and_restore(int group);
+    write_reg(group + 1, REG_TICK, 32'd0);
+    write_reg(group + 1, REG_WTR, 32'd200);
+    traffic(group, SIZE_MIX, 1, CHANNELS, 80);
+    generate_on[group] = 1;
+    wait_cycles(1000);
+
+    command(group, CMD_MANUAL);
+    wait_cycles(600);
+    expect_selection(group, 1, REQ_MS, "manual switch");
+    lane_up[2*group] = 8'hFE;
+    wait_cycles(400);
+    expect_selection(group, 1, REQ_SF_W, "working lane down under manual switch");
+    expect_reg(group + 1, REG_STATUS, 32'h2, 32'h6, "(signal fail bits)");
+    lane_up[2*group] = 8'hFF;
+    wait_cycles(100);
+    expect_selection(group, 1, REQ_MS, "working restored under manual switch");
+    command(group, CMD_CLEAR);
+    wait_cycles(600);
+    expect_selection(group, 0, REQ_NR, "after clear");
+
+    lane_up[2*group] = 8'hDF;
+    wait_cycles(400);
+    expect_selection(group, 1, REQ_SF_W, "working lane down");
+    lane_up[2*group] = 8'hFF;
+    wait_cycles(50);
+    expect_selection(group, 1, REQ_WTR, "wait-to-restore");
+    expect_reg(group + 1, REG_STATUS, 32'h200, 32'h200, "(wait-to-restore running)");
+    wait_cycles(500);
+    expect_selection(group, 0, REQ_NR, "after wait-to-restore");
+    expect_reg(group + 1, CNT_SWITCHES, 32'd4, 32'hFFFF_FFFF, "(switches)");
+  endtask
+
+  task automatic lockout_and_double_failure(int group);
+    write_reg(group + 1, REG_TICK, 32'd0);
+    write_reg(group + 1, REG_WTR, 32'd50);
+    traffic(group, SIZE_MIX, 1, CHANNELS, -60);
+    generate_on[group] = 1;
+    wait_cycles(1000);
+
+    command(group, CMD_LOCKOUT);
+    wait_cycles(300);
+    expect_selection(group, 0, REQ_LO, "lockout");
+    lane_up[2*group+1] = 8'h7F;
+    wait_cycles(300);
+    expect_selection(group, 0, REQ_LO, "standby lane down under lockout");
+    lane_up[2*group+1] = 8'hFF;
+    command(group, CMD_CLEAR);
+    wait_cycles(300);
+    expect_selection(group, 0, REQ_NR, "after clear");
+
+    command(group, CMD_FORCED);
+    wait_cycles(300);
+    lane_up[2*group] = 8'hFB;
+    wait_cycles(300);
+    expect_selection(group, 1, REQ_FS, "working lane down under forced switch");
+    lane_up[2*group] = 8'hFF;
+    command(group, CMD_CLEAR);
+    wait_cycles(600);
+    expect_selection(group, 0, REQ_NR, "after clear");
+
+    mark_pending_may_lose(group);
+    loss_window[group] = 1;
+    lane_up[2*group] = 8'hFE;
+    lane_up[2*group+1] = 8'hFE;
+    wait_cycles(300);
+    expect_selection(group, 0, REQ_SF_P, "both copies failed");
+    expect_reg(group + 1, REG_STATUS, 32'h6, 32'h6, "(signal fail bits)");
+    lane_up[2*group] = 8'hFF;
+    lane_up[2*group+1] = 8'hFF;
+    wait_cycles(50);
+    loss_window[group] = 0;
+    wait_cycles(400);
+    expect_selection(group, 0, REQ_NR, "both copies restored");
+  endtask
+
+  task automatic test_holdoff();
+    bit [31:0] value;
+    power_up(READY_HIGH);
+    identify();
+    fork
+      holdoff_limit(0, 340, 0);
+      holdoff_limit(1, 480, 1);
+      manual_and_restore(2);
+      lockout_and_double_failure(3);
+    join
+    drain();
+
+    expect_reg(1, CNT_LOST, 32'h0, 32'hFFFF_FFFF, "(packets lost, hold-off inside)");
+    expect_reg(1, REG_EVENTS, 32'h0, 32'h12, "(loss and stamp gap, hold-off inside)");
+    if (lost[1] == 0)
+      fail("group 1: hold-off beyond the free standby buffer lost no packet");
+    read_reg(2, CNT_LOST, value);
+    if (value < 32'(lost[1]) || value > 32'(lost[1] + delivered_short[1]))
+      fail($sformatf("group 1: %0d packets counted lost, %0d missing at the egress and %0d cut short",
+                     value, lost[1], delivered_short[1]));
+    expect_reg(2, REG_EVENTS, 32'h2, 32'h2, "(packets lost, hold-off beyond)");
+    if (revision >= 2) begin
+      expect_reg(2, REG_STATUS, 32'h1_0000, 32'h1_0000, "(stamp gap flag)");
+      expect_reg(2, REG_EVENTS, 32'h10, 32'h10, "(stamp gap event)");
+    end else begin
+      expect_reg(2, REG_STATUS, 32'h0, 32'h1_0000, "(reserved stamp gap flag)");
+      expect_reg(2, REG_EVENTS, 32'h0, 32'h10, "(reserved stamp gap event)");
+    end
+    read_reg(2, REG_EVENTS, value);
+    write_reg(2, REG_EVENTS, value);
+    expect_reg(2, REG_EVENTS, 32'h0, 32'h1F, "(events cleared)");
+    for (int group = 0; group < GROUPS; group++)
+      check_delivered_counter(group);
+  endtask
+
+  // Long egress stalls
+
+  task automatic stall(int cycles);
+    for (int group = 0; group < GROUPS; group++) begin
+      mark_pending_may_lose(group);
+      loss_window[group] = 1;
+    end
+    stall_left = cycles;
+    wait_cycles(cycles);
+  endtask
+
+  task automatic end_loss_window(int cycles);
+    wait_cycles(cycles);
+    for (int group = 0; group < GROUPS; group++)
+      loss_window[group] = 0;
+  endtask
+
+  task automatic test_stall();
+    power_up(READY_HIGH);
+    identify();
+    for (int group = 0; group < GROUPS; group++) begin
+      write_reg(group + 1, REG_TICK, 32'd0);
+      write_reg(group + 1, REG_WTR, 32'd100);
+    end
+    traffic(0, SIZE_SHORT, 2, CHANNELS, 200);
+    traffic(1, SIZE_MIX, 8, CHANNELS, 200);
+    traffic(2, SIZE_MIX, 8, CHANNELS, -100);
+    traffic(3, SIZE_SHORT, 2, CHANNELS, 450);
+    for (int group = 0; group < GROUPS; group++)
+      generate_on[group] = 1;
+    wait_cycles(1500);
+
+    stall(700);
+    end_loss_window(2500);
+    wait_cycles(500);
+
+    stall(2250);
+    command(3, CMD_FORCED);
+    wait_cycles(300);
+    lane_up[0] = 8'hEF;
+    command(2, CMD_FORCED);
+    end_loss_window(2500);
+    expect_selection(0, 1, REQ_SF_W, "working lane down after the stall");
+    expect_selection(3, 1, REQ_FS, "forced switch after the stall");
+    lane_up[0] = 8'hFF;
+    command(2, CMD_CLEAR);
+    command(3, CMD_CLEAR);
+    wait_cycles(1500);
+    drain();
+
+    if (lost[1] == 0)
+      fail("group 1: no packet was dropped during the egress stalls");
+    expect_reg(2, CNT_LOST, 32'(lost[1]), 32'hFFFF_FFFF, "(whole packets dropped in the stalls)");
+    expect_reg(2, CNT_WRK_TRUNCATED, 32'(delivered_short[1]), 32'hFFFF_FFFF, "(packets truncated in the stalls)");
+    for (int group = 0; group < GROUPS; group++)
+      check_delivered_counter(group);
+  endtask
+
+  // Ring frames, attention, registers, sinks that hold ready
+
+  task automatic test_ring();
+    bit [31:0] value;
+    int status;
+    bit attention;
+    bit answered;
+
+    power_up(READY_AFTER_VALID);
+    identify();
+    for (int group = 0; group < GROUPS; group++) begin
+      traffic(group, SIZE_MIX, 60, CHANNELS, group % 2 == 0 ? 50 : -50);
+      generate_on[group] = 1;
+    end
+
+    expect_reg(HEAD, REG_ID, 32'h4800_0000);
+    expect_reg(PACKER, REG_ID, 32'h5000_0000);
+    check_scratch(HEAD);
+    check_scratch(PACKER);
+    for (int group = 0; group < GROUPS; group++)
+      check_scratch(group + 1);
+    for (int group = 0; group < GROUPS; group++)
+      check_reset_values(group);
+
+    write_reg(2, REG_HOLDOFF, 32'h0000_ABCD);
+    expect_reg(2, REG_HOLDOFF, 32'h0000_ABCD);
+    write_reg(2, REG_WTR, 32'h0000_1234);
+    expect_reg(2, REG_WTR, 32'h0000_1234);
+    write_reg(2, REG_TICK, 32'h0000_0FED);
+    expect_reg(2, REG_TICK, 32'h0000_0FED);
+    write_reg(2, REG_DEGRADE, 32'h1357_2468);
+    expect_reg(2, REG_DEGRADE, 32'h1357_2468);
+    write_reg(2, REG_MAXLEN, 32'd9000);
+    expect_reg(2, REG_MAXLEN, 32'd9000);
+    write_reg(2, REG_MAXLEN, 32'd9728);
+    write_reg(2, REG_ATTN_MASK, 32'h0000_001F);
+    expect_reg(2, REG_ATTN_MASK, 32'h0000_001F);
+    write_reg(2, REG_ATTN_MASK, 32'h0000_0012);
+    write_reg(2, REG_WTR, 32'd300);
+    write_reg(2, REG_TICK, 32'd1124);
+
+    expect_frame_status(0, 1, 8'h0C, ST_NO_ADDRESS, "read of an unused group address");
+    expect_frame_status(1, 2, 8'h1D, ST_NO_ADDRESS, "write of an unused group address");
+    expect_frame_status(0, 4, 8'hFF, ST_NO_ADDRESS, "read of an unused group address");
+    expect_frame_status(0, PACKER, 8'h03, ST_NO_ADDRESS, "read of an unused packer address");
+    expect_frame_status(0, PACKER, 8'h16, ST_NO_ADDRESS, "read of an unused packer address");
+    expect_frame_status(0, HEAD, 8'h04, ST_NO_ADDRESS, "read of an unused head address");
+    expect_frame_status(3, 3, REG_ID, ST_BAD_COMMAND, "reserved command");
+
+    write_reg(3, REG_SCRATCH, 32'h1234_5678);
+    ring_frame(1, 3, REG_SCRATCH, 32'hDEAD_BEEF, 1, value, status, attention, answered);
+    if (!answered || status != ST_PARITY)
+      fail($sformatf("write with bad parity: answered %0d status %0d, expected status 5", answered, status));
+    expect_reg(3, REG_SCRATCH, 32'h1234_5678, 32'hFFFF_FFFF, "(after a write with bad parity)");
+
+    ready_mode = READY_RANDOM;
+    ready_percent = 50;
+    for (int group = 0; group < GROUPS; group++)
+      write_reg(group + 1, REG_ATTN_MASK, group % 2 == 0 ? 32'h13 : 32'h12);
+    ring_frame(2, HEAD, 8'h00, 32'h0, 0, value, status, attention, answered);
+    if (!answered || status != ST_OK || value != 32'h0 || attention)
+      fail($sformatf("attention summary with none pending: answered %0d status %0d data %08h attention %0d",
+                     answered, status, value, attention));
+    command(0, CMD_FORCED);
+    command(2, CMD_FORCED);
+    wait_cycles(400);
+    ring_frame(0, 2, REG_ID, 32'h0, 0, value, status, attention, answered);
+    if (!attention)
+      fail("attention bit clear in a frame header while groups 0 and 2 have events pending");
+    ring_frame(2, HEAD, 8'h00, 32'h0, 0, value, status, attention, answered);
+    if (!answered || status != ST_OK || value != 32'h0000_000A || !attention)
+      fail($sformatf("attention summary: answered %0d status %0d data %08h attention %0d, expected data 0000000a",
+                     answered, status, value, attention));
+    expect_selection(0, 1, REQ_FS, "forced switch");
+    command(0, CMD_CLEAR);
+    command(2, CMD_CLEAR);
+    wait_cycles(400);
+    write_reg(1, REG_EVENTS, 32'h1);
+    write_reg(3, REG_EVENTS, 32'h1);
+    ring_frame(2, HEAD, 8'h00, 32'h0, 0, value, status, attention, answered);
+    if (!answered || status != ST_OK || value != 32'h0 || attention)
+      fail($sformatf("attention summary after clearing events: answered %0d status %0d data %08h attention %0d",
+                     answered, status, value, attention));
+
+    lane_up[7] = 8'hA5;
+    wait_cycles(200);
+    expect_reg(HEAD, REG_LANE_STB, 32'hA5FF_FFFF);
+    expect_reg(HEAD, REG_LANE_WRK, 32'hFFFF_FFFF);
+    expect_selection(3, 0, REQ_SF_P, "standby lanes down");
+    lane_up[7] = 8'hFF;
+    lane_up[2] = 8'h3C;
+    wait_cycles(200);
+    expect_reg(HEAD, REG_LANE_WRK, 32'hFFFF_3CFF);
+    lane_up[2] = 8'hFF;
+
+    drain();
+    expect_reg(PACKER, CNT_STALLS, 32'(stall_cycles), 32'hFFFF_FFFF, "(stall cycles)");
+    check_packer_counters();
+    write_reg(PACKER, REG_CONTROL, 32'h100);
+    expect_reg(PACKER, CNT_SEGMENTS, 32'h0, 32'hFFFF_FFFF, "(segments after clear)");
+    expect_reg(PACKER, CNT_STALLS, 32'h0, 32'hFFFF_FFFF, "(stalls after clear)");
+    for (int group = 0; group < GROUPS; group++)
+      check_delivered_counter(group);
+    clear_counters(0);
+    expect_reg(1, CNT_DELIVERED, 32'h0, 32'hFFFF_FFFF, "(delivered after clear)");
+    expect_reg(1, CNT_SWITCHES, 32'h0, 32'hFFFF_FFFF, "(switches after clear)");
+    expect_reg(1, REG_CONTROL, 32'h0);
+  endtask
+
+  // Resets alone, in mid-traffic
+
+  // Traffic stops during the reset and restarts with a SOP in the first cycle out of reset
+  task automatic core_reset(int low_cycles);
+    core_reset_request = 1;
+    for (int group = 0; group < GROUPS; group++) begin
+      mark_pending_may_lose(group);
+      generate_on[group] = 0;
+    end
+    wait_cycles(5);
+    for (int group = 0; group < GROUPS; group++) begin
+      open_packet[group] = null;
+      delivered_packets[group] = 0;
+      group_words[group] = 0;
+    end
+    egress_segments = 0;
+    wait_cycles(low_cycles - 5);
+    for (int link = 0; link < LINKS; link++)
+      while (pos[link] < schedule[link / 2].size())
+        @(posedge clk);
+    resume_at_release = '1;
+    core_reset_request = 0;
+    @(posedge clk);
+    @(posedge clk);
+  endtask
+
+  task automatic test_resets();
+    bit [31:0] value;
+    int status;
+    bit attention;
+    bit answered;
+    int answers_ok;
+    int answers_reset;
+
+    power_up(READY_LOW);
+    wait_cycles(200);
+    ready_mode = READY_HIGH;
+    identify();
+    for (int group = 0; group < GROUPS; group++) begin
+      traffic(group, SIZE_MIX, 4, CHANNELS, 100);
+      generate_on[group] = 1;
+    end
+    write_reg(2, REG_SCRATCH, 32'h5555_AAAA);
+    wait_cycles(1000);
+
+    // Ring reset with a frame in flight
+    fork
+      begin
+        bit [7:0] frame [14];
+        bit [7:0] response [14];
+        frame = '{8'hA2, REG_SCRATCH, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00,
+                  8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'hA3};
+        ring.transact(frame, 14, response, answered);
+      end
+      begin
+        wait_ring(8);
+        ring.abort = 1;
+        ring_rst_n <= 0;
+        wait_ring(2);
+        ring.send_raw(8'hC5);
+        ring.send_raw(8'h00);
+        for (int k = 0; k < 4; k++) begin
+          @(posedge ring_clk);
+          if (ring_out != 8'h00)
+            fail($sformatf("ring_out %02h during ring reset", ring_out));
+        end
+        ring_rst_n <= 1;
+        ring.abort = 0;
+      end
+    join
+
+    // The ring master keeps idle for two cycles after the rise, so the header reaches ring_in in the third
+    wait_ring(1);
+    ring_frame(0, 2, REG_SCRATCH, 32'h0, 0, value, status, attention, answered);
+    if (!answered || status != ST_OK || value != 32'h5555_AAAA)
+      fail($sformatf("first frame after ring reset: answered %0d status %0d data %08h", answered, status, value));
+    expect_reg(2, REG_SCRATCH, 32'h5555_AAAA, 32'hFFFF_FFFF, "(core register after ring reset)");
+    wait_cycles(500);
+
+    // Core reset with a full egress register
+    ready_mode = READY_LOW;
+    wait_cycles(100);
+    if (eg_valid == 0)
+      fail("egress register empty before the core reset under eg_ready low");
+    fork
+      core_reset(700);
+      begin
+        wait_cycles(40);
+        expect_frame_status(0, 2, REG_ID, ST_IN_RESET, "read of a group in core reset");
+        expect_frame_status(1, PACKER, REG_SCRATCH, ST_IN_RESET, "write of the packer in core reset");
+      end
+    join
+    wait_cycles(6);
+    ready_mode = READY_HIGH;
+
+    // Frames around the end of core reset
+    answers_ok = 0;
+    answers_reset = 0;
+    fork
+      core_reset(300);
+      begin
+        wait_cycles(100);
+        for (int k = 0; k < 3; k++) begin
+          ring_frame(0, 1, REG_SCRATCH, 32'h0, 0, value, status, attention, answered);
+          if (!answered)
+            fail("frame near the end of core reset: no response");
+          else if (status == ST_OK && value == 32'h0)
+            answers_ok++;
+          else if (status == ST_IN_RESET)
+            answers_reset++;
+          else
+            fail($sformatf("frame near the end of core reset: status %0d data %08h", status, value));
+        end
+      end
+    join
+    if (answers_ok == 0)
+      note("no frame was served in the cycles after core reset");
+    expect_reg(2, REG_SCRATCH, 32'h0, 32'hFFFF_FFFF, "(after core reset)");
+    check_reset_values(3, 0);
+    wait_cycles(1500);
+    drain();
+    check_delivered_counter(1);
+  endtask
+
+  // Random switching, lane failures and short stalls
+
+  int skew_of [GROUPS];
+
+  task automatic random_group(int group);
+    int skew;
+    skew = int'(random_below(501)) - 250;
+    skew_of[group] = skew;
+    traffic(group, SIZE_MIX, 1 + int'(random_below(6)), 1 + int'(random_below(CHANNELS)), skew);
+    generate_on[group] = 1;
+
+    repeat (5) begin
+      wait_cycles(400 + int'(random_below(1200)));
+      case (random_below(5))
+        0: begin
+          command(group, CMD_FORCED);
+          wait_cycles(300 + int'(random_below(900)));
+          command(group, CMD_CLEAR);
+        end
+        1: begin
+          command(group, CMD_MANUAL);
+          wait_cycles(300 + int'(random_below(900)));
+          command(group, CMD_CLEAR);
+        end
+        2: begin
+          lane_up[2*group] = ~(8'h1 << random_below(8));
+          wait_cycles(200 + int'(random_below(1200)));
+          lane_up[2*group] = 8'hFF;
+        end
+        3: begin
+          lane_up[2*group+1] = ~(8'h1 << random_below(8));
+          wait_cycles(200 + int'(random_below(1200)));
+          lane_up[2*group+1] = 8'hFF;
+        end
+        default: begin
+          int change;
+          change = int'(random_below(120));
+          if (skew_of[group] + change <= 300) begin
+            pause[2*group+1] += change;
+            skew_of[group] += change;
+          end else begin
+            pause[2*group] += change;
+            skew_of[group] -= change;
+          end
+        end
+      endcase
+    end
+    wait_cycles(600);
+  endtask
+
+  task automatic random_faults();
+    packet_t packet;
+    repeat (40) begin
+      int group;
+      wait_cycles(150 + int'(random_below(300)));
+      group = int'(random_below(GROUPS));
+      if (schedule[group].size() > lead_pos(group) + 1) begin
+        packet = schedule[group][schedule[group].size() - 1];
+        if (packet.words >= 3 && packet.sop_cycle[WRK] < 0 && packet.sop_cycle[STB] < 0) begin
+          packet.fault[random_below(2)] = random_below(2) == 0 ? FAULT_BIT : FAULT_CRC24;
+          packet.intact_err = ERR_FREE;
+          packet.fault_word[WRK] = int'(random_below(packet.words - 1));
+          packet.fault_word[STB] = packet.fault_word[WRK];
+        end
+      end
+    end
+  endtask
+
+  task automatic test_random();
+    power_up(READY_HIGH);
+    identify();
+    for (int group = 0; group < GROUPS; group++) begin
+      write_reg(group + 1, REG_TICK, 32'd9);
+      write_reg(group + 1, REG_WTR, 32'd10);
+      write_reg(group + 1, REG_DEGRADE, {16'd1000, 16'hFFFF});
+    end
+    fork
+      random_group(0);
+      random_group(1);
+      random_group(2);
+      random_group(3);
+      random_faults();
+      repeat (8) begin
+        wait_cycles(800 + int'(random_below(800)));
+        stall_left = 10 + int'(random_below(40));
+      end
+    join
+    drain();
+    for (int group = 0; group < GROUPS; group++) begin
+      expect_selection(group, 0, REQ_NR, "at the end");
+      check_delivered_counter(group);
+    end
+  endtask
+
+  // Run selection
+
+  initial begin
+    init_crc_table();
+    $readmemh("tests/cases/packet_sizes.hex", size_table);
+    $readmemh("tests/cases/stamp_cases.hex", stamp_cases);
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101 + 1);
+    for (int group = 0; group < GROUPS; group++) begin
+      generate_on[group] = 0;
+      size_mode[group] = SIZE_MIX;
+      fixed_size[group] = 64;
+      gap_max[group] = 0;
+      chan_span[group] = CHANNELS;
+      chan_base[group] = 0;
+      hot_chan[group] = 0;
+      hot_percent[group] = 0;
+      loss_window[group] = 0;
+      open_packet[group] = null;
+      open_offset[group] = 0;
+      open_mismatch[group] = 0;
+      low_half_cycle[group] = -1;
+      delivered_packets[group] = 0;
+      delivered_err[group] = 0;
+      delivered_short[group] = 0;
+      redelivered[group] = 0;
+      lost[group] = 0;
+      group_words[group] = 0;
+      cached_tag[group] = 0;
+      cached_index[group] = -1;
+      command_of[group] = 0;
+      for (int chan = 0; chan < CHANNELS; chan++) begin
+        stamp_next[group][chan] = random_below(40000);
+        next_index[group][chan] = 0;
+        lossy_chan[group][chan] = 0;
+      end
+    end
+    for (int link = 0; link < LINKS; link++) begin
+      pos[link] = 0;
+      word_index[link] = 0;
+      gap_left[link] = 0;
+      gap_loaded[link] = 0;
+      pause[link] = 0;
+      lane_up[link] = 8'hFF;
+      trigger_armed[link] = 0;
+      trigger_fired[link] = 0;
+    end
+
+    case (test_name)
+      "workload": begin watchdog_cycles = 40000; test_workload(); end
+      "latency": begin watchdog_cycles = 40000; test_latency(); end
+      "wrap": begin watchdog_cycles = 40000; test_wrap(); end
+      "long_packets": begin watchdog_cycles = 40000; test_long_packets(); end
+      "errors": begin watchdog_cycles = 40000; test_errors(); end
+      "holdoff": begin watchdog_cycles = 40000; test_holdoff(); end
+      "stall": begin watchdog_cycles = 40000; test_stall(); end
+      "ring": begin watchdog_cycles = 80000; test_ring(); end
+      "resets": begin watchdog_cycles = 40000; test_resets(); end
+      "random": begin watchdog_cycles = 40000; test_random(); end
+      default: fail($sformatf("unknown run %s", test_name));
+    endcase
+    finish_run();
+  end
