@@ -1,0 +1,155 @@
+# ENPING-HPS build
+
+THREADS ?= 4
+VARIANT ?= base
+BLOCKS := enping_group enping_packer enping_top
+PARTITIONS := enping_group enping_packer
+
+export FLOW_HOME ?= /opt/orfs/flow
+export TMPDIR := /tmp
+
+OPENROAD := openroad -no_init -exit -threads $(THREADS)
+YOSYS := yosys -q
+SIGNOFF := signoff run -j $(THREADS)
+PYTHON_ODB := openroad -python -no_init -exit -threads $(THREADS)
+
+.PHONY: all ci bench model signoff clean-% FORCE
+.DELETE_ON_ERROR:
+
+all: $(foreach block,$(PARTITIONS),place-$(block)) synth-enping_top
+
+# Content stamps
+# A stamp holds the hash of its inputs and of the stage's settings, and is rewritten only when that hash changes, so a stage reruns when what it reads has changed, not when a file was merely touched.
+define write_stamp
+	@mkdir -p $(dir $@)
+	@hash=$$( { echo "$(STAMP_SETTINGS)"; cat $(filter-out FORCE,$^); } | sha256sum | cut -d' ' -f1); \
+	if [ ! -f $@ ] || [ "$$(cat $@)" != "$$hash" ]; then echo $$hash > $@; fi
+endef
+
+STAMP_SETTINGS = $(VARIANT)
+
+# Stage runner: log, time and stop with the tail of the log on failure
+# $(1) block, $(2) stage name, $(3) command
+define run_stage
+	@mkdir -p build/$(1)/logs
+	@echo "[$(1)] $(2)"
+	@start=$$(date +%s); \
+	if BLOCK=$(1) VARIANT=$(VARIANT) $(3) > build/$(1)/logs/$(2).log 2>&1; then \
+	  echo "$(2) $$(( $$(date +%s) - start )) s" >> build/$(1)/logs/times.txt; \
+	else \
+	  grep -v '^  \|STA-1212' build/$(1)/logs/$(2).log | tail -25; echo "[$(1)] $(2) failed"; exit 1; \
+	fi
+endef
+
+# Unpacked kit Liberty
+KIT_LIBS := $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_[SFT][SFT]_nldm_*.lib.gz)
+
+build/platform/lib.stamp: $(KIT_LIBS)
+	@mkdir -p build/platform/lib
+	@for lib in $(KIT_LIBS); do gunzip -c $$lib > build/platform/lib/$$(basename $$lib .gz); done
+	@touch $@
+
+FLOW_COMMON := flow/lib/platform.tcl flow/lib/common.tcl
+
+# Stages of one block
+define block_rules
+RTL_$(1) := $$(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))')
+
+build/$(1)/stamps/synth: designs/$(1).json $$(RTL_$(1)) flow/lib/synth.tcl flow/lib/platform.tcl flow/$(1)/setup.tcl build/platform/lib.stamp FORCE
+	$$(write_stamp)
+build/$(1)/1_synth.v: build/$(1)/stamps/synth
+	$$(call run_stage,$(1),synth,$(YOSYS) -l build/$(1)/logs/synth.yosys.log -c flow/lib/synth.tcl)
+
+build/$(1)/stamps/scan: build/$(1)/1_synth.v flow/lib/scan.tcl $(FLOW_COMMON) flow/$(1)/setup.tcl FORCE
+	$$(write_stamp)
+build/$(1)/2_1_scan.odb: build/$(1)/stamps/scan
+	$$(call run_stage,$(1),scan,$(OPENROAD) flow/lib/scan.tcl)
+
+build/$(1)/stamps/floorplan: build/$(1)/2_1_scan.odb flow/lib/floorplan.tcl flow/lib/pins.tcl flow/$(1)/floorplan.tcl $(FLOW_COMMON) flow/$(1)/setup.tcl constraints/$(1).func.sdc FORCE
+	$$(write_stamp)
+build/$(1)/2_2_floorplan.odb: build/$(1)/stamps/floorplan
+	$$(call run_stage,$(1),floorplan,$(OPENROAD) flow/lib/floorplan.tcl)
+
+build/$(1)/stamps/tapcell: build/$(1)/2_2_floorplan.odb flow/lib/tapcell.tcl $(FLOW_COMMON) flow/$(1)/setup.tcl FORCE
+	$$(write_stamp)
+build/$(1)/2_3_tapcell.odb: build/$(1)/stamps/tapcell
+	$$(call run_stage,$(1),tapcell,$(OPENROAD) flow/lib/tapcell.tcl)
+
+build/$(1)/stamps/pdn: build/$(1)/2_3_tapcell.odb flow/lib/pdn.tcl $(wildcard flow/lib/grid_*.tcl) $(FLOW_COMMON) flow/$(1)/setup.tcl FORCE
+	$$(write_stamp)
+build/$(1)/2_floorplan.odb: build/$(1)/stamps/pdn
+	$$(call run_stage,$(1),pdn,$(OPENROAD) flow/lib/pdn.tcl)
+
+build/$(1)/stamps/global_place: build/$(1)/2_floorplan.odb flow/lib/global_place.tcl flow/lib/scan_stitch.tcl $(FLOW_COMMON) flow/$(1)/setup.tcl constraints/$(1).func.sdc FORCE
+	$$(write_stamp)
+build/$(1)/3_1_gplace.odb: build/$(1)/stamps/global_place
+	$$(call run_stage,$(1),global_place,$(OPENROAD) flow/lib/global_place.tcl)
+
+build/$(1)/stamps/place: build/$(1)/3_1_gplace.odb flow/lib/place.tcl $(FLOW_COMMON) flow/$(1)/setup.tcl constraints/$(1).func.sdc FORCE
+	$$(write_stamp)
+build/$(1)/3_place.odb: build/$(1)/stamps/place
+	$$(call run_stage,$(1),place,$(OPENROAD) flow/lib/place.tcl)
+
+.PHONY: synth-$(1) scan-$(1) floorplan-$(1) pdn-$(1) place-$(1) early-$(1) bench-$(1) signoff-$(1)
+synth-$(1): build/$(1)/1_synth.v
+scan-$(1): build/$(1)/2_1_scan.odb
+floorplan-$(1): build/$(1)/2_floorplan.odb
+pdn-$(1): build/$(1)/2_floorplan.odb
+place-$(1): build/$(1)/3_place.odb
+
+bench-$(1):
+	$(SIGNOFF) signoff/$(1).toml --only lock,design,bench --out build/signoff/$(1).bench
+
+signoff-$(1):
+	$(SIGNOFF) signoff/$(1).toml --out build/signoff/$(1)
+
+clean-$(1):
+	rm -rf build/$(1)
+endef
+
+$(foreach block,$(BLOCKS),$(eval $(call block_rules,$(block))))
+
+# Early sign-off
+# The group is judged on its placed database. The packer and the top are judged on their synthesized netlists, which CI does not place.
+early-enping_group: build/enping_group/3_place.odb
+	$(SIGNOFF) signoff/enping_group.toml --early $< --out build/signoff/enping_group.early
+early-enping_packer: build/enping_packer/3_place.odb
+	$(SIGNOFF) signoff/enping_packer.toml --early $< --out build/signoff/enping_packer.early
+early-enping_top: build/enping_top/1_synth.v
+	$(SIGNOFF) signoff/enping_top.toml --early $< --out build/signoff/enping_top.early
+
+# Floorplan and scan targets
+.PHONY: check-floorplan check-floorplan-fails
+check-floorplan: build/enping_group/3_place.odb
+	$(PYTHON_ODB) tools/check_floorplan.py --block enping_group --odb $< --settings flow/enping_group/setup.tcl
+
+# A placed group held to a setup with the wrong layers, chain count and orientation must fail.
+check-floorplan-fails: build/enping_group/3_place.odb
+	@if $(PYTHON_ODB) tools/check_floorplan.py --block enping_group --odb $< \
+	    --settings tests/cases/check_floorplan_bad/setup.tcl > build/enping_group/logs/check_floorplan_bad.log 2>&1; then \
+	  cat build/enping_group/logs/check_floorplan_bad.log; echo "check_floorplan.py passed a bad floorplan"; exit 1; \
+	else \
+	  grep FAIL build/enping_group/logs/check_floorplan_bad.log; echo "check_floorplan.py rejects the bad case as it should"; \
+	fi
+
+# Groups of runs
+bench: $(foreach block,$(BLOCKS),bench-$(block))
+
+signoff: $(foreach block,$(BLOCKS),signoff-$(block))
+
+model:
+	$(MAKE) -C formal
+
+ci:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory bench model-test place-enping_packer early-enping_packer || exit 1; \
+	echo "ci: $$(( $$(date +%s) - start )) s"
+
+# The group's flow, early sign-off and floorplan check join ci once rtl/enping_group.sv exists.
+ci-group:
+	$(MAKE) --no-print-directory place-enping_group early-enping_group check-floorplan check-floorplan-fails
+
+model-test:
+	python3 -m unittest tests/test_model.py
+
+FORCE:

@@ -1,0 +1,63 @@
+# Top level, functional mode (ps, fF)
+
+# Clocks
+create_clock -name clk -period 889 [get_ports clk]
+set_clock_uncertainty -setup 25 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 300 [get_clocks ring_clk]
+set_clock_uncertainty -hold 8 [get_clocks ring_clk]
+
+# Test controls
+# Scan enable and test mode are held low in functional operation.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# Derates
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late -cell_delay -net_delay 1.05
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set ring [at_mean_arrival ring_clk]
+
+# Working and standby links and lane status, from the Interlaken cores
+set link_inputs [get_ports {wrk* stb*}]
+set_input_delay {*}$core -max 355 $link_inputs
+set_input_delay {*}$core -min 0 $link_inputs
+
+# Egress to the traffic manager
+set egress_outputs [get_ports {eg_data* eg_valid* eg_sop* eg_eop* eg_err* eg_bytes* eg_chan* eg_group*}]
+set_output_delay {*}$core -max 445 $egress_outputs
+set_output_delay {*}$core -min 0 $egress_outputs
+set_input_delay {*}$core -max 445 [get_ports eg_ready]
+set_input_delay {*}$core -min 0 [get_ports eg_ready]
+
+# Scan ports
+set_input_delay {*}$core -max 355 [get_ports scan_in*]
+set_input_delay {*}$core -min 0 [get_ports scan_in*]
+set_output_delay {*}$core -max 445 [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]
+
+# Register ring
+set_input_delay {*}$ring -max 4000 [get_ports ring_in*]
+set_input_delay {*}$ring -min 0 [get_ports ring_in*]
+set_output_delay {*}$ring -max 4000 [get_ports ring_out*]
+set_output_delay {*}$ring -min 0 [get_ports ring_out*]
+
+# Asynchronous resets
+# Both resets are sampled by two-flop synchronizers in every partition, so only a bound of one core period is kept.
+set_max_delay 889 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# Ring handshake
+# Requests and acknowledges between the head node and the core pass through enping_sync, so the crossing keeps a bound of one core period instead of a timed path.
+set_max_delay 889 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay 889 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

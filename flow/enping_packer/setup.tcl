@@ -1,0 +1,26 @@
+# Packer partition
+
+# Synthesis
+set hard_blocks {}
+set synth_period_ps 889
+
+# Scan
+set scan_exclude {*_sync.stage1* *_reset.stage1*}
+set scan_chains {clk 15 ring_clk 1}
+
+# Floorplan
+set core_margin 1.08
+set core_width 349.002
+set core_utilization 0.48
+set macro_keepout 1.0
+set pin_layer M6
+set pin_depth 0.4
+
+# Power grid
+set grid_style partition
+set grid_pitch 5.4
+
+# Placement and routing
+set place_density 0.60
+set min_routing_layer M2
+set max_routing_layer M6

@@ -1,0 +1,47 @@
+# Top level with the four groups and the packer as hardened blocks
+include = "signoff/enping_top.limits.toml"
+name = "enping_top-$variant"
+design = "designs/enping_top.json"
+patience = 3
+
+[vars]
+variant = "base"
+
+[files]
+synth = "build/enping_top/$variant/1_synth.v"
+odb = "build/enping_top/$variant/6_final.odb"
+gds = "build/enping_top/$variant/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/enping_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/enping_top.shift.sdc"]
+
+[[macro]]
+name = "enping_group"
+lef = "build/enping_group/$variant/enping_group.lef"
+gds = "build/enping_group/$variant/6_final.gds"
+lib = { slow = "build/enping_group/$variant/enping_group_slow.lib", typical = "build/enping_group/$variant/enping_group_typical.lib", fast = "build/enping_group/$variant/enping_group_fast.lib" }
+
+[[macro]]
+name = "enping_packer"
+lef = "build/enping_packer/base/enping_packer.lef"
+gds = "build/enping_packer/base/6_final.gds"
+lib = { slow = "build/enping_packer/base/enping_packer_slow.lib", typical = "build/enping_packer/base/enping_packer_typical.lib", fast = "build/enping_packer/base/enping_packer_fast.lib" }
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after synthesis and the chains are stitched after global placement"
