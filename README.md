@@ -1,0 +1,55 @@
+# ENPING-HPS
+
+ENPING-HPS is the hitless Interlaken protection selector of a carrier line card. It takes four 200G
+protection groups, each fed by a working and a standby Interlaken link that carry the same stamped packet
+stream, and delivers one stream per group, without loss or duplication across a switch, to the traffic
+manager on a 1,024-bit, eight-segment bus. It is built in ASAP7 at 1.125 GHz as three levels: a group
+partition placed four times, a packer partition and a top. The specification is `doc/spec.rst`, the ports
+and registers are in `doc/interface.rst`, and the review table is in `doc/design_review.rst`.
+
+No layout picture yet: no level has been routed, and the packer's placement is the only layout so far.
+
+## State
+
+The design is **not signed off**. The RTL is incomplete: the group partition's top module
+(`rtl/enping_group.sv`) is not written yet, so the testbench cannot be built and the group and top have not
+been synthesized. The packer partition has been synthesized and placed at full size.
+
+| item | state |
+|---|---|
+| specification, interface, review table, integration notes | written (doc/) |
+| reference model (model/) with its unit tests | written, tests pass |
+| RTL: packer, ring node, top, group datapath and selector units | written, not yet run in the bench |
+| RTL: group partition top (enping_group) | open |
+| testbench (tb/) | written, not yet run on the design |
+| protocol models (formal/) | message model started, pipeline model open |
+| flow: synthesis, scan, floorplan, grid, placement | runs on the packer |
+| clock tree, routing, GDS, full sign-off | not started |
+
+## Targets against measured results
+
+Figures come from run packer-place-1 (runs/README.rst) on the commit that adds it.
+
+| target | limit | measured |
+|---|---|---|
+| core period, setup at SS with OCV | 889 ps, WNS >= 0 | packer placed: WNS -178.5 ps (ideal clocks) |
+| packer starting utilization | 48% | 47.9% (core 349 x 38 um) |
+| packer size estimate | 23,000 cells | 36,321 cells at synthesis |
+| group, top | see doc/spec.rst | not measured yet |
+| egress throughput | at least 800 Gb/s | not measured yet |
+| pins-to-pins latency | at most 15 cycles | not measured yet |
+| insertion delay, skew, IR drop, SLVT share | 595 ps, 100 ps, 3%, 25% | not measured yet |
+
+## Tools
+
+The build needs the installed `signoff` command, which is the project's sign-off (only SIGNOFF PASS is
+signed off), and OpenROAD, Yosys with read_slang, Verilator and Python 3, with the ASAP7 platform of
+OpenROAD-flow-scripts under `$FLOW_HOME`. The protocol models need the Debian package rumur.
+
+## Test
+
+    make ci
+
+This runs `signoff run --only lock,design,bench` at each level, the reference model's unit tests, the packer
+flow through global placement and `signoff run --early` on the placed packer. Open items stand in
+`signoff/pending`. `make place-enping_group` and `make model` follow once the group top exists.
