@@ -28,20 +28,23 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 
-# Core inputs and outputs, the scan ports and core reset among them
-set core_inputs [get_ports {wrk_* stb_* out_credit scan_in* rst_n}]
+# Core inputs and outputs, the core reset and the scan chains of the core domain
+set core_chains {0 1 2 3 4 5 6}
+set core_inputs [get_ports {wrk_* stb_* out_credit rst_n}]
+lappend core_inputs {*}[get_ports [lmap index $core_chains { string cat scan_in \[ $index \] }]]
 set_input_delay {*}$core -max 4000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
-set core_outputs [get_ports {out_valid out_sop out_eop out_err out_bytes* out_chan* out_data* scan_out*}]
+set core_outputs [get_ports {out_valid out_sop out_eop out_err out_bytes* out_chan* out_data*}]
+lappend core_outputs {*}[get_ports [lmap index $core_chains { string cat scan_out \[ $index \] }]]
 set_output_delay {*}$core -max 4000 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 
-# Register ring and its reset
-set ring_inputs [get_ports {ring_in* ring_rst_n}]
+# Register ring, its reset and its scan chain
+set ring_inputs [get_ports {ring_in* ring_rst_n scan_in[7]}]
 set_input_delay {*}$ring -max 4000 $ring_inputs
 set_input_delay {*}$ring -min 0 $ring_inputs
-set_output_delay {*}$ring -max 4000 [get_ports ring_out*]
-set_output_delay {*}$ring -min 0 [get_ports ring_out*]
+set_output_delay {*}$ring -max 4000 [get_ports {ring_out* scan_out[7]}]
+set_output_delay {*}$ring -min 0 [get_ports {ring_out* scan_out[7]}]
 
 # Ring handshake
 # The synchronized crossings between the ring node and the core keep the functional bound of one core period.

@@ -41,10 +41,18 @@ set_input_delay {*}$core -max 475 [get_ports eg_ready]
 set_input_delay {*}$core -min 0 [get_ports eg_ready]
 
 # Scan ports
-set_input_delay {*}$core -max 550 [get_ports scan_in*]
-set_input_delay {*}$core -min 0 [get_ports scan_in*]
-set_output_delay {*}$core -max 550 [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
+# The last chain holds the ring domain, so its ports are timed against the ring clock.
+set core_chains {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14}
+set core_scan_in [get_ports [lmap index $core_chains { string cat scan_in \[ $index \] }]]
+set core_scan_out [get_ports [lmap index $core_chains { string cat scan_out \[ $index \] }]]
+set_input_delay {*}$core -max 550 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max 550 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+set_input_delay {*}$ring -max 4000 [get_ports {scan_in[15]}]
+set_input_delay {*}$ring -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$ring -max 4000 [get_ports {scan_out[15]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[15]}]
 
 # Register ring
 set_input_delay {*}$ring -max 4000 [get_ports ring_in*]

@@ -26,20 +26,23 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 
-# Core inputs and outputs, the scan ports and core reset among them
-set core_inputs [get_ports {in*_valid in*_sop in*_eop in*_err in*_bytes* in*_chan* in*_data* eg_ready scan_in* rst_n}]
+# Core inputs and outputs, the core reset and the scan chains of the core domain
+set core_chains {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14}
+set core_inputs [get_ports {in*_valid in*_sop in*_eop in*_err in*_bytes* in*_chan* in*_data* eg_ready rst_n}]
+lappend core_inputs {*}[get_ports [lmap index $core_chains { string cat scan_in \[ $index \] }]]
 set_input_delay {*}$core -max 4000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
-set core_outputs [get_ports {in*_credit eg_data* eg_valid* eg_sop* eg_eop* eg_err* eg_bytes* eg_chan* eg_group* scan_out*}]
+set core_outputs [get_ports {in*_credit eg_data* eg_valid* eg_sop* eg_eop* eg_err* eg_bytes* eg_chan* eg_group*}]
+lappend core_outputs {*}[get_ports [lmap index $core_chains { string cat scan_out \[ $index \] }]]
 set_output_delay {*}$core -max 4000 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 
-# Register ring and its reset
-set ring_inputs [get_ports {ring_in* ring_rst_n}]
+# Register ring, its reset and its scan chain
+set ring_inputs [get_ports {ring_in* ring_rst_n scan_in[15]}]
 set_input_delay {*}$ring -max 4000 $ring_inputs
 set_input_delay {*}$ring -min 0 $ring_inputs
-set_output_delay {*}$ring -max 4000 [get_ports ring_out*]
-set_output_delay {*}$ring -min 0 [get_ports ring_out*]
+set_output_delay {*}$ring -max 4000 [get_ports {ring_out* scan_out[15]}]
+set_output_delay {*}$ring -min 0 [get_ports {ring_out* scan_out[15]}]
 
 # Ring handshake
 # The synchronized crossings between the ring node and the core keep the functional bound of one core period.

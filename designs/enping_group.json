@@ -57,7 +57,6 @@
       "rtl/enping_top_regs.sv",
       "rtl/enping_top.sv",
       "tb/enping_tb_pkg.sv",
-      "tb/enping_tb_ring.sv",
       "tb/enping_tb.sv"
     ],
     "inc": [

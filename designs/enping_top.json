@@ -57,7 +57,6 @@
     "top": "enping_tb",
     "files": [
       "tb/enping_tb_pkg.sv",
-      "tb/enping_tb_ring.sv",
       "tb/enping_tb.sv"
     ],
     "inc": [

@@ -1,8 +1,8 @@
 // Delay buffer of one copy, 512 link words in four single-port SRAMs.
 // Even words sit in macros 0 and 1 and odd words in macros 2 and 3, so a
 // sequential stream alternates between the two halves. A read has priority
-// in its half, and a write that meets it waits in a holding register, which
-// goes in at the first cycle its half is free.
+// in its half, and a write that meets it waits one cycle in a holding
+// register, which is always written in the next cycle.
 module enping_delay_buffer
   import enping_pkg::*;
 (
@@ -29,35 +29,30 @@ module enping_delay_buffer
   localparam int HALF = DATA_WIDTH / 2;
   localparam int ENTRY_WIDTH = WORD_PTR_WIDTH - 2;
 
-  // Holding register
-  logic                      hold_valid;
-  logic [WORD_PTR_WIDTH-1:0] hold_ptr;
+  // Holding register, with one valid flag per half
+  logic [1:0]                hold_in_half;
+  logic [ENTRY_WIDTH-1:0]    hold_entry;
   logic [DATA_WIDTH-1:0]     hold_data;
 
   logic write_half;
-  logic hold_half;
   logic read_half;
 
   assign write_half = buf_wr_ptr[0];
-  assign hold_half = hold_ptr[0];
   assign read_half = rd_ptr[0];
 
   // Grant
 
-  // A read is refused only when the held word and the incoming word both
-  // need the read's half, because the held word must then go in.
-  logic hold_must_go;
-  logic hold_write;
+  // The held word goes in whatever comes, so a read of its half is refused
+  // for that cycle. Sequential streams never meet this, because the held
+  // word and the next read fall in different halves.
   logic direct_write;
   logic to_hold;
 
-  assign hold_must_go = hold_valid && buf_wr_valid && (write_half == hold_half);
-  assign rd_gnt = rd_req && !(hold_must_go && (read_half == hold_half));
+  assign rd_gnt = rd_req && !hold_in_half[read_half];
 
-  assign hold_write = hold_valid && !(rd_gnt && (read_half == hold_half));
   assign direct_write = buf_wr_valid
                       && !(rd_gnt && (read_half == write_half))
-                      && !(hold_write && (hold_half == write_half));
+                      && !hold_in_half[write_half];
   assign to_hold = buf_wr_valid && !direct_write;
 
   // Macro controls per half
@@ -74,7 +69,7 @@ module enping_delay_buffer
       logic direct_here;
 
       read_here = rd_gnt && (read_half == h[0]);
-      hold_here = hold_write && (hold_half == h[0]);
+      hold_here = hold_in_half[h];
       direct_here = direct_write && (write_half == h[0]);
 
       ram_enable[h] = read_here || hold_here || direct_here;
@@ -83,7 +78,7 @@ module enping_delay_buffer
       if (read_here) begin
         ram_address[h] = rd_ptr[ENTRY_WIDTH:1];
       end else if (hold_here) begin
-        ram_address[h] = hold_ptr[ENTRY_WIDTH:1];
+        ram_address[h] = hold_entry;
       end else begin
         ram_address[h] = buf_wr_ptr[ENTRY_WIDTH:1];
       end
@@ -106,34 +101,29 @@ module enping_delay_buffer
 
   // Holding register and written pointer
 
-  // The held word is always the oldest one not yet in the SRAM, so the
-  // written pointer stops at it while it waits.
+  // The holding register loads every cycle, because its word is needed only
+  // in the cycle after it was taken. The held word is the oldest one not yet
+  // in the SRAM, so the written pointer stops at it.
   logic [WORD_PTR_WIDTH-1:0] received_ptr;
-  logic                      hold_valid_next;
-  logic [WORD_PTR_WIDTH-1:0] hold_ptr_next;
   logic [WORD_PTR_WIDTH-1:0] received_ptr_next;
 
-  assign hold_valid_next = to_hold || (hold_valid && !hold_write);
-  assign hold_ptr_next = to_hold ? buf_wr_ptr : hold_ptr;
   assign received_ptr_next = buf_wr_valid ? buf_wr_ptr + 1'b1 : received_ptr;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      hold_valid <= 1'b0;
+      hold_in_half <= '0;
       received_ptr <= '0;
       wr_done_ptr <= '0;
     end else begin
-      hold_valid <= hold_valid_next;
+      hold_in_half <= {to_hold && write_half, to_hold && !write_half};
       received_ptr <= received_ptr_next;
-      wr_done_ptr <= hold_valid_next ? hold_ptr_next : received_ptr_next;
+      wr_done_ptr <= to_hold ? buf_wr_ptr : received_ptr_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (to_hold) begin
-      hold_ptr <= buf_wr_ptr;
-      hold_data <= buf_wr_data;
-    end
+    hold_entry <= buf_wr_ptr[ENTRY_WIDTH:1];
+    hold_data <= buf_wr_data;
   end
 
   // Read data register

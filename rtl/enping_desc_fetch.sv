@@ -21,7 +21,9 @@ module enping_desc_fetch (
 
   output logic        queue_rd_en,
   output logic [8:0]  queue_rd_index,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [63:0] queue_rd_data,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   output logic [5:0]  table_chan,
   input  logic        table_valid,

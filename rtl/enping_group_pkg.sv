@@ -80,9 +80,7 @@ package enping_group_pkg;
 
   // Pointer a is ahead of pointer b (both within half the pointer range)
   function automatic logic word_ahead(input logic [9:0] a, input logic [9:0] b);
-    logic [9:0] difference;
-    difference = b - a;
-    word_ahead = difference[9];
+    return 1'((b - a) >> 9);
   endfunction
 
 endpackage

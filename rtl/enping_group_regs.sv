@@ -116,9 +116,10 @@ module enping_group_regs
     logic [1:0]  increment;
     logic [32:0] sum;
     logic        counter_clk;
+    logic [31:0] count_q;
 
     assign increment = count_inc[2*index +: 2];
-    assign sum = {1'b0, counter_q[index]} + {31'd0, increment};
+    assign sum = {1'b0, count_q} + {31'd0, increment};
 
     enping_clock_gate u_gate (
       .clk       (clk),
@@ -129,13 +130,15 @@ module enping_group_regs
 
     always_ff @(posedge counter_clk) begin
       if (!rst_n) begin
-        counter_q[index] <= 32'd0;
+        count_q <= 32'd0;
       end else if (clear_counters) begin
-        counter_q[index] <= {30'd0, increment};
+        count_q <= {30'd0, increment};
       end else begin
-        counter_q[index] <= sum[32] ? 32'hFFFFFFFF : sum[31:0];
+        count_q <= sum[32] ? 32'hFFFFFFFF : sum[31:0];
       end
     end
+
+    assign counter_q[index] = count_q;
   end
 
   // Read

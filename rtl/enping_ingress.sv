@@ -93,8 +93,6 @@ module enping_ingress
   logic [DESC_PTR_WIDTH-1:0] packet_index;
   logic [MAX_LEN_WIDTH-1:0]  remaining;
   logic                      crc24_seen;
-  logic [WORD_PTR_WIDTH-1:0] free_word_ptr;
-  logic [DESC_PTR_WIDTH-1:0] free_desc_ptr;
 
   // Word classification
   logic lane_down;
@@ -109,19 +107,13 @@ module enping_ingress
 
   // Full rule
 
-  // The free pointers are used one cycle late. They only move forward, so
-  // the stale copy can hide room but never overwrite an unread word.
-  logic [WORD_PTR_WIDTH-1:0] words_used;
-  logic [DESC_PTR_WIDTH-1:0] descs_used;
-  logic                      room_one;
-  logic                      room_two;
-  logic                      desc_room;
-
-  assign words_used = word_ptr - free_word_ptr;
-  assign descs_used = desc_next - free_desc_ptr;
-  assign room_one = words_used < WORD_PTR_WIDTH'(BUFFER_WORDS);
-  assign room_two = words_used < WORD_PTR_WIDTH'(BUFFER_WORDS - 1);
-  assign desc_room = descs_used < DESC_PTR_WIDTH'(DESCRIPTORS);
+  // The room flags are registered against the free pointers of the cycle
+  // before, for both outcomes of this cycle's write. The free pointers only
+  // move forward, so a stale one can hide room but never lets an unread word
+  // be overwritten.
+  logic room_one;
+  logic room_two;
+  logic desc_room;
 
   // Accept, keep and cut
   logic accept;
@@ -182,6 +174,17 @@ module enping_ingress
     .residue    (residue)
   );
 
+  // Room for the next cycle
+  logic [WORD_PTR_WIDTH-1:0] words_used;
+  logic [WORD_PTR_WIDTH-1:0] words_used_after;
+  logic [DESC_PTR_WIDTH-1:0] descs_used;
+  logic [DESC_PTR_WIDTH-1:0] descs_used_after;
+
+  assign words_used = word_ptr - buf_free_ptr;
+  assign words_used_after = word_ptr + 1'b1 - buf_free_ptr;
+  assign descs_used = desc_next - desc_free_ptr;
+  assign descs_used_after = desc_next + 1'b1 - desc_free_ptr;
+
   // Parse stage state update
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -192,11 +195,16 @@ module enping_ingress
       packet_index <= '0;
       remaining <= '0;
       crc24_seen <= 1'b0;
-      free_word_ptr <= '0;
-      free_desc_ptr <= '0;
+      room_one <= 1'b1;
+      room_two <= 1'b1;
+      desc_room <= 1'b1;
     end else begin
-      free_word_ptr <= buf_free_ptr;
-      free_desc_ptr <= desc_free_ptr;
+      room_one <= keep ? words_used_after < WORD_PTR_WIDTH'(BUFFER_WORDS)
+                       : words_used < WORD_PTR_WIDTH'(BUFFER_WORDS);
+      room_two <= keep ? words_used_after < WORD_PTR_WIDTH'(BUFFER_WORDS - 1)
+                       : words_used < WORD_PTR_WIDTH'(BUFFER_WORDS - 1);
+      desc_room <= accept ? descs_used_after < DESC_PTR_WIDTH'(DESCRIPTORS)
+                          : descs_used < DESC_PTR_WIDTH'(DESCRIPTORS);
 
       if (keep) begin
         open <= !close_here;

@@ -24,8 +24,11 @@ module enping_packer_fifo (
   localparam int DEPTH = 8;
   localparam int WORD_BITS = 270;
 
-  logic [3:0]           write_pointer;
-  logic [3:0]           read_pointer;
+  // The read side keeps a one-hot pointer and a count, so the head mux and head_valid need no
+  // decode in the crossbar's select path.
+  logic [2:0]           write_pointer;
+  logic [DEPTH-1:0]     read_select;
+  logic [3:0]           count;
   logic                 pop;
   logic [WORD_BITS-1:0] in_word;
   logic [WORD_BITS-1:0] head_word;
@@ -34,20 +37,26 @@ module enping_packer_fifo (
   assign in_word = {in_sop, in_eop, in_err, in_bytes, in_chan, in_data};
 
   // Pointers and credit
-  assign head_valid = write_pointer != read_pointer;
+  assign head_valid = count != 4'd0;
   assign pop        = advance && head_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_pointer <= 4'd0;
-      read_pointer  <= 4'd0;
+      write_pointer <= 3'd0;
+      read_select   <= {{(DEPTH-1){1'b0}}, 1'b1};
+      count         <= 4'd0;
       in_credit     <= 1'b0;
     end else begin
       if (in_valid) begin
-        write_pointer <= write_pointer + 4'd1;
+        write_pointer <= write_pointer + 3'd1;
       end
       if (pop) begin
-        read_pointer <= read_pointer + 4'd1;
+        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+      end
+      if (in_valid && !pop) begin
+        count <= count + 4'd1;
+      end else if (pop && !in_valid) begin
+        count <= count - 4'd1;
       end
       in_credit <= pop;
     end
@@ -60,7 +69,7 @@ module enping_packer_fifo (
 
     enping_clock_gate u_gate (
       .clk       (clk),
-      .enable    (in_valid && write_pointer[2:0] == index[2:0]),
+      .enable    (in_valid && write_pointer == index[2:0]),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );
@@ -73,7 +82,15 @@ module enping_packer_fifo (
   end
 
   // Head read
-  assign head_word = entry_word[read_pointer[2:0]];
+  always_comb begin
+    head_word = '0;
+    for (int index = 0; index < DEPTH; index++) begin
+      if (read_select[index]) begin
+        head_word = head_word | entry_word[index];
+      end
+    end
+  end
+
   assign {head_sop, head_eop, head_err, head_bytes, head_chan, head_data} = head_word;
 
 endmodule

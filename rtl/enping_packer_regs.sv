@@ -23,10 +23,19 @@ module enping_packer_regs (
 
   localparam logic [31:0] IDENTITY = {8'h50, 16'h0000, 8'h00};
 
+  // Carry-select on the upper 28 bits, so the incrementer runs beside the low nibble's add
+  // instead of after it.
   function automatic logic [31:0] saturate_add(input logic [31:0] value, input logic [3:0] increment);
-    logic [32:0] sum;
-    sum = {1'b0, value} + {29'd0, increment};
-    return sum[32] ? 32'hFFFF_FFFF : sum[31:0];
+    logic [4:0]  low;
+    logic [27:0] high_plus;
+    logic        high_full;
+    low       = {1'b0, value[3:0]} + {1'b0, increment};
+    high_plus = value[31:4] + 28'd1;
+    high_full = &value[31:4];
+    if (low[4] && high_full) begin
+      return 32'hFFFF_FFFF;
+    end
+    return {low[4] ? high_plus : value[31:4], low[3:0]};
   endfunction
 
   // Events, registered once
@@ -58,13 +67,15 @@ module enping_packer_regs (
   logic [31:0] scratch;
   logic        clear_counters;
 
-  assign clear_counters = reg_req && reg_write && reg_addr == ADDRESS_CONTROL && reg_wdata[8];
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      scratch <= 32'd0;
-    end else if (reg_req && reg_write && reg_addr == ADDRESS_SCRATCH) begin
-      scratch <= reg_wdata;
+      scratch        <= 32'd0;
+      clear_counters <= 1'b0;
+    end else begin
+      clear_counters <= reg_req && reg_write && reg_addr == ADDRESS_CONTROL && reg_wdata[8];
+      if (reg_req && reg_write && reg_addr == ADDRESS_SCRATCH) begin
+        scratch <= reg_wdata;
+      end
     end
   end
 
@@ -73,7 +84,8 @@ module enping_packer_regs (
   logic [31:0]      stalls_count;
   logic [31:0]      accepted_count [4];
 
-  // An event in the clearing cycle is counted, so a clear loads the event instead of zero.
+  // An event in the clearing cycle is counted, so a clear loads the event instead of zero. The
+  // clear is the last mux, to keep it off the adder's carry path.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       segments_count <= 32'd0;
@@ -81,11 +93,17 @@ module enping_packer_regs (
       for (int g = 0; g < 4; g++) begin
         accepted_count[g] <= 32'd0;
       end
-    end else begin
-      segments_count <= saturate_add(clear_counters ? 32'd0 : segments_count, segments_event);
-      stalls_count   <= saturate_add(clear_counters ? 32'd0 : stalls_count, {3'd0, stall_event});
+    end else if (clear_counters) begin
+      segments_count <= {28'd0, segments_event};
+      stalls_count   <= {31'd0, stall_event};
       for (int g = 0; g < 4; g++) begin
-        accepted_count[g] <= saturate_add(clear_counters ? 32'd0 : accepted_count[g], {3'd0, accepted_event[g]});
+        accepted_count[g] <= {31'd0, accepted_event[g]};
+      end
+    end else begin
+      segments_count <= saturate_add(segments_count, segments_event);
+      stalls_count   <= saturate_add(stalls_count, {3'd0, stall_event});
+      for (int g = 0; g < 4; g++) begin
+        accepted_count[g] <= saturate_add(accepted_count[g], {3'd0, accepted_event[g]});
       end
     end
   end

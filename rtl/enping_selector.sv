@@ -175,8 +175,8 @@ module enping_selector
   assign head_stamp = head_header[15:0];
   assign head_chan  = head_header[21:16];
   assign head_start = head_header[31:22];
-  assign head_end   = head_trailer[9:0];
   assign head_trailer_now = trl_valid && trl_index == head_index ? trl_word : head_trailer;
+  assign head_end   = head_trailer_now[9:0];
 
   // Stamp decision
   logic [15:0] head_difference;
@@ -219,12 +219,12 @@ module enping_selector
   assign cur_closed = cur_trailer_q[TRL_CLOSED];
   assign cur_end    = cur_trailer_q[9:0];
   assign cur_cut    = cur_trailer_q[TRL_TRUNCATED] || cur_trailer_q[TRL_TOO_LONG];
-  assign head_cut   = head_trailer[TRL_TRUNCATED] || head_trailer[TRL_TOO_LONG];
-  assign head_last  = head_trailer[TRL_CLOSED] && head_start == head_end;
+  assign head_cut   = head_trailer_now[TRL_TRUNCATED] || head_trailer_now[TRL_TOO_LONG];
+  assign head_last  = head_trailer_now[TRL_CLOSED] && head_start == head_end;
 
   // A packet cut by a lane drop stays open while a switch away from this copy is coming.
   assign cur_hold  = cur_trailer_q[TRL_TRUNCATED] && cur_trailer_q[TRL_LANE_DOWN] && switch_pending;
-  assign head_hold = head_trailer[TRL_TRUNCATED] && head_trailer[TRL_LANE_DOWN] && switch_pending;
+  assign head_hold = head_trailer_now[TRL_TRUNCATED] && head_trailer_now[TRL_LANE_DOWN] && switch_pending;
 
   // Read request
   logic switch_request;
@@ -321,12 +321,12 @@ module enping_selector
             issue_keep  = head_deliver;
             issue_sop   = 1'b1;
             issue_eop   = head_last && !head_hold;
-            issue_err   = head_cut || head_trailer[TRL_CRC24] || head_trailer[TRL_CRC32];
-            issue_bytes = head_cut ? 5'd31 : head_trailer[14:10];
+            issue_err   = head_cut || head_trailer_now[TRL_CRC24] || head_trailer_now[TRL_CRC32];
+            issue_bytes = head_cut ? 5'd31 : head_trailer_now[14:10];
             rd_ptr_d    = head_start + 10'd1;
             if (!head_deliver) begin
               duplicate = 1'b1;
-              if (head_trailer[TRL_CLOSED]) begin
+              if (head_trailer_now[TRL_CLOSED]) begin
                 rd_ptr_d     = head_end + 10'd1;
                 done_index_d = head_index + 9'd1;
               end else begin
@@ -418,7 +418,7 @@ module enping_selector
               done_index_d  = head_index;
               state_d       = STATE_READ;
             end else if (!head_deliver) begin
-              if (head_trailer[TRL_CLOSED]) begin
+              if (head_trailer_now[TRL_CLOSED]) begin
                 fetch_pop    = 1'b1;
                 decided      = 1'b1;
                 duplicate    = 1'b1;

@@ -45,6 +45,8 @@ module enping_stamp_table
     logic [2:0] elapsed;
     logic expired;
     logic starts;
+    logic [15:0] stamp_q;
+    logic valid_q;
 
     assign write = commit_valid && commit_chan == channel;
 
@@ -58,12 +60,15 @@ module enping_stamp_table
 
     always_ff @(posedge gated_clk) begin
       if (!rst_n) begin
-        entry_valid[channel] <= 1'b0;
+        valid_q <= 1'b0;
       end else begin
-        entry_valid[channel] <= 1'b1;
-        entry_stamp[channel] <= commit_stamp;
+        valid_q <= 1'b1;
+        stamp_q <= commit_stamp;
       end
     end
+
+    assign entry_valid[channel] = valid_q;
+    assign entry_stamp[channel] = stamp_q;
 
     // Guard
     assign starts  = write && guard_start;

@@ -155,7 +155,10 @@ module enping_switch_ctrl
   logic       select_q;
   logic       wtr_armed_q;
   logic [3:0] winner;
+  // Only the copy bit of the request without hold-off is used.
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [3:0] winner_raw;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   assign winner     = evaluate(reported_q, command, wtr_armed_q, select_q);
   assign winner_raw = evaluate(defects, command, wtr_armed_q, select_q);

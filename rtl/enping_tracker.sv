@@ -23,6 +23,7 @@ module enping_tracker
   output logic [8:0]  queue_rd_index,
   input  logic [63:0] queue_rd_data,
   input  logic [9:0]  wr_ptr,
+  input  logic [9:0]  wr_done_ptr,
   output logic [9:0]  free_ptr,
   output logic [8:0]  done_index,
 
@@ -69,7 +70,10 @@ module enping_tracker
   logic        head_valid;
   logic [8:0]  head_index;
   logic [31:0] head_header;
+  // The tracker needs only the end and the closed flag of a trailer.
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [20:0] head_trailer;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic        head_entry_valid;
   logic [15:0] head_delivered;
   logic        pop;
@@ -172,7 +176,7 @@ module enping_tracker
   logic [9:0] passed_limit;
 
   assign passed       = head_start + cur_offset;
-  assign passed_limit = head_closed ? head_end + 10'd1 : wr_ptr;
+  assign passed_limit = head_closed ? head_end + 10'd1 : wr_done_ptr;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

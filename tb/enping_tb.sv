@@ -61,7 +61,7 @@ module enping_tb;
   logic [15:0]   eg_group;
   logic          eg_ready = 0;
 
-  logic [7:0]  ring_in;
+  logic [7:0]  ring_in = 8'h00;
   logic [7:0]  ring_out;
   logic [51:0] scan_out;
 
@@ -123,12 +123,6 @@ module enping_tb;
   );
 
 `undef ENPING_LINK
-
-  enping_tb_ring ring (
-    .ring_clk(ring_clk),
-    .ring_in(ring_in),
-    .ring_out(ring_out)
-  );
 
   // Failure reporting
   int errors = 0;

@@ -1,4 +1,31 @@
-  // Ring access
+  // Ring master: one frame in flight, sent and checked for whichever process asks
+
+  localparam int RING_ACCESS = 0;
+  localparam int RING_EXPECT = 1;
+  localparam int RING_STATUS = 2;
+  localparam int RING_RAW = 3;
+  localparam int RING_FRAME = 4;
+
+  bit ring_busy = 0;
+  bit ring_abort = 0;
+  bit ring_start = 0;
+  bit ring_done = 0;
+  int ring_kind;
+  int ring_command;
+  int ring_hop;
+  bit [7:0] ring_address;
+  bit [31:0] ring_data;
+  bit [31:0] ring_mask;
+  int ring_expected_status;
+  bit ring_bad_parity;
+  string ring_label;
+  int ring_timeout;
+  bit [7:0] ring_frame_out [14];
+  bit [7:0] ring_response [14];
+  bit ring_answered;
+  bit [31:0] ring_value;
+  int ring_status;
+  bit ring_attention;
 
   function automatic string node_name(int hop);
     if (hop == HEAD)
@@ -8,95 +35,162 @@
     return $sformatf("group %0d", hop - 1);
   endfunction
 
+  function automatic void build_frame();
+    bit [7:0] parity;
+    ring_frame_out[0] = {1'b1, 2'(ring_command), 1'b0, 4'(ring_hop)};
+    ring_frame_out[1] = ring_address;
+    for (int k = 2; k < 8; k++)
+      ring_frame_out[k] = 8'h00;
+    ring_frame_out[8] = ring_data[31:24];
+    ring_frame_out[9] = ring_data[23:16];
+    ring_frame_out[10] = ring_data[15:8];
+    ring_frame_out[11] = ring_data[7:0];
+    ring_frame_out[12] = 8'h00;
+    parity = 8'h00;
+    for (int k = 0; k < 13; k++)
+      parity = parity ^ ring_frame_out[k];
+    ring_frame_out[13] = parity ^ {7'd0, ring_bad_parity};
+  endfunction
+
+  function automatic void check_response();
+    bit [7:0] parity;
+    string what;
+    what = $sformatf("%s to %s register %02h %s",
+                     ring_command == 1 ? "write" : ring_command == 2 ? "attention summary" : "read",
+                     node_name(ring_hop), ring_address, ring_label);
+    ring_value = {ring_response[8], ring_response[9], ring_response[10], ring_response[11]};
+    ring_status = int'(ring_response[12][2:0]);
+    ring_attention = ring_response[0][4];
+    if (!ring_answered) begin
+      if (ring_kind != RING_RAW)
+        fail($sformatf("%s: no response", what));
+      return;
+    end
+
+    parity = 8'h00;
+    for (int k = 0; k < 13; k++)
+      parity = parity ^ ring_response[k];
+    if (parity != ring_response[13])
+      fail($sformatf("%s: response parity %02h, expected %02h", what, ring_response[13], parity));
+    if (ring_response[0][7] != 1'b1 || ring_response[0][6:5] != 2'(ring_command) ||
+        ring_response[0][3:0] != 4'(ring_hop - RING_NODES))
+      fail($sformatf("%s: response header %02h", what, ring_response[0]));
+    if (ring_response[1] != ring_address)
+      fail($sformatf("%s: response address %02h", what, ring_response[1]));
+    for (int k = 2; k < 8; k++)
+      if (ring_response[k] != 8'h00)
+        fail($sformatf("%s: gap symbol %0d is %02h", what, k, ring_response[k]));
+    if (ring_response[12][7:3] != 0)
+      fail($sformatf("%s: status symbol %02h", what, ring_response[12]));
+
+    case (ring_kind)
+      RING_ACCESS, RING_EXPECT: begin
+        if (ring_status != ST_OK)
+          fail($sformatf("%s: status %0d", what, ring_status));
+        else if (ring_command == 1 && ring_value != ring_data)
+          fail($sformatf("%s: write data came back as %08h", what, ring_value));
+        else if (ring_kind == RING_EXPECT && (ring_value & ring_mask) != (ring_data & ring_mask))
+          fail($sformatf("%s: read %08h, expected %08h (mask %08h)", what, ring_value, ring_data, ring_mask));
+      end
+      RING_STATUS:
+        if (ring_status != ring_expected_status)
+          fail($sformatf("%s: status %0d, expected %0d", what, ring_status, ring_expected_status));
+      default: ;
+    endcase
+  endfunction
+
+  // The collector starts with the sender, because a response header can return before the last symbol has left
+  initial begin
+    forever begin
+      int received;
+      wait (ring_start);
+      if (ring_kind != RING_RAW)
+        build_frame();
+      received = 0;
+      for (int k = 0; k < 14; k++)
+        ring_response[k] = 8'h00;
+      // Symbols change on the falling edge, so the head node never races the driver for the rising edge
+      fork
+        begin
+          for (int k = 0; k < 14; k++) begin
+            @(negedge ring_clk);
+            ring_in <= ring_abort ? 8'h00 : ring_frame_out[k];
+          end
+          @(negedge ring_clk);
+          ring_in <= 8'h00;
+        end
+        begin
+          for (int waited = 0; waited < ring_timeout && received < 14; waited++) begin
+            @(posedge ring_clk);
+            if (received > 0 || ring_out[7]) begin
+              ring_response[received] = ring_out;
+              received++;
+            end
+          end
+        end
+      join
+      ring_answered = received == 14;
+      check_response();
+      ring_start = 0;
+      ring_done = 1;
+    end
+  end
+
+  task automatic ring_request(input int kind, input int command, input int hop, input bit [7:0] address,
+                              input bit [31:0] data, input bit [31:0] mask = 32'hFFFF_FFFF,
+                              input int expected_status = ST_OK, input string label = "",
+                              input bit bad_parity = 0, input int timeout = 120);
+    while (ring_busy)
+      @(posedge ring_clk);
+    ring_busy = 1;
+    ring_kind = kind;
+    ring_command = command;
+    ring_hop = hop;
+    ring_address = address;
+    ring_data = data;
+    ring_mask = mask;
+    ring_expected_status = expected_status;
+    ring_label = label;
+    ring_bad_parity = bad_parity;
+    ring_timeout = timeout;
+    ring_done = 0;
+    ring_start = 1;
+    wait (ring_done);
+    ring_busy = 0;
+  endtask
+
+  task automatic ring_send_raw(input bit [7:0] symbol);
+    @(negedge ring_clk);
+    ring_in <= symbol;
+  endtask
+
   task automatic ring_frame(input int command, input int hop, input bit [7:0] address, input bit [31:0] data,
                             input bit bad_parity, output bit [31:0] data_back, output int status,
                             output bit attention, output bit answered);
-    bit [7:0] frame [14];
-    bit [7:0] response [14];
-    bit [7:0] parity;
-
-    frame[0] = {1'b1, 2'(command), 1'b0, 4'(hop)};
-    frame[1] = address;
-    for (int k = 2; k < 8; k++)
-      frame[k] = 8'h00;
-    frame[8] = data[31:24];
-    frame[9] = data[23:16];
-    frame[10] = data[15:8];
-    frame[11] = data[7:0];
-    frame[12] = 8'h00;
-    parity = 8'h00;
-    for (int k = 0; k < 13; k++)
-      parity = parity ^ frame[k];
-    frame[13] = parity ^ {7'd0, bad_parity};
-
-    ring.transact(frame, 120, response, answered);
-    data_back = {response[8], response[9], response[10], response[11]};
-    status = int'(response[12][2:0]);
-    attention = response[0][4];
-    if (!answered)
-      return;
-
-    parity = 8'h00;
-    for (int k = 0; k < 13; k++)
-      parity = parity ^ response[k];
-    if (parity != response[13])
-      fail($sformatf("ring response to %s: parity %02h, expected %02h", node_name(hop), response[13], parity));
-    if (response[0][7] != 1'b1 || response[0][6:5] != 2'(command) || response[0][3:0] != 4'(hop - RING_NODES))
-      fail($sformatf("ring response to %s: header %02h", node_name(hop), response[0]));
-    if (response[1] != address)
-      fail($sformatf("ring response to %s: address %02h, sent %02h", node_name(hop), response[1], address));
-    for (int k = 2; k < 8; k++)
-      if (response[k] != 8'h00)
-        fail($sformatf("ring response to %s: gap symbol %0d is %02h", node_name(hop), k, response[k]));
-    if (response[12][7:3] != 0)
-      fail($sformatf("ring response to %s: status symbol %02h", node_name(hop), response[12]));
+    ring_request(RING_FRAME, command, hop, address, data, 32'h0, ST_OK, "", bad_parity);
+    data_back = ring_value;
+    status = ring_status;
+    attention = ring_attention;
+    answered = ring_answered;
   endtask
 
   task automatic read_reg(input int hop, input bit [7:0] address, output bit [31:0] value);
-    int status;
-    bit attention;
-    bit answered;
-    ring_frame(0, hop, address, 32'h0, 0, value, status, attention, answered);
-    if (!answered)
-      fail($sformatf("read of %s register %02h: no response", node_name(hop), address));
-    else if (status != ST_OK)
-      fail($sformatf("read of %s register %02h: status %0d", node_name(hop), address, status));
+    ring_request(RING_ACCESS, 0, hop, address, 32'h0);
+    value = ring_value;
   endtask
 
   task automatic write_reg(input int hop, input bit [7:0] address, input bit [31:0] value);
-    bit [31:0] data_back;
-    int status;
-    bit attention;
-    bit answered;
-    ring_frame(1, hop, address, value, 0, data_back, status, attention, answered);
-    if (!answered)
-      fail($sformatf("write of %s register %02h: no response", node_name(hop), address));
-    else if (status != ST_OK)
-      fail($sformatf("write of %s register %02h: status %0d", node_name(hop), address, status));
-    else if (data_back != value)
-      fail($sformatf("write of %s register %02h: data came back as %08h", node_name(hop), address, data_back));
+    ring_request(RING_ACCESS, 1, hop, address, value);
   endtask
 
   task automatic expect_reg(input int hop, input bit [7:0] address, input bit [31:0] expected,
                             input bit [31:0] mask = 32'hFFFF_FFFF, input string what = "");
-    bit [31:0] value;
-    read_reg(hop, address, value);
-    if ((value & mask) != (expected & mask))
-      fail($sformatf("%s register %02h %s: read %08h, expected %08h (mask %08h)",
-                     node_name(hop), address, what, value, expected, mask));
+    ring_request(RING_EXPECT, 0, hop, address, expected, mask, ST_OK, what);
   endtask
 
   task automatic expect_frame_status(input int command, input int hop, input bit [7:0] address,
                                      input int expected, input string what);
-    bit [31:0] data_back;
-    int status;
-    bit attention;
-    bit answered;
-    ring_frame(command, hop, address, 32'h0, 0, data_back, status, attention, answered);
-    if (!answered)
-      fail($sformatf("%s: no response from %s", what, node_name(hop)));
-    else if (status != expected)
-      fail($sformatf("%s: %s answered status %0d, expected %0d", what, node_name(hop), status, expected));
+    ring_request(RING_STATUS, command, hop, address, 32'h0, 32'h0, expected, what);
   endtask
 
   // Group control
@@ -1036,26 +1130,32 @@
     // Ring reset with a frame in flight
     fork
       begin
-        bit [7:0] frame [14];
-        bit [7:0] response [14];
-        frame = '{8'hA2, REG_SCRATCH, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00,
-                  8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'hA3};
-        ring.transact(frame, 14, response, answered);
+        while (ring_busy)
+          @(posedge ring_clk);
+        ring_busy = 1;
+        ring_kind = RING_RAW;
+        ring_frame_out = '{8'hA2, REG_SCRATCH, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00,
+                           8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'hA3};
+        ring_timeout = 14;
+        ring_done = 0;
+        ring_start = 1;
+        wait (ring_done);
+        ring_busy = 0;
       end
       begin
         wait_ring(8);
-        ring.abort = 1;
+        ring_abort = 1;
         ring_rst_n <= 0;
         wait_ring(2);
-        ring.send_raw(8'hC5);
-        ring.send_raw(8'h00);
+        ring_send_raw(8'hC5);
+        ring_send_raw(8'h00);
         for (int k = 0; k < 4; k++) begin
           @(posedge ring_clk);
           if (ring_out != 8'h00)
             fail($sformatf("ring_out %02h during ring reset", ring_out));
         end
         ring_rst_n <= 1;
-        ring.abort = 0;
+        ring_abort = 0;
       end
     join
 

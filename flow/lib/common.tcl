@@ -77,7 +77,7 @@ proc read_constraints {mode} {
 }
 
 # Timing checks that stop the flow
-# Endpoints held constant by case analysis or by a tie (such as an output that the logic never sets) need no timing, and clock pins with only a pulse-width check (the register file write clock) are timed as clocks, so only the others count as unconstrained.
+# Endpoints held constant by case analysis or by a tie (such as an output that the logic never sets) need no timing, clock pins with only a pulse-width check (the register file write clock) are timed as clocks, and macro outputs that drive nothing end no path, so only the others count as unconstrained.
 proc check_constraints {} {
   sta::redirect_string_begin
   check_setup -verbose -multiple_clock -no_clock -loops -generated_clocks
@@ -90,6 +90,7 @@ proc check_constraints {} {
   foreach pin [sta::endpoints] {
     if {[get_property $pin slack_max] ne "INF"} continue
     if {[sta::pin_sim_logic_value $pin] in {0 1} || [sta::is_clock $pin]} continue
+    if {[sta::Pin_is_driver $pin] && ![sta::Pin_is_top_level_port $pin]} continue
     lappend unconstrained [get_full_name $pin]
   }
   if {[llength $unconstrained]} {

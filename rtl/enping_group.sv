@@ -1,0 +1,712 @@
+// Group partition: two copies of ingress, delay buffer and descriptor queue, with the selector,
+// tracker, stamp table, switch control and registers between them.
+module enping_group
+  import enping_group_pkg::*;
+#(
+  parameter int BUFFER_WORDS = 512
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         ring_clk,
+  input  logic         ring_rst_n,
+  input  logic         scan_en,
+  input  logic         test_mode,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [7:0]   scan_in,
+  // verilator lint_on UNUSEDSIGNAL
+  output logic [7:0]   scan_out,
+
+  input  logic         wrk_valid,
+  input  logic         wrk_sop,
+  input  logic         wrk_eop,
+  input  logic         wrk_crc24_err,
+  input  logic [4:0]   wrk_bytes,
+  input  logic [5:0]   wrk_chan,
+  input  logic [255:0] wrk_data,
+  input  logic         stb_valid,
+  input  logic         stb_sop,
+  input  logic         stb_eop,
+  input  logic         stb_crc24_err,
+  input  logic [4:0]   stb_bytes,
+  input  logic [5:0]   stb_chan,
+  input  logic [255:0] stb_data,
+  input  logic [7:0]   wrk_lane_up,
+  input  logic [7:0]   stb_lane_up,
+
+  input  logic [7:0]   ring_in,
+  output logic [7:0]   ring_out,
+
+  output logic         out_valid,
+  output logic         out_sop,
+  output logic         out_eop,
+  output logic         out_err,
+  output logic [4:0]   out_bytes,
+  output logic [5:0]   out_chan,
+  output logic [255:0] out_data,
+  input  logic         out_credit
+);
+
+  assign scan_out = '0;
+
+  // Core reset
+  logic rst_sync_n;
+
+  enping_reset_sync u_reset_sync (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (rst_sync_n)
+  );
+
+  // Credit port register
+  logic credit_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      credit_q <= 1'b0;
+    end else begin
+      credit_q <= out_credit;
+    end
+  end
+
+  // Settings
+  logic [13:0] max_len;
+
+  // Free pointers from the core
+  logic [9:0] wrk_free_ptr;
+  logic [9:0] stb_free_ptr;
+  logic [8:0] wrk_desc_free;
+  logic [8:0] stb_desc_free;
+
+  // Ingress
+  logic [7:0]   wrk_port_lane_up;
+  logic         wrk_buf_wr_valid;
+  logic [9:0]   wrk_buf_wr_ptr;
+  logic [255:0] wrk_buf_wr_data;
+  logic         wrk_hdr_valid;
+  logic [8:0]   wrk_hdr_index;
+  logic [15:0]  wrk_hdr_stamp;
+  logic [5:0]   wrk_hdr_chan;
+  logic [9:0]   wrk_hdr_start;
+  logic         wrk_trl_valid;
+  logic [8:0]   wrk_trl_index;
+  logic [9:0]   wrk_trl_end;
+  logic [4:0]   wrk_trl_bytes;
+  logic         wrk_trl_crc24_err;
+  logic         wrk_trl_crc32_err;
+  logic         wrk_trl_truncated;
+  logic         wrk_trl_lane_down;
+  logic         wrk_trl_too_long;
+  logic [9:0]   wrk_wr_ptr;
+  logic [8:0]   wrk_desc_ptr;
+  logic         wrk_ev_crc24_err;
+  logic         wrk_ev_crc32_err;
+  logic         wrk_ev_truncated;
+  logic         wrk_ev_dropped;
+
+  enping_ingress u_ingress_wrk (
+    .clk            (clk),
+    .rst_n          (rst_sync_n),
+    .link_valid     (wrk_valid),
+    .link_sop       (wrk_sop),
+    .link_eop       (wrk_eop),
+    .link_bytes     (wrk_bytes),
+    .link_chan      (wrk_chan),
+    .link_crc24_err (wrk_crc24_err),
+    .link_data      (wrk_data),
+    .link_lane_up   (wrk_lane_up),
+    .port_lane_up   (wrk_port_lane_up),
+    .max_len        (max_len),
+    .buf_free_ptr   (wrk_free_ptr),
+    .desc_free_ptr  (wrk_desc_free),
+    .buf_wr_valid   (wrk_buf_wr_valid),
+    .buf_wr_ptr     (wrk_buf_wr_ptr),
+    .buf_wr_data    (wrk_buf_wr_data),
+    .hdr_valid      (wrk_hdr_valid),
+    .hdr_index      (wrk_hdr_index),
+    .hdr_stamp      (wrk_hdr_stamp),
+    .hdr_chan       (wrk_hdr_chan),
+    .hdr_start      (wrk_hdr_start),
+    .trl_valid      (wrk_trl_valid),
+    .trl_index      (wrk_trl_index),
+    .trl_end        (wrk_trl_end),
+    .trl_bytes      (wrk_trl_bytes),
+    .trl_crc24_err  (wrk_trl_crc24_err),
+    .trl_crc32_err  (wrk_trl_crc32_err),
+    .trl_truncated  (wrk_trl_truncated),
+    .trl_lane_down  (wrk_trl_lane_down),
+    .trl_too_long   (wrk_trl_too_long),
+    .wr_ptr         (wrk_wr_ptr),
+    .desc_ptr       (wrk_desc_ptr),
+    .ev_crc24_err   (wrk_ev_crc24_err),
+    .ev_crc32_err   (wrk_ev_crc32_err),
+    .ev_truncated   (wrk_ev_truncated),
+    .ev_dropped     (wrk_ev_dropped)
+  );
+
+  logic [7:0]   stb_port_lane_up;
+  logic         stb_buf_wr_valid;
+  logic [9:0]   stb_buf_wr_ptr;
+  logic [255:0] stb_buf_wr_data;
+  logic         stb_hdr_valid;
+  logic [8:0]   stb_hdr_index;
+  logic [15:0]  stb_hdr_stamp;
+  logic [5:0]   stb_hdr_chan;
+  logic [9:0]   stb_hdr_start;
+  logic         stb_trl_valid;
+  logic [8:0]   stb_trl_index;
+  logic [9:0]   stb_trl_end;
+  logic [4:0]   stb_trl_bytes;
+  logic         stb_trl_crc24_err;
+  logic         stb_trl_crc32_err;
+  logic         stb_trl_truncated;
+  logic         stb_trl_lane_down;
+  logic         stb_trl_too_long;
+  logic [9:0]   stb_wr_ptr;
+  logic [8:0]   stb_desc_ptr;
+  logic         stb_ev_crc24_err;
+  logic         stb_ev_crc32_err;
+  logic         stb_ev_truncated;
+  logic         stb_ev_dropped;
+
+  enping_ingress u_ingress_stb (
+    .clk            (clk),
+    .rst_n          (rst_sync_n),
+    .link_valid     (stb_valid),
+    .link_sop       (stb_sop),
+    .link_eop       (stb_eop),
+    .link_bytes     (stb_bytes),
+    .link_chan      (stb_chan),
+    .link_crc24_err (stb_crc24_err),
+    .link_data      (stb_data),
+    .link_lane_up   (stb_lane_up),
+    .port_lane_up   (stb_port_lane_up),
+    .max_len        (max_len),
+    .buf_free_ptr   (stb_free_ptr),
+    .desc_free_ptr  (stb_desc_free),
+    .buf_wr_valid   (stb_buf_wr_valid),
+    .buf_wr_ptr     (stb_buf_wr_ptr),
+    .buf_wr_data    (stb_buf_wr_data),
+    .hdr_valid      (stb_hdr_valid),
+    .hdr_index      (stb_hdr_index),
+    .hdr_stamp      (stb_hdr_stamp),
+    .hdr_chan       (stb_hdr_chan),
+    .hdr_start      (stb_hdr_start),
+    .trl_valid      (stb_trl_valid),
+    .trl_index      (stb_trl_index),
+    .trl_end        (stb_trl_end),
+    .trl_bytes      (stb_trl_bytes),
+    .trl_crc24_err  (stb_trl_crc24_err),
+    .trl_crc32_err  (stb_trl_crc32_err),
+    .trl_truncated  (stb_trl_truncated),
+    .trl_lane_down  (stb_trl_lane_down),
+    .trl_too_long   (stb_trl_too_long),
+    .wr_ptr         (stb_wr_ptr),
+    .desc_ptr       (stb_desc_ptr),
+    .ev_crc24_err   (stb_ev_crc24_err),
+    .ev_crc32_err   (stb_ev_crc32_err),
+    .ev_truncated   (stb_ev_truncated),
+    .ev_dropped     (stb_ev_dropped)
+  );
+
+  // Delay buffers
+  logic         wrk_rd_req;
+  logic         stb_rd_req;
+  logic [9:0]   rd_ptr;
+  logic         wrk_rd_gnt;
+  logic         stb_rd_gnt;
+  logic [255:0] wrk_rd_data;
+  logic [255:0] stb_rd_data;
+  logic [9:0]   wrk_wr_done;
+  logic [9:0]   stb_wr_done;
+
+  // Read data is tracked by the selector's own pipeline, so the buffers' valid flags stay open.
+  /* verilator lint_off PINCONNECTEMPTY */
+  enping_delay_buffer u_buffer_wrk (
+    .clk           (clk),
+    .rst_n         (rst_sync_n),
+    .buf_wr_valid  (wrk_buf_wr_valid),
+    .buf_wr_ptr    (wrk_buf_wr_ptr),
+    .buf_wr_data   (wrk_buf_wr_data),
+    .rd_req        (wrk_rd_req),
+    .rd_ptr        (rd_ptr),
+    .rd_gnt        (wrk_rd_gnt),
+    .rd_data       (wrk_rd_data),
+    .rd_data_valid (),
+    .wr_done_ptr   (wrk_wr_done)
+  );
+
+  enping_delay_buffer u_buffer_stb (
+    .clk           (clk),
+    .rst_n         (rst_sync_n),
+    .buf_wr_valid  (stb_buf_wr_valid),
+    .buf_wr_ptr    (stb_buf_wr_ptr),
+    .buf_wr_data   (stb_buf_wr_data),
+    .rd_req        (stb_rd_req),
+    .rd_ptr        (rd_ptr),
+    .rd_gnt        (stb_rd_gnt),
+    .rd_data       (stb_rd_data),
+    .rd_data_valid (),
+    .wr_done_ptr   (stb_wr_done)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  // Descriptor queues
+  logic        wrk_queue_rd_en;
+  logic [8:0]  wrk_queue_rd_index;
+  logic [63:0] wrk_queue_rd_data;
+  logic        stb_queue_rd_en;
+  logic [8:0]  stb_queue_rd_index;
+  logic [63:0] stb_queue_rd_data;
+
+  enping_desc_queue u_queue_wrk (
+    .clk           (clk),
+    .rst_n         (rst_sync_n),
+    .hdr_valid     (wrk_hdr_valid),
+    .hdr_index     (wrk_hdr_index),
+    .hdr_stamp     (wrk_hdr_stamp),
+    .hdr_chan      (wrk_hdr_chan),
+    .hdr_start     (wrk_hdr_start),
+    .trl_valid     (wrk_trl_valid),
+    .trl_index     (wrk_trl_index),
+    .trl_end       (wrk_trl_end),
+    .trl_bytes     (wrk_trl_bytes),
+    .trl_crc24_err (wrk_trl_crc24_err),
+    .trl_crc32_err (wrk_trl_crc32_err),
+    .trl_truncated (wrk_trl_truncated),
+    .trl_lane_down (wrk_trl_lane_down),
+    .trl_too_long  (wrk_trl_too_long),
+    .rd_en         (wrk_queue_rd_en),
+    .rd_index      (wrk_queue_rd_index),
+    .rd_data       (wrk_queue_rd_data)
+  );
+
+  enping_desc_queue u_queue_stb (
+    .clk           (clk),
+    .rst_n         (rst_sync_n),
+    .hdr_valid     (stb_hdr_valid),
+    .hdr_index     (stb_hdr_index),
+    .hdr_stamp     (stb_hdr_stamp),
+    .hdr_chan      (stb_hdr_chan),
+    .hdr_start     (stb_hdr_start),
+    .trl_valid     (stb_trl_valid),
+    .trl_index     (stb_trl_index),
+    .trl_end       (stb_trl_end),
+    .trl_bytes     (stb_trl_bytes),
+    .trl_crc24_err (stb_trl_crc24_err),
+    .trl_crc32_err (stb_trl_crc32_err),
+    .trl_truncated (stb_trl_truncated),
+    .trl_lane_down (stb_trl_lane_down),
+    .trl_too_long  (stb_trl_too_long),
+    .rd_en         (stb_queue_rd_en),
+    .rd_index      (stb_queue_rd_index),
+    .rd_data       (stb_queue_rd_data)
+  );
+
+  // Descriptor buses in descriptor layout
+  logic [31:0] wrk_hdr_word;
+  logic [31:0] stb_hdr_word;
+  logic [20:0] wrk_trl_word;
+  logic [20:0] stb_trl_word;
+
+  assign wrk_hdr_word = {wrk_hdr_start, wrk_hdr_chan, wrk_hdr_stamp};
+  assign stb_hdr_word = {stb_hdr_start, stb_hdr_chan, stb_hdr_stamp};
+  assign wrk_trl_word = {1'b1, wrk_trl_too_long, wrk_trl_lane_down, wrk_trl_truncated,
+                         wrk_trl_crc32_err, wrk_trl_crc24_err, wrk_trl_bytes, wrk_trl_end};
+  assign stb_trl_word = {1'b1, stb_trl_too_long, stb_trl_lane_down, stb_trl_truncated,
+                         stb_trl_crc32_err, stb_trl_crc24_err, stb_trl_bytes, stb_trl_end};
+
+  // Views of the active and standby copies
+  logic active;
+
+  logic [8:0]  active_desc_ptr;
+  logic        active_hdr_valid;
+  logic [8:0]  active_hdr_index;
+  logic [31:0] active_hdr_word;
+  logic        active_trl_valid;
+  logic [8:0]  active_trl_index;
+  logic [20:0] active_trl_word;
+  logic [63:0] active_queue_rd_data;
+  logic [9:0]  active_wr_done;
+  logic        active_rd_gnt;
+
+  logic [8:0]  standby_desc_ptr;
+  logic        standby_hdr_valid;
+  logic [8:0]  standby_hdr_index;
+  logic [31:0] standby_hdr_word;
+  logic        standby_trl_valid;
+  logic [8:0]  standby_trl_index;
+  logic [20:0] standby_trl_word;
+  logic [63:0] standby_queue_rd_data;
+  logic [9:0]  standby_wr_ptr;
+  logic [9:0]  standby_wr_done;
+
+  assign active_desc_ptr      = active ? stb_desc_ptr : wrk_desc_ptr;
+  assign active_hdr_valid     = active ? stb_hdr_valid : wrk_hdr_valid;
+  assign active_hdr_index     = active ? stb_hdr_index : wrk_hdr_index;
+  assign active_hdr_word      = active ? stb_hdr_word : wrk_hdr_word;
+  assign active_trl_valid     = active ? stb_trl_valid : wrk_trl_valid;
+  assign active_trl_index     = active ? stb_trl_index : wrk_trl_index;
+  assign active_trl_word      = active ? stb_trl_word : wrk_trl_word;
+  assign active_queue_rd_data = active ? stb_queue_rd_data : wrk_queue_rd_data;
+  assign active_wr_done       = active ? stb_wr_done : wrk_wr_done;
+  assign active_rd_gnt        = active ? stb_rd_gnt : wrk_rd_gnt;
+
+  assign standby_desc_ptr      = active ? wrk_desc_ptr : stb_desc_ptr;
+  assign standby_hdr_valid     = active ? wrk_hdr_valid : stb_hdr_valid;
+  assign standby_hdr_index     = active ? wrk_hdr_index : stb_hdr_index;
+  assign standby_hdr_word      = active ? wrk_hdr_word : stb_hdr_word;
+  assign standby_trl_valid     = active ? wrk_trl_valid : stb_trl_valid;
+  assign standby_trl_index     = active ? wrk_trl_index : stb_trl_index;
+  assign standby_trl_word      = active ? wrk_trl_word : stb_trl_word;
+  assign standby_queue_rd_data = active ? wrk_queue_rd_data : stb_queue_rd_data;
+  assign standby_wr_ptr        = active ? wrk_wr_ptr : stb_wr_ptr;
+  assign standby_wr_done       = active ? wrk_wr_done : stb_wr_done;
+
+  // Selector and tracker outputs back to the copies
+  logic        select_rd_req;
+  logic        select_queue_rd_en;
+  logic [8:0]  select_queue_rd_index;
+  logic [9:0]  select_free_ptr;
+  logic [8:0]  select_done_index;
+  logic        track_queue_rd_en;
+  logic [8:0]  track_queue_rd_index;
+  logic [9:0]  track_free_ptr;
+  logic [8:0]  track_done_index;
+
+  assign wrk_rd_req = select_rd_req && !active;
+  assign stb_rd_req = select_rd_req && active;
+
+  assign wrk_queue_rd_en    = active ? track_queue_rd_en : select_queue_rd_en;
+  assign wrk_queue_rd_index = active ? track_queue_rd_index : select_queue_rd_index;
+  assign stb_queue_rd_en    = active ? select_queue_rd_en : track_queue_rd_en;
+  assign stb_queue_rd_index = active ? select_queue_rd_index : track_queue_rd_index;
+
+  assign wrk_free_ptr  = active ? track_free_ptr : select_free_ptr;
+  assign stb_free_ptr  = active ? select_free_ptr : track_free_ptr;
+  assign wrk_desc_free = active ? track_done_index : select_done_index;
+  assign stb_desc_free = active ? select_done_index : track_done_index;
+
+  // Stamp table
+  logic        commit_valid;
+  logic [5:0]  commit_chan;
+  logic [15:0] commit_stamp;
+  logic        guard_start;
+  logic        guard_suspect;
+  logic [5:0]  select_table_chan;
+  logic        select_table_valid;
+  logic [15:0] select_table_stamp;
+  logic [5:0]  track_table_chan;
+  logic        track_table_valid;
+  logic [15:0] track_table_stamp;
+  logic [5:0]  select_guard_chan;
+  logic        select_guard_active;
+  logic        select_guard_copy;
+  logic [5:0]  track_guard_chan;
+  logic        track_guard_active;
+  logic        track_guard_copy;
+
+  enping_stamp_table u_stamp_table (
+    .clk            (clk),
+    .rst_n          (rst_sync_n),
+    .scan_en        (scan_en),
+    .commit_valid   (commit_valid),
+    .commit_chan    (commit_chan),
+    .commit_stamp   (commit_stamp),
+    .guard_start    (guard_start),
+    .guard_copy     (guard_suspect),
+    .wrk_epoch      (wrk_wr_ptr[9:7]),
+    .stb_epoch      (stb_wr_ptr[9:7]),
+    .read_a_chan    (select_table_chan),
+    .read_a_valid   (select_table_valid),
+    .read_a_stamp   (select_table_stamp),
+    .read_b_chan    (track_table_chan),
+    .read_b_valid   (track_table_valid),
+    .read_b_stamp   (track_table_stamp),
+    .guard_a_chan   (select_guard_chan),
+    .guard_a_active (select_guard_active),
+    .guard_a_copy   (select_guard_copy),
+    .guard_b_chan   (track_guard_chan),
+    .guard_b_active (track_guard_active),
+    .guard_b_copy   (track_guard_copy)
+  );
+
+  // Switch control
+  logic        select_copy;
+  logic        switch_pending;
+  logic        sf_wrk;
+  logic        sf_stb;
+  logic        sd_wrk;
+  logic        sd_stb;
+  logic [2:0]  request;
+  logic        holdoff_running;
+  logic        wtr_running;
+  logic [1:0]  command;
+  logic        command_clear;
+  logic [15:0] holdoff;
+  logic [15:0] wtr;
+  logic [15:0] tick_period;
+  logic [15:0] degrade_threshold;
+  logic [15:0] degrade_window;
+
+  enping_switch_ctrl u_switch_ctrl (
+    .clk               (clk),
+    .rst_n             (rst_sync_n),
+    .wrk_lane_up       (wrk_port_lane_up),
+    .stb_lane_up       (stb_port_lane_up),
+    .wrk_crc24_err     (wrk_ev_crc24_err),
+    .wrk_crc32_err     (wrk_ev_crc32_err),
+    .stb_crc24_err     (stb_ev_crc24_err),
+    .stb_crc32_err     (stb_ev_crc32_err),
+    .command           (command),
+    .command_clear     (command_clear),
+    .holdoff           (holdoff),
+    .wtr               (wtr),
+    .tick_period       (tick_period),
+    .degrade_threshold (degrade_threshold),
+    .degrade_window    (degrade_window),
+    .active            (active),
+    .select_copy       (select_copy),
+    .switch_pending    (switch_pending),
+    .sf_wrk            (sf_wrk),
+    .sf_stb            (sf_stb),
+    .sd_wrk            (sd_wrk),
+    .sd_stb            (sd_stb),
+    .request           (request),
+    .holdoff_running   (holdoff_running),
+    .wtr_running       (wtr_running)
+  );
+
+  // Selector
+  logic        switch_now;
+  logic        catchup;
+  logic        cur_valid;
+  logic [5:0]  cur_chan;
+  logic [15:0] cur_stamp;
+  logic [9:0]  cur_offset;
+  logic        cur_done;
+  logic [5:0]  done_chan;
+  logic [15:0] done_stamp;
+  logic        ev_delivered;
+  logic        ev_duplicate;
+  logic        ev_resync;
+  logic        gap_valid;
+  logic [15:0] gap_difference;
+  logic        gap_borrow;
+  logic        gap_equal;
+
+  enping_selector #(
+    .BUFFER_WORDS (BUFFER_WORDS)
+  ) u_selector (
+    .clk                (clk),
+    .rst_n              (rst_sync_n),
+    .scan_en            (scan_en),
+    .desc_ptr           (active_desc_ptr),
+    .hdr_valid          (active_hdr_valid),
+    .hdr_index          (active_hdr_index),
+    .hdr_word           (active_hdr_word),
+    .trl_valid          (active_trl_valid),
+    .trl_index          (active_trl_index),
+    .trl_word           (active_trl_word),
+    .queue_rd_en        (select_queue_rd_en),
+    .queue_rd_index     (select_queue_rd_index),
+    .queue_rd_data      (active_queue_rd_data),
+    .wr_done_ptr        (active_wr_done),
+    .rd_req             (select_rd_req),
+    .rd_ptr             (rd_ptr),
+    .rd_gnt             (active_rd_gnt),
+    .wrk_rd_data        (wrk_rd_data),
+    .stb_rd_data        (stb_rd_data),
+    .free_ptr           (select_free_ptr),
+    .done_index         (select_done_index),
+    .standby_wr_ptr     (standby_wr_ptr),
+    .tracker_done_index (track_done_index),
+    .tracker_free_ptr   (track_free_ptr),
+    .table_chan         (select_table_chan),
+    .table_valid        (select_table_valid),
+    .table_stamp        (select_table_stamp),
+    .guard_chan         (select_guard_chan),
+    .guard_active       (select_guard_active),
+    .guard_copy         (select_guard_copy),
+    .commit_valid       (commit_valid),
+    .commit_chan        (commit_chan),
+    .commit_stamp       (commit_stamp),
+    .guard_start        (guard_start),
+    .guard_suspect      (guard_suspect),
+    .select_copy        (select_copy),
+    .switch_pending     (switch_pending),
+    .active             (active),
+    .switch_now         (switch_now),
+    .catchup            (catchup),
+    .cur_valid          (cur_valid),
+    .cur_chan           (cur_chan),
+    .cur_stamp          (cur_stamp),
+    .cur_offset         (cur_offset),
+    .cur_done           (cur_done),
+    .done_chan          (done_chan),
+    .done_stamp         (done_stamp),
+    .credit_return      (credit_q),
+    .out_valid          (out_valid),
+    .out_sop            (out_sop),
+    .out_eop            (out_eop),
+    .out_err            (out_err),
+    .out_bytes          (out_bytes),
+    .out_chan           (out_chan),
+    .out_data           (out_data),
+    .ev_delivered       (ev_delivered),
+    .ev_duplicate       (ev_duplicate),
+    .ev_resync          (ev_resync),
+    .gap_valid          (gap_valid),
+    .gap_difference     (gap_difference),
+    .gap_borrow         (gap_borrow),
+    .gap_equal          (gap_equal)
+  );
+
+  // Tracker
+  logic ev_discard;
+  logic ev_out_of_window;
+  logic ev_tracker_lost;
+
+  enping_tracker #(
+    .BUFFER_WORDS (BUFFER_WORDS)
+  ) u_tracker (
+    .clk                 (clk),
+    .rst_n               (rst_sync_n),
+    .desc_ptr            (standby_desc_ptr),
+    .hdr_valid           (standby_hdr_valid),
+    .hdr_index           (standby_hdr_index),
+    .hdr_word            (standby_hdr_word),
+    .trl_valid           (standby_trl_valid),
+    .trl_index           (standby_trl_index),
+    .trl_word            (standby_trl_word),
+    .queue_rd_en         (track_queue_rd_en),
+    .queue_rd_index      (track_queue_rd_index),
+    .queue_rd_data       (standby_queue_rd_data),
+    .wr_ptr              (standby_wr_ptr),
+    .wr_done_ptr         (standby_wr_done),
+    .free_ptr            (track_free_ptr),
+    .done_index          (track_done_index),
+    .active              (active),
+    .switch_now          (switch_now),
+    .switch_pending      (switch_pending),
+    .selector_done_index (select_done_index),
+    .selector_free_ptr   (select_free_ptr),
+    .table_chan          (track_table_chan),
+    .table_valid         (track_table_valid),
+    .table_stamp         (track_table_stamp),
+    .guard_chan          (track_guard_chan),
+    .guard_active        (track_guard_active),
+    .guard_copy          (track_guard_copy),
+    .commit_valid        (commit_valid),
+    .commit_chan         (commit_chan),
+    .commit_stamp        (commit_stamp),
+    .cur_valid           (cur_valid),
+    .cur_chan            (cur_chan),
+    .cur_stamp           (cur_stamp),
+    .cur_offset          (cur_offset),
+    .cur_done            (cur_done),
+    .done_chan           (done_chan),
+    .done_stamp          (done_stamp),
+    .ev_discard          (ev_discard),
+    .ev_out_of_window    (ev_out_of_window),
+    .ev_lost             (ev_tracker_lost)
+  );
+
+  // Counters and events
+  logic                  active_dropped;
+  logic                  standby_lost;
+  logic [1:0]            lost;
+  logic [2*COUNTERS-1:0] count_inc;
+  logic [EVENTS-2:0]     event_set;
+
+  // A standby packet dropped at its own ingress is lost only when a switch to it is coming.
+  assign active_dropped = active ? stb_ev_dropped : wrk_ev_dropped;
+  assign standby_lost   = switch_pending && (active ? wrk_ev_dropped : stb_ev_dropped);
+  assign lost           = {1'b0, active_dropped} + {1'b0, standby_lost} + {1'b0, ev_tracker_lost};
+
+  always_comb begin
+    count_inc = '0;
+    count_inc[2*COUNT_DELIVERED +: 2]     = {1'b0, ev_delivered};
+    count_inc[2*COUNT_DUPLICATE +: 2]     = {1'b0, ev_duplicate};
+    count_inc[2*COUNT_RESYNC +: 2]        = {1'b0, ev_resync};
+    count_inc[2*COUNT_WRK_CRC24 +: 2]     = {1'b0, wrk_ev_crc24_err};
+    count_inc[2*COUNT_STB_CRC24 +: 2]     = {1'b0, stb_ev_crc24_err};
+    count_inc[2*COUNT_WRK_CRC32 +: 2]     = {1'b0, wrk_ev_crc32_err};
+    count_inc[2*COUNT_STB_CRC32 +: 2]     = {1'b0, stb_ev_crc32_err};
+    count_inc[2*COUNT_WRK_TRUNCATED +: 2] = {1'b0, wrk_ev_truncated};
+    count_inc[2*COUNT_STB_TRUNCATED +: 2] = {1'b0, stb_ev_truncated};
+    count_inc[2*COUNT_SWITCH +: 2]        = {1'b0, switch_now};
+    count_inc[2*COUNT_OUT_OF_WINDOW +: 2] = {1'b0, ev_out_of_window};
+    count_inc[2*COUNT_LOST +: 2]          = lost;
+    count_inc[2*COUNT_TRACKER +: 2]       = {1'b0, ev_discard};
+  end
+
+  assign event_set[EVENT_SWITCH]        = switch_now;
+  assign event_set[EVENT_LOST]          = lost != 2'd0;
+  assign event_set[EVENT_RESYNC]        = ev_resync;
+  assign event_set[EVENT_OUT_OF_WINDOW] = ev_out_of_window;
+
+  // Registers
+  logic        reg_req;
+  logic        reg_write;
+  logic [7:0]  reg_addr;
+  logic [31:0] reg_wdata;
+  logic [31:0] reg_rdata;
+  logic        reg_err;
+  logic        attention;
+
+  enping_group_regs u_regs (
+    .clk               (clk),
+    .rst_n             (rst_sync_n),
+    .scan_en           (scan_en),
+    .reg_req           (reg_req),
+    .reg_write         (reg_write),
+    .reg_addr          (reg_addr),
+    .reg_wdata         (reg_wdata),
+    .reg_rdata         (reg_rdata),
+    .reg_err           (reg_err),
+    .command           (command),
+    .command_clear     (command_clear),
+    .holdoff           (holdoff),
+    .wtr               (wtr),
+    .tick_period       (tick_period),
+    .degrade_threshold (degrade_threshold),
+    .degrade_window    (degrade_window),
+    .max_len           (max_len),
+    .active            (active),
+    .sf_wrk            (sf_wrk),
+    .sf_stb            (sf_stb),
+    .sd_wrk            (sd_wrk),
+    .sd_stb            (sd_stb),
+    .request           (request),
+    .holdoff_running   (holdoff_running),
+    .wtr_running       (wtr_running),
+    .catchup           (catchup),
+    .gap_valid         (gap_valid),
+    .gap_difference    (gap_difference),
+    .gap_borrow        (gap_borrow),
+    .gap_equal         (gap_equal),
+    .count_inc         (count_inc),
+    .event_set         (event_set),
+    .attention         (attention)
+  );
+
+  // Ring node
+  enping_ring_node u_ring_node (
+    .ring_clk   (ring_clk),
+    .ring_rst_n (ring_rst_n),
+    .clk        (clk),
+    .core_rst_n (rst_sync_n),
+    .test_mode  (test_mode),
+    .ring_in    (ring_in),
+    .ring_out   (ring_out),
+    .attention  (attention),
+    .reg_req    (reg_req),
+    .reg_write  (reg_write),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (reg_wdata),
+    .reg_rdata  (reg_rdata),
+    .reg_err    (reg_err)
+  );
+
+endmodule
