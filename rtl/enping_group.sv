@@ -478,6 +478,10 @@ module enping_group
   );
 
   // Selector
+  logic        active_failed;
+  logic        standby_failed;
+  logic        standby_in_step;
+  logic        switch_wait;
   logic        switch_now;
   logic        catchup;
   logic        cur_valid;
@@ -487,6 +491,9 @@ module enping_group
   logic        cur_done;
   logic [5:0]  done_chan;
   logic [15:0] done_stamp;
+  logic        next_valid;
+  logic [5:0]  next_chan;
+  logic [15:0] next_stamp;
   logic        ev_delivered;
   logic        ev_duplicate;
   logic        ev_resync;
@@ -494,6 +501,9 @@ module enping_group
   logic [15:0] gap_difference;
   logic        gap_borrow;
   logic        gap_equal;
+
+  assign active_failed  = active ? sf_stb : sf_wrk;
+  assign standby_failed = active ? sf_wrk : sf_stb;
 
   enping_selector #(
     .BUFFER_WORDS (BUFFER_WORDS)
@@ -535,8 +545,11 @@ module enping_group
     .guard_suspect      (guard_suspect),
     .select_copy        (select_copy),
     .switch_pending     (switch_pending),
+    .active_failed      (active_failed),
+    .standby_in_step    (standby_in_step),
     .active             (active),
     .switch_now         (switch_now),
+    .switch_wait        (switch_wait),
     .catchup            (catchup),
     .cur_valid          (cur_valid),
     .cur_chan           (cur_chan),
@@ -545,6 +558,9 @@ module enping_group
     .cur_done           (cur_done),
     .done_chan          (done_chan),
     .done_stamp         (done_stamp),
+    .next_valid         (next_valid),
+    .next_chan          (next_chan),
+    .next_stamp         (next_stamp),
     .credit_return      (credit_q),
     .out_valid          (out_valid),
     .out_sop            (out_sop),
@@ -589,6 +605,8 @@ module enping_group
     .active              (active),
     .switch_now          (switch_now),
     .switch_pending      (switch_pending),
+    .switch_wait         (switch_wait),
+    .standby_failed      (standby_failed),
     .selector_done_index (select_done_index),
     .selector_free_ptr   (select_free_ptr),
     .table_chan          (track_table_chan),
@@ -607,6 +625,10 @@ module enping_group
     .cur_done            (cur_done),
     .done_chan           (done_chan),
     .done_stamp          (done_stamp),
+    .next_valid          (next_valid),
+    .next_chan           (next_chan),
+    .next_stamp          (next_stamp),
+    .in_step             (standby_in_step),
     .ev_discard          (ev_discard),
     .ev_out_of_window    (ev_out_of_window),
     .ev_lost             (ev_tracker_lost)

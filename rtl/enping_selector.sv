@@ -4,7 +4,9 @@
 // the decision cycle and drop that word at the output if the packet turns out to be discarded,
 // so the decision never drives the SRAM pins. The stamp commits when the EOP word is issued.
 // A switch lands between two issued words. A packet in progress stays open and is continued on
-// the new copy at the same word offset when its channel and stamp turn up there first.
+// the new copy at the same word offset when its channel and stamp turn up there first. A switch
+// away from a copy without signal fail waits while the new copy holds a packet we have not
+// reached yet, so that the packets in between still come from the old copy.
 module enping_selector
   import enping_pkg::CRC32_INIT;
   import enping_group_pkg::*;
@@ -56,8 +58,11 @@ module enping_selector
   // Switch control
   input  logic         select_copy,
   input  logic         switch_pending,
+  input  logic         active_failed,
+  input  logic         standby_in_step,
   output logic         active,
   output logic         switch_now,
+  output logic         switch_wait,
   output logic         catchup,
 
   // Packet in progress, for the tracker
@@ -68,6 +73,9 @@ module enping_selector
   output logic         cur_done,
   output logic [5:0]   done_chan,
   output logic [15:0]  done_stamp,
+  output logic         next_valid,
+  output logic [5:0]   next_chan,
+  output logic [15:0]  next_stamp,
 
   // Output
   input  logic         credit_return,
@@ -226,6 +234,26 @@ module enping_selector
   assign cur_hold  = cur_trailer_q[TRL_TRUNCATED] && cur_trailer_q[TRL_LANE_DOWN] && switch_pending;
   assign head_hold = head_trailer_now[TRL_TRUNCATED] && head_trailer_now[TRL_LANE_DOWN] && switch_pending;
 
+  // Switch wait
+  // The wait is bounded, because a new packet that the active copy skipped or carried with a
+  // corrupted stamp keeps the standby out of step until the tracker discards it, and an idle
+  // link never fills the standby buffer that would make it do so.
+  localparam int WAIT_WIDTH = $clog2(2 * BUFFER_WORDS) + 1;
+
+  logic [WAIT_WIDTH-1:0] wait_count_q;
+  logic                  wait_over;
+
+  assign wait_over   = wait_count_q[WAIT_WIDTH-1];
+  assign switch_wait = select_copy != active_q && !active_failed && !standby_in_step && !wait_over;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || select_copy == active_q) begin
+      wait_count_q <= '0;
+    end else if (!wait_over) begin
+      wait_count_q <= wait_count_q + 1'b1;
+    end
+  end
+
   // Read request
   logic switch_request;
   logic credit_ok;
@@ -238,7 +266,7 @@ module enping_selector
   logic start_now;
   logic read_now;
 
-  assign switch_request = select_copy != active_q && state_q != STATE_CRC_WAIT;
+  assign switch_request = select_copy != active_q && state_q != STATE_CRC_WAIT && !switch_wait;
   assign credit_ok      = credit_q != 4'd0;
   assign sop_written    = word_ahead(wr_done_ptr, head_start);
   assign word_written   = word_ahead(wr_done_ptr, rd_ptr_q);
@@ -686,6 +714,9 @@ module enping_selector
   assign cur_done     = finish;
   assign done_chan    = start_now ? head_chan : cur_chan_q;
   assign done_stamp   = start_now ? head_stamp : cur_stamp_q;
+  assign next_valid   = head_valid;
+  assign next_chan    = head_chan;
+  assign next_stamp   = head_stamp;
   assign ev_delivered = send && s2_eop;
   assign ev_duplicate = duplicate;
   assign ev_resync    = commit && !cur_new_q;

@@ -2,7 +2,9 @@
 // every standby packet that is not new or whose channel is guarded against this copy. It holds
 // the first new packet. While that packet is the one the selector is sending, its words are
 // freed up to the selector's word offset, and it is discarded once the selector finishes it.
-// When the standby buffer or queue is nearly full the head is discarded whatever it is.
+// When the standby buffer or queue is nearly full the head is discarded whatever it is. We also
+// tell the selector whether the standby is in step, that is not holding a new packet the active
+// copy has yet to reach, so that a switch away from a good copy can wait for it.
 module enping_tracker
   import enping_group_pkg::*;
 #(
@@ -31,6 +33,8 @@ module enping_tracker
   input  logic        active,
   input  logic        switch_now,
   input  logic        switch_pending,
+  input  logic        switch_wait,
+  input  logic        standby_failed,
   input  logic [8:0]  selector_done_index,
   input  logic [9:0]  selector_free_ptr,
 
@@ -53,6 +57,11 @@ module enping_tracker
   input  logic        cur_done,
   input  logic [5:0]  done_chan,
   input  logic [15:0] done_stamp,
+  input  logic        next_valid,
+  input  logic [5:0]  next_chan,
+  input  logic [15:0] next_stamp,
+
+  output logic        in_step,
 
   // Events
   output logic        ev_discard,
@@ -207,10 +216,36 @@ module enping_tracker
     end
   end
 
+  // Standby position
+  // The last packet decided on the standby tells where it stands. A packet the selector is
+  // sending, has sent or takes next, or an old one, puts it level with or behind the active
+  // copy. Any other new packet shows a lead, and maybe a gap in front of it, which we wait for.
+  // The flag lags a pop by a cycle. A new packet right behind an old one was skipped by the
+  // active copy, so a switch in that cycle only takes it up as catch-up does. A guarded channel
+  // says nothing about position.
+  logic head_next;
+  logic level;
+  logic in_step_q;
+
+  assign head_next = next_valid && head_chan == next_chan && head_stamp == next_stamp;
+  assign level     = head_matched || head_next || head_finished || (!head_new && !guarded);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || switch_now || standby_failed) begin
+      in_step_q <= 1'b0;
+    end else if (head_valid && level) begin
+      in_step_q <= 1'b1;
+    end else if (head_valid && !guarded) begin
+      in_step_q <= 1'b0;
+    end
+  end
+
+  assign in_step          = in_step_q;
   assign free_ptr         = free_q;
   assign done_index       = done_q;
   assign ev_discard       = pop && drop_old;
-  assign ev_out_of_window = pop && drop_full && !switch_pending;
-  assign ev_lost          = pop && drop_full && switch_pending;
+  // While a switch waits for the standby the active copy still delivers, so nothing is lost.
+  assign ev_out_of_window = pop && drop_full && !(switch_pending && !switch_wait);
+  assign ev_lost          = pop && drop_full && switch_pending && !switch_wait;
 
 endmodule
