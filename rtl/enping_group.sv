@@ -98,6 +98,7 @@ module enping_group
   logic         wrk_trl_lane_down;
   logic         wrk_trl_too_long;
   logic [9:0]   wrk_wr_ptr;
+  logic [9:0]   wrk_arrived_ptr;
   logic [8:0]   wrk_desc_ptr;
   logic         wrk_ev_crc24_err;
   logic         wrk_ev_crc32_err;
@@ -137,6 +138,7 @@ module enping_group
     .trl_lane_down  (wrk_trl_lane_down),
     .trl_too_long   (wrk_trl_too_long),
     .wr_ptr         (wrk_wr_ptr),
+    .arrived_ptr    (wrk_arrived_ptr),
     .desc_ptr       (wrk_desc_ptr),
     .ev_crc24_err   (wrk_ev_crc24_err),
     .ev_crc32_err   (wrk_ev_crc32_err),
@@ -163,6 +165,7 @@ module enping_group
   logic         stb_trl_lane_down;
   logic         stb_trl_too_long;
   logic [9:0]   stb_wr_ptr;
+  logic [9:0]   stb_arrived_ptr;
   logic [8:0]   stb_desc_ptr;
   logic         stb_ev_crc24_err;
   logic         stb_ev_crc32_err;
@@ -202,6 +205,7 @@ module enping_group
     .trl_lane_down  (stb_trl_lane_down),
     .trl_too_long   (stb_trl_too_long),
     .wr_ptr         (stb_wr_ptr),
+    .arrived_ptr    (stb_arrived_ptr),
     .desc_ptr       (stb_desc_ptr),
     .ev_crc24_err   (stb_ev_crc24_err),
     .ev_crc32_err   (stb_ev_crc32_err),
@@ -339,6 +343,7 @@ module enping_group
   logic [20:0] standby_trl_word;
   logic [63:0] standby_queue_rd_data;
   logic [9:0]  standby_wr_ptr;
+  logic [9:0]  standby_arrived_ptr;
   logic [9:0]  standby_wr_done;
 
   assign active_desc_ptr      = active ? stb_desc_ptr : wrk_desc_ptr;
@@ -361,6 +366,7 @@ module enping_group
   assign standby_trl_word      = active ? wrk_trl_word : stb_trl_word;
   assign standby_queue_rd_data = active ? wrk_queue_rd_data : stb_queue_rd_data;
   assign standby_wr_ptr        = active ? wrk_wr_ptr : stb_wr_ptr;
+  assign standby_arrived_ptr   = active ? wrk_arrived_ptr : stb_arrived_ptr;
   assign standby_wr_done       = active ? wrk_wr_done : stb_wr_done;
 
   // Selector and tracker outputs back to the copies
@@ -529,7 +535,7 @@ module enping_group
     .stb_rd_data        (stb_rd_data),
     .free_ptr           (select_free_ptr),
     .done_index         (select_done_index),
-    .standby_wr_ptr     (standby_wr_ptr),
+    .standby_arrived    (standby_arrived_ptr),
     .tracker_done_index (track_done_index),
     .tracker_free_ptr   (track_free_ptr),
     .table_chan         (select_table_chan),

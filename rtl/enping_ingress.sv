@@ -51,6 +51,7 @@ module enping_ingress
   output logic                      trl_too_long,
 
   output logic [WORD_PTR_WIDTH-1:0] wr_ptr,
+  output logic [WORD_PTR_WIDTH-1:0] arrived_ptr,
   output logic [DESC_PTR_WIDTH-1:0] desc_ptr,
 
   // Event pulses
@@ -222,6 +223,9 @@ module enping_ingress
       end
     end
   end
+
+  // Catch-up counts from the parse stage, which wr_ptr trails by a cycle.
+  assign arrived_ptr = word_ptr;
 
   // Parse stage register
   logic                      parse_write;

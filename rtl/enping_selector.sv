@@ -38,7 +38,7 @@ module enping_selector
   output logic [8:0]   done_index,
 
   // Standby copy, taken over at a switch
-  input  logic [9:0]   standby_wr_ptr,
+  input  logic [9:0]   standby_arrived,
   input  logic [8:0]   tracker_done_index,
   input  logic [9:0]   tracker_free_ptr,
 
@@ -528,11 +528,17 @@ module enping_selector
   end
 
   // Catch-up
+  // Words count once, from the furthest point read. A continued packet restarts the read
+  // pointer at its start and skips up to its offset, and those words were freed before the
+  // switch, so they are not part of the count.
+  logic [9:0]  catchup_mark_q;
+  logic        beyond_mark;
   logic [9:0]  advance;
   logic [10:0] catchup_start;
 
-  assign advance       = word_ahead(rd_ptr_d, rd_ptr_q) ? rd_ptr_d - rd_ptr_q : 10'd0;
-  assign catchup_start = {1'b0, standby_wr_ptr - tracker_free_ptr} + 11'(BUFFER_WORDS);
+  assign beyond_mark   = word_ahead(rd_ptr_d, catchup_mark_q);
+  assign advance       = beyond_mark ? rd_ptr_d - catchup_mark_q : 10'd0;
+  assign catchup_start = {1'b0, standby_arrived - tracker_free_ptr} + 11'(BUFFER_WORDS);
   assign catchup       = catchup_left_q != 11'd0;
 
   always_ff @(posedge clk) begin
@@ -544,6 +550,16 @@ module enping_selector
       catchup_left_q <= catchup_left_q - {1'b0, advance};
     end else begin
       catchup_left_q <= 11'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      catchup_mark_q <= 10'd0;
+    end else if (switch_request) begin
+      catchup_mark_q <= tracker_free_ptr;
+    end else if (beyond_mark) begin
+      catchup_mark_q <= rd_ptr_d;
     end
   end
 
