@@ -33,6 +33,7 @@ module enping_ring_node (
   localparam logic [2:0] STATUS_BAD_COMMAND = 3'd6;
 
   localparam logic [3:0] POSITION_ADDRESS = 4'd1;
+  localparam logic [3:0] POSITION_DATA    = 4'd8;
   localparam logic [3:0] POSITION_STATUS  = 4'd12;
   localparam logic [3:0] POSITION_PARITY  = 4'd13;
 
@@ -54,6 +55,7 @@ module enping_ring_node (
   } access_state_t;
 
   logic ring_reset_n;
+  logic core_up;
   logic core_ready;
   logic core_ack;
   logic ack_seen;
@@ -79,11 +81,13 @@ module enping_ring_node (
   enping_sync #(.WIDTH(1)) u_core_ready_sync (
     .clk   (ring_clk),
     .rst_n (ring_reset_n),
-    .d     (core_rst_n),
+    .d     (core_up),
     .q     (core_ready)
   );
 
-  enping_sync #(.WIDTH(1)) u_ack_sync (
+  // Reset to 1, so that after a ring reset no handshake starts before the core side's acknowledge
+  // is seen low.
+  enping_sync #(.WIDTH(1), .RESET_VALUE(1'b1)) u_ack_sync (
     .clk   (ring_clk),
     .rst_n (ring_reset_n),
     .d     (core_ack),
@@ -136,19 +140,24 @@ module enping_ring_node (
   logic        frame_target;
   logic [1:0]  frame_command;
   logic [3:0]  frame_hop;
+  logic [7:0]  frame_addr;
   logic        frame_core_reset;
   logic        frame_answered;
   logic        frame_error;
-  logic        frame_status_clear;
-  logic        frame_parity_good;
+  logic        write_allowed;
   logic [31:0] read_data;
   logic [7:0]  parity_in;
   logic [7:0]  parity_out;
   logic        access_command;
   logic        parity_good;
+  logic        address_now;
+  logic        read_window;
+  logic [7:0]  status_symbol;
 
   handshake_state_t handshake;
   logic [2:0]       handshake_timer;
+  logic             read_pending;
+  logic             write_pending;
   logic             start_read;
   logic             start_write;
   logic             answer_taken;
@@ -159,18 +168,21 @@ module enping_ring_node (
   assign byte_index = ~position[1:0];
 
   assign access_command = frame_command == COMMAND_READ || frame_command == COMMAND_WRITE;
+  assign address_now    = body && position == POSITION_ADDRESS;
+  assign read_window    = body && position < POSITION_DATA;
 
   // The parity symbol is still at ring_in when the status symbol is formed.
   assign parity_good = (parity_in ^ symbol ^ ring_in) == 8'h00;
 
-  assign start_read = body && position == POSITION_ADDRESS && frame_target && access_command
-                      && core_ready && handshake == HANDSHAKE_IDLE && !ack_seen;
+  // A posted write still waiting for its handshake goes first. A read that cannot start by the
+  // last gap symbol is left to time out, and a late answer is not taken, because the data symbols
+  // would then mix the frame's data with the register value.
+  assign start_write = write_pending && core_ready && handshake == HANDSHAKE_IDLE && !ack_seen;
 
-  assign start_write = body && position == POSITION_PARITY && frame_target
-                       && frame_command == COMMAND_WRITE && frame_status_clear && frame_parity_good
-                       && frame_answered && !frame_error && handshake == HANDSHAKE_IDLE && !ack_seen;
+  assign start_read = ((address_now && frame_target && access_command && core_ready) || read_pending)
+                      && read_window && !write_pending && handshake == HANDSHAKE_IDLE && !ack_seen;
 
-  assign answer_taken = handshake == HANDSHAKE_REQUEST && ack_seen && !ring_write;
+  assign answer_taken = handshake == HANDSHAKE_REQUEST && ack_seen && !ring_write && read_window;
 
   always_ff @(posedge ring_clk) begin
     if (header) begin
@@ -184,23 +196,32 @@ module enping_ring_node (
       parity_out <= parity_out ^ symbol_next;
     end
 
+    // A write answers 3 if the core was seen in reset at any point up to its status symbol, because
+    // it is performed only after the frame.
     if (header) begin
       frame_core_reset <= 1'b0;
-    end else if (body && position == POSITION_ADDRESS) begin
+    end else if (address_now) begin
       frame_core_reset <= frame_target && access_command && !core_ready;
+    end else if (body && frame_command == COMMAND_WRITE && !core_ready) begin
+      frame_core_reset <= 1'b1;
     end
 
+    if (address_now) begin
+      frame_addr <= symbol;
+    end
+
+    // The write is performed only when this node has just returned ok for it.
     if (body && position == POSITION_STATUS) begin
-      frame_status_clear <= symbol == 8'h00;
-      frame_parity_good  <= parity_good;
+      write_allowed <= frame_target && frame_command == COMMAND_WRITE && symbol == 8'h00
+                       && status_symbol == {5'd0, STATUS_OK};
     end
 
-    if (body && position[3:2] == 2'b10) begin
+    if (body && position[3:2] == 2'b10 && frame_target) begin
       ring_wdata[{byte_index, 3'b000} +: 8] <= symbol;
     end
 
     if (start_read) begin
-      ring_addr <= symbol;
+      ring_addr <= address_now ? symbol : frame_addr;
     end
 
     if (answer_taken) begin
@@ -217,11 +238,25 @@ module enping_ring_node (
       ring_request    <= 1'b0;
       ring_write      <= 1'b0;
       frame_answered  <= 1'b0;
+      read_pending    <= 1'b0;
+      write_pending   <= 1'b0;
     end else begin
       if (header) begin
         frame_answered <= 1'b0;
       end else if (answer_taken) begin
         frame_answered <= 1'b1;
+      end
+
+      if (start_read || !read_window) begin
+        read_pending <= 1'b0;
+      end else if (address_now) begin
+        read_pending <= frame_target && access_command && core_ready;
+      end
+
+      if (start_write || !core_ready) begin
+        write_pending <= 1'b0;
+      end else if (body && position == POSITION_PARITY) begin
+        write_pending <= write_allowed;
       end
 
       case (handshake)
@@ -250,7 +285,6 @@ module enping_ring_node (
   end
 
   // Outgoing symbol
-  logic [7:0] status_symbol;
   logic [3:0] summary_bit;
   logic [7:0] summary_mask;
   logic       replace_data;
@@ -268,7 +302,7 @@ module enping_ring_node (
         COMMAND_SUMMARY:  status_symbol = {5'd0, STATUS_OK};
         COMMAND_RESERVED: status_symbol = {5'd0, STATUS_BAD_COMMAND};
         default: begin
-          if (frame_core_reset) begin
+          if (frame_core_reset || (frame_command == COMMAND_WRITE && !core_ready)) begin
             status_symbol = {5'd0, STATUS_CORE_RESET};
           end else if (!frame_answered) begin
             status_symbol = {5'd0, STATUS_TIMEOUT};
@@ -301,15 +335,35 @@ module enping_ring_node (
     end
   end
 
+  // Core reset as seen from the ring
+  // A core reset may last only four clk cycles, which the ring_clk synchronizer can miss. core_up
+  // therefore stays low for RESET_HOLD cycles from the start of every reset, which covers the
+  // three ring_clk cycles the ring side needs to see it. A longer reset ends as before.
+  localparam logic [5:0] RESET_HOLD = 6'd48;
+
+  logic       reset_last;
+  logic [5:0] reset_age;
+
+  always_ff @(posedge clk) begin
+    reset_last <= core_rst_n;
+    if (!core_rst_n && reset_last) begin
+      reset_age <= 6'd0;
+    end else if (reset_age < RESET_HOLD) begin
+      reset_age <= reset_age + 6'd1;
+    end
+    core_up <= core_rst_n && reset_age >= RESET_HOLD;
+  end
+
   // Core side of the handshake
   access_state_t access_state;
   logic [1:0]    settle;
   logic          request_last;
   logic          accept;
 
-  // Only a rising request is served, and request_last is held at 1 until the request synchronizer
-  // has settled after a core reset. A request that was already high when the core left reset is
-  // dropped by the ring side at its deadline and never performed.
+  // Only a rising request is served. request_last is held at 1 until the request synchronizer has
+  // settled after a core reset, and while core_up is low, so a request that the ring side raised
+  // before it could see the reset is never performed after the reset ends. The ring side drops it
+  // at its deadline.
   assign accept = access_state == ACCESS_IDLE && request_seen && !request_last;
 
   always_ff @(posedge clk) begin
@@ -322,7 +376,7 @@ module enping_ring_node (
       attention_hold <= 1'b0;
     end else begin
       settle         <= {settle[0], 1'b1};
-      request_last   <= request_seen || !settle[1];
+      request_last   <= request_seen || !settle[1] || !core_up;
       reg_req        <= accept;
       attention_hold <= attention;
       case (access_state)

@@ -1,6 +1,7 @@
 // Two-flop level synchronizer
 module enping_sync #(
-  parameter int WIDTH = 1
+  parameter int               WIDTH       = 1,
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -12,8 +13,8 @@ module enping_sync #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      stage1 <= '0;
-      q <= '0;
+      stage1 <= RESET_VALUE;
+      q <= RESET_VALUE;
     end else begin
       stage1 <= d;
       q <= stage1;
