@@ -11,7 +11,8 @@ module enping_packer_fifo (
   input  logic [5:0]   in_chan,
   input  logic [255:0] in_data,
   output logic         in_credit,
-  input  logic         advance,
+  input  logic         eg_ready,
+  input  logic         egress_empty,
   output logic         head_valid,
   output logic         head_sop,
   output logic         head_eop,
@@ -24,39 +25,51 @@ module enping_packer_fifo (
   localparam int DEPTH = 8;
   localparam int WORD_BITS = 270;
 
-  // The read side keeps a one-hot pointer and a count, so the head mux and head_valid need no
-  // decode in the crossbar's select path.
-  logic [2:0]           write_pointer;
+  // Both counts carry a wrap bit, so they differ exactly when a word is held. The read side also
+  // keeps a one-hot pointer, so the head mux needs no decode in the crossbar's select path.
+  logic [3:0]           write_count;
+  logic [3:0]           read_count;
   logic [DEPTH-1:0]     read_select;
-  logic [3:0]           count;
-  logic                 pop;
   logic [WORD_BITS-1:0] in_word;
   logic [WORD_BITS-1:0] head_word;
   logic [WORD_BITS-1:0] entry_word [DEPTH];
 
-  assign in_word = {in_sop, in_eop, in_err, in_bytes, in_chan, in_data};
+  assign in_word    = {in_sop, in_eop, in_err, in_bytes, in_chan, in_data};
+  assign head_valid = write_count != read_count;
 
-  // Pointers and credit
-  assign head_valid = count != 4'd0;
-  assign pop        = advance && head_valid;
+  // Read side
+  // eg_ready arrives late at the partition pin, so it only opens the read side's clock gate and
+  // forms the credit. egress_empty is this slice's own copy of the egress register's empty state.
+  logic pop;
+  logic read_clk;
 
+  assign pop = head_valid && (eg_ready || egress_empty);
+
+  enping_clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (pop || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    if (!rst_n) begin
+      read_count  <= 4'd0;
+      read_select <= {{(DEPTH-1){1'b0}}, 1'b1};
+    end else begin
+      read_count  <= read_count + 4'd1;
+      read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+    end
+  end
+
+  // Write side and credit
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_pointer <= 3'd0;
-      read_select   <= {{(DEPTH-1){1'b0}}, 1'b1};
-      count         <= 4'd0;
-      in_credit     <= 1'b0;
+      write_count <= 4'd0;
+      in_credit   <= 1'b0;
     end else begin
       if (in_valid) begin
-        write_pointer <= write_pointer + 3'd1;
-      end
-      if (pop) begin
-        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
-      end
-      if (in_valid && !pop) begin
-        count <= count + 4'd1;
-      end else if (pop && !in_valid) begin
-        count <= count - 4'd1;
+        write_count <= write_count + 4'd1;
       end
       in_credit <= pop;
     end
@@ -69,7 +82,7 @@ module enping_packer_fifo (
 
     enping_clock_gate u_gate (
       .clk       (clk),
-      .enable    (in_valid && write_pointer == index[2:0]),
+      .enable    (in_valid && write_count[2:0] == index[2:0]),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );

@@ -38,7 +38,11 @@ module enping_packer_regs (
     return {low[4] ? high_plus : value[31:4], low[3:0]};
   endfunction
 
-  // Events, registered once
+  // Events
+  // eg_ready and eg_valid are registered before any logic, so eg_ready goes straight into a flop
+  // here. The counts trail the bus by two cycles.
+  logic       ready_q;
+  logic [7:0] valid_q;
   logic [3:0] segments_event;
   logic       stall_event;
   logic [3:0] accepted_event;
@@ -47,18 +51,22 @@ module enping_packer_regs (
   always_comb begin
     segments_now = 4'd0;
     for (int s = 0; s < 8; s++) begin
-      segments_now = segments_now + {3'd0, eg_valid[s]};
+      segments_now = segments_now + {3'd0, valid_q[s]};
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      ready_q        <= 1'b0;
+      valid_q        <= 8'd0;
       segments_event <= 4'd0;
       stall_event    <= 1'b0;
       accepted_event <= 4'd0;
     end else begin
-      segments_event <= eg_ready ? segments_now : 4'd0;
-      stall_event    <= eg_valid[0] && !eg_ready;
+      ready_q        <= eg_ready;
+      valid_q        <= eg_valid;
+      segments_event <= ready_q ? segments_now : 4'd0;
+      stall_event    <= valid_q[0] && !ready_q;
       accepted_event <= word_accepted;
     end
   end

@@ -2,7 +2,9 @@
 // every present head, counts its segments (one for an EOP word of at most 16 bytes, else two) and
 // turns the prefix counts into a one-hot select for each output segment. The second stage is a
 // plain AND-OR of the candidate segments into the egress register. Both stages and the FIFO pops
-// move together on advance, which is eg_ready, or an empty egress register.
+// move together when eg_ready is high or the egress register is empty. Each segment slice keeps
+// its own copy of that empty state beside its clock gate, so eg_ready reaches every gate and pop
+// through a single gate and never waits for a flop at the far end of the packer.
 module enping_packer_xbar (
   input  logic          clk,
   input  logic          rst_n,
@@ -14,7 +16,7 @@ module enping_packer_xbar (
   input  logic [19:0]   head_bytes,
   input  logic [23:0]   head_chan,
   input  logic [1023:0] head_data,
-  output logic          advance,
+  output logic [3:0]    group_empty,
   output logic [1023:0] eg_data,
   output logic [7:0]    eg_valid,
   output logic [7:0]    eg_sop,
@@ -25,9 +27,6 @@ module enping_packer_xbar (
   output logic [15:0]   eg_group,
   input  logic          eg_ready
 );
-
-  // Valid segments are packed from segment 0, so segment 0 tells whether any is held.
-  assign advance = eg_ready || !eg_valid[0];
 
   // Segment counts and prefix sums
   logic [3:0]  short_word;
@@ -73,21 +72,11 @@ module enping_packer_xbar (
   logic [7:0]    stage_eop;
   logic [7:0]    stage_err;
   logic [31:0]   stage_bytes;
-  logic          select_clk;
+  logic [7:0]    slice_empty;
 
-  enping_clock_gate u_select_gate (
-    .clk       (clk),
-    .enable    (advance || !rst_n),
-    .scan_en   (scan_en),
-    .gated_clk (select_clk)
-  );
-
-  always_ff @(posedge select_clk) begin
-    if (!rst_n) begin
-      select <= '0;
-    end else begin
-      select <= select_next;
-    end
+  // Group g's FIFO and stage sit under segments 2g and 2g + 1 and use slice 2g's copy.
+  for (genvar g = 0; g < 4; g++) begin : gen_group_empty
+    assign group_empty[g] = slice_empty[2*g];
   end
 
   for (genvar g = 0; g < 4; g++) begin : gen_stage
@@ -101,7 +90,7 @@ module enping_packer_xbar (
 
     enping_clock_gate u_stage_gate (
       .clk       (clk),
-      .enable    (advance && head_valid[g]),
+      .enable    (head_valid[g] && (eg_ready || group_empty[g])),
       .scan_en   (scan_en),
       .gated_clk (stage_clk)
     );
@@ -126,7 +115,7 @@ module enping_packer_xbar (
     assign stage_bytes[8*g +: 8]    = bytes;
   end
 
-  // Segment selection and egress register, one clock gate per segment
+  // Segment selection and egress register, one clock gate per segment slice
   for (genvar s = 0; s < 8; s++) begin : gen_egress
     logic [127:0] segment_data;
     logic         segment_valid;
@@ -162,7 +151,14 @@ module enping_packer_xbar (
       end
     end
 
-    logic         egress_clk;
+    // Slice register
+    // The slice's select bits and the egress segment load together. staged and empty follow
+    // segment 0, which is valid exactly when some group is staged, so every slice's empty equals
+    // !eg_valid[0].
+    logic         slice_clk;
+    logic [7:0]   slice_select;
+    logic         staged;
+    logic         empty;
     logic         valid;
     logic [127:0] data;
     logic         sop;
@@ -172,22 +168,28 @@ module enping_packer_xbar (
     logic [5:0]   chan;
     logic [1:0]   group;
 
-    enping_clock_gate u_egress_gate (
+    enping_clock_gate u_slice_gate (
       .clk       (clk),
-      .enable    (advance || !rst_n),
+      .enable    (eg_ready || empty || !rst_n),
       .scan_en   (scan_en),
-      .gated_clk (egress_clk)
+      .gated_clk (slice_clk)
     );
 
-    always_ff @(posedge egress_clk) begin
+    always_ff @(posedge slice_clk) begin
       if (!rst_n) begin
-        valid <= 1'b0;
+        slice_select <= '0;
+        staged       <= 1'b0;
+        empty        <= 1'b1;
+        valid        <= 1'b0;
       end else begin
-        valid <= segment_valid;
+        slice_select <= select_next[8*s +: 8];
+        staged       <= |head_valid;
+        empty        <= !staged;
+        valid        <= segment_valid;
       end
     end
 
-    always_ff @(posedge egress_clk) begin
+    always_ff @(posedge slice_clk) begin
       data  <= segment_data;
       sop   <= segment_sop;
       eop   <= segment_eop;
@@ -197,6 +199,8 @@ module enping_packer_xbar (
       group <= segment_group;
     end
 
+    assign select[8*s +: 8]      = slice_select;
+    assign slice_empty[s]        = empty;
     assign eg_valid[s]           = valid;
     assign eg_data[128*s +: 128] = data;
     assign eg_sop[s]             = sop;
