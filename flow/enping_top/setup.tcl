@@ -1,0 +1,38 @@
+# Top level
+
+# Synthesis
+# The group and the packer are hardened partitions, so the top synthesizes its own logic around them.
+set hard_blocks {enping_group enping_packer}
+set synth_period_ps 889
+
+# Scan
+set scan_exclude {*_sync.stage1* *_reset.stage1*}
+set scan_chains {clk 3 ring_clk 1}
+
+# Floorplan
+set core_margin 1.08
+set aspect_ratio 1.3
+set south_strip 20.0
+set north_strip 7.0
+set channel 10.0
+set max_channel 12.0
+set min_side_strip 8.0
+set macro_keepout 1.0
+set side_pin_layer M6
+set edge_pin_layer M7
+set pin_layer M6
+set pin_depth 0.4
+set pin_pitch_side 0.32
+set pin_pitch_edge 0.256
+
+# Planned partition outlines (core width, core height), used until a partition writes its own abstract
+set planned_outlines {enping_group {349.002 95.31} enping_packer {349.002 35.1}}
+
+# Power grid
+set grid_style top
+set grid_pitch 5.4
+
+# Placement and routing
+set place_density 0.60
+set min_routing_layer M2
+set max_routing_layer M7
