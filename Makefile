@@ -115,8 +115,16 @@ early-enping_group: build/enping_group/3_place.odb
 	$(SIGNOFF) signoff/enping_group.toml --early $< --out build/signoff/enping_group.early
 early-enping_packer: build/enping_packer/3_place.odb
 	$(SIGNOFF) signoff/enping_packer.toml --early $< --out build/signoff/enping_packer.early
-early-enping_top: build/enping_top/1_synth.v
+early-enping_top: build/enping_top/1_synth.v build/enping_top/stamps/block_params
 	$(SIGNOFF) signoff/enping_top.toml --early $< --out build/signoff/enping_top.early
+
+# Top level
+# Synthesis writes the partitions' default parameters on their instances, where OpenROAD and OpenSTA cannot read them, so the netlist is cleaned in place before any stage reads it.
+build/enping_top/stamps/block_params: build/enping_top/1_synth.v flow/enping_top/block_params.py
+	python3 flow/enping_top/block_params.py $< enping_group.BUFFER_WORDS=512
+	@touch $@
+
+build/enping_top/stamps/scan: build/enping_top/stamps/block_params
 
 # Floorplan and scan targets
 .PHONY: check-floorplan check-floorplan-fails
@@ -142,7 +150,7 @@ model:
 
 ci:
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory bench model-test place-enping_packer early-enping_packer || exit 1; \
+	$(MAKE) --no-print-directory bench model-test place-enping_packer early-enping_packer early-enping_top || exit 1; \
 	echo "ci: $$(( $$(date +%s) - start )) s"
 
 # The group's flow, early sign-off and floorplan check join ci once rtl/enping_group.sv exists.
