@@ -124,7 +124,27 @@ build/enping_top/stamps/block_params: build/enping_top/1_synth.v flow/enping_top
 	python3 flow/enping_top/block_params.py $< enping_group.BUFFER_WORDS=512
 	@touch $@
 
-build/enping_top/stamps/scan: build/enping_top/stamps/block_params
+# Provisional partition abstracts
+# Until a partition writes its own abstract, the top plans with one drawn from the planned outline and pin sides. The script keeps a partition's own abstract, and an explicit rule for it takes precedence over these pattern rules.
+TOP_ABSTRACTS := $(foreach block,$(PARTITIONS),build/$(block)/abstract/$(block).lef)
+
+build/enping_top/partition_ports.v: designs/enping_top.json $(RTL_enping_top) flow/enping_top/partition_ports.tcl flow/enping_top/setup.tcl build/platform/lib.stamp
+	@mkdir -p $(dir $@)
+	$(YOSYS) -c flow/enping_top/partition_ports.tcl
+
+define write_abstract
+	@mkdir -p build/enping_top/logs
+	@PARTITION=$* $(OPENROAD) flow/enping_top/abstract.tcl > build/enping_top/logs/abstract_$*.log 2>&1 || \
+	  { tail -5 build/enping_top/logs/abstract_$*.log; exit 1; }
+	@tail -1 build/enping_top/logs/abstract_$*.log
+endef
+
+build/enping_group/abstract/%.lef: build/enping_top/partition_ports.v flow/enping_top/abstract.tcl flow/enping_top/setup.tcl FORCE
+	$(write_abstract)
+build/enping_packer/abstract/%.lef: build/enping_top/partition_ports.v flow/enping_top/abstract.tcl flow/enping_top/setup.tcl FORCE
+	$(write_abstract)
+
+build/enping_top/stamps/scan: build/enping_top/stamps/block_params $(TOP_ABSTRACTS)
 
 # Floorplan and scan targets
 .PHONY: check-floorplan check-floorplan-fails

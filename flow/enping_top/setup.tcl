@@ -25,8 +25,22 @@ set pin_depth 0.4
 set pin_pitch_side 0.32
 set pin_pitch_edge 0.256
 
-# Planned partition outlines (core width, core height), used until a partition writes its own abstract
+# Partitions
+# The planned outlines (core width and height) and pin sides serve until a partition writes its own abstract. Ports that no side names go south.
 set planned_outlines {enping_group {349.002 95.31} enping_packer {349.002 35.1}}
+set partition_pin_sides {
+  enping_group {
+    west {wrk_valid wrk_sop wrk_eop wrk_bytes* wrk_chan* wrk_crc24_err wrk_data*}
+    east {stb_valid stb_sop stb_eop stb_bytes* stb_chan* stb_crc24_err stb_data*}
+    north {out_* ring_out*}
+  }
+  enping_packer {
+    north {eg_* ring_out*}
+  }
+}
+set partition_pin_layer M6
+set partition_pin_pitch_side 0.32
+set partition_pin_pitch_north 0.256
 
 # Power grid
 set grid_style top
