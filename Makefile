@@ -160,6 +160,62 @@ check-floorplan-fails: build/enping_group/3_place.odb
 	  grep FAIL build/enping_group/logs/check_floorplan_bad.log; echo "check_floorplan.py rejects the bad case as it should"; \
 	fi
 
+# Project targets
+# Each check runs on the newest input of each level. An input that is not built yet fails its check, so the rule fails until every level has its clock tree.
+.PHONY: targets targets-fails
+KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
+newest = $(firstword $(wildcard $(addprefix build/$(1)/,$(2))) build/$(1)/$(lastword $(2)))
+
+# $(1) label, $(2) log name, $(3) command; prints only the verdict lines, and the log's tail when there are none
+define target_check
+	echo "== $(1)"; \
+	$(3) > build/targets/$(2).log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL)' build/targets/$(2).log || tail -5 build/targets/$(2).log; \
+	[ $$status -eq 0 ] || failed=1;
+endef
+
+build/%/clock_arrivals.tsv: build/%/4_cts.odb tools/clock_arrivals.tcl $(FLOW_COMMON) flow/%/setup.tcl constraints/%.func.sdc
+	BLOCK=$* $(OPENROAD) tools/clock_arrivals.tcl > build/$*/logs/clock_arrivals.log 2>&1
+
+targets:
+	@mkdir -p build/targets
+	@failed=0; \
+	for level in $(BLOCKS); do \
+	  if [ -f build/$$level/4_cts.odb ]; then $(MAKE) --no-print-directory build/$$level/clock_arrivals.tsv || failed=1; \
+	  else rm -f build/$$level/clock_arrivals.tsv; fi; \
+	done; \
+	$(call target_check,clock insertion and skew across the hierarchy,clock_tree,python3 tools/check_clock_tree.py build/enping_top/clock_arrivals.tsv \
+	  --level enping_group=build/enping_group/clock_arrivals.tsv --level enping_packer=build/enping_packer/clock_arrivals.tsv) \
+	$(call target_check,SLVT share,vt_share,python3 tools/check_vt_share.py $(foreach block,$(BLOCKS),$(call newest,$(block),3_place.v 1_synth.v))) \
+	$(foreach block,$(PARTITIONS),$(call target_check,$(block) starting utilization,utilization_$(block),$(PYTHON_ODB) tools/check_utilization.py \
+	  --block $(block) --odb build/$(block)/3_1_gplace.odb)) \
+	$(call target_check,top outline and channels,top_outline,$(PYTHON_ODB) tools/check_top_outline.py \
+	  --odb $(call newest,enping_top,3_place.odb 3_1_gplace.odb 2_floorplan.odb 2_3_tapcell.odb 2_2_floorplan.odb)) \
+	exit $$failed
+
+# $(1) log name, $(2) command that must fail on its bad case
+define expect_failure
+	@if $(2) > build/targets/$(1).log 2>&1; then \
+	  cat build/targets/$(1).log; echo "$(1): a bad case passed"; exit 1; \
+	else \
+	  grep -E '^FAIL' build/targets/$(1).log | head -3; \
+	fi
+endef
+
+targets-fails:
+	@mkdir -p build/targets
+	python3 tools/check_clock_tree.py tests/cases/clock_tree_good/top.tsv \
+	  --level enping_group=tests/cases/clock_tree_good/group.tsv --level enping_packer=tests/cases/clock_tree_good/packer.tsv
+	$(call expect_failure,clock_tree_bad,python3 tools/check_clock_tree.py tests/cases/clock_tree_bad/top.tsv \
+	  --level enping_group=tests/cases/clock_tree_bad/group.tsv --level enping_packer=tests/cases/clock_tree_bad/packer.tsv)
+	$(call expect_failure,vt_share_bad,python3 tools/check_vt_share.py tests/cases/vt_share_bad/top.v tests/cases/vt_share_bad/group.v)
+	$(call expect_failure,vt_share_unparsed,python3 tools/check_vt_share.py tests/cases/vt_share_bad/unparsed.v)
+	$(call expect_failure,utilization_bad,$(PYTHON_ODB) tools/check_utilization.py --block enping_packer \
+	  --def tests/cases/utilization_bad/packer.def --lef $(KIT_LEF)/asap7_tech_1x_201209.lef --lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef)
+	$(call expect_failure,top_outline_bad,$(PYTHON_ODB) tools/check_top_outline.py --def tests/cases/top_outline_bad/top.def \
+	  --lef $(KIT_LEF)/asap7_tech_1x_201209.lef --lef tests/cases/top_outline_bad/partitions.lef)
+	@echo "targets-fails: every target check rejects its bad case"
+
 # Groups of runs
 bench: $(foreach block,$(BLOCKS),bench-$(block))
 
@@ -170,7 +226,7 @@ model:
 
 ci:
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory bench model-test place-enping_packer early-enping_packer early-enping_top || exit 1; \
+	$(MAKE) --no-print-directory bench model-test place-enping_packer early-enping_packer early-enping_top targets-fails || exit 1; \
 	echo "ci: $$(( $$(date +%s) - start )) s"
 
 # The group's flow, early sign-off and floorplan check join ci once rtl/enping_group.sv exists.

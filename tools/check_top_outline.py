@@ -1,0 +1,113 @@
+"""Holds the top floorplan to the specification's 1.3:1 outline and its plain channels of at most 12 um.
+
+The outline is height over width. A channel is the gap between two partitions that face each other
+with no third partition between them.
+
+Run as: openroad -python -no_init -exit tools/check_top_outline.py (--odb FILE | --def FILE --lef FILE ...)
+"""
+
+import argparse
+import os
+import sys
+
+import odb
+
+ASPECT_RATIO = 1.3
+ASPECT_TOLERANCE = 0.005
+MAX_CHANNEL_UM = 12.0
+
+
+def load(arguments):
+    for path in [arguments.odb or arguments.def_file, *arguments.lef]:
+        if not os.path.isfile(path):
+            raise ValueError(f"{path} does not exist")
+    database = odb.dbDatabase.create()
+    if arguments.odb:
+        odb.read_db(database, arguments.odb)
+    else:
+        for path in arguments.lef:
+            odb.read_lef(database, path)
+        odb.read_def(database.getTech(), arguments.def_file)
+    chip = database.getChip()
+    if chip is None or chip.getBlock() is None:
+        raise ValueError("no design in the input")
+    return chip.getBlock()
+
+
+def facing(first, second, axis):
+    """Gap, lower and upper box of two boxes that face each other along an axis (0 for x, 1 for y), else None."""
+    across = 1 - axis
+    if first[2 + across] <= second[across] or second[2 + across] <= first[across]:
+        return None
+    lower, upper = sorted((first, second), key=lambda box: box[axis])
+    return upper[axis] - lower[2 + axis], lower, upper
+
+
+def blocked(lower, upper, other, axis):
+    """Whether a third box lies in the channel between two facing boxes."""
+    across = 1 - axis
+    overlap = (max(lower[across], upper[across]), min(lower[2 + across], upper[2 + across]))
+    return (other[2 + across] > overlap[0] and other[across] < overlap[1]
+            and other[axis] >= lower[2 + axis] and other[2 + axis] <= upper[axis])
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    source = parser.add_mutually_exclusive_group(required=True)
+    source.add_argument("--odb")
+    source.add_argument("--def", dest="def_file")
+    parser.add_argument("--lef", action="append", default=[])
+    arguments = parser.parse_args()
+
+    try:
+        block = load(arguments)
+    except (OSError, ValueError) as error:
+        print(f"FAIL {error}")
+        sys.exit(1)
+
+    units = block.getDbUnitsPerMicron()
+    die = block.getDieArea()
+    partitions = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+    if die.dx() <= 0 or len(partitions) < 2:
+        print(f"FAIL {block.getName()}: die {die.dx() / units} x {die.dy() / units} um with {len(partitions)} partitions")
+        sys.exit(1)
+    unplaced = [inst.getName() for inst in partitions if not inst.isPlaced()]
+    if unplaced:
+        print(f"FAIL partitions not placed: {unplaced}")
+        sys.exit(1)
+
+    failures = 0
+    aspect = die.dy() / die.dx()
+    verdict = "PASS" if abs(aspect / ASPECT_RATIO - 1) <= ASPECT_TOLERANCE else "FAIL"
+    failures += verdict == "FAIL"
+    print(f"{verdict} outline {die.dx() / units:.3f} x {die.dy() / units:.3f} um, height over width {aspect:.4f} "
+          f"against {ASPECT_RATIO} (within {100 * ASPECT_TOLERANCE:.1f}%)")
+
+    boxes = {inst.getName(): tuple(value / units for value in (
+        inst.getBBox().xMin(), inst.getBBox().yMin(), inst.getBBox().xMax(), inst.getBBox().yMax())) for inst in partitions}
+    names = sorted(boxes)
+    channels = 0
+    for index, first in enumerate(names):
+        for second in names[index + 1:]:
+            for axis in (0, 1):
+                found = facing(boxes[first], boxes[second], axis)
+                if found is None:
+                    continue
+                width, lower, upper = found
+                if any(blocked(lower, upper, boxes[other], axis) for other in names if other not in (first, second)):
+                    continue
+                channels += 1
+                if width < 0:
+                    verdict = "FAIL"
+                    print(f"FAIL {first} and {second} overlap by {-width:.3f} um")
+                else:
+                    verdict = "PASS" if width <= MAX_CHANNEL_UM else "FAIL"
+                    print(f"{verdict} channel between {first} and {second} {width:.3f} um against {MAX_CHANNEL_UM:.0f} um")
+                failures += verdict == "FAIL"
+    if channels == 0:
+        print("FAIL no two partitions face each other, so no channel was judged")
+        failures += 1
+    sys.exit(1 if failures else 0)
+
+
+main()

@@ -1,0 +1,85 @@
+"""Holds a partition's starting utilization to the specification's target.
+
+Utilization is standard-cell plus macro area over the core area, at the first placement. Well taps and
+end caps are left out, because the targets were derived without them. The database must be placed.
+
+Run as: openroad -python -no_init -exit tools/check_utilization.py --block NAME (--odb FILE | --def FILE --lef FILE ...)
+"""
+
+import argparse
+import os
+import sys
+
+import odb
+
+TARGETS = {"enping_group": 0.50, "enping_packer": 0.48}
+TOLERANCE = 0.01
+PHYSICAL = ("CORE_WELLTAP", "ENDCAP", "CORE_SPACER")
+
+
+def load(arguments):
+    for path in [arguments.odb or arguments.def_file, *arguments.lef]:
+        if not os.path.isfile(path):
+            raise ValueError(f"{path} does not exist")
+    database = odb.dbDatabase.create()
+    if arguments.odb:
+        odb.read_db(database, arguments.odb)
+    else:
+        for path in arguments.lef:
+            odb.read_lef(database, path)
+        odb.read_def(database.getTech(), arguments.def_file)
+    chip = database.getChip()
+    if chip is None or chip.getBlock() is None:
+        raise ValueError("no design in the input")
+    return chip.getBlock()
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--block", required=True, choices=sorted(TARGETS))
+    source = parser.add_mutually_exclusive_group(required=True)
+    source.add_argument("--odb")
+    source.add_argument("--def", dest="def_file")
+    parser.add_argument("--lef", action="append", default=[])
+    arguments = parser.parse_args()
+
+    try:
+        block = load(arguments)
+    except (OSError, ValueError) as error:
+        print(f"FAIL {error}")
+        sys.exit(1)
+
+    units = block.getDbUnitsPerMicron()
+    core = block.getCoreArea()
+    core_area = core.dx() * core.dy() / units ** 2
+    cells = macros = physical = 0.0
+    unplaced = []
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        area = master.getWidth() * master.getHeight() / units ** 2
+        if not inst.isPlaced():
+            unplaced.append(inst.getName())
+        if master.isBlock():
+            macros += area
+        elif str(master.getType()).startswith(PHYSICAL):
+            physical += area
+        else:
+            cells += area
+
+    if core_area <= 0 or cells == 0:
+        print(f"FAIL {arguments.block}: core of {core_area:.0f} um2 with {cells:.0f} um2 of cells")
+        sys.exit(1)
+    if unplaced:
+        print(f"FAIL {arguments.block}: {len(unplaced)} instances are not placed, such as {unplaced[:3]}")
+        sys.exit(1)
+
+    target = TARGETS[arguments.block]
+    utilization = (cells + macros) / core_area
+    verdict = "PASS" if abs(utilization - target) <= TOLERANCE else "FAIL"
+    print(f"{verdict} {arguments.block}: utilization {100 * utilization:.1f}% against {100 * target:.0f}% "
+          f"(within {100 * TOLERANCE:.0f} points), cells {cells:.0f} um2, macros {macros:.0f} um2, "
+          f"core {core_area:.0f} um2, taps and end caps {physical:.0f} um2 left out")
+    sys.exit(0 if verdict == "PASS" else 1)
+
+
+main()

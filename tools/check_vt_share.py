@@ -1,0 +1,102 @@
+"""Holds the SLVT share of the standard cells to the specification's 25%, for each netlist and for the chip.
+
+A netlist that instantiates the top module of another netlist given here counts that netlist once for
+each instance, so the chip's share weighs each group four times. Macros and hardened partitions are not
+standard cells and are left out of the count.
+
+Run as: python3 tools/check_vt_share.py NETLIST ...
+"""
+
+import re
+import sys
+from collections import Counter
+
+LIMIT = 0.25
+KIT_CELL = re.compile(r"\w+_ASAP7_75t_(SL|L|R)$")
+DECLARATION = re.compile(r"(input|output|inout|wire|assign|supply0|supply1)\b")
+INSTANCE = re.compile(r"(\\\S+|\w+)\s*(?:#\s*\((?:[^()]|\([^()]*\))*\)\s*)?(\\\S+|\w+)\s*\(")
+
+
+def parse(path):
+    """Modules of a structural netlist, each with its kit cells by flavour and its other instances."""
+    text = open(path).read()
+    text = re.sub(r"/\*.*?\*/|//[^\n]*|\(\*.*?\*\)", " ", text, flags=re.DOTALL)
+    modules = {}
+    body = None
+    for statement in re.split(r";|\bendmodule\b", text):
+        statement = statement.strip()
+        if not statement:
+            continue
+        if statement.startswith("module "):
+            name = statement.split()[1].split("(")[0]
+            body = modules[name] = {"flavours": Counter(), "blocks": Counter()}
+            continue
+        if body is None:
+            raise ValueError(f"{path}: statement outside a module: {statement[:60]}")
+        if DECLARATION.match(statement):
+            continue
+        match = INSTANCE.match(statement)
+        if not match:
+            raise ValueError(f"{path}: statement not understood: {statement[:60]}")
+        master = match[1]
+        flavour = KIT_CELL.match(master)
+        if flavour:
+            body["flavours"][flavour[1]] += 1
+        else:
+            body["blocks"][master] += 1
+    if not modules:
+        raise ValueError(f"{path}: no module")
+    return modules
+
+
+def share(flavours):
+    total = sum(flavours.values())
+    return flavours["SL"] / total if total else None
+
+
+def main():
+    if len(sys.argv) < 2:
+        sys.exit("usage: check_vt_share.py NETLIST ...")
+    failures = 0
+    levels = {}
+    for path in sys.argv[1:]:
+        try:
+            modules = parse(path)
+        except (OSError, ValueError) as error:
+            print(f"FAIL {error}")
+            failures += 1
+            continue
+        for name, body in modules.items():
+            levels[name] = (path, body)
+
+    # Chip totals, each level counted once for each instance above it
+    def flattened(name, seen=()):
+        path, body = levels[name]
+        flavours = Counter(body["flavours"])
+        for master, count in body["blocks"].items():
+            if master in levels and master not in seen:
+                for flavour, cells in flattened(master, seen + (name,)).items():
+                    flavours[flavour] += count * cells
+        return flavours
+
+    children = {master for _, body in levels.values() for master in body["blocks"]}
+    roots = [name for name in levels if name not in children]
+    for name, (path, body) in levels.items():
+        rows = [(name, body["flavours"])]
+        if name in roots and any(master in levels for master in body["blocks"]):
+            rows.append((f"{name} with its partitions", flattened(name)))
+        for label, flavours in rows:
+            value = share(flavours)
+            if value is None:
+                print(f"FAIL {label} ({path}): no standard cells")
+                failures += 1
+                continue
+            total = sum(flavours.values())
+            verdict = "PASS" if value <= LIMIT else "FAIL"
+            failures += verdict == "FAIL"
+            print(f"{verdict} {label}: SLVT {flavours['SL']} of {total} cells, {100 * value:.1f}% against {100 * LIMIT:.0f}%")
+
+    sys.exit(1 if failures else 0)
+
+
+main()
