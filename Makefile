@@ -216,6 +216,40 @@ targets-fails:
 	  --lef $(KIT_LEF)/asap7_tech_1x_201209.lef --lef tests/cases/top_outline_bad/partitions.lef)
 	@echo "targets-fails: every target check rejects its bad case"
 
+# Four-state check
+# Icarus simulates the RTL as Yosys elaborates it, since it cannot read the package's array parameters. The bad case takes the reset out of the egress clock-gate enables.
+XCHECK_SOURCES := designs/enping_top.json $(RTL_enping_top) $(wildcard rtl/macros/*.sv) tools/rtl_verilog.tcl build/platform/lib.stamp
+XCHECK_BENCH := tb/enping_xcheck_tb.v tb/asap7_icg_model.v
+.PHONY: xcheck xcheck-fails
+
+build/xsim/enping_top_rtl.v: $(XCHECK_SOURCES)
+	@mkdir -p $(dir $@)
+	OUTPUT=$@ $(YOSYS) -l build/xsim/rtl_verilog.log -c tools/rtl_verilog.tcl
+
+build/xsim/bad/enping_top_rtl.v: $(XCHECK_SOURCES) tests/cases/xcheck_bad/egress_gate_without_reset.patch
+	@rm -rf build/xsim/bad && mkdir -p build/xsim/bad
+	cp -r rtl build/xsim/bad/rtl
+	patch -s -d build/xsim/bad -p1 < tests/cases/xcheck_bad/egress_gate_without_reset.patch
+	RTL_ROOT=build/xsim/bad OUTPUT=$@ $(YOSYS) -l build/xsim/bad/rtl_verilog.log -c tools/rtl_verilog.tcl
+
+define xcheck_run
+	iverilog -g2012 -DICG_UNKNOWN_ENABLE=enping_xcheck_tb.unknown_enable -o $(@D)/xcheck.vvp -s enping_xcheck_tb \
+	  $(XCHECK_BENCH) $< 2> $(@D)/iverilog.log || { cat $(@D)/iverilog.log; exit 1; }
+	vvp -n $(@D)/xcheck.vvp > $@
+endef
+
+build/xsim/xcheck.log: build/xsim/enping_top_rtl.v $(XCHECK_BENCH)
+	$(xcheck_run)
+build/xsim/bad/xcheck.log: build/xsim/bad/enping_top_rtl.v $(XCHECK_BENCH)
+	$(xcheck_run)
+
+xcheck: build/xsim/xcheck.log
+	@grep -E '^xcheck|^(PASS|FAIL)' $<; grep -q '^PASS xcheck' $<
+
+xcheck-fails: build/xsim/bad/xcheck.log
+	@grep -E '^xcheck|^(PASS|FAIL)' $< | tail -3
+	@if grep -q '^FAIL xcheck' $<; then echo "xcheck rejects the bad case as it should"; else echo "xcheck passed the bad case"; exit 1; fi
+
 # Groups of runs
 bench: $(foreach block,$(BLOCKS),bench-$(block))
 
@@ -226,7 +260,7 @@ model:
 
 ci:
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory bench model-test place-enping_packer early-enping_packer early-enping_top targets-fails || exit 1; \
+	$(MAKE) --no-print-directory bench model-test place-enping_packer early-enping_packer early-enping_top targets-fails xcheck xcheck-fails || exit 1; \
 	echo "ci: $$(( $$(date +%s) - start )) s"
 
 # The group's flow, early sign-off and floorplan check join ci once rtl/enping_group.sv exists.
