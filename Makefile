@@ -250,6 +250,24 @@ xcheck-fails: build/xsim/bad/xcheck.log
 	@grep -E '^xcheck|^(PASS|FAIL)' $< | tail -3
 	@if grep -q '^FAIL xcheck' $<; then echo "xcheck rejects the bad case as it should"; else echo "xcheck passed the bad case"; exit 1; fi
 
+# Scan shift
+# A pattern is shifted through every chain of a partition's netlist once its chains are stitched at global placement.
+.PHONY: scan-shift scan-shift-fails
+.SECONDARY: $(foreach block,$(PARTITIONS),build/$(block)/3_1_gplace.v)
+
+build/%/3_1_gplace.v: build/%/3_1_gplace.odb
+	echo "read_db $<; write_verilog $@" | $(OPENROAD) > build/$*/logs/write_gplace_netlist.log 2>&1
+
+scan-shift-%: build/%/3_1_gplace.v
+	python3 tools/scan_shift.py --netlist $< --chains build/$*/scan_chains.txt --work build/scan_shift/$*
+
+scan-shift: $(foreach block,$(PARTITIONS),scan-shift-$(block))
+
+scan-shift-fails:
+	@mkdir -p build/targets
+	$(call expect_failure,scan_shift_bad,python3 tools/scan_shift.py --netlist tests/cases/scan_shift_bad/netlist.v \
+	  --chains tests/cases/scan_shift_bad/chains.txt --work build/scan_shift/bad)
+
 # Groups of runs
 bench: $(foreach block,$(BLOCKS),bench-$(block))
 
@@ -260,7 +278,7 @@ model:
 
 ci:
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory bench model-test place-enping_packer early-enping_packer early-enping_top targets-fails xcheck xcheck-fails || exit 1; \
+	$(MAKE) --no-print-directory bench model-test place-enping_packer early-enping_packer early-enping_top targets-fails xcheck xcheck-fails scan-shift-enping_packer scan-shift-fails || exit 1; \
 	echo "ci: $$(( $$(date +%s) - start )) s"
 
 # The group's flow, early sign-off and floorplan check join ci once rtl/enping_group.sv exists.
