@@ -193,10 +193,13 @@ targets:
 	  --odb $(call newest,enping_top,3_place.odb 3_1_gplace.odb 2_floorplan.odb 2_3_tapcell.odb 2_2_floorplan.odb)) \
 	exit $$failed
 
-# $(1) log name, $(2) command that must fail on its bad case
+# $(1) log name, $(2) the failure expected, $(3) command that must fail on its bad case
+# A failure for another reason, such as a missing file, does not count.
 define expect_failure
-	@if $(2) > build/targets/$(1).log 2>&1; then \
+	@if $(3) > build/targets/$(1).log 2>&1; then \
 	  cat build/targets/$(1).log; echo "$(1): a bad case passed"; exit 1; \
+	elif ! grep -q -E '^FAIL $(2)' build/targets/$(1).log; then \
+	  cat build/targets/$(1).log; echo "$(1): failed without the expected 'FAIL $(2)'"; exit 1; \
 	else \
 	  grep -E '^FAIL' build/targets/$(1).log | head -3; \
 	fi
@@ -206,13 +209,13 @@ targets-fails:
 	@mkdir -p build/targets
 	python3 tools/check_clock_tree.py tests/cases/clock_tree_good/top.tsv \
 	  --level enping_group=tests/cases/clock_tree_good/group.tsv --level enping_packer=tests/cases/clock_tree_good/packer.tsv
-	$(call expect_failure,clock_tree_bad,python3 tools/check_clock_tree.py tests/cases/clock_tree_bad/top.tsv \
+	$(call expect_failure,clock_tree_bad,SS insertion 634,python3 tools/check_clock_tree.py tests/cases/clock_tree_bad/top.tsv \
 	  --level enping_group=tests/cases/clock_tree_bad/group.tsv --level enping_packer=tests/cases/clock_tree_bad/packer.tsv)
-	$(call expect_failure,vt_share_bad,python3 tools/check_vt_share.py tests/cases/vt_share_bad/top.v tests/cases/vt_share_bad/group.v)
-	$(call expect_failure,vt_share_unparsed,python3 tools/check_vt_share.py tests/cases/vt_share_bad/unparsed.v)
-	$(call expect_failure,utilization_bad,$(PYTHON_ODB) tools/check_utilization.py --block enping_packer \
+	$(call expect_failure,vt_share_bad,enping_group: SLVT 2 of 5,python3 tools/check_vt_share.py tests/cases/vt_share_bad/top.v tests/cases/vt_share_bad/group.v)
+	$(call expect_failure,vt_share_unparsed,.*statement not understood,python3 tools/check_vt_share.py tests/cases/vt_share_bad/unparsed.v)
+	$(call expect_failure,utilization_bad,enping_packer: utilization 75.0%,$(PYTHON_ODB) tools/check_utilization.py --block enping_packer \
 	  --def tests/cases/utilization_bad/packer.def --lef $(KIT_LEF)/asap7_tech_1x_201209.lef --lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef)
-	$(call expect_failure,top_outline_bad,$(PYTHON_ODB) tools/check_top_outline.py --def tests/cases/top_outline_bad/top.def \
+	$(call expect_failure,top_outline_bad,channel between u_group1 and u_packer 15.000,$(PYTHON_ODB) tools/check_top_outline.py --def tests/cases/top_outline_bad/top.def \
 	  --lef $(KIT_LEF)/asap7_tech_1x_201209.lef --lef tests/cases/top_outline_bad/partitions.lef)
 	@echo "targets-fails: every target check rejects its bad case"
 
@@ -263,9 +266,9 @@ scan-shift-%: build/%/3_1_gplace.v
 
 scan-shift: $(foreach block,$(PARTITIONS),scan-shift-$(block))
 
-scan-shift-fails:
+scan-shift-fails: build/platform/lib.stamp
 	@mkdir -p build/targets
-	$(call expect_failure,scan_shift_bad,python3 tools/scan_shift.py --netlist tests/cases/scan_shift_bad/netlist.v \
+	$(call expect_failure,scan_shift_bad,chain 1 ,python3 tools/scan_shift.py --netlist tests/cases/scan_shift_bad/netlist.v \
 	  --chains tests/cases/scan_shift_bad/chains.txt --work build/scan_shift/bad)
 
 # Groups of runs
