@@ -2,9 +2,10 @@
 // every present head, counts its segments (one for an EOP word of at most 16 bytes, else two) and
 // turns the prefix counts into a one-hot select for each output segment. The second stage is a
 // plain AND-OR of the candidate segments into the egress register. Both stages and the FIFO pops
-// move together when eg_ready is high or the egress register is empty. Each segment slice keeps
-// its own copy of that empty state beside its clock gate, so eg_ready reaches every gate and pop
-// through a single gate and never waits for a flop at the far end of the packer.
+// move together when eg_ready is high or the egress register is empty. Each segment slice, and the
+// select register, keeps its own copy of that empty state beside its clock gate, so eg_ready
+// reaches every gate and pop through a single gate and never waits for a flop at the far end of
+// the packer.
 module enping_packer_xbar (
   input  logic          clk,
   input  logic          rst_n,
@@ -73,6 +74,30 @@ module enping_packer_xbar (
   logic [7:0]    stage_err;
   logic [31:0]   stage_bytes;
   logic [7:0]    slice_empty;
+  logic          select_clk;
+  logic          select_staged;
+  logic          select_empty;
+
+  // The select register is shared by all slices, because every select depends on every head. It
+  // keeps its own copy of the empty state, as the slices do.
+  enping_clock_gate u_select_gate (
+    .clk       (clk),
+    .enable    (eg_ready || select_empty || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
+    if (!rst_n) begin
+      select        <= '0;
+      select_staged <= 1'b0;
+      select_empty  <= 1'b1;
+    end else begin
+      select        <= select_next;
+      select_staged <= |head_valid;
+      select_empty  <= !select_staged;
+    end
+  end
 
   // Group g's FIFO and stage sit under segments 2g and 2g + 1 and use slice 2g's copy.
   for (genvar g = 0; g < 4; g++) begin : gen_group_empty
@@ -151,12 +176,10 @@ module enping_packer_xbar (
       end
     end
 
-    // Slice register
-    // The slice's select bits and the egress segment load together. staged and empty follow
-    // segment 0, which is valid exactly when some group is staged, so every slice's empty equals
-    // !eg_valid[0].
+    // Egress register
+    // staged and empty follow segment 0, which is valid exactly when some group is staged, so every
+    // slice's empty equals !eg_valid[0].
     logic         slice_clk;
-    logic [7:0]   slice_select;
     logic         staged;
     logic         empty;
     logic         valid;
@@ -177,15 +200,13 @@ module enping_packer_xbar (
 
     always_ff @(posedge slice_clk) begin
       if (!rst_n) begin
-        slice_select <= '0;
-        staged       <= 1'b0;
-        empty        <= 1'b1;
-        valid        <= 1'b0;
+        staged <= 1'b0;
+        empty  <= 1'b1;
+        valid  <= 1'b0;
       end else begin
-        slice_select <= select_next[8*s +: 8];
-        staged       <= |head_valid;
-        empty        <= !staged;
-        valid        <= segment_valid;
+        staged <= |head_valid;
+        empty  <= !staged;
+        valid  <= segment_valid;
       end
     end
 
@@ -199,7 +220,6 @@ module enping_packer_xbar (
       group <= segment_group;
     end
 
-    assign select[8*s +: 8]      = slice_select;
     assign slice_empty[s]        = empty;
     assign eg_valid[s]           = valid;
     assign eg_data[128*s +: 128] = data;
