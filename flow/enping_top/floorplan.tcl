@@ -94,23 +94,32 @@ set die_height [expr {$core_height + 2 * $core_margin}]
 set core_width [expr {$site_width * round(($die_height / $aspect_ratio - 2 * $core_margin) / $site_width)}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 
-initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]] -site $site
-source $platform_dir/openRoad/make_tracks.tcl
 puts [format "floorplan: die %.3f x %.3f um, height over width %.4f" $die_width $die_height [expr {$die_height / $die_width}]]
 
-# Partition placement
 # Every partition is centred across the width, which leaves the link retiming strips on both sides.
-foreach inst $stack y $origins_y {
+set origins_x {}
+foreach inst $stack {
   lassign [size_of $inst] width height
   set x [expr {$track_pitch * floor(($die_width - $width) / 2 / $track_pitch)}]
   set side_strip [expr {min($x, $die_width - $x - $width)}]
   if {$side_strip < $min_side_strip} {
-    error [format "%s leaves side strips of %.2f um, under %.2f um" [$inst getName] $side_strip $min_side_strip]
+    error [format "%s is %.3f um wide and leaves side strips of %.2f um in a die %.3f um wide, under %.2f um" \
+      [$inst getName] $width $side_strip $die_width $min_side_strip]
   }
-  # The origin is on the track pitch already, and the placer's own snapping would move it off.
+  lappend origins_x $x
+}
+
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]] -site $site
+source $platform_dir/openRoad/make_tracks.tcl
+
+# Partition placement
+# The origins are on the track pitch already, and the placer's own snapping would move them off.
+foreach inst $stack x $origins_x y $origins_y {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
-  puts [format "floorplan: %s at (%.3f, %.3f), %.3f x %.3f um, side strips %.2f um" [$inst getName] $x $y $width $height $side_strip]
+  lassign [size_of $inst] width height
+  puts [format "floorplan: %s at (%.3f, %.3f), %.3f x %.3f um, side strips %.2f um" [$inst getName] $x $y $width $height \
+    [expr {min($x, $die_width - $x - $width)}]]
 }
 foreach lower [lrange $stack 0 end-1] upper [lrange $stack 1 end] {
   set gap [ord::dbu_to_microns [expr {[[$upper getBBox] yMin] - [[$lower getBBox] yMax]}]]
