@@ -24,6 +24,7 @@ been synthesized. The packer partition has been synthesized and placed at full s
 | testbench (tb/) | written, not yet run on the design |
 | protocol models (formal/) | message model started, pipeline model open |
 | flow: synthesis, scan, floorplan, grid, placement | runs on the packer |
+| flow: top synthesis and floorplan | runs on provisional partition abstracts; the top's grid is open |
 | clock tree, routing, GDS, full sign-off | not started |
 
 ## Targets against measured results
@@ -51,5 +52,17 @@ OpenROAD-flow-scripts under `$FLOW_HOME`. The protocol models need the Debian pa
     make ci
 
 This runs `signoff run --only lock,design,bench` at each level, the reference model's unit tests, the packer
-flow through global placement and `signoff run --early` on the placed packer. Open items stand in
+flow through global placement, `signoff run --early` on the placed packer and on the top's netlist, the
+four-state check and the packer's scan shift. Open items stand in
 `signoff/pending`. `make place-enping_group` and `make model` follow once the group top exists.
+
+The project's own target checks run apart from sign-off:
+
+| rule | what it holds |
+|---|---|
+| `make targets` | clock insertion and skew across the levels, SLVT share, the partitions' starting utilization, and the top's aspect ratio and channels, on whatever is built (an input not built yet fails) |
+| `make xcheck` | no control output of the top is unknown after reset, in a four-state Icarus run of the RTL |
+| `make scan-shift` | a pattern passes through every scan chain of each partition's stitched netlist |
+
+Each has a bad case under `tests/cases`, and `targets-fails`, `xcheck-fails` and `scan-shift-fails` show it
+failing in `make ci`.
