@@ -166,7 +166,7 @@ check-floorplan-fails: build/enping_group/3_place.odb
 KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
 newest = $(firstword $(wildcard $(addprefix build/$(1)/,$(2))) build/$(1)/$(lastword $(2)))
 
-# $(1) label, $(2) log name, $(3) command; prints only the verdict lines, and the log's tail when there are none
+# $(1) label, $(2) log name, $(3) command, with only the verdict lines shown, or the log's tail when there are none
 define target_check
 	echo "== $(1)"; \
 	$(3) > build/targets/$(2).log 2>&1; status=$$?; \

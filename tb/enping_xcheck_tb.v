@@ -1,4 +1,4 @@
-// Four-state check of the top after reset: no control output may be unknown
+// Four-state check that no control output of the top is unknown after reset
 `timescale 1ns/1ps
 
 module enping_xcheck_tb;

@@ -1,10 +1,5 @@
 """Holds the core clock's insertion delay and skew across the hierarchy to the specification's 595 ps and 100 ps.
 
-A register inside a partition is reached at the top's arrival on the partition's clk pin plus its own
-arrival inside the partition. Each level's arrivals come from tools/clock_arrivals.tcl on its clock tree.
-The partition's own figure includes the driving cell that its constraints put on clk, a few ps that the
-sum counts twice, so the check errs on the safe side.
-
 Run as: python3 tools/check_clock_tree.py TOP.tsv --level enping_group=GROUP.tsv --level enping_packer=PACKER.tsv
 """
 
@@ -20,20 +15,20 @@ def read_arrivals(path):
     """Rows of pin, kind and the arrival at each corner."""
     rows = []
     with open(path) as handle:
-        header = handle.readline().rstrip("\n").split("\t")
-        if header != ["pin", "kind", *CORNERS]:
-            raise ValueError(f"{path}: header {header} is not {['pin', 'kind', *CORNERS]}")
-        for number, line in enumerate(handle, 2):
-            fields = line.rstrip("\n").split("\t")
-            if len(fields) != 4:
-                raise ValueError(f"{path}:{number}: {len(fields)} fields, expected 4")
-            try:
-                times = dict(zip(CORNERS, (float(value) for value in fields[2:])))
-            except ValueError:
-                raise ValueError(f"{path}:{number}: arrival not a number: {fields[2:]}") from None
-            if any(abs(time) == float("inf") or time != time for time in times.values()):
-                raise ValueError(f"{path}:{number}: {fields[0]} has no arrival")
-            rows.append((fields[0], fields[1], times))
+        lines = [(number, line.rstrip("\n")) for number, line in enumerate(handle, 1) if not line.startswith("#")]
+    if not lines or lines[0][1].split("\t") != ["pin", "kind", *CORNERS]:
+        raise ValueError(f"{path}: the header is not {['pin', 'kind', *CORNERS]}")
+    for number, line in lines[1:]:
+        fields = line.split("\t")
+        if len(fields) != 4:
+            raise ValueError(f"{path}:{number}: {len(fields)} fields, expected 4")
+        try:
+            times = dict(zip(CORNERS, (float(value) for value in fields[2:])))
+        except ValueError:
+            raise ValueError(f"{path}:{number}: arrival not a number: {fields[2:]}") from None
+        if any(abs(time) == float("inf") or time != time for time in times.values()):
+            raise ValueError(f"{path}:{number}: {fields[0]} has no arrival")
+        rows.append((fields[0], fields[1], times))
     if not any(kind == "register" for _, kind, _ in rows):
         raise ValueError(f"{path}: no register")
     return rows
@@ -55,7 +50,8 @@ def main():
         print(f"FAIL {error}")
         sys.exit(1)
 
-    # Every register of the chip, with its partition's own tree added
+    # Every register of the chip
+    # A register inside a partition is reached at the top's arrival on the partition's clk pin plus its own arrival inside the partition. That arrival includes the driving cell that the partition's constraints put on clk, a few ps that the sum counts twice, so the check errs on the safe side.
     arrivals = {corner: [] for corner in CORNERS}
     for pin, kind, times in top:
         if kind == "register":

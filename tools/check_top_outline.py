@@ -1,7 +1,4 @@
-"""Holds the top floorplan to the specification's 1.3:1 outline and its plain channels of at most 12 um.
-
-The outline is height over width. A channel is the gap between two partitions that face each other
-with no third partition between them.
+"""Holds the top floorplan to the specification's 1.3:1 outline (height over width) and its channels of at most 12 um.
 
 Run as: openroad -python -no_init -exit tools/check_top_outline.py (--odb FILE | --def FILE --lef FILE ...)
 """
@@ -83,6 +80,7 @@ def main():
     print(f"{verdict} outline {die.dx() / units:.3f} x {die.dy() / units:.3f} um, height over width {aspect:.4f} "
           f"against {ASPECT_RATIO} (within {100 * ASPECT_TOLERANCE:.1f}%)")
 
+    # A channel is the gap between two partitions that face each other with no third one between them
     boxes = {inst.getName(): tuple(value / units for value in (
         inst.getBBox().xMin(), inst.getBBox().yMin(), inst.getBBox().xMax(), inst.getBBox().yMax())) for inst in partitions}
     names = sorted(boxes)

@@ -1,7 +1,4 @@
-"""Holds a partition's starting utilization to the specification's target.
-
-Utilization is standard-cell plus macro area over the core area, at the first placement. Well taps and
-end caps are left out, because the targets were derived without them. The database must be placed.
+"""Holds a partition's starting utilization, cells and macros over the core at the first placement, to the specification's target.
 
 Run as: openroad -python -no_init -exit tools/check_utilization.py --block NAME (--odb FILE | --def FILE --lef FILE ...)
 """
@@ -49,6 +46,7 @@ def main():
         print(f"FAIL {error}")
         sys.exit(1)
 
+    # Well taps and end caps stay out, because the targets were derived without them
     units = block.getDbUnitsPerMicron()
     core = block.getCoreArea()
     core_area = core.dx() * core.dy() / units ** 2

@@ -1,9 +1,5 @@
 """Holds the SLVT share of the standard cells to the specification's 25%, for each netlist and for the chip.
 
-A netlist that instantiates the top module of another netlist given here counts that netlist once for
-each instance, so the chip's share weighs each group four times. Macros and hardened partitions are not
-standard cells and are left out of the count.
-
 Run as: python3 tools/check_vt_share.py NETLIST ...
 """
 
@@ -69,7 +65,8 @@ def main():
         for name, body in modules.items():
             levels[name] = (path, body)
 
-    # Chip totals, each level counted once for each instance above it
+    # Chip totals
+    # A netlist whose top module another one instantiates counts once for each instance, so each group counts four times. Macros are no standard cells and stay out.
     def flattened(name, seen=()):
         path, body = levels[name]
         flavours = Counter(body["flavours"])

@@ -1,9 +1,4 @@
-"""Shifts a pattern through every scan chain of a stitched netlist in Icarus, and checks it comes out intact.
-
-The kit's cell models do not compile in Icarus, so Yosys writes models from the kit's Liberty. The clock
-gates take tb/asap7_icg_model.v and the SRAMs their models in rtl/macros. Both clocks run the shift clock,
-with scan_en and test_mode at 1. Each chain must return its pattern after exactly its length in cycles,
-inverted once for each flop, because the chains run from QN to SI.
+"""Shifts a pattern through every scan chain of a stitched netlist in Icarus.
 
 Run as: python3 tools/scan_shift.py --netlist FILE --chains FILE --work DIR
 """
@@ -54,7 +49,11 @@ def read_ports(path):
 
 
 def bench(module, ports, chains, patterns):
-    """A testbench that shifts each chain's pattern and compares scan_out with it."""
+    """A testbench that shifts each chain's pattern and compares scan_out with it.
+
+    Both clocks run the shift clock, with scan_en and test_mode at 1. Each chain must return its pattern after
+    exactly its length in cycles, inverted once for each flop, because the chains run from QN to SI.
+    """
     lines = ["`timescale 1ns/1ps", "module scan_shift_tb;", "  reg shift_clk = 0;",
              f"  always #{PERIOD_NS / 2} shift_clk = ~shift_clk;"]
     connections = []
@@ -126,6 +125,7 @@ def main():
         print(f"FAIL {error}")
         sys.exit(1)
 
+    # The kit's cell models do not compile in Icarus, so Yosys writes models from its Liberty. The clock gates take tb/asap7_icg_model.v and the SRAMs their models in rtl/macros.
     os.makedirs(arguments.work, exist_ok=True)
     models = os.path.join(arguments.work, "netlist_models.v")
     macro_libraries = [os.path.join(os.environ["FLOW_HOME"], f"platforms/asap7/lib/NLDM/{name}.lib")

@@ -1,9 +1,5 @@
 """Drops the parameter lists that synthesis writes on the hardened partitions' instances.
 
-The top instantiates every partition with its default parameters, but the synthesized netlist still
-names them, and the Verilog readers of OpenROAD and OpenSTA stop at a parameter list. Each value is
-held to the expected one first, so an override in the RTL stops the flow instead of being lost.
-
 Run as: python3 flow/enping_top/block_params.py NETLIST MODULE.PARAMETER=VALUE ...
 """
 
@@ -34,6 +30,7 @@ def main():
         if module not in expected:
             errors.append(f"{instance}: {module} has parameters and is not a hardened partition")
             return match.group(0)
+        # The readers of OpenROAD and OpenSTA stop at a parameter list. Each value is held to the expected one first, so that an override in the RTL stops the flow instead of being lost.
         found = {name: int(bits, 2) for name, _, _, bits in PARAMETER.findall(parameters)}
         if found != expected[module]:
             errors.append(f"{instance}: {module} parameters {found}, expected {expected[module]}")

@@ -24,7 +24,7 @@ been synthesized. The packer partition has been synthesized and placed at full s
 | testbench (tb/) | written, not yet run on the design |
 | protocol models (formal/) | message model started, pipeline model open |
 | flow: synthesis, scan, floorplan, grid, placement | runs on the packer |
-| flow: top synthesis and floorplan | runs on provisional partition abstracts; the top's grid is open |
+| flow: top synthesis and floorplan | runs on provisional partition abstracts, with the top's grid open |
 | clock tree, routing, GDS, full sign-off | not started |
 
 ## Targets against measured results
