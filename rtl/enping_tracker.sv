@@ -79,7 +79,7 @@ module enping_tracker
   logic        head_valid;
   logic [8:0]  head_index;
   logic [31:0] head_header;
-  // The tracker needs only the end and the closed flag of a trailer.
+  // The tracker needs only the end and the closed and truncated flags of a trailer.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [20:0] head_trailer;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -122,12 +122,14 @@ module enping_tracker
   logic [9:0]  head_start;
   logic [9:0]  head_end;
   logic        head_closed;
+  logic        head_truncated;
 
-  assign head_stamp  = head_header[15:0];
-  assign head_chan   = head_header[21:16];
-  assign head_start  = head_header[31:22];
-  assign head_end    = head_trailer[9:0];
-  assign head_closed = head_trailer[20];
+  assign head_stamp     = head_header[15:0];
+  assign head_chan      = head_header[21:16];
+  assign head_start     = head_header[31:22];
+  assign head_end       = head_trailer[9:0];
+  assign head_closed    = head_trailer[20];
+  assign head_truncated = head_trailer[17];
 
   // Stamp decision
   // The tracker needs only the top bit of the difference, and only for the serial-number rule.
@@ -218,17 +220,20 @@ module enping_tracker
 
   // Standby position
   // The last packet decided on the standby tells where it stands. A packet the selector is
-  // sending, has sent or takes next, or an old one, puts it level with or behind the active
-  // copy. Any other new packet shows a lead, and maybe a gap in front of it, which we wait for.
-  // The flag lags a pop by a cycle. A new packet right behind an old one was skipped by the
-  // active copy, so a switch in that cycle only takes it up as catch-up does. A guarded channel
-  // says nothing about position.
+  // sending, has sent or takes next from idle, or an old one, puts it level with or behind the
+  // active copy. Any other new packet shows a lead, and maybe a gap in front of it, which we wait for.
+  // The flag lags a pop by a cycle, which is safe because the standby has no gap behind a
+  // whole packet: a new packet right behind an old one was skipped by the active copy, and a
+  // switch in that cycle only takes it up as catch-up does. A truncated packet counts as a
+  // lead, because a lane drop that cut it usually took the packets behind it too. A guarded
+  // channel says nothing about position.
   logic head_next;
   logic level;
   logic in_step_q;
 
-  assign head_next = next_valid && head_chan == next_chan && head_stamp == next_stamp;
-  assign level     = head_matched || head_next || head_finished || (!head_new && !guarded);
+  assign head_next = !cur_valid && next_valid && head_chan == next_chan && head_stamp == next_stamp;
+  assign level     = !head_truncated
+                     && (head_matched || head_next || head_finished || (!head_new && !guarded));
 
   always_ff @(posedge clk) begin
     if (!rst_n || switch_now || standby_failed) begin
