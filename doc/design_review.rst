@@ -7,8 +7,8 @@ clock and power budgets. Every finding below has its failing case and the fix
 taken into the plan. A second review of the plan added the cases R-1 to R-6.
 Later changes to the architecture get the same review.
 
-.. Names of the form bench:NAME are the expected testbench run names and are
-   replaced by the real ones when the testbench lands.
+Testbench cases are named by run (the ``+test`` argument) and case. Every case
+prints a line ``CASE name`` when it starts, so its log shows that it ran.
 
 .. list-table::
    :header-rows: 1
@@ -28,8 +28,8 @@ Later changes to the architecture get the same review.
      - No flush. A resync starts a guard on its own channel for
        ``BUFFER_WORDS`` standby words, in which that channel's standby
        packets, and after a switch the new active copy's, are discarded.
-     - ``bench:wrap_standby_lag`` and ``bench:wrap_standby_lead`` in both
-       revisions, pipeline model
+     - run wrap, cases wrap_standby_lag and wrap_standby_lead, which follow
+       the revision read from the group's ``ID``, and the pipeline model
    * - DR-2
      - The stamp of the packet in progress commits at EOP, so the standby had
        to keep the whole packet beyond its lead. With 9,216-byte packets the
@@ -39,7 +39,7 @@ Later changes to the architecture get the same review.
        same word offset, and the tracker frees the standby's words as the
        active copy passes them. The tolerance is about 496 words (441 ns) for
        any length.
-     - ``bench:long_packet_skew``, message model
+     - run long_packets, case long_packet_skew, and the message model
    * - DR-3
      - ECO 1, delivered stamp 100. Packet 101 arrives with its stamp
        corrupted to 16,485 and a CRC32 error and commits 16,485. The
@@ -47,14 +47,14 @@ Later changes to the architecture get the same review.
      - major
      - A packet with an error commits only when its stamp is exactly one
        past the delivered stamp. A truncated packet never commits.
-     - ``bench:corrupt_stamp_switch``
+     - run errors, case corrupt_stamp_switch
    * - DR-4
      - The egress register loaded on ``eg_ready`` alone, so a traffic manager
        that raises ready only after valid deadlocks the packer.
      - major
      - The register loads when ``eg_ready`` is high or when it holds no valid
        segment.
-     - ``bench:ready_after_valid``
+     - run ring, case ready_after_valid
    * - DR-5
      - Lane failure on the active copy with a 2 us hold-off and the standby
        100 words ahead. The standby fills in 366 ns and drops packets, and
@@ -63,14 +63,14 @@ Later changes to the architecture get the same review.
      - A switch on signal fail is hitless only while detection plus hold-off
        fits the standby's free buffer. Beyond that the loss is counted.
        Hold-off is 0 after reset.
-     - ``bench:holdoff_inside`` and ``bench:holdoff_beyond``
+     - run holdoff, cases holdoff_inside and holdoff_beyond
    * - DR-6
      - All nodes ORed into one attention bit, so the head could not tell
        which node raised it.
      - minor
      - An attention-summary frame collects one bit per node, each at its own
        position.
-     - ``bench:attention_summary``
+     - run ring, case attention_summary
    * - DR-7
      - Standby 200 words behind. A 2 us ``eg_ready`` stall drops packet j on
        the active copy while the standby keeps it. After a lane failure,
@@ -79,7 +79,7 @@ Later changes to the architecture get the same review.
      - Catch-up lasts ``BUFFER_WORDS`` words of the new copy, not until the
        first new packet. The tracker discards its head when the standby
        buffer is full.
-     - ``bench:stall_then_fail``
+     - run stall, cases stall_then_fail and stall_then_fail_found
    * - DR-8
      - A lane glitch cuts packet P without EOP and the link resumes with Q's
        SOP. P's trailer and Q's header met on the one write port of a
@@ -89,15 +89,14 @@ Later changes to the architecture get the same review.
      - The ingress closes an open packet as truncated on a new SOP, on lane
        down and at ``MAXLEN``. Even and odd descriptors sit in different
        regfiles. Every switch takes effect between words.
-     - ``bench:cut_packet``, ``bench:too_long``,
-       ``bench:degrade_mid_packet``
+     - run errors, cases cut_packet, too_long and degrade_mid_packet
    * - DR-9
      - A forced switch ranked above signal fail on the standby, so a later
        standby lane failure kept the group on a failed copy.
      - major
      - Priorities are LO, SF-P, FS, SF-W, SD, MS, WTR, NR. Apart from
        lockout, a failed copy is never selected while the other is good.
-     - ``bench:forced_then_standby_fail``
+     - run wrap, case forced_then_standby_fail
    * - DR-10
      - The kit's fakeram and fakeregfile models merge each write into the old
        contents, and the regfile model has one address and no mask. Every
@@ -105,8 +104,8 @@ Later changes to the architecture get the same review.
      - major
      - Our own models of both macros, with the ports of the LEF and Liberty,
        stand behind the wrappers.
-     - ``bench:macro_models`` (one entry written twice with different data
-       and masks), gate-level runs
+     - every run, since each reuses every buffer entry with new data and
+       writes each queue entry twice by mask, and the gate-level runs
    * - DR-11
      - The packer's planned 349 x 27.5 um came to 54.6% at first placement
        against 48%, and about 1,500 wires crossed the edge of its central
@@ -159,7 +158,7 @@ Later changes to the architecture get the same review.
      - major
      - Held for the plan. The selector folds CRC32 over the words it
        actually sends and sets ``err`` when that fold fails.
-     - ``bench:continued_corrupt``
+     - run long_packets, case continued_corrupt
    * - R-2
      - A lane drop truncated the active packet and raced the switch, so the
        packet was lost although the standby held it.
@@ -168,7 +167,7 @@ Later changes to the architecture get the same review.
        the tracker keeps the standby's remaining words, and the packet
        continues from the standby at the same offset. It is closed with
        ``err`` only if no switch follows.
-     - ``bench:lane_drop_mid_packet``
+     - run long_packets, case lane_drop_mid_packet
    * - R-3
      - The active buffer fills during a long egress stall, and new words
        would overwrite unread ones.
@@ -176,15 +175,15 @@ Later changes to the architecture get the same review.
      - Held for the plan. The ingress closes the open packet as truncated,
        then drops and counts whole packets until there is room. Unread words
        are never overwritten.
-     - ``bench:long_stall``
+     - run stall, case long_stall
    * - R-4
      - A core reset with ``eg_ready`` low left the egress register loaded,
        because its clock gates were closed.
      - major
      - Held for the plan. The reset is ORed into every clock-gate enable
        that feeds reset flops.
-     - ``bench:reset_ready_low`` (from power-up, and with a full egress
-       register)
+     - run resets, case reset_ready_low (from power-up, and with a full
+       egress register)
    * - R-5
      - One corrupted stamp, not new outside catch-up, started a resync guard
        and discarded good standby packets of its channel.
@@ -192,7 +191,7 @@ Later changes to the architecture get the same review.
      - Held for the plan. The packet is delivered, but its stamp is written
        and the guard started only at its EOP, and only when it has no error
        and no truncation.
-     - ``bench:corrupt_stamp_not_new``
+     - run errors, case corrupt_stamp_not_new
    * - R-6
      - Catch-up counted ``BUFFER_WORDS`` from the switch and ended while old
        words still waited in the new copy's buffer.
@@ -201,4 +200,62 @@ Later changes to the architecture get the same review.
        after the switch, and catch-up lasts until every word held at the
        switch and those ``BUFFER_WORDS`` later ones has been read or
        discarded.
-     - ``bench:catchup_end``
+     - run stall, case catchup_end
+
+Further testbench cases
+-----------------------
+
+These cases cover resets, ring frames and egress sinks that no finding above
+names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - Run
+     - Case
+     - Check
+   * - resets
+     - ring_reset_mid_traffic
+     - A ring reset with a frame in flight leaves traffic, registers and a
+       pending attention untouched, and ``ring_out`` idle while it lasts.
+   * - resets
+     - first_access_after_ring_reset
+     - A frame whose header is on ``ring_in`` in the third ``ring_clk`` cycle
+       after the rise is served.
+   * - resets
+     - core_reset_mid_traffic
+     - Traffic stops and restarts with a SOP in the first cycle after
+       ``rst_n`` rises, and that packet is delivered.
+   * - resets
+     - frame_to_node_in_reset
+     - Reads, writes and an unused address to a group in core reset return
+       status 3 with the data unchanged, the write is not done after the
+       reset, and a frame to no node still returns status 0.
+   * - resets
+     - first_access_after_core_reset
+     - A frame that reaches the group three ``ring_clk`` cycles after the core
+       reset ends is served and reads the reset value.
+   * - ring
+     - frame_to_missing_address
+     - Unused addresses of every node kind return status 2, command 3 returns
+       status 6, and hops 6 and 15 return status 0.
+   * - ring
+     - ready_random
+     - A sink that takes the bus in half the cycles at random.
+   * - stall
+     - stall_overflow
+     - The 700-cycle stall of the long_stall case, long enough to overflow a
+       buffer at line rate.
+   * - holdoff
+     - manual_switch_restore
+     - A manual switch that a working failure outranks and that returns, and
+       wait-to-restore after a working failure.
+   * - holdoff
+     - lockout_double_failure
+     - Lockout against a standby failure, a forced switch against a working
+       failure, and both links failing together.
+   * - random
+     - random_switching
+     - Commands, lane failures, skew changes, bit errors and short stalls at
+       random, ending on the working copy with nothing lost.

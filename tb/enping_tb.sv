@@ -144,6 +144,16 @@ module enping_tb;
     $display("[%0d] %s", cycle, message);
   endfunction
 
+  // Case names as the design review cites them, each printed once
+  bit case_seen [string];
+
+  function automatic void start_case(string name);
+    if (!case_seen.exists(name)) begin
+      case_seen[name] = 1;
+      $display("CASE %s", name);
+    end
+  endfunction
+
   // Bench random numbers, independent of $urandom
   bit [31:0] random_state = 1;
 
@@ -183,6 +193,7 @@ module enping_tb;
   bit generate_on [GROUPS];
   int size_mode [GROUPS];
   int fixed_size [GROUPS];
+  int largest_size [GROUPS];
   int gap_max [GROUPS];
   int chan_span [GROUPS];
   int chan_base [GROUPS];
@@ -220,6 +231,11 @@ module enping_tb;
   longint low_half_cycle [GROUPS];
   int next_index [GROUPS][CHANNELS];
 
+  longint last_word_cycle [GROUPS];
+  longint sent_words [LINKS];
+  int last_serial [GROUPS];
+  bit jump_armed [GROUPS];
+  longint jump_cycle [GROUPS];
   int delivered_packets [GROUPS];
   int delivered_err [GROUPS];
   int delivered_short [GROUPS];
@@ -244,6 +260,8 @@ module enping_tb;
 
   bit core_reset_request = 1;
   bit [GROUPS-1:0] resume_at_release = 0;
+  packet_t first_after_reset [GROUPS];
+  bit egress_must_idle = 0;
 
   // Packet creation
   function automatic packet_t make_packet(int group, int chan, int length, int gap = 0);
@@ -286,7 +304,13 @@ module enping_tb;
     case (size_mode[group])
       SIZE_FIXED: return fixed_size[group];
       SIZE_SHORT: return 64 + 32 * int'(random_below(3));
-      default: return int'(size_table[random_below(256)]);
+      default: begin
+        int size;
+        size = int'(size_table[random_below(256)]);
+        while (size > largest_size[group])
+          size = int'(size_table[random_below(256)]);
+        return size;
+      end
     endcase
   endfunction
 
@@ -307,6 +331,18 @@ module enping_tb;
 
   function automatic int lag_pos(int group);
     return pos[2*group] < pos[2*group+1] ? pos[2*group] : pos[2*group+1];
+  endfunction
+
+  // A packet whose copy on this link was dropped between the two cycles may be lost by a later switch to that copy
+  function automatic void allow_loss_of_missed(int group, int copy, longint from_cycle, longint to_cycle);
+    for (int serial = schedule[group].size() - 1; serial >= 0 && serial >= schedule[group].size() - 3000; serial--)
+      if (schedule[group][serial].sop_cycle[copy] >= from_cycle - 320 &&
+          schedule[group][serial].sop_cycle[copy] <= to_cycle)
+        schedule[group][serial].may_lose = 1;
+  endfunction
+
+  function automatic bit own_fault(packet_t packet);
+    return packet.fault[WRK] != FAULT_NONE || packet.fault[STB] != FAULT_NONE || packet.intact_err != ERR_NEVER;
   endfunction
 
   function automatic void mark_pending_may_lose(int group);
@@ -358,6 +394,7 @@ module enping_tb;
         if (packet.fault[copy] == FAULT_CUT && word_index[link] >= packet.fault_word[copy])
           send = 0;
         if (send) begin
+          sent_words[link]++;
           link_valid[link] <= 1;
           link_sop[link] <= word_index[link] == 0 && !packet.stray;
           link_eop[link] <= word_index[link] == packet.words - 1;
@@ -398,6 +435,12 @@ module enping_tb;
 
     group = packet.group;
     delivered_packets[group]++;
+    if (jump_armed[group] && packet.serial > last_serial[group] + 1) begin
+      jump_armed[group] = 0;
+      jump_cycle[group] = cycle;
+    end
+    if (packet.serial > last_serial[group])
+      last_serial[group] = packet.serial;
     if (err)
       delivered_err[group]++;
     if (open_offset[group] < packet.length)
@@ -413,18 +456,30 @@ module enping_tb;
                      group, packet.chan, packet.serial, packet.stamp,
                      mismatch ? "corrupted or incomplete" : "errored"));
 
+    // A packet that arrived intact on both links and leaves cut or corrupted was lost by the group
+    if (mismatch && !own_fault(packet) && !packet.may_lose && !lossy_chan[group][packet.chan])
+      fail($sformatf("group %0d chan %0d: packet %0d (stamp %0d, %0d bytes) arrived intact but left cut short after %0d bytes",
+                     group, packet.chan, packet.serial, packet.stamp, packet.length, open_offset[group]));
+    packet.mismatch = mismatch;
+
+    // The traffic manager drops a packet with err, so only clean deliveries count for order and repetition
+    if (err) begin
+      if (packet.delivered == 0)
+        packet.delivered = 1;
+      return;
+    end
     if (packet.index >= next_index[group][packet.chan]) begin
       for (int index = next_index[group][packet.chan]; index < packet.index; index++)
-        lose(channel_list[group][packet.chan][index]);
+        if (channel_list[group][packet.chan][index].delivered == 0)
+          lose(channel_list[group][packet.chan][index]);
       next_index[group][packet.chan] = packet.index + 1;
-    end else if (packet.index == next_index[group][packet.chan] - 1 && packet.delivered == 1) begin
-      redelivered[group]++;
+      if (packet.delivered == 1)
+        redelivered[group]++;
     end else begin
       fail($sformatf("group %0d chan %0d: packet %0d (stamp %0d) duplicated or out of order, expected index %0d or later, got %0d",
                      group, packet.chan, packet.serial, packet.stamp, next_index[group][packet.chan], packet.index));
     end
-    if (packet.delivered != 2)
-      packet.delivered = err ? 1 : 2;
+    packet.delivered = 2;
   endfunction
 
   bit [255:0] cached_word [GROUPS];
@@ -507,6 +562,9 @@ module enping_tb;
     end
 
     if (offset % 32 == 0) begin
+      if (offset > 0 && cycle - last_word_cycle[group] > packet.max_gap)
+        packet.max_gap = int'(cycle - last_word_cycle[group]);
+      last_word_cycle[group] = cycle;
       low_half_cycle[group] = cycle;
       group_words[group]++;
       if (measure_latency && packet.sop_cycle[WRK] >= 0) begin
@@ -547,6 +605,8 @@ module enping_tb;
       return;
     if (cycle < reset_release_cycle + 8 && eg_valid != 0)
       fail($sformatf("eg_valid %02h in cycle %0d after reset", eg_valid, cycle - reset_release_cycle));
+    if (egress_must_idle && eg_valid != 0)
+      fail($sformatf("eg_valid %02h while no link has sent a word", eg_valid));
 
     if ((eg_valid & (eg_valid + 8'd1)) != 0)
       fail($sformatf("eg_valid %08b is not filled from segment 0", eg_valid));
@@ -606,7 +666,8 @@ module enping_tb;
           generate_on[group] = 1;
           while (schedule[group].size() < lead_pos(group) + 3)
             generate_one(group);
-          schedule[group][schedule[group].size() - 3].gap = 0;
+          first_after_reset[group] = schedule[group][schedule[group].size() - 3];
+          first_after_reset[group].gap = 0;
         end
       resume_at_release = 0;
     end

@@ -100,10 +100,13 @@ package enping_tb_pkg;
     bit [31:0] crc;
     fault_t fault [2];
     int fault_word [2];
+    int fault_span [2];
     int unsigned fault_stamp [2];
     int intact_err;
     bit may_lose;
     int delivered;
+    bit mismatch;
+    int max_gap;
     longint sop_cycle [2];
 
     function new();
@@ -111,6 +114,8 @@ package enping_tb_pkg;
       fault[1] = FAULT_NONE;
       fault_word[0] = 0;
       fault_word[1] = 0;
+      fault_span[0] = 1;
+      fault_span[1] = 1;
       fault_stamp[0] = 0;
       fault_stamp[1] = 0;
       sop_cycle[0] = -1;
@@ -118,6 +123,8 @@ package enping_tb_pkg;
       intact_err = ERR_NEVER;
       may_lose = 0;
       delivered = 0;
+      mismatch = 0;
+      max_gap = 0;
       stray = 0;
       gap = 0;
     endfunction
@@ -199,7 +206,8 @@ package enping_tb_pkg;
         data[67] = ~data[67];
         crc24_err = 1;
       end
-      FAULT_FLAG24: crc24_err = word == packet.fault_word[copy];
+      FAULT_FLAG24: crc24_err = word >= packet.fault_word[copy] &&
+                                word < packet.fault_word[copy] + packet.fault_span[copy];
       FAULT_STAMP: if (word == 0) begin
         data[7:0] = packet.fault_stamp[copy][15:8];
         data[15:8] = packet.fault_stamp[copy][7:0];

@@ -95,6 +95,8 @@
       RING_STATUS:
         if (ring_status != ring_expected_status)
           fail($sformatf("%s: status %0d, expected %0d", what, ring_status, ring_expected_status));
+        else if (ring_status == ST_IN_RESET && ring_value != ring_data)
+          fail($sformatf("%s: data came back as %08h from a node in reset, sent %08h", what, ring_value, ring_data));
       default: ;
     endcase
   endfunction
@@ -189,8 +191,8 @@
   endtask
 
   task automatic expect_frame_status(input int command, input int hop, input bit [7:0] address,
-                                     input int expected, input string what);
-    ring_request(RING_STATUS, command, hop, address, 32'h0, 32'h0, expected, what);
+                                     input int expected, input string what, input bit [31:0] data = 32'h0);
+    ring_request(RING_STATUS, command, hop, address, data, 32'h0, expected, what);
   endtask
 
   // Group control
@@ -290,6 +292,24 @@
       quiet = eg_valid != 0 ? 0 : quiet + 1;
     end
   endtask
+
+  // After a drain every packet sent has left or is gone, whether or not a later one of its channel showed the gap
+  function automatic int missing_packets(int group);
+    int count;
+    count = 0;
+    foreach (schedule[group][serial])
+      if (!schedule[group][serial].stray && schedule[group][serial].delivered <= 0 &&
+          schedule[group][serial].sop_cycle[WRK] >= 0)
+        count++;
+    return count;
+  endfunction
+
+  function automatic void allow_cut_in_progress(int group, int copy, longint at_cycle);
+    foreach (schedule[group][serial])
+      if (schedule[group][serial].sop_cycle[copy] >= 0 && schedule[group][serial].sop_cycle[copy] <= at_cycle &&
+          schedule[group][serial].sop_cycle[copy] + schedule[group][serial].words > at_cycle)
+        schedule[group][serial].may_lose = 1;
+  endfunction
 
   task automatic check_delivered_counter(int group);
     expect_reg(group + 1, CNT_DELIVERED, 32'(delivered_packets[group]), 32'hFFFF_FFFF, "(delivered packets)");
@@ -437,6 +457,7 @@
     hot_percent[group] = 50;
     generate_on[group] = 1;
 
+    start_case("wrap_standby_lag");
     wait_wrap_sent(group, first_chan);
     wait_cycles(switch_delay);
     command(group, CMD_FORCED);
@@ -446,6 +467,7 @@
     wait_cycles(800);
     expect_selection(group, 0, REQ_NR, "after clear");
 
+    start_case("wrap_standby_lead");
     hot_chan[group] = second_chan;
     pause[2*group] += lag + lead;
     wait_wrap_sent(group, second_chan);
@@ -457,6 +479,8 @@
   endtask
 
   task automatic forced_then_standby_failure(int group);
+    longint down_cycle;
+    start_case("forced_then_standby_fail");
     traffic(group, SIZE_MIX, 0, CHANNELS, -100);
     generate_on[group] = 1;
     wait_cycles(1500);
@@ -464,10 +488,15 @@
     wait_cycles(600);
     expect_selection(group, 1, REQ_FS, "forced switch");
     lane_up[2*group+1] = 8'hF7;
+    down_cycle = cycle;
     wait_cycles(600);
     expect_selection(group, 0, REQ_SF_P, "standby lane down under forced switch");
     expect_reg(group + 1, REG_STATUS, 32'h4, 32'h6, "(signal fail bits)");
+
+    // The forced switch returns at once to a standby that dropped its words while down, so those packets may go
     lane_up[2*group+1] = 8'hFF;
+    wait_cycles(2);
+    allow_loss_of_missed(group, STB, down_cycle, cycle);
     wait_cycles(600);
     expect_selection(group, 1, REQ_FS, "standby lane restored");
     command(group, CMD_CLEAR);
@@ -508,10 +537,12 @@
 
   // Long packets, lane failure mid-packet, hold-off, continued packet with a bit error
 
+  // Wait-to-restore must outlast the standby's lag and one jumbo packet, or the return finds the working copy's gap
   task automatic jumbo_failure(int group, int skew);
     packet_t target;
+    start_case("long_packet_skew");
     write_reg(group + 1, REG_TICK, 32'd99);
-    write_reg(group + 1, REG_WTR, 32'd3);
+    write_reg(group + 1, REG_WTR, 32'd12);
     traffic(group, SIZE_FIXED, 0, CHANNELS, skew, MAX_LEN);
     for (int k = 0; k < 6; k++)
       target = make_packet(group, int'(random_below(CHANNELS)), MAX_LEN);
@@ -522,6 +553,9 @@
     wait_fired(2*group);
     wait_cycles(1500);
     expect_selection(group, 1, REQ_SF_W, "working lane down mid-packet");
+    if (target.delivered != 2 || target.mismatch)
+      fail($sformatf("group %0d: jumbo packet %0d cut by a lane drop at word 150 was not continued whole from the standby",
+                     group, target.serial));
     lane_up[2*group] = 8'hFF;
     wait_cycles(1500);
     expect_selection(group, 0, REQ_NR, "after wait-to-restore");
@@ -529,9 +563,10 @@
 
   task automatic holdoff_failure(int group);
     packet_t target;
+    start_case("lane_drop_mid_packet");
     write_reg(group + 1, REG_TICK, 32'd0);
     write_reg(group + 1, REG_HOLDOFF, 32'd50);
-    write_reg(group + 1, REG_WTR, 32'd300);
+    write_reg(group + 1, REG_WTR, 32'd800);
     traffic(group, SIZE_MIX, 0, CHANNELS, -100);
     generate_on[group] = 1;
     wait_cycles(1200);
@@ -543,6 +578,9 @@
     wait_fired(2*group);
     wait_cycles(1000);
     expect_selection(group, 1, REQ_SF_W, "after hold-off");
+    if (target.delivered != 2 || target.mismatch)
+      fail($sformatf("group %0d: packet %0d cut by a lane drop inside the hold-off was not continued whole from the standby",
+                     group, target.serial));
     lane_up[2*group] = 8'hFF;
     wait_cycles(1200);
     expect_selection(group, 0, REQ_NR, "after wait-to-restore");
@@ -551,6 +589,7 @@
   task automatic continued_with_bit_error(int group);
     packet_t first;
     packet_t second;
+    start_case("continued_corrupt");
     write_reg(group + 1, REG_TICK, 32'd99);
     write_reg(group + 1, REG_WTR, 32'd3);
     traffic(group, SIZE_FIXED, 0, CHANNELS, -60, 1500);
@@ -610,6 +649,7 @@
   task automatic corrupted_stamp_then_switch(int group);
     packet_t corrupted;
     int chan;
+    start_case("corrupt_stamp_switch");
     chan = 9;
     stamp_next[group][chan] = stamp_case_delivered(2) - 10;
     traffic(group, SIZE_FIXED, 0, 1, -80, 64);
@@ -632,37 +672,53 @@
       fail($sformatf("group %0d: packet with corrupted stamp and CRC32 error not delivered once with err", group));
   endtask
 
+  // The delivered stamp is above 32,767, so its successor with bit 15 flipped is not new in either revision
   task automatic corrupted_stamp_then_degrade(int group);
+    packet_t corrupted;
+    packet_t jumbo;
     packet_t packet;
     int chan;
+    start_case("corrupt_stamp_not_new");
     chan = 12;
-    stamp_next[group][chan] = stamp_case_delivered(3) - 10;
+    stamp_next[group][chan] = 32'h8064 - 10;
     write_reg(group + 1, REG_TICK, 32'd99);
-    write_reg(group + 1, REG_DEGRADE, {16'd50, 16'd3});
+    write_reg(group + 1, REG_DEGRADE, {16'd20, 16'd4});
     write_reg(group + 1, REG_WTR, 32'd10);
-    traffic(group, SIZE_FIXED, 0, 1, -40, 128);
+    traffic(group, SIZE_FIXED, 2, 1, 200, 128);
     chan_base[group] = chan;
     for (int k = 0; k < 11; k++)
       packet = make_packet(group, chan, 128);
-    packet = make_packet(group, chan, 128);
-    packet.fault[WRK] = FAULT_STAMP;
-    packet.fault_stamp[WRK] = stamp_case_stamp(3);
-    for (int k = 0; k < 16; k++) begin
-      packet = make_packet(group, chan, k % 4 == 3 ? 1024 : 128);
-      if (k % 4 == 3) begin
-        packet.fault[WRK] = FAULT_CRC24;
-        packet.fault_word[WRK] = 1;
-        packet.intact_err = ERR_FREE;
-      end
-    end
+    corrupted = make_packet(group, chan, 128);
+    corrupted.fault[WRK] = FAULT_STAMP;
+    corrupted.fault_stamp[WRK] = corrupted.stamp ^ 32'h8000;
+    for (int k = 0; k < 6; k++)
+      packet = make_packet(group, chan, 128);
+
+    // Seven flagged words in a row reach the threshold of four in one window wherever a window edge falls
+    jumbo = make_packet(group, chan, MAX_LEN);
+    jumbo.fault[WRK] = FAULT_FLAG24;
+    jumbo.fault_word[WRK] = 4;
+    jumbo.fault_span[WRK] = 7;
+    jumbo.intact_err = ERR_FREE;
     generate_on[group] = 1;
 
-    wait_sent(packet, WRK);
-    wait_cycles(400);
-    expect_reg(group + 1, REG_STATUS, 32'h1, 32'h1, "(active copy after degrade)");
-    wait_cycles(8000);
-    expect_selection(group, 0, REQ_NR, "after degrade window and wait-to-restore");
+    wait_sent(jumbo, WRK);
+    start_case("degrade_mid_packet");
+    wait_cycles(150);
+    expect_selection(group, 1, REQ_SD, "degrade inside a jumbo packet");
+    wait_cycles(600);
+    if (jumbo.delivered == 0 || jumbo.mismatch)
+      fail($sformatf("group %0d: jumbo packet %0d not delivered whole across a degrade switch", group, jumbo.serial));
+    else if (jumbo.max_gap < 100)
+      fail($sformatf("group %0d: jumbo packet %0d shows no wait for the lagging standby (longest gap %0d cycles), so the degrade switch waited for its EOP",
+                     group, jumbo.serial, jumbo.max_gap));
+    if (corrupted.delivered != 1)
+      fail($sformatf("group %0d: packet with stamp bit 15 flipped and a CRC32 error not delivered once with err", group));
     expect_reg(group + 1, CNT_RESYNCS, 32'h0, 32'hFFFF_FFFF, "(resyncs after a corrupted stamp)");
+
+    wait_cycles(7000);
+    expect_selection(group, 0, REQ_NR, "after degrade window and wait-to-restore");
+    expect_reg(group + 1, CNT_SWITCHES, 32'h2, 32'hFFFF_FFFF, "(switches)");
   endtask
 
   task automatic cut_and_long_packets(int group);
@@ -671,8 +727,11 @@
     packet_t too_long;
     packet_t runt;
     packet_t glitched;
+    packet_t after_cut;
     packet_t packet;
 
+    start_case("cut_packet");
+    start_case("too_long");
     write_reg(group + 1, REG_MAXLEN, 32'd2048);
     write_reg(group + 1, REG_TICK, 32'd0);
     write_reg(group + 1, REG_HOLDOFF, 32'd100);
@@ -682,7 +741,7 @@
     cut = make_packet(group, 1, 1024, 2);
     cut.fault[WRK] = FAULT_CUT;
     cut.fault_word[WRK] = 5;
-    packet = make_packet(group, 2, 256, 0);
+    after_cut = make_packet(group, 2, 256, 0);
     for (int k = 0; k < 3; k++)
       packet = make_packet(group, k, 96, 2);
     longest = make_packet(group, 3, 2048, 2);
@@ -698,6 +757,7 @@
     packet = make_stray(group, 1);
     packet = make_packet(group, 6, 64, 0);
     glitched = make_packet(group, 6, 1024, 2);
+    glitched.intact_err = ERR_ALWAYS;
     arm_lane_failure(group, WRK, glitched, 10, 8'hFB);
     for (int k = 0; k < 3; k++)
       packet = make_packet(group, 7, 128, 2);
@@ -713,6 +773,8 @@
 
     if (cut.delivered != 1)
       fail($sformatf("group %0d: cut packet not delivered with err", group));
+    if (after_cut.delivered != 2 || after_cut.mismatch)
+      fail($sformatf("group %0d: packet whose SOP closed a cut packet not delivered whole and clean", group));
     if (longest.delivered != 2)
       fail($sformatf("group %0d: packet of exactly the largest length not delivered clean", group));
     if (too_long.delivered != 1)
@@ -782,10 +844,12 @@
 
   // Hold-off against the free standby buffer, and switching priorities
 
+  // At line rate the selector never works off the hold-off backlog, so wait-to-restore must outlast it
   task automatic holdoff_limit(int group, int holdoff, bit beyond);
+    start_case(beyond ? "holdoff_beyond" : "holdoff_inside");
     write_reg(group + 1, REG_TICK, 32'd0);
     write_reg(group + 1, REG_HOLDOFF, 32'(holdoff));
-    write_reg(group + 1, REG_WTR, 32'd100);
+    write_reg(group + 1, REG_WTR, 32'd800);
     traffic(group, SIZE_SHORT, 0, CHANNELS, -100);
     generate_on[group] = 1;
     wait_cycles(1500);
@@ -805,8 +869,9 @@
   endtask
 
   task automatic manual_and_restore(int group);
+    start_case("manual_switch_restore");
     write_reg(group + 1, REG_TICK, 32'd0);
-    write_reg(group + 1, REG_WTR, 32'd200);
+    write_reg(group + 1, REG_WTR, 32'd700);
     traffic(group, SIZE_MIX, 1, CHANNELS, 80);
     generate_on[group] = 1;
     wait_cycles(1000);
@@ -830,14 +895,14 @@
     expect_selection(group, 1, REQ_SF_W, "working lane down");
     lane_up[2*group] = 8'hFF;
     wait_cycles(50);
-    expect_selection(group, 1, REQ_WTR, "wait-to-restore");
-    expect_reg(group + 1, REG_STATUS, 32'h200, 32'h200, "(wait-to-restore running)");
-    wait_cycles(500);
+    expect_reg(group + 1, REG_STATUS, 32'h221, 32'h2E1, "(standby in wait-to-restore)");
+    wait_cycles(700);
     expect_selection(group, 0, REQ_NR, "after wait-to-restore");
     expect_reg(group + 1, CNT_SWITCHES, 32'd4, 32'hFFFF_FFFF, "(switches)");
   endtask
 
   task automatic lockout_and_double_failure(int group);
+    start_case("lockout_double_failure");
     write_reg(group + 1, REG_TICK, 32'd0);
     write_reg(group + 1, REG_WTR, 32'd50);
     traffic(group, SIZE_MIX, 1, CHANNELS, -60);
@@ -861,6 +926,7 @@
     wait_cycles(300);
     expect_selection(group, 1, REQ_FS, "working lane down under forced switch");
     lane_up[2*group] = 8'hFF;
+    wait_cycles(400);
     command(group, CMD_CLEAR);
     wait_cycles(600);
     expect_selection(group, 0, REQ_NR, "after clear");
@@ -882,6 +948,7 @@
 
   task automatic test_holdoff();
     bit [31:0] value;
+    int missing;
     power_up(READY_HIGH);
     identify();
     fork
@@ -894,12 +961,13 @@
 
     expect_reg(1, CNT_LOST, 32'h0, 32'hFFFF_FFFF, "(packets lost, hold-off inside)");
     expect_reg(1, REG_EVENTS, 32'h0, 32'h12, "(loss and stamp gap, hold-off inside)");
-    if (lost[1] == 0)
+    missing = missing_packets(1);
+    if (missing == 0)
       fail("group 1: hold-off beyond the free standby buffer lost no packet");
     read_reg(2, CNT_LOST, value);
-    if (value < 32'(lost[1]) || value > 32'(lost[1] + delivered_short[1]))
-      fail($sformatf("group 1: %0d packets counted lost, %0d missing at the egress and %0d cut short",
-                     value, lost[1], delivered_short[1]));
+    if (value < 32'(missing) || value > 32'(missing + delivered_err[1]))
+      fail($sformatf("group 1: %0d packets counted lost, %0d missing at the egress and %0d delivered with err",
+                     value, missing, delivered_err[1]));
     expect_reg(2, REG_EVENTS, 32'h2, 32'h2, "(packets lost, hold-off beyond)");
     if (revision >= 2) begin
       expect_reg(2, REG_STATUS, 32'h1_0000, 32'h1_0000, "(stamp gap flag)");
@@ -926,18 +994,86 @@
     wait_cycles(cycles);
   endtask
 
+  // The stall ends once the working buffer of the group has turned away about 80 words
+  task automatic stall_until_dropped(int group, int limit);
+    longint backlog;
+    for (int other = 0; other < GROUPS; other++) begin
+      mark_pending_may_lose(other);
+      loss_window[other] = 1;
+    end
+    backlog = sent_words[2*group] - group_words[group];
+    stall_left = limit;
+    while (stall_left > 0 && sent_words[2*group] - group_words[group] - backlog < 590)
+      @(posedge clk);
+    if (stall_left == 0)
+      fail($sformatf("group %0d: working buffer not full after a %0d-cycle stall", group, limit));
+    stall_left = 0;
+  endtask
+
   task automatic end_loss_window(int cycles);
     wait_cycles(cycles);
     for (int group = 0; group < GROUPS; group++)
       loss_window[group] = 0;
   endtask
 
+  // A glitch shorter than the hold-off drops two packets on the working link alone, each on a channel of its own.
+  // A later packet on the first one's channel makes it stale while the tracker holds it, the second stays new.
+  task automatic catchup_after_found_packet(int group);
+    packet_t stale;
+    packet_t found;
+    packet_t follower;
+    start_case("catchup_end");
+    write_reg(group + 1, REG_HOLDOFF, 32'd60);
+    chan_span[group] = 48;
+    pause[2*group] += 150;
+    wait_cycles(1500);
+
+    generate_on[group] = 0;
+    stale = make_packet(group, 61, 256, 2);
+    stale.may_lose = 1;
+    found = make_packet(group, 60, 256, 2);
+    for (int k = 0; k < 5; k++)
+      generate_one(group);
+    schedule[group][found.serial + 1].gap = 6;
+    follower = make_packet(group, 61, 128, 2);
+    arm_lane_failure(group, WRK, stale, 0, 8'hFE);
+    generate_on[group] = 1;
+    wait_fired(2*group);
+    wait_sent(found, WRK);
+    wait_cycles(found.words + 1);
+    lane_up[2*group] = 8'hFF;
+
+    // The standby's first new packet is a found one, so the packet cut by the failure closes with err and comes again later
+    wait_sent(found, STB);
+    wait_cycles(150);
+    lane_up[2*group] = 8'hF7;
+    allow_cut_in_progress(group, WRK, cycle);
+    wait_cycles(1500);
+    expect_selection(group, 1, REQ_SF_W, "working lane down with a packet found on the standby");
+    if (found.delivered != 2)
+      fail($sformatf("group %0d: packet %0d dropped on the working link was not delivered from the lagging standby",
+                     group, found.serial));
+    if (stale.delivered > 0)
+      fail($sformatf("group %0d: packet %0d delivered although a later packet of its channel had left", group, stale.serial));
+    lane_up[2*group] = 8'hFF;
+    wait_cycles(1500);
+    expect_selection(group, 0, REQ_NR, "after wait-to-restore");
+  endtask
+
   task automatic test_stall();
+    bit [31:0] truncated_before;
+    bit [31:0] truncated;
+    bit [31:0] dropped_before;
+    bit [31:0] dropped;
+    int err_before;
+    int short_before;
+    int missing_before;
+
     power_up(READY_HIGH);
     identify();
     for (int group = 0; group < GROUPS; group++) begin
       write_reg(group + 1, REG_TICK, 32'd0);
-      write_reg(group + 1, REG_WTR, 32'd100);
+      write_reg(group + 1, REG_WTR, 32'd800);
     end
     traffic(0, SIZE_SHORT, 2, CHANNELS, 200);
     traffic(1, SIZE_MIX, 8, CHANNELS, 200);
@@ -947,10 +1083,11 @@
       generate_on[group] = 1;
     wait_cycles(1500);
 
+    // Fixed times: group 0 fails about 600 cycles after a 2 us stall, groups 2 and 3 switch by command
+    start_case("stall_then_fail");
     stall(700);
     end_loss_window(2500);
     wait_cycles(500);
-
     stall(2250);
     command(3, CMD_FORCED);
     wait_cycles(300);
@@ -963,11 +1100,62 @@
     command(2, CMD_CLEAR);
     command(3, CMD_CLEAR);
     wait_cycles(1500);
+    expect_selection(0, 0, REQ_NR, "after wait-to-restore");
+
+    // Both links of group 1 send 63-word packets every cycle, so its active buffer fills inside a packet
+    start_case("long_stall");
+    start_case("stall_overflow");
+    size_mode[1] = SIZE_FIXED;
+    fixed_size[1] = 2000;
+    gap_max[1] = 0;
+    read_reg(2, CNT_WRK_TRUNCATED, truncated_before);
+    read_reg(2, CNT_LOST, dropped_before);
+    err_before = delivered_err[1];
+    short_before = delivered_short[1];
+    stall(700);
+    gap_max[1] = 64;
+    end_loss_window(2500);
+    wait_cycles(500);
+    read_reg(2, CNT_WRK_TRUNCATED, truncated);
+    read_reg(2, CNT_LOST, dropped);
+    truncated -= truncated_before;
+    if (dropped == dropped_before)
+      fail("group 1: no whole packet dropped and counted in a 700-cycle stall at line rate");
+    if (truncated == 0 || delivered_short[1] - short_before != int'(truncated))
+      fail($sformatf("group 1: %0d packets counted truncated in the stall, %0d delivered cut short",
+                     truncated, delivered_short[1] - short_before));
+    if (delivered_err[1] - err_before != int'(truncated))
+      fail($sformatf("group 1: %0d packets delivered with err after the stall, %0d truncated",
+                     delivered_err[1] - err_before, truncated));
+
+    // Group 0 fails once the selector has passed packets that its working buffer dropped and the standby still holds
+    start_case("stall_then_fail_found");
+    read_reg(1, CNT_LOST, dropped_before);
+    missing_before = missing_packets(0);
+    jump_armed[0] = 1;
+    stall_until_dropped(0, 2250);
+    for (int waited = 0; waited < 3000 && jump_cycle[0] < 0; waited++)
+      @(posedge clk);
+    if (jump_cycle[0] < 0)
+      fail("group 0: no packet dropped in the stall is missing from the egress");
+    wait_cycles(100);
+    lane_up[0] = 8'hEF;
+    end_loss_window(2500);
+    expect_selection(0, 1, REQ_SF_W, "working lane down after the stall");
+    lane_up[0] = 8'hFF;
+    wait_cycles(1500);
+    expect_selection(0, 0, REQ_NR, "after wait-to-restore");
+
+    catchup_after_found_packet(3);
     drain();
 
-    if (lost[1] == 0)
+    read_reg(1, CNT_LOST, dropped);
+    if (int'(dropped - dropped_before) <= missing_packets(0) - missing_before)
+      fail($sformatf("group 0: %0d packets dropped at the working ingress and %0d missing, so none was found on the standby",
+                     dropped - dropped_before, missing_packets(0) - missing_before));
+    if (missing_packets(1) == 0)
       fail("group 1: no packet was dropped during the egress stalls");
-    expect_reg(2, CNT_LOST, 32'(lost[1]), 32'hFFFF_FFFF, "(whole packets dropped in the stalls)");
+    expect_reg(2, CNT_LOST, 32'(missing_packets(1)), 32'hFFFF_FFFF, "(whole packets dropped in the stalls)");
     expect_reg(2, CNT_WRK_TRUNCATED, 32'(delivered_short[1]), 32'hFFFF_FFFF, "(packets truncated in the stalls)");
     for (int group = 0; group < GROUPS; group++)
       check_delivered_counter(group);
@@ -981,10 +1169,23 @@
     bit attention;
     bit answered;
 
+    longint segments_before;
+
+    // Reset values first, because traffic moves the counters
     power_up(READY_AFTER_VALID);
     identify();
+    for (int group = 0; group < GROUPS; group++)
+      check_reset_values(group);
+    expect_reg(PACKER, CNT_SEGMENTS, 32'h0, 32'hFFFF_FFFF, "(counter after reset)");
+    expect_reg(PACKER, CNT_STALLS, 32'h0, 32'hFFFF_FFFF, "(counter after reset)");
+
+    // The sink raises eg_ready only after it sees valid, which halves the bus, and a run of jumbo packets
+    // would then fill a buffer, so packets stay at 2,048 bytes or less
+    start_case("ready_after_valid");
+    segments_before = egress_segments;
     for (int group = 0; group < GROUPS; group++) begin
       traffic(group, SIZE_MIX, 60, CHANNELS, group % 2 == 0 ? 50 : -50);
+      largest_size[group] = 2048;
       generate_on[group] = 1;
     end
 
@@ -994,17 +1195,20 @@
     check_scratch(PACKER);
     for (int group = 0; group < GROUPS; group++)
       check_scratch(group + 1);
-    for (int group = 0; group < GROUPS; group++)
-      check_reset_values(group);
+    if (egress_segments - segments_before < 1000)
+      fail($sformatf("only %0d segments left the egress for a sink that raises ready after valid",
+                     egress_segments - segments_before));
 
     write_reg(2, REG_HOLDOFF, 32'h0000_ABCD);
     expect_reg(2, REG_HOLDOFF, 32'h0000_ABCD);
+    write_reg(2, REG_HOLDOFF, 32'h0);
     write_reg(2, REG_WTR, 32'h0000_1234);
     expect_reg(2, REG_WTR, 32'h0000_1234);
     write_reg(2, REG_TICK, 32'h0000_0FED);
     expect_reg(2, REG_TICK, 32'h0000_0FED);
     write_reg(2, REG_DEGRADE, 32'h1357_2468);
     expect_reg(2, REG_DEGRADE, 32'h1357_2468);
+    write_reg(2, REG_DEGRADE, {16'd1000, 16'd16});
     write_reg(2, REG_MAXLEN, 32'd9000);
     expect_reg(2, REG_MAXLEN, 32'd9000);
     write_reg(2, REG_MAXLEN, 32'd9728);
@@ -1014,6 +1218,7 @@
     write_reg(2, REG_WTR, 32'd300);
     write_reg(2, REG_TICK, 32'd1124);
 
+    start_case("frame_to_missing_address");
     expect_frame_status(0, 1, 8'h0C, ST_NO_ADDRESS, "read of an unused group address");
     expect_frame_status(1, 2, 8'h1D, ST_NO_ADDRESS, "write of an unused group address");
     expect_frame_status(0, 4, 8'hFF, ST_NO_ADDRESS, "read of an unused group address");
@@ -1021,6 +1226,8 @@
     expect_frame_status(0, PACKER, 8'h16, ST_NO_ADDRESS, "read of an unused packer address");
     expect_frame_status(0, HEAD, 8'h04, ST_NO_ADDRESS, "read of an unused head address");
     expect_frame_status(3, 3, REG_ID, ST_BAD_COMMAND, "reserved command");
+    expect_frame_status(0, 6, REG_ID, 0, "read beyond the last node");
+    expect_frame_status(1, 15, REG_SCRATCH, 0, "write to hop 15", 32'h0BAD_F00D);
 
     write_reg(3, REG_SCRATCH, 32'h1234_5678);
     ring_frame(1, 3, REG_SCRATCH, 32'hDEAD_BEEF, 1, value, status, attention, answered);
@@ -1028,6 +1235,8 @@
       fail($sformatf("write with bad parity: answered %0d status %0d, expected status 5", answered, status));
     expect_reg(3, REG_SCRATCH, 32'h1234_5678, 32'hFFFF_FFFF, "(after a write with bad parity)");
 
+    start_case("ready_random");
+    start_case("attention_summary");
     ready_mode = READY_RANDOM;
     ready_percent = 50;
     for (int group = 0; group < GROUPS; group++)
@@ -1108,6 +1317,12 @@
     @(posedge clk);
   endtask
 
+  task automatic check_first_after_reset();
+    for (int group = 0; group < GROUPS; group++)
+      if (first_after_reset[group] == null || first_after_reset[group].delivered != 2)
+        fail($sformatf("group %0d: packet with its SOP in the first cycle after core reset not delivered whole", group));
+  endtask
+
   task automatic test_resets();
     bit [31:0] value;
     int status;
@@ -1116,18 +1331,28 @@
     int answers_ok;
     int answers_reset;
 
+    start_case("reset_ready_low");
+    egress_must_idle = 1;
     power_up(READY_LOW);
     wait_cycles(200);
     ready_mode = READY_HIGH;
     identify();
+    egress_must_idle = 0;
     for (int group = 0; group < GROUPS; group++) begin
       traffic(group, SIZE_MIX, 4, CHANNELS, 100);
       generate_on[group] = 1;
     end
     write_reg(2, REG_SCRATCH, 32'h5555_AAAA);
-    wait_cycles(1000);
+
+    // Pending attention from group 3, which a ring reset must keep
+    write_reg(4, REG_ATTN_MASK, 32'h13);
+    command(3, CMD_FORCED);
+    wait_cycles(300);
+    command(3, CMD_CLEAR);
+    wait_cycles(300);
 
     // Ring reset with a frame in flight
+    start_case("ring_reset_mid_traffic");
     fork
       begin
         while (ring_busy)
@@ -1159,38 +1384,55 @@
       end
     join
 
-    // The ring master keeps idle for two cycles after the rise, so the header reaches ring_in in the third
-    wait_ring(1);
+    // ring_rst_n rose just after an edge, so after two more edges the header is on ring_in in the third cycle
+    start_case("first_access_after_ring_reset");
+    wait_ring(2);
     ring_frame(0, 2, REG_SCRATCH, 32'h0, 0, value, status, attention, answered);
     if (!answered || status != ST_OK || value != 32'h5555_AAAA)
       fail($sformatf("first frame after ring reset: answered %0d status %0d data %08h", answered, status, value));
+    if (!attention)
+      fail("attention of group 3 lost in a ring reset");
+    ring_frame(2, HEAD, 8'h00, 32'h0, 0, value, status, attention, answered);
+    if (!answered || status != ST_OK || value != 32'h0000_0010)
+      fail($sformatf("attention summary after ring reset: answered %0d status %0d data %08h, expected 00000010",
+                     answered, status, value));
+    expect_reg(4, REG_EVENTS, 32'h1, 32'h1, "(switch done kept through a ring reset)");
+    write_reg(4, REG_EVENTS, 32'h1F);
+    write_reg(4, REG_ATTN_MASK, 32'h12);
     expect_reg(2, REG_SCRATCH, 32'h5555_AAAA, 32'hFFFF_FFFF, "(core register after ring reset)");
     wait_cycles(500);
 
-    // Core reset with a full egress register
+    // Core reset with a full egress register, and frames while the cores are in reset
+    start_case("core_reset_mid_traffic");
+    start_case("frame_to_node_in_reset");
     ready_mode = READY_LOW;
     wait_cycles(100);
     if (eg_valid == 0)
       fail("egress register empty before the core reset under eg_ready low");
     fork
-      core_reset(700);
+      core_reset(1400);
       begin
         wait_cycles(40);
-        expect_frame_status(0, 2, REG_ID, ST_IN_RESET, "read of a group in core reset");
-        expect_frame_status(1, PACKER, REG_SCRATCH, ST_IN_RESET, "write of the packer in core reset");
+        expect_frame_status(0, 2, REG_ID, ST_IN_RESET, "read of a group in core reset", 32'h1234_5678);
+        expect_frame_status(1, 2, REG_SCRATCH, ST_IN_RESET, "write of a group in core reset", 32'hDEAD_BEEF);
+        expect_frame_status(0, 3, 8'h0C, ST_IN_RESET, "read of an unused address of a group in core reset");
+        expect_frame_status(0, 7, REG_ID, 0, "frame to no node during core reset");
       end
     join
     wait_cycles(6);
     ready_mode = READY_HIGH;
+    wait_cycles(600);
+    check_first_after_reset();
+    expect_reg(2, REG_SCRATCH, 32'h0, 32'hFFFF_FFFF, "(write to a group in core reset not done)");
 
-    // Frames around the end of core reset
+    // Frames around the end of core reset may get either answer
     answers_ok = 0;
     answers_reset = 0;
     fork
       core_reset(300);
       begin
         wait_cycles(100);
-        for (int k = 0; k < 3; k++) begin
+        for (int k = 0; k < 2; k++) begin
           ring_frame(0, 1, REG_SCRATCH, 32'h0, 0, value, status, attention, answered);
           if (!answered)
             fail("frame near the end of core reset: no response");
@@ -1203,11 +1445,27 @@
         end
       end
     join
-    if (answers_ok == 0)
-      note("no frame was served in the cycles after core reset");
-    expect_reg(2, REG_SCRATCH, 32'h0, 32'hFFFF_FFFF, "(after core reset)");
+    note($sformatf("frames around the end of core reset: %0d served, %0d in reset", answers_ok, answers_reset));
+
+    // The ring side knows within three ring_clk cycles that the core is out of reset
+    start_case("first_access_after_core_reset");
+    write_reg(2, REG_SCRATCH, 32'h0000_A5A5);
+    fork
+      core_reset(300);
+      begin
+        wait (!rst_n);
+        wait (rst_n);
+        wait_ring(2);
+        ring_frame(0, 1, REG_SCRATCH, 32'h0, 0, value, status, attention, answered);
+        if (!answered || status != ST_OK || value != 32'h0)
+          fail($sformatf("first frame after core reset: answered %0d status %0d data %08h", answered, status, value));
+        expect_reg(2, REG_SCRATCH, 32'h0, 32'hFFFF_FFFF, "(after core reset)");
+      end
+    join
     check_reset_values(3, 0);
-    wait_cycles(1500);
+    wait_cycles(600);
+    check_first_after_reset();
+    wait_cycles(900);
     drain();
     check_delivered_counter(1);
   endtask
@@ -1236,15 +1494,18 @@
           wait_cycles(300 + int'(random_below(900)));
           command(group, CMD_CLEAR);
         end
+        // A copy that was down misses packets, so the next switch to it waits past its skew and one jumbo packet
         2: begin
           lane_up[2*group] = ~(8'h1 << random_below(8));
           wait_cycles(200 + int'(random_below(1200)));
           lane_up[2*group] = 8'hFF;
+          wait_cycles(1000);
         end
         3: begin
           lane_up[2*group+1] = ~(8'h1 << random_below(8));
           wait_cycles(200 + int'(random_below(1200)));
           lane_up[2*group+1] = 8'hFF;
+          wait_cycles(1000);
         end
         default: begin
           int change;
@@ -1281,11 +1542,12 @@
   endtask
 
   task automatic test_random();
+    start_case("random_switching");
     power_up(READY_HIGH);
     identify();
     for (int group = 0; group < GROUPS; group++) begin
       write_reg(group + 1, REG_TICK, 32'd9);
-      write_reg(group + 1, REG_WTR, 32'd10);
+      write_reg(group + 1, REG_WTR, 32'd80);
       write_reg(group + 1, REG_DEGRADE, {16'd1000, 16'hFFFF});
     end
     fork
@@ -1321,6 +1583,7 @@
       generate_on[group] = 0;
       size_mode[group] = SIZE_MIX;
       fixed_size[group] = 64;
+      largest_size[group] = MAX_LEN;
       gap_max[group] = 0;
       chan_span[group] = CHANNELS;
       chan_base[group] = 0;
@@ -1337,6 +1600,9 @@
       redelivered[group] = 0;
       lost[group] = 0;
       group_words[group] = 0;
+      last_serial[group] = -1;
+      jump_armed[group] = 0;
+      jump_cycle[group] = -1;
       cached_tag[group] = 0;
       cached_index[group] = -1;
       command_of[group] = 0;
@@ -1352,6 +1618,7 @@
       gap_left[link] = 0;
       gap_loaded[link] = 0;
       pause[link] = 0;
+      sent_words[link] = 0;
       lane_up[link] = 8'hFF;
       trigger_armed[link] = 0;
       trigger_fired[link] = 0;
@@ -1364,7 +1631,7 @@
       "long_packets": begin watchdog_cycles = 40000; test_long_packets(); end
       "errors": begin watchdog_cycles = 40000; test_errors(); end
       "holdoff": begin watchdog_cycles = 40000; test_holdoff(); end
-      "stall": begin watchdog_cycles = 40000; test_stall(); end
+      "stall": begin watchdog_cycles = 60000; test_stall(); end
       "ring": begin watchdog_cycles = 80000; test_ring(); end
       "resets": begin watchdog_cycles = 40000; test_resets(); end
       "random": begin watchdog_cycles = 40000; test_random(); end
