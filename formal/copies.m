@@ -1,71 +1,85 @@
--- ENPING-HPS group selector, message model of the two copies
+-- ENPING-HPS group selector: message model of the two copies
 
 const
-  ECO: 0;                 -- 0 base compare, 1 serial-number compare
+  ECO: 0;                 -- 0 base compare, 1 ECO 1 compare
+  -- 0 the specification's rule, 1 the proposed one
+  HEADER_RULE: 0;         -- trust in a header with a CRC error
+  WRAP_RULE: 0;           -- base stamp that wraps during catch-up
+  GUARD_RULE: 0;          -- length of the resync guard
 
   CHANNELS: 2;
   STAMPS: 8;
   HALF: 4;
   FIRST_STAMP: 6;         -- both channels wrap within the run
   PACKETS: 4;
-  PER_CHANNEL: 3;         -- below HALF, so no stamp is ever half the space away
-  WORDS: 2;
+  PER_CHANNEL: 3;         -- below HALF, so stamps in flight never alias
+  SHORT_WORDS: 2;
+  LONG_WORDS: 3;
+  LONG_PACKETS: 1;
   BUFFER_WORDS: 4;
   DESCRIPTORS: 2;
   SKEW: 4;
-  FAULTS: 2;
+  ERRORS: 1;              -- CRC errors, in a word or in the SOP header
+  CUTS: 1;                -- packets whose rest is lost on the link
+  LANE_DROPS: 1;
   SWITCHES: 2;
 
 type
   copy_t: 0..1;
-  chan_t: 0..CHANNELS-1;
+  chan_t: scalarset(CHANNELS);
   stamp_t: 0..STAMPS-1;
   packet_t: 0..PACKETS-1;
-  sent_t: 0..PACKETS;
+  count_t: 0..PACKETS;
   last_t: -1..PACKETS-1;
-  position_t: 0..PACKETS*WORDS;
-  word_t: 0..WORDS;
+  word_t: 0..LONG_WORDS;
+  length_t: SHORT_WORDS..LONG_WORDS;
+  position_t: 0..PACKETS*LONG_WORDS;
   fill_t: 0..DESCRIPTORS;
   slot_t: 0..DESCRIPTORS-1;
   level_t: 0..BUFFER_WORDS;
   catchup_t: 0..2*BUFFER_WORDS;
 
-  descriptor_t: record
-    packet: packet_t;
+  entry_t: record
+    packet: packet_t;     -- packet on the wire, for the checks only
     chan: chan_t;
     stamp: stamp_t;
-    bad: word_t;          -- first word with a CRC error, WORDS for none
+    bad: boolean;
+    header_bad: boolean;
     written: word_t;
-    released: word_t;
+    freed: word_t;
     closed: boolean;
     truncated: boolean;
     lane_down: boolean;
-    doomed: boolean;
-    guarded: boolean;
+    discarded: boolean;
+    guarded: boolean;     -- proposed guard rule only
   end;
 
+  ingress_t: enum { BETWEEN, WRITING, DROPPING };
+
   link_t: record
+    packet: count_t;
+    word: word_t;
     position: position_t;
     lane_up: boolean;
-    open: boolean;
-    skipping: boolean;
-    held: boolean;
+    cutting: boolean;
+    ingress: ingress_t;
     fill: fill_t;
-    queue: array[slot_t] of descriptor_t;
+    queue: array[slot_t] of entry_t;
   end;
 
   phase_t: enum { IDLE, SEND, HOLD, WAIT };
 
   selector_t: record
     phase: phase_t;
-    packet: packet_t;
     chan: chan_t;
     stamp: stamp_t;
     offset: word_t;
     resync: boolean;
+    one_past: boolean;
+    header_bad: boolean;
     err: boolean;
-    spliced: boolean;
-    other: packet_t;
+    first: packet_t;
+    packet: packet_t;
   end;
 
 var
@@ -78,25 +92,26 @@ var
   catchup: catchup_t;
   sel: selector_t;
 
-  sent: sent_t;
+  sent: count_t;
   source_chan: array[packet_t] of chan_t;
   source_stamp: array[packet_t] of stamp_t;
+  source_length: array[packet_t] of length_t;
   next_stamp: array[chan_t] of stamp_t;
-  faults: 0..FAULTS;
+  longs: 0..LONG_PACKETS;
+  errors: 0..ERRORS;
+  cuts: 0..CUTS;
+  lane_drops: 0..LANE_DROPS;
   switches: 0..SWITCHES;
   ended: boolean;
 
   good: array[packet_t] of boolean;
-  last_good: array[chan_t] of last_t;
   excused: array[packet_t] of boolean;
-  spoiled: array[copy_t] of array[packet_t] of boolean;
-  missed: array[copy_t] of array[packet_t] of boolean;
-  skipped: array[copy_t] of array[packet_t] of boolean;
-  wrap_losses: 0..2*PACKETS;
+  counted: array[packet_t] of boolean;
+  last_good: array[chan_t] of last_t;
 
 -- compares
 
-function serial_new(s: stamp_t; d: stamp_t): boolean;
+function ahead(s: stamp_t; d: stamp_t): boolean;
 begin
   return s != d & (s - d + STAMPS) % STAMPS < HALF;
 end;
@@ -106,7 +121,7 @@ begin
   if ECO = 0 then
     return s > d;
   else
-    return serial_new(s, d);
+    return ahead(s, d);
   endif;
 end;
 
@@ -115,29 +130,58 @@ begin
   return !valid[c] | newer(s, delivered[c]);
 end;
 
-function level(x: copy_t): 0..DESCRIPTORS*WORDS;
-var n: 0..DESCRIPTORS*WORDS;
+-- In catch-up a not-new packet is a duplicate. The proposed rule keeps a
+-- base stamp that wrapped (serially ahead) out of that and resynchronizes it.
+function duplicate(c: chan_t; s: stamp_t): boolean;
+begin
+  return !is_new(c, s) & catchup > 0 & (WRAP_RULE = 0 | !ahead(s, delivered[c]));
+end;
+
+function one_past(c: chan_t; s: stamp_t): boolean;
+begin
+  return valid[c] & (s - delivered[c] + STAMPS) % STAMPS = 1;
+end;
+
+function guarded(c: chan_t; x: copy_t): boolean;
+begin
+  return guard[c] > 0 & guard_copy[c] = x;
+end;
+
+function level(x: copy_t): 0..DESCRIPTORS*LONG_WORDS;
+var n: 0..DESCRIPTORS*LONG_WORDS;
 begin
   n := 0;
   for i: slot_t do
-    if i < links[x].fill & !links[x].queue[i].doomed then
-      n := n + links[x].queue[i].written - links[x].queue[i].released;
+    if i < links[x].fill then
+      n := n + links[x].queue[i].written - links[x].queue[i].freed;
     endif;
   endfor;
   return n;
 end;
 
-function matches(x: copy_t): boolean;
+function in_progress(x: copy_t): boolean;
 begin
   return links[x].fill > 0
-       & !links[x].queue[0].doomed
+       & !links[x].queue[0].discarded
        & links[x].queue[0].chan = sel.chan
        & links[x].queue[0].stamp = sel.stamp;
 end;
 
--- queue handling
+-- The head of copy x as the packet in progress when the other copy looks
+-- for it. The proposed rule never trusts a header that had a CRC error.
+function matches(x: copy_t): boolean;
+begin
+  return in_progress(x) & (HEADER_RULE = 0 | !sel.header_bad);
+end;
 
-procedure consume(n: 0..WORDS);
+function drained(): boolean;
+begin
+  return ended & sel.phase = IDLE & links[0].fill = 0 & links[1].fill = 0;
+end;
+
+-- queues
+
+procedure consume(n: word_t);
 begin
   if catchup > n then
     catchup := catchup - n;
@@ -155,271 +199,395 @@ begin
   endfor;
   links[x].fill := links[x].fill - 1;
   undefine links[x].queue[links[x].fill];
-  links[x].held := false;
 end;
 
--- A discarded head that is still arriving stays in the queue until it closes,
--- and its words are freed as they come in.
-procedure doom(x: copy_t);
+-- A discarded head that is still arriving stays in the queue until it
+-- closes, and its words are freed as they come in.
+procedure discard(x: copy_t);
 begin
   alias h: links[x].queue[0] do
     if x = active then
-      consume(h.written - h.released);
+      consume(h.written - h.freed);
     endif;
-    h.released := h.written;
-    h.doomed := true;
+    h.freed := h.written;
+    h.discarded := true;
     if h.closed then
       pop(x);
     endif;
   endalias;
 end;
 
--- discard of a head that is not new
-procedure discard_duplicate(x: copy_t);
+-- A not-new packet is a duplicate. On the active copy it must be one that
+-- was delivered, one that a later delivered packet of its channel passed,
+-- or a copy whose fault was counted. On the standby the base compare also
+-- drops stamps that wrapped, which the resync on that channel later counts.
+procedure drop_old(x: copy_t);
 begin
   alias h: links[x].queue[0] do
-    if last_good[h.chan] > h.packet then
-      skipped[x][h.packet] := true;
-    elsif ECO = 0 & h.bad != 0 & valid[h.chan] & serial_new(h.stamp, delivered[h.chan])
-          & !good[h.packet] then
-      spoiled[x][h.packet] := true;
-      wrap_losses := wrap_losses + 1;
+    if x = active then
+      cover "duplicate discarded in catch-up" true;
+      assert good[h.packet] | excused[h.packet] | h.bad | h.truncated
+             | last_good[source_chan[h.packet]] >= h.packet
+             "new packet discarded as a duplicate";
+    elsif valid[h.chan] & ahead(h.stamp, delivered[h.chan]) then
+      counted[h.packet] := true;
     endif;
   endalias;
-  doom(x);
+  discard(x);
+end;
+
+procedure drop_counted(x: copy_t);
+begin
+  counted[links[x].queue[0].packet] := true;
+  discard(x);
 end;
 
 procedure close_open(x: copy_t; lane_down: boolean);
 begin
   alias h: links[x].queue[links[x].fill - 1] do
+    if h.closed then
+      error "ingress closed a packet twice";
+    endif;
     h.closed := true;
     h.truncated := true;
     h.lane_down := lane_down;
-    spoiled[x][h.packet] := true;
-    if h.doomed & links[x].fill = 1 then
+    counted[h.packet] := true;
+    if h.discarded & links[x].fill = 1 then
       pop(x);
     endif;
   endalias;
-  links[x].open := false;
 end;
 
--- tracker freeing words that the active copy has passed
+-- standby tracker
+
 procedure follow();
 var x: copy_t;
 begin
   x := 1 - active;
-  if sel.phase = SEND & links[x].held & matches(x) then
+  if sel.phase = SEND & matches(x) then
     alias h: links[x].queue[0] do
-      if h.written < sel.offset then
-        h.released := h.written;
-      elsif h.released < sel.offset then
-        h.released := sel.offset;
+      if h.written <= sel.offset then
+        h.freed := h.written;
+      elsif h.freed < sel.offset then
+        h.freed := sel.offset;
       endif;
     endalias;
   endif;
 end;
 
--- end of the packet in progress
-procedure finish(err: boolean);
+-- The tracker acts in the same step as the change that gives it work, as
+-- the hardware does within a cycle, to keep its interleavings out of the
+-- model.
+procedure track();
 var x: copy_t;
-    c: chan_t;
+    busy: boolean;
+begin
+  x := 1 - active;
+  busy := true;
+  for i: 0..DESCRIPTORS do
+    if busy & links[x].fill > 0 & !links[x].queue[0].discarded then
+      alias h: links[x].queue[0] do
+        cover "guard discards a standby packet" ECO = 1 | guarded(h.chan, x) | h.guarded;
+        if guarded(h.chan, x) | h.guarded then
+          drop_counted(x);
+        elsif !is_new(h.chan, h.stamp) then
+          drop_old(x);
+        elsif ended then
+          -- later traffic fills the buffer and pushes the held head out
+          drop_counted(x);
+        else
+          follow();
+          busy := false;
+        endif;
+      endalias;
+    else
+      busy := false;
+    endif;
+  endfor;
+end;
+
+-- selector
+
+procedure deliver_clean(p: packet_t);
+var c: chan_t;
+begin
+  c := source_chan[p];
+  assert !good[p] "packet delivered twice";
+  assert last_good[c] < p "packets of a channel delivered out of order";
+  good[p] := true;
+  last_good[c] := p;
+  counted[p] := false;
+end;
+
+procedure finish(err: boolean; truncated: boolean);
+var c: chan_t;
     s: stamp_t;
-    truncated: boolean;
+    commit: boolean;
+    x: copy_t;
 begin
   c := sel.chan;
   s := sel.stamp;
-  truncated := sel.phase != SEND;
-  if sel.phase = SEND then
-    truncated := links[active].queue[0].truncated;
+  commit := !truncated & (!err | !sel.resync & sel.one_past);
+  if HEADER_RULE = 1 & sel.header_bad then
+    commit := commit & !err;
   endif;
-
-  if !err & !truncated then
-    assert !good[sel.packet] "duplicate delivery";
-    assert last_good[c] < sel.packet "order per channel";
-    for p: packet_t do
-      if p < sel.packet & source_chan[p] = c & !good[p] & !excused[p] then
-        assert spoiled[active][p] | missed[active][p] | skipped[active][p]
-               "active copy passed a packet it held";
-      endif;
-    endfor;
-    good[sel.packet] := true;
-    last_good[c] := sel.packet;
+  cover "errored packet commits one past" ERRORS = 0 | commit & err;
+  if commit then
     valid[c] := true;
     delivered[c] := s;
     if sel.resync then
       guard[c] := BUFFER_WORDS;
       guard_copy[c] := 1 - active;
-      x := 1 - active;
-      for i: slot_t do
-        if i < links[x].fill & links[x].queue[i].chan = c then
-          links[x].queue[i].guarded := true;
-        endif;
-      endfor;
     endif;
+  endif;
+
+  if !err & !truncated then
+    deliver_clean(sel.packet);
   else
-    -- An errored packet never commits. Its stamp cannot be trusted, and even
-    -- a stamp corrupted to exactly one past the delivered one would hide the
-    -- real packet of that stamp.
+    excused[sel.first] := true;
     excused[sel.packet] := true;
-    if sel.spliced then
-      excused[sel.other] := true;
-    endif;
   endif;
 
-  if sel.phase = SEND | sel.phase = HOLD then
+  switch sel.phase
+  case SEND, HOLD:
     pop(active);
-  endif;
+  case WAIT:
+  else
+    error "packet finished with none in progress";
+  endswitch;
 
+  -- the tracker drops the standby's copy once the packet ends
   x := 1 - active;
   if matches(x) then
-    if err | truncated then
-      spoiled[x][links[x].queue[0].packet] := true;
-    endif;
-    doom(x);
+    discard(x);
   endif;
 
   undefine sel;
   sel.phase := IDLE;
 end;
 
-procedure start(x: copy_t; resync: boolean);
+-- All words of the current descriptor are sent and it is closed.
+procedure end_of_descriptor();
 begin
-  alias h: links[x].queue[0] do
+  alias h: links[active].queue[0] do
+    if h.lane_down then
+      sel.phase := HOLD;
+    else
+      finish(sel.err | h.bad | h.truncated, h.truncated);
+    endif;
+  endalias;
+end;
+
+procedure send_word();
+begin
+  alias h: links[active].queue[0] do
+    assert h.freed = sel.offset "word sent twice or skipped";
+    if h.bad then
+      sel.err := true;
+    endif;
+    sel.offset := sel.offset + 1;
+    h.freed := sel.offset;
+    consume(1);
+    if h.closed & sel.offset = h.written then
+      end_of_descriptor();
+    endif;
+  endalias;
+end;
+
+procedure start(resync: boolean);
+begin
+  cover "resync" ECO = 1 | resync;
+  alias h: links[active].queue[0] do
     sel.phase := SEND;
-    sel.packet := h.packet;
     sel.chan := h.chan;
     sel.stamp := h.stamp;
     sel.offset := 0;
     sel.resync := resync;
+    sel.one_past := one_past(h.chan, h.stamp);
+    sel.header_bad := h.header_bad;
     sel.err := false;
-    sel.spliced := false;
+    sel.first := h.packet;
+    sel.packet := h.packet;
   endalias;
+  send_word();
 end;
 
--- standby tracker
-procedure track();
-var x: copy_t;
+-- links
+
+-- The specification counts a guard in words received on its copy's link,
+-- the proposed rule in words written into that copy's buffer.
+procedure count_guards(x: copy_t);
 begin
-  x := 1 - active;
-  for i: 0..DESCRIPTORS do
-    if links[x].fill > 0 & !links[x].queue[0].doomed then
-      alias h: links[x].queue[0] do
-        if links[x].held then
-          -- no later traffic will push a held head out, so count it here
-          if ended then
-            spoiled[x][h.packet] := true;
-            doom(x);
-          endif;
-        elsif h.guarded then
-          spoiled[x][h.packet] := true;
-          doom(x);
-        elsif !is_new(h.chan, h.stamp) then
-          discard_duplicate(x);
-        else
-          links[x].held := true;
-          follow();
-        endif;
-      endalias;
-    endif;
-  endfor;
-end;
-
--- a word on link x (bad: CRC error in this word, seen: stamp as received)
-procedure arrive(x: copy_t; bad: boolean; seen: stamp_t);
-var p: packet_t;
-    w: 0..WORDS-1;
-    tag: boolean;
-begin
-  p := links[x].position / WORDS;
-  w := links[x].position % WORDS;
-  links[x].position := links[x].position + 1;
-
-  if !links[x].lane_up then
-    missed[x][p] := true;
-    links[x].skipping := true;
-    return;
-  endif;
-
-  tag := w = 0 & guard[source_chan[p]] > 0 & guard_copy[source_chan[p]] = x;
   for c: chan_t do
     if guard[c] > 0 & guard_copy[c] = x then
       guard[c] := guard[c] - 1;
+      if guard[c] = 0 then
+        undefine guard_copy[c];
+      endif;
     endif;
   endfor;
+end;
 
-  -- standby full: tracker discards its head
-  if x != active & links[x].fill > 0 & !links[x].queue[0].doomed
-     & (w = 0 & (links[x].fill = DESCRIPTORS | level(x) + 2 > BUFFER_WORDS)
-        | w != 0 & links[x].open & links[x].fill > 1 & level(x) = BUFFER_WORDS) then
-    spoiled[x][links[x].queue[0].packet] := true;
-    doom(x);
+-- A word on link x. bad marks a CRC error in the word, and a SOP with a
+-- CRC error carries the channel and stamp seen instead of the real ones.
+procedure arrive(x: copy_t; bad: boolean; seen_chan: chan_t; seen_stamp: stamp_t);
+var p: packet_t;
+    w: word_t;
+    eop: boolean;
+begin
+  p := links[x].packet;
+  w := links[x].word;
+  eop := w + 1 = source_length[p];
+  links[x].position := links[x].position + 1;
+  if eop then
+    links[x].packet := links[x].packet + 1;
+    links[x].word := 0;
+  else
+    links[x].word := w + 1;
+  endif;
+
+  if !links[x].lane_up then
+    counted[p] := true;
+    links[x].ingress := DROPPING;
+    return;
   endif;
 
   if w = 0 then
-    links[x].skipping := false;
+    links[x].cutting := false;
+  elsif links[x].cutting then
+    return;
+  endif;
+
+  if GUARD_RULE = 0 then
+    count_guards(x);
+  endif;
+
+  if w = 0 then
+    if links[x].ingress = WRITING then
+      close_open(x, false);
+    endif;
+
+    -- the tracker makes room on the standby
+    if x != active & links[x].fill > 0 & !links[x].queue[0].discarded
+       & (links[x].fill = DESCRIPTORS | level(x) + 2 > BUFFER_WORDS) then
+      drop_counted(x);
+    endif;
+
     if links[x].fill = DESCRIPTORS | level(x) + 2 > BUFFER_WORDS then
-      spoiled[x][p] := true;
-      links[x].skipping := true;
+      cover "packet dropped whole on a full buffer" true;
+      counted[p] := true;
+      links[x].ingress := DROPPING;
       return;
     endif;
+
     alias h: links[x].queue[links[x].fill] do
       h.packet := p;
-      h.chan := source_chan[p];
-      h.stamp := bad ? seen : source_stamp[p];
-      h.bad := bad ? 0 : WORDS;
-      spoiled[x][p] := spoiled[x][p] | bad;
+      h.chan := bad ? seen_chan : source_chan[p];
+      h.stamp := bad ? seen_stamp : source_stamp[p];
+      h.bad := bad;
+      h.header_bad := bad;
       h.written := 1;
-      h.released := 0;
+      h.freed := 0;
       h.closed := false;
       h.truncated := false;
       h.lane_down := false;
-      h.doomed := false;
-      h.guarded := tag;
+      h.discarded := false;
+      h.guarded := GUARD_RULE = 1 & guarded(h.chan, x);
     endalias;
+    if GUARD_RULE = 1 then
+      count_guards(x);
+    endif;
     links[x].fill := links[x].fill + 1;
-    links[x].open := true;
-    follow();
+    links[x].ingress := WRITING;
+    if bad then
+      counted[p] := true;
+    endif;
     return;
   endif;
 
-  if links[x].skipping | !links[x].open then
+  if links[x].ingress != WRITING then
     return;
   endif;
 
+  if x != active & level(x) = BUFFER_WORDS & links[x].fill > 1
+     & !links[x].queue[0].discarded then
+    drop_counted(x);
+  endif;
+
+  cover "packet truncated on a full buffer" LONG_PACKETS = 0 | level(x) = BUFFER_WORDS;
   if level(x) = BUFFER_WORDS then
     close_open(x, false);
-    links[x].skipping := true;
+    links[x].ingress := DROPPING;
     return;
   endif;
 
+  if GUARD_RULE = 1 then
+    count_guards(x);
+  endif;
   alias h: links[x].queue[links[x].fill - 1] do
     h.written := h.written + 1;
-    if bad & h.bad = WORDS then
-      h.bad := w;
-      spoiled[x][p] := true;
+    if bad then
+      h.bad := true;
+      counted[p] := true;
     endif;
-    if h.doomed then
+    if h.discarded then
       if x = active then
         consume(1);
       endif;
-      h.released := h.written;
+      h.freed := h.written;
     endif;
-    if w = WORDS - 1 then
+    if eop then
       h.closed := true;
-      links[x].open := false;
-      if h.doomed then
+      links[x].ingress := BETWEEN;
+      if h.discarded then
         pop(x);
       endif;
     endif;
   endalias;
-  follow();
 end;
 
 function may_arrive(x: copy_t): boolean;
 begin
-  return links[x].position < PACKETS*WORDS
-       & links[x].position / WORDS < sent
+  return links[x].packet < sent
        & links[x].position + 1 <= links[1 - x].position + SKEW;
+end;
+
+-- A packet that no link will bring again and no queue holds is settled.
+-- Its history is forgotten so that runs that differ only there merge.
+procedure retire();
+var held: boolean;
+begin
+  for p: packet_t do
+    if p < links[0].packet & p < links[1].packet then
+      held := false;
+      if sel.phase != IDLE then
+        held := sel.first = p | sel.packet = p;
+      endif;
+      for x: copy_t do
+        for i: slot_t do
+          if i < links[x].fill then
+            if links[x].queue[i].packet = p then
+              held := true;
+            endif;
+          endif;
+        endfor;
+      endfor;
+      if !held & !isundefined(source_stamp[p]) then
+        good[p] := good[p] | excused[p] | counted[p];
+        excused[p] := false;
+        counted[p] := false;
+        undefine source_chan[p];
+        undefine source_stamp[p];
+        undefine source_length[p];
+      endif;
+    endif;
+  endfor;
+end;
+
+procedure tidy();
+begin
+  track();
+  retire();
 end;
 
 -- start
@@ -428,11 +596,12 @@ startstate "reset"
 begin
   undefine links;
   for x: copy_t do
+    links[x].packet := 0;
+    links[x].word := 0;
     links[x].position := 0;
     links[x].lane_up := true;
-    links[x].open := false;
-    links[x].skipping := false;
-    links[x].held := false;
+    links[x].cutting := false;
+    links[x].ingress := BETWEEN;
     links[x].fill := 0;
   endfor;
   active := 0;
@@ -450,35 +619,38 @@ begin
   sent := 0;
   undefine source_chan;
   undefine source_stamp;
-  faults := FAULTS;
+  undefine source_length;
+  longs := LONG_PACKETS;
+  errors := ERRORS;
+  cuts := CUTS;
+  lane_drops := LANE_DROPS;
   switches := SWITCHES;
   ended := false;
   for p: packet_t do
     good[p] := false;
     excused[p] := false;
-    for x: copy_t do
-      spoiled[x][p] := false;
-      missed[x][p] := false;
-      skipped[x][p] := false;
-    endfor;
+    counted[p] := false;
   endfor;
-  wrap_losses := 0;
 end;
 
 -- far end
 
-ruleset c: chan_t do
+ruleset c: chan_t; n: length_t do
   rule "far end sends a packet"
     sent < PACKETS
     & (next_stamp[c] - FIRST_STAMP + STAMPS) % STAMPS < PER_CHANNEL
-    & (links[0].position = sent*WORDS | links[1].position = sent*WORDS)
+    & (n = SHORT_WORDS | longs > 0)
+    & (links[0].packet = sent | links[1].packet = sent)
   ==>
   begin
     source_chan[sent] := c;
     source_stamp[sent] := next_stamp[c];
+    source_length[sent] := n;
     next_stamp[c] := (next_stamp[c] + 1) % STAMPS;
+    if n != SHORT_WORDS then
+      longs := longs - 1;
+    endif;
     sent := sent + 1;
-    track();
   end;
 endruleset;
 
@@ -489,39 +661,41 @@ ruleset x: copy_t do
     may_arrive(x)
   ==>
   begin
-    arrive(x, false, 0);
-    track();
+    arrive(x, false, source_chan[links[x].packet], source_stamp[links[x].packet]);
+    tidy();
   end;
 
   rule "word arrives with a CRC error"
-    may_arrive(x) & faults > 0 & links[x].position % WORDS != 0
+    may_arrive(x) & errors > 0 & links[x].word != 0
   ==>
   begin
-    faults := faults - 1;
-    arrive(x, true, 0);
-    track();
+    errors := errors - 1;
+    arrive(x, true, source_chan[links[x].packet], source_stamp[links[x].packet]);
+    tidy();
   end;
 
-  rule "packet cut short"
-    links[x].lane_up & links[x].open & faults > 0 & !ended
+  rule "rest of the packet lost on the link"
+    links[x].lane_up & links[x].ingress = WRITING & !links[x].cutting
+    & links[x].word != 0 & cuts > 0 & !ended
   ==>
   begin
-    faults := faults - 1;
-    close_open(x, false);
-    links[x].skipping := true;
-    track();
+    cuts := cuts - 1;
+    links[x].cutting := true;
+    counted[links[x].packet] := true;
   end;
 
   rule "lane goes down"
-    links[x].lane_up & faults > 0 & !ended
+    links[x].lane_up & lane_drops > 0 & !ended
   ==>
   begin
-    faults := faults - 1;
+    lane_drops := lane_drops - 1;
     links[x].lane_up := false;
-    if links[x].open then
+    links[x].cutting := false;
+    if links[x].ingress = WRITING then
       close_open(x, true);
+      links[x].ingress := DROPPING;
     endif;
-    track();
+    tidy();
   end;
 
   rule "lanes come back up"
@@ -529,201 +703,207 @@ ruleset x: copy_t do
   ==>
   begin
     links[x].lane_up := true;
-    track();
   end;
 endruleset;
 
-ruleset x: copy_t; v: stamp_t do
-  rule "SOP arrives with a CRC error in the stamp"
-    may_arrive(x) & faults > 0 & links[x].position % WORDS = 0
+ruleset x: copy_t; c: chan_t; s: stamp_t do
+  rule "SOP arrives with a CRC error"
+    may_arrive(x) & errors > 0 & links[x].word = 0
   ==>
   begin
-    faults := faults - 1;
-    arrive(x, true, v);
-    track();
+    errors := errors - 1;
+    arrive(x, true, c, s);
+    tidy();
   end;
 endruleset;
 
 -- selector
 
 rule "decide at SOP"
-  sel.phase = IDLE & links[active].fill > 0 & !links[active].queue[0].doomed
+  sel.phase = IDLE & links[active].fill > 0 & !links[active].queue[0].discarded
 ==>
-var c: chan_t;
-    s: stamp_t;
 begin
-  c := links[active].queue[0].chan;
-  s := links[active].queue[0].stamp;
-  if links[active].queue[0].guarded then
-    spoiled[active][links[active].queue[0].packet] := true;
-    doom(active);
-  elsif is_new(c, s) then
-    start(active, false);
-  elsif catchup > 0 then
-    discard_duplicate(active);
-  else
-    start(active, true);
-  endif;
-  track();
+  alias h: links[active].queue[0] do
+    if guarded(h.chan, active) | h.guarded then
+      drop_counted(active);
+    elsif is_new(h.chan, h.stamp) then
+      start(false);
+    elsif duplicate(h.chan, h.stamp) then
+      drop_old(active);
+    else
+      start(true);
+    endif;
+  endalias;
+  tidy();
 end;
 
 rule "send a word"
   sel.phase = SEND & sel.offset < links[active].queue[0].written
 ==>
 begin
-  alias h: links[active].queue[0] do
-    assert h.released = sel.offset "word sent twice or skipped";
-    if h.bad = sel.offset then
-      sel.err := true;
-    endif;
-    sel.offset := sel.offset + 1;
-    h.released := sel.offset;
-    consume(1);
-    follow();
-    if sel.offset = WORDS then
-      finish(sel.err | sel.spliced);
-    endif;
-  endalias;
-  track();
+  send_word();
+  follow();
+  tidy();
 end;
 
-rule "packet in progress closed early"
+rule "descriptor closed after its last word was sent"
   sel.phase = SEND
   & links[active].queue[0].closed
-  & sel.offset = links[active].queue[0].written
-  & sel.offset < WORDS
+  & sel.offset >= links[active].queue[0].written
 ==>
 begin
-  if links[active].queue[0].lane_down then
-    sel.phase := HOLD;
-  else
-    finish(true);
-  endif;
-  track();
+  end_of_descriptor();
+  tidy();
 end;
 
+-- Lockout, a failed standby or a fail that cleared in the hold-off can each
+-- end the hold at any time.
 rule "held packet closed, no switch follows"
   sel.phase = HOLD
-  & (links[active].lane_up | !links[1 - active].lane_up | switches = 0 | ended)
 ==>
 begin
-  finish(true);
-  track();
+  finish(true, true);
+  tidy();
 end;
 
-rule "continue or close after a switch"
-  sel.phase = WAIT & links[active].fill > 0 & !links[active].queue[0].doomed
+rule "packet in progress meets the new copy"
+  sel.phase = WAIT & links[active].fill > 0 & !links[active].queue[0].discarded
+  & !(matches(active) & !links[active].queue[0].closed
+      & links[active].queue[0].written < sel.offset)
 ==>
-var c: chan_t;
-    s: stamp_t;
 begin
   alias h: links[active].queue[0] do
-    c := h.chan;
-    s := h.stamp;
-    if h.guarded then
-      spoiled[active][h.packet] := true;
-      doom(active);
-    elsif c = sel.chan & s = sel.stamp & (h.written >= sel.offset | !h.closed) then
-      if h.written >= sel.offset then
-        assert h.released <= sel.offset "tracker freed words not yet sent";
-        if h.packet != sel.packet then
-          sel.spliced := true;
-          sel.other := h.packet;
-        endif;
-        consume(sel.offset - h.released);
-        h.released := sel.offset;
-        sel.phase := SEND;
-        if sel.offset = WORDS then
-          finish(sel.err | sel.spliced);
-        endif;
+    if guarded(h.chan, active) | h.guarded then
+      drop_counted(active);
+    elsif matches(active) then
+      if h.freed > sel.offset then
+        error "tracker freed words the selector has not sent";
       endif;
-    elsif !is_new(c, s) & catchup > 0 then
-      discard_duplicate(active);
+      cover "packet continued on the other copy" h.packet = sel.packet & sel.offset > 0;
+      cover "packet continued on a copy that was behind" h.freed < sel.offset;
+      if h.written < sel.offset then
+        consume(h.written - h.freed);
+        h.freed := h.written;
+      else
+        consume(sel.offset - h.freed);
+        h.freed := sel.offset;
+      endif;
+      if h.packet != sel.packet then
+        sel.err := true;
+        sel.packet := h.packet;
+      endif;
+      sel.phase := SEND;
+      if h.closed & sel.offset >= h.written then
+        end_of_descriptor();
+      endif;
+    elsif duplicate(h.chan, h.stamp) then
+      drop_old(active);
     else
-      finish(true);
+      cover "later packet closes the packet in progress" true;
+      finish(true, true);
     endif;
   endalias;
-  track();
+  tidy();
 end;
 
-rule "catch-up ends without the packet in progress"
-  sel.phase = WAIT & catchup = 0
-  & (links[active].fill = 0 | links[active].queue[0].doomed)
+rule "later packet ends the wait"
+  sel.phase = WAIT & ended
+  & (links[active].fill = 0 | links[active].queue[0].discarded)
 ==>
 begin
-  finish(true);
-  track();
+  finish(true, true);
+  tidy();
 end;
 
--- standby tracker
-
--- The tracker acts in the same step as the change that gives it work, as the
--- hardware does within a cycle, to keep its interleavings out of the model.
 -- switching
 
 rule "switch"
   switches > 0 & !ended
   & (links[1 - active].lane_up | !links[active].lane_up & active = 1)
 ==>
-var b: copy_t;
 begin
-  b := 1 - active;
-  if sel.phase = SEND & sel.offset = 0 then
-    undefine sel;
-    sel.phase := IDLE;
-  elsif sel.phase = SEND | sel.phase = HOLD then
+  switch sel.phase
+  case IDLE, WAIT:
+  case SEND, HOLD:
     sel.phase := WAIT;
-  endif;
-  links[0].held := false;
-  links[1].held := false;
-  active := b;
-  catchup := level(b) + BUFFER_WORDS;
+    if HEADER_RULE = 1 & sel.header_bad then
+      -- a packet that cannot be found on the other copy is closed at once
+      discard(active);
+      finish(true, true);
+    endif;
+  else
+    error "switch in an unknown selector phase";
+  endswitch;
+  active := 1 - active;
+  catchup := level(active) + BUFFER_WORDS;
   switches := switches - 1;
-  track();
+  tidy();
 end;
 
 -- end of traffic
 
--- Later traffic of other channels is not modelled. This rule stands for it: it
--- ends every guard and lets catch-up end after the words still buffered.
+-- Later traffic of other channels is not modelled. This rule stands for it:
+-- it closes cut packets with the next SOP and lets catch-up end after the
+-- words still buffered.
 rule "later traffic"
   !ended & sent = PACKETS
-  & links[0].position = PACKETS*WORDS & links[1].position = PACKETS*WORDS
+  & links[0].packet = PACKETS & links[1].packet = PACKETS
 ==>
 begin
   ended := true;
-  for c: chan_t do
-    guard[c] := 0;
+  for x: copy_t do
+    if links[x].ingress = WRITING then
+      close_open(x, false);
+    endif;
+    links[x].ingress := BETWEEN;
+    links[x].cutting := false;
   endfor;
   if catchup > level(active) then
     catchup := level(active);
   endif;
-  track();
+  tidy();
 end;
 
-rule "drained"
-  ended & sel.phase = IDLE & links[0].fill = 0 & links[1].fill = 0
+-- Later words run a guard out. Counted in words written, they must first
+-- find room in the buffer.
+ruleset c: chan_t do
+  rule "later traffic runs a guard out"
+    ended & guard[c] > 0
+    & (GUARD_RULE = 0 | guard[c] + level(guard_copy[c]) <= BUFFER_WORDS)
+  ==>
+  begin
+    guard[c] := 0;
+    undefine guard_copy[c];
+    tidy();
+  end;
+endruleset;
+
+rule "traffic drained"
+  drained()
 ==>
 begin
-  for p: packet_t do
-    assert good[p] | excused[p] | spoiled[0][p] | spoiled[1][p] | missed[0][p] & missed[1][p]
-           "packet lost and not counted";
-  endfor;
-  track();
 end;
 
 -- properties
 
+cover "packet held after a lane drop" LANE_DROPS = 0 | sel.phase = HOLD;
+
+cover "packet continued after a lane drop"
+  LANE_DROPS = 0
+  | sel.phase = SEND & in_progress(1 - active)
+    & links[1 - active].queue[0].lane_down
+    & links[1 - active].queue[0].packet = sel.packet;
+
 invariant "packet in progress read from the active copy only"
   sel.phase = SEND ->
-    links[active].fill > 0
-    & !links[active].queue[0].doomed
-    & links[active].queue[0].chan = sel.chan
-    & links[active].queue[0].stamp = sel.stamp;
+    in_progress(active) & links[active].queue[0].packet = sel.packet;
 
 invariant "standby never freed beyond the active offset"
-  sel.phase = SEND & matches(1 - active) & links[1 - active].held ->
-    links[1 - active].queue[0].released <= sel.offset;
+  sel.phase = SEND & matches(1 - active) ->
+    links[1 - active].queue[0].freed <= sel.offset;
 
-invariant "wrap losses only in the base revision"
-  ECO = 1 -> wrap_losses = 0;
+invariant "every packet delivered or its loss counted"
+  drained() ->
+    forall p: packet_t do
+      good[p] | excused[p] | counted[p]
+    endforall;
