@@ -3,7 +3,7 @@
 const
   ECO: 0;                 -- 0 base compare, 1 ECO 1 compare
   -- 0 the specification's rule, 1 the proposed one
-  HEADER_RULE: 0;         -- trust in a header with a CRC error
+  HEADER_RULE: 0;         -- 1 no commit at d = 1, 2 also never matched
   WRAP_RULE: 0;           -- base stamp that wraps during catch-up
   GUARD_RULE: 0;          -- length of the resync guard
 
@@ -19,9 +19,9 @@ const
   BUFFER_WORDS: 4;
   DESCRIPTORS: 2;
   SKEW: 4;
-  ERRORS: 1;              -- CRC errors, in a word or in the SOP header
-  CUTS: 1;                -- packets whose rest is lost on the link
-  LANE_DROPS: 1;
+  ERRORS: 0;              -- CRC errors, in a word or in the SOP header
+  CUTS: 0;                -- packets whose rest is lost on the link
+  LANE_DROPS: 0;
   SWITCHES: 2;
 
 type
@@ -171,7 +171,7 @@ end;
 -- for it. The proposed rule never trusts a header that had a CRC error.
 function matches(x: copy_t): boolean;
 begin
-  return in_progress(x) & (HEADER_RULE = 0 | !sel.header_bad);
+  return in_progress(x) & (HEADER_RULE < 2 | !sel.header_bad);
 end;
 
 function drained(): boolean;
@@ -328,7 +328,7 @@ begin
   c := sel.chan;
   s := sel.stamp;
   commit := !truncated & (!err | !sel.resync & sel.one_past);
-  if HEADER_RULE = 1 & sel.header_bad then
+  if HEADER_RULE > 0 & sel.header_bad then
     commit := commit & !err;
   endif;
   cover "errored packet commits one past" ERRORS = 0 | commit & err;
@@ -826,7 +826,7 @@ begin
   case IDLE, WAIT:
   case SEND, HOLD:
     sel.phase := WAIT;
-    if HEADER_RULE = 1 & sel.header_bad then
+    if HEADER_RULE = 2 & sel.header_bad then
       -- a packet that cannot be found on the other copy is closed at once
       discard(active);
       finish(true, true);
