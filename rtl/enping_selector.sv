@@ -440,8 +440,10 @@ module enping_selector
           end else if (head_valid) begin
             if (head_match) begin
               fetch_pop     = 1'b1;
+              // The read pointer is the new copy's free pointer, so it stays where the tracker
+              // left it and the skip moves it on. A step back to the packet's start would show
+              // the ingress a full buffer with the standby's lead in it and cut its open packet.
               continue_now  = 1'b1;
-              rd_ptr_d      = head_start;
               skip_active_d = 1'b1;
               done_index_d  = head_index;
               state_d       = STATE_READ;
@@ -528,9 +530,8 @@ module enping_selector
   end
 
   // Catch-up
-  // Words count once, from the furthest point read. A continued packet restarts the read
-  // pointer at its start and skips up to its offset, and those words were freed before the
-  // switch, so they are not part of the count.
+  // Words count once, from the furthest point read. A continued packet skips up to its
+  // offset, and those words were freed before the switch, so they are not part of the count.
   logic [9:0]  catchup_mark_q;
   logic        beyond_mark;
   logic [9:0]  advance;
