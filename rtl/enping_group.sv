@@ -508,6 +508,10 @@ module enping_group
   logic        gap_borrow;
   logic        gap_equal;
 
+  logic        passed_valid;
+  logic [5:0]  passed_chan;
+  logic [15:0] passed_stamp;
+
   assign active_failed  = active ? sf_stb : sf_wrk;
   assign standby_failed = active ? sf_wrk : sf_stb;
 
@@ -538,6 +542,9 @@ module enping_group
     .standby_arrived    (standby_arrived_ptr),
     .tracker_done_index (track_done_index),
     .tracker_free_ptr   (track_free_ptr),
+    .passed_valid       (passed_valid),
+    .passed_chan        (passed_chan),
+    .passed_stamp       (passed_stamp),
     .table_chan         (select_table_chan),
     .table_valid        (select_table_valid),
     .table_stamp        (select_table_stamp),
@@ -635,6 +642,9 @@ module enping_group
     .next_chan           (next_chan),
     .next_stamp          (next_stamp),
     .in_step             (standby_in_step),
+    .passed_valid        (passed_valid),
+    .passed_chan         (passed_chan),
+    .passed_stamp        (passed_stamp),
     .ev_discard          (ev_discard),
     .ev_out_of_window    (ev_out_of_window),
     .ev_lost             (ev_tracker_lost)

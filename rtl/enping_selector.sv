@@ -41,6 +41,9 @@ module enping_selector
   input  logic [9:0]   standby_arrived,
   input  logic [8:0]   tracker_done_index,
   input  logic [9:0]   tracker_free_ptr,
+  input  logic         passed_valid,
+  input  logic [5:0]   passed_chan,
+  input  logic [15:0]  passed_stamp,
 
   // Stamp table
   output logic [5:0]   table_chan,
@@ -196,6 +199,7 @@ module enping_selector
   logic        head_guarded;
   logic        head_deliver;
   logic        head_match;
+  logic        head_passed;
 
   enping_stamp_compare u_compare (
     .stamp      (head_stamp),
@@ -214,6 +218,7 @@ module enping_selector
   assign head_guarded  = guard_active && guard_copy == active_q;
   assign head_deliver  = !head_guarded && (head_new || !catchup);
   assign head_match    = head_chan == cur_chan_q && head_stamp == cur_stamp_q;
+  assign head_passed   = passed_valid && head_chan == passed_chan && head_stamp == passed_stamp;
 
   // Current packet
   logic       cur_closed;
@@ -447,7 +452,10 @@ module enping_selector
               skip_active_d = 1'b1;
               done_index_d  = head_index;
               state_d       = STATE_READ;
-            end else if (!head_deliver) begin
+            end else if (!head_deliver || head_passed) begin
+              // A packet that the old copy finished without a commit is still new here, but
+              // it lies behind the packet in progress, so it is dropped and not taken as a
+              // later packet that would close the one in progress.
               if (head_trailer_now[TRL_CLOSED]) begin
                 fetch_pop    = 1'b1;
                 decided      = 1'b1;

@@ -62,6 +62,9 @@ module enping_tracker
   input  logic [15:0] next_stamp,
 
   output logic        in_step,
+  output logic        passed_valid,
+  output logic [5:0]  passed_chan,
+  output logic [15:0] passed_stamp,
 
   // Events
   output logic        ev_discard,
@@ -155,14 +158,20 @@ module enping_tracker
   assign head_new = !head_entry_valid || head_newer;
 
   // Packet finished by the selector
+  // We keep the last packet that finished without a commit, because the table already marks a
+  // committed one as not new. Clean packets finishing in between, which a standby behind the
+  // active copy sees many of, then cannot push it out before its own copy closes here.
   logic        finished_valid;
   logic [5:0]  finished_chan;
   logic [15:0] finished_stamp;
+  logic        finished_uncommitted;
+  logic        head_recorded;
   logic        head_finished;
   logic        head_matched;
 
-  assign head_finished = (finished_valid && head_chan == finished_chan && head_stamp == finished_stamp)
-                         || (cur_done && head_chan == done_chan && head_stamp == done_stamp);
+  assign finished_uncommitted = cur_done && !commit_valid;
+  assign head_recorded = finished_valid && head_chan == finished_chan && head_stamp == finished_stamp;
+  assign head_finished = head_recorded || (cur_done && head_chan == done_chan && head_stamp == done_stamp);
   assign head_matched  = cur_valid && head_chan == cur_chan && head_stamp == cur_stamp;
 
   // Discard
@@ -207,12 +216,12 @@ module enping_tracker
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       finished_valid <= 1'b0;
-    end else if (cur_done) begin
+    end else if (finished_uncommitted) begin
       finished_valid <= 1'b1;
-    end else if (pop && head_finished) begin
+    end else if (pop && head_recorded) begin
       finished_valid <= 1'b0;
     end
-    if (cur_done) begin
+    if (finished_uncommitted) begin
       finished_chan  <= done_chan;
       finished_stamp <= done_stamp;
     end
@@ -246,6 +255,9 @@ module enping_tracker
   end
 
   assign in_step          = in_step_q;
+  assign passed_valid     = finished_valid;
+  assign passed_chan      = finished_chan;
+  assign passed_stamp     = finished_stamp;
   assign free_ptr         = free_q;
   assign done_index       = done_q;
   assign ev_discard       = pop && drop_old;
