@@ -363,6 +363,9 @@ module enping_selector
                 rd_ptr_d     = head_end + 10'd1;
                 done_index_d = head_index + 9'd1;
               end else begin
+                // After a switch the tracker may already have freed part of this packet, so
+                // the read pointer stays put until the skip ends instead of falling back.
+                rd_ptr_d     = rd_ptr_q;
                 state_d      = STATE_SKIP;
                 done_index_d = head_index;
               end
