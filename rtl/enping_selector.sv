@@ -447,10 +447,10 @@ module enping_selector
             end
           end else if (head_valid) begin
             if (head_match) begin
-              fetch_pop     = 1'b1;
               // The read pointer is the new copy's free pointer, so it stays where the tracker
               // left it and the skip moves it on. A step back to the packet's start would show
               // the ingress a full buffer with the standby's lead in it and cut its open packet.
+              fetch_pop     = 1'b1;
               continue_now  = 1'b1;
               skip_active_d = 1'b1;
               done_index_d  = head_index;
