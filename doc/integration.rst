@@ -48,7 +48,9 @@ Resets
 the block synchronizes them itself. Each should be held low for at least four
 cycles of its own clock, with that clock running. A reset acts two cycles of
 its clock after the pin falls and ends two cycles after it rises. Either can
-be applied alone while the other domain keeps working.
+be applied alone while the other domain keeps working. After a core reset
+shorter than 48 ``clk`` cycles the ring still answers status 3 for up to
+48 ``clk`` cycles plus three ``ring_clk`` cycles from the reset's start.
 
 During a core reset the Interlaken cores may keep sending, and every word is
 dropped. A packet whose SOP reaches the pins in the first cycle after
@@ -57,7 +59,9 @@ packet that a core reset cuts without EOP. The next segment of that group is
 a SOP.
 
 During a ring reset, and for three ``ring_clk`` cycles after ``ring_rst_n``
-rises, the ring master must hold ``ring_in`` at idle (0x00).
+rises, the ring master must hold ``ring_in`` at idle (0x00), so that the first
+header is sampled on the fourth edge after the rise. A header on the third
+edge is served only when the rise met the setup time of the first edge.
 
 
 Ring master

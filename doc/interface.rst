@@ -611,11 +611,12 @@ Group (hops 1 to 4)
    * - 0x08
      - ``STATUS``
      - RO
-     - [0] active copy (0 working, 1 standby), [1] SF working, [2] SF
-       standby, [3] SD working, [4] SD standby, [7:5] winning request (0 NR,
-       1 WTR, 2 MS, 3 SD, 4 SF-W, 5 FS, 6 SF-P, 7 LO), [8] hold-off running,
-       [9] WTR running, [10] catch-up active, [16] stamp-gap flag (ECO 2,
-       reads 0 in the base revision and after ECO 1)
+     - [0] active copy (0 working, 1 standby), which stays the old copy
+       while a switch waits for the new one to come in step, [1] SF working,
+       [2] SF standby, [3] SD working, [4] SD standby, [7:5] winning request
+       (0 NR, 1 WTR, 2 MS, 3 SD, 4 SF-W, 5 FS, 6 SF-P, 7 LO), [8] hold-off
+       running, [9] WTR running, [10] catch-up active, [16] stamp-gap flag
+       (ECO 2, reads 0 in the base revision and after ECO 1)
    * - 0x09
      - ``EVENTS``
      - W1C
@@ -745,6 +746,20 @@ Requests that meet
    * - Core reset during a handshake
      - The frame returns status 3 or 4. The access is never performed after
        the reset ends.
+   * - Core reset after a posted write's status has left
+     - The write is done before the reset, which then clears it, or not done.
+       A write frame that sees the core in reset up to its status symbol
+       returns status 3. The ring side keeps the core down for at least 48
+       ``clk`` cycles from the start of every core reset, so even a reset of
+       four cycles is seen.
+   * - Switch away from a good copy to a copy not in step
+     - The switch waits, at most 2 x ``BUFFER_WORDS`` cycles, while the old
+       copy delivers. ``STATUS[0]`` shows the old copy and ``STATUS[7:5]`` the
+       new request. Standby heads discarded on a full buffer meanwhile count
+       in 0x1A, not 0x1B. If the request returns to the active copy, nothing
+       happens.
+   * - Switch away from a copy with signal fail
+     - The switch never waits for the new copy to come in step.
    * - ECO 2 flag set while its clear is written
      - The set wins, as for every sticky bit.
    * - Lane down on the word that carries a SOP

@@ -451,7 +451,9 @@ copy passes them, and discards it when the active copy finishes it.
 When the standby buffer or queue is full, the tracker discards its head packet
 and counts the standby out of window. This also clears a head that the active
 copy skipped. If a switch to the standby is pending (hold-off running), the
-discarded packet is counted as lost instead.
+discarded packet is counted as lost instead. While a switch waits for the
+standby to come in step (Switching, Taking effect), the old copy still
+delivers the discarded packet, so it is counted out of window.
 
 For example, let the standby lead by 40 words while the active copy is in word
 10 of packet P. The tracker holds P's copy on the standby, has freed its first
@@ -478,6 +480,29 @@ If the new copy lags, the selector waits for the packet in progress to reach
 it. The lag is at most the skew tolerance, so the wait ends within about
 441 ns.
 
+A switch away from a copy that has no signal fail also waits until the new
+copy is in step. The new copy is in step when the last packet that the
+tracker decided on it is the packet in progress, the next packet the selector
+takes (while the selector is between packets), a packet already delivered or
+an older one, and that packet is not truncated. A later new packet means that
+the new copy leads and may lack the packets in front of it. This is the
+normal state of a copy that has just come back from a signal fail. While the
+switch waits, the old copy goes on delivering, and the switch takes effect
+when the active copy reaches that packet, which then continues from the new
+copy at its word offset. The wait lasts at most 2 x ``BUFFER_WORDS`` cycles
+(1,024 cycles, about 0.9 us), after which the switch takes effect as above.
+The bound is needed because a packet that the active copy skipped, or carried
+with a corrupted stamp, would otherwise hold the new copy out of step until
+the tracker happened to discard it. A switch away from a copy with signal
+fail never waits.
+
+For example, the working copy comes back from a lane failure 300 words ahead
+of the standby, and wait-to-restore ends 100 cycles after the working copy's
+first packet P has arrived. The packets in front of P are missing on the
+working copy, so the selector goes on reading the standby. About 200 cycles
+later it reaches P, the switch takes effect, and P continues from the working
+copy at the same word offset.
+
 When a lane drop truncates the packet in progress on the active copy, the
 selector holds the packet open and the tracker keeps the standby's remaining
 words. If a switch follows, the packet continues from the standby at the same
@@ -503,7 +528,11 @@ Skew tolerance
 The standby can lead or lag the active copy by the buffer less the pipeline,
 about 496 words or 441 ns. The tolerance does not depend on packet length,
 since a packet in progress continues from the other copy and the standby only
-keeps the part not yet sent.
+keeps the part not yet sent. It holds at full link load as well, where a
+buffer that has filled never regains a word. The 16 words between the
+tolerance and ``BUFFER_WORDS`` must therefore cover everything the hitless
+limit below counts as detection time, so that a switch at the tolerance with
+hold-off 0 is hitless.
 
 
 Protection switching
@@ -563,9 +592,19 @@ the working copy is selected. SD counts only when exactly one copy is
 degraded, and with both degraded the group stays where it is.
 
 Signal fail of a copy is any of its eight lanes down, as seen after the group's
-port register. Signal degrade of a copy is set when its CRC24 errors (words)
-plus CRC32 errors (packets) reach the threshold within one window of ticks. It
-clears at the end of the first window that ends below the threshold.
+port register. Signal degrade of a copy is set in the cycle its CRC24 errors
+(words) plus CRC32 errors (packets) reach the threshold within one window. The
+windows are ``DEGRADE[31:16]`` ticks long and run back to back from the end of
+core reset. A write to ``TICK`` or ``DEGRADE`` changes the window in progress
+but does not restart it. An error in the last cycle of a window counts in that
+window. SD clears at the end of the first window that ends below the
+threshold, so at most two windows after the last error.
+
+For example, take windows of 5,000 cycles that end at cycles 5,000, 10,000 and
+so on, and a threshold of 3. Ten working errors at cycles 1,400 to 1,550 set
+SD at the third one. The window that ends at 5,000 holds all ten, so SD stays,
+and it clears at 10,000, 8,450 cycles after the last error. Wait-to-restore
+starts there.
 
 The commands LO, FS and MS are written to ``CONTROL[1:0]`` and act at once.
 Command 0 clears them. A command written in the same cycle as an automatic
@@ -585,7 +624,23 @@ once.
 
 Both timers count ticks, whose length is set in ``TICK`` (1 us after reset),
 so the testbench can run them in microseconds. Hold-off is 0 and
-wait-to-restore 300 ticks after reset.
+wait-to-restore 300 ticks after reset. A tick is ``TICK`` + 1 cycles, and the
+ticks run freely from reset, so a timer of N ticks ends between N - 1 and N
+ticks after it starts.
+
+A return to a copy that was down leaves a copy without signal fail, so it
+waits until the returning copy is in step (Switching, Taking effect). This
+holds for the end of wait-to-restore, for the revertive return when FS or MS
+is cleared, and for the switch to the standby when SF-P clears under FS. The
+returning copy has missed every packet whose SOP came while a lane was down,
+and it starts again only at a SOP after every lane is up. The return is
+hitless when the active copy reaches the returning copy's first packet within
+2 x ``BUFFER_WORDS`` cycles of the request. That holds while the returning
+copy's lead, the packet in progress at lane-up (at most 304 words at the
+default ``MAXLEN``) and any backlog of the active copy together stay under
+1,024 words. Beyond that the return takes effect when the wait ends, and the
+packets in between are lost. A wait-to-restore longer than that sum lets the
+return take effect without waiting.
 
 The hitless limit
 ~~~~~~~~~~~~~~~~~
@@ -595,6 +650,15 @@ arriving at one word per cycle into its buffer. The switch is hitless only
 while the detection time plus the hold-off, in cycles, is at most the
 standby's free buffer, ``BUFFER_WORDS`` less its lead. Beyond that the tracker
 discards standby packets, and they are counted as lost.
+
+The detection time counts every cycle from the lane going down at the pins
+until the selector reads the new copy at one word per cycle. That covers the
+retiming and port registers, the switch control, the words in the pipeline
+between the pins and the buffer, the tracker's margin below a full buffer,
+and every cycle in which the selector does not read around the switch. At
+full link load none of it is won back later. A switch without signal fail
+into a leading copy has no detection time, but the rest of this count still
+comes out of that copy's free buffer.
 
 For example, with the standby leading by 100 words the free buffer is 412
 words, 366 ns. A hold-off of 2 us (2,250 cycles) then loses about 1,840 words.
@@ -706,10 +770,24 @@ egress register. The ring keeps running.
    * - Ring
      - A frame addressed to a node whose core is in reset returns status 3
        with its data unchanged and is not performed. Frames to other nodes are
-       served. The ring side learns the core reset through a synchronizer, so
-       within three ``ring_clk`` cycles of the reset starting or ending a frame
-       may get either answer. An access that meets the start of a core reset
-       returns status 3 or 4 and is never performed after the reset ends.
+       served. The ring side sees the core as up only once the reset has ended
+       and at least 48 ``clk`` cycles have passed since it started, and it
+       learns both through a synchronizer. Within three ``ring_clk`` cycles of
+       the reset starting, or of the later of its end and its 48th cycle, a
+       frame may get either answer. A write that sees the core in reset at any
+       point up to its status symbol returns status 3 and is not performed. A
+       posted write whose status 1 has already left when the reset starts is
+       either done before the reset, which then clears it, or not done. A read
+       that meets the start of a reset returns status 3 or 4. No access is
+       performed after the reset ends.
+
+The 48-cycle hold is there for short resets. A core reset of four ``clk``
+cycles (3.6 ns) is shorter than one ``ring_clk`` cycle and could pass the ring
+side's synchronizer unseen, and a posted write could then be performed after
+the reset and survive it. With the hold, such a reset makes the node answer
+status 3 for up to 48 ``clk`` cycles plus three ``ring_clk`` cycles from its
+start, about 73 ns. A reset of 48 ``clk`` cycles or more behaves as if there
+were no hold.
 
 Ring reset alone
 ~~~~~~~~~~~~~~~~
@@ -725,11 +803,13 @@ had not seen is not done. After the reset a node starts no handshake until it
 sees the acknowledge low.
 
 The ring domain leaves reset two ``ring_clk`` cycles after ``ring_rst_n``
-rises, three if the rise meets no setup time. A frame whose header reaches
-``ring_in`` from the third cycle after the rise is served. The ring master must
-hold ``ring_in`` at idle until then. A node that left reset inside a frame
-would take the next symbol with bit 7 set as a header and misframe, which the
-parity check catches only with a probability of 255/256.
+rises, or three if the rise misses the setup time of the first edge. A header
+sampled on the fourth rising edge after the rise, or later, is always served.
+One sampled on the third edge is served only when the rise met that setup
+time, for example when it came just after an edge. The ring master therefore
+holds ``ring_in`` at idle for three cycles after the rise. A node that left
+reset inside a frame would take the next symbol with bit 7 set as a header and
+misframe, which the parity check catches only with a probability of 255/256.
 
 
 Floorplan
