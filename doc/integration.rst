@@ -103,7 +103,10 @@ the cycle for its wire and setup. ``eg_ready`` must reach the block's pin
 within 445 ps of the clock. The traffic manager may raise ``eg_ready`` after
 it sees valid, since valid never waits for ready. It keeps one packet stream
 per group and channel, drops a packet whose EOP segment has ``eg_err`` set,
-and strips the 2-byte stamp and the 4-byte trailer. For 800G of traffic it
+and strips the 2-byte stamp and the 4-byte trailer. The packets it keeps are
+in order and never repeated, but a dropped packet can be followed by a clean
+copy of itself or by an earlier packet of its channel, so order is checked
+on the kept packets only. For 800G of traffic it
 must take about 70% of the bus's 1,152 Gb/s, and a long stall of ``eg_ready``
 fills the groups' buffers in about 455 ns, after which packets are lost and
 counted.

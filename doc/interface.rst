@@ -503,6 +503,13 @@ same read handshake, then performs the write as a second handshake after the
 parity symbol, only when the parity was good and the address exists (posted
 write). A read of the same register in the next frame returns the new value.
 
+A read returns the register as it stood in the one ``clk`` cycle in which the
+core side took the request, about one ``ring_clk`` cycle after the address
+symbol unless a posted write goes first. With one frame in flight, two reads
+sample the core at least 27 ``ring_clk`` cycles (about 300 ``clk`` cycles)
+apart, so a short timer can start and end between two reads of ``STATUS``.
+Fields that must agree are read in one frame.
+
 Attention
 ~~~~~~~~~
 
@@ -643,7 +650,8 @@ Group (hops 1 to 4)
    * - Address
      - Counter (32 bits, saturating, reset 0)
    * - 0x10
-     - packets delivered
+     - packets delivered (every EOP word the group sends, with or without
+       ``err``)
    * - 0x11
      - duplicates discarded on the active copy
    * - 0x12
@@ -663,12 +671,28 @@ Group (hops 1 to 4)
    * - 0x19
      - switches
    * - 0x1A
-     - standby out of window (heads discarded on a full standby buffer)
+     - standby out of window (heads discarded on a full standby buffer, also
+       while a switch waits for the standby to come in step)
    * - 0x1B
-     - packets lost (dropped whole at the active ingress for lack of room,
-       or discarded from the standby while a switch to it waits in hold-off)
+     - packets lost: dropped whole at the active ingress for lack of room,
+       and, while a switch to the standby is pending, dropped whole at the
+       standby ingress or discarded from the standby by the tracker in
+       hold-off
    * - 0x1C
      - standby packets discarded by the tracker (not new, or in a guard)
+
+Every counter starts at 0 after reset and counts from then on, ordinary
+traffic included. 0x10 and 0x1C rise with nearly every packet, because in
+normal operation each standby packet is a duplicate of one the active copy
+delivers. A slow egress also moves 0x1A (specification, Standby
+tracker).
+
+A counter counts when its event happens in the group. A packet is counted in
+0x10 when its EOP word leaves the group, a few cycles before its last segment
+reaches the egress, and a loss is counted when the packet is dropped, not
+when a later packet of its channel shows the gap. When the tracker discards
+the standby's copy of the packet in progress in hold-off, that packet counts
+in 0x1B, and it still reaches the egress, closed with ``err``.
 
 Packer (hop 5)
 ~~~~~~~~~~~~~~
@@ -715,7 +739,15 @@ Requests that meet
        the bit stays 1. RW registers are never written by hardware, so the
        ring's value is taken.
    * - Counters cleared while counting
-     - An event in the clear cycle is counted, so the counter reads 1.
+     - An event in the clear cycle is counted, so the counter starts from
+       that event instead of 0.
+   * - Ring read and a counter event in the same cycle
+     - The read returns the value before the event.
+   * - Error in the last cycle of a degrade window
+     - It counts in the window that ends.
+   * - ``TICK`` or ``DEGRADE`` written while a window runs
+     - The window is not restarted. The new lengths apply to the tick and the
+       window in progress, so a shorter value can end them at once.
    * - Command and automatic switch in the same cycle
      - The automatic switch is made. The command takes effect from the next
        cycle and is ranked against the new state.

@@ -459,6 +459,13 @@ For example, let the standby lead by 40 words while the active copy is in word
 10 of packet P. The tracker holds P's copy on the standby, has freed its first
 10 words, and keeps its remaining words and the 40 words of lead behind them.
 
+A slow egress fills the standby too. When the traffic manager takes fewer
+words than the links deliver, the active copy falls behind its link, the
+tracker frees the standby only as fast as the active copy reads, and the
+standby's heads are discarded and counted out of window (0x1A and
+``EVENTS[3]``) while the active copy still delivers them. Losses are counted
+only once the active buffer is full as well.
+
 
 Switching
 ---------
@@ -517,10 +524,18 @@ After a switch the new active copy may still hold packets that the old copy
 delivered. During catch-up, not-new packets of the new copy are discarded as
 duplicates instead of resynchronizing. The count of ``BUFFER_WORDS`` starts at
 the first word that arrives on the new copy after the switch. Catch-up lasts
-until the selector has read or discarded every word that was in the new
-copy's buffer at the switch and those ``BUFFER_WORDS`` later words. It does
+until the selector has read or discarded every word that had reached the new
+copy's ingress at the switch and those ``BUFFER_WORDS`` later words, each
+word counted once. It does
 not end at the first new packet, because a later packet that is old can still
 follow after a drop on the other copy.
+
+Order and uniqueness hold for the clean packets of a channel. A packet closed
+with ``err`` does not commit, so the same packet, or a clean packet with an
+earlier stamp, can follow it. For example, a switch closes packet 32 of a
+channel with ``err``, and the new copy still holds packet 31, which the old
+copy had dropped. Catch-up delivers 31 and then 32 again, both clean. Once the
+traffic manager has dropped the ``err`` packet, the channel reads 31, 32.
 
 Skew tolerance
 ~~~~~~~~~~~~~~
