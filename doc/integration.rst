@@ -1,13 +1,14 @@
 ENPING-HPS integration notes
 ============================
 
-ENPING-HPS is placed as one hard macro of about 370 x 482 um, between the
-fabric-side Interlaken cores and the traffic manager. The working links enter
-on its west edge and the standby links on its east edge, each at the height
-of its group. The egress leaves on the north edge. Lane status, the register
-ring, resets and test sit on the south edge, and ``clk`` enters at the
-southwest corner, beside the core PLL and the SerDes. The ports, formats and
-registers are given in the interface specification.
+ENPING-HPS is placed as one hard macro of about 397 x 517 um (1.3:1, planned
+from the first synthesis), between the fabric-side Interlaken cores and the
+traffic manager. The working links enter on its west edge and the standby
+links on its east edge, each at the height of its group. The egress leaves on
+the north edge. Lane status, the register ring, resets and test sit on the
+south edge, and ``clk`` enters at the southwest corner, beside the core PLL
+and the SerDes. The ports, formats and registers are given in the interface
+specification.
 
 
 Clocks

@@ -33,30 +33,30 @@ register ring.
    * - Level
      - Module
      - Instances
-     - Own cells (estimate)
+     - Own cells (first synthesis)
      - Macros
    * - Group
      - ``enping_group``
      - ``u_group0`` to ``u_group3``
-     - 21,000
+     - 46,125
      - 8 ``fakeram_256x128``, 4 ``fakeregfile_128x64``
    * - Packer
      - ``enping_packer``
      - ``u_packer``
-     - 23,000
+     - 36,321
      - none
    * - Top
      - ``enping_top``
      - ``top``
-     - 9,000
+     - 5,881
      - the five partitions
 
-The unique logic is about 53,000 cells and the placed total about 116,000,
-with 48 SRAM macros. Each level has its own sign-off configuration, and the
-variants ``base``, ``eco1`` and ``eco2`` are chosen with ``-D variant=...``.
-Two revisions ship. Revision A is ``base``. Revision B is ``eco2``, which
-contains ECO 1 and ECO 2. Each ECO step is signed off at the group level, and
-both revisions at the top.
+At the first synthesis the unique logic came to 88,327 cells and the placed
+total to 226,702, with 48 SRAM macros. Each level has its own sign-off
+configuration, and the variants ``base``, ``eco1`` and ``eco2`` are chosen
+with ``-D variant=...``. Two revisions ship. Revision A is ``base``. Revision
+B is ``eco2``, which contains ECO 1 and ECO 2. Each ECO step is signed off at
+the group level, and both revisions at the top.
 
 The delay-buffer depth is the parameter ``BUFFER_WORDS`` of ``enping_group``.
 It is 512 words per copy, which gives four ``fakeram_256x128`` per copy and 48
@@ -836,18 +836,52 @@ flow counts it at the first placement.
 Group
 ~~~~~
 
-The twelve macros take 12,360 um\ :sup:`2`:
+The twelve macros take 12,359 um\ :sup:`2`:
 
 * Eight ``fakeram_256x128`` of 16.72 x 84.00 um, 11,236 um\ :sup:`2`.
 * Four ``fakeregfile_128x64`` of 8.36 x 33.60 um, 1,124 um\ :sup:`2`.
 
-With about 4,200 um\ :sup:`2` of cells the core area at 50% is
-(12,360 + 4,200) / 0.50 = 33,120 um\ :sup:`2`. The height is set by the
-84 um macros plus a 5.5 um band of rows above and below them for the
-north-edge and south-edge logic, 95 um. The width follows as
-33,120 / 95 = 349 um. Across that width the macros take 134 um and their pin
-channels about 56 um, which leaves about 160 um for the ingress units at both
-edges and the logic in the centre.
+The first synthesis at the SS corner gave 5,976 um\ :sup:`2` of cells, and
+the scan swap brings that to 6,458 um\ :sup:`2`, which is what the flow
+counts. The core height is the 84 um macro row plus a band of rows above and
+below it for the north-edge and south-edge logic, and the width then follows
+from the utilization:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Step
+     - Calculation
+     - Result
+   * - macros and cells
+     - 12,359 + 6,458
+     - 18,817 um\ :sup:`2`
+   * - core area at 50%
+     - 18,817 / 0.50
+     - 37,635 um\ :sup:`2`
+   * - core height
+     - 84 um row and two bands of about 8.4 um, 373 rows of 0.27 um
+     - 100.71 um
+   * - core width
+     - 37,635 / 100.71, up to the 0.054 um site
+     - 373.73 um
+   * - die
+     - core and 1.08 um of rows on each side
+     - 375.89 x 102.87 um
+
+The depth of the bands is what makes the group fit the top (below). With
+5.5 um bands (95.04 um) the group would be 396.0 um wide, its die 398.2 um,
+and the top at 1.3:1 only about 378 um wide, so the stripes would not fit. A
+taller group is narrower and makes the stack taller, so the top widens as the
+group shrinks. 371 rows is the least that still leaves 8 um side strips for
+the link retiming, and 373 rows leaves 10.7 um. Keeping the group at 349 um
+would need 108 um of height and a 421.6 x 548.1 um top, 13% more area, with
+35 um strips that hold nothing.
+
+Across the 373.7 um the two RAM banks take 190 um with their pin channels and
+the two register-file columns 31 um. That leaves 20 um at each edge for the
+ingress units and 113 um in the centre.
 
 Working links enter from the west and standby links from the east, and every
 group must reach both, so each group is a full-width stripe. From west to
@@ -874,20 +908,23 @@ group replaces this estimate.
 Packer
 ~~~~~~
 
-The packer holds about 11,000 flops (FIFOs, FIFO registers and the egress
-register) and is flop-bound at about 5,200 um\ :sup:`2` of cells. At 48% it
-needs 5,200 / 0.48 = 10,830 um\ :sup:`2`, 31 um at the groups' width of
-349 um. Its outline is set from the first synthesis and is expected between
-31 and 36 um tall. It is laid out in segment slices: output segment s sits
-under ``eg_data[128s+127:128s]`` at the north edge, and group g's FIFO sits
-under segments 2g and 2g + 1, which it feeds when all groups send. About 900
-segment wires cross a vertical cut of the crossbar.
+The packer is flop-bound. The first synthesis gave 36,321 cells, 11,441 of
+them flops (FIFOs, FIFO registers and the egress register), and
+5,520 um\ :sup:`2` of cells, 6,358 um\ :sup:`2` with scan flops. At 48% it
+needs 6,358 / 0.48 = 13,246 um\ :sup:`2`, which at the group's width is
+13,246 / 373.73 = 35.44 um, rounded up to 132 rows, 35.64 um (47.7%). Its
+die is 375.89 x 37.80 um. It is laid out in segment slices: output segment s
+sits under ``eg_data[128s+127:128s]`` at the north edge, and group g's FIFO
+sits under segments 2g and 2g + 1, which it feeds when all groups send. About
+900 segment wires cross a vertical cut of the crossbar.
 
 Top
 ~~~
 
 The groups are stacked from the south, group 0 lowest, with the packer above
-them at the north edge. With the packer at 35 um the height is:
+them at the north edge. The stack counts the partitions' dies, each 2.16 um
+taller than its core. Partition origins sit on the 0.064 um track pitch, so
+the channels come out slightly over 10 um.
 
 .. list-table::
    :header-rows: 1
@@ -896,23 +933,28 @@ them at the north edge. With the packer at 35 um the height is:
    * - Item
      - Height (um)
    * - south strip (ring head, lane-status retiming, clock trunk)
-     - 20
-   * - four groups, 4 x 95
-     - 380
-   * - packer
-     - 35
-   * - four channels between partitions, 4 x 10
-     - 40
-   * - north strip (egress pins)
-     - 7
+     - 20.03
+   * - four group dies, 4 x 102.87
+     - 411.48
+   * - packer die
+     - 37.80
+   * - four channels between partitions, 4 x 10.03
+     - 40.10
+   * - north strip (egress pins), up to the row grid
+     - 7.09
    * - total
-     - 482
+     - 516.51
 
 The specification asks for a 1.3:1 rectangle, so the width is
-482 / 1.3 = 371, rounded to 370 um. That leaves (370 - 349) / 2 = 10.5 um
-strips on the west and east sides, which hold the link retiming registers. The
-channels stay under the specification's 12 um. With a packer of 31 um the
-outline is about 368 x 478 um.
+516.51 / 1.3 = 397.3 um and the die is 397.3 x 516.5 um. That leaves
+(397.3 - 375.9) / 2 = 10.7 um strips on the west and east sides, which hold
+the link retiming registers. The channels stay under the specification's
+12 um.
+
+Counted the same way, the first plan's outlines (group core 349.0 x 95.04 um,
+packer core 349.0 x 35.1 um) give a 379.5 x 493.3 um die, not the
+370 x 482 um that a count of cores gives. The group as synthesized does not
+fit those outlines.
 
 Channel cells are clock and signal repeaters only. The top routes over the
 partitions on M7 alone, which is vertical. A lower group's output bus
@@ -983,7 +1025,7 @@ south edge, so the group trees are symmetric.
 Skew is held to 35 ps inside a partition and 30 ps between trunk arrivals. Two
 registers in different partitions can then differ by 35 + 30 + 35 = 100 ps,
 the specification's limit across the hierarchy. The trunk reaches group 0
-after about 205 um of wire and the packer after about 625 um. It matches the
+after about 220 um of wire and the packer after about 670 um. It matches the
 nearer partitions to the farthest with wire of equal length where it can,
 because cell delay shrinks to about 0.59 of its SS value at FF while wire
 delay does not, and a tree balanced with cells at SS drifts apart at FF.
@@ -1027,11 +1069,11 @@ drops of the levels add, so the limit is shared out:
 The partition's share is small because its grid (M1 and M2 rails, M5 and M6
 straps) is fed from the top over its whole area. The top's share is large
 because the macros alone draw 60 mW per group (8 x 6 mW + 4 x 3 mW, estimates)
-over 33,155 um\ :sup:`2`, 1.8 W/mm\ :sup:`2`. Scaled from the kit's 2.7% at
-1.6 W/mm\ :sup:`2` with one feed point per bump, the top would drop more than
-3%. The top's power sources are therefore bump-sized feed points on the M9
-straps, at most 50 um apart per rail and closer over the groups. LVT is the
-main threshold flavour, and SLVT stays under 25% of cells.
+over 37,640 um\ :sup:`2`, 1.6 W/mm\ :sup:`2`. At that density the kit's grid
+drops 2.7% with one feed point per bump, above the top's 2.5% share, before
+the cells draw anything. The top's power sources are therefore bump-sized feed
+points on the M9 straps, at most 50 um apart per rail and closer over the
+groups. LVT is the main threshold flavour, and SLVT stays under 25% of cells.
 
 
 Port budgets
@@ -1086,9 +1128,9 @@ outside the group to itself.
 
 The top's share also absorbs the difference between the two partitions' clock
 arrivals, at most 30 ps. The longest such wire is group 0's output bus, about
-330 um of M7 to the packer. With the kit's extraction values for M7
+350 um of M7 to the packer. With the kit's extraction values for M7
 (12.5 ohm/um and 0.147 fF/um) and a repeater in each of the three channels it
-crosses, it needs an estimated 130 ps, about half of its share.
+crosses, it needs an estimated 140 ps, about half of its share.
 
 The packer's egress ports face the top's pins across the 7 um north strip. We
 give that strip 20 ps, so the packer sees 445 + 20 = 465 ps outside and keeps
@@ -1151,9 +1193,9 @@ Design for ECO
 --------------
 
 Each ECO may add at most 150 cells and move at most 2% of the instances of a
-partition, about 420 in a group, with the clock tree, macros, pins and outline
-frozen. New flops join existing clock leaves and scan chains. The base layout
-prepares for both ECOs:
+partition, about 920 in a group as first synthesized, with the clock tree,
+macros, pins and outline frozen. New flops join existing clock leaves and scan
+chains. The base layout prepares for both ECOs:
 
 * The stamp compare is the shared subtraction above, so ECO 1 moves one gate
   input per compare site and changes the revision field.
@@ -1171,6 +1213,9 @@ reports the cells added and moved against the limits.
 Size
 ----
 
+All measured figures are from the first synthesis at the SS corner. The cell
+areas with scan flops are the ones the floorplan step counts.
+
 .. list-table::
    :header-rows: 1
    :widths: 28 18 18 18 18
@@ -1185,17 +1230,37 @@ Size
      - 23,000
      - 9,000
      - 53,000
-   * - Planned flops
+   * - Cells
+     - 46,125
+     - 36,321
+     - 5,881
+     - 88,327
+   * - Flops
      -
-     - 11,000
+     - 11,441
+     - 2,523
      -
+   * - Cell area (um\ :sup:`2`)
+     - 5,976
+     - 5,520
+     - 937
      -
-   * - Measured at first synthesis
-     -
-     -
+   * - With scan flops (um\ :sup:`2`)
+     - 6,458
+     - 6,358
      -
      -
 
-The delay-buffer depth moves the size most. At 1,024 words per copy the
-buffer macros would double and the group would widen. At 256 words the skew
-tolerance would fall to about 240 words (213 ns).
+The group and the packer came out at about twice their estimates and the
+top's own logic below its estimate. The delay-buffer depth does not explain
+the difference, because its words sit in the macros. The group's cells come
+from the CRC32 folds over 256-bit words (the two ingress folds and the
+selector's own fold), the 64-entry stamp table with its two read ports and
+forwarding, and the flops, which are 32% of its cell area. The packer is
+flop-bound, and 2,232 of the top's 2,523 flops are link and lane-status
+retiming.
+
+``BUFFER_WORDS`` therefore stays at 512. At 1,024 words per copy the buffer
+macros would double and the group would widen, and at 256 words the skew
+tolerance would fall to about 240 words (213 ns), while the logic would
+barely shrink.
