@@ -493,7 +493,9 @@ tracker decided on it is the packet in progress, the next packet the selector
 takes (while the selector is between packets), a packet already delivered or
 an older one, and that packet is not truncated. A later new packet means that
 the new copy leads and may lack the packets in front of it. This is the
-normal state of a copy that has just come back from a signal fail. While the
+normal state of a copy that has just come back from a signal fail. A copy
+that has just come back, or that a switch has just left, is out of step until
+the tracker has decided a packet on it. While the
 switch waits, the old copy goes on delivering, and the switch takes effect
 when the active copy reaches that packet, which then continues from the new
 copy at its word offset. The wait lasts at most 2 x ``BUFFER_WORDS`` cycles
