@@ -682,9 +682,9 @@ Group (hops 1 to 4)
      - standby packets discarded by the tracker (not new, or in a guard)
 
 Every counter starts at 0 after reset and counts from then on, ordinary
-traffic included. 0x10 and 0x1C rise with nearly every packet, because in
-normal operation each standby packet is a duplicate of one the active copy
-delivers. A slow egress also moves 0x1A (specification, Standby
+traffic included. 0x10 rises with every packet, and 0x1C with nearly every
+one, because in normal operation each standby packet duplicates one that the
+active copy delivers. A slow egress also moves 0x1A (specification, Standby
 tracker).
 
 A counter counts when its event happens in the group. A packet is counted in
