@@ -503,6 +503,13 @@ same read handshake, then performs the write as a second handshake after the
 parity symbol, only when the parity was good and the address exists (posted
 write). A read of the same register in the next frame returns the new value.
 
+A read returns the register as it stood in the one ``clk`` cycle in which the
+core side took the request, about one ``ring_clk`` cycle after the address
+symbol unless a posted write goes first. With one frame in flight, two reads
+sample the core at least 27 ``ring_clk`` cycles (about 300 ``clk`` cycles)
+apart, so a short timer can start and end between two reads of ``STATUS``.
+Fields that must agree are read in one frame.
+
 Attention
 ~~~~~~~~~
 
@@ -611,11 +618,12 @@ Group (hops 1 to 4)
    * - 0x08
      - ``STATUS``
      - RO
-     - [0] active copy (0 working, 1 standby), [1] SF working, [2] SF
-       standby, [3] SD working, [4] SD standby, [7:5] winning request (0 NR,
-       1 WTR, 2 MS, 3 SD, 4 SF-W, 5 FS, 6 SF-P, 7 LO), [8] hold-off running,
-       [9] WTR running, [10] catch-up active, [16] stamp-gap flag (ECO 2,
-       reads 0 in the base revision and after ECO 1)
+     - [0] active copy (0 working, 1 standby), which stays the old copy
+       while a switch waits for the new one to come in step, [1] SF working,
+       [2] SF standby, [3] SD working, [4] SD standby, [7:5] winning request
+       (0 NR, 1 WTR, 2 MS, 3 SD, 4 SF-W, 5 FS, 6 SF-P, 7 LO), [8] hold-off
+       running, [9] WTR running, [10] catch-up active, [16] stamp-gap flag
+       (ECO 2, reads 0 in the base revision and after ECO 1)
    * - 0x09
      - ``EVENTS``
      - W1C
@@ -642,7 +650,8 @@ Group (hops 1 to 4)
    * - Address
      - Counter (32 bits, saturating, reset 0)
    * - 0x10
-     - packets delivered
+     - packets delivered (every EOP word the group sends, with or without
+       ``err``)
    * - 0x11
      - duplicates discarded on the active copy
    * - 0x12
@@ -662,12 +671,28 @@ Group (hops 1 to 4)
    * - 0x19
      - switches
    * - 0x1A
-     - standby out of window (heads discarded on a full standby buffer)
+     - standby out of window (heads discarded on a full standby buffer, also
+       while a switch waits for the standby to come in step)
    * - 0x1B
-     - packets lost (dropped whole at the active ingress for lack of room,
-       or discarded from the standby while a switch to it waits in hold-off)
+     - packets lost: dropped whole at the active ingress for lack of room,
+       and, while a switch to the standby is pending, dropped whole at the
+       standby ingress or discarded from the standby by the tracker in
+       hold-off
    * - 0x1C
      - standby packets discarded by the tracker (not new, or in a guard)
+
+Every counter starts at 0 after reset and counts from then on, ordinary
+traffic included. 0x10 rises with every packet, and 0x1C with nearly every
+one, because in normal operation each standby packet duplicates one that the
+active copy delivers. A slow egress also moves 0x1A (specification, Standby
+tracker).
+
+A counter counts when its event happens in the group. A packet is counted in
+0x10 when its EOP word leaves the group, a few cycles before its last segment
+reaches the egress, and a loss is counted when the packet is dropped, not
+when a later packet of its channel shows the gap. When the tracker discards
+the standby's copy of the packet in progress in hold-off, that packet counts
+in 0x1B, and it still reaches the egress, closed with ``err``.
 
 Packer (hop 5)
 ~~~~~~~~~~~~~~
@@ -714,7 +739,15 @@ Requests that meet
        the bit stays 1. RW registers are never written by hardware, so the
        ring's value is taken.
    * - Counters cleared while counting
-     - An event in the clear cycle is counted, so the counter reads 1.
+     - An event in the clear cycle is counted, so the counter starts from
+       that event instead of 0.
+   * - Ring read and a counter event in the same cycle
+     - The read returns the value before the event.
+   * - Error in the last cycle of a degrade window
+     - It counts in the window that ends.
+   * - ``TICK`` or ``DEGRADE`` written while a window runs
+     - The window is not restarted. The new lengths apply to the tick and the
+       window in progress, so a shorter value can end them at once.
    * - Command and automatic switch in the same cycle
      - The automatic switch is made. The command takes effect from the next
        cycle and is ranked against the new state.
@@ -745,6 +778,20 @@ Requests that meet
    * - Core reset during a handshake
      - The frame returns status 3 or 4. The access is never performed after
        the reset ends.
+   * - Core reset after a posted write's status has left
+     - The write is done before the reset, which then clears it, or not done.
+       A write frame that sees the core in reset up to its status symbol
+       returns status 3. The ring side keeps the core down for at least 48
+       ``clk`` cycles from the start of every core reset, so even a reset of
+       four cycles is seen.
+   * - Switch away from a good copy to a copy not in step
+     - The switch waits, at most 2 x ``BUFFER_WORDS`` cycles, while the old
+       copy delivers. ``STATUS[0]`` shows the old copy and ``STATUS[7:5]`` the
+       new request. Standby heads discarded on a full buffer meanwhile count
+       in 0x1A, not 0x1B. If the request returns to the active copy, nothing
+       happens.
+   * - Switch away from a copy with signal fail
+     - The switch never waits for the new copy to come in step.
    * - ECO 2 flag set while its clear is written
      - The set wins, as for every sticky bit.
    * - Lane down on the word that carries a SOP

@@ -33,30 +33,30 @@ register ring.
    * - Level
      - Module
      - Instances
-     - Own cells (estimate)
+     - Own cells (first synthesis)
      - Macros
    * - Group
      - ``enping_group``
      - ``u_group0`` to ``u_group3``
-     - 21,000
+     - 46,125
      - 8 ``fakeram_256x128``, 4 ``fakeregfile_128x64``
    * - Packer
      - ``enping_packer``
      - ``u_packer``
-     - 23,000
+     - 36,321
      - none
    * - Top
      - ``enping_top``
      - ``top``
-     - 9,000
+     - 5,881
      - the five partitions
 
-The unique logic is about 53,000 cells and the placed total about 116,000,
-with 48 SRAM macros. Each level has its own sign-off configuration, and the
-variants ``base``, ``eco1`` and ``eco2`` are chosen with ``-D variant=...``.
-Two revisions ship. Revision A is ``base``. Revision B is ``eco2``, which
-contains ECO 1 and ECO 2. Each ECO step is signed off at the group level, and
-both revisions at the top.
+At the first synthesis the unique logic came to 88,327 cells and the placed
+total to 226,702, with 48 SRAM macros. Each level has its own sign-off
+configuration, and the variants ``base``, ``eco1`` and ``eco2`` are chosen
+with ``-D variant=...``. Two revisions ship. Revision A is ``base``. Revision
+B is ``eco2``, which contains ECO 1 and ECO 2. Each ECO step is signed off at
+the group level, and both revisions at the top.
 
 The delay-buffer depth is the parameter ``BUFFER_WORDS`` of ``enping_group``.
 It is 512 words per copy, which gives four ``fakeram_256x128`` per copy and 48
@@ -451,11 +451,20 @@ copy passes them, and discards it when the active copy finishes it.
 When the standby buffer or queue is full, the tracker discards its head packet
 and counts the standby out of window. This also clears a head that the active
 copy skipped. If a switch to the standby is pending (hold-off running), the
-discarded packet is counted as lost instead.
+discarded packet is counted as lost instead. While a switch waits for the
+standby to come in step (Switching, Taking effect), the old copy still
+delivers the discarded packet, so it is counted out of window.
 
 For example, let the standby lead by 40 words while the active copy is in word
 10 of packet P. The tracker holds P's copy on the standby, has freed its first
 10 words, and keeps its remaining words and the 40 words of lead behind them.
+
+A slow egress fills the standby too. When the traffic manager takes fewer
+words than the links deliver, the active copy falls behind its link, the
+tracker frees the standby only as fast as the active copy reads, and the
+standby's heads are discarded and counted out of window (0x1A and
+``EVENTS[3]``) while the active copy still delivers them. Losses are counted
+only once the active buffer is full as well.
 
 
 Switching
@@ -478,6 +487,31 @@ If the new copy lags, the selector waits for the packet in progress to reach
 it. The lag is at most the skew tolerance, so the wait ends within about
 441 ns.
 
+A switch away from a copy that has no signal fail also waits until the new
+copy is in step. The new copy is in step when the last packet that the
+tracker decided on it is the packet in progress, the next packet the selector
+takes (while the selector is between packets), a packet already delivered or
+an older one, and that packet is not truncated. A later new packet means that
+the new copy leads and may lack the packets in front of it. This is the
+normal state of a copy that has just come back from a signal fail. A copy
+that has just come back, or that a switch has just left, is out of step until
+the tracker has decided a packet on it. While the
+switch waits, the old copy goes on delivering, and the switch takes effect
+when the active copy reaches that packet, which then continues from the new
+copy at its word offset. The wait lasts at most 2 x ``BUFFER_WORDS`` cycles
+(1,024 cycles, about 0.9 us), after which the switch takes effect as above.
+The bound is needed because a packet that the active copy skipped, or carried
+with a corrupted stamp, would otherwise hold the new copy out of step until
+the tracker happened to discard it. A switch away from a copy with signal
+fail never waits.
+
+For example, the working copy comes back from a lane failure 300 words ahead
+of the standby, and wait-to-restore ends 100 cycles after the working copy's
+first packet P has arrived. The packets in front of P are missing on the
+working copy, so the selector goes on reading the standby. About 200 cycles
+later it reaches P, the switch takes effect, and P continues from the working
+copy at the same word offset.
+
 When a lane drop truncates the packet in progress on the active copy, the
 selector holds the packet open and the tracker keeps the standby's remaining
 words. If a switch follows, the packet continues from the standby at the same
@@ -492,10 +526,18 @@ After a switch the new active copy may still hold packets that the old copy
 delivered. During catch-up, not-new packets of the new copy are discarded as
 duplicates instead of resynchronizing. The count of ``BUFFER_WORDS`` starts at
 the first word that arrives on the new copy after the switch. Catch-up lasts
-until the selector has read or discarded every word that was in the new
-copy's buffer at the switch and those ``BUFFER_WORDS`` later words. It does
+until the selector has read or discarded every word that had reached the new
+copy's ingress at the switch and those ``BUFFER_WORDS`` later words, each
+word counted once. It does
 not end at the first new packet, because a later packet that is old can still
 follow after a drop on the other copy.
+
+Order and uniqueness hold for the clean packets of a channel. A packet closed
+with ``err`` does not commit, so the same packet, or a clean packet with an
+earlier stamp, can follow it. For example, a switch closes packet 32 of a
+channel with ``err``, and the new copy still holds packet 31, which the old
+copy had dropped. Catch-up delivers 31 and then 32 again, both clean. Once the
+traffic manager has dropped the ``err`` packet, the channel reads 31, 32.
 
 Skew tolerance
 ~~~~~~~~~~~~~~
@@ -503,7 +545,11 @@ Skew tolerance
 The standby can lead or lag the active copy by the buffer less the pipeline,
 about 496 words or 441 ns. The tolerance does not depend on packet length,
 since a packet in progress continues from the other copy and the standby only
-keeps the part not yet sent.
+keeps the part not yet sent. It holds at full link load as well, where a
+buffer that has filled never regains a word. The 16 words between the
+tolerance and ``BUFFER_WORDS`` must therefore cover everything the hitless
+limit below counts as detection time, so that a switch at the tolerance with
+hold-off 0 is hitless.
 
 
 Protection switching
@@ -563,9 +609,19 @@ the working copy is selected. SD counts only when exactly one copy is
 degraded, and with both degraded the group stays where it is.
 
 Signal fail of a copy is any of its eight lanes down, as seen after the group's
-port register. Signal degrade of a copy is set when its CRC24 errors (words)
-plus CRC32 errors (packets) reach the threshold within one window of ticks. It
-clears at the end of the first window that ends below the threshold.
+port register. Signal degrade of a copy is set in the cycle its CRC24 errors
+(words) plus CRC32 errors (packets) reach the threshold within one window. The
+windows are ``DEGRADE[31:16]`` ticks long and run back to back from the end of
+core reset. A write to ``TICK`` or ``DEGRADE`` changes the window in progress
+but does not restart it. An error in the last cycle of a window counts in that
+window. SD clears at the end of the first window that ends below the
+threshold, so at most two windows after the last error.
+
+For example, take windows of 5,000 cycles that end at cycles 5,000, 10,000 and
+so on, and a threshold of 3. Ten working errors at cycles 1,400 to 1,550 set
+SD at the third one. The window that ends at 5,000 holds all ten, so SD stays,
+and it clears at 10,000, 8,450 cycles after the last error. Wait-to-restore
+starts there.
 
 The commands LO, FS and MS are written to ``CONTROL[1:0]`` and act at once.
 Command 0 clears them. A command written in the same cycle as an automatic
@@ -585,7 +641,23 @@ once.
 
 Both timers count ticks, whose length is set in ``TICK`` (1 us after reset),
 so the testbench can run them in microseconds. Hold-off is 0 and
-wait-to-restore 300 ticks after reset.
+wait-to-restore 300 ticks after reset. A tick is ``TICK`` + 1 cycles, and the
+ticks run freely from reset, so a timer of N ticks ends between N - 1 and N
+ticks after it starts.
+
+A return to a copy that was down leaves a copy without signal fail, so it
+waits until the returning copy is in step (Switching, Taking effect). This
+holds for the end of wait-to-restore, for the revertive return when FS or MS
+is cleared, and for the switch to the standby when SF-P clears under FS. The
+returning copy has missed every packet whose SOP came while a lane was down,
+and it starts again only at a SOP after every lane is up. The return is
+hitless when the active copy reaches the returning copy's first packet within
+2 x ``BUFFER_WORDS`` cycles of the request. That holds while the returning
+copy's lead, the packet in progress at lane-up (at most 304 words at the
+default ``MAXLEN``) and any backlog of the active copy together stay under
+1,024 words. Beyond that the return takes effect when the wait ends, and the
+packets in between are lost. A wait-to-restore longer than that sum lets the
+return take effect without waiting.
 
 The hitless limit
 ~~~~~~~~~~~~~~~~~
@@ -595,6 +667,15 @@ arriving at one word per cycle into its buffer. The switch is hitless only
 while the detection time plus the hold-off, in cycles, is at most the
 standby's free buffer, ``BUFFER_WORDS`` less its lead. Beyond that the tracker
 discards standby packets, and they are counted as lost.
+
+The detection time counts every cycle from the lane going down at the pins
+until the selector reads the new copy at one word per cycle. That covers the
+retiming and port registers, the switch control, the words in the pipeline
+between the pins and the buffer, the tracker's margin below a full buffer,
+and every cycle in which the selector does not read around the switch. At
+full link load none of it is won back later. A switch without signal fail
+into a leading copy has no detection time, but the rest of this count still
+comes out of that copy's free buffer.
 
 For example, with the standby leading by 100 words the free buffer is 412
 words, 366 ns. A hold-off of 2 us (2,250 cycles) then loses about 1,840 words.
@@ -706,10 +787,24 @@ egress register. The ring keeps running.
    * - Ring
      - A frame addressed to a node whose core is in reset returns status 3
        with its data unchanged and is not performed. Frames to other nodes are
-       served. The ring side learns the core reset through a synchronizer, so
-       within three ``ring_clk`` cycles of the reset starting or ending a frame
-       may get either answer. An access that meets the start of a core reset
-       returns status 3 or 4 and is never performed after the reset ends.
+       served. The ring side sees the core as up only once the reset has ended
+       and at least 48 ``clk`` cycles have passed since it started, and it
+       learns both through a synchronizer. Within three ``ring_clk`` cycles of
+       the reset starting, or of the later of its end and its 48th cycle, a
+       frame may get either answer. A write that sees the core in reset at any
+       point up to its status symbol returns status 3 and is not performed. A
+       posted write whose status 1 has already left when the reset starts is
+       either done before the reset, which then clears it, or not done. A read
+       that meets the start of a reset returns status 3 or 4. No access is
+       performed after the reset ends.
+
+The 48-cycle hold is there for short resets. A core reset of four ``clk``
+cycles (3.6 ns) is shorter than one ``ring_clk`` cycle and could pass the ring
+side's synchronizer unseen, and a posted write could then be performed after
+the reset and survive it. With the hold, such a reset makes the node answer
+status 3 for up to 48 ``clk`` cycles plus three ``ring_clk`` cycles from its
+start, about 73 ns. A reset of 48 ``clk`` cycles or more behaves as if there
+were no hold.
 
 Ring reset alone
 ~~~~~~~~~~~~~~~~
@@ -725,11 +820,13 @@ had not seen is not done. After the reset a node starts no handshake until it
 sees the acknowledge low.
 
 The ring domain leaves reset two ``ring_clk`` cycles after ``ring_rst_n``
-rises, three if the rise meets no setup time. A frame whose header reaches
-``ring_in`` from the third cycle after the rise is served. The ring master must
-hold ``ring_in`` at idle until then. A node that left reset inside a frame
-would take the next symbol with bit 7 set as a header and misframe, which the
-parity check catches only with a probability of 255/256.
+rises, or three if the rise misses the setup time of the first edge. A header
+sampled on the fourth rising edge after the rise, or later, is always served.
+One sampled on the third edge is served only when the rise met that setup
+time, for example when it came just after an edge. The ring master therefore
+holds ``ring_in`` at idle for three cycles after the rise. A node that left
+reset inside a frame would take the next symbol with bit 7 set as a header and
+misframe, which the parity check catches only with a probability of 255/256.
 
 
 Floorplan
@@ -741,18 +838,52 @@ flow counts it at the first placement.
 Group
 ~~~~~
 
-The twelve macros take 12,360 um\ :sup:`2`:
+The twelve macros take 12,359 um\ :sup:`2`:
 
 * Eight ``fakeram_256x128`` of 16.72 x 84.00 um, 11,236 um\ :sup:`2`.
 * Four ``fakeregfile_128x64`` of 8.36 x 33.60 um, 1,124 um\ :sup:`2`.
 
-With about 4,200 um\ :sup:`2` of cells the core area at 50% is
-(12,360 + 4,200) / 0.50 = 33,120 um\ :sup:`2`. The height is set by the
-84 um macros plus a 5.5 um band of rows above and below them for the
-north-edge and south-edge logic, 95 um. The width follows as
-33,120 / 95 = 349 um. Across that width the macros take 134 um and their pin
-channels about 56 um, which leaves about 160 um for the ingress units at both
-edges and the logic in the centre.
+The first synthesis at the SS corner gave 5,976 um\ :sup:`2` of cells, and
+the scan swap brings that to 6,458 um\ :sup:`2`, which is what the flow
+counts. The core height is the 84 um macro row plus a band of rows above and
+below it for the north-edge and south-edge logic, and the width then follows
+from the utilization:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Step
+     - Calculation
+     - Result
+   * - macros and cells
+     - 12,359 + 6,458
+     - 18,817 um\ :sup:`2`
+   * - core area at 50%
+     - 18,817 / 0.50
+     - 37,635 um\ :sup:`2`
+   * - core height
+     - 84 um row and two bands of about 8.4 um, 373 rows of 0.27 um
+     - 100.71 um
+   * - core width
+     - 37,635 / 100.71, up to the 0.054 um site
+     - 373.73 um
+   * - die
+     - core and 1.08 um of rows on each side
+     - 375.89 x 102.87 um
+
+The depth of the bands is what makes the group fit the top (below). With
+5.5 um bands (95.04 um) the group would be 396.0 um wide, its die 398.2 um,
+and the top at 1.3:1 only about 378 um wide, so the stripes would not fit. A
+taller group is narrower and makes the stack taller, so the top widens as the
+group shrinks. 371 rows is the least that still leaves 8 um side strips for
+the link retiming, and 373 rows leaves 10.7 um. Keeping the group at 349 um
+would need 108 um of height and a 421.6 x 548.1 um top, 13% more area, with
+35 um strips that hold nothing.
+
+Across the 373.7 um the two RAM banks take 190 um with their pin channels and
+the two register-file columns 31 um. That leaves 20 um at each edge for the
+ingress units and 113 um in the centre.
 
 Working links enter from the west and standby links from the east, and every
 group must reach both, so each group is a full-width stripe. From west to
@@ -779,20 +910,23 @@ group replaces this estimate.
 Packer
 ~~~~~~
 
-The packer holds about 11,000 flops (FIFOs, FIFO registers and the egress
-register) and is flop-bound at about 5,200 um\ :sup:`2` of cells. At 48% it
-needs 5,200 / 0.48 = 10,830 um\ :sup:`2`, 31 um at the groups' width of
-349 um. Its outline is set from the first synthesis and is expected between
-31 and 36 um tall. It is laid out in segment slices: output segment s sits
-under ``eg_data[128s+127:128s]`` at the north edge, and group g's FIFO sits
-under segments 2g and 2g + 1, which it feeds when all groups send. About 900
-segment wires cross a vertical cut of the crossbar.
+The packer is flop-bound. The first synthesis gave 36,321 cells, 11,441 of
+them flops (FIFOs, FIFO registers and the egress register), and
+5,520 um\ :sup:`2` of cells, 6,358 um\ :sup:`2` with scan flops. At 48% it
+needs 6,358 / 0.48 = 13,246 um\ :sup:`2`, which at the group's width is
+13,246 / 373.73 = 35.44 um, rounded up to 132 rows, 35.64 um (47.7%). Its
+die is 375.89 x 37.80 um. It is laid out in segment slices: output segment s
+sits under ``eg_data[128s+127:128s]`` at the north edge, and group g's FIFO
+sits under segments 2g and 2g + 1, which it feeds when all groups send. About
+900 segment wires cross a vertical cut of the crossbar.
 
 Top
 ~~~
 
 The groups are stacked from the south, group 0 lowest, with the packer above
-them at the north edge. With the packer at 35 um the height is:
+them at the north edge. The stack counts the partitions' dies, each 2.16 um
+taller than its core. Partition origins sit on the 0.064 um track pitch, so
+the channels come out slightly over 10 um.
 
 .. list-table::
    :header-rows: 1
@@ -801,23 +935,28 @@ them at the north edge. With the packer at 35 um the height is:
    * - Item
      - Height (um)
    * - south strip (ring head, lane-status retiming, clock trunk)
-     - 20
-   * - four groups, 4 x 95
-     - 380
-   * - packer
-     - 35
-   * - four channels between partitions, 4 x 10
-     - 40
-   * - north strip (egress pins)
-     - 7
+     - 20.03
+   * - four group dies, 4 x 102.87
+     - 411.48
+   * - packer die
+     - 37.80
+   * - four channels between partitions, 4 x 10.03
+     - 40.10
+   * - north strip (egress pins), up to the row grid
+     - 7.09
    * - total
-     - 482
+     - 516.51
 
 The specification asks for a 1.3:1 rectangle, so the width is
-482 / 1.3 = 371, rounded to 370 um. That leaves (370 - 349) / 2 = 10.5 um
-strips on the west and east sides, which hold the link retiming registers. The
-channels stay under the specification's 12 um. With a packer of 31 um the
-outline is about 368 x 478 um.
+516.51 / 1.3 = 397.3 um and the die is 397.3 x 516.5 um. That leaves
+(397.3 - 375.9) / 2 = 10.7 um strips on the west and east sides, which hold
+the link retiming registers. The channels stay under the specification's
+12 um.
+
+Counted the same way, the first plan's outlines (group core 349.0 x 95.04 um,
+packer core 349.0 x 35.1 um) give a 379.5 x 493.3 um die, not the
+370 x 482 um that a count of cores gives. The group as synthesized does not
+fit those outlines.
 
 Channel cells are clock and signal repeaters only. The top routes over the
 partitions on M7 alone, which is vertical. A lower group's output bus
@@ -888,7 +1027,7 @@ south edge, so the group trees are symmetric.
 Skew is held to 35 ps inside a partition and 30 ps between trunk arrivals. Two
 registers in different partitions can then differ by 35 + 30 + 35 = 100 ps,
 the specification's limit across the hierarchy. The trunk reaches group 0
-after about 205 um of wire and the packer after about 625 um. It matches the
+after about 220 um of wire and the packer after about 670 um. It matches the
 nearer partitions to the farthest with wire of equal length where it can,
 because cell delay shrinks to about 0.59 of its SS value at FF while wire
 delay does not, and a tree balanced with cells at SS drifts apart at FF.
@@ -932,11 +1071,11 @@ drops of the levels add, so the limit is shared out:
 The partition's share is small because its grid (M1 and M2 rails, M5 and M6
 straps) is fed from the top over its whole area. The top's share is large
 because the macros alone draw 60 mW per group (8 x 6 mW + 4 x 3 mW, estimates)
-over 33,155 um\ :sup:`2`, 1.8 W/mm\ :sup:`2`. Scaled from the kit's 2.7% at
-1.6 W/mm\ :sup:`2` with one feed point per bump, the top would drop more than
-3%. The top's power sources are therefore bump-sized feed points on the M9
-straps, at most 50 um apart per rail and closer over the groups. LVT is the
-main threshold flavour, and SLVT stays under 25% of cells.
+over 37,640 um\ :sup:`2`, 1.6 W/mm\ :sup:`2`. At that density the kit's grid
+drops 2.7% with one feed point per bump, above the top's 2.5% share, before
+the cells draw anything. The top's power sources are therefore bump-sized feed
+points on the M9 straps, at most 50 um apart per rail and closer over the
+groups. LVT is the main threshold flavour, and SLVT stays under 25% of cells.
 
 
 Port budgets
@@ -991,9 +1130,9 @@ outside the group to itself.
 
 The top's share also absorbs the difference between the two partitions' clock
 arrivals, at most 30 ps. The longest such wire is group 0's output bus, about
-330 um of M7 to the packer. With the kit's extraction values for M7
+350 um of M7 to the packer. With the kit's extraction values for M7
 (12.5 ohm/um and 0.147 fF/um) and a repeater in each of the three channels it
-crosses, it needs an estimated 130 ps, about half of its share.
+crosses, it needs an estimated 140 ps, about half of its share.
 
 The packer's egress ports face the top's pins across the 7 um north strip. We
 give that strip 20 ps, so the packer sees 445 + 20 = 465 ps outside and keeps
@@ -1056,9 +1195,9 @@ Design for ECO
 --------------
 
 Each ECO may add at most 150 cells and move at most 2% of the instances of a
-partition, about 420 in a group, with the clock tree, macros, pins and outline
-frozen. New flops join existing clock leaves and scan chains. The base layout
-prepares for both ECOs:
+partition, about 920 in a group as first synthesized, with the clock tree,
+macros, pins and outline frozen. New flops join existing clock leaves and scan
+chains. The base layout prepares for both ECOs:
 
 * The stamp compare is the shared subtraction above, so ECO 1 moves one gate
   input per compare site and changes the revision field.
@@ -1076,6 +1215,9 @@ reports the cells added and moved against the limits.
 Size
 ----
 
+All measured figures are from the first synthesis at the SS corner. The cell
+areas with scan flops are the ones the floorplan step counts.
+
 .. list-table::
    :header-rows: 1
    :widths: 28 18 18 18 18
@@ -1090,17 +1232,37 @@ Size
      - 23,000
      - 9,000
      - 53,000
-   * - Planned flops
+   * - Cells
+     - 46,125
+     - 36,321
+     - 5,881
+     - 88,327
+   * - Flops
      -
-     - 11,000
+     - 11,441
+     - 2,523
      -
+   * - Cell area (um\ :sup:`2`)
+     - 5,976
+     - 5,520
+     - 937
      -
-   * - Measured at first synthesis
-     -
-     -
+   * - With scan flops (um\ :sup:`2`)
+     - 6,458
+     - 6,358
      -
      -
 
-The delay-buffer depth moves the size most. At 1,024 words per copy the
-buffer macros would double and the group would widen. At 256 words the skew
-tolerance would fall to about 240 words (213 ns).
+The group and the packer came out at about twice their estimates and the
+top's own logic below its estimate. The delay-buffer depth does not explain
+the difference, because its words sit in the macros. The group's cells come
+from the CRC32 folds over 256-bit words (the two ingress folds and the
+selector's own fold), the 64-entry stamp table with its two read ports and
+forwarding, and the flops, which are 32% of its cell area. The packer is
+flop-bound, and 2,232 of the top's 2,523 flops are link and lane-status
+retiming.
+
+``BUFFER_WORDS`` therefore stays at 512. At 1,024 words per copy the buffer
+macros would double and the group would widen, and at 256 words the skew
+tolerance would fall to about 240 words (213 ns), while the logic would
+barely shrink.
