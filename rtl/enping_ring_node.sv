@@ -337,21 +337,25 @@ module enping_ring_node (
 
   // Core reset as seen from the ring
   // A core reset may last only four clk cycles, which the ring_clk synchronizer can miss. core_up
-  // therefore stays low for RESET_HOLD cycles from the start of every reset, which covers the
-  // three ring_clk cycles the ring side needs to see it. A longer reset ends as before.
-  localparam logic [5:0] RESET_HOLD = 6'd48;
+  // therefore stays low after every reset until core_ready, passed back into the core domain, is
+  // seen low, so the ring side learns of every reset. A reset longer than the round trip ends a few
+  // clk cycles later than the reset itself. The returned copy resets to 1, so that a ring side that
+  // has not yet seen the reset cannot release core_up.
+  logic ready_seen;
 
-  logic       reset_last;
-  logic [5:0] reset_age;
+  enping_sync #(.WIDTH(1), .RESET_VALUE(1'b1)) u_ready_return_sync (
+    .clk   (clk),
+    .rst_n (core_rst_n),
+    .d     (core_ready),
+    .q     (ready_seen)
+  );
 
   always_ff @(posedge clk) begin
-    reset_last <= core_rst_n;
-    if (!core_rst_n && reset_last) begin
-      reset_age <= 6'd0;
-    end else if (reset_age < RESET_HOLD) begin
-      reset_age <= reset_age + 6'd1;
+    if (!core_rst_n) begin
+      core_up <= 1'b0;
+    end else if (!ready_seen) begin
+      core_up <= 1'b1;
     end
-    core_up <= core_rst_n && reset_age >= RESET_HOLD;
   end
 
   // Core side of the handshake
