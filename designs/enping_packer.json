@@ -77,7 +77,8 @@
       "+test=resets",
       "+test=ring",
       "+test=stall",
-      "+test=wrap"
+      "+test=wrap",
+      "+test=model"
     ],
     "instance": "dut.u_packer"
   },

@@ -259,3 +259,38 @@ names.
      - random_switching
      - Commands, lane failures, skew changes, bit errors and short stalls at
        random, ending on the working copy with nothing lost.
+
+Cases from the protocol models
+------------------------------
+
+Each counterexample of the protocol models runs in the model run. Every case
+expects what the models show to be needed: each packet leaves clean once and
+in order, leaves with ``err``, or shows in a loss counter. On the rules of the
+specification as they stand, the first three cases lose a packet or start a
+resync, so they fail until the rules change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Situation and check
+   * - header_one_past_in_catchup
+     - The standby's copy of 3:1001 carries channel 5, stamp 1,001 and a CRC24
+       error on its SOP word, and a manual switch puts it and the real 5:1001
+       into catch-up. The real 5:1001 must leave clean.
+   * - header_one_past_no_switch
+     - The same altered packet on the active working copy, with no switch.
+       It must start no resync.
+   * - header_matches_standby_head
+     - The standby lost 7:100 and holds 7:101. The working copy's 7:100
+       carries stamp 101 and a CRC24 error, and a working lane drops before
+       its own 7:101. The standby's 7:101 must leave clean.
+   * - wrap_in_catchup
+     - Channel 5 wraps from 65,535 to 0 in catch-up after a manual switch and
+       stays busy. Nothing of channel 5 may be lost.
+   * - guard_runs_out_behind_a_stall
+     - Channel 5 wraps on a working copy 400 words ahead, which starts a guard
+       in the base revision. A manual switch and a 600-cycle stall let the
+       guard end before the selector reaches the standby's last packets from
+       before the wrap. None may leave a second time.

@@ -399,7 +399,7 @@ module enping_tb;
           link_sop[link] <= word_index[link] == 0 && !packet.stray;
           link_eop[link] <= word_index[link] == packet.words - 1;
           link_bytes[link] <= word_index[link] == packet.words - 1 ? 5'((packet.length - 1) % 32) : 5'd31;
-          link_chan[link] <= 6'(packet.chan);
+          link_chan[link] <= 6'(packet.fault_chan[copy] >= 0 ? packet.fault_chan[copy] : packet.chan);
           link_data[link] <= copy_word(packet, copy, word_index[link], crc24);
           link_crc24_err[link] <= crc24;
         end
@@ -417,13 +417,18 @@ module enping_tb;
   endtask
 
   // Egress segment check
+  int unexpected_losses [GROUPS][CHANNELS];
+
   function automatic void lose(packet_t packet);
     if (packet.may_lose || lossy_chan[packet.group][packet.chan]) begin
       lost[packet.group]++;
       packet.delivered = -1;
     end else begin
-      fail($sformatf("group %0d chan %0d: packet %0d (stamp %0d, %0d bytes) lost",
-                     packet.group, packet.chan, packet.serial, packet.stamp, packet.length));
+      // Two failures per channel, then a count, so one lossy case does not hide the others of its run
+      unexpected_losses[packet.group][packet.chan]++;
+      if (unexpected_losses[packet.group][packet.chan] <= 2)
+        fail($sformatf("group %0d chan %0d: packet %0d (stamp %0d, %0d bytes) lost",
+                       packet.group, packet.chan, packet.serial, packet.stamp, packet.length));
       packet.delivered = -1;
     end
   endfunction
@@ -537,8 +542,10 @@ module enping_tb;
 
     packet = open_packet[group];
     offset = open_offset[group];
-    if (chan != packet.chan)
+    if (chan != packet.chan && chan != packet.fault_chan[WRK] && chan != packet.fault_chan[STB])
       fail($sformatf("group %0d: packet %0d on channel %0d shows channel %0d", group, packet.serial, packet.chan, chan));
+    if (chan != packet.chan)
+      open_mismatch[group] = 1;
     if (!eg_eop[segment] && count != 16)
       fail($sformatf("group %0d: packet %0d segment without EOP has %0d bytes", group, packet.serial, count));
     if (eg_err[segment] && !eg_eop[segment])

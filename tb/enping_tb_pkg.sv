@@ -78,6 +78,7 @@ package enping_tb_pkg;
     FAULT_CRC24,
     FAULT_FLAG24,
     FAULT_STAMP,
+    FAULT_HEADER,
     FAULT_CUT
   } fault_t;
 
@@ -102,6 +103,7 @@ package enping_tb_pkg;
     int fault_word [2];
     int fault_span [2];
     int unsigned fault_stamp [2];
+    int fault_chan [2];
     int intact_err;
     bit may_lose;
     int delivered;
@@ -118,6 +120,8 @@ package enping_tb_pkg;
       fault_span[1] = 1;
       fault_stamp[0] = 0;
       fault_stamp[1] = 0;
+      fault_chan[0] = -1;
+      fault_chan[1] = -1;
       sop_cycle[0] = -1;
       sop_cycle[1] = -1;
       intact_err = ERR_NEVER;
@@ -211,6 +215,11 @@ package enping_tb_pkg;
       FAULT_STAMP: if (word == 0) begin
         data[7:0] = packet.fault_stamp[copy][15:8];
         data[15:8] = packet.fault_stamp[copy][7:0];
+      end
+      FAULT_HEADER: if (word == 0) begin
+        data[7:0] = packet.fault_stamp[copy][15:8];
+        data[15:8] = packet.fault_stamp[copy][7:0];
+        crc24_err = 1;
       end
       default: ;
     endcase

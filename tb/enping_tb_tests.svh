@@ -330,6 +330,9 @@
             lose(channel_list[group][chan][index]);
       if (open_packet[group] != null)
         fail($sformatf("group %0d: packet %0d never ended", group, open_packet[group].serial));
+      for (int chan = 0; chan < CHANNELS; chan++)
+        if (unexpected_losses[group][chan] > 2)
+          fail($sformatf("group %0d chan %0d: %0d packets lost in all", group, chan, unexpected_losses[group][chan]));
       note($sformatf("group %0d: %0d packets delivered, %0d with err, %0d lost where allowed, %0d delivered again after err",
                      group, delivered_packets[group], delivered_err[group], lost[group], redelivered[group]));
     end
@@ -1568,6 +1571,170 @@
     end
   endtask
 
+  // Counterexamples of the protocol models
+
+  // The standby's copy of 3:1001 carries channel 5, stamp 1001 and a CRC24 error on its SOP word, and both it and
+  // the real 5:1001 are decided in catch-up after a manual switch. The variant does the same on the active working copy.
+  task automatic header_one_past(int group);
+    packet_t altered;
+    packet_t genuine;
+    packet_t packet;
+    bit [31:0] resyncs;
+    start_case("header_one_past_in_catchup");
+    write_reg(group + 1, REG_TICK, 32'd0);
+    write_reg(group + 1, REG_WTR, 32'd800);
+    stamp_next[group][3] = 1000;
+    stamp_next[group][5] = 1000;
+    traffic(group, SIZE_SHORT, 1, 40, 40);
+    chan_base[group] = 8;
+    packet = make_packet(group, 3, 128, 1);
+    packet = make_packet(group, 5, 128, 1);
+    generate_on[group] = 1;
+    wait_cycles(800);
+    read_reg(group + 1, CNT_RESYNCS, resyncs);
+
+    command(group, CMD_MANUAL);
+    generate_on[group] = 0;
+    altered = make_packet(group, 3, 256, 1);
+    altered.fault[STB] = FAULT_HEADER;
+    altered.fault_stamp[STB] = stamp_next[group][5];
+    altered.fault_chan[STB] = 5;
+    altered.intact_err = ERR_FREE;
+    packet = make_packet(group, 20, 128, 1);
+    genuine = make_packet(group, 5, 256, 1);
+    generate_on[group] = 1;
+    wait_cycles(800);
+    expect_selection(group, 1, REQ_MS, "manual switch");
+    if (genuine.delivered != 2)
+      fail($sformatf("group %0d: packet 5:%0d lost after an errored packet with its channel and stamp in catch-up",
+                     group, genuine.stamp));
+    command(group, CMD_CLEAR);
+    wait_cycles(2500);
+
+    start_case("header_one_past_no_switch");
+    generate_on[group] = 0;
+    altered = make_packet(group, 3, 256, 1);
+    altered.fault[WRK] = FAULT_HEADER;
+    altered.fault_stamp[WRK] = stamp_next[group][5];
+    altered.fault_chan[WRK] = 5;
+    altered.intact_err = ERR_FREE;
+    packet = make_packet(group, 20, 128, 1);
+    genuine = make_packet(group, 5, 256, 1);
+    generate_on[group] = 1;
+    wait_cycles(800);
+    if (genuine.delivered != 2)
+      fail($sformatf("group %0d: packet 5:%0d not delivered after an errored packet with its channel and stamp",
+                     group, genuine.stamp));
+    expect_reg(group + 1, CNT_RESYNCS, resyncs, 32'hFFFF_FFFF, "(resyncs after an errored packet one past)");
+  endtask
+
+  // The standby lost 7:100 and holds 7:101, and the working copy's 7:100 arrives with stamp 101 and a CRC24 error.
+  // 30 idle cycles before 7:101 keep any other packet from standing between them on the standby.
+  task automatic header_matches_head(int group);
+    packet_t altered;
+    packet_t second;
+    packet_t packet;
+    start_case("header_matches_standby_head");
+    write_reg(group + 1, REG_TICK, 32'd0);
+    write_reg(group + 1, REG_WTR, 32'd800);
+    stamp_next[group][7] = 99;
+    traffic(group, SIZE_SHORT, 1, 40, -60);
+    chan_base[group] = 8;
+    packet = make_packet(group, 7, 128, 1);
+    generate_on[group] = 1;
+    wait_cycles(800);
+
+    generate_on[group] = 0;
+    altered = make_packet(group, 7, 256, 1);
+    altered.fault[WRK] = FAULT_HEADER;
+    altered.fault_stamp[WRK] = 101;
+    altered.fault[STB] = FAULT_CUT;
+    altered.fault_word[STB] = 0;
+    second = make_packet(group, 7, 256, 30);
+    for (int k = 0; k < 6; k++)
+      packet = make_packet(group, 22 + k, 256, 0);
+
+    // The lane drops on the SOP of the working copy's 7:101, after the altered packet has left the selector
+    arm_lane_failure(group, WRK, second, 0, 8'hDF);
+    generate_on[group] = 1;
+    wait_fired(2*group);
+    wait_cycles(600);
+    expect_selection(group, 1, REQ_SF_W, "working lane down after the altered packet");
+    if (altered.delivered != 1)
+      fail($sformatf("group %0d: packet 7:100 with a CRC24 error and stamp 101 not delivered with err", group));
+    if (second.delivered != 2)
+      fail($sformatf("group %0d: packet 7:101 lost at a switch after a packet that carried its stamp with a CRC24 error",
+                     group));
+    lane_up[2*group] = 8'hFF;
+    wait_cycles(1500);
+    expect_selection(group, 0, REQ_NR, "after wait-to-restore");
+  endtask
+
+  // Channel 5 wraps during catch-up after a manual switch, and stays busy
+  task automatic wrap_in_catchup(int group);
+    packet_t packet;
+    start_case("wrap_in_catchup");
+    stamp_next[group][5] = 65534;
+    traffic(group, SIZE_SHORT, 1, 40, -40);
+    chan_base[group] = 8;
+    hot_chan[group] = 5;
+    packet = make_packet(group, 5, 128, 1);
+    packet = make_packet(group, 5, 128, 1);
+    generate_on[group] = 1;
+    while (packet.delivered == 0)
+      @(posedge clk);
+
+    command(group, CMD_MANUAL);
+    hot_percent[group] = 50;
+    wait_cycles(1500);
+    hot_percent[group] = 0;
+    expect_selection(group, 1, REQ_MS, "manual switch");
+    command(group, CMD_CLEAR);
+    wait_cycles(1000);
+  endtask
+
+  // Channel 5 wraps on a working copy 400 words ahead, then a manual switch and a stall outlast the guard.
+  // The lead covers the 300 cycles of the command frame, so the switch comes before the standby's last
+  // packets of channel 5 from before the wrap have arrived.
+  task automatic guard_behind_stall(int group);
+    bit [31:0] resyncs;
+    start_case("guard_runs_out_behind_a_stall");
+    stamp_next[group][5] = 65536 - 150;
+    if (!stamp_is_new(0))
+      lossy_chan[group][5] = 1;
+    traffic(group, SIZE_SHORT, 0, CHANNELS, 400);
+    hot_chan[group] = 5;
+    hot_percent[group] = 30;
+    generate_on[group] = 1;
+    wait_wrap_sent(group, 5);
+    command(group, CMD_MANUAL);
+
+    // At line rate the backlog of the stall would never drain, so the load drops until the return
+    stall(600);
+    gap_max[group] = 6;
+    end_loss_window(2000);
+    expect_selection(group, 1, REQ_MS, "manual switch");
+    read_reg(group + 1, CNT_RESYNCS, resyncs);
+    if (!stamp_is_new(0) && resyncs == 0)
+      fail($sformatf("group %0d: the wrap of channel 5 started no resync and no guard", group));
+    command(group, CMD_CLEAR);
+    wait_cycles(1000);
+  endtask
+
+  task automatic test_model();
+    power_up(READY_HIGH);
+    identify();
+    fork
+      header_one_past(0);
+      header_matches_head(1);
+      wrap_in_catchup(2);
+    join
+    guard_behind_stall(3);
+    drain();
+    for (int group = 0; group < GROUPS; group++)
+      check_delivered_counter(group);
+  endtask
+
   // Run selection
 
   initial begin
@@ -1635,6 +1802,7 @@
       "ring": begin watchdog_cycles = 80000; test_ring(); end
       "resets": begin watchdog_cycles = 40000; test_resets(); end
       "random": begin watchdog_cycles = 40000; test_random(); end
+      "model": begin watchdog_cycles = 40000; test_model(); end
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
