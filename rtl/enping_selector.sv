@@ -41,6 +41,9 @@ module enping_selector
   input  logic [9:0]   standby_arrived,
   input  logic [8:0]   tracker_done_index,
   input  logic [9:0]   tracker_free_ptr,
+  input  logic         passed_valid,
+  input  logic [5:0]   passed_chan,
+  input  logic [15:0]  passed_stamp,
 
   // Stamp table
   output logic [5:0]   table_chan,
@@ -196,6 +199,7 @@ module enping_selector
   logic        head_guarded;
   logic        head_deliver;
   logic        head_match;
+  logic        head_passed;
 
   enping_stamp_compare u_compare (
     .stamp      (head_stamp),
@@ -214,6 +218,7 @@ module enping_selector
   assign head_guarded  = guard_active && guard_copy == active_q;
   assign head_deliver  = !head_guarded && (head_new || !catchup);
   assign head_match    = head_chan == cur_chan_q && head_stamp == cur_stamp_q;
+  assign head_passed   = passed_valid && head_chan == passed_chan && head_stamp == passed_stamp;
 
   // Current packet
   logic       cur_closed;
@@ -440,12 +445,17 @@ module enping_selector
           end else if (head_valid) begin
             if (head_match) begin
               fetch_pop     = 1'b1;
+              // The read pointer is the new copy's free pointer, so it stays where the tracker
+              // left it and the skip moves it on. A step back to the packet's start would show
+              // the ingress a full buffer with the standby's lead in it and cut its open packet.
               continue_now  = 1'b1;
-              rd_ptr_d      = head_start;
               skip_active_d = 1'b1;
               done_index_d  = head_index;
               state_d       = STATE_READ;
-            end else if (!head_deliver) begin
+            end else if (!head_deliver || head_passed) begin
+              // A packet that the old copy finished without a commit is still new here, but
+              // it lies behind the packet in progress, so it is dropped and not taken as a
+              // later packet that would close the one in progress.
               if (head_trailer_now[TRL_CLOSED]) begin
                 fetch_pop    = 1'b1;
                 decided      = 1'b1;
@@ -528,9 +538,8 @@ module enping_selector
   end
 
   // Catch-up
-  // Words count once, from the furthest point read. A continued packet restarts the read
-  // pointer at its start and skips up to its offset, and those words were freed before the
-  // switch, so they are not part of the count.
+  // Words count once, from the furthest point read. A continued packet skips up to its
+  // offset, and those words were freed before the switch, so they are not part of the count.
   logic [9:0]  catchup_mark_q;
   logic        beyond_mark;
   logic [9:0]  advance;
