@@ -669,6 +669,10 @@ Group (hops 1 to 4)
    * - 0x1C
      - standby packets discarded by the tracker (not new, or in a guard)
 
+A counter read misses the events of the last three ``clk`` cycles before it,
+because the events are registered beside the counters and the carry into the
+upper 28 bits takes one more cycle.
+
 Packer (hop 5)
 ~~~~~~~~~~~~~~
 

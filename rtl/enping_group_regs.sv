@@ -1,5 +1,9 @@
-// Group registers and counters behind the ring node's register bus. Each counter has its own
-// clock gate, because most of them move far less often than every cycle.
+// Group registers and counters behind the ring node's register bus. The counters' events come from
+// all over the group, so we register them beside the counters before counting. Each counter has a
+// 4-bit low part that adds the event and a 28-bit high part that adds the low part's carry one cycle
+// later, in 7-bit groups linked by registered all-ones flags, with the saturation kept as a flag. A
+// read combines the high part with the previous low part, which gives the exact count of the events
+// up to three cycles before the read.
 module enping_group_regs
   import enping_group_pkg::*;
 (
@@ -110,43 +114,108 @@ module enping_group_regs
   end
 
   // Counters
+  localparam int LOW_BITS    = 4;
+  localparam int HIGH_GROUPS = 4;
+  localparam int GROUP_BITS  = (32 - LOW_BITS) / HIGH_GROUPS;
+
+  logic        clear_q;
   logic [31:0] counter_q [COUNTERS];
 
-  for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
-    logic [1:0]  increment;
-    logic [32:0] sum;
-    logic        counter_clk;
-    logic [31:0] count_q;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_q <= 1'b0;
+    end else begin
+      clear_q <= clear_counters;
+    end
+  end
 
-    assign increment = count_inc[2*index +: 2];
-    assign sum = {1'b0, count_q} + {31'd0, increment};
+  for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
+    logic [1:0]             increment_q;
+    logic                   counting;
+    logic                   pending_q;
+    logic                   counter_clk;
+    logic [LOW_BITS-1:0]    low_q;
+    logic [LOW_BITS-1:0]    low_seen_q;
+    logic [31-LOW_BITS:0]   high_q;
+    logic [HIGH_GROUPS-1:0] ones_q;
+    logic [HIGH_GROUPS-1:0] group_carry;
+    logic                   carry_q;
+    logic                   saturated_q;
+
+    // Event register
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        increment_q <= 2'd0;
+      end else begin
+        increment_q <= count_inc[2*index +: 2];
+      end
+    end
+
+    // A saturated counter takes no more events, so its gate stays shut until the next clear.
+    // pending_q opens it once more after every update, so that the carry reaches the high part and
+    // low_seen_q catches up.
+    assign counting = (increment_q != 2'd0 && !saturated_q) || clear_q;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        pending_q <= 1'b0;
+      end else begin
+        pending_q <= counting;
+      end
+    end
 
     enping_clock_gate u_gate (
       .clk       (clk),
-      .enable    (increment != 2'd0 || clear_counters || !rst_n),
+      .enable    (counting || pending_q || !rst_n),
       .scan_en   (scan_en),
       .gated_clk (counter_clk)
     );
 
+    // The carry crosses the high part's groups through registered all-ones flags, so no carry
+    // chain is longer than one group. The flags are refreshed on every update and may lag the
+    // high part by one update. That is safe because the low part cannot wrap on two updates in a
+    // row (at most 3 per update against 16), so the update that sets carry_q leaves the high part
+    // alone and refreshes the flags the carry will use.
+    assign group_carry[0] = carry_q;
+
+    for (genvar group = 1; group < HIGH_GROUPS; group++) begin : g_group_carry
+      assign group_carry[group] = carry_q && &ones_q[group-1:0];
+    end
+
+    // An event in the clear cycle reaches increment_q with the registered clear, so it is counted.
     always_ff @(posedge counter_clk) begin
       if (!rst_n) begin
-        count_q <= 32'd0;
-      end else if (clear_counters) begin
-        count_q <= {30'd0, increment};
+        low_q       <= '0;
+        low_seen_q  <= '0;
+        high_q      <= '0;
+        ones_q      <= '0;
+        carry_q     <= 1'b0;
+        saturated_q <= 1'b0;
+      end else if (clear_q) begin
+        low_q       <= LOW_BITS'(increment_q);
+        low_seen_q  <= '0;
+        high_q      <= '0;
+        ones_q      <= '0;
+        carry_q     <= 1'b0;
+        saturated_q <= 1'b0;
       end else begin
-        count_q <= sum[32] ? 32'hFFFFFFFF : sum[31:0];
+        {carry_q, low_q} <= {1'b0, low_q} + (LOW_BITS + 1)'(increment_q);
+        low_seen_q       <= low_q;
+        for (int group = 0; group < HIGH_GROUPS; group++) begin
+          high_q[GROUP_BITS*group +: GROUP_BITS] <= high_q[GROUP_BITS*group +: GROUP_BITS]
+                                                    + GROUP_BITS'(group_carry[group]);
+          ones_q[group] <= &high_q[GROUP_BITS*group +: GROUP_BITS];
+        end
+        saturated_q <= saturated_q || (carry_q && &ones_q);
       end
     end
 
-    assign counter_q[index] = count_q;
+    assign counter_q[index] = saturated_q ? 32'hFFFFFFFF : {high_q, low_seen_q};
   end
 
   // Read
   logic [31:0] read_value;
   logic        read_missing;
-  logic [7:0]  counter_offset;
-
-  assign counter_offset = reg_addr - ADDR_COUNTERS;
 
   always_comb begin
     read_missing = 1'b0;
@@ -166,8 +235,8 @@ module enping_group_regs
       ADDR_ATTN_MASK:  read_value = {27'd0, attn_mask_q};
       ADDR_SWITCH_GAP: read_value = {14'd0, switch_gap_q};
       default: begin
-        if (reg_addr >= ADDR_COUNTERS && counter_offset < 8'(COUNTERS)) begin
-          read_value = counter_q[counter_offset[3:0]];
+        if (reg_addr[7:4] == ADDR_COUNTERS[7:4] && reg_addr[3:0] < 4'(COUNTERS)) begin
+          read_value = counter_q[reg_addr[3:0]];
         end else begin
           read_missing = 1'b1;
         end
