@@ -694,6 +694,10 @@ when a later packet of its channel shows the gap. When the tracker discards
 the standby's copy of the packet in progress in hold-off, that packet counts
 in 0x1B, and it still reaches the egress, closed with ``err``.
 
+A counter read misses the events of the last three ``clk`` cycles before it,
+because the events are registered beside the counters and the carry into the
+upper 28 bits takes one more cycle.
+
 Packer (hop 5)
 ~~~~~~~~~~~~~~
 
