@@ -31,19 +31,19 @@ set ring [at_mean_arrival ring_clk]
 # Working and standby links, from the retiming registers of the top
 set link_inputs [get_ports {wrk_valid wrk_sop wrk_eop wrk_bytes* wrk_chan* wrk_crc24_err wrk_data*
                             stb_valid stb_sop stb_eop stb_bytes* stb_chan* stb_crc24_err stb_data*}]
-set_input_delay {*}$core -max 300 $link_inputs
+set_input_delay {*}$core -max 564 $link_inputs
 set_input_delay {*}$core -min 0 $link_inputs
 
 # Lane status, retimed at the south edge of the top
 set lane_inputs [get_ports {wrk_lane_up* stb_lane_up*}]
-set_input_delay {*}$core -max 550 $lane_inputs
+set_input_delay {*}$core -max 564 $lane_inputs
 set_input_delay {*}$core -min 0 $lane_inputs
 
 # Output bus and credit to the packer
 set packer_outputs [get_ports {out_valid out_sop out_eop out_err out_bytes* out_chan* out_data*}]
-set_output_delay {*}$core -max 550 $packer_outputs
+set_output_delay {*}$core -max 564 $packer_outputs
 set_output_delay {*}$core -min 0 $packer_outputs
-set_input_delay {*}$core -max 550 [get_ports out_credit]
+set_input_delay {*}$core -max 564 [get_ports out_credit]
 set_input_delay {*}$core -min 0 [get_ports out_credit]
 
 # Scan ports
@@ -51,19 +51,19 @@ set_input_delay {*}$core -min 0 [get_ports out_credit]
 set core_chains {0 1 2 3 4 5 6}
 set core_scan_in [get_ports [lmap index $core_chains { string cat scan_in \[ $index \] }]]
 set core_scan_out [get_ports [lmap index $core_chains { string cat scan_out \[ $index \] }]]
-set_input_delay {*}$core -max 550 $core_scan_in
+set_input_delay {*}$core -max 564 $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
-set_output_delay {*}$core -max 550 $core_scan_out
+set_output_delay {*}$core -max 564 $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
-set_input_delay {*}$ring -max 4000 [get_ports {scan_in[7]}]
+set_input_delay {*}$ring -max 6000 [get_ports {scan_in[7]}]
 set_input_delay {*}$ring -min 0 [get_ports {scan_in[7]}]
-set_output_delay {*}$ring -max 4000 [get_ports {scan_out[7]}]
+set_output_delay {*}$ring -max 6000 [get_ports {scan_out[7]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[7]}]
 
 # Register ring
-set_input_delay {*}$ring -max 4000 [get_ports ring_in*]
+set_input_delay {*}$ring -max 6000 [get_ports ring_in*]
 set_input_delay {*}$ring -min 0 [get_ports ring_in*]
-set_output_delay {*}$ring -max 4000 [get_ports ring_out*]
+set_output_delay {*}$ring -max 6000 [get_ports ring_out*]
 set_output_delay {*}$ring -min 0 [get_ports ring_out*]
 
 # Asynchronous resets

@@ -32,18 +32,18 @@ set ring [at_mean_arrival ring_clk]
 set core_chains {0 1 2 3 4 5 6}
 set core_inputs [get_ports {wrk_* stb_* out_credit rst_n}]
 lappend core_inputs {*}[get_ports [lmap index $core_chains { string cat scan_in \[ $index \] }]]
-set_input_delay {*}$core -max 4000 $core_inputs
+set_input_delay {*}$core -max 5000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
 set core_outputs [get_ports {out_valid out_sop out_eop out_err out_bytes* out_chan* out_data*}]
 lappend core_outputs {*}[get_ports [lmap index $core_chains { string cat scan_out \[ $index \] }]]
-set_output_delay {*}$core -max 4000 $core_outputs
+set_output_delay {*}$core -max 5000 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 
 # Register ring, its reset and its scan chain
 set ring_inputs [get_ports {ring_in* ring_rst_n scan_in[7]}]
-set_input_delay {*}$ring -max 4000 $ring_inputs
+set_input_delay {*}$ring -max 5000 $ring_inputs
 set_input_delay {*}$ring -min 0 $ring_inputs
-set_output_delay {*}$ring -max 4000 [get_ports {ring_out* scan_out[7]}]
+set_output_delay {*}$ring -max 5000 [get_ports {ring_out* scan_out[7]}]
 set_output_delay {*}$ring -min 0 [get_ports {ring_out* scan_out[7]}]
 
 # Ring handshake

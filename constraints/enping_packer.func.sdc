@@ -28,16 +28,16 @@ set ring [at_mean_arrival ring_clk]
 
 # Group buses and credits
 set group_inputs [get_ports {in*_valid in*_sop in*_eop in*_err in*_bytes* in*_chan* in*_data*}]
-set_input_delay {*}$core -max 550 $group_inputs
+set_input_delay {*}$core -max 564 $group_inputs
 set_input_delay {*}$core -min 0 $group_inputs
-set_output_delay {*}$core -max 550 [get_ports in*_credit]
+set_output_delay {*}$core -max 564 [get_ports in*_credit]
 set_output_delay {*}$core -min 0 [get_ports in*_credit]
 
 # Egress to the traffic manager, across the north strip of the top
 set egress_outputs [get_ports {eg_data* eg_valid* eg_sop* eg_eop* eg_err* eg_bytes* eg_chan* eg_group*}]
-set_output_delay {*}$core -max 475 $egress_outputs
+set_output_delay {*}$core -max 465 $egress_outputs
 set_output_delay {*}$core -min 0 $egress_outputs
-set_input_delay {*}$core -max 475 [get_ports eg_ready]
+set_input_delay {*}$core -max 465 [get_ports eg_ready]
 set_input_delay {*}$core -min 0 [get_ports eg_ready]
 
 # Scan ports
@@ -45,19 +45,19 @@ set_input_delay {*}$core -min 0 [get_ports eg_ready]
 set core_chains {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14}
 set core_scan_in [get_ports [lmap index $core_chains { string cat scan_in \[ $index \] }]]
 set core_scan_out [get_ports [lmap index $core_chains { string cat scan_out \[ $index \] }]]
-set_input_delay {*}$core -max 550 $core_scan_in
+set_input_delay {*}$core -max 564 $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
-set_output_delay {*}$core -max 550 $core_scan_out
+set_output_delay {*}$core -max 564 $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
-set_input_delay {*}$ring -max 4000 [get_ports {scan_in[15]}]
+set_input_delay {*}$ring -max 6000 [get_ports {scan_in[15]}]
 set_input_delay {*}$ring -min 0 [get_ports {scan_in[15]}]
-set_output_delay {*}$ring -max 4000 [get_ports {scan_out[15]}]
+set_output_delay {*}$ring -max 6000 [get_ports {scan_out[15]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[15]}]
 
 # Register ring
-set_input_delay {*}$ring -max 4000 [get_ports ring_in*]
+set_input_delay {*}$ring -max 6000 [get_ports ring_in*]
 set_input_delay {*}$ring -min 0 [get_ports ring_in*]
-set_output_delay {*}$ring -max 4000 [get_ports ring_out*]
+set_output_delay {*}$ring -max 6000 [get_ports ring_out*]
 set_output_delay {*}$ring -min 0 [get_ports ring_out*]
 
 # Asynchronous resets

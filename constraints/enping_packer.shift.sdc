@@ -30,18 +30,18 @@ set ring [at_mean_arrival ring_clk]
 set core_chains {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14}
 set core_inputs [get_ports {in*_valid in*_sop in*_eop in*_err in*_bytes* in*_chan* in*_data* eg_ready rst_n}]
 lappend core_inputs {*}[get_ports [lmap index $core_chains { string cat scan_in \[ $index \] }]]
-set_input_delay {*}$core -max 4000 $core_inputs
+set_input_delay {*}$core -max 5000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
 set core_outputs [get_ports {in*_credit eg_data* eg_valid* eg_sop* eg_eop* eg_err* eg_bytes* eg_chan* eg_group*}]
 lappend core_outputs {*}[get_ports [lmap index $core_chains { string cat scan_out \[ $index \] }]]
-set_output_delay {*}$core -max 4000 $core_outputs
+set_output_delay {*}$core -max 5000 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 
 # Register ring, its reset and its scan chain
 set ring_inputs [get_ports {ring_in* ring_rst_n scan_in[15]}]
-set_input_delay {*}$ring -max 4000 $ring_inputs
+set_input_delay {*}$ring -max 5000 $ring_inputs
 set_input_delay {*}$ring -min 0 $ring_inputs
-set_output_delay {*}$ring -max 4000 [get_ports {ring_out* scan_out[15]}]
+set_output_delay {*}$ring -max 5000 [get_ports {ring_out* scan_out[15]}]
 set_output_delay {*}$ring -min 0 [get_ports {ring_out* scan_out[15]}]
 
 # Ring handshake

@@ -29,33 +29,33 @@ load_ff = 10.0
 name = ["wrk_valid", "wrk_sop", "wrk_eop", "wrk_bytes*", "wrk_chan*", "wrk_crc24_err", "wrk_data*",
         "stb_valid", "stb_sop", "stb_eop", "stb_bytes*", "stb_chan*", "stb_crc24_err", "stb_data*"]
 modes = ["func"]
-input_ns = [0.0, 0.300]
+input_ns = [0.0, 0.564]
 
 [[timing.port]]
 name = ["wrk_lane_up*", "stb_lane_up*", "out_credit", "scan_in*"]
 modes = ["func"]
-input_ns = [0.0, 0.550]
+input_ns = [0.0, 0.564]
 
 [[timing.port]]
 name = ["out_valid", "out_sop", "out_eop", "out_err", "out_bytes*", "out_chan*", "out_data*", "scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 0.550]
+output_ns = [0.0, 0.564]
 
 [[timing.port]]
 name = ["ring_in*"]
 modes = ["func"]
-input_ns = [0.0, 4.0]
+input_ns = [0.0, 6.0]
 
 [[timing.port]]
 name = ["ring_out*"]
 modes = ["func"]
-output_ns = [0.0, 4.0]
+output_ns = [0.0, 6.0]
 
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
 
 [[macro]]
 name = "fakeram_256x128"

@@ -28,38 +28,38 @@ load_ff = 10.0
 [[timing.port]]
 name = ["in*_valid", "in*_sop", "in*_eop", "in*_err", "in*_bytes*", "in*_chan*", "in*_data*", "scan_in*"]
 modes = ["func"]
-input_ns = [0.0, 0.550]
+input_ns = [0.0, 0.564]
 
 [[timing.port]]
 name = ["in*_credit", "scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 0.550]
+output_ns = [0.0, 0.564]
 
 [[timing.port]]
 name = ["eg_ready"]
 modes = ["func"]
-input_ns = [0.0, 0.475]
+input_ns = [0.0, 0.465]
 
 [[timing.port]]
 name = ["eg_*"]
 modes = ["func"]
-output_ns = [0.0, 0.475]
+output_ns = [0.0, 0.465]
 
 [[timing.port]]
 name = ["ring_in*"]
 modes = ["func"]
-input_ns = [0.0, 4.0]
+input_ns = [0.0, 6.0]
 
 [[timing.port]]
 name = ["ring_out*"]
 modes = ["func"]
-output_ns = [0.0, 4.0]
+output_ns = [0.0, 6.0]
 
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
 
 # Models for the group memories, which the top's bench simulates beside the packer
 [[macro]]
