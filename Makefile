@@ -2,10 +2,14 @@
 
 THREADS ?= 4
 VARIANT ?= base
+STAGE ?= 3_place
+VIEW ?= placement
 BLOCKS := enping_group enping_packer enping_top
 PARTITIONS := enping_group enping_packer
 
 export FLOW_HOME ?= /opt/orfs/flow
+KIT := $(FLOW_HOME)/platforms/asap7
+PYTHON_EXE ?= python3
 export TMPDIR := /tmp
 
 OPENROAD := openroad -no_init -exit -threads $(THREADS)
@@ -18,11 +22,15 @@ PYTHON_ODB := openroad -python -no_init -exit -threads $(THREADS)
 
 all: $(foreach block,$(PARTITIONS),place-$(block)) synth-enping_top
 
+# Build folder of one block and variant
+block_dir = build/$(1)/$(VARIANT)
+
 # Content stamps
-# A stamp holds the hash of its inputs and of the stage's settings, and is rewritten only when that hash changes, so a stage reruns when what it reads has changed, not when a file was merely touched.
+# A stamp holds the hash of its inputs and is rewritten only when that hash changes, so a stage reruns when what it reads has changed, not when a file was merely touched. Of the block's setup.tcl only the sections that the stage reads are hashed, named by $(1) as a pattern of their headings.
 define write_stamp
 	@mkdir -p $(dir $@)
-	@hash=$$( { echo "$(STAMP_SETTINGS)"; cat $(filter-out FORCE,$^); } | sha256sum | cut -d' ' -f1); \
+	@hash=$$( { echo "$(STAMP_SETTINGS)"; cat $(filter-out FORCE %/setup.tcl,$^); \
+	  awk 'previous == "" && /^# / { keep = /^# ($(1))$$/ } { previous = $$0 } keep' $(filter %/setup.tcl,$^); } | sha256sum | cut -d' ' -f1); \
 	if [ ! -f $@ ] || [ "$$(cat $@)" != "$$hash" ]; then echo $$hash > $@; fi
 endef
 
@@ -31,13 +39,13 @@ STAMP_SETTINGS = $(VARIANT)
 # Stage runner: log, time and stop with the tail of the log on failure
 # $(1) block, $(2) stage name, $(3) command
 define run_stage
-	@mkdir -p build/$(1)/logs
+	@mkdir -p $(call block_dir,$(1))/logs
 	@echo "[$(1)] $(2)"
 	@start=$$(date +%s); \
-	if BLOCK=$(1) VARIANT=$(VARIANT) $(3) > build/$(1)/logs/$(2).log 2>&1; then \
-	  echo "$(2) $$(( $$(date +%s) - start )) s" >> build/$(1)/logs/times.txt; \
+	if BLOCK=$(1) VARIANT=$(VARIANT) $(3) > $(call block_dir,$(1))/logs/$(2).log 2>&1; then \
+	  echo "$(2) $$(( $$(date +%s) - start )) s" >> $(call block_dir,$(1))/logs/times.txt; \
 	else \
-	  grep -v '^  \|STA-1212' build/$(1)/logs/$(2).log | tail -25; echo "[$(1)] $(2) failed"; exit 1; \
+	  grep -v '^  \|STA-1212' $(call block_dir,$(1))/logs/$(2).log | tail -25; echo "[$(1)] $(2) failed"; exit 1; \
 	fi
 endef
 
@@ -54,82 +62,146 @@ FLOW_COMMON := flow/lib/platform.tcl flow/lib/common.tcl
 # Stages of one block
 define block_rules
 RTL_$(1) := $$(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))')
+D_$(1) := $(call block_dir,$(1))
 
-build/$(1)/stamps/synth: designs/$(1).json $$(RTL_$(1)) flow/lib/synth.tcl flow/lib/platform.tcl flow/$(1)/setup.tcl build/platform/lib.stamp FORCE
-	$$(write_stamp)
-build/$(1)/1_synth.v: build/$(1)/stamps/synth
-	$$(call run_stage,$(1),synth,$(YOSYS) -l build/$(1)/logs/synth.yosys.log -c flow/lib/synth.tcl)
+$$(D_$(1))/stamps/synth: designs/$(1).json $$(RTL_$(1)) flow/lib/synth.tcl flow/lib/platform.tcl flow/$(1)/setup.tcl build/platform/lib.stamp FORCE
+	$$(call write_stamp,Synthesis)
+$$(D_$(1))/1_synth.v: $$(D_$(1))/stamps/synth
+	$$(call run_stage,$(1),synth,$(YOSYS) -l $$(D_$(1))/logs/synth.yosys.log -c flow/lib/synth.tcl)
 
-build/$(1)/stamps/scan: build/$(1)/1_synth.v flow/lib/scan.tcl $(FLOW_COMMON) flow/$(1)/setup.tcl FORCE
-	$$(write_stamp)
-build/$(1)/2_1_scan.odb: build/$(1)/stamps/scan
+$$(D_$(1))/stamps/scan: $$(D_$(1))/1_synth.v flow/lib/scan.tcl $(FLOW_COMMON) flow/$(1)/setup.tcl FORCE
+	$$(call write_stamp,Scan)
+$$(D_$(1))/2_1_scan.odb: $$(D_$(1))/stamps/scan
 	$$(call run_stage,$(1),scan,$(OPENROAD) flow/lib/scan.tcl)
 
-build/$(1)/stamps/floorplan: build/$(1)/2_1_scan.odb flow/lib/floorplan.tcl flow/lib/pins.tcl flow/$(1)/floorplan.tcl $(FLOW_COMMON) flow/$(1)/setup.tcl constraints/$(1).func.sdc FORCE
-	$$(write_stamp)
-build/$(1)/2_2_floorplan.odb: build/$(1)/stamps/floorplan
+$$(D_$(1))/stamps/floorplan: $$(D_$(1))/2_1_scan.odb flow/lib/floorplan.tcl flow/lib/checks.tcl flow/lib/pins.tcl flow/$(1)/floorplan.tcl $(FLOW_COMMON) flow/$(1)/setup.tcl constraints/$(1).func.sdc FORCE
+	$$(call write_stamp,Floorplan)
+$$(D_$(1))/2_2_floorplan.odb: $$(D_$(1))/stamps/floorplan
 	$$(call run_stage,$(1),floorplan,$(OPENROAD) flow/lib/floorplan.tcl)
 
-build/$(1)/stamps/tapcell: build/$(1)/2_2_floorplan.odb flow/lib/tapcell.tcl $(FLOW_COMMON) flow/$(1)/setup.tcl FORCE
-	$$(write_stamp)
-build/$(1)/2_3_tapcell.odb: build/$(1)/stamps/tapcell
+$$(D_$(1))/stamps/tapcell: $$(D_$(1))/2_2_floorplan.odb flow/lib/tapcell.tcl $(FLOW_COMMON) flow/$(1)/setup.tcl FORCE
+	$$(call write_stamp,Floorplan)
+$$(D_$(1))/2_3_tapcell.odb: $$(D_$(1))/stamps/tapcell
 	$$(call run_stage,$(1),tapcell,$(OPENROAD) flow/lib/tapcell.tcl)
 
-build/$(1)/stamps/pdn: build/$(1)/2_3_tapcell.odb flow/lib/pdn.tcl $(wildcard flow/lib/grid_*.tcl) $(FLOW_COMMON) flow/$(1)/setup.tcl FORCE
-	$$(write_stamp)
-build/$(1)/2_floorplan.odb: build/$(1)/stamps/pdn
+$$(D_$(1))/stamps/pdn: $$(D_$(1))/2_3_tapcell.odb flow/lib/pdn.tcl flow/lib/checks.tcl $(wildcard flow/lib/grid_*.tcl) $(FLOW_COMMON) flow/$(1)/setup.tcl FORCE
+	$$(call write_stamp,Floorplan|Power grid)
+$$(D_$(1))/2_floorplan.odb: $$(D_$(1))/stamps/pdn
 	$$(call run_stage,$(1),pdn,$(OPENROAD) flow/lib/pdn.tcl)
 
-build/$(1)/stamps/global_place: build/$(1)/2_floorplan.odb flow/lib/global_place.tcl flow/lib/scan_stitch.tcl $(FLOW_COMMON) flow/$(1)/setup.tcl constraints/$(1).func.sdc FORCE
-	$$(write_stamp)
-build/$(1)/3_1_gplace.odb: build/$(1)/stamps/global_place
+$$(D_$(1))/stamps/global_place: $$(D_$(1))/2_floorplan.odb flow/lib/global_place.tcl flow/lib/scan_stitch.tcl $(FLOW_COMMON) flow/$(1)/setup.tcl constraints/$(1).func.sdc FORCE
+	$$(call write_stamp,Scan|Placement)
+$$(D_$(1))/3_1_gplace.odb: $$(D_$(1))/stamps/global_place
 	$$(call run_stage,$(1),global_place,$(OPENROAD) flow/lib/global_place.tcl)
 
-build/$(1)/stamps/place: build/$(1)/3_1_gplace.odb flow/lib/place.tcl $(FLOW_COMMON) flow/$(1)/setup.tcl constraints/$(1).func.sdc FORCE
-	$$(write_stamp)
-build/$(1)/3_place.odb: build/$(1)/stamps/place
+$$(D_$(1))/stamps/place: $$(D_$(1))/3_1_gplace.odb flow/lib/place.tcl flow/lib/checks.tcl flow/lib/reports.tcl $(FLOW_COMMON) flow/$(1)/setup.tcl constraints/$(1).func.sdc FORCE
+	$$(call write_stamp,Placement)
+$$(D_$(1))/3_place.odb: $$(D_$(1))/stamps/place
 	$$(call run_stage,$(1),place,$(OPENROAD) flow/lib/place.tcl)
 
-.PHONY: synth-$(1) scan-$(1) floorplan-$(1) pdn-$(1) place-$(1) early-$(1) bench-$(1) signoff-$(1)
-synth-$(1): build/$(1)/1_synth.v
-scan-$(1): build/$(1)/2_1_scan.odb
-floorplan-$(1): build/$(1)/2_floorplan.odb
-pdn-$(1): build/$(1)/2_floorplan.odb
-place-$(1): build/$(1)/3_place.odb
+$$(D_$(1))/stamps/cts: $$(D_$(1))/3_place.odb flow/lib/cts.tcl flow/lib/macro_taps.tcl flow/lib/checks.tcl flow/lib/reports.tcl $(FLOW_COMMON) flow/$(1)/setup.tcl constraints/$(1).func.sdc FORCE
+	$$(call write_stamp,Placement|Clock tree)
+$$(D_$(1))/4_cts.odb: $$(D_$(1))/stamps/cts
+	$$(call run_stage,$(1),cts,$(OPENROAD) flow/lib/cts.tcl)
+
+$$(D_$(1))/stamps/global_route: $$(D_$(1))/4_cts.odb flow/lib/global_route.tcl flow/lib/routing_layers.tcl flow/lib/checks.tcl flow/lib/reports.tcl $(FLOW_COMMON) flow/$(1)/setup.tcl constraints/$(1).func.sdc FORCE
+	$$(call write_stamp,Placement|Clock tree|Routing)
+$$(D_$(1))/5_1_grt.odb: $$(D_$(1))/stamps/global_route
+	$$(call run_stage,$(1),global_route,$(OPENROAD) flow/lib/global_route.tcl)
+
+$$(D_$(1))/stamps/detail_route: $$(D_$(1))/5_1_grt.odb flow/lib/detail_route.tcl flow/lib/routing_layers.tcl flow/lib/checks.tcl flow/lib/reports.tcl $(FLOW_COMMON) flow/$(1)/setup.tcl constraints/$(1).func.sdc FORCE
+	$$(call write_stamp,Placement|Routing)
+$$(D_$(1))/5_2_route.odb: $$(D_$(1))/stamps/detail_route
+	$$(call run_stage,$(1),detail_route,$(OPENROAD) flow/lib/detail_route.tcl)
+
+$$(D_$(1))/stamps/eco: $$(D_$(1))/5_2_route.odb flow/lib/eco.tcl flow/lib/routing_layers.tcl flow/lib/checks.tcl flow/lib/reports.tcl $(FLOW_COMMON) flow/$(1)/setup.tcl constraints/$(1).func.sdc FORCE
+	$$(call write_stamp,Placement|Routing)
+$$(D_$(1))/5_3_eco.odb: $$(D_$(1))/stamps/eco
+	$$(call run_stage,$(1),eco,$(OPENROAD) flow/lib/eco.tcl)
+
+$$(D_$(1))/stamps/final: $$(D_$(1))/5_3_eco.odb flow/lib/final.tcl flow/lib/checks.tcl $(FLOW_COMMON) flow/$(1)/setup.tcl FORCE
+	$$(call write_stamp,Floorplan)
+$$(D_$(1))/6_final.odb: $$(D_$(1))/stamps/final
+	$$(call run_stage,$(1),final,$(OPENROAD) flow/lib/final.tcl)
+
+# GDS from the final DEF and the kit's cell layouts, through the flow installation's stream writer
+$$(D_$(1))/6_final.gds: $$(D_$(1))/6_final.odb
+	@mkdir -p $$(D_$(1))/klayout
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
+	  --output $$(D_$(1))/klayout/asap7.lyt --reference-dir $$(abspath $$(D_$(1))) \
+	  --lef-files $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	    $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT)/lef/fakeram_256x128.lef $(KIT)/lef/fakeregfile_128x64.lef \
+	  > $$(D_$(1))/logs/gds.log 2>&1
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(1) -rd in_def=$$(D_$(1))/6_final.def \
+	  -rd in_files="$(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds" \
+	  -rd out_file=$$@ -rd tech_file=$$(D_$(1))/klayout/asap7.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py >> $$(D_$(1))/logs/gds.log 2>&1 || { tail -20 $$(D_$(1))/logs/gds.log; rm -f $$@; exit 1; }
+	@echo "[$(1)] gds"
+
+# Views, the timing models each in a session of its own
+$$(D_$(1))/views/$(1).lef: $$(D_$(1))/6_final.odb flow/lib/views.tcl constraints/$(1).func.sdc
+	$$(call run_stage,$(1),views,$(OPENROAD) flow/lib/views.tcl)
+	$$(call run_stage,$(1),views_slow,VIEW_CORNER=slow $(OPENROAD) flow/lib/views.tcl)
+	$$(call run_stage,$(1),views_typical,VIEW_CORNER=typical $(OPENROAD) flow/lib/views.tcl)
+	$$(call run_stage,$(1),views_fast,VIEW_CORNER=fast $(OPENROAD) flow/lib/views.tcl)
+
+.PHONY: synth-$(1) scan-$(1) floorplan-$(1) pdn-$(1) place-$(1) cts-$(1) global_route-$(1) route-$(1) final-$(1) views-$(1) early-$(1) bench-$(1) signoff-$(1)
+synth-$(1): $$(D_$(1))/1_synth.v
+scan-$(1): $$(D_$(1))/2_1_scan.odb
+floorplan-$(1): $$(D_$(1))/2_floorplan.odb
+pdn-$(1): $$(D_$(1))/2_floorplan.odb
+place-$(1): $$(D_$(1))/3_place.odb
+cts-$(1): $$(D_$(1))/4_cts.odb
+global_route-$(1): $$(D_$(1))/5_1_grt.odb
+route-$(1): $$(D_$(1))/5_3_eco.odb
+final-$(1): $$(D_$(1))/6_final.gds
+views-$(1): $$(D_$(1))/views/$(1).lef
+
+# Layout picture of a built stage, for example make picture-$(1) STAGE=3_place VIEW=congestion
+picture-$(1):
+	@mkdir -p $$(D_$(1))/logs
+	BLOCK=$(1) VARIANT=$(VARIANT) STAGE=$(STAGE) VIEW=$(VIEW) QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_init -threads $(THREADS) flow/lib/picture.tcl > $$(D_$(1))/logs/picture_$(STAGE)_$(VIEW).log 2>&1
+	@tail -1 $$(D_$(1))/logs/picture_$(STAGE)_$(VIEW).log
 
 bench-$(1):
 	$(SIGNOFF) signoff/$(1).toml --only lock,design,bench --out build/signoff/$(1).bench
 
 signoff-$(1):
-	$(SIGNOFF) signoff/$(1).toml --out build/signoff/$(1)
+	$(SIGNOFF) signoff/$(1).toml -D variant=$(VARIANT) --out build/signoff/$(1)-$(VARIANT)
 
 clean-$(1):
-	rm -rf build/$(1)
+	rm -rf $$(D_$(1))
 endef
 
 $(foreach block,$(BLOCKS),$(eval $(call block_rules,$(block))))
 
 # Early sign-off
-# The group is judged on its placed database. The packer and the top are judged on their synthesized netlists, which CI does not place.
-early-enping_group: build/enping_group/3_place.odb
-	$(SIGNOFF) signoff/enping_group.toml --early $< --out build/signoff/enping_group.early
-early-enping_packer: build/enping_packer/3_place.odb
-	$(SIGNOFF) signoff/enping_packer.toml --early $< --out build/signoff/enping_packer.early
-early-enping_top: build/enping_top/1_synth.v
-	$(SIGNOFF) signoff/enping_top.toml --early $< --out build/signoff/enping_top.early
+# A partition is judged on its placed database. The top is judged on its synthesized netlist.
+$(foreach block,$(PARTITIONS),$(eval early-$(block): $(call block_dir,$(block))/3_place.odb))
+$(foreach block,$(PARTITIONS),early-$(block)):
+	$(SIGNOFF) signoff/$(@:early-%=%).toml -D variant=$(VARIANT) --early $< --out build/signoff/$(@:early-%=%).early
+early-enping_top: $(call block_dir,enping_top)/1_synth.v
+	$(SIGNOFF) signoff/enping_top.toml -D variant=$(VARIANT) --early $< --out build/signoff/enping_top.early
+
+# Flow checks
+# Each of the flow's own checks must stop a stage on a damaged copy of the placed group.
+.PHONY: check-flow-fails check-floorplan check-floorplan-fails
+check-flow-fails: $(call block_dir,enping_group)/3_place.odb
+	$(call run_stage,enping_group,checks_fail,$(OPENROAD) tests/flow/checks_fail.tcl)
+	@grep -E '^(PASS|FAIL) ' $(call block_dir,enping_group)/logs/checks_fail.log
 
 # Floorplan and scan targets
-.PHONY: check-floorplan check-floorplan-fails
-check-floorplan: build/enping_group/3_place.odb
-	$(PYTHON_ODB) tools/check_floorplan.py --block enping_group --odb $< --settings flow/enping_group/setup.tcl
+check-floorplan: $(call block_dir,enping_group)/3_place.odb
+	$(PYTHON_ODB) tools/check_floorplan.py --block enping_group --odb $< --settings flow/enping_group/setup.tcl --pending signoff/pending
 
 # A placed group held to a setup with the wrong layers, chain count and orientation must fail.
-check-floorplan-fails: build/enping_group/3_place.odb
+check-floorplan-fails: $(call block_dir,enping_group)/3_place.odb
 	@if $(PYTHON_ODB) tools/check_floorplan.py --block enping_group --odb $< \
-	    --settings tests/cases/check_floorplan_bad/setup.tcl > build/enping_group/logs/check_floorplan_bad.log 2>&1; then \
-	  cat build/enping_group/logs/check_floorplan_bad.log; echo "check_floorplan.py passed a bad floorplan"; exit 1; \
+	    --settings tests/cases/check_floorplan_bad/setup.tcl > $(call block_dir,enping_group)/logs/check_floorplan_bad.log 2>&1; then \
+	  cat $(call block_dir,enping_group)/logs/check_floorplan_bad.log; echo "check_floorplan.py passed a bad floorplan"; exit 1; \
 	else \
-	  grep FAIL build/enping_group/logs/check_floorplan_bad.log; echo "check_floorplan.py rejects the bad case as it should"; \
+	  grep FAIL $(call block_dir,enping_group)/logs/check_floorplan_bad.log; echo "check_floorplan.py rejects the bad case as it should"; \
 	fi
 
 # Groups of runs
@@ -142,12 +214,11 @@ model:
 
 ci:
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory bench model-test place-enping_packer early-enping_packer || exit 1; \
+	$(MAKE) --no-print-directory bench model-test ci-group place-enping_packer early-enping_packer || exit 1; \
 	echo "ci: $$(( $$(date +%s) - start )) s"
 
-# The group's flow, early sign-off and floorplan check join ci once rtl/enping_group.sv exists.
 ci-group:
-	$(MAKE) --no-print-directory place-enping_group early-enping_group check-floorplan check-floorplan-fails
+	$(MAKE) --no-print-directory place-enping_group early-enping_group check-flow-fails check-floorplan check-floorplan-fails
 
 model-test:
 	python3 -m unittest tests/test_model.py

@@ -42,9 +42,16 @@ PIN_LAYER = "M6"
 UTILIZATION_MARGIN = (-0.02, 0.05)
 
 failures = []
+listed = set()
+listed_failed = set()
 
 
-def check(condition, message):
+def check(condition, message, item=None):
+    if item in listed:
+        print(("PASS " if condition else "MISS (listed) ") + message)
+        if not condition:
+            listed_failed.add(item)
+        return
     print(("PASS " if condition else "FAIL ") + message)
     if not condition:
         failures.append(message)
@@ -110,9 +117,13 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--block", required=True, choices=sorted(TARGETS))
 parser.add_argument("--odb", required=True)
 parser.add_argument("--settings", required=True)
+parser.add_argument("--pending", help="open items; rows check_floorplan:BLOCK:ITEM are known misses")
 arguments = parser.parse_args()
 target = TARGETS[arguments.block]
 settings = read_settings(arguments.settings)
+if arguments.pending:
+    prefix = f"check_floorplan:{arguments.block}:"
+    listed = {line.split()[0][len(prefix):] for line in open(arguments.pending) if line.startswith(prefix)}
 
 database = odb.dbDatabase.create()
 odb.read_db(database, arguments.odb)
@@ -135,7 +146,7 @@ check(chain_total == target["chains"], f"scan_chains setting gives {chain_total}
 core_area = microns(core.dx()) * microns(core.dy())
 used = sum(microns(inst.getMaster().getWidth()) * microns(inst.getMaster().getHeight()) for inst in insts)
 low, high = (target["utilization"] + margin for margin in UTILIZATION_MARGIN)
-check(low <= used / core_area <= high, f"utilization {used / core_area:.3f} within {low:.2f} to {high:.2f}")
+check(low <= used / core_area <= high, f"utilization {used / core_area:.3f} within {low:.2f} to {high:.2f}", "utilization")
 
 # Supply grid ends on the pin layer
 top_layers = {wire.getTechLayer().getName() for net in block.getNets() if net.isSpecial()
@@ -231,5 +242,9 @@ for index in range(target["chains"]):
 check(chains == target["chains"], f"{chains} whole chains, target {target['chains']}")
 check(seen == scan_flops, f"{len(scan_flops - seen)} scan flops on no chain")
 
-print(f"{len(failures)} failed" if failures else "floorplan and scan targets met")
+# A listed miss that no longer fails must leave the list.
+for item in sorted(listed - listed_failed):
+    check(False, f"check_floorplan:{arguments.block}:{item} is listed as open but passes")
+
+print(f"{len(failures)} failed" if failures else "floorplan and scan targets met, listed misses aside" if listed_failed else "floorplan and scan targets met")
 sys.exit(1 if failures else 0)

@@ -41,10 +41,11 @@ foreach inst [$design_block getInsts] {
 }
 
 # Outline
-# The height is one RAM with a margin of rows above and below it. The width then gives the utilization target.
+# The width is the one shared with the packer and the top's stack, and the height is one RAM with a margin of rows above and below it.
 set core_height [expr {$row_height * ceil(($ram_height + 2 * $ram_margin_y) / $row_height)}]
-set core_width [expr {$site_width * ceil(($macro_area + $cell_area) / ($core_utilization * $core_height) / $site_width)}]
-puts [format "floorplan: macros %.0f um2, cells %.0f um2, core %.3f x %.3f um" $macro_area $cell_area $core_width $core_height]
+set utilization [expr {($macro_area + $cell_area) / ($core_width * $core_height)}]
+puts [format "floorplan: macros %.0f um2, cells %.0f um2, core %.3f x %.3f um, utilization %.3f (planned %.2f)" \
+  $macro_area $cell_area $core_width $core_height $utilization $core_utilization]
 
 # The core sits a few rows inside the die, so that the outer rails are whole.
 set die_width [expr {$core_width + 2 * $core_margin}]

@@ -10,6 +10,7 @@ set scan_chains {clk 7 ring_clk 1}
 
 # Floorplan
 set core_margin 1.08
+set core_width 349.002
 set core_utilization 0.50
 set ram_margin_y 5.5
 set pin_channel 7.0
@@ -24,7 +25,23 @@ set pin_pitch_north 0.256
 set grid_style partition
 set grid_pitch 5.4
 
-# Placement and routing
+# Placement
+# The stamp loop runs from the delivered stamp and header that the selector decides on, through the compare and the decision, to the commit that is forwarded into both readers' prefetch slots and written into the table.
+set watched_paths {
+  {stamp loop} {u_selector.head_delivered* u_selector.head_header* u_selector.head_entry_valid*}
+  {u_selector.u_fetch.slot_* u_selector.head_* u_tracker.u_fetch.slot_* u_tracker.head_* u_stamp_table.*}
+}
 set place_density 0.62
+set setup_margin 10
+set max_utilization 70
+
+# Clock tree
+# SRAM clock pins are tapped this far ahead of the registers that drive them (ps).
+set macro_clock_lead 40
+set hold_margin 5
+
+# Routing
 set min_routing_layer M2
 set max_routing_layer M6
+set min_clock_layer M4
+set routing_adjustment 0.25

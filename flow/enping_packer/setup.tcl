@@ -20,7 +20,19 @@ set pin_depth 0.4
 set grid_style partition
 set grid_pitch 5.4
 
-# Placement and routing
+# Placement
+set watched_paths {}
 set place_density 0.60
+set setup_margin 10
+set max_utilization 70
+
+# Clock tree
+# SRAM clock pins are tapped this far ahead of the registers that drive them (ps).
+set macro_clock_lead 40
+set hold_margin 5
+
+# Routing
 set min_routing_layer M2
 set max_routing_layer M6
+set min_clock_layer M4
+set routing_adjustment 0.25

@@ -1,5 +1,6 @@
 # Outline, macros and pins
 source flow/lib/common.tcl
+source flow/lib/checks.tcl
 load_design 2_1_scan
 read_constraints func
 

@@ -3,7 +3,28 @@ source flow/lib/common.tcl
 load_design 2_floorplan
 read_constraints func
 
-global_placement -density $place_density -pad_left 1 -pad_right 1
+# Synthesis buffers
+# ABC buffers every large fan-out as a chain of BUFx2 (nineteen deep on one enable), which costs more than the logic, so they are taken out and the trees are rebuilt from placement. Buffers that drive a port stay, because the scan outputs hang on them.
+set synthesis_buffers {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL" || [llength [$output getBTerms]]} continue
+  lappend synthesis_buffers [$inst getName]
+}
+# remove_buffers strips every buffer when a name matches nothing, so the count is checked afterwards.
+set buffers_before [llength [get_cells -quiet -filter "ref_name =~ BUF*" *]]
+if {[llength $synthesis_buffers]} {
+  remove_buffers {*}$synthesis_buffers
+}
+set removed [expr {$buffers_before - [llength [get_cells -quiet -filter "ref_name =~ BUF*" *]]}]
+if {$removed != [llength $synthesis_buffers]} {
+  error "$removed buffers removed instead of the [llength $synthesis_buffers] synthesis buffers"
+}
+puts "place: $removed synthesis buffers removed"
+
+buffer_ports
+global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
 
 source flow/lib/scan_stitch.tcl
 set chains [stitch_chains $scan_chains 5.4]

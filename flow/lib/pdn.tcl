@@ -1,5 +1,6 @@
 # Power grid
 source flow/lib/common.tcl
+source flow/lib/checks.tcl
 load_design 2_3_tapcell
 
 source flow/lib/grid_$grid_style.tcl

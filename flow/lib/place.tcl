@@ -1,12 +1,14 @@
-# Electrical repair, legal placement and the placement checks
+# Electrical and setup repair, legal placement and the placement checks
 source flow/lib/common.tcl
+source flow/lib/checks.tcl
+source flow/lib/reports.tcl
 load_design 3_1_gplace
 read_constraints func
 check_constraints
 
 estimate_parasitics -placement
-buffer_ports
 repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $max_utilization
 
 detailed_placement
 optimize_mirroring

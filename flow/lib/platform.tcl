@@ -51,3 +51,20 @@ set tie_high {TIEHIx1_ASAP7_75t_L H}
 set tie_low {TIELOx1_ASAP7_75t_L L}
 set port_buffer BUFx4_ASAP7_75t_L
 set scan_masters {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+
+# Clock pins of the macros, which are tapped from the register tree
+set macro_clock_pins {fakeram_256x128 clk fakeregfile_128x64 {rclk wclk}}
+
+# Clock tree cells
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set tap_buffer BUFx4_ASAP7_75t_L
+
+# Fill after routing, without decap, which can break spacing to the wires already there
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# Cell layouts
+set cell_gds [list $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds $platform_dir/gds/asap7sc7p5t_28_SL_220121a.gds]
+
+# Corners of the timing views, one session each
+set view_corners {slow SS typical TT fast FF}

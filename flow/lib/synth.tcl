@@ -3,7 +3,7 @@ yosys -import
 package require json
 
 set block $::env(BLOCK)
-set out_dir build/$block
+set out_dir build/$block/$::env(VARIANT)
 source flow/lib/platform.tcl
 source flow/$block/setup.tcl
 

@@ -1,0 +1,82 @@
+# Checks that stop a stage
+
+# Timing checks that stop the flow
+# Endpoints held constant by case analysis or by a tie (such as an output that the logic never sets) need no timing, clock pins with only a pulse-width check (the register file write clock) are timed as clocks, and macro outputs that drive nothing end no path, so only the others count as unconstrained.
+proc check_constraints {} {
+  sta::redirect_string_begin
+  check_setup -verbose -multiple_clock -no_clock -loops -generated_clocks
+  set found [string trim [sta::redirect_string_end]]
+  if {$found ne ""} {
+    puts $found
+    error "check_setup found unclocked registers, loops or clock faults"
+  }
+  set unconstrained {}
+  foreach pin [sta::endpoints] {
+    if {[get_property $pin slack_max] ne "INF"} continue
+    if {[sta::pin_sim_logic_value $pin] in {0 1} || [sta::is_clock $pin]} continue
+    if {[sta::Pin_is_driver $pin] && ![sta::Pin_is_top_level_port $pin]} continue
+    lappend unconstrained [get_full_name $pin]
+  }
+  if {[llength $unconstrained]} {
+    puts "Unconstrained endpoints: [lrange $unconstrained 0 19]"
+    error "[llength $unconstrained] endpoints are unconstrained"
+  }
+}
+
+proc check_supplies {{stage placed}} {
+  set missing {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ni {POWER GROUND}} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $type} {
+        lappend missing [$inst getName]/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+  if {[llength $missing]} {
+    puts "Unconnected supply pins: [lrange $missing 0 19]"
+    error "[llength $missing] supply pins are on no supply net"
+  }
+  # Before placement the cells are not on the rails yet, so only the grid itself is checked.
+  set options [expr {$stage eq "floorplan" ? "-floorplanning" : ""}]
+  foreach net {VDD VSS} {
+    check_power_grid -net $net {*}$options
+  }
+}
+
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+      error "macro $name is not fixed in place"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      error "macro $name lies outside the core"
+    }
+    foreach {other other_box} $boxes {
+      if {[$box xMin] < [lindex $other_box 2] && [lindex $other_box 0] < [$box xMax] &&
+          [$box yMin] < [lindex $other_box 3] && [lindex $other_box 1] < [$box yMax]} {
+        error "macros $name and $other overlap"
+      }
+    }
+    lappend boxes $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+# Every signal net is routed and the router left no violation.
+proc check_routed {} {
+  if {![design_is_routed -verbose]} {
+    error "some nets are not routed"
+  }
+  set violations [drt::detailed_route_num_drvs]
+  if {$violations} {
+    error "detailed routing leaves $violations violations"
+  }
+}

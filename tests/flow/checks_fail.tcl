@@ -1,0 +1,69 @@
+# The flow's own checks, each held to one damaged copy of a placed block, where it must stop the stage
+source flow/lib/common.tcl
+source flow/lib/checks.tcl
+load_design 3_place
+
+set failures 0
+proc expect {what outcome script} {
+  set failed [catch {uplevel 1 $script} message]
+  set wanted [expr {$outcome eq "fails"}]
+  if {$failed == $wanted} {
+    puts "PASS $what [expr {$failed ? "stops: $message" : "passes"}]"
+  } else {
+    puts "FAIL $what [expr {$failed ? "stops: $message" : "passes"}]"
+    incr ::failures
+  }
+}
+
+# Constraint that matches nothing
+# One port name in a list of good ones is misspelt, so the list as a whole still matches.
+set bad_sdc $out_dir/checks_fail.sdc
+set handle [open $bad_sdc w]
+puts $handle "set_false_path -from \[get_ports {rst_n no_such_port}\]"
+close $handle
+expect "misspelt port in a list" fails { read_constraints func $bad_sdc }
+
+read_constraints func
+expect "clean constraints" passes { check_constraints }
+
+# Unconstrained endpoint
+set output [lindex [get_ports {out_data*}] 0]
+unset_output_delay -clock clk $output
+expect "output without a delay" fails { check_constraints }
+
+# Illegal macros
+set block [ord::get_db_block]
+set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
+set first [lindex $macros 0]
+set second [lindex $macros 1]
+lassign [$first getLocation] x y
+proc move_macro {inst x y} {
+  $inst setPlacementStatus PLACED
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+}
+expect "clean macros" passes { check_macros }
+move_macro $first {*}[$second getLocation]
+expect "macro on another" fails { check_macros }
+move_macro $first [expr {[[$block getDieArea] xMax] - 1000}] $y
+expect "macro across the core edge" fails { check_macros }
+move_macro $first $x $y
+$first setPlacementStatus PLACED
+expect "macro not fixed" fails { check_macros }
+$first setPlacementStatus FIRM
+
+# Unconnected supply
+expect "clean supplies" passes { check_supplies }
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && [string match DFF* [[$inst getMaster] getName]]} break
+}
+set iterm [$inst findITerm VDD]
+set net [$iterm getNet]
+$iterm disconnect
+expect "flop without VDD" fails { check_supplies }
+$iterm connect $net
+
+if {$failures} {
+  error "$failures checks did not behave"
+}
+puts "every flow check stops on its damaged case"
