@@ -99,12 +99,12 @@ $$(D_$(1))/stamps/place: $$(D_$(1))/3_1_gplace.odb flow/lib/place.tcl flow/lib/c
 $$(D_$(1))/3_place.odb: $$(D_$(1))/stamps/place
 	$$(call run_stage,$(1),place,$(OPENROAD) flow/lib/place.tcl)
 
-$$(D_$(1))/stamps/cts: $$(D_$(1))/3_place.odb flow/lib/cts.tcl flow/lib/macro_taps.tcl flow/lib/checks.tcl flow/lib/reports.tcl $(FLOW_COMMON) flow/$(1)/setup.tcl constraints/$(1).func.sdc FORCE
+$$(D_$(1))/stamps/cts: $$(D_$(1))/3_place.odb flow/lib/cts.tcl flow/lib/macro_taps.tcl flow/lib/repair.tcl flow/lib/checks.tcl flow/lib/reports.tcl $(FLOW_COMMON) flow/$(1)/setup.tcl constraints/$(1).func.sdc FORCE
 	$$(call write_stamp,Placement|Clock tree)
 $$(D_$(1))/4_cts.odb: $$(D_$(1))/stamps/cts
 	$$(call run_stage,$(1),cts,$(OPENROAD) flow/lib/cts.tcl)
 
-$$(D_$(1))/stamps/global_route: $$(D_$(1))/4_cts.odb flow/lib/global_route.tcl flow/lib/routing_layers.tcl flow/lib/checks.tcl flow/lib/reports.tcl $(FLOW_COMMON) flow/$(1)/setup.tcl constraints/$(1).func.sdc FORCE
+$$(D_$(1))/stamps/global_route: $$(D_$(1))/4_cts.odb flow/lib/global_route.tcl flow/lib/routing_layers.tcl flow/lib/repair.tcl flow/lib/checks.tcl flow/lib/reports.tcl $(FLOW_COMMON) flow/$(1)/setup.tcl constraints/$(1).func.sdc FORCE
 	$$(call write_stamp,Placement|Clock tree|Routing)
 $$(D_$(1))/5_1_grt.odb: $$(D_$(1))/stamps/global_route
 	$$(call run_stage,$(1),global_route,$(OPENROAD) flow/lib/global_route.tcl)
@@ -168,7 +168,7 @@ bench-$(1):
 	$(SIGNOFF) signoff/$(1).toml --only lock,design,bench --out build/signoff/$(1).bench
 
 signoff-$(1):
-	$(SIGNOFF) signoff/$(1).toml -D variant=$(VARIANT) --out build/signoff/$(1)-$(VARIANT)
+	$(SIGNOFF) signoff/$(1).toml -D variant=$(VARIANT) --out build/signoff/$(1)$$(if $$(filter base,$(VARIANT)),,-$(VARIANT))
 
 clean-$(1):
 	rm -rf $$(D_$(1))

@@ -26,11 +26,11 @@ set grid_style partition
 set grid_pitch 5.4
 
 # Placement
-# The stamp loop runs from the delivered stamp and header that the selector decides on, through the compare and the decision, to the commit that is forwarded into both readers' prefetch slots and written into the table.
-set watched_paths {
-  {stamp loop} {u_selector.head_delivered* u_selector.head_header* u_selector.head_entry_valid*}
-  {u_selector.u_fetch.slot_* u_selector.head_* u_tracker.u_fetch.slot_* u_tracker.head_* u_stamp_table.*}
-}
+# The stamp loop runs from the delivered stamp, its valid bit and the packet's stamp (header bits 15:0) that the selector decides on, through the compare and the decision, to the commit that is forwarded into both readers' prefetch slots and written into the table.
+set watched_paths [list {stamp loop} \
+  [concat u_selector.head_delivered* u_selector.head_entry_valid* [lmap bit {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} { string cat u_selector.head_header\[ $bit \]* }]] \
+  {u_selector.u_fetch.slot_* u_selector.head_* u_tracker.u_fetch.slot_* u_tracker.head_* u_stamp_table.*}]
+set constant_ports {scan_en test_mode}
 set place_density 0.62
 set setup_margin 10
 set max_utilization 70
@@ -44,4 +44,5 @@ set hold_margin 5
 set min_routing_layer M2
 set max_routing_layer M6
 set min_clock_layer M4
+set route_slack_limit 20
 set routing_adjustment 0.25

@@ -22,6 +22,7 @@ set grid_pitch 5.4
 
 # Placement
 set watched_paths {}
+set constant_ports {scan_en test_mode}
 set place_density 0.60
 set setup_margin 10
 set max_utilization 70
@@ -35,4 +36,5 @@ set hold_margin 5
 set min_routing_layer M2
 set max_routing_layer M6
 set min_clock_layer M4
-set routing_adjustment 0.25
+set route_slack_limit 20
+set routing_adjustment 0.15

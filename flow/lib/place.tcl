@@ -6,8 +6,11 @@ load_design 3_1_gplace
 read_constraints func
 check_constraints
 
+# Scan enable and test mode are constant in every mode, so repair would leave their nets unbuffered. They are repaired as ordinary nets first.
 estimate_parasitics -placement
+unset_case_analysis [get_ports $constant_ports]
 repair_design
+set_case_analysis 0 [get_ports $constant_ports]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $max_utilization
 
 detailed_placement

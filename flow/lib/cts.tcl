@@ -1,0 +1,67 @@
+# Clock tree, SRAM clock taps, and setup and hold repair on the built tree
+source flow/lib/common.tcl
+source flow/lib/checks.tcl
+source flow/lib/reports.tcl
+source flow/lib/repair.tcl
+load_design 3_place
+read_constraints func
+
+set design_block [ord::get_db_block]
+
+# SRAM clock pins
+# The tree builder would put the SRAMs on a macro tree of their own, balanced apart from the registers, so their clock pins leave the clock net here and are tapped from the register tree once it is built.
+set macro_clock_iterms {}
+foreach inst [$design_block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![dict exists $macro_clock_pins $master]} continue
+  foreach pin [dict get $macro_clock_pins $master] {
+    set iterm [$inst findITerm $pin]
+    if {[$iterm getNet] eq "NULL"} {
+      error "[$inst getName]/$pin has no clock"
+    }
+    # Only a free-running clock can be tapped from the tree, so the pin must reach its port through buffers alone.
+    set net [$iterm getNet]
+    while {![llength [$net getBTerms]]} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        error "[$inst getName]/$pin is not clocked straight from a port"
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    lappend macro_clock_iterms [list $iterm [[lindex [$net getBTerms] 0] getName]]
+    $iterm disconnect
+  }
+}
+
+# Register tree
+# The platform's clock wire estimate is the average of M2 to M7 at 51 ohm/um, and the tree's long wires run on M5 and M6 at about 19.
+set_wire_rc -clock -layer M5
+# Clock nets are not repaired afterwards, because the long-wire buffers that repair adds on the ungated branch made its registers another 60 ps late.
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+source flow/lib/macro_taps.tcl
+tap_macro_clocks $macro_clock_iterms $macro_clock_lead
+
+# Port budgets now count from the mean arrival of the built tree.
+set ::clock_tree_built 1
+read_constraints func
+estimate_parasitics -placement
+
+# Repair on the tree
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $max_utilization
+hold_repair cts
+
+detailed_placement
+optimize_mirroring
+global_connect
+check_placement -verbose
+check_macros
+check_supplies
+
+estimate_parasitics -placement
+report_stage 4_cts
+report_clocks 4_cts
+save_design 4_cts
