@@ -1,33 +1,13 @@
 Runs
 ====
 
-Each row is one flow run that decided something. Timing is at the slow corner (SS, 0.63 V, 100 C) with
-ideal clocks, 5% derates and 25 ps of setup uncertainty at 889 ps.
+Each row is one flow run that decided something, and each has its record in this folder. Timing is at
+the slow corner (SS, 0.63 V, 100 C) with 5% derates and 25 ps of setup uncertainty at 889 ps, with ideal
+clocks up to placement and propagated clocks from the clock tree on.
 
 .. csv-table::
-   :header: "run", "level", "stage reached", "WNS (ps)", "TNS", "hold", "overflow", "DRC", "core area (um2)", "cells"
+   :header: "run", "level", "stage reached", "WNS (ps)", "TNS (ps)", "hold (ps)", "overflow", "DRC", "core area (um2)", "cells"
 
    "packer-place-1", "enping_packer", "global placement", "-178.5", "not read", "not timed (ideal clocks)", "0.099 (placer density overflow)", "not run", "13,287", "36,321"
-
-packer-place-1
---------------
-
-The packer was synthesized at full size and placed at its derived outline. Synthesis gave 36,321 cells, of
-which 11,441 are flops and 2,728 are buffers, against the estimate of 23,000. At 48% of standard-cell area
-the core came out 349 x 38 um (die 351.2 x 40.2 um), taller than the 31 to 36 um the plan expected,
-because scan flops make up most of the 6,358 um2 of cell area::
-
-   [INFO IFP-0100] Die BBox:  (  0.000  0.000 ) ( 351.162 40.230 ) um
-   [INFO IFP-0104] Effective utilization:                0.479
-   [INFO IFP-0105] Number of instances:                  36321
-
-The worst path starts at ``eg_ready`` and ends at the FIFO read pointers and the crossbar's clock-gate
-enables, after 475 ps of input budget and about 500 ps of buffered wire across the 349 um width::
-
-   475.0  475.0 v input external delay
-                1018.7   data arrival time
-                -178.5   slack (VIOLATED)
-
-This is the direct ``eg_ready`` fan-out that the plan chose to avoid a skid register. It is open. The fix
-to try next is to give ``eg_ready`` a central pin with a balanced buffer tree into each segment slice, and
-to take the FIFO pop enable from one local copy per slice. Routing, the clock tree and hold were not run.
+   "group-place-1", "enping_group", "placement", "-825.9", "-731,466", "not timed (ideal clocks)", "not run", "not run", "37,639", "46,125"
+   "group-place-2", "enping_group", "placement", "-540.3", "-285,998", "not timed (ideal clocks)", "0 (global route)", "not run", "33,169", "46,125"

@@ -36,8 +36,8 @@ foreach inst [$design_block getInsts] {
 # Register tree
 # The platform's clock wire estimate is the average of M2 to M7 at 51 ohm/um, and the tree's long wires run on M5 and M6 at about 19.
 set_wire_rc -clock -layer M5
-# Clock nets are not repaired afterwards, because the long-wire buffers that repair adds on the ungated branch made its registers another 60 ps late.
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable
+# Sink clustering is left off, because on the packer's sparse ungated branch it left leaf wires of up to 150 um. Clock nets are not repaired afterwards either, since the buffers that repair puts on those wires made the branch later still.
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source flow/lib/macro_taps.tcl
