@@ -1,5 +1,5 @@
 # Core clock arrivals of one level after its clock tree, for tools/check_clock_tree.py
-# Run as BLOCK=NAME openroad -no_init -exit tools/clock_arrivals.tcl. It writes build/NAME/clock_arrivals.tsv.
+# Run as BLOCK=NAME VARIANT=NAME openroad -no_init -exit tools/clock_arrivals.tcl. It writes build/NAME/VARIANT/clock_arrivals.tsv.
 source flow/lib/common.tcl
 load_design 4_cts
 read_constraints func

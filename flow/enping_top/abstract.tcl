@@ -1,11 +1,11 @@
 # Provisional abstract of a partition, drawn from the top plan
-# Run as PARTITION=NAME openroad -no_init -exit flow/enping_top/abstract.tcl. A partition's own abstract, once written, is never replaced.
+# Run as PARTITION=NAME VARIANT=NAME openroad -no_init -exit flow/enping_top/abstract.tcl. A partition's own abstract, once written, is never replaced.
 set partition $::env(PARTITION)
 source flow/lib/platform.tcl
 source flow/enping_top/setup.tcl
 source flow/lib/pins.tcl
 
-set target build/$partition/abstract/$partition.lef
+set target [dict get $partition_dirs $partition]/$partition.lef
 set marker "# Provisional abstract from the top plan, written by flow/enping_top/abstract.tcl"
 if {[file exists $target]} {
   set handle [open $target]
@@ -19,7 +19,7 @@ if {[file exists $target]} {
 
 read_lef $tech_lef
 read_lef [cell_lef $main_vt]
-read_verilog build/enping_top/partition_ports.v
+read_verilog build/enping_top/$::env(VARIANT)/partition_ports.v
 link_design $partition
 
 # Outline

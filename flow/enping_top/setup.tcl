@@ -38,6 +38,9 @@ set partition_pin_sides {
     north {eg_* ring_out*}
   }
 }
+
+# The top reads the packer's base views in every variant, as its sign-off configuration does.
+set partition_dirs [dict create enping_group build/enping_group/$::env(VARIANT) enping_packer build/enping_packer/base]
 set partition_pin_layer M6
 set partition_pin_pitch_side 0.32
 set partition_pin_pitch_north 0.256
@@ -46,7 +49,9 @@ set partition_pin_pitch_north 0.256
 set grid_style top
 set grid_pitch 5.4
 
-# Placement and routing
+# Placement
 set place_density 0.60
+
+# Routing
 set min_routing_layer M2
 set max_routing_layer M7
