@@ -51,10 +51,14 @@ OpenROAD-flow-scripts under `$FLOW_HOME`. The protocol models need the Debian pa
 
     make ci
 
-This runs `signoff run --only lock,design,bench` at each level, the reference model's unit tests, the packer
-flow through global placement, `signoff run --early` on the placed packer and on the top's netlist, the
-four-state check and the packer's scan shift. Open items stand in
-`signoff/pending`. `make place-enping_group` and `make model` follow once the group top exists.
+This runs `signoff run --only lock,design,bench` at each level, the reference model's unit tests, the group
+and packer flows through placement, `signoff run --early` on both placed partitions and on the top's
+netlist, the group's floorplan check and the flow's own stage checks, the four-state check and the packer's
+scan shift. Open items stand in `signoff/pending`. `make model` runs the protocol models apart from CI.
+
+Every level builds in `build/NAME/VARIANT`, where VARIANT is `base` unless it is given to make. The top
+reads the group's views from its own variant and the packer's from `base`, as its sign-off configuration
+does, and plans with provisional abstracts at those paths until `make views-NAME` writes the real ones.
 
 The project's own target checks run apart from sign-off:
 
