@@ -42,4 +42,4 @@ Setup then closed at placement, with the input and output budgets the worst path
      - 0
 
 Because the RTL changed too, this run does not separate the flow's share of the gain from the
-RTL's. The ``eg_ready`` paths, which had been worst, now end 30 to 50 ps clear.
+RTL's. The ``eg_ready`` paths, which had been worst, now end at least 28 ps clear.

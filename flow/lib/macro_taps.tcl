@@ -29,31 +29,54 @@ proc tree_nets {port} {
 # Mean clock arrival of the registers whose outputs reach the macro's inputs
 proc driving_arrival {inst} {
   set inputs [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == input"]
-  set clock_pins [get_pins -quiet [all_fanin -to $inputs -startpoints_only -flat]]
   set arrivals {}
-  foreach pin $clock_pins {
-    if {![get_property $pin is_clock]} continue
-    lappend arrivals [pin_arrival $pin]
+  foreach cell [get_fanin -to $inputs -startpoints_only -flat -only_cells] {
+    if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} continue
+    foreach pin [get_pins -quiet -of_objects $cell -filter "is_clock"] {
+      set arrival [pin_arrival $pin]
+      if {$arrival > -1e6 && $arrival < 1e6} {
+        lappend arrivals $arrival
+      }
+    }
   }
   if {![llength $arrivals]} {
-    error "no register drives [$inst getName]"
+    error "no clocked register drives [$inst getName]"
   }
   return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+# Points on the tree for one pin, each with the estimated arrival at the pin through a tap buffer beside it
+# The estimate adds the Elmore delay of an M5 wire from the driver to the pin (1.6e-3 ps per um squared) and 20 ps for the tap buffer.
+proc tap_candidates {port x y} {
+  set candidates {}
+  foreach net [tree_nets $port] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+      set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set driver_arrival 0.0
+    } else {
+      lassign [$driver getAvgXY] found driver_x driver_y
+      set driver_arrival [pin_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
+    }
+    set length [ord::dbu_to_microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
+    lappend candidates [list [expr {$driver_arrival + 1.6e-3 * $length * $length + 20.0}] [$net getName]]
+  }
+  return $candidates
 }
 
 proc tap_macro_clocks {iterms lead} {
   set design_block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::tap_buffer]
-  set report {}
+
+  # Targets and candidates, with a tap buffer beside each pin
+  set taps {}
   set index 0
   foreach entry $iterms {
     lassign $entry iterm port
     set inst [$iterm getInst]
-    set pin_name [$inst getName]/[[$iterm getMTerm] getName]
-    set target [expr {[driving_arrival $inst] - $lead}]
     lassign [$iterm getAvgXY] found x y
-
-    # Tap buffer beside the pin, driving it alone
     set buffer [odb::dbInst_create $design_block $master macro_tap_[incr index]]
     $buffer setLocation [expr {int($x)}] [expr {int($y)}]
     $buffer setPlacementStatus PLACED
@@ -64,48 +87,49 @@ proc tap_macro_clocks {iterms lead} {
     foreach supply {VDD VSS} {
       [$buffer findITerm $supply] connect [$design_block findNet $supply]
     }
+    dict set taps $index [dict create pin [$inst getName]/[[$iterm getMTerm] getName] buffer $buffer \
+      target [expr {[driving_arrival $inst] - $lead}] candidates [tap_candidates $port $x $y] bias 0.0 best {}]
+  }
 
-    # Candidate points on the tree, nearest in estimated arrival first
-    # The estimate adds the Elmore delay of an M5 wire from the driver to the pin (1.6e-3 ps per um squared) and 20 ps for the tap buffer.
-    set ranked {}
-    foreach net [tree_nets $port] {
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL"} {
-        set bterm [lindex [$net getBTerms] 0]
-        set driver_pin [get_ports [$bterm getName]]
-        set box [[lindex [$bterm getBPins] 0] getBBox]
-        set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
-      } else {
-        set driver_pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
-        lassign [$driver getAvgXY] found driver_x driver_y
-      }
-      set length [ord::dbu_to_microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
-      set estimate [expr {[pin_arrival $driver_pin] + 1.6e-3 * $length * $length + 20.0}]
-      lappend ranked [list [expr {abs($estimate - $target)}] [$net getName]]
-    }
-
-    # The three best candidates are tried, and the one that lands nearest the target is kept.
-    set best {}
-    foreach candidate [lrange [lsort -real -index 0 $ranked] 0 2] {
-      set net [$design_block findNet [lindex $candidate 1]]
-      set input [$buffer findITerm A]
+  # Three rounds: each connects every tap to the point nearest its target, corrected by how far the last estimate for that pin was off, and measures all taps at once.
+  for {set round 0} {$round < 3} {incr round} {
+    dict for {index tap} $taps {
+      set bias [dict get $tap bias]
+      set target [dict get $tap target]
+      set ranked [lsort -real -index 0 [lmap candidate [dict get $tap candidates] {
+        list [expr {abs([lindex $candidate 0] + $bias - $target)}] {*}$candidate
+      }]]
+      lassign [lindex $ranked 0] distance estimate net_name
+      set input [[dict get $tap buffer] findITerm A]
       if {[$input getNet] ne "NULL"} {
         $input disconnect
       }
-      $input connect $net
-      estimate_parasitics -placement
-      set arrival [pin_arrival [get_pins $pin_name]]
-      set error [expr {abs($arrival - $target)}]
+      $input connect [$design_block findNet $net_name]
+      dict set taps $index estimate $estimate
+      dict set taps $index net $net_name
+    }
+    estimate_parasitics -placement
+    dict for {index tap} $taps {
+      set arrival [pin_arrival [get_pins [dict get $tap pin]]]
+      set error [expr {abs($arrival - [dict get $tap target])}]
+      dict set taps $index bias [expr {$arrival - [dict get $tap estimate]}]
+      set best [dict get $tap best]
       if {![llength $best] || $error < [lindex $best 0]} {
-        set best [list $error [$net getName] $arrival]
+        dict set taps $index best [list $error [dict get $tap net] $arrival]
       }
     }
-    lassign $best error net_name arrival
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect [$design_block findNet $net_name]
+  }
+
+  # Each tap keeps the best point found.
+  set report {}
+  dict for {index tap} $taps {
+    lassign [dict get $tap best] error net_name arrival
+    set input [[dict get $tap buffer] findITerm A]
+    $input disconnect
+    $input connect [$design_block findNet $net_name]
+    set registers [expr {[dict get $tap target] + $lead}]
     lappend report [format "%-50s registers %6.1f ps, pin %6.1f ps, lead %5.1f ps, from %s" \
-      $pin_name [expr {$target + $lead}] $arrival [expr {$target + $lead - $arrival}] $net_name]
+      [dict get $tap pin] $registers $arrival [expr {$registers - $arrival}] $net_name]
   }
   estimate_parasitics -placement
   set handle [open $::out_dir/macro_taps.txt w]

@@ -23,22 +23,26 @@ been synthesized. The packer partition has been synthesized and placed at full s
 | RTL: group partition top (enping_group) | open |
 | testbench (tb/) | written, not yet run on the design |
 | protocol models (formal/) | message model started, pipeline model open |
-| flow: synthesis, scan, floorplan, grid, placement | runs on the packer |
-| clock tree, routing, GDS, full sign-off | not started |
+| flow: synthesis, scan, floorplan, grid, placement | runs on both partitions |
+| flow: clock tree, global route | runs on both partitions, timing not met |
+| flow: detailed route, ECO, fill, GDS, views | written, not run (detailed routing waits for timing) |
+| full sign-off | not run on a routed layout |
 
 ## Targets against measured results
 
-Figures come from run packer-place-1 (runs/README.rst) on the commit that adds it.
+Figures come from the runs in runs/README.rst.
 
 | target | limit | measured |
 |---|---|---|
-| core period, setup at SS with OCV | 889 ps, WNS >= 0 | packer placed: WNS -178.5 ps (ideal clocks) |
-| packer starting utilization | 48% | 47.9% (core 349 x 38 um) |
-| packer size estimate | 23,000 cells | 36,321 cells at synthesis |
-| group, top | see doc/spec.rst | not measured yet |
+| core period, setup at SS with OCV | 889 ps, WNS >= 0 | packer: +12.1 ps placed, -115.8 ps after global route; group: -540.3 ps placed |
+| stamp loop setup slack at SS | at least 100 ps | group placed: -114.0 ps |
+| packer starting utilization | 48% | 48.0% (core 349.0 x 34.3 um) |
+| group starting utilization | 50% | 56.7% at the 349.0 x 95.0 um core |
+| packer size estimate | 23,000 cells | 25,601 cells at synthesis |
+| group size estimate | 21,000 cells | 46,125 cells at synthesis |
 | egress throughput | at least 800 Gb/s | not measured yet |
 | pins-to-pins latency | at most 15 cycles | not measured yet |
-| insertion delay, skew, IR drop, SLVT share | 595 ps, 100 ps, 3%, 25% | not measured yet |
+| insertion delay, skew, IR drop, SLVT share | 595 ps, 100 ps, 3%, 25% | partition tree about 270 to 290 ps at SS (budget 250); rest not measured yet |
 
 ## Tools
 
@@ -50,6 +54,8 @@ OpenROAD-flow-scripts under `$FLOW_HOME`. The protocol models need the Debian pa
 
     make ci
 
-This runs `signoff run --only lock,design,bench` at each level, the reference model's unit tests, the packer
-flow through global placement and `signoff run --early` on the placed packer. Open items stand in
-`signoff/pending`. `make place-enping_group` and `make model` follow once the group top exists.
+This runs `signoff run --only lock,design,bench` at each level, the reference model's unit tests, the group and
+packer flows through placement with `signoff run --early` on each placed partition, the flow checks' own
+failure cases (`tests/flow`) and the group's floorplan check. Open items stand in `signoff/pending`. The
+stages after placement are `make cts-NAME`, `global_route-NAME`, `route-NAME`, `final-NAME` and `views-NAME`,
+and `make picture-NAME STAGE=3_place VIEW=congestion` draws a layout picture.
