@@ -12,7 +12,7 @@ clocks up to placement and propagated clocks from the clock tree on.
    "group-place-1", "enping_group", "placement", "-825.9", "-731,466", "not timed (ideal clocks)", "not run", "not run", "37,639", "46,125"
    "group-place-2", "enping_group", "placement", "-540.3", "-285,998", "not timed (ideal clocks)", "0 (global route)", "not run", "33,169", "46,125"
    "packer-place-2", "enping_packer", "placement", "+12.1", "0", "not timed (ideal clocks)", "not run", "not run", "11,967", "25,601"
-   "packer-cts-1", "enping_packer", "clock tree", "-62.9", "-1,431", "-35.6", "not run", "not run", "11,967", "30,809 after hold repair"
+   "packer-cts-1", "enping_packer", "clock tree", "-62.9", "-1,431", "-35.6", "not run", "not run", "11,967", "not counted"
    "packer-grt-1", "enping_packer", "global route", "-115.8", "-3,347", "-29.3", "0 (adjustment 0.15)", "not run", "11,967", "not counted"
    "group-cts-1", "enping_group", "clock tree", "-512.2", "-296,592", "+5.0", "not run", "not run", "33,169", "not counted"
    "group-grt-1", "enping_group", "global route", "-541.7", "-353,523", "-40.2", "0", "not run", "33,169", "not counted"
