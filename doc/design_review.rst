@@ -236,10 +236,25 @@ names.
      - first_access_after_core_reset
      - A frame that reaches the group three ``ring_clk`` cycles after the core
        reset ends is served and reads the reset value.
+   * - latency
+     - error_counters
+     - In every group, CRC32 errors (one in a runt), CRC24 words and runts on
+       each link move exactly their own counters.
+   * - latency
+     - timers
+     - In every group, a wait-to-restore of 30 ticks of 10 cycles ends on
+       time, and one of 32,798 ticks runs until command 0 ends it.
+   * - latency
+     - holdoff_every_group
+     - In every group, a packet cut by a lane drop continues whole after the
+       hold-off, one cut by a glitch inside the hold-off closes with ``err``,
+       and a hold-off beyond the free standby buffer counts the standby's
+       discarded packets as lost.
    * - ring
      - frame_to_missing_address
-     - Unused addresses of every node kind return status 2, command 3 returns
-       status 6, and hops 6 and 15 return status 0.
+     - Unused addresses of every node kind, among them SCRATCH with each
+       upper address bit set, return status 2, command 3 returns status 6,
+       and hops 6 and 15 return status 0.
    * - ring
      - ready_random
      - A sink that takes the bus in half the cycles at random.

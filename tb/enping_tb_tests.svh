@@ -429,6 +429,146 @@
     if (max_latency == 0)
       fail("no word was measured for latency");
     check_delivered_counter(1);
+    group_checks();
+  endtask
+
+  // Error counters, timers and hold-off, once in every group
+
+  task automatic error_counters(int group);
+    packet_t packet;
+    clear_counters(group);
+    delivered_packets[group] = 0;
+    traffic(group, SIZE_SHORT, 2, 40, 0);
+
+    packet = make_packet(group, 1, 256, 4);
+    packet.fault[WRK] = FAULT_BIT;
+    packet.fault_word[WRK] = 2;
+    packet.intact_err = ERR_FREE;
+    packet = make_packet(group, 2, 32, 4);
+    packet.fault[WRK] = FAULT_BIT;
+    packet.intact_err = ERR_ALWAYS;
+    packet = make_packet(group, 3, 256, 4);
+    packet.fault[STB] = FAULT_BIT;
+    packet.fault_word[STB] = 3;
+    packet = make_packet(group, 4, 32, 4);
+    packet.fault[STB] = FAULT_BIT;
+    packet.intact_err = ERR_ALWAYS;
+    packet = make_packet(group, 5, 256, 4);
+    packet.fault[WRK] = FAULT_FLAG24;
+    packet.fault_word[WRK] = 1;
+    packet.intact_err = ERR_ALWAYS;
+    packet = make_packet(group, 6, 256, 4);
+    packet.fault[STB] = FAULT_FLAG24;
+    packet.fault_word[STB] = 1;
+    for (int k = 0; k < 4; k++)
+      packet = make_packet(group, 7 + k, 128, 2);
+    wait_cycles(400);
+
+    expect_reg(group + 1, CNT_WRK_CRC32, 32'd2, 32'hFFFF_FFFF, "(working CRC32 packets, one a runt)");
+    expect_reg(group + 1, CNT_STB_CRC32, 32'd2, 32'hFFFF_FFFF, "(standby CRC32 packets, one a runt)");
+    expect_reg(group + 1, CNT_WRK_CRC24, 32'd1, 32'hFFFF_FFFF, "(working CRC24 words)");
+    expect_reg(group + 1, CNT_STB_CRC24, 32'd1, 32'hFFFF_FFFF, "(standby CRC24 words)");
+    expect_reg(group + 1, CNT_WRK_TRUNCATED, 32'd2, 32'hFFFF_FFFF, "(working runts)");
+    expect_reg(group + 1, CNT_STB_TRUNCATED, 32'd2, 32'hFFFF_FFFF, "(standby runts)");
+  endtask
+
+  // Ticks of ten cycles, a wait-to-restore that ends, and one with bit 15 set that only command 0 ends
+  task automatic timers(int group);
+    write_reg(group + 1, REG_TICK, 32'd9);
+    write_reg(group + 1, REG_WTR, 32'd30);
+    generate_on[group] = 1;
+    wait_cycles(200);
+    lane_up[2*group] = 8'hFB;
+    wait_cycles(30);
+    lane_up[2*group] = 8'hFF;
+    expect_reg(group + 1, REG_STATUS, 32'h221, 32'h2E1, "(standby in a wait-to-restore of 300 cycles)");
+    wait_cycles(600);
+    expect_selection(group, 0, REQ_NR, "after a wait-to-restore of 30 ticks of 10 cycles");
+
+    write_reg(group + 1, REG_WTR, 32'h801E);
+    lane_up[2*group] = 8'hFB;
+    wait_cycles(30);
+    lane_up[2*group] = 8'hFF;
+    wait_cycles(600);
+    expect_reg(group + 1, REG_STATUS, 32'h221, 32'h2E1, "(standby in a wait-to-restore of 32,798 ticks)");
+    command(group, CMD_CLEAR);
+    wait_cycles(100);
+    expect_selection(group, 0, REQ_NR, "command 0 during wait-to-restore");
+  endtask
+
+  // A lane drop inside a packet with a switch after the hold-off, one that clears inside it, and one that
+  // outlasts the free standby buffer
+  task automatic holdoff_cases(int group);
+    packet_t held;
+    packet_t glitched;
+    bit [31:0] dropped;
+    write_reg(group + 1, REG_TICK, 32'd0);
+    write_reg(group + 1, REG_HOLDOFF, 32'd60);
+    write_reg(group + 1, REG_WTR, 32'd400);
+
+    generate_on[group] = 0;
+    held = make_packet(group, 11, 1024, 4);
+    arm_lane_failure(group, WRK, held, 10, 8'hEF);
+    generate_on[group] = 1;
+    wait_fired(2*group);
+    wait_cycles(300);
+    lane_up[2*group] = 8'hFF;
+    if (held.delivered != 2 || held.mismatch)
+      fail($sformatf("group %0d: packet %0d cut by a lane drop was not continued whole after the hold-off", group, held.serial));
+    wait_cycles(900);
+    expect_selection(group, 0, REQ_NR, "after wait-to-restore");
+
+    generate_on[group] = 0;
+    glitched = make_packet(group, 12, 1024, 4);
+    glitched.intact_err = ERR_ALWAYS;
+    arm_lane_failure(group, WRK, glitched, 10, 8'hEF);
+    generate_on[group] = 1;
+    wait_fired(2*group);
+    wait_cycles(10);
+    lane_up[2*group] = 8'hFF;
+    wait_cycles(300);
+    if (glitched.delivered != 1)
+      fail($sformatf("group %0d: packet %0d cut by a lane glitch inside the hold-off not closed with err", group, glitched.serial));
+    expect_selection(group, 0, REQ_NR, "after a glitch inside the hold-off");
+
+    // The standby fills during 1,500 cycles of hold-off and its discarded heads count as lost
+    write_reg(group + 1, REG_HOLDOFF, 32'd1500);
+    write_reg(group + 1, REG_WTR, 32'd2500);
+    mark_pending_may_lose(group);
+    loss_window[group] = 1;
+    lane_up[2*group] = 8'hEF;
+    wait_cycles(1800);
+    loss_window[group] = 0;
+    gap_max[group] = 10;
+    lane_up[2*group] = 8'hFF;
+    read_reg(group + 1, CNT_LOST, dropped);
+    if (dropped == 0)
+      fail($sformatf("group %0d: no standby packet counted lost in a hold-off beyond the free buffer", group));
+    expect_reg(group + 1, REG_EVENTS, 32'h2, 32'h2, "(packets lost)");
+    wait_cycles(2800);
+    expect_selection(group, 0, REQ_NR, "after wait-to-restore");
+    write_reg(group + 1, REG_EVENTS, 32'h1F);
+    write_reg(group + 1, REG_HOLDOFF, 32'd0);
+    generate_on[group] = 0;
+  endtask
+
+  task automatic group_checks();
+    start_case("error_counters");
+    fork
+      error_counters(0);
+      error_counters(1);
+      error_counters(2);
+      error_counters(3);
+    join
+    start_case("timers");
+    start_case("holdoff_every_group");
+    for (int group = 0; group < GROUPS; group++) begin
+      timers(group);
+      holdoff_cases(group);
+    end
+    drain();
+    for (int group = 0; group < GROUPS; group++)
+      check_delivered_counter(group);
   endtask
 
   // Stamp wrap, forced switch with the standby lagging and then leading
@@ -1228,6 +1368,14 @@
     expect_frame_status(0, PACKER, 8'h03, ST_NO_ADDRESS, "read of an unused packer address");
     expect_frame_status(0, PACKER, 8'h16, ST_NO_ADDRESS, "read of an unused packer address");
     expect_frame_status(0, HEAD, 8'h04, ST_NO_ADDRESS, "read of an unused head address");
+    for (int bit_index = 2; bit_index < 8; bit_index++) begin
+      expect_frame_status(0, HEAD, REG_SCRATCH | 8'(1 << bit_index), ST_NO_ADDRESS, "read of an unused head address");
+      if (bit_index != 4)
+        expect_frame_status(0, PACKER, REG_SCRATCH | 8'(1 << bit_index), ST_NO_ADDRESS, "read of an unused packer address");
+      if (bit_index >= 5)
+        expect_frame_status(0, 1 + bit_index % 4, REG_SCRATCH | 8'(1 << bit_index), ST_NO_ADDRESS,
+                            "read of an unused group address");
+    end
     expect_frame_status(3, 3, REG_ID, ST_BAD_COMMAND, "reserved command");
     expect_frame_status(0, 6, REG_ID, 0, "read beyond the last node");
     expect_frame_status(1, 15, REG_SCRATCH, 0, "write to hop 15", 32'h0BAD_F00D);
@@ -1470,7 +1618,9 @@
     check_first_after_reset();
     wait_cycles(900);
     drain();
-    check_delivered_counter(1);
+    for (int group = 0; group < GROUPS; group++)
+      check_delivered_counter(group);
+    check_packer_counters();
   endtask
 
   // Random switching, lane failures and short stalls
@@ -1793,7 +1943,7 @@
 
     case (test_name)
       "workload": begin watchdog_cycles = 40000; test_workload(); end
-      "latency": begin watchdog_cycles = 40000; test_latency(); end
+      "latency": begin watchdog_cycles = 120000; test_latency(); end
       "wrap": begin watchdog_cycles = 40000; test_wrap(); end
       "long_packets": begin watchdog_cycles = 40000; test_long_packets(); end
       "errors": begin watchdog_cycles = 40000; test_errors(); end
