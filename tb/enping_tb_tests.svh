@@ -529,6 +529,19 @@
     wait_cycles(300);
     if (glitched.delivered != 1)
       fail($sformatf("group %0d: packet %0d cut by a lane glitch inside the hold-off not closed with err", group, glitched.serial));
+
+    generate_on[group] = 0;
+    glitched = make_packet(group, 13, 1024, 4);
+    glitched.intact_err = ERR_ALWAYS;
+    arm_lane_failure(group, WRK, glitched, 1, 8'hEF);
+    generate_on[group] = 1;
+    wait_fired(2*group);
+    wait_cycles(10);
+    lane_up[2*group] = 8'hFF;
+    wait_cycles(300);
+    if (glitched.delivered != 1)
+      fail($sformatf("group %0d: packet %0d cut after its SOP word by a glitch inside the hold-off not closed with err",
+                     group, glitched.serial));
     expect_selection(group, 0, REQ_NR, "after a glitch inside the hold-off");
 
     // The standby fills during 1,500 cycles of hold-off and its discarded heads count as lost
@@ -1313,6 +1326,7 @@
     bit answered;
 
     longint segments_before;
+    int scratch_hops [3];
 
     // Reset values first, because traffic moves the counters
     power_up(READY_AFTER_VALID);
@@ -1321,6 +1335,8 @@
       check_reset_values(group);
     expect_reg(PACKER, CNT_SEGMENTS, 32'h0, 32'hFFFF_FFFF, "(counter after reset)");
     expect_reg(PACKER, CNT_STALLS, 32'h0, 32'hFFFF_FFFF, "(counter after reset)");
+    for (int group = 0; group < GROUPS; group++)
+      expect_reg(PACKER, CNT_GROUP_WORDS + 8'(group), 32'h0, 32'hFFFF_FFFF, "(counter after reset)");
 
     // The sink raises eg_ready only after it sees valid, which halves the bus, and a run of jumbo packets
     // would then fill a buffer, so packets stay at 2,048 bytes or less
@@ -1368,6 +1384,18 @@
     expect_frame_status(0, PACKER, 8'h03, ST_NO_ADDRESS, "read of an unused packer address");
     expect_frame_status(0, PACKER, 8'h16, ST_NO_ADDRESS, "read of an unused packer address");
     expect_frame_status(0, HEAD, 8'h04, ST_NO_ADDRESS, "read of an unused head address");
+    // A write next to SCRATCH answers status 2 and must not reach SCRATCH either
+    scratch_hops = '{HEAD, 1, PACKER};
+    foreach (scratch_hops[k]) begin
+      int hop;
+      hop = scratch_hops[k];
+      write_reg(hop, REG_SCRATCH, 32'h3C3C_00FF);
+      for (int bit_index = 5; bit_index < 8; bit_index++)
+        expect_frame_status(1, hop, REG_SCRATCH | 8'(1 << bit_index), ST_NO_ADDRESS, "write of an unused address",
+                            32'hFFFF_0000);
+      expect_reg(hop, REG_SCRATCH, 32'h3C3C_00FF, 32'hFFFF_FFFF, "(after writes to unused addresses)");
+      write_reg(hop, REG_SCRATCH, 32'h0);
+    end
     for (int bit_index = 2; bit_index < 8; bit_index++) begin
       expect_frame_status(0, HEAD, REG_SCRATCH | 8'(1 << bit_index), ST_NO_ADDRESS, "read of an unused head address");
       if (bit_index != 4)
