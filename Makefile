@@ -115,8 +115,36 @@ early-enping_group: build/enping_group/3_place.odb
 	$(SIGNOFF) signoff/enping_group.toml --early $< --out build/signoff/enping_group.early
 early-enping_packer: build/enping_packer/3_place.odb
 	$(SIGNOFF) signoff/enping_packer.toml --early $< --out build/signoff/enping_packer.early
-early-enping_top: build/enping_top/1_synth.v
+early-enping_top: build/enping_top/1_synth.v build/enping_top/stamps/block_params
 	$(SIGNOFF) signoff/enping_top.toml --early $< --out build/signoff/enping_top.early
+
+# Top level
+# Synthesis writes the partitions' default parameters on their instances, where OpenROAD and OpenSTA cannot read them, so the netlist is cleaned in place before any stage reads it.
+build/enping_top/stamps/block_params: build/enping_top/1_synth.v flow/enping_top/block_params.py
+	python3 flow/enping_top/block_params.py $< enping_group.BUFFER_WORDS=512
+	@touch $@
+
+# Provisional partition abstracts
+# Until a partition writes its own abstract, the top plans with one drawn from the planned outline and pin sides. The script keeps a partition's own abstract, and an explicit rule for it takes precedence over these pattern rules.
+TOP_ABSTRACTS := $(foreach block,$(PARTITIONS),build/$(block)/abstract/$(block).lef)
+
+build/enping_top/partition_ports.v: designs/enping_top.json $(RTL_enping_top) flow/enping_top/partition_ports.tcl flow/enping_top/setup.tcl build/platform/lib.stamp
+	@mkdir -p $(dir $@)
+	$(YOSYS) -c flow/enping_top/partition_ports.tcl
+
+define write_abstract
+	@mkdir -p build/enping_top/logs
+	@PARTITION=$* $(OPENROAD) flow/enping_top/abstract.tcl > build/enping_top/logs/abstract_$*.log 2>&1 || \
+	  { tail -5 build/enping_top/logs/abstract_$*.log; exit 1; }
+	@tail -1 build/enping_top/logs/abstract_$*.log
+endef
+
+build/enping_group/abstract/%.lef: build/enping_top/partition_ports.v flow/enping_top/abstract.tcl flow/enping_top/setup.tcl FORCE
+	$(write_abstract)
+build/enping_packer/abstract/%.lef: build/enping_top/partition_ports.v flow/enping_top/abstract.tcl flow/enping_top/setup.tcl FORCE
+	$(write_abstract)
+
+build/enping_top/stamps/scan: build/enping_top/stamps/block_params $(TOP_ABSTRACTS)
 
 # Floorplan and scan targets
 .PHONY: check-floorplan check-floorplan-fails
@@ -132,6 +160,117 @@ check-floorplan-fails: build/enping_group/3_place.odb
 	  grep FAIL build/enping_group/logs/check_floorplan_bad.log; echo "check_floorplan.py rejects the bad case as it should"; \
 	fi
 
+# Project targets
+# Each check runs on the newest input of each level. An input that is not built yet fails its check, so the rule fails until every level has its clock tree.
+.PHONY: targets targets-fails
+KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
+newest = $(firstword $(wildcard $(addprefix build/$(1)/,$(2))) build/$(1)/$(lastword $(2)))
+
+# $(1) label, $(2) log name, $(3) command, with only the verdict lines shown, or the log's tail when there are none
+define target_check
+	echo "== $(1)"; \
+	$(3) > build/targets/$(2).log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL)' build/targets/$(2).log || tail -5 build/targets/$(2).log; \
+	[ $$status -eq 0 ] || failed=1;
+endef
+
+build/%/clock_arrivals.tsv: build/%/4_cts.odb tools/clock_arrivals.tcl $(FLOW_COMMON) flow/%/setup.tcl constraints/%.func.sdc
+	BLOCK=$* $(OPENROAD) tools/clock_arrivals.tcl > build/$*/logs/clock_arrivals.log 2>&1
+
+targets:
+	@mkdir -p build/targets
+	@failed=0; \
+	for level in $(BLOCKS); do \
+	  if [ -f build/$$level/4_cts.odb ]; then $(MAKE) --no-print-directory build/$$level/clock_arrivals.tsv || failed=1; \
+	  else rm -f build/$$level/clock_arrivals.tsv; fi; \
+	done; \
+	$(call target_check,clock insertion and skew across the hierarchy,clock_tree,python3 tools/check_clock_tree.py build/enping_top/clock_arrivals.tsv \
+	  --level enping_group=build/enping_group/clock_arrivals.tsv --level enping_packer=build/enping_packer/clock_arrivals.tsv) \
+	$(call target_check,SLVT share,vt_share,python3 tools/check_vt_share.py $(foreach block,$(BLOCKS),$(call newest,$(block),3_place.v 1_synth.v))) \
+	$(foreach block,$(PARTITIONS),$(call target_check,$(block) starting utilization,utilization_$(block),$(PYTHON_ODB) tools/check_utilization.py \
+	  --block $(block) --odb build/$(block)/3_1_gplace.odb)) \
+	$(call target_check,top outline and channels,top_outline,$(PYTHON_ODB) tools/check_top_outline.py \
+	  --odb $(call newest,enping_top,3_place.odb 3_1_gplace.odb 2_floorplan.odb 2_3_tapcell.odb 2_2_floorplan.odb)) \
+	exit $$failed
+
+# $(1) log name, $(2) the failure expected, $(3) command that must fail on its bad case
+# A failure for another reason, such as a missing file, does not count.
+define expect_failure
+	@if $(3) > build/targets/$(1).log 2>&1; then \
+	  cat build/targets/$(1).log; echo "$(1): a bad case passed"; exit 1; \
+	elif ! grep -q -E '^FAIL $(2)' build/targets/$(1).log; then \
+	  cat build/targets/$(1).log; echo "$(1): failed without the expected 'FAIL $(2)'"; exit 1; \
+	else \
+	  grep -E '^FAIL' build/targets/$(1).log | head -3; \
+	fi
+endef
+
+targets-fails:
+	@mkdir -p build/targets
+	python3 tools/check_clock_tree.py tests/cases/clock_tree_good/top.tsv \
+	  --level enping_group=tests/cases/clock_tree_good/group.tsv --level enping_packer=tests/cases/clock_tree_good/packer.tsv
+	$(call expect_failure,clock_tree_bad,SS insertion 634,python3 tools/check_clock_tree.py tests/cases/clock_tree_bad/top.tsv \
+	  --level enping_group=tests/cases/clock_tree_bad/group.tsv --level enping_packer=tests/cases/clock_tree_bad/packer.tsv)
+	$(call expect_failure,vt_share_bad,enping_group: SLVT 2 of 5,python3 tools/check_vt_share.py tests/cases/vt_share_bad/top.v tests/cases/vt_share_bad/group.v)
+	$(call expect_failure,vt_share_unparsed,.*statement not understood,python3 tools/check_vt_share.py tests/cases/vt_share_bad/unparsed.v)
+	$(call expect_failure,utilization_bad,enping_packer: utilization 75.0%,$(PYTHON_ODB) tools/check_utilization.py --block enping_packer \
+	  --def tests/cases/utilization_bad/packer.def --lef $(KIT_LEF)/asap7_tech_1x_201209.lef --lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef)
+	$(call expect_failure,top_outline_bad,channel between u_group1 and u_packer 15.000,$(PYTHON_ODB) tools/check_top_outline.py --def tests/cases/top_outline_bad/top.def \
+	  --lef $(KIT_LEF)/asap7_tech_1x_201209.lef --lef tests/cases/top_outline_bad/partitions.lef)
+	@echo "targets-fails: every target check rejects its bad case"
+
+# Four-state check
+# Icarus simulates the RTL as Yosys elaborates it, since it cannot read the package's array parameters. The bad case takes the reset out of the egress clock-gate enables.
+XCHECK_SOURCES := designs/enping_top.json $(RTL_enping_top) $(wildcard rtl/macros/*.sv) tools/rtl_verilog.tcl build/platform/lib.stamp
+XCHECK_BENCH := tb/enping_xcheck_tb.v tb/asap7_icg_model.v
+.PHONY: xcheck xcheck-fails
+
+build/xsim/enping_top_rtl.v: $(XCHECK_SOURCES)
+	@mkdir -p $(dir $@)
+	OUTPUT=$@ $(YOSYS) -l build/xsim/rtl_verilog.log -c tools/rtl_verilog.tcl
+
+build/xsim/bad/enping_top_rtl.v: $(XCHECK_SOURCES) tests/cases/xcheck_bad/egress_gate_without_reset.patch
+	@rm -rf build/xsim/bad && mkdir -p build/xsim/bad
+	cp -r rtl build/xsim/bad/rtl
+	patch -s -d build/xsim/bad -p1 < tests/cases/xcheck_bad/egress_gate_without_reset.patch
+	RTL_ROOT=build/xsim/bad OUTPUT=$@ $(YOSYS) -l build/xsim/bad/rtl_verilog.log -c tools/rtl_verilog.tcl
+
+define xcheck_run
+	iverilog -g2012 -DICG_UNKNOWN_ENABLE=enping_xcheck_tb.unknown_enable -o $(@D)/xcheck.vvp -s enping_xcheck_tb \
+	  $(XCHECK_BENCH) $< 2> $(@D)/iverilog.log || { cat $(@D)/iverilog.log; exit 1; }
+	vvp -n $(@D)/xcheck.vvp > $@
+endef
+
+build/xsim/xcheck.log: build/xsim/enping_top_rtl.v $(XCHECK_BENCH)
+	$(xcheck_run)
+build/xsim/bad/xcheck.log: build/xsim/bad/enping_top_rtl.v $(XCHECK_BENCH)
+	$(xcheck_run)
+
+xcheck: build/xsim/xcheck.log
+	@grep -E '^xcheck|^(PASS|FAIL)' $<; grep -q '^PASS xcheck' $<
+
+xcheck-fails: build/xsim/bad/xcheck.log
+	@grep -E '^xcheck|^(PASS|FAIL)' $< | tail -3
+	@if grep -q '^FAIL xcheck' $<; then echo "xcheck rejects the bad case as it should"; else echo "xcheck passed the bad case"; exit 1; fi
+
+# Scan shift
+# A pattern is shifted through every chain of a partition's netlist once its chains are stitched at global placement.
+.PHONY: scan-shift scan-shift-fails
+.SECONDARY: $(foreach block,$(PARTITIONS),build/$(block)/3_1_gplace.v)
+
+build/%/3_1_gplace.v: build/%/3_1_gplace.odb
+	echo "read_db $<; write_verilog $@" | $(OPENROAD) > build/$*/logs/write_gplace_netlist.log 2>&1
+
+scan-shift-%: build/%/3_1_gplace.v
+	python3 tools/scan_shift.py --netlist $< --chains build/$*/scan_chains.txt --work build/scan_shift/$*
+
+scan-shift: $(foreach block,$(PARTITIONS),scan-shift-$(block))
+
+scan-shift-fails: build/platform/lib.stamp
+	@mkdir -p build/targets
+	$(call expect_failure,scan_shift_bad,chain 1 ,python3 tools/scan_shift.py --netlist tests/cases/scan_shift_bad/netlist.v \
+	  --chains tests/cases/scan_shift_bad/chains.txt --work build/scan_shift/bad)
+
 # Groups of runs
 bench: $(foreach block,$(BLOCKS),bench-$(block))
 
@@ -142,7 +281,7 @@ model:
 
 ci:
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory bench model-test place-enping_packer early-enping_packer || exit 1; \
+	$(MAKE) --no-print-directory bench model-test place-enping_packer early-enping_packer early-enping_top targets-fails xcheck xcheck-fails scan-shift-enping_packer scan-shift-fails || exit 1; \
 	echo "ci: $$(( $$(date +%s) - start )) s"
 
 # The group's flow, early sign-off and floorplan check join ci once rtl/enping_group.sv exists.

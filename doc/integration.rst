@@ -1,13 +1,14 @@
 ENPING-HPS integration notes
 ============================
 
-ENPING-HPS is placed as one hard macro of about 370 x 482 um, between the
-fabric-side Interlaken cores and the traffic manager. The working links enter
-on its west edge and the standby links on its east edge, each at the height
-of its group. The egress leaves on the north edge. Lane status, the register
-ring, resets and test sit on the south edge, and ``clk`` enters at the
-southwest corner, beside the core PLL and the SerDes. The ports, formats and
-registers are given in the interface specification.
+ENPING-HPS is placed as one hard macro of about 397 x 517 um (1.3:1, planned
+from the first synthesis), between the fabric-side Interlaken cores and the
+traffic manager. The working links enter on its west edge and the standby
+links on its east edge, each at the height of its group. The egress leaves on
+the north edge. Lane status, the register ring, resets and test sit on the
+south edge, and ``clk`` enters at the southwest corner, beside the core PLL
+and the SerDes. The ports, formats and registers are given in the interface
+specification.
 
 
 Clocks
@@ -48,7 +49,9 @@ Resets
 the block synchronizes them itself. Each should be held low for at least four
 cycles of its own clock, with that clock running. A reset acts two cycles of
 its clock after the pin falls and ends two cycles after it rises. Either can
-be applied alone while the other domain keeps working.
+be applied alone while the other domain keeps working. After a core reset
+shorter than 48 ``clk`` cycles the ring still answers status 3 for up to
+48 ``clk`` cycles plus three ``ring_clk`` cycles from the reset's start.
 
 During a core reset the Interlaken cores may keep sending, and every word is
 dropped. A packet whose SOP reaches the pins in the first cycle after
@@ -57,7 +60,9 @@ packet that a core reset cuts without EOP. The next segment of that group is
 a SOP.
 
 During a ring reset, and for three ``ring_clk`` cycles after ``ring_rst_n``
-rises, the ring master must hold ``ring_in`` at idle (0x00).
+rises, the ring master must hold ``ring_in`` at idle (0x00), so that the first
+header is sampled on the fourth edge after the rise. A header on the third
+edge is served only when the rise met the setup time of the first edge.
 
 
 Ring master
@@ -99,7 +104,10 @@ the cycle for its wire and setup. ``eg_ready`` must reach the block's pin
 within 445 ps of the clock. The traffic manager may raise ``eg_ready`` after
 it sees valid, since valid never waits for ready. It keeps one packet stream
 per group and channel, drops a packet whose EOP segment has ``eg_err`` set,
-and strips the 2-byte stamp and the 4-byte trailer. For 800G of traffic it
+and strips the 2-byte stamp and the 4-byte trailer. The packets it keeps are
+in order and never repeated, but a dropped packet can be followed by a clean
+copy of itself or by an earlier packet of its channel, so order is checked
+on the kept packets only. For 800G of traffic it
 must take about 70% of the bus's 1,152 Gb/s, and a long stall of ``eg_ready``
 fills the groups' buffers in about 455 ns, after which packets are lost and
 counted.

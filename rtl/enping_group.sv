@@ -98,6 +98,7 @@ module enping_group
   logic         wrk_trl_lane_down;
   logic         wrk_trl_too_long;
   logic [9:0]   wrk_wr_ptr;
+  logic [9:0]   wrk_arrived_ptr;
   logic [8:0]   wrk_desc_ptr;
   logic         wrk_ev_crc24_err;
   logic         wrk_ev_crc32_err;
@@ -137,6 +138,7 @@ module enping_group
     .trl_lane_down  (wrk_trl_lane_down),
     .trl_too_long   (wrk_trl_too_long),
     .wr_ptr         (wrk_wr_ptr),
+    .arrived_ptr    (wrk_arrived_ptr),
     .desc_ptr       (wrk_desc_ptr),
     .ev_crc24_err   (wrk_ev_crc24_err),
     .ev_crc32_err   (wrk_ev_crc32_err),
@@ -163,6 +165,7 @@ module enping_group
   logic         stb_trl_lane_down;
   logic         stb_trl_too_long;
   logic [9:0]   stb_wr_ptr;
+  logic [9:0]   stb_arrived_ptr;
   logic [8:0]   stb_desc_ptr;
   logic         stb_ev_crc24_err;
   logic         stb_ev_crc32_err;
@@ -202,6 +205,7 @@ module enping_group
     .trl_lane_down  (stb_trl_lane_down),
     .trl_too_long   (stb_trl_too_long),
     .wr_ptr         (stb_wr_ptr),
+    .arrived_ptr    (stb_arrived_ptr),
     .desc_ptr       (stb_desc_ptr),
     .ev_crc24_err   (stb_ev_crc24_err),
     .ev_crc32_err   (stb_ev_crc32_err),
@@ -339,6 +343,7 @@ module enping_group
   logic [20:0] standby_trl_word;
   logic [63:0] standby_queue_rd_data;
   logic [9:0]  standby_wr_ptr;
+  logic [9:0]  standby_arrived_ptr;
   logic [9:0]  standby_wr_done;
 
   assign active_desc_ptr      = active ? stb_desc_ptr : wrk_desc_ptr;
@@ -361,6 +366,7 @@ module enping_group
   assign standby_trl_word      = active ? wrk_trl_word : stb_trl_word;
   assign standby_queue_rd_data = active ? wrk_queue_rd_data : stb_queue_rd_data;
   assign standby_wr_ptr        = active ? wrk_wr_ptr : stb_wr_ptr;
+  assign standby_arrived_ptr   = active ? wrk_arrived_ptr : stb_arrived_ptr;
   assign standby_wr_done       = active ? wrk_wr_done : stb_wr_done;
 
   // Selector and tracker outputs back to the copies
@@ -478,6 +484,10 @@ module enping_group
   );
 
   // Selector
+  logic        active_failed;
+  logic        standby_failed;
+  logic        standby_in_step;
+  logic        switch_wait;
   logic        switch_now;
   logic        catchup;
   logic        cur_valid;
@@ -487,6 +497,9 @@ module enping_group
   logic        cur_done;
   logic [5:0]  done_chan;
   logic [15:0] done_stamp;
+  logic        next_valid;
+  logic [5:0]  next_chan;
+  logic [15:0] next_stamp;
   logic        ev_delivered;
   logic        ev_duplicate;
   logic        ev_resync;
@@ -494,6 +507,13 @@ module enping_group
   logic [15:0] gap_difference;
   logic        gap_borrow;
   logic        gap_equal;
+
+  logic        passed_valid;
+  logic [5:0]  passed_chan;
+  logic [15:0] passed_stamp;
+
+  assign active_failed  = active ? sf_stb : sf_wrk;
+  assign standby_failed = active ? sf_wrk : sf_stb;
 
   enping_selector #(
     .BUFFER_WORDS (BUFFER_WORDS)
@@ -519,9 +539,12 @@ module enping_group
     .stb_rd_data        (stb_rd_data),
     .free_ptr           (select_free_ptr),
     .done_index         (select_done_index),
-    .standby_wr_ptr     (standby_wr_ptr),
+    .standby_arrived    (standby_arrived_ptr),
     .tracker_done_index (track_done_index),
     .tracker_free_ptr   (track_free_ptr),
+    .passed_valid       (passed_valid),
+    .passed_chan        (passed_chan),
+    .passed_stamp       (passed_stamp),
     .table_chan         (select_table_chan),
     .table_valid        (select_table_valid),
     .table_stamp        (select_table_stamp),
@@ -535,8 +558,11 @@ module enping_group
     .guard_suspect      (guard_suspect),
     .select_copy        (select_copy),
     .switch_pending     (switch_pending),
+    .active_failed      (active_failed),
+    .standby_in_step    (standby_in_step),
     .active             (active),
     .switch_now         (switch_now),
+    .switch_wait        (switch_wait),
     .catchup            (catchup),
     .cur_valid          (cur_valid),
     .cur_chan           (cur_chan),
@@ -545,6 +571,9 @@ module enping_group
     .cur_done           (cur_done),
     .done_chan          (done_chan),
     .done_stamp         (done_stamp),
+    .next_valid         (next_valid),
+    .next_chan          (next_chan),
+    .next_stamp         (next_stamp),
     .credit_return      (credit_q),
     .out_valid          (out_valid),
     .out_sop            (out_sop),
@@ -589,6 +618,8 @@ module enping_group
     .active              (active),
     .switch_now          (switch_now),
     .switch_pending      (switch_pending),
+    .switch_wait         (switch_wait),
+    .standby_failed      (standby_failed),
     .selector_done_index (select_done_index),
     .selector_free_ptr   (select_free_ptr),
     .table_chan          (track_table_chan),
@@ -607,6 +638,13 @@ module enping_group
     .cur_done            (cur_done),
     .done_chan           (done_chan),
     .done_stamp          (done_stamp),
+    .next_valid          (next_valid),
+    .next_chan           (next_chan),
+    .next_stamp          (next_stamp),
+    .in_step             (standby_in_step),
+    .passed_valid        (passed_valid),
+    .passed_chan         (passed_chan),
+    .passed_stamp        (passed_stamp),
     .ev_discard          (ev_discard),
     .ev_out_of_window    (ev_out_of_window),
     .ev_lost             (ev_tracker_lost)

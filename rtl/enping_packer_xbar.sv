@@ -2,7 +2,10 @@
 // every present head, counts its segments (one for an EOP word of at most 16 bytes, else two) and
 // turns the prefix counts into a one-hot select for each output segment. The second stage is a
 // plain AND-OR of the candidate segments into the egress register. Both stages and the FIFO pops
-// move together on advance, which is eg_ready, or an empty egress register.
+// move together when eg_ready is high or the egress register is empty. Each segment slice, and the
+// select register, keeps its own copy of that empty state beside its clock gate, so eg_ready
+// reaches every gate and pop through a single gate and never waits for a flop at the far end of
+// the packer.
 module enping_packer_xbar (
   input  logic          clk,
   input  logic          rst_n,
@@ -14,7 +17,7 @@ module enping_packer_xbar (
   input  logic [19:0]   head_bytes,
   input  logic [23:0]   head_chan,
   input  logic [1023:0] head_data,
-  output logic          advance,
+  output logic [3:0]    group_empty,
   output logic [1023:0] eg_data,
   output logic [7:0]    eg_valid,
   output logic [7:0]    eg_sop,
@@ -25,9 +28,6 @@ module enping_packer_xbar (
   output logic [15:0]   eg_group,
   input  logic          eg_ready
 );
-
-  // Valid segments are packed from segment 0, so segment 0 tells whether any is held.
-  assign advance = eg_ready || !eg_valid[0];
 
   // Segment counts and prefix sums
   logic [3:0]  short_word;
@@ -73,21 +73,35 @@ module enping_packer_xbar (
   logic [7:0]    stage_eop;
   logic [7:0]    stage_err;
   logic [31:0]   stage_bytes;
+  logic [7:0]    slice_empty;
   logic          select_clk;
+  logic          select_staged;
+  logic          select_empty;
 
+  // The select register is shared by all slices, because every select depends on every head. It
+  // keeps its own copy of the empty state, as the slices do.
   enping_clock_gate u_select_gate (
     .clk       (clk),
-    .enable    (advance || !rst_n),
+    .enable    (eg_ready || select_empty || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (select_clk)
   );
 
   always_ff @(posedge select_clk) begin
     if (!rst_n) begin
-      select <= '0;
+      select        <= '0;
+      select_staged <= 1'b0;
+      select_empty  <= 1'b1;
     end else begin
-      select <= select_next;
+      select        <= select_next;
+      select_staged <= |head_valid;
+      select_empty  <= !select_staged;
     end
+  end
+
+  // Group g's FIFO and stage sit under segments 2g and 2g + 1 and use slice 2g's copy.
+  for (genvar g = 0; g < 4; g++) begin : gen_group_empty
+    assign group_empty[g] = slice_empty[2*g];
   end
 
   for (genvar g = 0; g < 4; g++) begin : gen_stage
@@ -101,7 +115,7 @@ module enping_packer_xbar (
 
     enping_clock_gate u_stage_gate (
       .clk       (clk),
-      .enable    (advance && head_valid[g]),
+      .enable    (head_valid[g] && (eg_ready || group_empty[g])),
       .scan_en   (scan_en),
       .gated_clk (stage_clk)
     );
@@ -126,7 +140,7 @@ module enping_packer_xbar (
     assign stage_bytes[8*g +: 8]    = bytes;
   end
 
-  // Segment selection and egress register, one clock gate per segment
+  // Segment selection and egress register, one clock gate per segment slice
   for (genvar s = 0; s < 8; s++) begin : gen_egress
     logic [127:0] segment_data;
     logic         segment_valid;
@@ -162,7 +176,12 @@ module enping_packer_xbar (
       end
     end
 
-    logic         egress_clk;
+    // Egress register
+    // staged and empty follow segment 0, which is valid exactly when some group is staged, so every
+    // slice's empty equals !eg_valid[0].
+    logic         slice_clk;
+    logic         staged;
+    logic         empty;
     logic         valid;
     logic [127:0] data;
     logic         sop;
@@ -172,22 +191,26 @@ module enping_packer_xbar (
     logic [5:0]   chan;
     logic [1:0]   group;
 
-    enping_clock_gate u_egress_gate (
+    enping_clock_gate u_slice_gate (
       .clk       (clk),
-      .enable    (advance || !rst_n),
+      .enable    (eg_ready || empty || !rst_n),
       .scan_en   (scan_en),
-      .gated_clk (egress_clk)
+      .gated_clk (slice_clk)
     );
 
-    always_ff @(posedge egress_clk) begin
+    always_ff @(posedge slice_clk) begin
       if (!rst_n) begin
-        valid <= 1'b0;
+        staged <= 1'b0;
+        empty  <= 1'b1;
+        valid  <= 1'b0;
       end else begin
-        valid <= segment_valid;
+        staged <= |head_valid;
+        empty  <= !staged;
+        valid  <= segment_valid;
       end
     end
 
-    always_ff @(posedge egress_clk) begin
+    always_ff @(posedge slice_clk) begin
       data  <= segment_data;
       sop   <= segment_sop;
       eop   <= segment_eop;
@@ -197,6 +220,7 @@ module enping_packer_xbar (
       group <= segment_group;
     end
 
+    assign slice_empty[s]        = empty;
     assign eg_valid[s]           = valid;
     assign eg_data[128*s +: 128] = data;
     assign eg_sop[s]             = sop;

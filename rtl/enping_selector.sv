@@ -4,7 +4,9 @@
 // the decision cycle and drop that word at the output if the packet turns out to be discarded,
 // so the decision never drives the SRAM pins. The stamp commits when the EOP word is issued.
 // A switch lands between two issued words. A packet in progress stays open and is continued on
-// the new copy at the same word offset when its channel and stamp turn up there first.
+// the new copy at the same word offset when its channel and stamp turn up there first. A switch
+// away from a copy without signal fail waits while the new copy holds a packet we have not
+// reached yet, so that the packets in between still come from the old copy.
 module enping_selector
   import enping_pkg::CRC32_INIT;
   import enping_group_pkg::*;
@@ -36,9 +38,12 @@ module enping_selector
   output logic [8:0]   done_index,
 
   // Standby copy, taken over at a switch
-  input  logic [9:0]   standby_wr_ptr,
+  input  logic [9:0]   standby_arrived,
   input  logic [8:0]   tracker_done_index,
   input  logic [9:0]   tracker_free_ptr,
+  input  logic         passed_valid,
+  input  logic [5:0]   passed_chan,
+  input  logic [15:0]  passed_stamp,
 
   // Stamp table
   output logic [5:0]   table_chan,
@@ -56,8 +61,11 @@ module enping_selector
   // Switch control
   input  logic         select_copy,
   input  logic         switch_pending,
+  input  logic         active_failed,
+  input  logic         standby_in_step,
   output logic         active,
   output logic         switch_now,
+  output logic         switch_wait,
   output logic         catchup,
 
   // Packet in progress, for the tracker
@@ -68,6 +76,9 @@ module enping_selector
   output logic         cur_done,
   output logic [5:0]   done_chan,
   output logic [15:0]  done_stamp,
+  output logic         next_valid,
+  output logic [5:0]   next_chan,
+  output logic [15:0]  next_stamp,
 
   // Output
   input  logic         credit_return,
@@ -188,6 +199,7 @@ module enping_selector
   logic        head_guarded;
   logic        head_deliver;
   logic        head_match;
+  logic        head_passed;
 
   enping_stamp_compare u_compare (
     .stamp      (head_stamp),
@@ -206,6 +218,7 @@ module enping_selector
   assign head_guarded  = guard_active && guard_copy == active_q;
   assign head_deliver  = !head_guarded && (head_new || !catchup);
   assign head_match    = head_chan == cur_chan_q && head_stamp == cur_stamp_q;
+  assign head_passed   = passed_valid && head_chan == passed_chan && head_stamp == passed_stamp;
 
   // Current packet
   logic       cur_closed;
@@ -226,6 +239,26 @@ module enping_selector
   assign cur_hold  = cur_trailer_q[TRL_TRUNCATED] && cur_trailer_q[TRL_LANE_DOWN] && switch_pending;
   assign head_hold = head_trailer_now[TRL_TRUNCATED] && head_trailer_now[TRL_LANE_DOWN] && switch_pending;
 
+  // Switch wait
+  // The wait is bounded, because a new packet that the active copy skipped or carried with a
+  // corrupted stamp keeps the standby out of step until the tracker discards it, and an idle
+  // link never fills the standby buffer that would make it do so.
+  localparam int WAIT_WIDTH = $clog2(2 * BUFFER_WORDS) + 1;
+
+  logic [WAIT_WIDTH-1:0] wait_count_q;
+  logic                  wait_over;
+
+  assign wait_over   = wait_count_q[WAIT_WIDTH-1];
+  assign switch_wait = select_copy != active_q && !active_failed && !standby_in_step && !wait_over;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || select_copy == active_q) begin
+      wait_count_q <= '0;
+    end else if (!wait_over) begin
+      wait_count_q <= wait_count_q + 1'b1;
+    end
+  end
+
   // Read request
   logic switch_request;
   logic credit_ok;
@@ -238,7 +271,7 @@ module enping_selector
   logic start_now;
   logic read_now;
 
-  assign switch_request = select_copy != active_q && state_q != STATE_CRC_WAIT;
+  assign switch_request = select_copy != active_q && state_q != STATE_CRC_WAIT && !switch_wait;
   assign credit_ok      = credit_q != 4'd0;
   assign sop_written    = word_ahead(wr_done_ptr, head_start);
   assign word_written   = word_ahead(wr_done_ptr, rd_ptr_q);
@@ -330,6 +363,9 @@ module enping_selector
                 rd_ptr_d     = head_end + 10'd1;
                 done_index_d = head_index + 9'd1;
               end else begin
+                // After a switch the tracker may already have freed part of this packet, so
+                // the read pointer stays put until the skip ends instead of falling back.
+                rd_ptr_d     = rd_ptr_q;
                 state_d      = STATE_SKIP;
                 done_index_d = head_index;
               end
@@ -411,13 +447,18 @@ module enping_selector
             end
           end else if (head_valid) begin
             if (head_match) begin
+              // The read pointer is the new copy's free pointer, so it stays where the tracker
+              // left it and the skip moves it on. A step back to the packet's start would show
+              // the ingress a full buffer with the standby's lead in it and cut its open packet.
               fetch_pop     = 1'b1;
               continue_now  = 1'b1;
-              rd_ptr_d      = head_start;
               skip_active_d = 1'b1;
               done_index_d  = head_index;
               state_d       = STATE_READ;
-            end else if (!head_deliver) begin
+            end else if (!head_deliver || head_passed) begin
+              // A packet that the old copy finished without a commit is still new here, but
+              // it lies behind the packet in progress, so it is dropped and not taken as a
+              // later packet that would close the one in progress.
               if (head_trailer_now[TRL_CLOSED]) begin
                 fetch_pop    = 1'b1;
                 decided      = 1'b1;
@@ -500,11 +541,16 @@ module enping_selector
   end
 
   // Catch-up
+  // Words count once, from the furthest point read. A continued packet skips up to its
+  // offset, and those words were freed before the switch, so they are not part of the count.
+  logic [9:0]  catchup_mark_q;
+  logic        beyond_mark;
   logic [9:0]  advance;
   logic [10:0] catchup_start;
 
-  assign advance       = word_ahead(rd_ptr_d, rd_ptr_q) ? rd_ptr_d - rd_ptr_q : 10'd0;
-  assign catchup_start = {1'b0, standby_wr_ptr - tracker_free_ptr} + 11'(BUFFER_WORDS);
+  assign beyond_mark   = word_ahead(rd_ptr_d, catchup_mark_q);
+  assign advance       = beyond_mark ? rd_ptr_d - catchup_mark_q : 10'd0;
+  assign catchup_start = {1'b0, standby_arrived - tracker_free_ptr} + 11'(BUFFER_WORDS);
   assign catchup       = catchup_left_q != 11'd0;
 
   always_ff @(posedge clk) begin
@@ -516,6 +562,16 @@ module enping_selector
       catchup_left_q <= catchup_left_q - {1'b0, advance};
     end else begin
       catchup_left_q <= 11'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      catchup_mark_q <= 10'd0;
+    end else if (switch_request) begin
+      catchup_mark_q <= tracker_free_ptr;
+    end else if (beyond_mark) begin
+      catchup_mark_q <= rd_ptr_d;
     end
   end
 
@@ -686,6 +742,9 @@ module enping_selector
   assign cur_done     = finish;
   assign done_chan    = start_now ? head_chan : cur_chan_q;
   assign done_stamp   = start_now ? head_stamp : cur_stamp_q;
+  assign next_valid   = head_valid;
+  assign next_chan    = head_chan;
+  assign next_stamp   = head_stamp;
   assign ev_delivered = send && s2_eop;
   assign ev_duplicate = duplicate;
   assign ev_resync    = commit && !cur_new_q;

@@ -2,7 +2,9 @@
 // every standby packet that is not new or whose channel is guarded against this copy. It holds
 // the first new packet. While that packet is the one the selector is sending, its words are
 // freed up to the selector's word offset, and it is discarded once the selector finishes it.
-// When the standby buffer or queue is nearly full the head is discarded whatever it is.
+// When the standby buffer or queue is nearly full the head is discarded whatever it is. We also
+// tell the selector whether the standby is in step, that is not holding a new packet the active
+// copy has yet to reach, so that a switch away from a good copy can wait for it.
 module enping_tracker
   import enping_group_pkg::*;
 #(
@@ -31,6 +33,8 @@ module enping_tracker
   input  logic        active,
   input  logic        switch_now,
   input  logic        switch_pending,
+  input  logic        switch_wait,
+  input  logic        standby_failed,
   input  logic [8:0]  selector_done_index,
   input  logic [9:0]  selector_free_ptr,
 
@@ -53,6 +57,14 @@ module enping_tracker
   input  logic        cur_done,
   input  logic [5:0]  done_chan,
   input  logic [15:0] done_stamp,
+  input  logic        next_valid,
+  input  logic [5:0]  next_chan,
+  input  logic [15:0] next_stamp,
+
+  output logic        in_step,
+  output logic        passed_valid,
+  output logic [5:0]  passed_chan,
+  output logic [15:0] passed_stamp,
 
   // Events
   output logic        ev_discard,
@@ -70,7 +82,7 @@ module enping_tracker
   logic        head_valid;
   logic [8:0]  head_index;
   logic [31:0] head_header;
-  // The tracker needs only the end and the closed flag of a trailer.
+  // The tracker needs only the end and the closed and truncated flags of a trailer.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [20:0] head_trailer;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -113,12 +125,14 @@ module enping_tracker
   logic [9:0]  head_start;
   logic [9:0]  head_end;
   logic        head_closed;
+  logic        head_truncated;
 
-  assign head_stamp  = head_header[15:0];
-  assign head_chan   = head_header[21:16];
-  assign head_start  = head_header[31:22];
-  assign head_end    = head_trailer[9:0];
-  assign head_closed = head_trailer[20];
+  assign head_stamp     = head_header[15:0];
+  assign head_chan      = head_header[21:16];
+  assign head_start     = head_header[31:22];
+  assign head_end       = head_trailer[9:0];
+  assign head_closed    = head_trailer[20];
+  assign head_truncated = head_trailer[17];
 
   // Stamp decision
   // The tracker needs only the top bit of the difference, and only for the serial-number rule.
@@ -144,14 +158,20 @@ module enping_tracker
   assign head_new = !head_entry_valid || head_newer;
 
   // Packet finished by the selector
+  // We keep the last packet that finished without a commit, because the table already marks a
+  // committed one as not new. Clean packets finishing in between, which a standby behind the
+  // active copy sees many of, then cannot push it out before its own copy closes here.
   logic        finished_valid;
   logic [5:0]  finished_chan;
   logic [15:0] finished_stamp;
+  logic        finished_uncommitted;
+  logic        head_recorded;
   logic        head_finished;
   logic        head_matched;
 
-  assign head_finished = (finished_valid && head_chan == finished_chan && head_stamp == finished_stamp)
-                         || (cur_done && head_chan == done_chan && head_stamp == done_stamp);
+  assign finished_uncommitted = cur_done && !commit_valid;
+  assign head_recorded = finished_valid && head_chan == finished_chan && head_stamp == finished_stamp;
+  assign head_finished = head_recorded || (cur_done && head_chan == done_chan && head_stamp == done_stamp);
   assign head_matched  = cur_valid && head_chan == cur_chan && head_stamp == cur_stamp;
 
   // Discard
@@ -196,21 +216,53 @@ module enping_tracker
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       finished_valid <= 1'b0;
-    end else if (cur_done) begin
+    end else if (finished_uncommitted) begin
       finished_valid <= 1'b1;
-    end else if (pop && head_finished) begin
+    end else if (pop && head_recorded) begin
       finished_valid <= 1'b0;
     end
-    if (cur_done) begin
+    if (finished_uncommitted) begin
       finished_chan  <= done_chan;
       finished_stamp <= done_stamp;
     end
   end
 
+  // Standby position
+  // The last packet decided on the standby tells where it stands. A packet the selector is
+  // sending, has sent or takes next from idle, or an old one, puts it level with or behind the
+  // active copy. Any other new packet shows a lead, and maybe a gap in front of it, which we wait for.
+  // The flag lags a pop by a cycle, which is safe because the standby has no gap behind a
+  // whole packet: a new packet right behind an old one was skipped by the active copy, and a
+  // switch in that cycle only takes it up as catch-up does. A truncated packet counts as a
+  // lead, because a lane drop that cut it usually took the packets behind it too. A guarded
+  // channel says nothing about position.
+  logic head_next;
+  logic level;
+  logic in_step_q;
+
+  assign head_next = !cur_valid && next_valid && head_chan == next_chan && head_stamp == next_stamp;
+  assign level     = !head_truncated
+                     && (head_matched || head_next || head_finished || (!head_new && !guarded));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || switch_now || standby_failed) begin
+      in_step_q <= 1'b0;
+    end else if (head_valid && level) begin
+      in_step_q <= 1'b1;
+    end else if (head_valid && !guarded) begin
+      in_step_q <= 1'b0;
+    end
+  end
+
+  assign in_step          = in_step_q;
+  assign passed_valid     = finished_valid;
+  assign passed_chan      = finished_chan;
+  assign passed_stamp     = finished_stamp;
   assign free_ptr         = free_q;
   assign done_index       = done_q;
   assign ev_discard       = pop && drop_old;
-  assign ev_out_of_window = pop && drop_full && !switch_pending;
-  assign ev_lost          = pop && drop_full && switch_pending;
+  // While a switch waits for the standby the active copy still delivers, so nothing is lost.
+  assign ev_out_of_window = pop && drop_full && !(switch_pending && !switch_wait);
+  assign ev_lost          = pop && drop_full && switch_pending && !switch_wait;
 
 endmodule
