@@ -1259,30 +1259,39 @@
     expect_selection(0, 0, REQ_NR, "after wait-to-restore");
 
     // Both links of group 1 send 63-word packets every cycle, so its active buffer fills inside a packet
+    // unless the fill meets a packet boundary (about 2 stalls in 63), and then a second stall is taken
     start_case("long_stall");
     start_case("stall_overflow");
-    size_mode[1] = SIZE_FIXED;
-    fixed_size[1] = 2000;
-    gap_max[1] = 0;
-    read_reg(2, CNT_WRK_TRUNCATED, truncated_before);
-    read_reg(2, CNT_LOST, dropped_before);
-    err_before = delivered_err[1];
-    short_before = delivered_short[1];
-    stall(700);
-    gap_max[1] = 64;
-    end_loss_window(2500);
-    wait_cycles(500);
-    read_reg(2, CNT_WRK_TRUNCATED, truncated);
-    read_reg(2, CNT_LOST, dropped);
-    truncated -= truncated_before;
-    if (dropped == dropped_before)
-      fail("group 1: no whole packet dropped and counted in a 700-cycle stall at line rate");
-    if (truncated == 0 || delivered_short[1] - short_before != int'(truncated))
-      fail($sformatf("group 1: %0d packets counted truncated in the stall, %0d delivered cut short",
-                     truncated, delivered_short[1] - short_before));
-    if (delivered_err[1] - err_before != int'(truncated))
-      fail($sformatf("group 1: %0d packets delivered with err after the stall, %0d truncated",
-                     delivered_err[1] - err_before, truncated));
+    truncated = 0;
+    for (int attempt = 0; attempt < 2 && truncated == 0; attempt++) begin
+      size_mode[1] = SIZE_FIXED;
+      fixed_size[1] = 2000;
+      gap_max[1] = 0;
+      wait_cycles(200 + 37 * attempt);
+      read_reg(2, CNT_WRK_TRUNCATED, truncated_before);
+      read_reg(2, CNT_LOST, dropped_before);
+      err_before = delivered_err[1];
+      short_before = delivered_short[1];
+      stall(700);
+      gap_max[1] = 64;
+      end_loss_window(2500);
+      wait_cycles(500);
+      read_reg(2, CNT_WRK_TRUNCATED, truncated);
+      read_reg(2, CNT_LOST, dropped);
+      truncated -= truncated_before;
+      if (dropped == dropped_before)
+        fail("group 1: no whole packet dropped and counted in a 700-cycle stall at line rate");
+      if (delivered_short[1] - short_before != int'(truncated))
+        fail($sformatf("group 1: %0d packets counted truncated in the stall, %0d delivered cut short",
+                       truncated, delivered_short[1] - short_before));
+      if (delivered_err[1] - err_before != int'(truncated))
+        fail($sformatf("group 1: %0d packets delivered with err after the stall, %0d truncated",
+                       delivered_err[1] - err_before, truncated));
+      if (truncated == 0)
+        note("group 1: the buffer filled at a packet boundary, so the stall is taken again");
+    end
+    if (truncated == 0)
+      fail("group 1: no open packet truncated in two stalls at line rate");
 
     // Group 0 fails once the selector has passed packets that its working buffer dropped and the standby still holds
     start_case("stall_then_fail_found");
