@@ -617,6 +617,222 @@ as zero. The revision field of the group's ``ID`` register reads 0x01 after
 ECO 1 and 0x02 after ECO 2.
 
 
+Protocol models
+---------------
+
+The ordering and replay rules of the two copies are model-checked with rumur.
+Two Murphi models sit in ``formal/``. The message model (``copies.m``) moves
+one word, one decision or one switch per step. The pipeline model
+(``pipeline.m``) moves the whole selector one clock cycle per step. ``make
+model`` builds every run with ``cc -O2 -mcx16`` on two threads and fails on any
+error and on any run longer than five minutes. It keeps going after a failure
+so that every run reports.
+
+Sizes
+~~~~~
+
+Both models use the smallest sizes at which packets of two channels meet in
+the buffers, a stamp wraps and a packet is continued at a word offset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Size
+     - Message model
+     - Pipeline model
+   * - channels
+     - 2
+     - 2
+   * - stamp bits (first stamp 6, so a channel wraps after two packets)
+     - 3
+     - 3
+   * - packets per run, at most 3 per channel
+     - 4
+     - 3
+   * - packet length in words
+     - 2, one packet of 3 in the runs without faults
+     - 2
+   * - buffer words and descriptors per copy
+     - 4 and 2
+     - 4 and 2
+   * - skew between the links in words
+     - 4
+     - 3
+   * - switches per run
+     - 2
+     - 2
+   * - output credits
+     -
+     - 2
+
+No channel ever has more than three packets in flight, so stamps cannot alias
+in a 3-bit space, just as they cannot alias in 16 bits with 256 descriptors.
+Each run allows one fault of one kind: a CRC error in a word or in the SOP
+header (which can then show any channel and stamp), the rest of a packet lost
+on a link, or a lane drop. Any switch can be requested at any time, except a
+switch to a copy with a failed lane while the other copy is up.
+
+Both models leave out the request priorities, hold-off, wait-to-restore,
+degrade, ``MAXLEN`` and CRC32 errors without a CRC24 error. Traffic of other
+channels after the last packet is represented by one step. It closes a cut
+packet with the next SOP, lets catch-up end after the words still buffered and
+pushes the standby's held head out. In the message model the tracker acts
+within the step that gives it work. The pipeline model leaves out header
+corruption, long packets and the two-cycle read latency. It checks a word when
+its read is issued, and a discarded packet takes no credit.
+
+Properties
+~~~~~~~~~~
+
+Every run checks the following:
+
+* No packet is delivered clean twice.
+* Clean packets of a channel leave in order.
+* Every packet that does not leave clean either leaves with ``err`` or is
+  counted: dropped or truncated at an ingress, CRC error, lane down, standby
+  out of window, or discarded by a resync guard.
+* The selector never discards a new packet as a duplicate.
+* The packet in progress is read from the active copy only, word by word
+  without a gap or a repeat, and the tracker never frees a standby word that
+  the selector has not sent.
+* No state is stuck before all traffic has drained. Every step but the last
+  makes progress, so a run has no cycles and a stuck state is the only
+  deadlock.
+* A state that no rule expects (a second close of a packet, a switch or
+  finish in an unknown phase, freed words ahead of the selector) is an error.
+
+The pipeline model adds three checks. The table entry used at a decision must
+equal the table. At most two commits may fall between the table read and the
+decision. No word may be read before it is written. Covers must be reached in
+every run: a packet continued on the other copy, on a copy that was behind and
+after a lane drop, a held packet, a resync, a guard discard, a duplicate
+discarded in catch-up, a packet dropped or truncated on a full buffer, and a
+later packet closing the packet in progress. A base compare without its
+equality term is caught by both models (``make -C formal broken``) as a packet
+delivered twice.
+
+Results
+~~~~~~~
+
+With the rules proposed below, every run passes in both compares.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Run
+     - Faults
+     - Base: states, s
+     - ECO 1: states, s
+   * - message model
+     - none
+     - 1,444,555, 22
+     - 1,467,651, 22
+   * - message model
+     - CRC error
+     - 6,173,933, 99
+     - 7,226,713, 109
+   * - message model
+     - rest of packet lost
+     - 866,422, 14
+     - 864,326, 12
+   * - message model
+     - lane drop
+     - 2,063,853, 30
+     - 2,070,852, 31
+   * - pipeline model
+     - CRC error
+     - 432,024, 9
+     - 418,846, 8
+   * - pipeline model
+     - rest of packet lost
+     - 579,033, 12
+     - 560,153, 12
+   * - pipeline model
+     - lane drop
+     - 1,863,405, 36
+     - 1,795,123, 36
+
+With the specification's rules the models find four holes. Each is kept as a
+run that fails with the other rules as proposed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 36 24
+
+   * - Run
+     - Compare
+     - Failure
+     - States to the failure
+   * - ``copies-header-base``, ``copies-header-eco1``
+     - both
+     - new packet discarded as a duplicate
+     - 48,645 and 46,768
+   * - ``copies-header-match``
+     - ECO 1
+     - packet lost and not counted
+     - 4,654,210
+   * - ``copies-wrap``, ``pipeline-wrap``
+     - base
+     - new packet discarded as a duplicate
+     - 10,816 and 10,160
+   * - ``copies-guard``
+     - base
+     - packet delivered twice
+     - 57,943
+
+The first hole is a header with a CRC error. A SOP word with a CRC24 error can
+carry any channel and stamp. When they happen to be one past that channel's
+delivered stamp, the packet commits them under the ``d`` = 1 rule. The real
+packet with that stamp then is not new. In catch-up it is discarded as a
+duplicate and counted nowhere, and outside catch-up it resynchronizes its
+channel and starts a guard. With the commit fixed, the same header still
+identifies the packet in progress to the tracker, which frees and then
+discards the standby's copy of the real packet, so a switch loses it
+uncounted. We propose that a packet whose SOP word had a CRC24 error never
+commits and is never matched on the other copy. A switch closes it at once
+with ``err``. The descriptor needs one more bit for this, and bits 63:53 are
+free.
+
+The second hole needs the base compare only. After a switch, a channel whose
+stamp wraps during catch-up has every later packet discarded as a duplicate
+until catch-up ends, up to about a thousand words of that channel. We
+propose that in catch-up a stamp that is not new but lies up to 32,767 ahead
+(``b`` = 1 and ``d[15]`` = 0) resynchronizes as it would outside catch-up.
+
+The third hole is the guard's length in words received. After a resync and a
+switch to the copy that was behind, that copy's stale packets arrive within
+the guard but can be decided after it ends, and the base compare takes them as
+new. We propose that the guard counts words written into its copy's buffer
+and that a descriptor whose SOP is written while its channel's guard runs
+against that copy is marked and discarded whenever it is decided. The
+models fail with either half of this rule alone.
+
+Decisions
+~~~~~~~~~
+
+Where the rules above leave a case open, the models take the following
+choices:
+
+* The guard counts words that arrive while the lanes are up, including words
+  dropped for lack of room.
+* The tracker looks at its held head again after every commit and discards it
+  once it is no longer new. It discards a head for a full standby only when
+  the next SOP would not fit.
+* In the base revision, while the standby leads, its tracker discards packets
+  whose stamps have wrapped before the active copy resynchronizes. A switch
+  in that window loses them, and the resync that follows on the new copy is
+  their count. ECO 1 removes this case.
+* If the new copy's copy of the packet in progress was truncated before the
+  offset, the packet is continued there and closed with ``err`` at once.
+* A packet held after a lane drop can be closed with ``err`` at any time,
+  because lockout, a standby failure or a fail that clears in the hold-off can
+  each end the hold.
+* A packet in progress that waits for the new copy is closed with ``err`` by
+  the first new packet that is not it, even when that packet only arrives with
+  later traffic.
+
 Packer
 ------
 

@@ -312,17 +312,6 @@ begin
     if sel.resync then
       guard[sel.chan] := BUFFER_WORDS;
       guard_copy[sel.chan] := 1 - active;
-      if GUARD_RULE = 1 then
-        alias y: links[1 - active] do
-          for i: slot_t do
-            if !isundefined(y.queue[i].chan) then
-              if y.queue[i].chan = sel.chan then
-                y.queue[i].guarded := true;
-              endif;
-            endif;
-          endfor;
-        endalias;
-      endif;
     endif;
   endif;
 

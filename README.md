@@ -22,7 +22,7 @@ been synthesized. The packer partition has been synthesized and placed at full s
 | RTL: packer, ring node, top, group datapath and selector units | written, not yet run in the bench |
 | RTL: group partition top (enping_group) | open |
 | testbench (tb/) | written, not yet run on the design |
-| protocol models (formal/) | message model started, pipeline model open |
+| protocol models (formal/) | message and pipeline models run with `make model`, outside CI. The specification's stamp rules fail on four holes and the proposed rules pass (specification, Protocol models) |
 | flow: synthesis, scan, floorplan, grid, placement | runs on the packer |
 | clock tree, routing, GDS, full sign-off | not started |
 
