@@ -13,6 +13,7 @@ module enping_desc_queue
   input  logic [STAMP_WIDTH-1:0]    hdr_stamp,
   input  logic [CHAN_WIDTH-1:0]     hdr_chan,
   input  logic [WORD_PTR_WIDTH-1:0] hdr_start,
+  input  logic                      hdr_crc24_err,
 
   // Trailer from the ingress
   input  logic                      trl_valid,
@@ -81,6 +82,11 @@ module enping_desc_queue
       write_address[m] = header_here ? hdr_index[ENTRY_WIDTH:1] : trl_index[ENTRY_WIDTH:1];
       write_data[m] = {(trailer_here ? trailer : '0), header};
       write_mask[m] = {{HEADER_WIDTH{write_enable[m]}}, {HEADER_WIDTH{header_here}}};
+
+      // The SOP word's CRC24 flag sits in the upper half but belongs to the header, so a
+      // trailer write leaves it alone.
+      write_data[m][DESC_SOP_CRC24_ERR] = header_here && hdr_crc24_err;
+      write_mask[m][DESC_SOP_CRC24_ERR] = header_here;
     end
   end
 

@@ -88,6 +88,7 @@ module enping_group
   logic [15:0]  wrk_hdr_stamp;
   logic [5:0]   wrk_hdr_chan;
   logic [9:0]   wrk_hdr_start;
+  logic         wrk_hdr_crc24_err;
   logic         wrk_trl_valid;
   logic [8:0]   wrk_trl_index;
   logic [9:0]   wrk_trl_end;
@@ -128,6 +129,7 @@ module enping_group
     .hdr_stamp      (wrk_hdr_stamp),
     .hdr_chan       (wrk_hdr_chan),
     .hdr_start      (wrk_hdr_start),
+    .hdr_crc24_err  (wrk_hdr_crc24_err),
     .trl_valid      (wrk_trl_valid),
     .trl_index      (wrk_trl_index),
     .trl_end        (wrk_trl_end),
@@ -155,6 +157,7 @@ module enping_group
   logic [15:0]  stb_hdr_stamp;
   logic [5:0]   stb_hdr_chan;
   logic [9:0]   stb_hdr_start;
+  logic         stb_hdr_crc24_err;
   logic         stb_trl_valid;
   logic [8:0]   stb_trl_index;
   logic [9:0]   stb_trl_end;
@@ -195,6 +198,7 @@ module enping_group
     .hdr_stamp      (stb_hdr_stamp),
     .hdr_chan       (stb_hdr_chan),
     .hdr_start      (stb_hdr_start),
+    .hdr_crc24_err  (stb_hdr_crc24_err),
     .trl_valid      (stb_trl_valid),
     .trl_index      (stb_trl_index),
     .trl_end        (stb_trl_end),
@@ -271,6 +275,7 @@ module enping_group
     .hdr_stamp     (wrk_hdr_stamp),
     .hdr_chan      (wrk_hdr_chan),
     .hdr_start     (wrk_hdr_start),
+    .hdr_crc24_err (wrk_hdr_crc24_err),
     .trl_valid     (wrk_trl_valid),
     .trl_index     (wrk_trl_index),
     .trl_end       (wrk_trl_end),
@@ -293,6 +298,7 @@ module enping_group
     .hdr_stamp     (stb_hdr_stamp),
     .hdr_chan      (stb_hdr_chan),
     .hdr_start     (stb_hdr_start),
+    .hdr_crc24_err (stb_hdr_crc24_err),
     .trl_valid     (stb_trl_valid),
     .trl_index     (stb_trl_index),
     .trl_end       (stb_trl_end),
@@ -308,13 +314,13 @@ module enping_group
   );
 
   // Descriptor buses in descriptor layout
-  logic [31:0] wrk_hdr_word;
-  logic [31:0] stb_hdr_word;
+  logic [32:0] wrk_hdr_word;
+  logic [32:0] stb_hdr_word;
   logic [20:0] wrk_trl_word;
   logic [20:0] stb_trl_word;
 
-  assign wrk_hdr_word = {wrk_hdr_start, wrk_hdr_chan, wrk_hdr_stamp};
-  assign stb_hdr_word = {stb_hdr_start, stb_hdr_chan, stb_hdr_stamp};
+  assign wrk_hdr_word = {wrk_hdr_crc24_err, wrk_hdr_start, wrk_hdr_chan, wrk_hdr_stamp};
+  assign stb_hdr_word = {stb_hdr_crc24_err, stb_hdr_start, stb_hdr_chan, stb_hdr_stamp};
   assign wrk_trl_word = {1'b1, wrk_trl_too_long, wrk_trl_lane_down, wrk_trl_truncated,
                          wrk_trl_crc32_err, wrk_trl_crc24_err, wrk_trl_bytes, wrk_trl_end};
   assign stb_trl_word = {1'b1, stb_trl_too_long, stb_trl_lane_down, stb_trl_truncated,
@@ -326,7 +332,7 @@ module enping_group
   logic [8:0]  active_desc_ptr;
   logic        active_hdr_valid;
   logic [8:0]  active_hdr_index;
-  logic [31:0] active_hdr_word;
+  logic [32:0] active_hdr_word;
   logic        active_trl_valid;
   logic [8:0]  active_trl_index;
   logic [20:0] active_trl_word;
@@ -337,7 +343,7 @@ module enping_group
   logic [8:0]  standby_desc_ptr;
   logic        standby_hdr_valid;
   logic [8:0]  standby_hdr_index;
-  logic [31:0] standby_hdr_word;
+  logic [32:0] standby_hdr_word;
   logic        standby_trl_valid;
   logic [8:0]  standby_trl_index;
   logic [20:0] standby_trl_word;

@@ -38,6 +38,7 @@ module enping_ingress
   output logic [STAMP_WIDTH-1:0]    hdr_stamp,
   output logic [CHAN_WIDTH-1:0]     hdr_chan,
   output logic [WORD_PTR_WIDTH-1:0] hdr_start,
+  output logic                      hdr_crc24_err,
 
   // Descriptor trailer
   output logic                      trl_valid,
@@ -386,6 +387,7 @@ module enping_ingress
       hdr_stamp <= parse_stamp;
       hdr_chan <= parse_chan;
       hdr_start <= parse_ptr;
+      hdr_crc24_err <= parse_crc24_err;
     end
 
     if (parse_trl_valid) begin

@@ -21,7 +21,7 @@ module enping_selector
   input  logic [8:0]   desc_ptr,
   input  logic         hdr_valid,
   input  logic [8:0]   hdr_index,
-  input  logic [31:0]  hdr_word,
+  input  logic [32:0]  hdr_word,
   input  logic         trl_valid,
   input  logic [8:0]   trl_index,
   input  logic [20:0]  trl_word,
@@ -132,6 +132,7 @@ module enping_selector
   logic        cur_one_past_q;
   logic        cur_continued_q;
   logic        cur_crc24_seen_q;
+  logic        cur_header_err_q;
   logic [9:0]  cur_offset_q;
   logic        open_resolve_q;
   logic        skip_active_q;
@@ -140,7 +141,7 @@ module enping_selector
   // Head of the active queue
   logic        head_valid;
   logic [8:0]  head_index;
-  logic [31:0] head_header;
+  logic [32:0] head_header;
   logic [20:0] head_trailer;
   logic        head_entry_valid;
   logic [15:0] head_delivered;
@@ -180,12 +181,14 @@ module enping_selector
   logic [15:0] head_stamp;
   logic [5:0]  head_chan;
   logic [9:0]  head_start;
+  logic        head_header_err;
   logic [9:0]  head_end;
   logic [20:0] head_trailer_now;
 
   assign head_stamp = head_header[15:0];
   assign head_chan  = head_header[21:16];
   assign head_start = head_header[31:22];
+  assign head_header_err = head_header[32];
   assign head_trailer_now = trl_valid && trl_index == head_index ? trl_word : head_trailer;
   assign head_end   = head_trailer_now[9:0];
 
@@ -213,7 +216,7 @@ module enping_selector
   assign head_newer = !head_borrow && !head_equal;
 
   assign head_new      = !head_entry_valid || head_newer;
-  assign head_one_past = head_entry_valid && head_difference == 16'd1;
+  assign head_one_past = head_entry_valid && head_difference == 16'd1 && !head_header_err;
   assign guard_chan    = head_chan;
   assign head_guarded  = guard_active && guard_copy == active_q;
   assign head_deliver  = !head_guarded && (head_new || !catchup);
@@ -376,7 +379,9 @@ module enping_selector
             end else begin
               state_d        = head_last ? STATE_OPEN : STATE_READ;
               open_resolve_d = 1'b0;
-              done_index_d   = head_index;
+              // A packet whose SOP word had a CRC24 error gives its descriptor back at once, so
+              // that the tracker starts behind it after a switch and never holds it.
+              done_index_d   = head_header_err ? head_index + 9'd1 : head_index;
             end
           end
         end
@@ -443,6 +448,15 @@ module enping_selector
               issue_filler = 1'b1;
               finish       = 1'b1;
               done_index_d = cur_index_q + 9'd1;
+              state_d      = STATE_IDLE;
+            end
+          end else if (cur_header_err_q) begin
+            // Its channel and stamp may be wrong, so it is never looked for on the new copy.
+            if (credit_ok) begin
+              issue        = 1'b1;
+              issue_eop    = 1'b1;
+              issue_filler = 1'b1;
+              finish       = 1'b1;
               state_d      = STATE_IDLE;
             end
           end else if (head_valid) begin
@@ -523,6 +537,7 @@ module enping_selector
       cur_one_past_q   <= head_one_past;
       cur_continued_q  <= 1'b0;
       cur_crc24_seen_q <= 1'b0;
+      cur_header_err_q <= head_header_err;
       cur_offset_q     <= 10'd1;
     end else if (continue_now) begin
       cur_index_q      <= head_index;
@@ -735,14 +750,16 @@ module enping_selector
   assign switch_now   = switch_request;
   assign free_ptr     = rd_ptr_q;
   assign done_index   = done_index_q;
-  assign cur_valid    = state_q == STATE_READ || state_q == STATE_OPEN || state_q == STATE_CRC_WAIT;
+  // The tracker never takes a packet whose SOP word had a CRC24 error for one of its own.
+  assign cur_valid    = (state_q == STATE_READ || state_q == STATE_OPEN || state_q == STATE_CRC_WAIT)
+                        && !cur_header_err_q;
   assign cur_chan     = cur_chan_q;
   assign cur_stamp    = cur_stamp_q;
   assign cur_offset   = cur_offset_q;
-  assign cur_done     = finish;
+  assign cur_done     = finish && !(start_now ? head_header_err : cur_header_err_q);
   assign done_chan    = start_now ? head_chan : cur_chan_q;
   assign done_stamp   = start_now ? head_stamp : cur_stamp_q;
-  assign next_valid   = head_valid;
+  assign next_valid   = head_valid && !head_header_err;
   assign next_chan    = head_chan;
   assign next_stamp   = head_stamp;
   assign ev_delivered = send && s2_eop;

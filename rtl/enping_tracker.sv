@@ -17,7 +17,7 @@ module enping_tracker
   input  logic [8:0]  desc_ptr,
   input  logic        hdr_valid,
   input  logic [8:0]  hdr_index,
-  input  logic [31:0] hdr_word,
+  input  logic [32:0] hdr_word,
   input  logic        trl_valid,
   input  logic [8:0]  trl_index,
   input  logic [20:0] trl_word,
@@ -81,7 +81,7 @@ module enping_tracker
   // Head of the standby queue
   logic        head_valid;
   logic [8:0]  head_index;
-  logic [31:0] head_header;
+  logic [32:0] head_header;
   // The tracker needs only the end and the closed and truncated flags of a trailer.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [20:0] head_trailer;
