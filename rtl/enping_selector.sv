@@ -198,6 +198,7 @@ module enping_selector
   logic        head_equal;
   logic        head_newer;
   logic        head_new;
+  logic        head_ahead;
   logic        head_one_past;
   logic        head_guarded;
   logic        head_deliver;
@@ -216,10 +217,12 @@ module enping_selector
   assign head_newer = !head_borrow && !head_equal;
 
   assign head_new      = !head_entry_valid || head_newer;
+  // Up to 32,767 ahead. In catch-up such a stamp has wrapped, which is a resync, not a duplicate.
+  assign head_ahead    = !head_difference[15] && !head_equal;
   assign head_one_past = head_entry_valid && head_difference == 16'd1 && !head_header_err;
   assign guard_chan    = head_chan;
   assign head_guarded  = guard_active && guard_copy == active_q;
-  assign head_deliver  = !head_guarded && (head_new || !catchup);
+  assign head_deliver  = !head_guarded && (head_new || head_ahead || !catchup);
   assign head_match    = head_chan == cur_chan_q && head_stamp == cur_stamp_q;
   assign head_passed   = passed_valid && head_chan == passed_chan && head_stamp == passed_stamp;
 
