@@ -3,10 +3,11 @@
 // it is loaded and updated by every later commit, so the reader decides from flops alone. A
 // descriptor comes from the queue when it is already there, or straight off the ingress
 // header bus when the queue is empty. Trailers written while a descriptor is held or being
-// read are merged in from the trailer bus. The header carries the SOP word's CRC24 flag above
-// its 32 descriptor bits.
+// read are merged in from the trailer bus. The header carries the SOP word's CRC24 flag and
+// the guard mark above its 32 descriptor bits.
 module enping_desc_fetch
   import enping_pkg::DESC_SOP_CRC24_ERR;
+  import enping_pkg::DESC_GUARDED;
 (
   input  logic        clk,
   input  logic        rst_n,
@@ -17,7 +18,7 @@ module enping_desc_fetch
   input  logic [8:0]  desc_ptr,
   input  logic        hdr_valid,
   input  logic [8:0]  hdr_index,
-  input  logic [32:0] hdr_word,
+  input  logic [33:0] hdr_word,
   input  logic        trl_valid,
   input  logic [8:0]  trl_index,
   input  logic [20:0] trl_word,
@@ -39,7 +40,7 @@ module enping_desc_fetch
   input  logic        pop,
   output logic        head_valid,
   output logic [8:0]  head_index,
-  output logic [32:0] head_header,
+  output logic [33:0] head_header,
   output logic [20:0] head_trailer,
   output logic        head_entry_valid,
   output logic [15:0] head_delivered
@@ -47,7 +48,7 @@ module enping_desc_fetch
 
   logic [1:0]  slot_valid;
   logic [8:0]  slot_index [2];
-  logic [32:0] slot_header [2];
+  logic [33:0] slot_header [2];
   logic [20:0] slot_trailer [2];
   logic [1:0]  slot_entry_valid;
   logic [15:0] slot_delivered [2];
@@ -77,7 +78,7 @@ module enping_desc_fetch
   logic       bypass;
   logic       load;
   logic [8:0] load_index;
-  logic [32:0] load_header;
+  logic [33:0] load_header;
   logic [20:0] load_trailer;
   logic        load_entry_valid;
   logic [15:0] load_delivered;
@@ -119,7 +120,9 @@ module enping_desc_fetch
   // Load
   assign load = inflight || bypass;
   assign load_index = inflight ? inflight_index : fetch_index;
-  assign load_header = inflight ? {queue_rd_data[DESC_SOP_CRC24_ERR], queue_rd_data[31:0]} : hdr_word;
+  assign load_header = inflight ? {queue_rd_data[DESC_GUARDED], queue_rd_data[DESC_SOP_CRC24_ERR],
+                                   queue_rd_data[31:0]}
+                                : hdr_word;
 
   always_comb begin
     if (trl_valid && trl_index == load_index) begin

@@ -14,6 +14,7 @@ module enping_desc_queue
   input  logic [CHAN_WIDTH-1:0]     hdr_chan,
   input  logic [WORD_PTR_WIDTH-1:0] hdr_start,
   input  logic                      hdr_crc24_err,
+  input  logic                      hdr_guarded,
 
   // Trailer from the ingress
   input  logic                      trl_valid,
@@ -83,10 +84,12 @@ module enping_desc_queue
       write_data[m] = {(trailer_here ? trailer : '0), header};
       write_mask[m] = {{HEADER_WIDTH{write_enable[m]}}, {HEADER_WIDTH{header_here}}};
 
-      // The SOP word's CRC24 flag sits in the upper half but belongs to the header, so a
-      // trailer write leaves it alone.
+      // The SOP word's CRC24 flag and the guard mark sit in the upper half but belong to the
+      // header, so a trailer write leaves them alone.
       write_data[m][DESC_SOP_CRC24_ERR] = header_here && hdr_crc24_err;
       write_mask[m][DESC_SOP_CRC24_ERR] = header_here;
+      write_data[m][DESC_GUARDED] = header_here && hdr_guarded;
+      write_mask[m][DESC_GUARDED] = header_here;
     end
   end
 

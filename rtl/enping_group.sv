@@ -89,6 +89,7 @@ module enping_group
   logic [5:0]   wrk_hdr_chan;
   logic [9:0]   wrk_hdr_start;
   logic         wrk_hdr_crc24_err;
+  logic         wrk_hdr_guarded;
   logic         wrk_trl_valid;
   logic [8:0]   wrk_trl_index;
   logic [9:0]   wrk_trl_end;
@@ -158,6 +159,7 @@ module enping_group
   logic [5:0]   stb_hdr_chan;
   logic [9:0]   stb_hdr_start;
   logic         stb_hdr_crc24_err;
+  logic         stb_hdr_guarded;
   logic         stb_trl_valid;
   logic [8:0]   stb_trl_index;
   logic [9:0]   stb_trl_end;
@@ -276,6 +278,7 @@ module enping_group
     .hdr_chan      (wrk_hdr_chan),
     .hdr_start     (wrk_hdr_start),
     .hdr_crc24_err (wrk_hdr_crc24_err),
+    .hdr_guarded   (wrk_hdr_guarded),
     .trl_valid     (wrk_trl_valid),
     .trl_index     (wrk_trl_index),
     .trl_end       (wrk_trl_end),
@@ -299,6 +302,7 @@ module enping_group
     .hdr_chan      (stb_hdr_chan),
     .hdr_start     (stb_hdr_start),
     .hdr_crc24_err (stb_hdr_crc24_err),
+    .hdr_guarded   (stb_hdr_guarded),
     .trl_valid     (stb_trl_valid),
     .trl_index     (stb_trl_index),
     .trl_end       (stb_trl_end),
@@ -314,13 +318,13 @@ module enping_group
   );
 
   // Descriptor buses in descriptor layout
-  logic [32:0] wrk_hdr_word;
-  logic [32:0] stb_hdr_word;
+  logic [33:0] wrk_hdr_word;
+  logic [33:0] stb_hdr_word;
   logic [20:0] wrk_trl_word;
   logic [20:0] stb_trl_word;
 
-  assign wrk_hdr_word = {wrk_hdr_crc24_err, wrk_hdr_start, wrk_hdr_chan, wrk_hdr_stamp};
-  assign stb_hdr_word = {stb_hdr_crc24_err, stb_hdr_start, stb_hdr_chan, stb_hdr_stamp};
+  assign wrk_hdr_word = {wrk_hdr_guarded, wrk_hdr_crc24_err, wrk_hdr_start, wrk_hdr_chan, wrk_hdr_stamp};
+  assign stb_hdr_word = {stb_hdr_guarded, stb_hdr_crc24_err, stb_hdr_start, stb_hdr_chan, stb_hdr_stamp};
   assign wrk_trl_word = {1'b1, wrk_trl_too_long, wrk_trl_lane_down, wrk_trl_truncated,
                          wrk_trl_crc32_err, wrk_trl_crc24_err, wrk_trl_bytes, wrk_trl_end};
   assign stb_trl_word = {1'b1, stb_trl_too_long, stb_trl_lane_down, stb_trl_truncated,
@@ -332,7 +336,7 @@ module enping_group
   logic [8:0]  active_desc_ptr;
   logic        active_hdr_valid;
   logic [8:0]  active_hdr_index;
-  logic [32:0] active_hdr_word;
+  logic [33:0] active_hdr_word;
   logic        active_trl_valid;
   logic [8:0]  active_trl_index;
   logic [20:0] active_trl_word;
@@ -343,7 +347,7 @@ module enping_group
   logic [8:0]  standby_desc_ptr;
   logic        standby_hdr_valid;
   logic [8:0]  standby_hdr_index;
-  logic [32:0] standby_hdr_word;
+  logic [33:0] standby_hdr_word;
   logic        standby_trl_valid;
   logic [8:0]  standby_trl_index;
   logic [20:0] standby_trl_word;
@@ -429,6 +433,10 @@ module enping_group
     .guard_copy     (guard_suspect),
     .wrk_epoch      (wrk_wr_ptr[9:7]),
     .stb_epoch      (stb_wr_ptr[9:7]),
+    .wrk_hdr_chan    (wrk_hdr_chan),
+    .wrk_hdr_guarded (wrk_hdr_guarded),
+    .stb_hdr_chan    (stb_hdr_chan),
+    .stb_hdr_guarded (stb_hdr_guarded),
     .read_a_chan    (select_table_chan),
     .read_a_valid   (select_table_valid),
     .read_a_stamp   (select_table_stamp),

@@ -32,6 +32,7 @@ package enping_pkg;
   localparam int DESC_TOO_LONG = 51;
   localparam int DESC_CLOSED = 52;
   localparam int DESC_SOP_CRC24_ERR = 53;
+  localparam int DESC_GUARDED = 54;
 
   // CRC-32 as the Ethernet FCS, reflected
   localparam logic [31:0] CRC32_POLY = 32'hEDB88320;

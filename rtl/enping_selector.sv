@@ -21,7 +21,7 @@ module enping_selector
   input  logic [8:0]   desc_ptr,
   input  logic         hdr_valid,
   input  logic [8:0]   hdr_index,
-  input  logic [32:0]  hdr_word,
+  input  logic [33:0]  hdr_word,
   input  logic         trl_valid,
   input  logic [8:0]   trl_index,
   input  logic [20:0]  trl_word,
@@ -141,7 +141,7 @@ module enping_selector
   // Head of the active queue
   logic        head_valid;
   logic [8:0]  head_index;
-  logic [32:0] head_header;
+  logic [33:0] head_header;
   logic [20:0] head_trailer;
   logic        head_entry_valid;
   logic [15:0] head_delivered;
@@ -182,6 +182,7 @@ module enping_selector
   logic [5:0]  head_chan;
   logic [9:0]  head_start;
   logic        head_header_err;
+  logic        head_marked;
   logic [9:0]  head_end;
   logic [20:0] head_trailer_now;
 
@@ -189,6 +190,7 @@ module enping_selector
   assign head_chan  = head_header[21:16];
   assign head_start = head_header[31:22];
   assign head_header_err = head_header[32];
+  assign head_marked = head_header[33];
   assign head_trailer_now = trl_valid && trl_index == head_index ? trl_word : head_trailer;
   assign head_end   = head_trailer_now[9:0];
 
@@ -221,7 +223,7 @@ module enping_selector
   assign head_ahead    = !head_difference[15] && !head_equal;
   assign head_one_past = head_entry_valid && head_difference == 16'd1 && !head_header_err;
   assign guard_chan    = head_chan;
-  assign head_guarded  = guard_active && guard_copy == active_q;
+  assign head_guarded  = (guard_active && guard_copy == active_q) || head_marked;
   assign head_deliver  = !head_guarded && (head_new || head_ahead || !catchup);
   assign head_match    = head_chan == cur_chan_q && head_stamp == cur_stamp_q;
   assign head_passed   = passed_valid && head_chan == passed_chan && head_stamp == passed_stamp;

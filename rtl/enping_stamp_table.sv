@@ -2,7 +2,8 @@
 // selector writes an entry when a packet commits its stamp at EOP; the selector and the
 // tracker each read through their own port. Every entry sits behind its own clock gate,
 // because an entry changes at most once per packet. A guard remembers the copy it protects
-// against and the 128-word epoch of that copy's write pointer at its start.
+// against and the 128-word epoch of that copy's write pointer at its start. A header written
+// into that copy's queue while the guard runs is marked, and the mark outlasts the guard.
 module enping_stamp_table
   import enping_group_pkg::*;
 (
@@ -17,6 +18,11 @@ module enping_stamp_table
   input  logic        guard_copy,
   input  logic [2:0]  wrk_epoch,
   input  logic [2:0]  stb_epoch,
+
+  input  logic [5:0]  wrk_hdr_chan,
+  output logic        wrk_hdr_guarded,
+  input  logic [5:0]  stb_hdr_chan,
+  output logic        stb_hdr_guarded,
 
   input  logic [5:0]  read_a_chan,
   output logic        read_a_valid,
@@ -103,5 +109,9 @@ module enping_stamp_table
   assign guard_a_copy   = guard_suspect[guard_a_chan];
   assign guard_b_active = guard_active[guard_b_chan];
   assign guard_b_copy   = guard_suspect[guard_b_chan];
+
+  // Header marks
+  assign wrk_hdr_guarded = guard_active[wrk_hdr_chan] && !guard_suspect[wrk_hdr_chan];
+  assign stb_hdr_guarded = guard_active[stb_hdr_chan] && guard_suspect[stb_hdr_chan];
 
 endmodule

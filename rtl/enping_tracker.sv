@@ -17,7 +17,7 @@ module enping_tracker
   input  logic [8:0]  desc_ptr,
   input  logic        hdr_valid,
   input  logic [8:0]  hdr_index,
-  input  logic [32:0] hdr_word,
+  input  logic [33:0] hdr_word,
   input  logic        trl_valid,
   input  logic [8:0]  trl_index,
   input  logic [20:0] trl_word,
@@ -81,7 +81,7 @@ module enping_tracker
   // Head of the standby queue
   logic        head_valid;
   logic [8:0]  head_index;
-  logic [32:0] head_header;
+  logic [33:0] head_header;
   // The tracker needs only the end and the closed and truncated flags of a trailer.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [20:0] head_trailer;
@@ -126,6 +126,7 @@ module enping_tracker
   logic [9:0]  head_end;
   logic        head_closed;
   logic        head_truncated;
+  logic        head_marked;
 
   assign head_stamp     = head_header[15:0];
   assign head_chan      = head_header[21:16];
@@ -133,6 +134,7 @@ module enping_tracker
   assign head_end       = head_trailer[9:0];
   assign head_closed    = head_trailer[20];
   assign head_truncated = head_trailer[17];
+  assign head_marked    = head_header[33];
 
   // Stamp decision
   // The tracker needs only the top bit of the difference, and only for the serial-number rule.
@@ -186,7 +188,7 @@ module enping_tracker
   assign descs_used = desc_ptr - done_q;
   assign full       = words_used >= FULL_WORDS || descs_used >= FULL_DESCS;
   assign guard_chan = head_chan;
-  assign guarded    = guard_active && guard_copy != active;
+  assign guarded    = (guard_active && guard_copy != active) || head_marked;
   assign drop_old   = guarded || !head_new || head_finished;
   assign drop_full  = !drop_old && full;
   assign pop        = head_valid && head_closed && (drop_old || drop_full) && !switch_now;
