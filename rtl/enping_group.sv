@@ -322,6 +322,35 @@ module enping_group
 
   // Views of the active and standby copies
   logic active;
+  logic switch_now;
+
+  // The active flag steers several hundred mux bits on both sides of the partition, so each
+  // region takes its own copy of the selector's register. Every copy toggles on its own output
+  // at a switch, which keeps synthesis from merging them back into one flop.
+  logic active_wrk_side;
+  logic active_stb_side;
+  logic active_select_view;
+  logic active_select_queue;
+  logic active_track_view;
+  logic active_track_queue;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      active_wrk_side     <= 1'b0;
+      active_stb_side     <= 1'b0;
+      active_select_view  <= 1'b0;
+      active_select_queue <= 1'b0;
+      active_track_view   <= 1'b0;
+      active_track_queue  <= 1'b0;
+    end else begin
+      active_wrk_side     <= active_wrk_side ^ switch_now;
+      active_stb_side     <= active_stb_side ^ switch_now;
+      active_select_view  <= active_select_view ^ switch_now;
+      active_select_queue <= active_select_queue ^ switch_now;
+      active_track_view   <= active_track_view ^ switch_now;
+      active_track_queue  <= active_track_queue ^ switch_now;
+    end
+  end
 
   logic [8:0]  active_desc_ptr;
   logic        active_hdr_valid;
@@ -346,28 +375,28 @@ module enping_group
   logic [9:0]  standby_arrived_ptr;
   logic [9:0]  standby_wr_done;
 
-  assign active_desc_ptr      = active ? stb_desc_ptr : wrk_desc_ptr;
-  assign active_hdr_valid     = active ? stb_hdr_valid : wrk_hdr_valid;
-  assign active_hdr_index     = active ? stb_hdr_index : wrk_hdr_index;
-  assign active_hdr_word      = active ? stb_hdr_word : wrk_hdr_word;
-  assign active_trl_valid     = active ? stb_trl_valid : wrk_trl_valid;
-  assign active_trl_index     = active ? stb_trl_index : wrk_trl_index;
-  assign active_trl_word      = active ? stb_trl_word : wrk_trl_word;
-  assign active_queue_rd_data = active ? stb_queue_rd_data : wrk_queue_rd_data;
-  assign active_wr_done       = active ? stb_wr_done : wrk_wr_done;
-  assign active_rd_gnt        = active ? stb_rd_gnt : wrk_rd_gnt;
+  assign active_desc_ptr      = active_select_view ? stb_desc_ptr : wrk_desc_ptr;
+  assign active_hdr_valid     = active_select_view ? stb_hdr_valid : wrk_hdr_valid;
+  assign active_hdr_index     = active_select_view ? stb_hdr_index : wrk_hdr_index;
+  assign active_hdr_word      = active_select_view ? stb_hdr_word : wrk_hdr_word;
+  assign active_trl_valid     = active_select_view ? stb_trl_valid : wrk_trl_valid;
+  assign active_trl_index     = active_select_view ? stb_trl_index : wrk_trl_index;
+  assign active_trl_word      = active_select_view ? stb_trl_word : wrk_trl_word;
+  assign active_queue_rd_data = active_select_queue ? stb_queue_rd_data : wrk_queue_rd_data;
+  assign active_wr_done       = active_select_view ? stb_wr_done : wrk_wr_done;
+  assign active_rd_gnt        = active_select_view ? stb_rd_gnt : wrk_rd_gnt;
 
-  assign standby_desc_ptr      = active ? wrk_desc_ptr : stb_desc_ptr;
-  assign standby_hdr_valid     = active ? wrk_hdr_valid : stb_hdr_valid;
-  assign standby_hdr_index     = active ? wrk_hdr_index : stb_hdr_index;
-  assign standby_hdr_word      = active ? wrk_hdr_word : stb_hdr_word;
-  assign standby_trl_valid     = active ? wrk_trl_valid : stb_trl_valid;
-  assign standby_trl_index     = active ? wrk_trl_index : stb_trl_index;
-  assign standby_trl_word      = active ? wrk_trl_word : stb_trl_word;
-  assign standby_queue_rd_data = active ? wrk_queue_rd_data : stb_queue_rd_data;
-  assign standby_wr_ptr        = active ? wrk_wr_ptr : stb_wr_ptr;
-  assign standby_arrived_ptr   = active ? wrk_arrived_ptr : stb_arrived_ptr;
-  assign standby_wr_done       = active ? wrk_wr_done : stb_wr_done;
+  assign standby_desc_ptr      = active_track_view ? wrk_desc_ptr : stb_desc_ptr;
+  assign standby_hdr_valid     = active_track_view ? wrk_hdr_valid : stb_hdr_valid;
+  assign standby_hdr_index     = active_track_view ? wrk_hdr_index : stb_hdr_index;
+  assign standby_hdr_word      = active_track_view ? wrk_hdr_word : stb_hdr_word;
+  assign standby_trl_valid     = active_track_view ? wrk_trl_valid : stb_trl_valid;
+  assign standby_trl_index     = active_track_view ? wrk_trl_index : stb_trl_index;
+  assign standby_trl_word      = active_track_view ? wrk_trl_word : stb_trl_word;
+  assign standby_queue_rd_data = active_track_queue ? wrk_queue_rd_data : stb_queue_rd_data;
+  assign standby_wr_ptr        = active_track_view ? wrk_wr_ptr : stb_wr_ptr;
+  assign standby_arrived_ptr   = active_track_view ? wrk_arrived_ptr : stb_arrived_ptr;
+  assign standby_wr_done       = active_track_view ? wrk_wr_done : stb_wr_done;
 
   // Selector and tracker outputs back to the copies
   logic        select_rd_req;
@@ -380,18 +409,18 @@ module enping_group
   logic [9:0]  track_free_ptr;
   logic [8:0]  track_done_index;
 
-  assign wrk_rd_req = select_rd_req && !active;
-  assign stb_rd_req = select_rd_req && active;
+  assign wrk_rd_req = select_rd_req && !active_wrk_side;
+  assign stb_rd_req = select_rd_req && active_stb_side;
 
-  assign wrk_queue_rd_en    = active ? track_queue_rd_en : select_queue_rd_en;
-  assign wrk_queue_rd_index = active ? track_queue_rd_index : select_queue_rd_index;
-  assign stb_queue_rd_en    = active ? select_queue_rd_en : track_queue_rd_en;
-  assign stb_queue_rd_index = active ? select_queue_rd_index : track_queue_rd_index;
+  assign wrk_queue_rd_en    = active_wrk_side ? track_queue_rd_en : select_queue_rd_en;
+  assign wrk_queue_rd_index = active_wrk_side ? track_queue_rd_index : select_queue_rd_index;
+  assign stb_queue_rd_en    = active_stb_side ? select_queue_rd_en : track_queue_rd_en;
+  assign stb_queue_rd_index = active_stb_side ? select_queue_rd_index : track_queue_rd_index;
 
-  assign wrk_free_ptr  = active ? track_free_ptr : select_free_ptr;
-  assign stb_free_ptr  = active ? select_free_ptr : track_free_ptr;
-  assign wrk_desc_free = active ? track_done_index : select_done_index;
-  assign stb_desc_free = active ? select_done_index : track_done_index;
+  assign wrk_free_ptr  = active_wrk_side ? track_free_ptr : select_free_ptr;
+  assign stb_free_ptr  = active_stb_side ? select_free_ptr : track_free_ptr;
+  assign wrk_desc_free = active_wrk_side ? track_done_index : select_done_index;
+  assign stb_desc_free = active_stb_side ? select_done_index : track_done_index;
 
   // Stamp table
   logic        commit_valid;
@@ -488,7 +517,6 @@ module enping_group
   logic        standby_failed;
   logic        standby_in_step;
   logic        switch_wait;
-  logic        switch_now;
   logic        catchup;
   logic        cur_valid;
   logic [5:0]  cur_chan;
