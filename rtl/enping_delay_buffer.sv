@@ -2,7 +2,8 @@
 // Even words sit in macros 0 and 1 and odd words in macros 2 and 3, so a
 // sequential stream alternates between the two halves. A read has priority
 // in its half, and a write that meets it waits one cycle in a holding
-// register, which is always written in the next cycle.
+// register, which is always written in the next cycle. The read word leaves
+// with the CRC32 data term of its fold, taken beside the macros.
 module enping_delay_buffer
   import enping_pkg::*;
 (
@@ -22,6 +23,11 @@ module enping_delay_buffer
   output logic                      rd_gnt,
   output logic [DATA_WIDTH-1:0]     rd_data,
   output logic                      rd_data_valid,
+
+  // Fold of the word being read, masked as the reader's EOP word
+  input  logic                      crc_eop,
+  input  logic [BYTES_WIDTH-1:0]    crc_bytes,
+  output logic [31:0]               rd_crc_term,
 
   output logic [WORD_PTR_WIDTH-1:0] wr_done_ptr
 );
@@ -147,8 +153,29 @@ module enping_delay_buffer
     end
   end
 
+  // The reader's fold of a sent word decides a commit in the same cycle, so
+  // the 256-bit data term is computed here from the macro outputs and only
+  // its 32 bits cross the partition.
+  logic [DATA_WIDTH-1:0] read_word;
+  logic [31:0]           unused_state_term;
+  logic [31:0]           unused_residue;
+  logic [31:0]           read_term;
+
+  assign read_word = ram_read_data[read_pending_half];
+
+  enping_crc32 u_crc32 (
+    .data       (read_word),
+    .eop        (crc_eop),
+    .bytes      (crc_bytes),
+    .state      (32'd0),
+    .data_term  (read_term),
+    .state_term (unused_state_term),
+    .residue    (unused_residue)
+  );
+
   always_ff @(posedge clk) begin
-    rd_data <= ram_read_data[read_pending_half];
+    rd_data     <= read_word;
+    rd_crc_term <= read_term;
   end
 
 endmodule

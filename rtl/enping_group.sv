@@ -223,6 +223,10 @@ module enping_group
   logic [255:0] stb_rd_data;
   logic [9:0]   wrk_wr_done;
   logic [9:0]   stb_wr_done;
+  logic         crc_eop;
+  logic [4:0]   crc_bytes;
+  logic [31:0]  wrk_rd_term;
+  logic [31:0]  stb_rd_term;
 
   // Read data is tracked by the selector's own pipeline, so the buffers' valid flags stay open.
   /* verilator lint_off PINCONNECTEMPTY */
@@ -237,6 +241,9 @@ module enping_group
     .rd_gnt        (wrk_rd_gnt),
     .rd_data       (wrk_rd_data),
     .rd_data_valid (),
+    .crc_eop       (crc_eop),
+    .crc_bytes     (crc_bytes),
+    .rd_crc_term   (wrk_rd_term),
     .wr_done_ptr   (wrk_wr_done)
   );
 
@@ -251,6 +258,9 @@ module enping_group
     .rd_gnt        (stb_rd_gnt),
     .rd_data       (stb_rd_data),
     .rd_data_valid (),
+    .crc_eop       (crc_eop),
+    .crc_bytes     (crc_bytes),
+    .rd_crc_term   (stb_rd_term),
     .wr_done_ptr   (stb_wr_done)
   );
   /* verilator lint_on PINCONNECTEMPTY */
@@ -565,6 +575,10 @@ module enping_group
     .rd_gnt             (active_rd_gnt),
     .wrk_rd_data        (wrk_rd_data),
     .stb_rd_data        (stb_rd_data),
+    .crc_eop            (crc_eop),
+    .crc_bytes          (crc_bytes),
+    .wrk_rd_term        (wrk_rd_term),
+    .stb_rd_term        (stb_rd_term),
     .free_ptr           (select_free_ptr),
     .done_index         (select_done_index),
     .standby_arrived    (standby_arrived_ptr),

@@ -9,6 +9,8 @@
 // reached yet, so that the packets in between still come from the old copy.
 module enping_selector
   import enping_pkg::CRC32_INIT;
+  import enping_pkg::CRC32_EOP_RESIDUE;
+  import enping_pkg::crc32_state_term;
   import enping_group_pkg::*;
 #(
   parameter int BUFFER_WORDS = 512
@@ -34,6 +36,10 @@ module enping_selector
   input  logic         rd_gnt,
   input  logic [255:0] wrk_rd_data,
   input  logic [255:0] stb_rd_data,
+  output logic         crc_eop,
+  output logic [4:0]   crc_bytes,
+  input  logic [31:0]  wrk_rd_term,
+  input  logic [31:0]  stb_rd_term,
   output logic [9:0]   free_ptr,
   output logic [8:0]   done_index,
 
@@ -638,15 +644,12 @@ module enping_selector
   assign s2_data = s2_copy ? stb_rd_data : wrk_rd_data;
   assign send    = s2_valid && s2_keep;
 
-  enping_crc32 u_crc32 (
-    .data       (s2_data),
-    .eop        (s2_eop),
-    .bytes      (s2_bytes),
-    .state      (s2_sop ? CRC32_INIT : crc_q),
-    .data_term  (crc_data_term),
-    .state_term (crc_state_term),
-    .residue    (crc_residue)
-  );
+  // The buffers fold the word while it leaves the macros, masked by the s1 flags.
+  assign crc_eop        = s1_eop;
+  assign crc_bytes      = s1_bytes;
+  assign crc_data_term  = s2_copy ? stb_rd_term : wrk_rd_term;
+  assign crc_state_term = crc32_state_term(s2_sop ? CRC32_INIT : crc_q);
+  assign crc_residue    = CRC32_EOP_RESIDUE[s2_bytes];
 
   assign crc_next = crc_data_term ^ crc_state_term;
   assign fold_bad = crc_next != crc_residue;
