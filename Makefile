@@ -17,7 +17,7 @@ YOSYS := yosys -q
 SIGNOFF := signoff run -j $(THREADS)
 PYTHON_ODB := openroad -python -no_init -exit -threads $(THREADS)
 
-.PHONY: all ci bench model signoff clean-% FORCE
+.PHONY: all ci bench mutants model signoff clean-% FORCE
 .DELETE_ON_ERROR:
 
 all: $(foreach block,$(PARTITIONS),place-$(block)) synth-enping_top
@@ -351,6 +351,10 @@ scan-shift-fails: build/platform/lib.stamp
 # Groups of runs
 bench: $(foreach block,$(BLOCKS),bench-$(block))
 
+# Mutants run on the top's bench, which holds every module of the RTL
+mutants:
+	$(SIGNOFF) signoff/enping_top.toml --only lock,design,bench,mutants --out build/signoff/enping_top.mutants
+
 signoff: $(foreach block,$(BLOCKS),signoff-$(block))
 
 model:
@@ -358,7 +362,7 @@ model:
 
 ci:
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory bench model-test ci-group place-enping_packer early-enping_packer early-enping_top targets-fails xcheck xcheck-fails scan-shift-enping_packer scan-shift-fails || exit 1; \
+	$(MAKE) --no-print-directory bench-enping_group bench-enping_packer mutants model-test ci-group place-enping_packer early-enping_packer early-enping_top targets-fails xcheck xcheck-fails scan-shift-enping_packer scan-shift-fails || exit 1; \
 	echo "ci: $$(( $$(date +%s) - start )) s"
 
 ci-group:
