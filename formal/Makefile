@@ -9,13 +9,13 @@ CC := cc -O2 -mcx16
 
 MAKEFLAGS += --keep-going --no-print-directory
 
-.PHONY: all proposed specification broken clean
+.PHONY: all specification replaced broken clean
 .DELETE_ON_ERROR:
 
-all: specification proposed broken
+all: specification replaced broken
 
 # Run settings
-PROPOSED := HEADER_RULE=2 WRAP_RULE=1 GUARD_RULE=1
+RULES := HEADER_RULE=2 WRAP_RULE=1 GUARD_RULE=1
 COPIES_QUIET :=
 COPIES_ERRORS := ERRORS=1 LONG_PACKETS=0
 COPIES_CUTS := CUTS=1 LONG_PACKETS=0
@@ -25,7 +25,9 @@ PIPELINE_CUTS := ERRORS=0 CUTS=1
 PIPELINE_LANES := ERRORS=0 LANE_DROPS=1
 
 # One run: $(1) name, $(2) model, $(3) constants as NAME=VALUE, $(4) the
-# property it must fail on, empty when it must pass
+# property it must fail on, empty when it must pass. The threads can meet
+# the failures in any order, so a run that shows one hole in two ways lists
+# both.
 define check
 $(BUILD)/$(1).result: $(2).m Makefile
 	@mkdir -p $(BUILD)
@@ -54,30 +56,31 @@ $(BUILD)/$(1).result: $(2).m Makefile
 	fi
 endef
 
-# The specification's rules, one per run with the others as proposed
-SPECIFICATION_RUNS := copies-header-base copies-header-eco1 copies-header-match copies-wrap copies-guard pipeline-wrap
-$(eval $(call check,copies-header-base,copies,ECO=0 HEADER_RULE=0 WRAP_RULE=1 GUARD_RULE=1 $(COPIES_ERRORS)))
-$(eval $(call check,copies-header-eco1,copies,ECO=1 HEADER_RULE=0 WRAP_RULE=1 GUARD_RULE=1 $(COPIES_ERRORS)))
-$(eval $(call check,copies-header-match,copies,ECO=1 HEADER_RULE=1 WRAP_RULE=1 GUARD_RULE=1 $(COPIES_ERRORS)))
-$(eval $(call check,copies-wrap,copies,ECO=0 HEADER_RULE=2 WRAP_RULE=0 GUARD_RULE=1 $(COPIES_QUIET)))
-$(eval $(call check,copies-guard,copies,ECO=0 HEADER_RULE=2 WRAP_RULE=1 GUARD_RULE=0 $(COPIES_QUIET)))
-$(eval $(call check,pipeline-wrap,pipeline,ECO=0 WRAP_RULE=0 GUARD_RULE=1 $(PIPELINE_CUTS)))
-
-# Proposed rules, both compares
-PROPOSED_RUNS :=
-define proposed_runs
-PROPOSED_RUNS += copies-$(1)-quiet copies-$(1)-errors copies-$(1)-cuts copies-$(1)-lanes
-PROPOSED_RUNS += pipeline-$(1)-errors pipeline-$(1)-cuts pipeline-$(1)-lanes
-$$(eval $$(call check,copies-$(1)-quiet,copies,ECO=$(2) $(PROPOSED) $(COPIES_QUIET)))
-$$(eval $$(call check,copies-$(1)-errors,copies,ECO=$(2) $(PROPOSED) $(COPIES_ERRORS)))
-$$(eval $$(call check,copies-$(1)-cuts,copies,ECO=$(2) $(PROPOSED) $(COPIES_CUTS)))
-$$(eval $$(call check,copies-$(1)-lanes,copies,ECO=$(2) $(PROPOSED) $(COPIES_LANES)))
+# The specification's rules, both compares
+SPECIFICATION_RUNS :=
+define specification_runs
+SPECIFICATION_RUNS += copies-$(1)-quiet copies-$(1)-errors copies-$(1)-cuts copies-$(1)-lanes
+SPECIFICATION_RUNS += pipeline-$(1)-errors pipeline-$(1)-cuts pipeline-$(1)-lanes
+$$(eval $$(call check,copies-$(1)-quiet,copies,ECO=$(2) $(RULES) $(COPIES_QUIET)))
+$$(eval $$(call check,copies-$(1)-errors,copies,ECO=$(2) $(RULES) $(COPIES_ERRORS)))
+$$(eval $$(call check,copies-$(1)-cuts,copies,ECO=$(2) $(RULES) $(COPIES_CUTS)))
+$$(eval $$(call check,copies-$(1)-lanes,copies,ECO=$(2) $(RULES) $(COPIES_LANES)))
 $$(eval $$(call check,pipeline-$(1)-errors,pipeline,ECO=$(2) WRAP_RULE=1 GUARD_RULE=1 $(PIPELINE_ERRORS)))
 $$(eval $$(call check,pipeline-$(1)-cuts,pipeline,ECO=$(2) WRAP_RULE=1 GUARD_RULE=1 $(PIPELINE_CUTS)))
 $$(eval $$(call check,pipeline-$(1)-lanes,pipeline,ECO=$(2) WRAP_RULE=1 GUARD_RULE=1 $(PIPELINE_LANES)))
 endef
-$(eval $(call proposed_runs,base,0))
-$(eval $(call proposed_runs,eco1,1))
+$(eval $(call specification_runs,base,0))
+$(eval $(call specification_runs,eco1,1))
+
+# The rules they replaced, one per run with the others kept, must fail
+REPLACED_RUNS := copies-header-commits-base copies-header-commits-eco1 copies-header-matched \
+  copies-wrap-duplicates pipeline-wrap-duplicates copies-guard-received-words
+$(eval $(call check,copies-header-commits-base,copies,ECO=0 HEADER_RULE=0 WRAP_RULE=1 GUARD_RULE=1 $(COPIES_ERRORS),new packet discarded as a duplicate))
+$(eval $(call check,copies-header-commits-eco1,copies,ECO=1 HEADER_RULE=0 WRAP_RULE=1 GUARD_RULE=1 $(COPIES_ERRORS),new packet discarded as a duplicate))
+$(eval $(call check,copies-header-matched,copies,ECO=1 HEADER_RULE=1 WRAP_RULE=1 GUARD_RULE=1 $(COPIES_ERRORS),every packet delivered or its loss counted))
+$(eval $(call check,copies-wrap-duplicates,copies,ECO=0 HEADER_RULE=2 WRAP_RULE=0 GUARD_RULE=1 $(COPIES_QUIET),new packet discarded as a duplicate))
+$(eval $(call check,pipeline-wrap-duplicates,pipeline,ECO=0 WRAP_RULE=0 GUARD_RULE=1 $(PIPELINE_CUTS),new packet discarded as a duplicate))
+$(eval $(call check,copies-guard-received-words,copies,ECO=0 HEADER_RULE=2 WRAP_RULE=1 GUARD_RULE=0 $(COPIES_QUIET),delivered twice\|delivered out of order))
 
 # A base compare without its equality term must be caught
 BROKEN_RUNS := copies-broken pipeline-broken
@@ -89,11 +92,11 @@ $(BUILD)/pipeline-mutant.m: pipeline.m
 	@mkdir -p $(BUILD)
 	@sed 's/^    return s > d;/    return s >= d;/' $< > $@
 	@! cmp -s $< $@ || { echo "FAIL pipeline-broken: compare not found"; exit 1; }
-$(eval $(call check,copies-broken,$(BUILD)/copies-mutant,ECO=0 $(PROPOSED),packet delivered twice))
+$(eval $(call check,copies-broken,$(BUILD)/copies-mutant,ECO=0 $(RULES),packet delivered twice))
 $(eval $(call check,pipeline-broken,$(BUILD)/pipeline-mutant,ECO=0 WRAP_RULE=1 GUARD_RULE=1 $(PIPELINE_CUTS),packet delivered twice))
 
 specification: $(foreach run,$(SPECIFICATION_RUNS),$(BUILD)/$(run).result)
-proposed: $(foreach run,$(PROPOSED_RUNS),$(BUILD)/$(run).result)
+replaced: $(foreach run,$(REPLACED_RUNS),$(BUILD)/$(run).result)
 broken: $(foreach run,$(BROKEN_RUNS),$(BUILD)/$(run).result)
 
 clean:

@@ -2,10 +2,10 @@
 
 const
   ECO: 0;                 -- 0 base compare, 1 ECO 1 compare
-  -- 0 the specification's rule, 1 the proposed one
-  HEADER_RULE: 0;         -- 1 no commit at d = 1, 2 also never matched
-  WRAP_RULE: 0;           -- base stamp that wraps during catch-up
-  GUARD_RULE: 0;          -- length of the resync guard
+  -- the specification's rules, and the earlier ones at 0
+  HEADER_RULE: 2;         -- errored SOP: 0 commits at d = 1, 1 no commit, 2 also never matched
+  WRAP_RULE: 1;           -- base stamp that wraps during catch-up: 0 duplicate, 1 resync
+  GUARD_RULE: 1;          -- resync guard: 0 words received, 1 words written and headers marked
 
   CHANNELS: 2;
   STAMPS: 8;
@@ -51,7 +51,7 @@ type
     truncated: boolean;
     lane_down: boolean;
     discarded: boolean;
-    guarded: boolean;     -- proposed guard rule only
+    guarded: boolean;     -- GUARD_RULE = 1 only
   end;
 
   ingress_t: enum { BETWEEN, WRITING, DROPPING };
@@ -130,8 +130,9 @@ begin
   return !valid[c] | newer(s, delivered[c]);
 end;
 
--- In catch-up a not-new packet is a duplicate. The proposed rule keeps a
--- base stamp that wrapped (serially ahead) out of that and resynchronizes it.
+-- In catch-up a not-new packet is a duplicate, except a base stamp that
+-- wrapped (serially ahead), which resynchronizes. The earlier rule took it
+-- for a duplicate as well.
 function duplicate(c: chan_t; s: stamp_t): boolean;
 begin
   return !is_new(c, s) & catchup > 0 & (WRAP_RULE = 0 | !ahead(s, delivered[c]));
@@ -168,7 +169,7 @@ begin
 end;
 
 -- The head of copy x as the packet in progress when the other copy looks
--- for it. The proposed rule never trusts a header that had a CRC error.
+-- for it. A header that had a CRC error is never trusted.
 function matches(x: copy_t): boolean;
 begin
   return in_progress(x) & (HEADER_RULE < 2 | !sel.header_bad);
@@ -414,8 +415,8 @@ end;
 
 -- links
 
--- The specification counts a guard in words received on its copy's link,
--- the proposed rule in words written into that copy's buffer.
+-- A guard counts words written into its copy's buffer. The earlier rule
+-- counted words received on that copy's link.
 procedure count_guards(x: copy_t);
 begin
   for c: chan_t do

@@ -2,9 +2,9 @@
 
 const
   ECO: 0;                 -- 0 base compare, 1 ECO 1 compare
-  -- 0 the specification's rule, 1 the proposed one
-  WRAP_RULE: 1;           -- base stamp that wraps during catch-up
-  GUARD_RULE: 1;          -- length of the resync guard
+  -- the specification's rules, and the earlier ones at 0
+  WRAP_RULE: 1;           -- base stamp that wraps during catch-up: 0 duplicate, 1 resync
+  GUARD_RULE: 1;          -- resync guard: 0 words received, 1 words written and headers marked
 
   CHANNELS: 2;
   STAMPS: 8;
@@ -48,7 +48,7 @@ type
     closed: boolean;
     truncated: boolean;
     lane_down: boolean;
-    guarded: boolean;     -- proposed guard rule only
+    guarded: boolean;     -- GUARD_RULE = 1 only
   end;
 
   link_t: record
@@ -646,8 +646,8 @@ end;
 
 -- links
 
--- The specification counts a guard in words received on its copy's link,
--- the proposed rule in words written into that copy's buffer.
+-- A guard counts words written into its copy's buffer. The earlier rule
+-- counted words received on that copy's link.
 procedure count_guards(x: copy_t);
 begin
   for c: chan_t do
