@@ -280,9 +280,10 @@ Cases from the protocol models
 
 Each counterexample of the protocol models runs in the model run. Every case
 expects what the models show to be needed: each packet leaves clean once and
-in order, leaves with ``err``, or shows in a loss counter. On the rules of the
-specification as they stand, the first three cases lose a packet or start a
-resync, so they fail until the rules change.
+in order, leaves with ``err``, or shows in a loss counter. On the stamp rules
+that the specification had before, the first four cases lost a packet or
+started a resync. The present rules (specification, Stamp rules) pass all
+five.
 
 .. list-table::
    :header-rows: 1

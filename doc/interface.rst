@@ -653,9 +653,11 @@ Group (hops 1 to 4)
      - packets delivered (every EOP word the group sends, with or without
        ``err``)
    * - 0x11
-     - duplicates discarded on the active copy
+     - duplicates discarded on the active copy, with the packets that a resync
+       guard or its mark discards there
    * - 0x12
-     - resynchronizations
+     - resynchronizations, in the base revision also a stamp that wraps in
+       catch-up
    * - 0x13
      - working CRC24 errors (words)
    * - 0x14
@@ -679,7 +681,8 @@ Group (hops 1 to 4)
        standby ingress or discarded from the standby by the tracker in
        hold-off
    * - 0x1C
-     - standby packets discarded by the tracker (not new, or in a guard)
+     - standby packets discarded by the tracker (not new, in a guard, or
+       marked by one)
 
 Every counter starts at 0 after reset and counts from then on, ordinary
 traffic included. 0x10 rises with every packet, and 0x1C with nearly every
@@ -796,6 +799,13 @@ Requests that meet
        happens.
    * - Switch away from a copy with signal fail
      - The switch never waits for the new copy to come in step.
+   * - Switch while the packet in progress had a CRC24 error on its SOP word
+     - The packet is closed at once with ``err`` and is not looked for on the
+       new copy. Its remaining words on the old copy are never sent.
+   * - Resync guard starting as a header of its channel is written
+     - The header is not marked. Its packet was in the buffer when the guard
+       started, so it is decided while the guard runs and the guard itself
+       discards it.
    * - ECO 2 flag set while its clear is written
      - The set wins, as for every sticky bit.
    * - Lane down on the word that carries a SOP

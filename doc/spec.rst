@@ -242,8 +242,10 @@ Descriptor queue
 A copy's queue (``u_queue_wrk``, ``u_queue_stb``) is two
 ``fakeregfile_128x64``. Even descriptors are in macro 0 and odd ones in
 macro 1, at entry ``index[7:1]`` of the 9-bit descriptor index (8 address bits
-and a wrap bit). The header is written by mask into bits 31:0 at SOP and the
-trailer into bits 63:32 when the packet closes. A runt writes both halves of
+and a wrap bit). The header is written at SOP into bits 31:0 and the two
+header flags at bits 53 and 54, with the rest of the entry cleared. The
+trailer is written by mask into bits 52:32 when the packet closes, so it
+leaves the header flags alone. A runt writes both halves of
 the same descriptor in one write. A read returns the macro output in the next
 cycle, and a read of an entry that is written in the same cycle returns the
 old contents. The selector therefore takes a header from the ingress directly
@@ -290,7 +292,15 @@ from the trailer write of the same copy.
    * - 52
      - closed
      - set once the trailer is written
-   * - 63:53
+   * - 53
+     - sop_crc24_err
+     - the SOP word had a CRC24 error, so stamp and chan may be wrong
+       (header flag)
+   * - 54
+     - guarded
+     - written while a resync guard of this channel ran against this copy
+       (header flag)
+   * - 63:55
      - unused
      - written as zero
 
@@ -345,7 +355,9 @@ ECO 1 thus changes one gate input at each compare site, from the borrow to
 ``d[15]``. There is one site in the selector and one in the tracker. ``d``,
 ``b`` and ``e`` of the first packet decided after a switch are kept in the
 ``SWITCH_GAP`` register, so synthesis keeps the full subtractor in both
-revisions. An entry that is not valid takes any stamp as new.
+revisions. The selector's site also uses ``d[15]`` and ``e`` in catch-up, in
+both revisions, to tell a stamp that has wrapped from a duplicate. An entry
+that is not valid takes any stamp as new.
 
 Some examples, with the delivered stamp in the first column:
 
@@ -408,24 +420,46 @@ Delivery on the active copy
   packet with an error commits only when its stamp is exactly one past the
   delivered stamp (``d`` = 1), so a corrupted stamp never moves the table. A
   truncated packet never commits.
+* A packet whose SOP word had a CRC24 error (``sop_crc24_err``) never
+  commits, whatever ``d`` is. The CRC24 error can sit in the stamp or channel
+  bytes, so the header may name another packet.
 * Outside catch-up (below), a packet that is not new resynchronizes its
   channel. It is delivered, and at its EOP, if it is free of errors and not
   truncated, its stamp is written as the delivered stamp and a guard starts on
   the channel. A not-new packet with an error is delivered with ``err`` and
   changes nothing, so one corrupted stamp cannot start a resync.
-* During catch-up a packet that is not new is discarded as a duplicate.
+* During catch-up a packet that is not new is discarded as a duplicate when
+  its stamp equals the delivered stamp or lies behind it (``e``, or ``d[15]``
+  set). A stamp that is not new but lies up to 32,767 ahead (``b`` set,
+  ``d[15]`` clear) has wrapped, and it resynchronizes as it would outside
+  catch-up. In ECO 1 such a stamp is new, so the rule only matters in the
+  base revision.
 
 Take a resync in the base revision. Channel 5 has delivered 65,535 and the
 next packet carries 0. It is not new, so it is delivered, and at its clean EOP
 the table takes 0 and the guard starts. ECO 1 removes this case, because 0 is
 then one ahead of 65,535.
 
-The guard runs for ``BUFFER_WORDS`` words received on the standby link. While
-it runs, the tracker discards the channel's standby packets, and after a
-switch the selector discards the channel's packets on the new active copy as
-well. A resync during a guard restarts it. A resync can lose packets of its
-channel but never repeats them, and other channels are not touched. The
-standby queue is never flushed.
+The ``d`` = 1 rule is there for an error in a later word of the packet.
+Without the SOP rule, a header corrupted into channel 5 and stamp 1,001 while
+channel 5 has delivered 1,000 would commit 1,001. The real 5:1001 would then
+be discarded as a duplicate in catch-up, or start a resync outside it.
+
+The guard protects the channel against the copy that was the standby at the
+resync. It runs until at least ``BUFFER_WORDS`` words have been written into
+that copy's buffer. We count it in 128-word steps of the write pointer, so it
+lasts 513 to 640 words. While it runs, the tracker discards the channel's
+standby packets, and after a switch the selector discards the channel's
+packets on the new active copy as well. A header of the channel that is
+written into that copy's queue while the guard runs is marked (``guarded``),
+and a marked packet is discarded whenever it is decided, during the guard or
+after it. Because words must find room in the buffer to be counted, every
+packet buffered at the resync is decided before the guard ends, and the mark
+covers the packets that arrive during it. Both halves are needed. A stalled
+egress can hold a stale packet that arrived in the guard until after the guard
+has ended, and the base compare would then take it as new. A resync during a
+guard restarts it. A resync can lose packets of its channel but never repeats
+them, and other channels are not touched. The standby queue is never flushed.
 
 Errors on the output
 ~~~~~~~~~~~~~~~~~~~~
@@ -443,10 +477,22 @@ Standby tracker
 ---------------
 
 The tracker keeps the standby buffer down to the standby's lead. It reads the
-table through the second port and discards standby packets that are not new.
-It holds the first new one. When that packet is the one the active copy is
-delivering (same channel and stamp), the tracker frees its words as the active
-copy passes them, and discards it when the active copy finishes it.
+table through the second port and discards standby packets that are not new,
+in a guard, or marked by one. It holds the first new one. When that packet is
+the one the active copy is delivering (same channel and stamp), the tracker
+frees its words as the active copy passes them, and discards it when the
+active copy finishes it.
+
+A packet on the active copy whose SOP word had a CRC24 error is never taken
+for a standby packet, because its channel and stamp cannot be trusted. The
+tracker neither frees nor discards standby words for it, and does not count
+it as the packet in progress or the next one when it judges whether the
+standby is in step. A switch closes such a packet at once with ``err`` and
+leaves the rest of it behind on the old copy. For example, the standby has
+lost 7:100 and holds 7:101, and the working copy's 7:100 arrives with a CRC24
+error that turns its stamp into 101. The altered packet leaves with ``err``,
+the standby keeps its 7:101, and a switch before the working copy's own 7:101
+still delivers it.
 
 When the standby buffer or queue is full, the tracker discards its head packet
 and counts the standby out of window. This also clears a head that the active
@@ -523,14 +569,19 @@ Catch-up
 ~~~~~~~~
 
 After a switch the new active copy may still hold packets that the old copy
-delivered. During catch-up, not-new packets of the new copy are discarded as
-duplicates instead of resynchronizing. The count of ``BUFFER_WORDS`` starts at
-the first word that arrives on the new copy after the switch. Catch-up lasts
-until the selector has read or discarded every word that had reached the new
-copy's ingress at the switch and those ``BUFFER_WORDS`` later words, each
-word counted once. It does
-not end at the first new packet, because a later packet that is old can still
-follow after a drop on the other copy.
+delivered. During catch-up, not-new packets of the new copy whose stamps equal
+or lie behind the delivered stamp are discarded as duplicates instead of
+resynchronizing. A stamp that has wrapped still resynchronizes (Stamp rules,
+Delivery on the active copy). Take the base revision with channel 5 at 65,535
+when a manual switch comes. The next packet 5:0 is not new, but it lies one
+ahead, so it is delivered and resynchronizes the channel at once. Were it
+taken for a duplicate, so would every later packet of channel 5 until catch-up
+ended, up to about 1,000 words. The count of ``BUFFER_WORDS`` starts at the
+first word that arrives on the new copy after the switch. Catch-up lasts until
+the selector has read or discarded every word that had reached the new copy's
+ingress at the switch and those ``BUFFER_WORDS`` later words, each word
+counted once. It does not end at the first new packet, because a later packet
+that is old can still follow after a drop on the other copy.
 
 Order and uniqueness hold for the clean packets of a channel. A packet closed
 with ``err`` does not commit, so the same packet, or a clean packet with an
@@ -705,9 +756,11 @@ The ordering and replay rules of the two copies are model-checked with rumur.
 Two Murphi models sit in ``formal/``. The message model (``copies.m``) moves
 one word, one decision or one switch per step. The pipeline model
 (``pipeline.m``) moves the whole selector one clock cycle per step. ``make
-model`` builds every run with ``cc -O2 -mcx16`` on two threads and fails on any
-error and on any run longer than five minutes. It keeps going after a failure
-so that every run reports.
+model`` builds every run with ``cc -O2 -mcx16`` and checks it on two threads,
+in about 15 minutes. The runs of the stamp rules above must pass, and the runs
+of the rules they replaced must fail on the property that shows the hole. Any
+other outcome fails, and so does any run longer than five minutes. It keeps
+going after a failure so that every run reports.
 
 Sizes
 ~~~~~
@@ -796,7 +849,8 @@ delivered twice.
 Results
 ~~~~~~~
 
-With the rules proposed below, every run passes in both compares.
+With the stamp rules of this specification (``make -C formal
+specification``), every run passes in both compares.
 
 .. list-table::
    :header-rows: 1
@@ -809,86 +863,82 @@ With the rules proposed below, every run passes in both compares.
    * - message model
      - none
      - 1,444,555, 22
-     - 1,467,651, 22
+     - 1,467,651, 25
    * - message model
      - CRC error
-     - 6,173,933, 99
-     - 7,226,713, 109
+     - 6,173,933, 102
+     - 7,226,713, 124
    * - message model
      - rest of packet lost
-     - 866,422, 14
-     - 864,326, 12
+     - 866,422, 13
+     - 864,326, 13
    * - message model
      - lane drop
-     - 2,063,853, 30
-     - 2,070,852, 31
+     - 2,063,853, 31
+     - 2,070,852, 32
    * - pipeline model
      - CRC error
-     - 432,024, 9
-     - 418,846, 8
+     - 432,024, 10
+     - 418,846, 9
    * - pipeline model
      - rest of packet lost
-     - 579,033, 12
-     - 560,153, 12
+     - 579,033, 14
+     - 560,153, 13
    * - pipeline model
      - lane drop
-     - 1,863,405, 36
-     - 1,795,123, 36
+     - 1,863,405, 42
+     - 1,795,123, 35
 
-With the specification's rules the models find four holes. Each is kept as a
-run that fails with the other rules as proposed.
+Three of the stamp rules were added because the models found holes in the
+rules before them. Each earlier rule is kept as a run with the other rules as
+they are now (``make -C formal replaced``), and each of these runs must fail.
+The threads meet the states in a different order each time, so the number of
+states to the failure varies, from about 10,000 to about 1,000,000.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 16 36 24
+   :widths: 34 14 52
 
    * - Run
      - Compare
      - Failure
-     - States to the failure
-   * - ``copies-header-base``, ``copies-header-eco1``
+   * - ``copies-header-commits-base``, ``copies-header-commits-eco1``
      - both
      - new packet discarded as a duplicate
-     - 48,645 and 46,768
-   * - ``copies-header-match``
+   * - ``copies-header-matched``
      - ECO 1
-     - packet lost and not counted
-     - 4,654,210
-   * - ``copies-wrap``, ``pipeline-wrap``
+     - a packet lost and not counted
+   * - ``copies-wrap-duplicates``, ``pipeline-wrap-duplicates``
      - base
      - new packet discarded as a duplicate
-     - 10,816 and 10,160
-   * - ``copies-guard``
+   * - ``copies-guard-received-words``
      - base
-     - packet delivered twice
-     - 57,943
+     - a packet delivered twice, or out of order
 
 The first hole is a header with a CRC error. A SOP word with a CRC24 error can
-carry any channel and stamp. When they happen to be one past that channel's
-delivered stamp, the packet commits them under the ``d`` = 1 rule. The real
-packet with that stamp then is not new. In catch-up it is discarded as a
-duplicate and counted nowhere, and outside catch-up it resynchronizes its
-channel and starts a guard. With the commit fixed, the same header still
-identifies the packet in progress to the tracker, which frees and then
-discards the standby's copy of the real packet, so a switch loses it
-uncounted. We propose that a packet whose SOP word had a CRC24 error never
-commits and is never matched on the other copy. A switch closes it at once
-with ``err``. The descriptor needs one more bit for this, and bits 63:53 are
-free.
+carry any channel and stamp. When they happened to be one past that channel's
+delivered stamp, the packet used to commit them under the ``d`` = 1 rule. The
+real packet with that stamp was then not new. In catch-up it was discarded as
+a duplicate and counted nowhere, and outside catch-up it resynchronized its
+channel and started a guard (``copies-header-commits-base`` and
+``-eco1``). With the commit fixed, the same header still identified the
+packet in progress to the tracker, which freed and then discarded the
+standby's copy of the real packet, so a switch lost it uncounted
+(``copies-header-matched``). Hence such a packet never commits and is never
+matched, and a switch closes it at once.
 
 The second hole needs the base compare only. After a switch, a channel whose
-stamp wraps during catch-up has every later packet discarded as a duplicate
-until catch-up ends, up to about a thousand words of that channel. We
-propose that in catch-up a stamp that is not new but lies up to 32,767 ahead
-(``b`` = 1 and ``d[15]`` = 0) resynchronizes as it would outside catch-up.
+stamp wrapped during catch-up had every later packet discarded as a duplicate
+until catch-up ended, up to about a thousand words of that channel. Hence a
+stamp up to 32,767 ahead resynchronizes in catch-up too.
 
-The third hole is the guard's length in words received. After a resync and a
-switch to the copy that was behind, that copy's stale packets arrive within
-the guard but can be decided after it ends, and the base compare takes them as
-new. We propose that the guard counts words written into its copy's buffer
-and that a descriptor whose SOP is written while its channel's guard runs
-against that copy is marked and discarded whenever it is decided. The
-models fail with either half of this rule alone.
+The third hole was the guard's length in words received on the link. After a
+resync and a switch to the copy that was behind, that copy's stale packets
+arrived within the guard but could be decided after it ended, and the base
+compare took them as new. In that earlier rule the guard counted the words
+that arrive while the lanes are up, including words dropped for lack of room.
+Hence the guard counts words written into its copy's buffer and marks the
+headers that arrive while it runs. The models fail with either half alone.
 
 Decisions
 ~~~~~~~~~
@@ -896,8 +946,6 @@ Decisions
 Where the rules above leave a case open, the models take the following
 choices:
 
-* The guard counts words that arrive while the lanes are up, including words
-  dropped for lack of room.
 * The tracker looks at its held head again after every commit and discards it
   once it is no longer new. It discards a head for a full standby only when
   the next SOP would not fit.

@@ -22,7 +22,7 @@ The design is **not signed off**. No level has been routed to GDS, and no full `
 |---|---|
 | specification, interface, review table, integration notes | written; sizes corrected to the first synthesis |
 | reference model (model/) | written, 31 unit tests pass |
-| protocol models (formal/) | message and pipeline models run; they found four holes in the stamp rules, which the RTL now closes (the documents and `make model` still follow the former rules, see `signoff/pending`) |
+| protocol models (formal/) | message and pipeline models run (`make model`: 22 runs pass, 734 s on two threads); they found four holes in the stamp rules, which the specification and the RTL now close, and the former rules stay as runs that must fail |
 | RTL | complete at full size; not frozen |
 | testbench (tb/) | 11 runs, every run passes on the RTL |
 | mutants | in CI, open: the run with no mutant fails on the RTL as Yosys reads it |
@@ -88,5 +88,5 @@ failing in `make ci`.
   the fan-out of the active-copy flag, all RTL causes; the stamp loop misses its 100 ps margin.
 - The group's outline: the specification now derives a 373.7 x 100.7 um core at 50%, which the group and
   top floorplans do not use yet.
-- Mutants, and the protocol models' main runs (see `signoff/pending`).
+- Mutants (see `signoff/pending`).
 - Detailed routing, GDS, views, the top's implementation, full sign-off, coverage and RTL freeze.
