@@ -757,7 +757,7 @@ Two Murphi models sit in ``formal/``. The message model (``copies.m``) moves
 one word, one decision or one switch per step. The pipeline model
 (``pipeline.m``) moves the whole selector one clock cycle per step. ``make
 model`` builds every run with ``cc -O2 -mcx16`` and checks it on two threads,
-in about 15 minutes. The runs of the stamp rules above must pass, and the runs
+in about 12 minutes. The runs of the stamp rules above must pass, and the runs
 of the rules they replaced must fail on the property that shows the hole. Any
 other outcome fails, and so does any run longer than five minutes. It keeps
 going after a failure so that every run reports.
