@@ -25,7 +25,7 @@ The design is **not signed off**. No level has been routed to GDS, and no full `
 | protocol models (formal/) | message and pipeline models run (`make model`: 22 runs pass, 734 s on two threads); they found four holes in the stamp rules, which the specification and the RTL now close, and the former rules stay as runs that must fail |
 | RTL | complete at full size; not frozen |
 | testbench (tb/) | 11 runs, every run passes on the RTL |
-| mutants | in CI, open: the run with no mutant fails on the RTL as Yosys reads it |
+| mutants | in CI, open: the run with no mutant fails on the RTL as Yosys reads it (the ring node's indexed byte write) |
 | flow | synthesis, scan, floorplan, grid, placement, clock tree and global route run on both partitions; detailed route, GDS and views are scripted but not yet run; the top is floorplanned and synthesized |
 | placed timing at SS | packer met; group 540 ps short on RTL paths (being restructured) |
 | own checks | four-state check, scan shift and target scripts written, each seen to fail on its bad case |
