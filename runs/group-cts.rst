@@ -80,4 +80,4 @@ inputs into the port registers. Setup is -541.7 ps, and detailed routing was not
      - 0.61
 
 The clock tree stage took 17 minutes and global routing 40, mostly in setup repair on paths that
-the flow cannot close. The tree was built without sink clustering.
+the flow cannot close. This tree was built without sink clustering, which the flow has since turned back on (``packer-cts.rst``).

@@ -49,12 +49,34 @@ The cloning was taken out again. The fix belongs in the RTL. Either the enable o
 port drives comes from a register (a cycle of latency, which the 15-cycle budget allows, since 11 to
 12 are used), or those registers are left ungated and take a load enable.
 
-With sink clustering on, the sparse ungated branch (418 registers over the full width) got leaf
-wires of up to 150 um. Its registers arrived up to 360 ps at placement and 477 ps at global route,
-against a mean of 270 to 294 ps. That skew broke hold on the scan paths between branches, which
-needed 5,208 hold cells. Without sink clustering the tree's median falls from 290 to 276 ps, and the
-95th percentile of the ungated branch falls from 342 to 292 ps. The flow now builds the tree without
-clustering.
+With sink clustering on, the sparse ungated branch (418 registers over the full width) gets leaf
+wires of up to 150 um. Its registers arrive up to 360 ps at placement and 477 ps at global route,
+against a mean of 267 to 294 ps, and that skew breaks hold on the scan paths between branches. We
+ran the packer again with clustering off (``packer-cts-2``). The tree came out 12 ps earlier (mean
+254.6 ps at SS), and its registers spread 40 ps between the 5th and 95th percentiles. Setup and hold
+cost both got worse, though, so clustering stays on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - with clustering (packer-cts-1)
+     - without (packer-cts-2)
+   * - mean register arrival at SS (ps)
+     - 266.8
+     - 254.6
+   * - setup WNS after the tree (ps)
+     - -62.9
+     - -75.7
+   * - cells added by hold repair after the tree
+     - 5,208
+     - 7,876
+   * - setup WNS after global route (ps)
+     - -115.8
+     - -160.8
+   * - hold WNS after global route (ps)
+     - -29.3
+     - -10.5
 
 Global routing
 --------------
@@ -90,7 +112,7 @@ not started, because the flow starts it only within 20 ps of met.
      - not timed
      - not run
      - 0.50
-   * - clock tree, with sink clustering
+   * - clock tree
      - -62.9
      - -1,431
      - -35.6 on scan paths
@@ -102,5 +124,3 @@ not started, because the flow starts it only within 20 ps of met.
      - -29.3
      - 0
      - 0.62
-
-The clock tree has not yet been rerun without sink clustering on the packer.

@@ -36,8 +36,9 @@ foreach inst [$design_block getInsts] {
 # Register tree
 # The platform's clock wire estimate is the average of M2 to M7 at 51 ohm/um, and the tree's long wires run on M5 and M6 at about 19.
 set_wire_rc -clock -layer M5
-# Sink clustering is left off, because on the packer's sparse ungated branch it left leaf wires of up to 150 um. Clock nets are not repaired afterwards either, since the buffers that repair puts on those wires made the branch later still.
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers
+# Sink clustering stays on. Without it the packer's tree was 12 ps earlier and its ungated branch tighter, but setup after global routing was 45 ps worse and hold took half as many cells again.
+# Clock nets are not repaired afterwards, because the buffers that repair puts on the ungated branch's long leaf wires made that branch later still.
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source flow/lib/macro_taps.tcl
