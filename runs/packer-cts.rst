@@ -124,3 +124,8 @@ not started, because the flow starts it only within 20 ps of met.
      - -29.3
      - 0
      - 0.62
+
+The placement after global routing of ``packer-cts-2`` is in ``packer-grt-placement.png``. The cells
+fill the strip evenly, and the empty corners at the west and east ends lie beyond the pin bands.
+
+.. image:: packer-grt-placement.png
