@@ -667,14 +667,11 @@
       wrap_group(0, 200, 200, 900);
       wrap_group(1, 150, 150, 100);
       forced_then_standby_failure(2);
-      begin
-        traffic(3, SIZE_MIX, 2, CHANNELS, 60);
-        generate_on[3] = 1;
-      end
+      wrap_group(3, 100, 250, 500);
     join
     drain();
 
-    for (int group = 0; group < 2; group++) begin
+    for (int group = 0; group < GROUPS; group += group == 1 ? 2 : 1) begin
       if (stamp_is_new(0))
         expect_reg(group + 1, CNT_RESYNCS, 32'h0, 32'hFFFF_FFFF, "(resyncs across a wrap)");
       else
@@ -682,7 +679,6 @@
       expect_reg(group + 1, CNT_SWITCHES, 32'h4, 32'hFFFF_FFFF, "(switches)");
     end
     expect_reg(3, CNT_SWITCHES, 32'h4, 32'hFFFF_FFFF, "(switches)");
-    expect_reg(4, CNT_SWITCHES, 32'h0, 32'hFFFF_FFFF, "(switches)");
     expect_reg(4, REG_STATUS, 32'h0);
     expect_reg(3, REG_EVENTS, 32'h1, 32'h1, "(switch done)");
     write_reg(3, REG_EVENTS, 32'h1);
