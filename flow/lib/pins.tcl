@@ -26,6 +26,7 @@ proc ports_in_order {patterns} {
 
 # Places the pins from start along the edge, one every pitch um, on the track grid of the layer that meets them.
 # West and east pins sit on the M6 tracks. North and south pins sit on the M7 tracks, which the level above uses to reach them.
+# West and east pins are one M6 track wide (0.032 um), because M6 takes no even multiple of that width across a shape (M6.W.3) and the wire that enters the pin is one track wide as well.
 # North and south pins are 0.16 um wide, one of M6's listed widths, because the router reaches them from M5, whose tracks fall on only one M7 track in three. On a 0.064 um pin the M5 via's pad overhangs the pin for the other two, and M6 allows rectangles only.
 proc place_pin_row {names edge start pitch} {
   set die [[ord::get_db_block] getDieArea]
@@ -38,7 +39,7 @@ proc place_pin_row {names edge start pitch} {
       west - east {
         set y [expr {0.016 + 0.064 * round(($position - 0.016) / 0.064)}]
         set x [expr {$edge eq "west" ? $depth / 2 : $width - $depth / 2}]
-        set size [list $depth 0.064]
+        set size [list $depth 0.032]
       }
       south - north {
         set x [expr {0.016 + 0.064 * round(($position - 0.016) / 0.064)}]
@@ -56,4 +57,37 @@ proc place_pin_row {names edge start pitch} {
 proc place_pin_band {names edge centre pitch} {
   set start [expr {$centre - $pitch * ([llength $names] - 1) / 2.0}]
   return [place_pin_row $names $edge $start $pitch]
+}
+
+# Narrows the west and east pins of a laid-out block to one M6 track about their centre lines
+# The wires that enter them run on those centre lines, so no net is rerouted.
+proc narrow_side_pins {} {
+  set block [ord::get_db_block]
+  set layer [[$block getTech] findLayer $::pin_layer]
+  set width [$layer getWidth]
+  set die [$block getDieArea]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      set boxes [$bpin getBoxes]
+      if {[llength $boxes] != 1} {
+        continue
+      }
+      set box [lindex $boxes 0]
+      set at_side [expr {[$box xMin] == [$die xMin] || [$box xMax] == [$die xMax]}]
+      if {[$box getTechLayer] ne $layer || !$at_side || [$box getDY] == $width} {
+        continue
+      }
+      set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+      set edges [list [$box xMin] [expr {$centre - $width / 2}] [$box xMax] [expr {$centre + $width / 2}]]
+      set status [$bpin getPlacementStatus]
+      odb::dbBPin_destroy $bpin
+      set pin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $pin $layer {*}$edges
+      $pin setPlacementStatus $status
+      incr count
+    }
+  }
+  puts "narrow_side_pins: $count pins narrowed to [ord::dbu_to_microns $width] um"
+  return $count
 }
