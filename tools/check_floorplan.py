@@ -118,13 +118,13 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--block", required=True, choices=sorted(TARGETS))
 parser.add_argument("--odb", required=True)
 parser.add_argument("--settings", required=True)
-parser.add_argument("--pending", help="open items; rows check_floorplan:BLOCK:ITEM are known misses")
+parser.add_argument("--pending", help="open items; rows floorplan.BLOCK.ITEM are known misses")
 arguments = parser.parse_args()
 target = TARGETS[arguments.block]
 settings = read_settings(arguments.settings)
 if arguments.pending:
-    prefix = f"check_floorplan:{arguments.block}:"
-    listed = {line.split()[0][len(prefix):] for line in open(arguments.pending) if line.startswith(prefix)}
+    prefix = f"floorplan.{arguments.block}."
+    listed = {line.split()[0][len(prefix):] for line in open(arguments.pending) if line.startswith(prefix) and ":" not in line.split()[0]}
 
 database = odb.dbDatabase.create()
 odb.read_db(database, arguments.odb)
@@ -261,7 +261,7 @@ check(seen == scan_flops, f"{len(scan_flops - seen)} scan flops on no chain")
 
 # A listed miss that no longer fails must leave the list.
 for item in sorted(listed - listed_failed):
-    check(False, f"check_floorplan:{arguments.block}:{item} is listed as open but passes")
+    check(False, f"floorplan.{arguments.block}.{item} is listed as open but passes")
 
 print(f"{len(failures)} failed" if failures else "floorplan and scan targets met, listed misses aside" if listed_failed else "floorplan and scan targets met")
 sys.exit(1 if failures else 0)
