@@ -12,7 +12,9 @@ source flow/lib/repair.tcl
 # In a session that has not routed, a hold buffer does not reroute its nets at once, so this takes about a minute where the same repair in the global-route stage ran past 45 minutes. The new nets are routed together at the end of the incremental route.
 estimate_parasitics -global_routing
 global_route -start_incremental
+set released [release_input_stems -global_routing]
 hold_repair detail_route
+report_released_loads $released
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/5_2_route.congestion.rpt
 estimate_parasitics -global_routing
