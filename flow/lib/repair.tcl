@@ -1,11 +1,19 @@
 # Hold repair
 # The kit's HB hold buffers fall under the fractional sizes that the flow keeps out, and are freed for hold repair alone, where one can stand for a chain of plain buffers.
+# A hold buffer is taken back only when it lowers the design's worst setup slack, so setup from the open-budget ports, which is the worst, is set aside during the repair. Otherwise a buffer could take any other path down to that slack (in0_eop to -43.5 ps in the packer).
 proc hold_repair {stage} {
   set hold_cells [get_lib_cells HB*_ASAP7_75t_$::main_vt]
   unset_dont_use $hold_cells
+  set open_ports [get_ports -quiet [expr {[info exists ::open_budget_ports] ? $::open_budget_ports : {}}]]
+  if {[llength $open_ports]} {
+    set_false_path -setup -from $open_ports
+  }
   set cells_before [llength [get_cells *]]
   repair_timing -hold -hold_margin $::hold_margin -max_utilization $::max_utilization -max_buffer_percent 25
   puts "$stage: [expr {[llength [get_cells *]] - $cells_before}] hold buffers"
+  if {[llength $open_ports]} {
+    unset_path_exceptions -setup -from $open_ports
+  }
   set_dont_use $hold_cells
 }
 
