@@ -408,3 +408,128 @@ write count needs to arrive near the mean for ``in3_valid`` to meet its budget. 
 about 95 ps, as before.
 
 .. image:: packer-grt-4.png
+
+
+packer-route-2
+==============
+
+This run took the packer from its global route (``packer-grt-4``, made by the scripts of commits
+b673ab7 and a961804) through detailed routing, the ECO, fill, GDS and views, with the scripts of
+the commits named in each stage below. ``flow/lib/pins.tcl`` changed after the global route (the
+side pins, which the packer does not use), so make would have redone the packer from its
+floorplan. The stages from detailed routing on were therefore run by hand with the environment of
+the Makefile's ``run_stage``.
+
+Routing gate
+------------
+
+The gate stopped the previous attempt on ``in3_valid`` into FIFO 3's write count. Tracing the
+port's net on the global-route database shows a chain of three buffers in front of every load, and
+that none of the loads needs it::
+
+   in3_valid -> hold15600 (HB4xp67) -> hold15461 (BUFx3) -> hold10568 (BUFx6f) -> _33983_, _33990_, rebuffer15588
+   hold slack at the four loads at FF (ps): 63.9, 71.6, 67.3, 78.1
+   delay of the chain at SS / FF (ps): 136.6 / 60.7
+
+The chain was built up by the hold repairs of the clock-tree and global-route stages, which run on
+placement estimates. There the write counts are clocked about 35 ps later against the mean than on
+global-route parasitics, so the stem looked short of hold, and setup repair in between had resized
+the first hold buffer and removed the port buffer. On global-route parasitics the write count is
+clocked 86 ps before the mean at SS and 8 ps after it at FF, so the same stem costs 137 ps of setup
+at SS and buys 61 ps of hold at FF that nothing needs.
+
+The detailed-route stage now releases such stems before its hold repair (``release_input_stems`` in
+``flow/lib/repair.tcl``). For every input whose setup is short and whose net runs through a chain of
+single-load buffers with a hold buffer among them, the chain goes back to one plain port buffer
+(BUFx4) and all loads move behind it. The hold repair that follows then buffers only the loads that
+still miss hold, because it splits a net's loads by their own hold slack. On this database it
+released 40 ports (``in3_valid``, ``scan_in[8]`` and 38 of group 2's data, byte and channel
+inputs) and 275 loads. After the repair every released load met hold at SS and FF with the 8 ps
+uncertainty (worst +16.6 ps) and setup at SS (worst +9.6 ps, the write count)::
+
+   input stem of in3_valid: 3 buffers (hold15600 hold15461 hold10568) to one BUFx4_ASAP7_75t_L, setup -57.3 ps
+   released load: _33983_/A slow setup 9.6 slow hold 85.2 fast setup 140.4 fast hold 40.2 ps
+   released load: _33990_/A1 slow setup 89.5 slow hold 62.6 fast setup 181.1 fast hold 28.4 ps
+
+With ``in3_valid`` out of the way the gate met the next paths, from ``in0_eop`` (-43.5 ps) and
+``scan_in[4]`` (-33.8 ps). Both carried HB4xp67 buffers that this stage's own hold repair had just
+inserted, one of them 131 ps on a long wire. The repair takes a buffer back only when the design's
+worst setup slack falls below its margin, and that worst slack is ``eg_ready``'s open budget
+(-94.8 ps), so any other path could be taken down to it. ``hold_repair`` now sets the setup paths
+from the open-budget ports aside (a false path that it removes again) while it runs. The setup from
+other starts then stays at -1.1 ps, and hold is left at -21.0 ps on group 0's entry words, where
+setup and hold bind the same data paths. The ECO on extracted parasitics takes that up.
+
+.. list-table:: Worst slack from each group of inputs on global-route parasitics, after the stage's hold repair (ps)
+   :header-rows: 1
+
+   * - Start
+     - setup before
+     - hold before
+     - setup after
+     - hold after
+   * - ``in0_valid``
+     - +24.8
+     - +13.2
+     - +24.8
+     - +13.2
+   * - ``in1_valid``
+     - +14.2
+     - +11.3
+     - +14.2
+     - +11.3
+   * - ``in2_valid``
+     - +23.2
+     - +16.9
+     - +23.2
+     - +16.9
+   * - ``in3_valid``
+     - -57.3
+     - +63.9
+     - +9.6
+     - +28.4
+   * - ``eg_ready`` (open budget)
+     - -94.8
+     - +14.5
+     - -94.8
+     - +14.5
+   * - ``in*_data``
+     - -39.7
+     - -7.1
+     - -1.1
+     - -21.0
+   * - ``in*_bytes``
+     - -14.6
+     - +5.7
+     - +13.7
+     - +5.7
+   * - ``in*_chan``
+     - -9.7
+     - -2.2
+     - +10.8
+     - -2.6
+   * - ``in*_sop``
+     - -5.7
+     - -3.1
+     - +58.6
+     - -3.1
+   * - ``in*_eop``
+     - -43.5
+     - +7.0
+     - +23.8
+     - +5.4
+   * - ``scan_in``
+     - -33.8
+     - +9.3
+     - +5.4
+     - +2.6
+   * - hold buffers added by the stage
+     - 1,930
+     -
+     - 1,651
+     -
+
+The gate now passes::
+
+   from eg_ready, setup -94.8 ps (open budget)
+   route gate: worst setup slack from other starts -1.1 ps, worst hold slack -21.0 ps
