@@ -432,7 +432,7 @@ that none of the loads needs it::
    delay of the chain at SS / FF (ps): 136.6 / 60.7
 
 The chain was built up by the hold repairs of the clock-tree and global-route stages, which run on
-placement estimates. There the write counts are clocked about 35 ps later against the mean than on
+placement estimates. There the write counts are clocked 35 ps (FF) to 55 ps (SS) later against the mean than on
 global-route parasitics, so the stem looked short of hold, and setup repair in between had resized
 the first hold buffer and removed the port buffer. On global-route parasitics the write count is
 clocked 86 ps before the mean at SS and 8 ps after it at FF, so the same stem costs 137 ps of setup
