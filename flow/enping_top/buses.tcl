@@ -290,3 +290,46 @@ proc steer_group_buses {} {
   }
   puts "buses: $inserted repeaters of $::bus_repeater"
 }
+
+# Scan inputs of the packer
+# The packer's chains start at its south pins, up to 450 um from the top's scan ports, and repair left one buffer on the way with
+# 350 um of wire behind it (819 ps of slew at SS). Each input gets a repeater in the lowest rows of every channel, at the x of its
+# packer pin, so that no run is longer than a partition is tall.
+proc steer_packer_scan_inputs {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::bus_repeater]
+  set stack [partition_stack]
+  set packer [lindex $stack end]
+  set channels [channel_rows $stack]
+  set occupied [row_occupancy [concat {*}$channels]]
+
+  set inserted 0
+  foreach iterm [$packer getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if {![string match scan_in* $name]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 2} {
+      error "u_packer/$name is not driven by a buffer of its own"
+    }
+    set x [lindex [$iterm getAvgXY] 1]
+    set label [string map {[ _ ] {}} $name]
+    $iterm disconnect
+    foreach rows $channels index {0 1 2 3} {
+      set inst [odb::dbInst_create $block $master packer_${label}_channel$index]
+      foreach supply {VDD VSS} {
+        [$inst findITerm $supply] connect [$block findNet $supply]
+      }
+      place_repeater $inst [lrange $rows end-2 end] $x occupied
+      [$inst findITerm A] connect $net
+      set net [odb::dbNet_create $block packer_${label}_channel$index]
+      [$inst findITerm Y] connect $net
+      $inst setDoNotTouch 1
+      incr inserted
+    }
+    $iterm connect $net
+  }
+  if {!$inserted} {
+    error "the packer has no scan input"
+  }
+  puts "buses: $inserted repeaters on the packer's scan inputs"
+}

@@ -27,6 +27,7 @@ puts "place: $removed synthesis buffers removed"
 buffer_ports
 source flow/enping_top/buses.tcl
 steer_group_buses
+steer_packer_scan_inputs
 global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
 
 source flow/enping_top/scan.tcl
