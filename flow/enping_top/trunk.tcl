@@ -310,3 +310,157 @@ proc report_trunk {stage} {
   }
   close $handle
 }
+
+# Ring clock spine
+# The tree builder gave the five partition ring_clk pins an H-tree, whose one branch drove three group pins over 200 um of wire
+# (slew over 60 ps at TT). The pins lie on the central spine like the clk pins, so they get a chain of buffers instead, one in the
+# south strip and one in each channel, each driving its partition's pin. The returned nets are the registers' roots, for the tree
+# builder.
+proc build_ring_spine {} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm ring_clk]
+  set port_net [$port getNet]
+  lassign [pin_point_bterm $port] port_x port_y
+
+  set partitions {}
+  set registers {}
+  foreach iterm [$port_net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend partitions [list $iterm [lindex [pin_point $iterm] 1]]
+    } else {
+      lappend registers $iterm
+    }
+  }
+  set partitions [lmap entry [lsort -real -index 1 $partitions] { lindex $entry 0 }]
+  if {![llength $partitions] || ![llength $registers]} {
+    error "ring_clk reaches [llength $partitions] partition pins and [llength $registers] registers"
+  }
+
+  # The ring registers sit in the south strip and in the first channel. With one root the tree builder's leaves took registers
+  # from both, 110 um apart (135 ps of clock slew at SS), so each place gets a root of its own at the mean of its registers.
+  set first_bottom [ord::dbu_to_microns [[[[lindex $partitions 0] getInst] getBBox] yMin]]
+  set places {}
+  foreach iterm $registers {
+    dict lappend places [expr {[lindex [pin_point $iterm] 1] < $first_bottom ? "south" : "channel"}] $iterm
+  }
+  set register_nets {}
+  dict for {place sinks} $places {
+    set points [lmap iterm $sinks { pin_point $iterm }]
+    set root [trunk_cell $::trunk_buffer clk_root_ring_$place [mean [lmap point $points { lindex $point 0 }]] \
+      [mean [lmap point $points { lindex $point 1 }]]]
+    [$root findITerm A] connect $port_net
+    set register_net [clock_net ring_clk_registers_$place]
+    [$root findITerm Y] connect $register_net
+    foreach iterm $sinks {
+      move_sink $iterm $register_net
+    }
+    lappend register_nets [$register_net getName]
+  }
+
+  # Each buffer sits 1.5 um above the middle of the strip or channel below its partition, clear of the clk spine's row.
+  set driver_net $port_net
+  set below_top 0
+  set index 0
+  foreach iterm $partitions {
+    set inst [$iterm getInst]
+    lassign [pin_point $iterm] pin_x pin_y
+    set y [expr {($below_top + [ord::dbu_to_microns [[$inst getBBox] yMin]]) / 2 + 1.5}]
+    set stage [trunk_cell $::trunk_buffer ring_spine_buffer_$index $pin_x $y]
+    [$stage findITerm A] connect $driver_net
+    set driver_net [clock_net ring_spine_$index]
+    [$stage findITerm Y] connect $driver_net
+    move_sink $iterm $driver_net
+    set below_top [ord::dbu_to_microns [[$inst getBBox] yMax]]
+    incr index
+  }
+  puts "trunk: ring clock spine of $index buffers, ring registers [join [lmap {place sinks} $places { string cat $place " " [llength $sinks] }] {, }]"
+  return $register_nets
+}
+
+# Branch balance on extracted parasitics
+# A branch runs across its channel from the spine to the strip, and the detailed router's choice of layer for that run moves the
+# group by up to 40 ps against the global route's estimate. The groups are therefore matched again once the route is extracted:
+# a group that is early gets pads after its root, where only the root's short output net is rerouted, and a group that is late
+# loses pads from the middle of its chain ahead of the branch, so that the spine is not rerouted. Returns the number of changes.
+proc rebalance_branches {} {
+  global pad_count
+  set block [ord::get_db_block]
+  set pad_count [llength [lsearch -all -glob [lmap inst [$block getInsts] { $inst getName }] clk_pad_*]]
+  incr pad_count 1000
+
+  # Delay of one pad, from the pads already in the chains
+  set pad_delays {}
+  foreach inst [$block getInsts] {
+    if {![string match clk_pad_* [$inst getName]] || [[$inst getMaster] getName] ne $::pad_buffer_cell} continue
+    set input [lindex [clock_arrivals [$inst getName]/A] 0]
+    set output [lindex [clock_arrivals [$inst getName]/Y] 0]
+    lappend pad_delays [expr {$output - $input}]
+  }
+  if {![llength $pad_delays]} {
+    error "no pad buffer to measure"
+  }
+  set step [mean $pad_delays]
+
+  set partition_arrivals {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend partition_arrivals [lindex [clock_arrivals [$inst getName]/clk] 0]
+    }
+  }
+  set target [expr {[mean $partition_arrivals] + [dict get $::partition_tree slow]}]
+
+  set changes 0
+  set report {}
+  dict for {name pins} [register_groups] {
+    set arrival [mean [lmap pin $pins { lindex [clock_arrivals $pin] 0 }]]
+    set offset [expr {$target - $arrival}]
+    set count [expr {int(abs($offset) / $step + 0.5)}]
+    set done 0
+    if {$offset > 0} {
+      # Pads after the root, each taking over the root's output net
+      set root [$block findInst clk_root_$name]
+      for {} {$done < $count} {incr done} {
+        set output [[$root findITerm Y] getNet]
+        lassign [$root getLocation] x y
+        incr pad_count
+        set pad [trunk_cell $::pad_buffer_cell clk_pad_$pad_count [expr {[ord::dbu_to_microns $x] + 1.0}] [ord::dbu_to_microns $y]]
+        [$root findITerm Y] disconnect
+        [$pad findITerm Y] connect $output
+        set pad_net [clock_net clk_pad_net_$pad_count]
+        [$root findITerm Y] connect $pad_net
+        [$pad findITerm A] connect $pad_net
+      }
+    } else {
+      # Pads between two pads of the chain ahead of the branch
+      set branch [$block findInst clk_branch_$name]
+      for {} {$done < $count} {incr done} {
+        set load $branch
+        set found 0
+        while 1 {
+          set driver [[[$load findITerm A] getNet] getFirstOutput]
+          if {$driver eq "NULL"} break
+          set pad [$driver getInst]
+          if {![string match clk_pad_* [$pad getName]]} break
+          set above [[[$pad findITerm A] getNet] getFirstOutput]
+          if {$above ne "NULL" && [string match clk_pad_* [[$above getInst] getName]]} {
+            set found 1
+            break
+          }
+          set load $pad
+        }
+        if {!$found} break
+        set input [[$pad findITerm A] getNet]
+        set output [[$pad findITerm Y] getNet]
+        [$load findITerm A] disconnect
+        odb::dbInst_destroy $pad
+        odb::dbNet_destroy $output
+        [$load findITerm A] connect $input
+      }
+      set done [expr {-$done}]
+    }
+    incr changes [expr {abs($done)}]
+    lappend report [format "%s %.1f ps %+d" $name $arrival $done]
+  }
+  puts [format "trunk: register groups against %.1f ps at SS (pad %.1f ps): %s" $target $step [join $report ", "]]
+  return $changes
+}

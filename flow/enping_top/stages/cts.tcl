@@ -12,8 +12,8 @@ read_constraints func
 set_wire_rc -clock -layer M7
 
 lassign [build_trunk] register_nets taps branches
-set ring_net [[[ord::get_db_block] findBTerm ring_clk] getNet]
-clock_tree_synthesis -clk_nets [concat $register_nets [$ring_net getName]] -root_buf $clock_root_buffer -buf_list $clock_buffers \
+set ring_registers [build_ring_spine]
+clock_tree_synthesis -clk_nets [concat $register_nets $ring_registers] -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable
 set_propagated_clock [all_clocks]
 balance_trunk $taps $branches
