@@ -47,6 +47,18 @@ bus_runs_off_track
 clock_nets_off_layers
 
 # Repair on global-route parasitics
+# The groups' own views drive the jogs from their output pins more weakly than the budget views did, and repair stops
+# (RSZ-3006) when it must buffer a jog ahead of a repeater that it may not touch. The first repeater of each run is released.
+set released 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match bus_* [$inst getName]]} continue
+  set driver [[[$inst findITerm A] getNet] getFirstOutput]
+  if {$driver ne "NULL" && [[[$driver getInst] getMaster] isBlock]} {
+    $inst setDoNotTouch 0
+    incr released
+  }
+}
+puts "global_route: $released first repeaters of the bus runs released for repair"
 estimate_parasitics -global_routing
 repair_design
 global_route -start_incremental
