@@ -1276,6 +1276,11 @@ its pin, which the last hop takes up in a channel. Group 0's bus crosses
 three channels with a repeater in each, group 3's only the packer's channel.
 About 1,900 repeaters are placed this way.
 
+The packer's 16 scan inputs start at the top's south pins and end at the
+packer's, about 450 um away. Each gets a repeater in the bottom rows of every
+channel, at the x of its packer pin, so that no run is longer than a group is
+tall.
+
 Layers and pins
 ~~~~~~~~~~~~~~~
 
