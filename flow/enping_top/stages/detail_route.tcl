@@ -46,13 +46,18 @@ puts [format "route gate: worst setup slack from other starts %.1f ps, worst hol
 
 # The global router is given M8 with no capacity, and the detailed router must not use it, because the M8 straps run there.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-detailed_route -output_drc $out_dir/5_2_route.drc.rpt -drc_report_iter_step 5 -verbose 1
+# The router stops after 12 iterations, because markers that it cannot resolve otherwise keep it going for 64 (the last top stalled
+# at 234 from the fifth on), and the stage checks below then report what is left.
+detailed_route -output_drc $out_dir/5_2_route.drc.rpt -drc_report_iter_step 5 -droute_end_iter 12 -verbose 1
 
 # Antenna repair reroutes, so it alternates with the router until nothing is left.
 for {set round 1} {[check_antennas -report_file $out_dir/5_2_route.antenna.rpt] && $round <= 3} {incr round} {
   repair_antennas
   detailed_placement
   detailed_route -output_drc $out_dir/5_2_route.drc.rpt -verbose 1
+}
+if {[drt::detailed_route_num_drvs]} {
+  save_design 5_2_route_unclean
 }
 check_routed
 
