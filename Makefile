@@ -252,6 +252,14 @@ $(D_TOP)/stamps/detail_route $(D_TOP)/stamps/eco $(D_TOP)/stamps/final: flow/enp
 $(D_TOP)/stamps/detail_route $(D_TOP)/stamps/eco: flow/enping_top/routing_layers.tcl flow/enping_top/route_plan.tcl
 $(D_TOP)/stamps/final: flow/enping_top/partitions.tcl
 
+# Final timing of the top, each corner in a session of its own, with the partitions' pins reported by interface
+.PHONY: timing-enping_top
+timing-enping_top: $(D_TOP)/6_final.odb flow/enping_top/corner_timing.tcl
+	$(call run_stage,enping_top,timing_slow,CORNER=slow $(OPENROAD) flow/enping_top/corner_timing.tcl)
+	$(call run_stage,enping_top,timing_typical,CORNER=typical $(OPENROAD) flow/enping_top/corner_timing.tcl)
+	$(call run_stage,enping_top,timing_fast,CORNER=fast $(OPENROAD) flow/enping_top/corner_timing.tcl)
+	@grep -h '^[a-z].*: worst setup' $(foreach corner,slow typical fast,$(D_TOP)/6_final.$(corner).timing.txt)
+
 # A grid that misses a partition's straps must stop the top's supply check.
 .PHONY: check-top-grid-fails
 check-top-grid-fails: $(D_TOP)/2_floorplan.odb

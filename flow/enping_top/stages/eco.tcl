@@ -24,6 +24,7 @@ foreach corner [dict keys $corners] {
 }
 lassign [closable_slack $open_budget_ports] setup hold
 puts [format "eco: extracted worst setup %.1f ps, worst hold %.1f ps" $setup $hold]
+report_trunk 5_2_route_extracted
 
 proc cell_state {inst} {
   set nets [lmap iterm [$inst getITerms] {
@@ -32,13 +33,14 @@ proc cell_state {inst} {
   return [list [$inst getLocation] [[$inst getMaster] getName] $nets]
 }
 
-if {$setup < 0 || $hold < 0} {
-  set design_block [ord::get_db_block]
-  set before {}
-  foreach inst [$design_block getInsts] {
-    dict set before [$inst getName] [cell_state $inst]
-  }
+set design_block [ord::get_db_block]
+set before {}
+foreach inst [$design_block getInsts] {
+  dict set before [$inst getName] [cell_state $inst]
+}
+set rebalanced [rebalance_branches]
 
+if {$rebalanced || $setup < 0 || $hold < 0} {
   global_route -start_incremental
   repair_timing -setup -setup_margin 0 -max_utilization $max_utilization
   hold_repair eco
@@ -58,15 +60,31 @@ if {$setup < 0 || $hold < 0} {
     $inst setPlacementStatus PLACED
   }
 
-  # Every net on a new, moved, resized or reconnected cell loses its wires, so that the router connects it afresh.
+  # Every net on a new, moved or resized cell loses its wires, so that the router connects it afresh. A cell that was only
+  # reconnected, such as a branch root ahead of a new pad, gives up just the nets that its changed pins left and joined, because
+  # its other nets include the long branch runs.
   set touched {}
   foreach inst [$design_block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
+    set state [cell_state $inst]
+    set nets {}
+    if {![dict exists $before $name]} {
+      set nets [lindex $state 2]
+    } else {
+      lassign [dict get $before $name] location master old_nets
+      if {[dict get $before $name] eq $state} continue
+      if {$location eq [lindex $state 0] && $master eq [lindex $state 1]} {
+        foreach old $old_nets new [lindex $state 2] {
+          if {$old ne $new} { lappend nets $old $new }
+        }
+      } else {
+        set nets [lindex $state 2]
+      }
+    }
+    foreach name $nets {
+      set net [$design_block findNet $name]
+      if {$name ne "" && $net ne "NULL" && ![$net isSpecial]} {
+        dict set touched $name $net
       }
     }
   }
@@ -78,7 +96,7 @@ if {$setup < 0 || $hold < 0} {
   puts "eco: [dict size $touched] nets rerouted"
   global_route -end_incremental
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-  detailed_route -output_drc $out_dir/5_3_eco.drc.rpt -verbose 1
+  detailed_route -output_drc $out_dir/5_3_eco.drc.rpt -droute_end_iter 12 -verbose 1
   check_routed
 }
 
