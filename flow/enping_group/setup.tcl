@@ -59,3 +59,8 @@ set route_slack_limit 20
 set routing_adjustment 0.25
 # Over the RAM banks M5 and M6 are the only free layers, so at the common 0.25 the global router took clock nets around the banks, with two to three times their wire, and the registers east of the centre came 60 to 80 ps late (latest 368 ps at SS). At 0.1 on M5 and M6 the latest was 309 ps on the same tree.
 set layer_adjustments {M5 0.1 M6 0.1}
+# The ECO's threshold swaps leave this much setup slack (ps), because the previous round's resizing lost 6 ps to the reroute.
+set eco_setup_margin 10
+# Shift times both resets as inputs with no minimum delay into the synchronizers' first stages, which sign-off found 36 ps (rst_n) and 19 ps (ring_rst_n) short of hold at SS and 30 ps at FF. Two HB4 cells give about 70 ps at FF and 110 at SS, well within the functional bound of one period.
+set shift_hold_pins {u_reset_sync.stage1*/D u_ring_node.u_ring_reset.stage1*/D}
+set shift_hold_cells {HB4xp67 HB4xp67}

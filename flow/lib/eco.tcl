@@ -3,29 +3,51 @@ source flow/lib/common.tcl
 source flow/lib/checks.tcl
 source flow/lib/reports.tcl
 source flow/lib/repair.tcl
-load_design 5_2_route
+source flow/lib/pins.tcl
+
+# ECO_SOURCE names another routed database to start from, for a second round by hand.
+set source_stage [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "5_2_route"}]
+load_design $source_stage
 set ::clock_tree_built 1
 read_constraints func
 source flow/lib/routing_layers.tcl
 
-# Parasitics of the routed database come from a session of their own. After extract_parasitics in this session the router took every net of the group for unrouted and laid new wires over the old ones (1.9 million violations).
-exec openroad -no_init -exit -threads [ord::thread_count] << {
-  source flow/lib/common.tcl
-  load_design 5_2_route
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $out_dir/5_2_route.spef
-} >@ stdout 2>@ stderr
-foreach corner [dict keys $corners] {
-  read_spef -corner $corner $out_dir/5_2_route.spef
+# Side pins
+if {$pin_layer eq "M6"} {
+  narrow_side_pins
 }
 
-# The round runs only when a path that the layout can close is short. Paths from the open ports are reported and left to the round if one runs.
+# Parasitics come from a session of their own. After extract_parasitics in this session the router took every net of the group for unrouted and laid new wires over the old ones (1.9 million violations), and a database written after it had lost the router's patches (99,366 patch rectangles down to 6).
+proc extract_apart {stage} {
+  exec openroad -no_init -exit -threads [ord::thread_count] << [string map [list STAGE $stage] {
+    source flow/lib/common.tcl
+    load_design STAGE
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $out_dir/STAGE.spef
+  }] >@ stdout 2>@ stderr
+  foreach corner [dict keys $::corners] {
+    read_spef -corner $corner $::out_dir/$stage.spef
+  }
+}
+extract_apart $source_stage
+report_stage 5_3_eco.before
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/5_3_eco.before.electrical.txt
+
+# Slack before the round, with the paths from the open ports reported apart
 source flow/lib/route_gate.tcl
 if {![info exists open_budget_ports]} {
   set open_budget_ports {}
 }
 lassign [closable_slack $open_budget_ports] setup hold
 puts [format "eco: extracted worst setup %.1f ps from other starts, worst hold %.1f ps" $setup $hold]
+
+proc slew_violations {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+
+if {![info exists eco_setup_margin]} {
+  set eco_setup_margin 0
+}
 
 # Place, master and nets of one cell
 proc cell_state {inst} {
@@ -35,7 +57,8 @@ proc cell_state {inst} {
   return [list [$inst getLocation] [[$inst getMaster] getName] $nets]
 }
 
-if {$setup < 0 || $hold < 0} {
+# Edits inside an incremental route, then the reroute of every net they touched
+proc reroute_after {edits} {
   set design_block [ord::get_db_block]
   set before {}
   foreach inst [$design_block getInsts] {
@@ -43,8 +66,7 @@ if {$setup < 0 || $hold < 0} {
   }
 
   global_route -start_incremental
-  repair_timing -setup -setup_margin 0 -max_utilization $max_utilization
-  hold_repair eco
+  uplevel 1 $edits
 
   # Only new and resized cells move, so that the rest of the wiring stands.
   set locked {}
@@ -80,12 +102,98 @@ if {$setup < 0 || $hold < 0} {
   }
   puts "eco: [dict size $touched] nets rerouted"
   global_route -end_incremental
-  detailed_route -output_drc $out_dir/5_3_eco.drc.rpt -verbose 1
+  detailed_route -output_drc $::out_dir/5_3_eco.drc.rpt -verbose 1
+  for {set round 1} {[check_antennas -report_file $::out_dir/5_3_eco.antenna.rpt] && $round <= 3} {incr round} {
+    repair_antennas
+    detailed_placement
+    detailed_route -output_drc $::out_dir/5_3_eco.drc.rpt -verbose 1
+  }
   check_routed
 }
 
-# The database is written before extraction, which drops the router's patches.
+# Delay cells for hold endpoints under a margin, sized by what each one lacks at the fast corner
+# HB2 adds about 16 ps there and HB4 about 34.
+proc mend_hold_pins {margin} {
+  set pins {}
+  foreach pin [short_hold_pins $margin 60] {
+    set slack [get_property [find_timing_paths -path_delay min -to [get_pins $pin]] slack]
+    lappend pins $pin [expr {$::hold_margin - $slack}]
+  }
+  foreach {pin short} $pins {
+    if {$short <= 12} {
+      set cells HB2xp67
+    } elseif {$short <= 28} {
+      set cells HB4xp67
+    } else {
+      set cells {HB4xp67 HB4xp67}
+    }
+    delay_pins [list $pin] [lmap cell $cells { string cat $cell _ASAP7_75t_ $::main_vt }] hold_mend
+  }
+}
+
+set electrical [slew_violations]
+puts "eco: $electrical pins over their slew or capacitance limit"
+
+# The round
+# Setup is left to the threshold swaps after the route. ECO_PASS=hold runs only the hold pass below, on a database that has had its round.
+set pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : "all"}]
+if {$pass eq "all" && ($hold < 0 || $electrical > 0 || [info exists shift_hold_pins])} {
+  # Hold endpoints under half the margin
+  # repair_timing left the worst of them where they were in the first round (RSZ-0064), so they get a delay cell first.
+  set short_pins [short_hold_pins [expr {$hold_margin / 2.0}] 60]
+
+  reroute_after {
+    if {[llength $short_pins]} {
+      delay_pins $short_pins [list HB2xp67_ASAP7_75t_$main_vt] hold_mend
+    }
+
+    # Hold in shift
+    # Shift times the reset inputs as core inputs with no minimum delay, and only the functional constraints are read here, so the reset synchronizers' first stages get fixed delay cells.
+    if {[info exists shift_hold_pins]} {
+      delay_pins $shift_hold_pins [lmap cell $shift_hold_cells { string cat $cell _ASAP7_75t_ $main_vt }] shift_hold
+    }
+
+    # Slew and hold
+    # The scan hops leave weak flop outputs on long nets, whose slew only the extracted parasitics show.
+    repair_design -max_utilization $max_utilization
+    hold_repair eco
+  }
+  save_design 5_3_eco
+  extract_apart 5_3_eco
+}
+
+# Hold pass on the new extraction
+# repair_design speeds up the flop outputs it buffers, and the hold repair after it still sees their old parasitics, so on the group two paths from those flops came out 20.3 and 2.2 ps short of hold at FF. Each endpoint under half the margin with the setup slack to spare gets delay cells.
+set short_pins [short_hold_pins [expr {$hold_margin / 2.0}] 60]
+if {[llength $short_pins]} {
+  reroute_after {
+    mend_hold_pins [expr {$hold_margin / 2.0}]
+  }
+}
+
 save_design 5_3_eco
-read_extracted 5_3_eco
+extract_apart 5_3_eco
+
+# Setup on the new extraction
+# Threshold swaps keep every wire, so they come after routing and need neither a new route nor a new extraction.
+if {[sta::worst_slack_cmd max] * 1e12 < $eco_setup_margin} {
+  fast_vt_swap $eco_setup_margin
+  save_design 5_3_eco
+}
 report_stage 5_3_eco
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/5_3_eco.electrical.txt
 report_clocks 5_3_eco
+
+# Shift mode, in a session of its own, because constraints read into a session add up
+exec openroad -no_init -exit -threads [ord::thread_count] << {
+  source flow/lib/common.tcl
+  source flow/lib/reports.tcl
+  load_design 5_3_eco
+  set ::clock_tree_built 1
+  read_constraints shift
+  foreach corner [dict keys $corners] {
+    read_spef -corner $corner $out_dir/5_3_eco.spef
+  }
+  set ::watched_paths {}
+  report_stage 5_3_eco.shift
+} >@ stdout 2>@ stderr

@@ -8,3 +8,87 @@ proc hold_repair {stage} {
   puts "$stage: [expr {[llength [get_cells *]] - $cells_before}] hold buffers"
   set_dont_use $hold_cells
 }
+
+# Delay cells ahead of input pins
+# Each pin gets the cells in order, the last one next to the pin, each placed at its load for the legalizer to settle.
+proc delay_pins {pins cells prefix} {
+  set design_block [ord::get_db_block]
+  set lib_cells [get_lib_cells $cells]
+  unset_dont_use $lib_cells
+  set count 0
+  foreach pin [get_pins $pins] {
+    set location [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
+    set location [lmap value $location { ord::dbu_to_microns $value }]
+    foreach cell $cells {
+      while {[$design_block findInst ${prefix}_$count] ne "NULL" || [$design_block findNet ${prefix}_net_$count] ne "NULL"} {
+        incr count
+      }
+      insert_buffer -buffer_cell $cell -load_pins $pin -location $location \
+        -buffer_name ${prefix}_$count -net_name ${prefix}_net_$count
+      incr count
+    }
+    puts "[get_full_name $pin]: [join $cells { and }] ahead"
+  }
+  restrict_cells
+}
+
+# Hold endpoints under a margin whose setup slack covers a delay cell
+proc short_hold_pins {margin setup_needed} {
+  set pins {}
+  # A new path search frees the paths of the last one, so the hold paths are read out first.
+  set ends {}
+  foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 200 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {![get_property $pin is_port]} {
+      lappend ends [get_full_name $pin] [get_property $path slack]
+    }
+  }
+  foreach {name hold} $ends {
+    set setup [get_property [find_timing_paths -path_delay max -to [get_pins $name]] slack]
+    puts [format "hold %.1f ps, setup %.1f ps at %s" $hold $setup $name]
+    if {$setup > $setup_needed} {
+      lappend pins $name
+    }
+  }
+  return $pins
+}
+
+# Setup repair by threshold swap
+# A cell and its SLVT twin have the same footprint and pins, so the swap needs no new wire and the extracted parasitics stay exact. Each round swaps the slowest LVT cell of every path under the margin.
+proc fast_vt_swap {margin {rounds 30}} {
+  set swapped {}
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set cells {}
+    foreach path [find_timing_paths -path_delay max -slack_max $margin -group_path_count 500 -endpoint_path_count 1] {
+      set slowest ""
+      set worst 0.0
+      set previous ""
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        if {$previous ne "" && ![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
+          set inst [get_cells -of_objects $pin]
+          set master [get_property $inst ref_name]
+          if {[regexp {^(.*)_ASAP7_75t_L$} $master -> base] && ![regexp {^(DFF|SDF|DHL|DLL|ICG|TIE)} $base]
+              && [expr {$arrival - $previous}] > $worst && [get_full_name $inst] ni $cells} {
+            set worst [expr {$arrival - $previous}]
+            set slowest [get_full_name $inst]
+          }
+        }
+        set previous $arrival
+      }
+      if {$slowest ne "" && $slowest ni $cells} {
+        lappend cells $slowest
+      }
+    }
+    if {![llength $cells]} break
+    foreach name $cells {
+      set inst [get_cells $name]
+      regexp {^(.*)_ASAP7_75t_L$} [get_property $inst ref_name] -> base
+      replace_cell $inst [lindex [get_lib_cells */${base}_ASAP7_75t_SL] 0]
+      lappend swapped $name
+    }
+  }
+  puts [format "fast_vt_swap: %d cells to SLVT, worst setup %.1f ps" [llength $swapped] [sta::format_time [sta::worst_slack_cmd max] 1]]
+  return $swapped
+}
