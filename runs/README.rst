@@ -41,5 +41,6 @@ clocks up to placement and propagated clocks from the clock tree on.
    "packer-cts-5", "enping_packer", "clock tree (far leaves tapped)", "-43.4", "-113.5", "-17.6", "not run", "not run", "12,008", "38,254 (with taps)"
    "packer-grt-4", "enping_packer", "global route, stopped at the routing gate", "-94.8 (other starts -57.3)", "-2,436", "-51.8", "0 (adjustment 0.10)", "not run", "12,008", "38,529 (with taps)"
    "group-route", "enping_group", "final, GDS and views", "-8.5 (extracted)", "-21.7", "-0.3", "0 (0.25, M5 and M6 0.1)", "0 router markers", "37,639", "55,916"
+   "group-route-2", "enping_group", "second ECO round, final, GDS and views (router patches lost)", "+10.1 (extracted)", "0", "-20.3 (FF, wd_in[24])", "0 (0.25, M5 and M6 0.1)", "0 router markers in the ECO, 34,638 at sign-off", "37,639", "55,979"
    "top-route (global route)", "enping_top", "global route", "-67.5 (own logic +155.5, group 0's bus -20.6)", "-18,783", "-32.2 (eg_ready)", "0", "not run", "200,490", "16,396"
    "top-route", "enping_top", "fill, no GDS (packer's views missing)", "-196.4 (own logic +147.7, group 0's bus +97.0)", "-57,617", "-64.6 (eg_ready)", "0", "0 router markers", "200,490", "20,798"

@@ -152,3 +152,174 @@ sign-off reports is also over the specification's 35 ps inside a partition, whic
 judge at this level.
 
 .. image:: group-route.png
+
+Second ECO round (group-route-2)
+--------------------------------
+
+The ECO is now one scripted stage (``eco.tcl``), so a clean rebuild runs the same steps once on
+``5_2_route.odb``. In this session it was run by hand with the environment that the Makefile gives a
+stage, on a copy of the first round's ``5_3_eco.odb`` as its input (``ECO_SOURCE=5_3_eco_first``). The
+round does these steps in order:
+
+#. narrows the 542 west and east pins to one M6 track (0.032 um) about the centre line that their
+   wires already use
+#. extracts the routed database in a session of its own and reports the paths before the round
+#. puts an HB2 delay cell ahead of each hold endpoint under half the margin that has 60 ps of setup
+   to spare (``u_ingress_wrk.port_eop`` SI from ``scan_in[0]``)
+#. puts two HB4 cells ahead of each reset synchronizer's first stage. Shift times ``rst_n`` and
+   ``ring_rst_n`` as inputs with no minimum delay, and only the functional constraints are read in
+   the session. In the functional mode these inputs keep only the one-period bound, which the cells
+   do not come near
+#. runs ``repair_design`` on the extracted parasitics, which buffered the 55 flop outputs whose nets
+   carry the long scan hops (65 buffers), and the usual hold repair (5 buffers)
+#. reroutes the 412 nets on new or moved cells in an incremental route, checks antennas and runs
+   ``check_routed``
+#. extracts again and swaps LVT cells on the paths under 10 ps of setup slack for their SLVT twins.
+   A twin has the same footprint and pins, so no wire changes. The 74 swaps took the CRC terms behind
+   the working copy's first RAM from -8.5 to +10.1 ps
+
+The router finished clean in 50 minutes, and the whole round took 3,505 s at a peak of 26.1 GB::
+
+   [INFO DRT-0199]   Number of violations = 2805.
+   [INFO DRT-0199]   Number of violations = 272.
+   [INFO DRT-0199]   Number of violations = 224.
+   [INFO DRT-0199]   Number of violations = 0.
+   fast_vt_swap: 74 cells to SLVT, worst setup 10.1 ps
+
+Two things went wrong. First, the slew repair made two paths from the buffered flops fast enough to
+miss hold at FF. The hold repair that follows it still reads the old parasitics of those nets, so it
+did not see them::
+
+   u_buffer_wrk.g_sram[0].u_sram.u_macro/wd_in[24] (fakeram_256x128)  211.03  190.76  -20.28 (VIOLATED)
+   u_buffer_wrk.hold_data[180]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  168.51  166.26   -2.25 (VIOLATED)
+
+The stage now ends with a hold pass on the new extraction, which gives each endpoint under half the
+margin delay cells sized by what it lacks (an HB4 for ``wd_in[24]``) and reroutes once more. That pass
+was started by hand on this database (``ECO_PASS=hold``) and had to be stopped in detailed routing,
+because the packer's and the top's routes took the memory it needed. It has not run to its end.
+
+Second, the database was written again after the threshold swaps, which came after an extraction in
+the same session. The extractor drops the router's patch rectangles, so the final DEF holds 6 of the
+99,366 patch rectangles of the first round, and sign-off's router check finds the min-area and corner
+spacing markers that the patches had closed. The stage now extracts only in a session of its own and
+writes the database before any report, so the patches stay. The final database, GDS and views of this
+session came from the damaged database and must be rebuilt by rerunning the round from
+``5_3_eco_first.odb``.
+
+The side pins no longer break M6.W.3, and the group's abstract from the new final database is
+identical to the one that the top is being routed on.
+
+The paths before and after the round, read by the flow on its own extraction with the 8 ps hold
+uncertainty, both corners loaded (slew and capacitance pins are those over their limits at any
+corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - setup WNS (ps)
+     - setup TNS (ps)
+     - hold WNS (ps)
+     - shift hold, ``rst_n`` (ps)
+     - slew pins
+     - router markers
+     - design area (um2)
+   * - first round (input)
+     - -8.5
+     - -21.7
+     - -0.3
+     - -25.3 at SS, -17.8 at FF
+     - 252
+     - 0
+     - 20,634
+   * - second round
+     - +10.1
+     - 0.0
+     - -20.3
+     - met
+     - 15
+     - 0 (34,638 at sign-off, patches lost)
+     - 20,641
+
+Sign-off of the second round
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The full run of both modes (``build/signoff/enping_group-3``, record included) judged the final
+database of this round::
+
+   SIGNOFF FAIL enping_group-base (not signed off): 19 passed; failed: routing, drc, lvs, slack; open: rtl, ir, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - result
+   * - slack
+     - setup +10.1 ps at SS, +99.6 at TT and +144.8 at FF (func). Hold +12.4, +1.8 and -20.3 ps in
+       both modes, the two paths that the slew repair sped up. The reset synchronizers meet hold in
+       shift at every corner
+   * - electrical
+     - 15 pins over 320 ps at SS (worst 389 ps), 1 at TT and FF, against 252 before
+   * - drc
+     - no M6.W.3 marker on the side pins (414 before). 22,075 markers of V1.M2.EN.2, M3.S.6, M2.S.6
+       and V1.S.3, and 13 M2 wires or vias of the database missing from the GDS, which the run before
+       did not have and which most likely stand where the patch rectangles were lost
+   * - routing
+     - 34,638 markers of the router's own check (min-area on M2 and M3, corner spacing), from the
+       lost patches
+   * - lvs
+     - the same 13 missing wires or vias
+   * - ir
+     - 1.03% on VDD and 1.02% on VSS, unchanged
+   * - rtl
+     - the same 8 registers, now traced (below)
+   * - passed
+     - design, bench, coverage, mutants, gatesim, size, equiv, structure, placement, macros, grid,
+       power (144.4 mW), corners, parasitics, clocks (register skew 57.0 ps), sdc, constrained,
+       exceptions, crossings
+
+The abstract that views wrote from this final database is byte for byte the one at the top's
+planning path (the abstract of the first round's final database after ``narrow_side_pins``).
+
+Register names in the RTL check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The eight registers come from synthesis, not from the layout. ``u_stamp_table`` keeps a 3-bit
+``guard_epoch`` for each of its 64 channels as an unpacked array, and Yosys takes it for a memory with
+64 write ports. Its memory pass then widens it before mapping it to flops::
+
+   Widening base width of memory guard_epoch in module enping_stamp_table by factor 32.
+   Adding EN signal on $memory\guard_epoch[1]$2120 ($dff) ... (D = $1004y, Q = \guard_epoch[1] [95:93]).
+
+The netlist therefore holds two 96-bit words, and its ``guard_epoch[w][b]`` is channel 32w + b/3, bit
+b mod 3. Only channel 0 keeps its RTL name. Sign-off pairs the names, so ``guard_epoch[1][0..2]`` (in
+fact channel 32) differs from the RTL's channel 1, and ``guard_epoch[0][3..5]`` (channel 1) has no
+partner. ``guard_active[1]`` and the fetch units' ``guard_active_q`` read those epochs, so they go
+unmatched as well. Equivalence with the synthesized netlist, the bench and gate simulation still pass.
+
+The fix belongs in the flow's synthesis: ``proc`` and ``memory -nowiden`` ahead of ``synth`` map
+every such array word by word. On the stamp table alone that gave the same 1,414 flops, now named
+``guard_epoch[0..63][0..2]``, and 6,879 generic cells against 6,339 before mapping. It changes the
+netlist, so it needs a rebuild of the group from synthesis through routing (about three hours on four
+threads), which was not done here.
+
+IR drop
+~~~~~~~
+
+The drop is highest in the short rows of the logic channels beside the RAMs and register files, and in
+the register files themselves. The worst VDD pin is a clock buffer at (332.7, 32.7) um at the west end
+of a channel row, whose nearest M2 to M5 via stack is the stripe at x = 336.3 um. The macros' M4 bars
+are joined to the M5 stripes above them but not to the rows. The worst VSS pin is the standby copy's
+upper register file at (255.8, 74.2) um, which draws its current through its M4 bars into the
+0.12 um M5 stripes. Sign-off feeds each rail over its 19 M6 pin shapes, which leaves the drop in the
+vias and lower layers. Bringing it under 0.5% needs more M5 (a stripe pair at each channel edge, or
+the 5.4 um pitch halved) and M4 to M5 connections along the register files. Either one takes M5
+tracks that signal wires now use, so it needs a new routing and was not carried.
+
+Next steps
+~~~~~~~~~~
+
+The round must be rerun from ``5_3_eco_first.odb`` with the stage as it now stands, which keeps the
+patches and ends with the hold pass. That takes two detailed routes (about 50 minutes each, 26 GB).
+The remaining 15 slew pins come from the same repair on old parasitics and should get a second
+``repair_design`` in the hold pass once the new extraction is read.

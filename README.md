@@ -16,9 +16,9 @@ runs north on M7 over the groups above it into its quarter of the packer.
 
 ## State
 
-The design is **not signed off**. The group is routed to GDS and has had two full `signoff run`s in both modes. The first
-failed six checks; with the crossing entries added and every miss listed, the second ends OPEN with 22 passed and
-slack, electrical, ir, drc and rtl open. The top is routed on the partitions' budget views but has no GDS, since the packer is not routed in detail.
+The design is **not signed off**. The group is routed to GDS and has had three full `signoff run`s in both modes. The second ended OPEN with 22 passed.
+The third, after a second ECO round, meets setup, shift hold and the M6 width rule, but fails routing, drc, lvs and
+slack, because the round's database lost the router's patch rectangles and its slew repair left two hold misses. The top is routed on the partitions' budget views but has no GDS, since the packer is not routed in detail.
 
 | item | state |
 |---|---|
@@ -29,7 +29,7 @@ slack, electrical, ir, drc and rtl open. The top is routed on the partitions' bu
 | testbench (tb/) | 11 runs, every run passes at all three levels |
 | mutants | in CI: 26 of 30 over all modules and 19 of 20 in control logic (default draw); a second draw (`--seed 2`) catches 26 of 30 and 17 of 20 |
 | coverage | in CI at every level, 90% of lines and branches required: top 99.8% and 98.6%, group 99.7% and 98.4%, packer 100% and 98.5% |
-| group | routed with no violation, ECO, fill, GDS, abstract, netlist and Liberty and SPEF per corner; full sign-off OPEN, 22 checks passed, 5 open and listed (group-route) |
+| group | routed, two ECO rounds, fill, GDS, abstract, netlist and Liberty and SPEF per corner; the second round's database lost the router's patches and must be rerun; full sign-off FAIL, 19 checks passed (group-route-2) |
 | packer | through global route with no overflow; its routing gate stops detailed routing on `in3_valid` into FIFO 3's write count (-57.3 ps on global-route parasitics, packer-grt-4) |
 | top | routed with no violation, ECO and fill on the partitions' budget views; no GDS, since the packer's layout is missing; sign-off PARTIAL, 14 checks passed (top-route) |
 | own checks | flat timing of the chip in OpenSTA, clock insertion and skew across the hierarchy, SLVT share, starting utilization, top outline and channels, four-state check, scan shift at every level, each seen to fail on its bad case |
@@ -45,21 +45,21 @@ parasitics.
 |---|---|---|---|
 | egress throughput, four groups at line rate | 800 Gb/s | 1,145.2 Gb/s | bench run workload |
 | pins-to-pins latency without contention | at most 15 cycles | 12 cycles | bench run latency |
-| group setup at SS, extracted | 0 ps | -8.5 ps (5 endpoints, RAM read into the CRC terms) | group-route, sign-off |
-| group hold at SS and FF | 0 ps | +12.7 ps at SS, -1.9 ps at FF (func); -35.9 ps in shift (`rst_n`) | group-route, sign-off |
+| group setup at SS, extracted | 0 ps | +10.1 ps after the second ECO round's SLVT swaps | group-route-2, sign-off |
+| group hold at SS and FF | 0 ps | +12.4 ps at SS, -20.3 ps at FF in both modes (RAM write data sped up by the slew repair); the resets meet hold in shift | group-route-2, sign-off |
 | stamp loop slack at SS | positive | +82.9 ps after the ECO | group-route |
-| group routing, DRC, LVS | clean | 0 router markers, LVS passes, 414 M6.W.3 markers on the side pins | group-route, sign-off |
+| group routing, DRC, LVS | clean | 0 M6.W.3 markers; 34,638 router-check and 22,075 DRC markers and 13 wires missing from the GDS after the patches were lost | group-route-2, sign-off |
 | packer after global route | no overflow | overflow 0, WNS -94.8 ps (`eg_ready`), -57.3 ps from other starts, hold -51.8 ps | packer-grt-4 |
 | top after detailed route | clean | 0 router markers, own logic +147.7 ps, group 0's bus +97.0 ps, egress -48.4 ps, `eg_ready` hold -63.8 ps on budget views | top-route |
 | clock insertion across the hierarchy | at most 595 ps | 752.9 ps at SS (the packer's registers on global-route estimates), 519.7 ps at FF | flat run |
 | skew across the hierarchy | at most 100 ps | 297.4 ps at SS, 247.6 ps at FF; the groups and the top alone within 95 ps | flat run |
-| register skew inside a partition | at most 35 ps | group 56.3 ps (sign-off), packer 63.7 ps at SS after the tree | group-route, packer-cts-5 |
-| static IR drop | 0.5% per partition, 3% in all | group 1.03% on VDD, 1.02% on VSS | group-route, sign-off |
+| register skew inside a partition | at most 35 ps | group 57.0 ps (sign-off), packer 63.7 ps at SS after the tree | group-route, packer-cts-5 |
+| static IR drop | 0.5% per partition, 3% in all | group 1.03% on VDD, 1.02% on VSS | group-route-2, sign-off |
 | SLVT share | at most 25% | 2.0% of the chip, 2.5% of the group | flat run's netlists |
 | group starting utilization | 50% | 52.5% at the 373.7 x 100.7 um core | target check |
 | top outline | 1.3:1, channels at most 12 um | 1.2999, 394.6 x 513.0 um, channels 10.03 um | top-route |
 | power | | group 144.4 mW | group-route, sign-off |
-| group size | 21,000 cells (estimate) | 52,259 cells at synthesis, 55,916 after the ECO | group-place-5, group-route |
+| group size | 21,000 cells (estimate) | 52,259 cells at synthesis, 55,979 after the second ECO round | group-place-5, group-route-2 |
 | packer size | 23,000 cells (estimate) | 36,321 cells at synthesis | packer-place-1 |
 | top's own size | 9,000 cells (estimate) | 5,890 cells at synthesis, 20,798 in the final database (taps aside) | top-route |
 
