@@ -47,21 +47,19 @@ bus_runs_off_track
 clock_nets_off_layers
 
 # Repair on global-route parasitics
-# The groups' own views drive the jogs from their output pins more weakly than the budget views did, and repair stopped
-# (RSZ-3006) when it had to buffer a jog ahead of its first repeater. Released, those repeaters took 148 buffers beside the groups'
-# north pins, whose wires then sat on the M7 tracks above the pins, the only way in through the group's M6 obstruction (234 shorts
-# that the detailed router did not resolve in 13 iterations). The jogs are therefore left to the group's own drive.
-set jogs 0
+# The groups' own views drive the jogs from their output pins more weakly than the budget views did, and repair stops
+# (RSZ-3006) when it must buffer a jog ahead of a repeater that it may not touch. The first repeater of each run is released.
+# Holding the jogs from repair instead left the detailed route stalled at the same markers, so the buffers were not their cause.
+set released 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {![string match bus_* [$inst getName]]} continue
-  set net [[$inst findITerm A] getNet]
-  set driver [$net getFirstOutput]
+  set driver [[[$inst findITerm A] getNet] getFirstOutput]
   if {$driver ne "NULL" && [[[$driver getInst] getMaster] isBlock]} {
-    $net setDoNotTouch 1
-    incr jogs
+    $inst setDoNotTouch 0
+    incr released
   }
 }
-puts "global_route: $jogs jogs from the group pins held from repair"
+puts "global_route: $released first repeaters of the bus runs released for repair"
 estimate_parasitics -global_routing
 repair_design
 global_route -start_incremental
