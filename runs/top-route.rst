@@ -1,12 +1,228 @@
 top-route
 =========
 
-This run took the top from a new floorplan through global and detailed routing, the ECO stage and fill, on the budget views,
-and timed the final database with the group's own routed views. It is the first routed top. The packer's routed views had not
-appeared, so its pins are still timed by its budget views and the top has no GDS yet.
+The top was routed twice. The first round took it from a new floorplan through global and detailed routing, the ECO stage and
+fill, on the group's provisional abstract and the budget views, and timed the final database with the group's own routed views.
+The second round started again from the floorplan on the partitions' own abstracts, with the fixes that the first round's
+sign-off asked for. The packer's routed views had not appeared in either round, so its pins are timed by its budget views and the
+top has no GDS yet.
+
+Second round on the partitions' own abstracts
+---------------------------------------------
+
+We took the top again from its floorplan, this time with the group's own abstract (its side pins one M6 track wide) and the
+packer's abstract written from its global-route database, which has the packer's final pins and metal obstructions. The group is
+timed by its own routed views and the packer still by its budget views. The die, the stack and the channels came out as before::
+
+   floorplan: die 394.632 x 513.000 um, height over width 1.2999
+   floorplan: u_packer at (9.344, 471.616), 375.894 x 34.290 um, side strips 9.34 um
+   floorplan: channel u_group3 to u_packer 10.026 um
+
+Scan inputs of the packer
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off found the packer's scan inputs at up to 819 ps of slew. Repair had put one BUFx16f in the second channel on each of them,
+which then drove 350 um of wire to the packer's south pins. Each of the 16 inputs now gets a BUFx6f in the bottom rows of every
+channel, at the x of its packer pin, placed before global placement like the bus repeaters::
+
+   buses: 64 repeaters on the packer's scan inputs
+
+With the packer's budget view the scan inputs still miss setup, because that view asks a functional input's 564 ps of a pin that
+the top's 355 ps input budget already overruns. The worst of them moved from -196.4 ps on the final database of the first round
+to -97.5 ps at global route. The packer's own view times its scan pins against its chains' flops, as the group's does.
+
+Ring clock
+~~~~~~~~~~
+
+The tree builder gave the five partition ``ring_clk`` pins an H-tree whose branch drove groups 0, 1 and 2 over 200 um of wire. On
+the first round's final database, with its extracted parasitics, that gave 388 ps of slew at ``u_group0/ring_clk``, and sign-off
+counted 43 ring clock pins over 60 ps at TT (worst 108.5 ps at ``u_head.ring_wdata[21]``). The ring registers lie in the south
+strip and in the first channel, and with one root the builder made leaves that took registers from both places, 110 um apart
+(``clknet_4_14__leaf_ring_clk_registers`` spanned 72 x 109 um).
+
+The partition pins now hang on a chain of buffers up the spine, one in the south strip and one in each channel, as the ``clk``
+pins do, and the ring registers get one root in the south strip and one in the first channel. Smaller clusters
+(``-sink_clustering_size 10 -sink_clustering_max_diameter 25``) left the spanning leaves as they were, and a second run of the
+tree builder for the ring alone stopped on CTS-0065, so neither is kept. After the tree, on placement estimates at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ring clock
+     - Spine, one register root, small clusters
+     - Spine, two register roots
+   * - worst partition pin slew (ps)
+     - 36.6
+     - 38.8
+   * - worst register pin slew (ps)
+     - 135.2 (``u_head.read_data[18]``)
+     - under 42.2
+   * - register skew (ps)
+     - 48.2
+     - 5.8
+
+Branches on extracted parasitics
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the first round the register groups lay within 36 ps of each other at global route. On extracted parasitics the routed tree
+put the strip groups 90 to 130 ps ahead of their global-route estimates and the centre groups 35 to 60 ps ahead, so before the
+ECO they spread from 458 to 548 ps. The ECO then rerouted every net of every cell that it had reconnected, so a flop given a hold
+buffer lost its clock leaf's wires as well (10,145 nets in all), and the final database had them from 519 to 612 ps.
+
+The ECO stage now matches the register groups again once the route is extracted. A group that is early gets pads after its root,
+where only the root's short output net is rerouted, and a group that is late loses pads from the middle of the chain ahead of its
+branch, so that the spine keeps its wires. A cell that was only reconnected gives up just the nets that its changed pins left and
+joined. On the first round's routed database the balance found the groups from 458 to 548 ps against 564 ps and added 29 pads.
+
+Global route
+~~~~~~~~~~~~
+
+The first global route stopped in repair::
+
+   [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'bus_in0_data_9_channel0/A' is dont_touch. Cannot insert a buffer.
+   [ERROR RSZ-3006] Failed to insert buffer before loads for net group_data\[9\]
+
+The group's own views drive the jogs from its output pins more weakly than the budget views did, so repair now wants buffers on
+151 of them. Releasing the first repeater of each run let it put 148 buffers into the channels beside the groups' north pins. The
+route then had no overflow, but detailed routing stalled at 234 markers from its fifth iteration to its thirteenth, 207 of them M7
+shorts in the central 60 um of the groups' north and south pin rows. Of the 234, 152 involve a group output net and 121 a net
+named by repair or port buffering (``netN``)::
+
+   Viol/Layer          M6     M7
+   Rect Only            0     17
+   Short               10    207
+
+The run was stopped, and the route was made again with the jogs held from repair instead. It stalled at the same markers (242
+after six iterations), so the jog buffers were not their cause, and they are released for repair again, since they give group 0's
+bus +87.9 ps against +42.8 ps.
+
+What the stalled markers share is place. Every M7 marker lies between x 161 and 229 um, in the middle of the groups' pin bands, where
+the clock and ring spines, the branches and the packer's scan runs cross the pin rows on M7, and the ten M6 shorts sit at the
+groups' east pins. The group's own abstract obstructs
+the whole of M6, where the provisional one left a micron open along the edges, so a group pin can now be reached only by a via
+from the M7 track right above it, and a wire of another net on that track blocks it. With the provisional abstract the first
+round converged in five iterations. The route had no overflow on any layer (7.3% of the resources used), and 7 of 1,900 bus runs
+and 6 of 151 clock nets between buffers left their planned tracks and layers, as in the first round.
+
+Figures
+~~~~~~~
+
+Timing at SS with the group's own views and the packer's budget views. The first column is the first round's final database on
+extracted parasitics, the others are this round's stages on their estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First round, final
+     - Placement
+     - Clock tree
+     - Global route
+   * - the top's own logic (ps)
+     - +147.7
+     - +269.6
+     - +207.3
+     - +135.2
+   * - group 0's bus into the packer (ps)
+     - +97.0
+     -
+     -
+     - +42.8 (+87.9 with the jogs buffered)
+   * - groups 1, 2 and 3's buses (ps)
+     - +237.3, +265.1, +217.1
+     -
+     -
+     - +232.0, +301.2, +253.3
+   * - scan inputs into the packer, budget view (ps)
+     - -196.4
+     - -33.5
+     - -77.9
+     - -97.5
+   * - ``eg_ready`` into the packer (ps)
+     - -32.1
+     -
+     -
+     - -63.2
+   * - egress outputs (ps)
+     - -49.8
+     -
+     -
+     - -23.6
+   * - hold, worst (ps)
+     - -64.6 (``eg_ready``)
+     - -9.2 (ideal clocks)
+     - -53.2 (``eg_ready``)
+     - -42.8 (``eg_ready``)
+   * - partition clock pins at SS (ps)
+     - 305.2 to 325.2
+     -
+     - 305.7 to 325.3
+     - 317.9 to 337.3
+   * - top's registers at SS (ps)
+     - 519.4 to 611.5
+     -
+     - 568.3 to 598.6
+     - 589.1 to 620.0
+   * - stage time
+     - 
+     - 66 s and 152 s
+     - 201 s
+     - 250 s
+
+The scan inputs' setup is the budget view's, as said above. Every other path that starts at a register or at a closable port
+passed the route gate::
+
+   route gate: worst setup slack from other starts -23.6 ps, worst hold slack 6.3 ps
+
+The global-route estimates put the top's registers 25 ps over the specification's 595 ps and 280 ps after the partition pins'
+mean, against the 250 ps of the partitions' planned tree. They are not matched any closer here, because the first round showed
+extraction moving them by 35 to 130 ps, and the ECO stage matches them on the extracted route.
+
+Detailed route
+~~~~~~~~~~~~~~
+
+Detailed routing started at 18:08 UTC with 34 GB available (no wait was needed before either run). It stalled as the first
+attempt had::
+
+   Number of violations: 5234, 3411, 3075, 562, 246, 242, 242, 241, 241, 241, 241, 240, 240
+   Viol/Layer          M6     V6     M7
+   CutSpcTbl            0      2      0
+   Rect Only            0      0      8
+   Short               10      0    220
+   Total wire length = 406676 um.
+   Total number of vias = 165327.
+
+Iteration 0 took 33 minutes with the machine loaded to about 14 of its 15 cores, and the run took 83 minutes with a peak of
+11.1 GB. The router stops after 12 iterations now, so the stage saved ``5_2_route_unclean.odb`` and stopped on its own check
+(``detailed routing leaves 240 violations``). The ECO, the branch balance on extracted parasitics, fill, final timing and
+sign-off were therefore not run on this layout.
+
+.. image:: top-route.png
+
+The picture shows the unclean route of the second round: the M7 bus runs in the packer's quarters, the scan runs and the spines up
+the middle, each group's jogs in the channel above it, and the retiming registers in the side strips.
+
+What failed or went unchecked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Detailed routing does not converge on the partitions' own abstracts: about 240 markers stay, M7 shorts in the middle 70 um of
+  the groups' pin rows and ten M6 shorts at the groups' east pins. The next step is to keep the runs that cross the pin rows
+  (the packer's scan runs, the spines and the branches) off the M7 tracks above the pins, or to have the group's abstract leave
+  M6 open along its pin edges, as the provisional one did.
+- The branch balance on extracted parasitics and the narrower rerouting of the ECO have not run on a routed top of this round.
+  On the first round's routed database the balance found the groups from 458 to 548 ps against 564 ps and would have added 29
+  pads. ``make timing-enping_top`` has not run either.
+- The ring clock figures are on placement estimates. Sign-off's slew check is at TT on extracted parasitics and has not been
+  repeated.
+- The packer is still timed by its budget views, under which the scan inputs, ``eg_ready`` and the egress outputs miss by
+  construction, and there is no packer GDS, so the top has no GDS, LVS, power or IR result.
+- No sign-off run was made in this round. The rows in ``signoff/pending`` still give the first round's figures.
+
+First round
+-----------
 
 Floorplan
----------
+~~~~~~~~~
 
 The provisional abstracts now take each partition's die and core from the partition's own floorplan database, so the top
 plans the packer at its 34.29 um die instead of 37.80 um. The floorplan and the outline check give::
@@ -19,7 +235,7 @@ The side strips are 9.34 um (10.7 um before). The group's own abstract, when it 
 870 pin shapes as the provisional one.
 
 Global route
-------------
+~~~~~~~~~~~~
 
 In ``top-grt-2`` the router's overflow rounds moved bus runs into the side strips and clock branches off their layers. Two
 causes were found in the router.
@@ -63,7 +279,7 @@ partitions' width. A clock net counts when it has more than a router cell of wir
 runs through the strips and four branches with 196 to 248 um below M5.
 
 Detailed route and ECO
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 The route gate holds setup to 30 ps and hold to 20 ps on every start but the open ports (``eg_ready`` and the scan inputs,
 which the packer's budget view times as functional inputs). Group 0's bus at -20.6 ps passed it::
@@ -80,13 +296,10 @@ Hold repair inserted 4,402 buffers (16,396 to 20,798 cells, taps and partitions 
 -743 ps, and the reroute converged from 2,284 violations to none, in another
 58 minutes and 15.5 GB. Both peaks are over the 8 GB that the top was meant to stay under.
 
-.. image:: top-route.png
-
-The picture shows the routed top after the ECO: the M7 bus runs in the packer's quarters, each group's jogs in the channel
-above it, and the retiming registers in the side strips.
+The first round's picture, after the ECO, showed the same arrangement with the route clean.
 
 Figures
--------
+~~~~~~~
 
 Timing at SS, the last column on extracted parasitics with the group's own views and the packer's budget views, the others on
 the budget views.
@@ -164,7 +377,7 @@ the hierarchy. The egress outputs follow the top's mean register arrival, and th
 registers (``wrk_valid_q[1]`` -44.9 ps) and at the groups' ``ring_in`` pins (-38.6 ps) follow the same spread.
 
 Sign-off
---------
+~~~~~~~~
 
 ``signoff run signoff/enping_top.toml -D packer_views=build/enping_top/base/budget/tree --only ...`` judged both modes on the
 final database, with the group's own views and the packer's budget views, leaving out drc (there is no GDS), coverage and
@@ -203,7 +416,7 @@ stage now renames those 1,918 nets. Every other miss stands in ``signoff/pending
      - the packer's routed layout does not exist
 
 What failed or went unchecked
------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The top's registers miss the insertion limit by 17 ps on the final database, with 92 ps of skew among them. Balancing the
   trunk again on extracted parasitics in the ECO stage is the next step.
