@@ -197,6 +197,19 @@ Iteration 0 took 33 minutes with the machine loaded to about 14 of its 15 cores,
 (``detailed routing leaves 240 violations``). The ECO, the branch balance on extracted parasitics, fill, final timing and
 sign-off were therefore not run on this layout.
 
+The unclean database was extracted in a session of its own and timed with the ECO stage's own reports, without changing it. As
+in the first round, extraction puts the strip groups well ahead of their global-route estimates, and the balance would add 27
+pads::
+
+   check: extracted worst setup -120.2 ps from closable starts, worst hold -129.9 ps
+   trunk: slow: trunk insertion 331.8 ps (budget 300 at SS), spread between partition pins 17.5 ps (budget 30), registers 469.1 to 590.3 ps
+   worst setup slack of group 0's bus into the packer (ps): 177.7, 0 endpoints failing
+   worst setup slack of eg_ready into the packer (ps): 35.3, 0 endpoints failing
+   worst setup slack of egress outputs (ps): -120.2, 1152 endpoints failing
+   trunk: register groups against 569.9 ps at SS (pad 27.1 ps): south_centre_0 587.9 ps -1, centre_0 550.4 ps +1, east_0 471.4 ps +4, ...
+
+The setup miss is the egress outputs against the packer's budget view. Hold before repair is close to the first round's -133.2 ps.
+
 .. image:: top-route.png
 
 The picture shows the unclean route of the second round: the M7 bus runs in the packer's quarters, the scan runs and the spines up
@@ -210,8 +223,7 @@ What failed or went unchecked
   (the packer's scan runs, the spines and the branches) off the M7 tracks above the pins, or to have the group's abstract leave
   M6 open along its pin edges, as the provisional one did.
 - The branch balance on extracted parasitics and the narrower rerouting of the ECO have not run on a routed top of this round.
-  On the first round's routed database the balance found the groups from 458 to 548 ps against 564 ps and would have added 29
-  pads. ``make timing-enping_top`` has not run either.
+  On this round's unclean route it would add 27 pads. ``make timing-enping_top`` has not run either.
 - The ring clock figures are on placement estimates. Sign-off's slew check is at TT on extracted parasitics and has not been
   repeated.
 - The packer is still timed by its budget views, under which the scan inputs, ``eg_ready`` and the egress outputs miss by
