@@ -533,3 +533,50 @@ The gate now passes::
 
    from eg_ready, setup -94.8 ps (open budget)
    route gate: worst setup slack from other starts -1.1 ps, worst hold slack -21.0 ps
+
+Detailed routing
+----------------
+
+The stage ran with the scripts of commit 0c7f7ee. It started at 17:55 UTC, after waiting 26 minutes
+for 20 GB of free memory beside the group's ECO and the top's detailed route. The gate passed on
+39,016 cells (taps included), and the router began from 34,797 violations, 5,000 fewer than the
+previous attempt, with about the same share of M6 rect-only markers::
+
+   [INFO DRT-0199]   Number of violations = 34797.
+   Rect Only            0      0      0      0      0      0      0      0      0   2478
+   [INFO DRT-0267] cpu time = 02:00:42, elapsed time = 00:20:39, memory = 14259.05 (MB), peak = 15807.03 (MB)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Router iteration
+     - violations
+     - of them M6 rect-only
+     - time on six threads (min)
+     - peak memory (GB)
+   * - 0
+     - 34,797
+     - 2,478
+     - 20.7
+     - 15.8
+   * - 1
+     - 10,355
+     - 1,164
+     - 27.6
+     - 17.0
+   * - 2
+     - 8,327
+     - 729
+     - 22.7
+     - 17.0
+
+Where this stands
+-----------------
+
+When this record was written the router was in its fourth iteration (4,997 violations at 60%) and
+still converging, faster than in ``packer-route-1`` (8,327 against 10,349 after the third). The
+antenna repair, ``check_routed``, the ECO, fill, GDS, views and the full sign-off of the packer have
+not run, so the figures of the routed packer (extracted timing, DRC, power, IR drop, LVS) are still
+open, and the top has no views of it. Hold on global-route parasitics stands at -21.0 ps on group
+0's entry words, for the ECO to repair on extracted parasitics, and ``eg_ready`` stays 94.8 ps short
+of its budget.
