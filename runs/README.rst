@@ -43,4 +43,4 @@ clocks up to placement and propagated clocks from the clock tree on.
    "group-route", "enping_group", "final, GDS and views", "-8.5 (extracted)", "-21.7", "-0.3", "0 (0.25, M5 and M6 0.1)", "0 router markers", "37,639", "55,916"
    "top-route (global route)", "enping_top", "global route", "-67.5 (own logic +155.5, group 0's bus -20.6)", "-18,783", "-32.2 (eg_ready)", "0", "not run", "200,490", "16,396"
    "top-route", "enping_top", "fill, no GDS (packer's views missing)", "-196.4 (own logic +147.7, group 0's bus +97.0)", "-57,617", "-64.6 (eg_ready)", "0", "0 router markers", "200,490", "20,798"
-   "packer-route-2", "enping_packer", "detailed route, iteration 3 (not finished)", "-94.8 (other starts -1.1, before routing)", "not read", "-21.0 (before routing)", "0 (adjustment 0.10)", "8,327 router markers after iteration 2", "12,008", "39,016 (with taps)"
+   "packer-route-2", "enping_packer", "detailed route, iteration 4 (not finished)", "-94.8 (other starts -1.1, before routing)", "not read", "-21.0 (before routing)", "0 (adjustment 0.10)", "2,037 router markers after iteration 3", "12,008", "39,016 (with taps)"

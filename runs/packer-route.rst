@@ -569,12 +569,17 @@ previous attempt, with about the same share of M6 rect-only markers::
      - 729
      - 22.7
      - 17.0
+   * - 3
+     - 2,037
+     - 57
+     - 15.3
+     - 17.0
 
 Where this stands
 -----------------
 
-When this record was written the router was in its fourth iteration (4,997 violations at 60%) and
-still converging, faster than in ``packer-route-1`` (8,327 against 10,349 after the third). The
+When this record was written the router was in its fifth iteration and still converging, faster
+than in ``packer-route-1`` (2,037 violations after the fourth iteration against 3,090). The
 antenna repair, ``check_routed``, the ECO, fill, GDS, views and the full sign-off of the packer have
 not run, so the figures of the routed packer (extracted timing, DRC, power, IR drop, LVS) are still
 open, and the top has no views of it. Hold on global-route parasitics stands at -21.0 ps on group
