@@ -37,10 +37,10 @@ clocks up to placement and propagated clocks from the clock tree on.
    "top-grt-2", "enping_top", "global route", "-495.2 (own logic -17.7)", "-21,752", "-2.0", "0", "not run", "203,257", "not counted"
    "packer-cts-4", "enping_packer", "clock tree (0.16 um pins)", "-64.1", "-1,083", "-34.8", "not run", "not run", "12,008", "37,080"
    "packer-grt-3", "enping_packer", "global route", "-89.1", "-1,669", "-46.1", "0 (adjustment 0.12)", "not run", "12,008", "37,618"
-   "packer-route-1", "enping_packer", "detailed route, iteration 4 (not finished)", "not timed", "not read", "-31.5 (before routing)", "0 (adjustment 0.12)", "2,146 router markers", "12,008", "40,313"
+   "packer-route-1", "enping_packer", "detailed route, iteration 7 (not finished)", "not timed", "not read", "-31.5 (before routing)", "0 (adjustment 0.12)", "2,146 router markers", "12,008", "40,313"
    "packer-cts-5", "enping_packer", "clock tree (far leaves tapped)", "-43.4", "-113.5", "-17.6", "not run", "not run", "12,008", "38,254 (with taps)"
    "packer-grt-4", "enping_packer", "global route, stopped at the routing gate", "-94.8 (other starts -57.3)", "-2,436", "-51.8", "0 (adjustment 0.10)", "not run", "12,008", "38,529 (with taps)"
    "group-route", "enping_group", "final, GDS and views", "-8.5 (extracted)", "-21.7", "-0.3", "0 (0.25, M5 and M6 0.1)", "0 router markers", "37,639", "55,916"
    "top-route (global route)", "enping_top", "global route", "-67.5 (own logic +155.5, group 0's bus -20.6)", "-18,783", "-32.2 (eg_ready)", "0", "not run", "200,490", "16,396"
    "top-route", "enping_top", "fill, no GDS (packer's views missing)", "-196.4 (own logic +147.7, group 0's bus +97.0)", "-57,617", "-64.6 (eg_ready)", "0", "0 router markers", "200,490", "20,798"
-   "packer-route-2", "enping_packer", "detailed route, iteration 4 (not finished)", "-94.8 (other starts -1.1, before routing)", "not read", "-21.0 (before routing)", "0 (adjustment 0.10)", "2,037 router markers after iteration 3", "12,008", "39,016 (with taps)"
+   "packer-route-2", "enping_packer", "detailed route, iteration 7 (not finished)", "-94.8 (other starts -1.1, before routing)", "not read", "-21.0 (before routing)", "0 (adjustment 0.10)", "699 router markers after iteration 6", "12,008", "39,016 (with taps)"

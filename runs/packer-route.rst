@@ -574,12 +574,28 @@ previous attempt, with about the same share of M6 rect-only markers::
      - 57
      - 15.3
      - 17.0
+   * - 4
+     - 1,265
+     - not read
+     - 7.9
+     - 17.0
+   * - 5
+     - 947
+     - not read
+     - 7.2
+     - 17.0
+   * - 6
+     - 699
+     - not read
+     - about 7
+     - 17.0
 
 Where this stands
 -----------------
 
-When this record was written the router was in its fifth iteration and still converging, faster
-than in ``packer-route-1`` (2,037 violations after the fourth iteration against 3,090). The
+When this record was written the router was in its eighth iteration and still converging, faster
+than in ``packer-route-1`` (2,037 violations after the fourth iteration against 3,090, and 699
+after the seventh). The
 antenna repair, ``check_routed``, the ECO, fill, GDS, views and the full sign-off of the packer have
 not run, so the figures of the routed packer (extracted timing, DRC, power, IR drop, LVS) are still
 open, and the top has no views of it. Hold on global-route parasitics stands at -21.0 ps on group
