@@ -316,6 +316,65 @@ vias and lower layers. Bringing it under 0.5% needs more M5 (a stripe pair at ea
 the 5.4 um pitch halved) and M4 to M5 connections along the register files. Either one takes M5
 tracks that signal wires now use, so it needs a new routing and was not carried.
 
+First round with narrowed pins (group-route-3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Since the second round's layout is damaged and its rerun needs two detailed routes that did not fit
+beside the packer's and the top's, the group's final layout was made again from the first round's
+database (``5_3_eco_first.odb``, made by the ECO stage of commit 48d79fc) with one change:
+``narrow_side_pins`` of commit ac99066, in a session that loads the database, narrows the 542 side
+pins and saves it as ``5_3_eco.odb``. No net is rerouted, because the wires and V5 vias that enter
+the pins already run on their centre lines. Final, GDS and views then ran by hand with the commands of
+the Makefile's rules and the scripts of commit 4568405. The second round's files are kept in
+``build/enping_group/base/eco2_lost_patches/``.
+
+The final DEF holds 99,360 patch rectangles, the abstract is byte for byte the one the top was
+routed on in its second round, and the timing is that of the first round (-8.5 ps setup at SS,
+-0.3 ps hold in the flow's own report). Sign-off run 4 on it passes routing, lvs and drc, apart from
+the rows of the damaged layout that it asks to remove; the deck finds no M6.W.3 marker::
+
+   FAIL  routing      6 of 7 items passed
+           fail pending/rules/*: nothing fails under the pending row enping_group:routing:rules/*: remove the row
+   FAIL  drc          3 of 5 items passed
+           fail pending/rule/*: nothing fails under the pending row enping_group:drc:rule/*: remove the row
+           note: 27450 markers lie in 14 rules that stock blocks break too, and are not judged
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - run 2 (first round)
+     - run 3 (second round, patches lost)
+     - run 4 (first round, narrowed pins)
+   * - setup WNS at SS (ps)
+     - -8.5
+     - +10.1
+     - -8.5
+   * - hold WNS at FF, functional / shift (ps)
+     - -1.9 / -30.0
+     - -20.3 / -20.3
+     - -1.9 / -30.0
+   * - slew pins over 320 ps at SS
+     - 252
+     - 15
+     - 252
+   * - M6.W.3 markers
+     - 414
+     - 0
+     - 0
+   * - routing, lvs, drc
+     - pass, pass, 414 markers
+     - fail (34,638 router-check markers, 13 wires missing from the GDS)
+     - pass
+   * - IR drop VDD / VSS
+     - 1.03% / 1.02%
+     - 1.03% / 1.02%
+     - 1.03% / 1.02%
+
+With the pending rows set to this layout, run 5 (``--record``) gives the verdict in
+``runs/signoff-runs.csv``. The second round's gains (setup met, the shift-mode reset hold, the slew
+repair) come back with its rerun.
+
 Next steps
 ~~~~~~~~~~
 

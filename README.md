@@ -8,58 +8,61 @@ partition placed four times, a packer partition and a top. The specification is 
 and registers are in `doc/interface.rst`, the review table is in `doc/design_review.rst` and the
 integration notes are in `doc/integration.rst`.
 
-![The top after detailed routing (run top-route)](runs/top-route.png)
+![The top after its second detailed route, stopped at 240 router markers (run top-route)](runs/top-route.png)
 
-The picture shows the top at 394.6 x 513.0 um after detailed routing (run top-route), with the four groups stacked from the
-south and the packer at the north edge. Each group's output bus jogs east or west in the channel just above the group and
+The picture shows the top at 394.6 x 513.0 um after its second detailed route on the partitions' own abstracts, which
+stopped at 240 router markers (run top-route), with the four groups stacked from the south and the packer at the north edge. Each group's output bus jogs east or west in the channel just above the group and
 runs north on M7 over the groups above it into its quarter of the packer.
 
 ## State
 
-The design is **not signed off**. The group is routed to GDS and has had three full `signoff run`s in both modes. The second ended OPEN with 22 passed.
-The third, after a second ECO round, meets setup, shift hold and the M6 width rule, but fails routing, drc, lvs and
-slack, because the round's database lost the router's patch rectangles and its slew repair left two hold misses. The top is routed on the partitions' budget views but has no GDS, since the packer is not routed in detail.
+The design is **not signed off**. The group is routed to GDS, and its layout with the side pins one M6 track wide passes
+routing, LVS and DRC in sign-off; its fifth full `signoff run` in both modes ends VERDICT5. A second ECO round met setup,
+shift-mode hold and most of the slew misses, but its database lost the router's patch rectangles, so the group's layout
+stays the first round's until that round is rerun. The packer passes its routing gate, but its detailed route has not
+finished, so the packer has no layout and the top no GDS. The top's second route, on the partitions' own abstracts,
+stops at 240 router markers above the groups' pin rows.
 
 | item | state |
 |---|---|
 | specification, interface, review table, integration notes | written; sizes corrected to the measured synthesis; the stamp rules settled by the protocol models; the top's floorplan at the packer's measured height |
 | reference model (model/) | follows the settled stamp rules, 42 unit tests pass |
 | protocol models (formal/) | message and pipeline models run (`make model`, outside CI) |
-| RTL | complete at full size; the packer's FIFO entries are now written from registers alone, so `in<g>_valid` no longer reaches a clock-gate enable; not frozen |
+| RTL | frozen at commit 4787f5c (see RTL freeze below) |
 | testbench (tb/) | 11 runs, every run passes at all three levels |
 | mutants | in CI: 26 of 30 over all modules and 19 of 20 in control logic (default draw); a second draw (`--seed 2`) catches 26 of 30 and 17 of 20 |
 | coverage | in CI at every level, 90% of lines and branches required: top 99.8% and 98.6%, group 99.7% and 98.4%, packer 100% and 98.5% |
-| group | routed, two ECO rounds, fill, GDS, abstract, netlist and Liberty and SPEF per corner; the second round's database lost the router's patches and must be rerun; full sign-off FAIL, 19 checks passed (group-route-2) |
-| packer | through global route with no overflow; its routing gate stops detailed routing on `in3_valid` into FIFO 3's write count (-57.3 ps on global-route parasitics, packer-grt-4) |
-| top | routed with no violation, ECO and fill on the partitions' budget views; no GDS, since the packer's layout is missing; sign-off PARTIAL, 14 checks passed (top-route) |
+| group | routed, ECO, fill, GDS, abstract, netlist and Liberty and SPEF per corner, side pins narrowed; full sign-off VERDICT5 (group-route-3); a second ECO round is scripted and must be rerun, since its run lost the router's patches (group-route-2) |
+| packer | global route with no overflow; the routing gate passes once the hold buffers on input stems are released (other starts -57.3 to -1.1 ps); detailed route not finished (packer-route-2) |
+| top | second route on the partitions' own abstracts, with repeaters on the packer's scan inputs and a ring clock spine, stops at 240 router markers; no ECO, GDS or sign-off on it (top-route) |
 | own checks | flat timing of the chip in OpenSTA, clock insertion and skew across the hierarchy, SLVT share, starting utilization, top outline and channels, four-state check, scan shift at every level, each seen to fail on its bad case |
 
 ## Targets against measured results
 
 The bench figures come from CI on the commit that last changed this README. Each flow figure names its run in
 `runs/README.rst`, where the run's record gives the commit of the scripts that made it. The flat figures come from
-`make flat-timing` on the top's final database, the group's final views and the packer's global route with estimated
-parasitics.
+`make flat-timing` on the top's first-round final database (provisional abstracts), the group's final views and the
+packer's global route with estimated parasitics.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | egress throughput, four groups at line rate | 800 Gb/s | 1,145.2 Gb/s | bench run workload |
 | pins-to-pins latency without contention | at most 15 cycles | 12 cycles | bench run latency |
-| group setup at SS, extracted | 0 ps | +10.1 ps after the second ECO round's SLVT swaps | group-route-2, sign-off |
-| group hold at SS and FF | 0 ps | +12.4 ps at SS, -20.3 ps at FF in both modes (RAM write data sped up by the slew repair); the resets meet hold in shift | group-route-2, sign-off |
+| group setup at SS, extracted | 0 ps | -8.5 ps (5 endpoints, RAM read into the CRC terms); +10.1 ps in the second ECO round, whose layout is to be rerun | group-route-3 and group-route-2, sign-off |
+| group hold at SS and FF | 0 ps | +12.7 ps at SS, -1.9 ps at FF (func); -35.9 ps in shift (`rst_n`), met in the second round | group-route-3 and group-route-2, sign-off |
 | stamp loop slack at SS | positive | +82.9 ps after the ECO | group-route |
-| group routing, DRC, LVS | clean | 0 M6.W.3 markers; 34,638 router-check and 22,075 DRC markers and 13 wires missing from the GDS after the patches were lost | group-route-2, sign-off |
-| packer after global route | no overflow | overflow 0, WNS -94.8 ps (`eg_ready`), -57.3 ps from other starts, hold -51.8 ps | packer-grt-4 |
-| top after detailed route | clean | 0 router markers, own logic +147.7 ps, group 0's bus +97.0 ps, egress -48.4 ps, `eg_ready` hold -63.8 ps on budget views | top-route |
+| group routing, DRC, LVS | clean | pass (0 router markers, 0 judged DRC markers, LVS by sign-off's own trace) | group-route-3, sign-off |
+| packer routing gate | -30 ps setup, -35 ps hold | -1.1 ps setup from other starts, -21.0 ps hold; `eg_ready` -94.8 ps (open budget) | packer-route-2 |
+| top after detailed route | clean | 240 router markers (220 M7 shorts above the groups' pins) on the partitions' own abstracts; the first round, on provisional abstracts, routed clean | top-route |
 | clock insertion across the hierarchy | at most 595 ps | 752.9 ps at SS (the packer's registers on global-route estimates), 519.7 ps at FF | flat run |
 | skew across the hierarchy | at most 100 ps | 297.4 ps at SS, 247.6 ps at FF; the groups and the top alone within 95 ps | flat run |
-| register skew inside a partition | at most 35 ps | group 57.0 ps (sign-off), packer 63.7 ps at SS after the tree | group-route, packer-cts-5 |
-| static IR drop | 0.5% per partition, 3% in all | group 1.03% on VDD, 1.02% on VSS | group-route-2, sign-off |
+| register skew inside a partition | at most 35 ps | group 56.3 ps (sign-off), packer 63.7 ps at SS after the tree | group-route-3, packer-cts-5 |
+| static IR drop | 0.5% per partition, 3% in all | group 1.03% on VDD, 1.02% on VSS | group-route-3, sign-off |
 | SLVT share | at most 25% | 2.0% of the chip, 2.5% of the group | flat run's netlists |
 | group starting utilization | 50% | 52.5% at the 373.7 x 100.7 um core | target check |
 | top outline | 1.3:1, channels at most 12 um | 1.2999, 394.6 x 513.0 um, channels 10.03 um | top-route |
 | power | | group 144.4 mW | group-route, sign-off |
-| group size | 21,000 cells (estimate) | 52,259 cells at synthesis, 55,979 after the second ECO round | group-place-5, group-route-2 |
+| group size | 21,000 cells (estimate) | 52,259 cells at synthesis, 55,916 after the ECO | group-place-5, group-route |
 | packer size | 23,000 cells (estimate) | 36,321 cells at synthesis | packer-place-1 |
 | top's own size | 9,000 cells (estimate) | 5,890 cells at synthesis, 20,798 in the final database (taps aside) | top-route |
 
@@ -106,25 +109,35 @@ Each has a bad case, and `targets-fails`, `xcheck-fails`, `scan-shift-fails` and
 failing in `make ci`. A target check's miss stands in `signoff/pending` under a key without a colon; a listed
 item that passes fails its check, so that the row is taken out. `make model` runs the protocol models outside CI.
 
+## RTL freeze
+
+The RTL is frozen at commit 4787f5c, the last commit that changed `rtl/`. Its benches, coverage (90% of lines and
+branches at every level) and mutants run in CI. From here on, an RTL change needs a reason from a report, a review or a
+failing test, and names it in its commit message. One such change is known to be needed: `eg_ready` reaches the packer's
+egress clock-gate enables, which are clocked early by their subtrees, and misses its budget by 94.8 ps in the packer
+(packer-route-2). Cloning the gates in the flow made it worse (packer-cts), so the egress registers that `eg_ready` holds
+are to take a load enable in place of their clock gates.
+
 ## Open
 
-- The packer is not routed in detail. After its far clock leaves were tapped (register skew 96.1 to 63.7 ps at SS), the
-  write counts are clocked about 86 ps before the mean register arrival that the port budgets count from, and a hold
-  buffer on the shared `in3_valid` stem adds 83 ps, so the routing gate stops at -57.3 ps. Without the packer's layout
-  the top has no GDS, LVS, power or IR result, and flat timing reads the packer on global-route estimates.
-- `eg_ready` still drives the packer's egress clock gates directly, as the specification asks. Those gates are clocked
-  early by their subtrees, so the port misses its budget inside the packer (-94.8 ps at global route) and hold at the
-  top (-63.8 ps on budget views).
+- The packer's detailed route has not finished. Its routing gate passes since the flow releases the hold buffers that
+  earlier repairs put on input stems (`in3_valid` into FIFO 3's write count from -57.3 to +9.6 ps), and a run reached
+  618 router markers in its eighth iteration before it was lost with the session that ran it. Without the packer's
+  layout the top has no GDS, LVS, power or IR result, and flat timing reads the packer on global-route estimates.
+- `eg_ready` misses its budget inside the packer (-94.8 ps at global route) and hold at the top, as described under
+  RTL freeze.
+- The top's second route, on the partitions' own abstracts, stops at 240 markers, 220 of them M7 shorts above the groups'
+  north pins. The group's abstract obstructs all of M6, so a pin is reached only by a via from the M7 track above it,
+  where the top's spines, branches and scan runs also cross. Keeping those runs off the tracks above the pins, or an
+  abstract that leaves M6 open along the pin edges, is the next step.
 - The group's sign-off misses: setup -8.5 ps on the RAM read into the CRC terms, hold -1.9 ps at FF on one scan input
-  and -35.9 ps in shift from `rst_n` (hold is repaired in the functional mode only), 252 scan inputs over the slew
-  limit, IR drop 1.03% against 0.5%, 414 M6.W.3 markers on the 0.064 um side pins, 8 register names that the RTL check
-  does not match (not traced), and 56.3 ps of register skew against 35 ps.
-- Clock insertion and skew across the hierarchy miss (752.9 ps and 297.4 ps at SS), set by the packer's registers on
-  estimates and by a trunk that is 5 to 25 ps over its 300 ps budget at the partition pins.
+  and -35.9 ps in shift from `rst_n`, 252 scan inputs over the slew limit, IR drop 1.03% against 0.5% (the cause and the
+  grid change it needs are in group-route-2), 8 register names that synthesis renames (the fix is `memory -nowiden` in
+  synthesis, which needs a rebuild), and 56.3 ps of register skew against 35 ps. The scripted second ECO round meets the
+  first three and most of the slew misses; it must be rerun, with its extraction in a session of its own.
+- Clock insertion and skew across the hierarchy miss (752.9 ps and 297.4 ps at SS in the flat run on first-round data),
+  set by the packer's registers on estimates and by the trunk at the partition pins.
 - The group's starting utilization is 52.5% against 50%, since the retimed RTL and the scan flops grew the cells after
   the top's stack fixed the core.
-- The top was routed on the group's provisional abstract and the packer's budget views; its misses (unbuffered scan
-  inputs to the packer, egress outputs, port skew, ring clock slew, 45 M6 shorts at the packer's former pin pitch) are listed
-  in `signoff/pending`. Its crossings now have entries and pass on their own.
-- `make signoff` has not run whole, RTL freeze is not declared, and the `-D variant=eco1/eco2` setting does not reach
-  the RTL yet, so every variant builds as the base revision.
+- `make signoff` has not run whole, and the `-D variant=eco1/eco2` setting does not reach the RTL yet, so every variant
+  builds as the base revision.
