@@ -17,7 +17,7 @@ runs north on M7 over the groups above it into its quarter of the packer.
 ## State
 
 The design is **not signed off**. The group is routed to GDS, and its layout with the side pins one M6 track wide passes
-routing, LVS and DRC in sign-off; its fifth full `signoff run` in both modes ends VERDICT5. A second ECO round met setup,
+routing, LVS and DRC in sign-off; its fifth full `signoff run` in both modes ends OPEN with 22 checks passed and rtl, ir, slack and electrical open and listed. A second ECO round met setup,
 shift-mode hold and most of the slew misses, but its database lost the router's patch rectangles, so the group's layout
 stays the first round's until that round is rerun. The packer passes its routing gate, but its detailed route has not
 finished, so the packer has no layout and the top no GDS. The top's second route, on the partitions' own abstracts,
@@ -32,7 +32,7 @@ stops at 240 router markers above the groups' pin rows.
 | testbench (tb/) | 11 runs, every run passes at all three levels |
 | mutants | in CI: 26 of 30 over all modules and 19 of 20 in control logic (default draw); a second draw (`--seed 2`) catches 26 of 30 and 17 of 20 |
 | coverage | in CI at every level, 90% of lines and branches required: top 99.8% and 98.6%, group 99.7% and 98.4%, packer 100% and 98.5% |
-| group | routed, ECO, fill, GDS, abstract, netlist and Liberty and SPEF per corner, side pins narrowed; full sign-off VERDICT5 (group-route-3); a second ECO round is scripted and must be rerun, since its run lost the router's patches (group-route-2) |
+| group | routed, ECO, fill, GDS, abstract, netlist and Liberty and SPEF per corner, side pins narrowed; full sign-off OPEN, 22 checks passed, 4 open and listed (group-route-3); a second ECO round is scripted and must be rerun, since its run lost the router's patches (group-route-2) |
 | packer | global route with no overflow; the routing gate passes once the hold buffers on input stems are released (other starts -57.3 to -1.1 ps); detailed route not finished (packer-route-2) |
 | top | second route on the partitions' own abstracts, with repeaters on the packer's scan inputs and a ring clock spine, stops at 240 router markers; no ECO, GDS or sign-off on it (top-route) |
 | own checks | flat timing of the chip in OpenSTA, clock insertion and skew across the hierarchy, SLVT share, starting utilization, top outline and channels, four-state check, scan shift at every level, each seen to fail on its bad case |
