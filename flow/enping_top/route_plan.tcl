@@ -87,3 +87,34 @@ proc clock_nets_off_layers {} {
     [expr {[llength $off] ? " ([join [lsort -real -decreasing -index 1 $off] {, }] um)" : ""}]]
   return [llength $off]
 }
+
+# M7 kept off the partitions' side edges
+# A partition obstructs M6 up to its east and west edges, except at its side pins. A top net on M7 just inside such an edge drops
+# its via onto M6 inside the partition, and the detailed router left 12 markers there on the groups' east edges (shorts and
+# end-of-line spacing against the partition and the neighbouring pin's net). M7 is obstructed over a strip along each side edge,
+# side_edge_keepout inside and side_edge_keepout_outside beyond it, so that vias to M6 land in the channel, clear of the edge.
+proc keep_m7_off_partition_sides {} {
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer M7]
+  foreach obstruction [$block getObstructions] {
+    if {[[$obstruction getBBox] getTechLayer] eq $layer} {
+      error "M7 already has obstructions in this database"
+    }
+  }
+  set inside [ord::microns_to_dbu $::side_edge_keepout]
+  set outside [ord::microns_to_dbu $::side_edge_keepout_outside]
+  set strips 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach edge [list [$box xMin] [$box xMax]] sign {1 -1} {
+      set x1 [expr {$sign > 0 ? $edge - $outside : $edge - $inside}]
+      set x2 [expr {$sign > 0 ? $edge + $inside : $edge + $outside}]
+      odb::dbObstruction_create $block $layer $x1 [$box yMin] $x2 [$box yMax]
+      incr strips
+    }
+  }
+  puts [format "route plan: M7 obstructed along %d partition side edges (%.2f um inside, %.2f um outside)" $strips \
+    $::side_edge_keepout $::side_edge_keepout_outside]
+  return $strips
+}

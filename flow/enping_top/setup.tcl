@@ -91,6 +91,9 @@ set min_clock_layer M5
 set routing_adjustment 0.25
 set router_ceiling M8
 set route_slack_limit 20
+# M7 is kept off the partitions' side edges, this far inside and outside them (um), so that the top's vias to M6 land in the channel.
+set side_edge_keepout 0.5
+set side_edge_keepout_outside 0.2
 
 # Detailed routing
 # eg_ready drives the packer's egress clock-gate enables, which the packer's tree clocks ahead of the registers that its budget counts

@@ -145,9 +145,15 @@ if {$pass eq "all" && ($hold < 0 || $electrical > 0 || [info exists shift_hold_p
 # Hold pass on the new extraction
 # repair_design speeds up the flop outputs it buffers, and the hold repair after it still sees their old parasitics, so on the group two paths from those flops came out 20.3 and 2.2 ps short of hold at FF. Each endpoint under half the margin with the setup slack to spare gets delay cells.
 # The slew that the first pass's buffers leave shows only on the new extraction too (15 scan inputs of the group in its second round), so repair_design runs again ahead of the delay cells.
+# Input stems that miss setup give back the hold cells that the extraction shows they do not need (hold_stem_trims), which a
+# threshold swap cannot make up: on the group, two scan inputs kept 93 ps of hold slack at FF and missed setup by 35 ps at SS.
 set short_pins [short_hold_pins [expr {$hold_margin / 2.0}] 60]
-if {[llength $short_pins] || [slew_violations] > 0} {
+set trims [hold_stem_trims $eco_setup_margin]
+if {[llength $short_pins] || [slew_violations] > 0 || [llength $trims]} {
   reroute_after {
+    if {[llength $trims]} {
+      drop_buffers $trims
+    }
     repair_design -max_utilization $max_utilization
     mend_hold_pins [expr {$hold_margin / 2.0}]
   }

@@ -179,3 +179,83 @@ proc mend_hold_pins {margin} {
     }
   }
 }
+
+# Hold cells that an input stem no longer needs
+# Hold repair on estimated parasitics can delay a stem more than the extracted layout needs: on the group, scan_in[0]'s chain of
+# three hold cells left 93 ps of hold slack at FF, and its first cell, at the port, drove 12 fF of wire (154 ps slew at SS), so the
+# path missed setup by 35 ps at SS. For each input port whose stem misses the setup margin, the stem's hold cells are taken out,
+# the slowest first (the one driving the long wire), as long as the worst hold slack through the stem, less each cell's delay on that hold
+# path, stays at or above twice the hold margin. Only the names are returned; the caller removes them inside its reroute.
+proc hold_stem_trims {setup_margin} {
+  set block [ord::get_db_block]
+  set trims {}
+  foreach port [all_inputs -no_clocks] {
+    set net [get_nets -quiet [[[$block findBTerm [get_full_name $port]] getNet] getName]]
+    if {![llength $net]} continue
+    set chain {}
+    while {[llength [set loads [get_pins -quiet -of_objects $net -filter "direction == input"]]] == 1} {
+      set cell [get_cells -of_objects $loads]
+      if {![get_property [get_lib_cells -of_objects $cell] is_buffer]} break
+      lappend chain $cell
+      set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+    }
+    set hold_cells [lmap cell $chain { expr {[string match HB* [get_property $cell ref_name]] ? $cell : [continue]} }]
+    if {![llength $hold_cells]} continue
+    set first_input [get_pins -of_objects [lindex $chain 0] -filter "direction == input"]
+    set setup [get_property $first_input slack_max]
+    set hold [get_property $first_input slack_min]
+    if {$setup eq "INF" || $hold eq "INF" || $setup >= $setup_margin} continue
+
+    # Each hold cell's delay on the worst hold path through it
+    set candidates {}
+    foreach cell $hold_cells {
+      set input [get_pins -of_objects $cell -filter "direction == input"]
+      set output [get_pins -of_objects $cell -filter "direction == output"]
+      set path [find_timing_paths -path_delay min -through $output]
+      set arrivals [dict create]
+      foreach point [get_property $path points] {
+        dict set arrivals [get_full_name [get_property $point pin]] [get_property $point arrival]
+      }
+      if {![dict exists $arrivals [get_full_name $input]] || ![dict exists $arrivals [get_full_name $output]]} {
+        error "hold_stem_trims: no hold path through [get_full_name $cell]"
+      }
+      set delay [expr {[dict get $arrivals [get_full_name $output]] - [dict get $arrivals [get_full_name $input]]}]
+      lappend candidates [list [get_full_name $cell] $delay]
+    }
+    set removed {}
+    foreach candidate [lsort -real -decreasing -index 1 $candidates] {
+      lassign $candidate name delay
+      if {$hold - $delay >= 2 * $::hold_margin} {
+        set hold [expr {$hold - $delay}]
+        lappend removed $name
+      }
+    }
+    if {[llength $removed]} {
+      puts [format "hold stem of %s: setup %.1f ps, %d of %d hold cells out (%s), hold slack left %.1f ps" \
+        [get_full_name $port] $setup [llength $removed] [llength $hold_cells] [join $removed " "] $hold]
+      lappend trims {*}$removed
+    }
+  }
+  return $trims
+}
+
+# A buffer taken out by hand, its loads moved to its input net
+# remove_buffers keeps any buffer on a port's net (RSZ-0097), which is where a stem's first hold cell sits.
+proc drop_buffers {names} {
+  foreach name $names {
+    set cell [get_cells $name]
+    set input_net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+    set output_pin [get_pins -of_objects $cell -filter "direction == output"]
+    set output_net [get_nets -of_objects $output_pin]
+    set loads [lmap pin [get_pins -of_objects $output_net] { expr {[get_full_name $pin] eq [get_full_name $output_pin] ? [continue] : $pin} }]
+    if {[llength [get_ports -quiet -of_objects $output_net]]} {
+      error "drop_buffers: $name drives a port"
+    }
+    foreach pin $loads {
+      disconnect_pin $output_net $pin
+      connect_pin $input_net $pin
+    }
+    delete_instance $cell
+    delete_net $output_net
+  }
+}

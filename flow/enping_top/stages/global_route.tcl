@@ -14,6 +14,7 @@ read_constraints func
 set_propagated_clock [all_clocks]
 
 source flow/enping_top/routing_layers.tcl
+keep_m7_off_partition_sides
 pin_access
 
 # Clock cells stay where the tree put them
