@@ -40,8 +40,13 @@ foreach inst [$design_block getInsts] {
 }
 set rebalanced [rebalance_branches]
 
-if {$rebalanced || $setup < 0 || $hold < 0} {
+# Slew and capacitance first: the scan inputs run up to 450 um to the packer's chains with no repeater, and on the extracted
+# route 224 pins were over the 320 ps limit at SS.
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "eco: $electrical pins over their slew or capacitance limit"
+if {$rebalanced || $setup < 0 || $hold < 0 || $electrical > 0} {
   global_route -start_incremental
+  repair_design -max_utilization $max_utilization
   repair_timing -setup -setup_margin 0 -max_utilization $max_utilization
   hold_repair eco
 
@@ -104,6 +109,7 @@ save_design 5_3_eco
 read_extracted 5_3_eco
 report_trunk 5_3_eco
 report_stage 5_3_eco
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/5_3_eco.electrical.txt
 report_boundary_slack 5_3_eco
 report_interface_slack 5_3_eco
 report_clocks 5_3_eco
