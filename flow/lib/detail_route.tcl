@@ -42,6 +42,10 @@ for {set round 1} {[check_antennas -report_file $out_dir/5_2_route.antenna.rpt] 
   detailed_placement
   detailed_route -output_drc $out_dir/5_2_route.drc.rpt -verbose 1
 }
+# A route that ends with markers is kept for study and for a repair by hand, since the stage stops here without its database.
+if {[drt::detailed_route_num_drvs]} {
+  save_design 5_2_route_unclean
+}
 check_routed
 
 estimate_parasitics -global_routing
