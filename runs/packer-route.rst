@@ -712,3 +712,76 @@ buffers, fewer than on either earlier netlist::
 
 The route itself had not finished when this record was written, so the packer still has no routed
 layout, no views and no sign-off run.
+
+packer-route-4: the widened netlist's detailed route, stopped
+-------------------------------------------------------------
+
+The detailed route of the widened netlist ran again from the same global route (``packer-route-3``), by hand with the
+Makefile's command and the scripts of commit 57e58ec on eight threads. It did not converge, and was stopped after its
+sixteenth iteration, 4 hours 24 minutes after the start, at 370 markers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Router iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+     - 14
+     - 15
+     - 16
+   * - violations
+     - 36,225
+     - 11,256
+     - 9,528
+     - 2,715
+     - 1,604
+     - 1,331
+     - 1,182
+     - 1,102
+     - 1,003
+     - 849
+     - 626
+     - 513
+     - 465
+     - 396
+     - 374
+     - 373
+     - 370
+
+The first iterations followed ``packer-route-2`` (34,797, 10,355, 8,327, 2,037), but from the fourth on the router took
+off about a tenth a round, and from the thirteenth almost nothing, at about ten minutes a round and 15 to 18 GB.
+
+Where the markers are
+~~~~~~~~~~~~~~~~~~~~~
+
+Of the 1,331 markers of the fifth iteration (``5_2_route.drc.rpt-5.rpt``), 1,068 lie in one spot of 10 x 18 um, at x = 128
+to 138 um and y = 10 to 28 um; most are end-of-line keep-out, shorts and spacing on M2 to M4, and 849 of the 1,068 are between
+two signal nets. Cell utilization there is no higher than elsewhere in the packer (0.64 to 0.70 in 20 x 10 um bins along the
+whole south half), but the spot holds FIFO 1's eight entry clock gates, within 2 um of each other at (128.8 to 131.0, 11.9 to
+14.6), the top of their subtrees (16 BUFx12f, 4 BUFx24, 17 BUFx8 and a BUFx16f, on M4 and above with the clock's double
+spacing) and FIFO 1's read multiplexer (99 OAI22x1, 16 OA222x2, 134 scan flops in the same 10 x 18 um). The gates sit at the
+centre of their entries' registers, and all eight entries spread over the same columns, so the tree builder started eight
+subtrees from one place.
+
+Next step under way
+~~~~~~~~~~~~~~~~~~~
+
+The clock-tree stage can now pad the clock gates and the tree's buffers when it legalizes them (``clock_cell_padding`` in a
+block's ``setup.tcl``, in sites on each side). A variant of the packer with 8 sites (``VARIANT=pad``, 1,819 clock cells
+padded) ran from the same placement through the tree, global route and the routing gate::
+
+   cts: 1819 clock cells padded by 8 sites on each side
+   route gate: worst setup slack from other starts -0.4 ps, worst hold slack -7.2 ps
+

@@ -1,11 +1,82 @@
 top-route
 =========
 
-The top was routed twice, and a third time as a rehearsal. The first round took it from a new floorplan through global and detailed routing, the ECO stage and
+The top was routed twice, a third time as a rehearsal, and a fourth time to a clean route. The first round took it from a new floorplan through global and detailed routing, the ECO stage and
 fill, on the group's provisional abstract and the budget views, and timed the final database with the group's own routed views.
 The second round started again from the floorplan on the partitions' own abstracts, with the fixes that the first round's
 sign-off asked for. The packer's routed views had not appeared in either round, so its pins are timed by its budget views and the
 top has no GDS yet.
+
+Fourth round: side edges kept clear, routed clean
+-------------------------------------------------
+
+The third round's 12 markers were top nets whose M7 run lay 0.05 to 0.2 um inside a group's east edge, so that the via down to
+M6 landed inside the group's M6 obstruction, next to a standby data pin (``clk_branch_east_1`` at x = 385.024 um against the
+edge at 385.238 um). The global-route stage now obstructs M7 along each partition's east and west edge, 0.5 um inside and
+0.2 um outside (``keep_m7_off_partition_sides`` in ``route_plan.tcl``, ``side_edge_keepout`` in the top's ``setup.tcl``), so
+that the vias to M6 land in the channel::
+
+   route plan: M7 obstructed along 10 partition side edges (0.50 um inside, 0.20 um outside)
+
+The group now has its own timing views (``group-route-4``), so the top ran again from global placement with them, by hand with
+the Makefile's commands and the scripts of commit f62acd6 on three threads; the packer is still timed by its budget views. The
+abstracts are those of the third round. The global route had no overflow, 6 of 1,900 bus runs off their M7 track, and group
+0's bus now meets the gate that it missed by 16.5 ps on the budget views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route, SS (ps)
+     - third round (budget views)
+     - fourth round (group's own views)
+   * - top's own logic
+     - +157.9
+     - +128.1
+   * - group 0's bus into the packer
+     - -46.5
+     - +71.2
+   * - groups 1 to 3 into the packer
+     - +94.6 to +158.3
+     - +227.0 to +296.7
+   * - link inputs into the groups
+     - +175.3
+     - +225.6
+   * - egress outputs (packer budget view)
+     - -19.6
+     - -19.6
+   * - ``eg_ready`` into the packer (open budget)
+     - -171.7
+     - -175.3
+
+The detailed-route stage added no hold buffer, passed its gate and routed clean::
+
+   route gate: worst setup slack from other starts -19.6 ps, worst hold slack 7.0 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Router iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - violations
+     - 5,495
+     - 2,996
+     - 2,872
+     - 364
+     - 8
+     - 8
+     - 0
+
+The stage took 86 minutes on three threads at a peak of 11.0 GB and saved ``5_2_route.odb``. The scan inputs into the packer
+still miss setup on the budget view by about 100 ps (``scan_in[49]`` -100.5 ps); the ECO stage now runs ``repair_design`` ahead
+of timing repair for their slew. The ECO, fill and GDS wait for the packer's routed layout and views.
+
+.. image:: top-route-4.png
 
 Third round: open pin bands, a routing rehearsal
 ------------------------------------------------

@@ -56,6 +56,23 @@ set ::clock_tree_built 1
 read_constraints func
 estimate_parasitics -placement
 
+# Clock cells kept apart
+# On the packer the tree builder put FIFO 1's eight entry clock gates and the roots of their subtrees (16 BUFx12f, 4 BUFx24,
+# 17 BUFx8) within 10 x 18 um, over the FIFO's read multiplexer, and the detailed route stalled there at 370 markers. With
+# clock_cell_padding set (sites on each side), the clock gates and the tree's buffers are legalized with that much room.
+if {[info exists clock_cell_padding]} {
+  set clock_cells [get_cells -quiet -filter "ref_name =~ ICG*" *]
+  foreach net [$design_block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      lappend clock_cells [get_cells [[$driver getInst] getName]]
+    }
+  }
+  set_placement_padding -instances $clock_cells -left $clock_cell_padding -right $clock_cell_padding
+  puts "cts: [llength $clock_cells] clock cells padded by $clock_cell_padding sites on each side"
+}
+
 # Repair on the tree
 detailed_placement
 estimate_parasitics -placement
