@@ -53,3 +53,6 @@ clocks up to placement and propagated clocks from the clock tree on.
    "packer-route-3 (widened netlist)", "enping_packer", "routing gate passed (-3.7 from other starts, -10.0 hold)", "-94.1 (global route)", "-562.1", "-42.8 (global route)", "0 (adjustment 0.10)", "not run", "12,008", "not counted"
    "group-route-4", "enping_group", "rebuild: two ECO rounds, final, GDS and views", "-35.0 (sign-off)", "-66.2", "+4.0", "0 (0.25, M5 and M6 0.1)", "0 router markers, 0 judged DRC markers", "37,639", "55,969"
    "top-route (third round)", "enping_top", "detailed-route rehearsal past the gate, banded abstracts, budget views", "-46.5 (group 0's bus, global route)", "not read", "not timed", "0", "12 router markers", "200,490", "not counted"
+   "packer-route-4", "enping_packer", "detailed route of the widened netlist, stopped after 16 iterations", "-94.1 (global route)", "not read", "-10.0 (before routing)", "0 (adjustment 0.10)", "370 router markers", "12,008", "not counted"
+   "top-route (fourth round)", "enping_top", "detailed route, group's own views, side edges kept clear", "-175.3 (eg_ready; own logic +128.1, group 0's bus +71.2)", "not read", "+7.0", "0", "0 router markers", "200,490", "not counted"
+   "group-route-5", "enping_group", "rebuild on the new grid: two ECO rounds with stem trims, final, GDS, views", "+6.6 (sign-off)", "0", "+4.4", "0 (0.25, M5 and M6 0.1)", "0 router markers, 0 judged DRC markers", "37,639", "55,926"

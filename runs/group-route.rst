@@ -502,3 +502,29 @@ names for a tree that holds without widening. The top's own timing and routing o
 
 The picture shows the rebuilt group's final routing, made with ``make picture-enping_group STAGE=6_final VIEW=routing``.
 The M6 bands along the north and south edges hold nothing but the pins.
+
+group-route-5: the rebuild on the new grid
+------------------------------------------
+
+The group ran again from its power grid with the grid change of ``group-ir-study`` (a strap pair at each channel row end that
+the regular pattern leaves unfed, six pairs over each register file), by hand with the Makefile's commands on four threads
+(``VARIANT=grid``, then moved into ``base``), with the scripts of commits f62acd6 to 18f9c1d. Placement and the clock tree came
+out the same as in ``group-route-4`` (identical clock reports). Global route: -17.1 ps setup and -22.8 ps hold (-13.5 and
+-19.6 before); the detailed-route stage added 123 hold buffers, passed its gate (-17.1 ps setup from other starts, +5.0 ps hold)
+and routed clean in seven iterations (17,817, 2,008, 1,091, 29, 4, 4, 0) in 93 minutes. The stage then stopped on a garbled
+command after saving its database, because its script had been edited while it ran; nothing after the save was lost.
+
+The ECO (103 minutes) repaired 284 slew pins and added 44 hold buffers in its first round (1,188 nets rerouted). In its second
+round the new stem trim (``hold_stem_trims``) took one hold cell off each of the two scan inputs that missed setup::
+
+   hold stem of scan_in[0]: setup -12.5 ps, 1 of 2 hold cells out (hold12570), hold slack left 19.0 ps
+   hold stem of scan_in[6]: setup -35.3 ps, 1 of 2 hold cells out (hold12569), hold slack left 33.4 ps
+
+and the threshold swaps then moved 80 cells to SLVT: +6.6 ps setup and +4.7 ps hold in the flow's report, stamp loop +84.5 ps,
+register skew 60.4 ps at SS and 50.0 ps at FF.
+
+Sign-off run 7 (``--record``, commit 30c54b5): setup +6.6 ps at SS, hold +16.9 / +10.2 / +4.4 ps at SS / TT / FF in both modes,
+static IR drop 0.31% (2.15 mV) against 0.5%, register skew 57.6 ps, power 144.4 mW, 55,926 cells, routing, DRC and LVS clean.
+It ends FAIL on three checks: ``slack`` and ``ir`` only because their pending rows had no miss left under them (both rows are
+now removed), and ``electrical`` on one pin, ``stb_buf_wr_data[33]`` D at 326 ps of slew against 320 ps, now listed.
+``rtl`` stays open with the 8 register names that memory widening renames.

@@ -1,20 +1,20 @@
 name,figure,value
 enping_group-base,bench_egress_gbps,1145.2
 enping_group-base,bench_latency_cycles,12
-enping_group-base,cell_area_um2,8042.98
+enping_group-base,cell_area_um2,8037.49
 enping_group-base,core_area_um2,37638.8
 enping_group-base,die_area_um2,38668.2
 enping_group-base,excepted_endpoints,338
 enping_group-base,exceptions,16
-enping_group-base,hold_slack_ns,0.00404
+enping_group-base,hold_slack_ns,0.004428
 enping_group-base,max_delays_ns,0.889
 enping_group-base,multicycles,3
 enping_group-base,period_ns,0.889
-enping_group-base,power_mw,144.355
-enping_group-base,setup_slack_ns,-0.035
+enping_group-base,power_mw,144.374
+enping_group-base,setup_slack_ns,0.006607
 enping_group-base,synth_cells,52247
 enping_group-base,timed_endpoints,33390
-enping_group-base,wire_length_um,597739
+enping_group-base,wire_length_um,597947
 enping_top-base,bench_egress_gbps,1145.2
 enping_top-base,bench_latency_cycles,12
 enping_top-base,cell_area_um2,2916.44

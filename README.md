@@ -16,7 +16,7 @@ runs north on M7 over the groups above it into its quarter of the packer.
 
 ## State
 
-The design is **not signed off**. The build was made again from the committed scripts on a new machine. The group is
+The design is **not signed off**. Figures of the group are from sign-off run 7 at commit 30c54b5 (group-route-5); the top's fourth route and the packer's stopped route are from the same session's runs. The build was made again from the committed scripts on a new machine. The group is
 routed, through both ECO rounds, to GDS and views, and its sixth full `signoff run` ends OPEN with ir, slack and rtl open
 and listed (group-route-4). The partitions now keep M6 free along their north and south edges but for the pins, and
 their abstracts leave those bands open, so that the top reaches a group pin over the band as its first round did. The
@@ -33,9 +33,9 @@ the budget views ended at 12 router markers, all at the groups' east pins, again
 | testbench (tb/) | 11 runs, every run passes at all three levels |
 | mutants | in CI: 26 of 30 over all modules and 19 of 20 in control logic (default draw); a second draw (`--seed 2`) catches 26 of 30 and 17 of 20 |
 | coverage | in CI at every level, 90% of lines and branches required: top 99.8% and 98.6%, group 99.7% and 98.4%, packer 100% and 98.5% |
-| group | rebuilt: routed, two ECO rounds, fill, GDS, abstract, netlist and Liberty per corner; full sign-off OPEN with ir, slack and rtl open and listed (group-route-4) |
-| packer | global route with no overflow and the routing gate passed on the widened netlist; the rebuild's detailed route, on the un-widened netlist, stalled at 16,466 violations, so there is no layout (packer-route-3) |
-| top | global route on the partitions' banded abstracts and the budget views; a detailed-route rehearsal past its gate ended at 12 router markers; no ECO, GDS or sign-off (top-route) |
+| group | rebuilt on the new grid: routed, two ECO rounds, fill, GDS, abstract, netlist and Liberty per corner; sign-off run 7 meets setup (+6.6 ps), hold and IR (0.31%) and fails on one slew pin (326 against 320 ps, listed) and two pending rows that had no miss left (removed since); rtl open (group-route-5) |
+| packer | the widened netlist's detailed route did not converge and was stopped at 370 markers after 16 iterations, most in one spot where FIFO 1's clock gates and subtree roots meet; a variant with padded clock cells was routing at the end; no layout (packer-route-4) |
+| top | routed clean (0 router markers) on the partitions' own abstracts and the group's own views, with M7 kept off the partitions' side edges; no ECO, GDS or sign-off until the packer has a layout (top-route, fourth round) |
 | own checks | flat timing of the chip in OpenSTA, clock insertion and skew across the hierarchy, SLVT share, starting utilization, top outline and channels, four-state check, scan shift at every level, each seen to fail on its bad case |
 
 ## Targets against measured results
@@ -49,16 +49,16 @@ packer's global route with estimated parasitics.
 |---|---|---|---|
 | egress throughput, four groups at line rate | 800 Gb/s | 1,145.2 Gb/s | bench run workload |
 | pins-to-pins latency without contention | at most 15 cycles | 12 cycles | bench run latency |
-| group setup at SS, extracted | 0 ps | -35.0 ps in sign-off (-40.6 ps in the flow's report) on 2 of 16,409 endpoints, scan inputs timed as functional inputs into the ingress `port_eop` SI pins; every other path met | group-route-4, sign-off |
+| group setup at SS, extracted | 0 ps | +6.6 ps in sign-off, after the ECO's stem trim took one hold cell off each of the two scan inputs that missed | group-route-5, sign-off run 7 |
 | group hold at SS and FF | 0 ps | met in both modes at every corner (+4.1 ps in the flow's report) | group-route-4, sign-off |
 | stamp loop slack at SS | positive | +99.6 ps after the ECO | group-route-4 |
 | group routing, DRC, LVS | clean | pass | group-route-4, sign-off |
 | packer routing gate | -30 ps setup, -35 ps hold | -3.7 ps setup from other starts, -10.0 ps hold on the widened netlist (-7.8 and -21.4 ps on the un-widened one, whose route then stalled) | packer-route-3 |
-| top after detailed route | clean | 12 router markers, M6 at the groups' east pins, in a rehearsal on the banded abstracts and budget views (240 on the closed abstracts) | top-route |
+| top after detailed route | clean | 0 router markers (fourth round) | top-route |
 | clock insertion across the hierarchy | at most 595 ps | 752.9 ps at SS (the packer's registers on global-route estimates), 519.7 ps at FF | flat run |
 | skew across the hierarchy | at most 100 ps | 297.4 ps at SS, 247.6 ps at FF; the groups and the top alone within 95 ps | flat run |
 | register skew inside a partition | at most 35 ps | group 65.6 ps in sign-off (69.3 ps at SS in the flow's report), packer 107.3 ps at SS on global-route parasitics | group-route-4, packer-route-3 |
-| static IR drop | 0.5% per partition, 3% in all | group 1.09% on VDD, 1.02% on VSS; 0.34% and 0.31% in the analyzer with the committed grid change, not yet built | group-route-4, sign-off; group-ir-study |
+| static IR drop | 0.5% per partition, 3% in all | group 0.31% (2.15 mV) on the new grid | group-route-5, sign-off run 7 |
 | SLVT share | at most 25% | 2.0% of the chip, 2.5% of the group | flat run's netlists |
 | group starting utilization | 50% | 52.5% at the 373.7 x 100.7 um core | target check |
 | top outline | 1.3:1, channels at most 12 um | 1.2999, 394.6 x 513.0 um, channels 10.03 um | top-route |
