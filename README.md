@@ -121,27 +121,18 @@ are to take a load enable in place of their clock gates.
 
 ## Open
 
-- The packer has no routed layout. On the rebuild's netlist, synthesized without memory widening, its register tree came
-  out with 184 ps of skew and hold repair crowded the crossbar, and the detailed route stalled at 16,466 violations after
-  six iterations (packer-route-3). The packer now keeps widening, as the group does, and that netlist has its global route
-  again, and passes its routing gate (-3.7 ps setup, -10.0 ps hold); its detailed route (about two hours and 19 GB) is the next step. Without the packer's layout the top has no GDS,
-  LVS, power or IR result, and flat timing reads the packer on global-route estimates.
-- `eg_ready` misses its budget inside the packer (-94.8 ps at global route in packer-grt-4) and hold at the top, as described under
-  RTL freeze.
-- The top's rehearsal on the banded abstracts ends at 12 router markers, all on M6 where top nets enter the groups' east
-  pins and jog into the group's obstruction beside the pin. The side edges need the same opening as the north and south
-  ones. The top's real run also needs the partitions' own timing views, since on the budget views group 0's bus misses
-  the routing gate by 16.5 ps.
-- The group's sign-off misses: setup -35.0 ps on two scan inputs timed as functional inputs into the ingress `port_eop`
-  SI pins, where the first hold buffer of each chain drives about 12 fF of wire; IR drop 1.09% and 1.02% against 0.5%,
-  which the committed grid change (group-ir-study) brings to 0.34% and 0.31% in the analyzer once the group is rebuilt on
-  it; 8 register names that memory widening renames; and 65.6 ps of register skew against 35 ps. Without widening
-  the names are kept, but that netlist's tree came out with 109 ps of skew (group-route-4), so both partitions need a
-  register tree that holds on either netlist before `memory_nowiden` can be set.
-- Clock insertion and skew across the hierarchy miss (752.9 ps and 297.4 ps at SS in the flat run on first-round data),
-  set by the packer's registers on estimates and by the trunk at the partition pins.
-- The group's starting utilization is 52.5% against 50%, since the retimed RTL and the scan flops grew the cells after
-  the top's stack fixed the core.
-- On the rebuild the stages after global route ran by hand, one by one, with the commands of the Makefile's rules, as the
-  run records say. `make signoff` has not run whole, and the `-D variant=eco1/eco2` setting does not reach the RTL yet,
-  so every variant builds as the base revision.
+- The packer has no routed layout. The widened netlist's detailed route did not converge (370 markers after 16 iterations,
+  packer-route-4); 1,068 of the fifth iteration's 1,331 markers lay in one 10 x 18 um spot where FIFO 1's eight entry clock
+  gates, the top of their subtrees and the FIFO's read multiplexer meet. The packer's setup now pads clock cells by 8 sites
+  (`clock_cell_padding`); that variant passed its routing gate and was routing at the end of the session, not yet judged.
+  Without the packer's layout the top has no ECO, GDS, LVS, power or IR result, and flat timing reads the packer on
+  global-route estimates.
+- The top routes clean (fourth round), but its ECO, fill, GDS and sign-off wait for the packer's views and layout.
+- `eg_ready` misses its budget inside the packer and hold at the top, as described under RTL freeze.
+- The group's sign-off (run 7) fails on one slew pin (`stb_buf_wr_data[33]` D, 326 ps against 320 ps) and keeps 8 register
+  names that memory widening renames; its register skew is 57.6 ps against 35 ps. Without widening the names are kept, but
+  that netlist's tree came out with 109 ps of skew (group-route-4).
+- Clock insertion and skew across the hierarchy miss (752.9 ps and 297.4 ps at SS in the flat run on first-round data).
+- The group's starting utilization is 52.5% against 50%.
+- The stages after global route ran by hand with the Makefile's commands, as the run records say. `make signoff` has not
+  run whole, and the `-D variant=eco1/eco2` setting does not reach the RTL yet, so every variant builds as the base revision.
