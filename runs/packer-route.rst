@@ -785,3 +785,29 @@ padded) ran from the same placement through the tree, global route and the routi
    cts: 1819 clock cells padded by 8 sites on each side
    route gate: worst setup slack from other starts -0.4 ps, worst hold slack -7.2 ps
 
+Its detailed route ran no better than the unpadded one, and was stopped after its fifth iteration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Router iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+   * - unpadded (packer-route-4)
+     - 36,225
+     - 11,256
+     - 9,528
+     - 2,715
+     - 1,604
+   * - clock cells padded by 8 sites
+     - 35,634
+     - 11,535
+     - 9,088
+     - 2,771
+     - 1,850
+
+So padding the clock cells does not clear the spot. The hook stays in the clock-tree stage, and the packer's setup no longer sets it.
+Spreading FIFO 1's entry gates apart, or giving the read multiplexer more room, is the next idea to judge.

@@ -37,7 +37,6 @@ set leaf_tap_distance 50
 set leaf_tap_reach 70
 set clock_tree_options {}
 set hold_margin 5
-set clock_cell_padding 8
 
 # Routing
 # The pin layer is kept free this far from the north and south edges, but for the pins (um).

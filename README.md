@@ -34,7 +34,7 @@ the budget views ended at 12 router markers, all at the groups' east pins, again
 | mutants | in CI: 26 of 30 over all modules and 19 of 20 in control logic (default draw); a second draw (`--seed 2`) catches 26 of 30 and 17 of 20 |
 | coverage | in CI at every level, 90% of lines and branches required: top 99.8% and 98.6%, group 99.7% and 98.4%, packer 100% and 98.5% |
 | group | rebuilt on the new grid: routed, two ECO rounds, fill, GDS, abstract, netlist and Liberty per corner; sign-off run 7 meets setup (+6.6 ps), hold and IR (0.31%) and fails on one slew pin (326 against 320 ps, listed) and two pending rows that had no miss left (removed since); rtl open (group-route-5) |
-| packer | the widened netlist's detailed route did not converge and was stopped at 370 markers after 16 iterations, most in one spot where FIFO 1's clock gates and subtree roots meet; a variant with padded clock cells was routing at the end; no layout (packer-route-4) |
+| packer | the widened netlist's detailed route did not converge and was stopped at 370 markers after 16 iterations, most in one spot where FIFO 1's clock gates and subtree roots meet ; a variant with padded clock cells routed no better; no layout (packer-route-4) |
 | top | routed clean (0 router markers) on the partitions' own abstracts and the group's own views, with M7 kept off the partitions' side edges; no ECO, GDS or sign-off until the packer has a layout (top-route, fourth round) |
 | own checks | flat timing of the chip in OpenSTA, clock insertion and skew across the hierarchy, SLVT share, starting utilization, top outline and channels, four-state check, scan shift at every level, each seen to fail on its bad case |
 
@@ -123,8 +123,8 @@ are to take a load enable in place of their clock gates.
 
 - The packer has no routed layout. The widened netlist's detailed route did not converge (370 markers after 16 iterations,
   packer-route-4); 1,068 of the fifth iteration's 1,331 markers lay in one 10 x 18 um spot where FIFO 1's eight entry clock
-  gates, the top of their subtrees and the FIFO's read multiplexer meet. The packer's setup now pads clock cells by 8 sites
-  (`clock_cell_padding`); that variant passed its routing gate and was routing at the end of the session, not yet judged.
+  gates, the top of their subtrees and the FIFO's read multiplexer meet. A variant with the clock cells padded by 8 sites
+  (`clock_cell_padding`) routed no better (1,850 markers after five iterations against 1,604) and was stopped.
   Without the packer's layout the top has no ECO, GDS, LVS, power or IR result, and flat timing reads the packer on
   global-route estimates.
 - The top routes clean (fourth round), but its ECO, fill, GDS and sign-off wait for the packer's views and layout.
