@@ -147,6 +147,8 @@ if {$pass eq "all" && ($hold < 0 || $electrical > 0 || [info exists shift_hold_p
 # The slew that the first pass's buffers leave shows only on the new extraction too (15 scan inputs of the group in its second round), so repair_design runs again ahead of the delay cells.
 # Input stems that miss setup give back the hold cells that the extraction shows they do not need (hold_stem_trims), which a
 # threshold swap cannot make up: on the group, two scan inputs kept 93 ps of hold slack at FF and missed setup by 35 ps at SS.
+# Slew that a threshold swap of the driver mends needs no new route (on the group, one flop input at 326 ps against 320 after the second pass).
+slew_vt_swap
 set short_pins [short_hold_pins [expr {$hold_margin / 2.0}] 60]
 set trims [hold_stem_trims $eco_setup_margin]
 if {[llength $short_pins] || [slew_violations] > 0 || [llength $trims]} {
@@ -164,8 +166,11 @@ extract_apart 5_3_eco
 
 # Setup on the new extraction
 # Threshold swaps keep every wire, so they come after routing and need neither a new route nor a new extraction.
+set late_swaps [slew_vt_swap]
 if {[sta::worst_slack_cmd max] * 1e12 < $eco_setup_margin} {
   fast_vt_swap $eco_setup_margin
+  save_design 5_3_eco
+} elseif {[llength $late_swaps]} {
   save_design 5_3_eco
 }
 report_stage 5_3_eco

@@ -152,6 +152,49 @@ proc fast_vt_swap {margin {rounds 30}} {
   return $swapped
 }
 
+# Threshold swaps for slew
+# Each pin over its slew limit has the cell that drives its net swapped to SLVT, whose stronger output keeps every wire, so the routed database needs no new route. Returns the cells swapped; pins whose drivers are SLVT already are left to repair_design.
+proc slew_vt_swap {{rounds 3}} {
+  set swapped {}
+  set report [file join $::out_dir slew_vt_swap.txt]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    report_check_types -max_slew -violators > $report
+    set pins {}
+    set fh [open $report]
+    foreach line [split [read $fh] "\n"] {
+      if {[string match "*(VIOLATED)*" $line]} {
+        lappend pins [lindex $line 0]
+      }
+    }
+    close $fh
+    set cells {}
+    foreach name $pins {
+      set pin [get_pins -quiet $name]
+      if {![llength $pin]} continue
+      if {[get_property $pin direction] eq "output"} {
+        set driver $pin
+      } else {
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      }
+      if {[llength $driver] != 1} continue
+      set inst [get_cells -of_objects $driver]
+      if {[regexp {^(.*)_ASAP7_75t_[LR]$} [get_property $inst ref_name] -> base] && [get_full_name $inst] ni $cells} {
+        lappend cells [get_full_name $inst]
+      }
+    }
+    if {![llength $cells]} break
+    foreach name $cells {
+      set inst [get_cells $name]
+      regexp {^(.*)_ASAP7_75t_[LR]$} [get_property $inst ref_name] -> base
+      replace_cell $inst [lindex [get_lib_cells */${base}_ASAP7_75t_SL] 0]
+      lappend swapped $name
+    }
+  }
+  file delete $report
+  puts [format "slew_vt_swap: %d cells to SLVT (%s), %d slew violations left" [llength $swapped] [join $swapped " "] [sta::max_slew_violation_count]]
+  return $swapped
+}
+
 # Delay cells for hold endpoints under a margin, sized by what each one lacks at the fast corner and by the setup slack that it can spare
 # HB2 adds about 16 ps at FF and HB4 about 34, and each about 2.6 times as much at SS. An endpoint gets the smallest choice that covers it, or the largest that its setup slack allows.
 proc mend_hold_pins {margin} {

@@ -8,3 +8,18 @@ if {[info exists layer_adjustments]} {
     set_global_routing_layer_adjustment $layer $adjustment
   }
 }
+
+# A block's own regions of lower capacity, as a list of {x0 y0 x1 y1 adjustment first_layer last_layer} in um, so that the global route leads wires round a spot that the detailed route cannot finish. The pin layer stays out: where the grid's straps leave a gcell no capacity, a region adjustment underflows (GRT-0113) and gives it the most.
+if {[info exists route_relief_regions]} {
+  foreach region $route_relief_regions {
+    lassign $region x0 y0 x1 y1 adjustment first_layer last_layer
+    set first_level [[[ord::get_db_tech] findLayer $first_layer] getRoutingLevel]
+    set last_level [[[ord::get_db_tech] findLayer $last_layer] getRoutingLevel]
+    foreach layer [[ord::get_db_tech] getLayers] {
+      set level [$layer getRoutingLevel]
+      if {$level >= $first_level && $level <= $last_level} {
+        set_global_routing_region_adjustment [list $x0 $y0 $x1 $y1] -layer [$layer getName] -adjustment $adjustment
+      }
+    }
+  }
+}
