@@ -528,3 +528,11 @@ static IR drop 0.31% (2.15 mV) against 0.5%, register skew 57.6 ps, power 144.4 
 It ends FAIL on three checks: ``slack`` and ``ir`` only because their pending rows had no miss left under them (both rows are
 now removed), and ``electrical`` on one pin, ``stb_buf_wr_data[33]`` D at 326 ps of slew against 320 ps, now listed.
 ``rtl`` stays open with the 8 register names that memory widening renames.
+
+The slew pin: ``slew_vt_swap`` (ECO, commit b5d5fe3) swaps the cell that drives a pin over its slew limit to SLVT, which keeps
+every wire. Run by hand on the routed ECO database (``ECO_SOURCE=5_3_eco ECO_PASS=hold``, four threads, 3 minutes), it swapped
+one cell (``_54450_``) and left no slew pin, no hold endpoint under half the margin and no stem to trim, so nothing was rerouted;
+final, GDS and the views per corner followed. Sign-off run 8 (``--record``, commit b5d5fe3): setup +6.6 / +123.8 / +156.6 ps and
+hold +16.9 / +10.2 / +4.4 ps at SS / TT / FF, IR drop 0.31%, routing, DRC and LVS clean, power 144.4 mW, all figures as in run 7.
+It ends FAIL on ``electrical`` only because its pending row had no miss left under it (the row is now removed), with ``rtl``
+open on the 8 register names. ``signoff run --only electrical`` after the row's removal: see the README.

@@ -5,3 +5,4 @@ enping_group,group-route-2 (--record),038d432,FAIL,19,"4 failed: routing, drc, l
 enping_group,group-route-3 (run 5; run 4 the same with stale rows),4568405,OPEN,22,"4 open (listed): rtl, ir, slack, electrical",-8.5 / +119.9 / +153.8,-21.8,+12.7 / +6.1 / -1.9,+702.6 / +760.1 / +792.1,-35.9 / -32.4 / -30.0,0 judged (27450 in 14 rules not judged),0,144.4
 enping_group,group-route-4 (run 6 --record),1a2866e,OPEN,24,"3 open (listed): rtl, ir, slack",-35.0 / +58.0 / +109.2,-66.2,+13.6 / +8.2 / +4.0,+702.5 / +760.1 / +792.1,+13.6 / +8.2 / +4.0,0 judged (27355 in stock rules not judged),0,144.4
 enping_group,group-route-5 (run 7 --record),30c54b5,FAIL,23,"failed: electrical (1 slew pin, now listed), slack and ir (their pending rows had no miss left, now removed); open: rtl",+6.6 / +123.8 / +156.6,0.0,+16.9 / +10.2 / +4.4,+702.1 / +759.6 / +791.6,+16.9 / +10.2 / +4.4,0 judged,0,144.4
+enping_group,group-route-5 (run 8 --record; slew swap),b5d5fe3,FAIL,25,"failed: electrical (its pending row had no miss left, now removed); open: rtl",+6.6 / +123.8 / +156.6,0.0,+16.9 / +10.2 / +4.4,+702.1 / +759.6 / +791.7,+16.9 / +10.2 / +4.4,0 judged,0,144.4

@@ -49,6 +49,12 @@ set route_slack_limit 20
 set open_budget_ports {eg_ready}
 # At 0.15 the run with 0.16 um pins overflowed by 25 on M4 to M6 in the crossbar. At 0.12 the FIFOs written every cycle overflowed by 12 on M4 and M5 in slice 2 of the crossbar, and the router asked for 0.10.
 set routing_adjustment 0.10
+# Not set: route_relief_regions. FIFO 1's eight entry subtrees share one centre with the FIFO's read gate and the crossbar's
+# second stage, and the detailed route stalled there (x 125 to 140 um, y 8 to 25 um) at 370 markers (packer-route-4), where the
+# global route's guides were the most of any 5 um square on M3 to M6. Less capacity there did not lead the wires round it: at
+# 0.35 on M2 to M6, 0.25 and 0.12 on M3 to M5 (with the subtree roots inside it stripped of their non-default rule), the global
+# route overflowed, by 15 at 0.12, at x 135 to 140 um and mostly on M4. The spot is a cut that the horizontal traffic of the
+# crossbar has to cross (M4 61% used over the block, M5 14%), so it is left to placement (packer-route-5).
 
 # Detailed routing
 # Hold repair before routing stops about 30 ps short on paths that setup also binds, and its buffers cost other paths about 23 ps of setup. The ECO on extracted parasitics takes up both.

@@ -21,5 +21,19 @@ if {[info exists route_relief_regions]} {
         set_global_routing_region_adjustment [list $x0 $y0 $x1 $y1] -layer [$layer getName] -adjustment $adjustment
       }
     }
+    # Clock nets driven from inside the region lose the tree's non-default rule (double spacing), which the global route
+    # otherwise gives up one net at a time after 50 rounds of overflow each.
+    set plain {}
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] eq "NULL"} continue
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      lassign [[$driver getInst] getLocation] x y
+      if {$x >= [ord::microns_to_dbu $x0] && $x <= [ord::microns_to_dbu $x1] && $y >= [ord::microns_to_dbu $y0] && $y <= [ord::microns_to_dbu $y1]} {
+        $net setNonDefaultRule NULL
+        lappend plain [$net getName]
+      }
+    }
+    puts "route relief: {$x0 $y0 $x1 $y1} at $adjustment on $first_layer to $last_layer, [llength $plain] clock nets without their non-default rule"
   }
 }

@@ -38,6 +38,58 @@ set before {}
 foreach inst [$design_block getInsts] {
   dict set before [$inst getName] [cell_state $inst]
 }
+
+# Hold at partition pins
+# repair_timing cannot put a buffer ahead of a partition's pin (RSZ-3009, with no loads found), and stops there: with the packer's
+# budget views, the first round stopped on u_packer/scan_in[15] at -53.2 ps. Each such endpoint under the margin gets delay cells
+# ahead of the buffer that drives it, while that buffer drives it alone, as many as its shortfall at the fast corner asks for.
+proc mend_block_pin_hold {{rounds 4}} {
+  set design_block [ord::get_db_block]
+  set mended 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set targets {}
+    foreach path_end [find_timing_paths -path_delay min -slack_max [expr {$::hold_margin * 1e-12}] -group_path_count 2000 -endpoint_path_count 1] {
+      set end [get_property $path_end endpoint]
+      if {[get_property $end is_port]} continue
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $end]]
+      if {![[$inst getMaster] isBlock]} continue
+      # The chain of single-load buffers behind the pin, nearest first
+      set chain {}
+      set pin $end
+      while {1} {
+        set net [get_nets -of_objects $pin]
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1 || [llength [get_pins -of_objects $net -filter "direction == input"]] != 1} break
+        set cell [get_cells -of_objects $driver]
+        if {![get_property [get_lib_cells -of_objects $cell] is_buffer]} break
+        set pin [get_pins -of_objects $cell -filter "direction == input"]
+        lappend chain [get_full_name $pin]
+      }
+      if {![llength $chain]} {
+        puts "mend_block_pin_hold: [get_full_name $end] has no buffer of its own, left to repair"
+        continue
+      }
+      lappend targets [list [get_full_name $end] $chain]
+    }
+    if {![llength $targets]} break
+    set placed 0
+    foreach target [lsort -unique -index 0 $targets] {
+      lassign $target end chain
+      # The bus's channel repeaters take no buffer ahead of them (RSZ-3017), so the cell goes ahead of the nearest buffer that does.
+      foreach pin $chain {
+        if {![catch {delay_pins [list $pin] [list HB4xp67_ASAP7_75t_$::main_vt] block_pin_hold} message]} {
+          incr placed
+          break
+        }
+        puts "mend_block_pin_hold: $end: not ahead of $pin ([lindex [split $message \n] 0])"
+      }
+    }
+    incr mended $placed
+    if {!$placed} break
+  }
+  puts "mend_block_pin_hold: $mended delay cells ahead of partition pins"
+}
+
 set rebalanced [rebalance_branches]
 
 # Slew and capacitance first: the scan inputs run up to 450 um to the packer's chains with no repeater, and on the extracted
@@ -48,6 +100,7 @@ if {$rebalanced || $setup < 0 || $hold < 0 || $electrical > 0} {
   global_route -start_incremental
   repair_design -max_utilization $max_utilization
   repair_timing -setup -setup_margin 0 -max_utilization $max_utilization
+  mend_block_pin_hold
   hold_repair eco
 
   # Only new and resized cells move, so that the rest of the wiring stands.

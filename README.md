@@ -8,21 +8,22 @@ partition placed four times, a packer partition and a top. The specification is 
 and registers are in `doc/interface.rst`, the review table is in `doc/design_review.rst` and the
 integration notes are in `doc/integration.rst`.
 
-![The top after its second detailed route, stopped at 240 router markers (run top-route)](runs/top-route.png)
+![The top after its fourth detailed route, clean (run top-route, fourth round)](runs/top-route-4.png)
 
-The picture shows the top at 394.6 x 513.0 um after its second detailed route on the partitions' own abstracts, which
-stopped at 240 router markers (run top-route), with the four groups stacked from the south and the packer at the north edge. Each group's output bus jogs east or west in the channel just above the group and
-runs north on M7 over the groups above it into its quarter of the packer.
+The picture shows the top after its fourth detailed route on the partitions' own abstracts, with 0 router markers (run
+top-route, fourth round): the four groups stacked from the south and the packer at the north edge. Each group's output bus
+jogs east or west in the channel just above the group and runs north on M7 over the groups above it into its quarter of the
+packer.
 
 ## State
 
-The design is **not signed off**. Figures of the group are from sign-off run 7 at commit 30c54b5 (group-route-5); the top's fourth route and the packer's stopped route are from the same session's runs. The build was made again from the committed scripts on a new machine. The group is
-routed, through both ECO rounds, to GDS and views, and its sixth full `signoff run` ends OPEN with ir, slack and rtl open
-and listed (group-route-4). The partitions now keep M6 free along their north and south edges but for the pins, and
-their abstracts leave those bands open, so that the top reaches a group pin over the band as its first round did. The
-packer's detailed route stalled on the rebuild's netlist, and the netlist that routed before has its global route
-again, so the packer still has no layout and the top no GDS. A routing rehearsal of the top on the new abstracts and
-the budget views ended at 12 router markers, all at the groups' east pins, against 240 on the old abstracts (top-route).
+The design is **not signed off**. Figures of the group are from sign-off run 8 at commit b5d5fe3 (group-route-5); the
+packer's and the top's are from the runs that their records name. The group is routed, through both ECO rounds and a
+threshold swap for its last slew pin, to GDS and views; its eighth full `signoff run` passes every check but `rtl` (8
+register names, listed) and one stale pending row, which is removed and whose check (`electrical`) then passes on its own.
+The packer still has no routed layout: its detailed route stalls in one spot of FIFO 1 where the crossbar's horizontal
+traffic crosses, and lowering the global route's capacity there overflowed (packer-route-5). The top routes clean on the
+partitions' own abstracts, but its ECO, GDS and sign-off wait for the packer.
 
 | item | state |
 |---|---|
@@ -33,8 +34,8 @@ the budget views ended at 12 router markers, all at the groups' east pins, again
 | testbench (tb/) | 11 runs, every run passes at all three levels |
 | mutants | in CI: 26 of 30 over all modules and 19 of 20 in control logic (default draw); a second draw (`--seed 2`) catches 26 of 30 and 17 of 20 |
 | coverage | in CI at every level, 90% of lines and branches required: top 99.8% and 98.6%, group 99.7% and 98.4%, packer 100% and 98.5% |
-| group | rebuilt on the new grid: routed, two ECO rounds, fill, GDS, abstract, netlist and Liberty per corner; sign-off run 7 meets setup (+6.6 ps), hold and IR (0.31%) and fails on one slew pin (326 against 320 ps, listed) and two pending rows that had no miss left (removed since); rtl open (group-route-5) |
-| packer | the widened netlist's detailed route did not converge and was stopped at 370 markers after 16 iterations, most in one spot where FIFO 1's clock gates and subtree roots meet ; a variant with padded clock cells routed no better; no layout (packer-route-4) |
+| group | rebuilt on the new grid: routed, two ECO rounds, one SLVT swap for the last slew pin, fill, GDS, abstract, netlist and Liberty per corner; sign-off run 8 passes all but rtl (open, listed) and one stale pending row (removed; its check passes alone): setup +6.6 ps, hold met, IR 0.31% (group-route-5) |
+| packer | the widened netlist's detailed route did not converge and was stopped at 370 markers after 16 iterations, most in one spot where FIFO 1's clock gates and subtree roots meet ; a variant with padded clock cells routed no better (packer-route-4); less global-route capacity over the spot overflowed (packer-route-5); no layout |
 | top | routed clean (0 router markers) on the partitions' own abstracts and the group's own views, with M7 kept off the partitions' side edges; no ECO, GDS or sign-off until the packer has a layout (top-route, fourth round) |
 | own checks | flat timing of the chip in OpenSTA, clock insertion and skew across the hierarchy, SLVT share, starting utilization, top outline and channels, four-state check, scan shift at every level, each seen to fail on its bad case |
 
@@ -49,20 +50,20 @@ packer's global route with estimated parasitics.
 |---|---|---|---|
 | egress throughput, four groups at line rate | 800 Gb/s | 1,145.2 Gb/s | bench run workload |
 | pins-to-pins latency without contention | at most 15 cycles | 12 cycles | bench run latency |
-| group setup at SS, extracted | 0 ps | +6.6 ps in sign-off, after the ECO's stem trim took one hold cell off each of the two scan inputs that missed | group-route-5, sign-off run 7 |
-| group hold at SS and FF | 0 ps | met in both modes at every corner (+4.1 ps in the flow's report) | group-route-4, sign-off |
+| group setup at SS, extracted | 0 ps | +6.6 ps in sign-off, after the ECO's stem trim took one hold cell off each of the two scan inputs that missed | group-route-5, sign-off run 8 |
+| group hold at SS and FF | 0 ps | +16.9 / +10.2 / +4.4 ps at SS / TT / FF in both modes | group-route-5, sign-off run 8 |
 | stamp loop slack at SS | positive | +99.6 ps after the ECO | group-route-4 |
-| group routing, DRC, LVS | clean | pass | group-route-4, sign-off |
+| group routing, DRC, LVS | clean | pass | group-route-5, sign-off run 8 |
 | packer routing gate | -30 ps setup, -35 ps hold | -3.7 ps setup from other starts, -10.0 ps hold on the widened netlist (-7.8 and -21.4 ps on the un-widened one, whose route then stalled) | packer-route-3 |
 | top after detailed route | clean | 0 router markers (fourth round) | top-route |
 | clock insertion across the hierarchy | at most 595 ps | 752.9 ps at SS (the packer's registers on global-route estimates), 519.7 ps at FF | flat run |
 | skew across the hierarchy | at most 100 ps | 297.4 ps at SS, 247.6 ps at FF; the groups and the top alone within 95 ps | flat run |
-| register skew inside a partition | at most 35 ps | group 65.6 ps in sign-off (69.3 ps at SS in the flow's report), packer 107.3 ps at SS on global-route parasitics | group-route-4, packer-route-3 |
-| static IR drop | 0.5% per partition, 3% in all | group 0.31% (2.15 mV) on the new grid | group-route-5, sign-off run 7 |
+| register skew inside a partition | at most 35 ps | group 57.6 ps in sign-off run 7 (60.4 ps at SS in the flow's report), packer 107.3 ps at SS on global-route parasitics | group-route-5, packer-route-3 |
+| static IR drop | 0.5% per partition, 3% in all | group 0.31% (2.15 mV) on the new grid | group-route-5, sign-off run 8 |
 | SLVT share | at most 25% | 2.0% of the chip, 2.5% of the group | flat run's netlists |
 | group starting utilization | 50% | 52.5% at the 373.7 x 100.7 um core | target check |
 | top outline | 1.3:1, channels at most 12 um | 1.2999, 394.6 x 513.0 um, channels 10.03 um | top-route |
-| power | | group 144.4 mW | group-route-4, sign-off |
+| power | | group 144.4 mW | group-route-5, sign-off run 8 |
 | group size | 21,000 cells (estimate) | 52,259 cells at synthesis, 55,969 in sign-off | group-route-4 |
 | packer size | 23,000 cells (estimate) | 36,321 cells at synthesis | packer-place-1 |
 | top's own size | 9,000 cells (estimate) | 5,890 cells at synthesis, 20,798 in the final database (taps aside) | top-route |
@@ -125,12 +126,18 @@ are to take a load enable in place of their clock gates.
   packer-route-4); 1,068 of the fifth iteration's 1,331 markers lay in one 10 x 18 um spot where FIFO 1's eight entry clock
   gates, the top of their subtrees and the FIFO's read multiplexer meet. A variant with the clock cells padded by 8 sites
   (`clock_cell_padding`) routed no better (1,850 markers after five iterations against 1,604) and was stopped.
+  Less global-route capacity over the spot (`route_relief_regions`) overflowed at every setting tried, down to 0.12, because
+  the spot is a cut that the crossbar's horizontal traffic must cross (M4 61% used, M5 14%); a detailed route of the old
+  global route with the non-default rule taken off the subtree roots in the spot is a probe only (packer-route-5).
   Without the packer's layout the top has no ECO, GDS, LVS, power or IR result, and flat timing reads the packer on
   global-route estimates.
-- The top routes clean (fourth round), but its ECO, fill, GDS and sign-off wait for the packer's views and layout.
+- The top routes clean (fourth round), but its ECO, fill, GDS and sign-off wait for the packer's views and layout. Its ECO
+  ran once on the packer's budget views: repair_timing cannot put a hold buffer ahead of a partition pin (RSZ-3009), so the
+  ECO now puts delay cells ahead of the buffer that drives such a pin; the bus's channel repeaters refuse one ahead of
+  them (RSZ-3017), which leaves u_packer/scan_in[15] to the next round (top-route, ECO rehearsal).
 - `eg_ready` misses its budget inside the packer and hold at the top, as described under RTL freeze.
-- The group's sign-off (run 7) fails on one slew pin (`stb_buf_wr_data[33]` D, 326 ps against 320 ps) and keeps 8 register
-  names that memory widening renames; its register skew is 57.6 ps against 35 ps. Without widening the names are kept, but
+- The group's sign-off (run 8) keeps 8 register names that memory widening renames (rtl open); its register skew is 57.6 ps
+  against 35 ps. Without widening the names are kept, but
   that netlist's tree came out with 109 ps of skew (group-route-4).
 - Clock insertion and skew across the hierarchy miss (752.9 ps and 297.4 ps at SS in the flat run on first-round data).
 - The group's starting utilization is 52.5% against 50%.
