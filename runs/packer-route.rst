@@ -811,3 +811,47 @@ Its detailed route ran no better than the unpadded one, and was stopped after it
 
 So padding the clock cells does not clear the spot. The hook stays in the clock-tree stage, and the packer's setup no longer sets it.
 Spreading FIFO 1's entry gates apart, or giving the read multiplexer more room, is the next idea to judge.
+
+packer-route-5: less global-route capacity over the spot
+--------------------------------------------------------
+
+Run by hand from the clock tree of ``packer-route-4`` (its ``4_cts.odb``, ``VARIANT=relief``, eight threads), with commit b5d5fe3's
+``route_relief_regions``: a box over the spot, x 120 to 145 um and y 3 to 24 um, whose capacity the global route lowers by
+the adjustment given, on top of the block's 0.10.
+
+What the spot holds (read from ``packer-route-4``'s global route): counted per 5 um square, the route guides at x 125 to 140 um
+and y 5 to 15 um are the most of the block on M3, M4, M5 and M6 (M4 383 and M3 593 at x 135 um, against about 300 and 520 at
+the next busiest squares elsewhere), while its cells and pins are not (cell area 58% of the spot, and none of its squares among
+the fifteen with the most pins). FIFO 1's eight entry trees each span the whole FIFO (x 81 to 178 um), so their tops all stand
+at the FIFO's centroid (127.8, 10.5), with the FIFO's read gate 5 um away and the crossbar's second-stage gate above; the
+scan enable's BUFx24 repeaters stand there too. Over the block, M4 is 61% used and M5 14%: the traffic is horizontal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - global route
+   * - 0.35 on M2 to M6
+     - overflow through 50 rounds; the M6 straps' gcells underflowed (GRT-0113) and got the most capacity; stopped
+   * - 0.25 on M3 to M5
+     - overflow through 50 rounds, then the router took the non-default rule off one subtree root of FIFO 1 and began again; stopped
+   * - 0.12 on M3 to M5, the rule taken off the 20 clock nets driven inside the box
+     - failed after 50 rounds with 15 overflow (10 on M4), all at x 135 to 140 um
+
+The spot is a cut that the crossbar's horizontal wires have to cross, so the global route cannot lead them round it, and the
+setting is not used. Its fix is in placement: fewer wires across that cut, or more room for them.
+
+A probe (``VARIANT=plain``, six threads, not reproduced by the Makefile) routes ``packer-route-4``'s global route again in
+detail with only the non-default rule taken off those 20 clock nets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Router iteration
+     - 0
+   * - packer-route-4
+     - 36,225
+   * - rule taken off the spot's clock nets
+     - 35,311
+
+It was still running when this record was written; the README gives what it reached.
