@@ -574,3 +574,16 @@ What failed or went unchecked
 - The layout was made with the group's provisional abstract. The group's own abstract has the same size and pins, but the top
   has not been routed on it yet.
 - No GDS of the top was written, because the packer's GDS does not exist yet.
+
+ECO rehearsal (fourth round, packer budget views)
+-------------------------------------------------
+
+The top's ECO stage ran once by hand on three threads (commit 232939f's scripts) on the fourth round's clean route, with the
+group's own views (group-route-5) and the packer's budget views for a built tree. On the extracted route it read -120.8 ps of
+setup and -78.5 ps of hold (the packer's side on budget views) and 166 pins over their slew or capacitance limit. The first
+attempt stopped in hold repair: repair_timing cannot put a buffer ahead of a partition pin (RSZ-3009 on the buffer that drives
+u_packer/scan_in[15], after RSZ-3015, no loads). The stage now puts delay cells ahead of the nearest single-load buffer behind
+such a pin (``mend_block_pin_hold``); the bus's channel repeaters refuse one ahead of them (RSZ-3017), so six cells went in and
+u_packer/scan_in[15] was left to repair. repair_design added 124 buffers, and 309 nets were rerouted: 2,521, 143, 46 and 0
+router markers in four iterations (79 minutes). The stage then stopped at its routing check on three clock pad nets without
+wires (clk_pad_net_1098, clk_pad_net_1101 and clk_pad_net_1109), before saving its database. Its timing was not read.

@@ -128,13 +128,17 @@ are to take a load enable in place of their clock gates.
   (`clock_cell_padding`) routed no better (1,850 markers after five iterations against 1,604) and was stopped.
   Less global-route capacity over the spot (`route_relief_regions`) overflowed at every setting tried, down to 0.12, because
   the spot is a cut that the crossbar's horizontal traffic must cross (M4 61% used, M5 14%); a detailed route of the old
-  global route with the non-default rule taken off the subtree roots in the spot is a probe only (packer-route-5).
+  global route with the non-default rule taken off the subtree roots in the spot is a probe only (packer-route-5): 35,311,
+  10,487 and 8,337 markers after its first three iterations, against 36,225, 11,256 and 9,528 without, and still running
+  when this README was written.
   Without the packer's layout the top has no ECO, GDS, LVS, power or IR result, and flat timing reads the packer on
   global-route estimates.
 - The top routes clean (fourth round), but its ECO, fill, GDS and sign-off wait for the packer's views and layout. Its ECO
   ran once on the packer's budget views: repair_timing cannot put a hold buffer ahead of a partition pin (RSZ-3009), so the
   ECO now puts delay cells ahead of the buffer that drives such a pin; the bus's channel repeaters refuse one ahead of
-  them (RSZ-3017), which leaves u_packer/scan_in[15] to the next round (top-route, ECO rehearsal).
+  them (RSZ-3017), which leaves u_packer/scan_in[15] to the next round. The rehearsal's reroute came out clean (2,521, 143,
+  46 and 0 markers), but the stage then stopped on three clock pad nets left without wires (clk_pad_net_1098, 1101 and
+  1109), before saving, so its cause is the next fix there (top-route, ECO rehearsal).
 - `eg_ready` misses its budget inside the packer and hold at the top, as described under RTL freeze.
 - The group's sign-off (run 8) keeps 8 register names that memory widening renames (rtl open); its register skew is 57.6 ps
   against 35 ps. Without widening the names are kept, but
