@@ -86,7 +86,7 @@ model's unit tests. The group lane runs the group's flow through placement, `sig
 check and the flow's own stage checks (the routing gate among them). The packer lane runs the packer's flow through
 placement, `signoff run --early` on the placed packer and on the top's netlist, the packer's scan shift, the four-state
 check, the scan-out proof and the target checks' bad cases. On a clean checkout, `make ci` took 713 s on eight threads at commit
-a98f1a7, and 3,614 s on three threads beside two routing runs at commit 0ed36b6. Open items stand in `signoff/pending`.
+a98f1a7, 3,614 s on three threads beside two routing runs at commit 0ed36b6, and 1,366 s on five threads beside two routing runs at commit 232939f. Open items stand in `signoff/pending`.
 
 Every level builds in `build/NAME/VARIANT`, where VARIANT is `base` unless it is given to make. The top
 reads the group's views from its own variant and the packer's from `base`, as its sign-off configuration
