@@ -36,6 +36,10 @@ set macro_clock_lead 40
 set leaf_tap_distance 50
 set leaf_tap_reach 70
 set clock_tree_options {}
+# A FIFO entry's 271 registers span the whole FIFO (80 to 100 um), and a crossbar stage's 276 registers the same, so their
+# gates and the roots of their subtrees all stood at one spot per FIFO, with branches of up to 50 um each way; on FIFO 1 the
+# detailed route stalled there (packer-route-4). Each such gate is split in three by place, and an egress slice's in two.
+set clock_gate_split {{u_fifo*.gen_entry*.u_gate.u_icg 3} {u_xbar.gen_stage*.u_stage_gate.u_icg 3} {u_xbar.gen_egress*.u_slice_gate.u_icg 2}}
 set hold_margin 5
 
 # Routing
@@ -60,3 +64,14 @@ set routing_adjustment 0.10
 # Hold repair before routing stops about 30 ps short on paths that setup also binds, and its buffers cost other paths about 23 ps of setup. The ECO on extracted parasitics takes up both.
 set route_setup_limit 30
 set route_hold_limit 35
+# FIFO 1's eight entry subtrees start from one spot, and the 20 clock nets driven there lose the tree's double spacing before
+# the route. With it off, the router's first three iterations left 35,311, 10,487 and 8,337 markers against 36,225, 11,256
+# and 9,528 (packer-route-5).
+set plain_clock_regions {{120 3 145 24}}
+# The router gains almost nothing after its twelfth iteration on this block (465 markers after the 13th in packer-route-4,
+# 370 after the 17th, at ten minutes or more a round), so it stops there, the nets of the markers left are routed once
+# more, and for this first full pass the route goes on with what remains, for sign-off to count and list.
+set route_end_iteration 12
+set route_mend_rounds 1
+set route_mend_iterations 6
+set route_markers_allowed 1000

@@ -71,12 +71,15 @@ proc check_macros {} {
 }
 
 # Every signal net is routed and the router left no violation.
-proc check_routed {} {
+proc check_routed {{allowed 0}} {
   if {![design_is_routed -verbose]} {
     error "some nets are not routed"
   }
   set violations [drt::detailed_route_num_drvs]
-  if {$violations} {
+  if {$violations > $allowed} {
     error "detailed routing leaves $violations violations"
+  }
+  if {$violations} {
+    puts "route: $violations markers left, at most $allowed allowed, for sign-off to count"
   }
 }

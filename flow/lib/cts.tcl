@@ -33,6 +33,68 @@ foreach inst [$design_block getInsts] {
   }
 }
 
+# Clock gates split by place
+# clock_gate_split is a list of {pattern parts}. A clock gate whose name matches is copied so that parts gates share its clock
+# and enable, each driving the registers of one stretch of x (equal counts, west to east) from their centre. A FIFO entry's
+# registers span the whole FIFO, so all eight entry gates and the roots of their subtrees stood on one spot, with 50 um
+# branches east and west; split, each stretch gets a smaller subtree of its own.
+proc split_clock_gates {pattern parts} {
+  set design_block [ord::get_db_block]
+  set split 0
+  foreach inst [$design_block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || ![string match $pattern [$inst getName]]} continue
+    set output [$inst findITerm GCLK]
+    set net [$output getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} {
+      error "clock gate [$inst getName] drives no net or a port"
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {$iterm ne $output} {
+        lappend loads [list $iterm {*}[lrange [[$iterm getInst] getLocation] 0 1]]
+      }
+    }
+    set loads [lsort -integer -index 1 $loads]
+    set count [llength $loads]
+    if {$count < 2 * $parts} continue
+    for {set part 0} {$part < $parts} {incr part} {
+      set stretch [lrange $loads [expr {$part * $count / $parts}] [expr {($part + 1) * $count / $parts - 1}]]
+      if {$part == 0} {
+        set gate $inst
+      } else {
+        set gate [odb::dbInst_create $design_block [$inst getMaster] "[$inst getName]_split$part"]
+        foreach iterm [$inst getITerms] {
+          if {[$iterm getNet] ne "NULL" && $iterm ne $output} {
+            [$gate findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+          }
+        }
+        set part_net [odb::dbNet_create $design_block "[$net getName]_split$part"]
+        $part_net setSigType CLOCK
+        [$gate findITerm GCLK] connect $part_net
+        foreach load $stretch {
+          set iterm [lindex $load 0]
+          $iterm disconnect
+          $iterm connect $part_net
+        }
+      }
+      set x [expr {round([::tcl::mathop::+ {*}[lmap load $stretch {lindex $load 1}]] / double([llength $stretch]))}]
+      set y [expr {round([::tcl::mathop::+ {*}[lmap load $stretch {lindex $load 2}]] / double([llength $stretch]))}]
+      $gate setLocation $x $y
+      $gate setPlacementStatus PLACED
+    }
+    incr split
+  }
+  return $split
+}
+if {[info exists clock_gate_split]} {
+  foreach entry $clock_gate_split {
+    lassign $entry pattern parts
+    puts "cts: [split_clock_gates $pattern $parts] clock gates matching $pattern split in $parts"
+  }
+  global_connect
+  detailed_placement
+}
+
 # Register tree
 # The platform's clock wire estimate is the average of M2 to M7 at 51 ohm/um, and the tree's long wires run on M5 and M6 at about 19.
 set_wire_rc -clock -layer M5

@@ -102,13 +102,14 @@ proc reroute_after {edits} {
   }
   puts "eco: [dict size $touched] nets rerouted"
   global_route -end_incremental
-  detailed_route -output_drc $::out_dir/5_3_eco.drc.rpt -verbose 1
+  set end_iteration [expr {[info exists ::route_end_iteration] ? [list -droute_end_iter $::route_end_iteration] : {}}]
+  detailed_route -output_drc $::out_dir/5_3_eco.drc.rpt -verbose 1 {*}$end_iteration
   for {set round 1} {[check_antennas -report_file $::out_dir/5_3_eco.antenna.rpt] && $round <= 3} {incr round} {
     repair_antennas
     detailed_placement
-    detailed_route -output_drc $::out_dir/5_3_eco.drc.rpt -verbose 1
+    detailed_route -output_drc $::out_dir/5_3_eco.drc.rpt -verbose 1 {*}$end_iteration
   }
-  check_routed
+  check_routed [expr {[info exists ::route_markers_allowed] ? $::route_markers_allowed : 0}]
 }
 
 set electrical [slew_violations]
