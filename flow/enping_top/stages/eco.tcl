@@ -90,6 +90,10 @@ proc mend_block_pin_hold {{rounds 4}} {
   puts "mend_block_pin_hold: $mended delay cells ahead of partition pins"
 }
 
+# The branch pads' nets are made inside the incremental route, so that it routes them: made ahead of it, in the rehearsal
+# on the packer's budget views, three of them (clk_pad_net_1098, 1101, 1109) had no guides, the router left them open and the
+# stage stopped at its routing check.
+global_route -start_incremental
 set rebalanced [rebalance_branches]
 
 # Slew and capacitance first: the scan inputs run up to 450 um to the packer's chains with no repeater, and on the extracted
@@ -97,7 +101,6 @@ set rebalanced [rebalance_branches]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "eco: $electrical pins over their slew or capacitance limit"
 if {$rebalanced || $setup < 0 || $hold < 0 || $electrical > 0} {
-  global_route -start_incremental
   repair_design -max_utilization $max_utilization
   repair_timing -setup -setup_margin 0 -max_utilization $max_utilization
   mend_block_pin_hold
@@ -156,6 +159,8 @@ if {$rebalanced || $setup < 0 || $hold < 0 || $electrical > 0} {
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
   detailed_route -output_drc $out_dir/5_3_eco.drc.rpt -droute_end_iter 12 -verbose 1
   check_routed
+} else {
+  global_route -end_incremental
 }
 
 save_design 5_3_eco
