@@ -56,3 +56,5 @@ clocks up to placement and propagated clocks from the clock tree on.
    "packer-route-4", "enping_packer", "detailed route of the widened netlist, stopped after 16 iterations", "-94.1 (global route)", "not read", "-10.0 (before routing)", "0 (adjustment 0.10)", "370 router markers", "12,008", "not counted"
    "top-route (fourth round)", "enping_top", "detailed route, group's own views, side edges kept clear", "-175.3 (eg_ready; own logic +128.1, group 0's bus +71.2)", "not read", "+7.0", "0", "0 router markers", "200,490", "not counted"
    "group-route-5", "enping_group", "rebuild on the new grid: two ECO rounds with stem trims, final, GDS, views", "+6.6 (sign-off)", "0", "+4.4", "0 (0.25, M5 and M6 0.1)", "0 router markers, 0 judged DRC markers", "37,639", "55,926"
+   "packer-route-6 (plain)", "enping_packer", "detailed route of packer-route-4's global route with 20 clock nets plain, 13 iterations and one mend round", "-94.1 (global route)", "-562.1", "-10.2 (extracted, ECO's first read)", "0 (adjustment 0.10)", "306 router markers (129 before the mend)", "12,008", "not counted"
+   "packer-route-6 (split)", "enping_packer", "clock gates split by place: clock tree, global route, detailed route, 13 iterations and one mend round; first routed layout", "-82.2 (eg_ready, global route)", "-609.6", "+5.0 (global route)", "0 (adjustment 0.10)", "138 router markers (43 before the mend)", "12,008", "not counted"

@@ -855,3 +855,183 @@ detail with only the non-default rule taken off those 20 clock nets:
      - 35,311
 
 It was still running when this record was written; the README gives what it reached.
+
+The probe's run was cut short by the end of its session, in its fourth iteration. It ran again in ``packer-route-6``.
+
+packer-route-6: split clock gates, and the first routed layout
+--------------------------------------------------------------
+
+Two runs by hand with the scripts of commit 842e67d, on seven threads each, side by side. The packer's setup of that commit
+stopped the router after iteration 12 (``route_end_iteration``; the router counts from 0, so that is 13 iterations), routed
+the nets of the markers left once more (``route_mend_rounds`` 1, ``route_mend_iterations`` 6) and let the stage go on with
+at most 1,000 markers (``route_markers_allowed``), so that the packer reaches GDS and a full sign-off in this first pass.
+
+- ``plain``: the probe of ``packer-route-5`` again, ``packer-route-4``'s global route with the tree's non-default rule taken
+  off the 20 clock nets driven from inside x 120 to 145 um, y 3 to 24 um (``plain_clock_regions``).
+- ``split``: the clock-tree stage from ``packer-route-4``'s placement, with each clock gate whose registers span a FIFO or a
+  crossbar stage split by place (``clock_gate_split``): the 32 FIFO entry gates and the 4 crossbar stage gates in three,
+  the 8 egress slice gates in two, each copy driving the registers of one stretch of x from their centre. Then the global
+  route, and the detailed-route stage with the same plain clock nets (20 again).
+
+Why split the gates
+~~~~~~~~~~~~~~~~~~~
+
+Read from the placed packer, each FIFO entry gate drives 271 registers that span the whole FIFO (FIFO 1: x 81 to 178 um),
+so all eight of a FIFO's entry gates stood within 2 um of each other, and the tree builder started eight subtrees from
+there, with branches of up to 50 um east and west. FIFO 1's entry gates (x 134.8 to 136.2 um), its read gate (138.0), the
+second crossbar stage's gate (139.3, 276 registers over x 81.8 to 175.4 um) and the third egress slice's gate (140.5) all
+stood on the spot where ``packer-route-4`` stalled::
+
+   u_fifo1.gen_entry\[0\].u_gate.u_icg ICGx1_ASAP7_75t_L at 136.0 loads 271 x 81.5-177.3
+   u_xbar.gen_stage\[1\].u_stage_gate.u_icg ICGx1_ASAP7_75t_L at 139.3 loads 276 x 81.8-175.4
+
+Split, the tree is no later and its gates' spread is smaller, and the global route is shorter and needs far less hold
+repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - packer-route-4 (45 gates)
+     - split (129 gate pins)
+   * - clock tree: registers at SS, median / skew (ps)
+     - 303.6 / 63.7
+     - 312.9 / 66.0
+   * - clock tree: gates at SS, median / skew (ps)
+     - 174.2 / 120.7
+     - 217.6 / 88.6
+   * - clock tree: setup WNS / TNS, hold WNS (ps)
+     - -46.1 / -114.4, -15.5
+     - -49.6 / -198.4, -15.6
+   * - hold buffers after the tree
+     - 5,547
+     - 4,611
+   * - global route: wire length (um), overflow
+     - 527,424, 0
+     - 519,964, 0
+   * - global route: registers at SS, skew (ps)
+     - 107.3
+     - 90.9
+   * - global route: setup WNS (``eg_ready``), hold WNS / TNS (ps)
+     - -94.1, -42.8 / -6,056
+     - -82.2, -19.6 / -765
+   * - routing gate: setup from other starts, hold (ps)
+     - -3.7, -10.0
+     - -25.6, +5.0
+   * - hold buffers of the detailed-route stage
+     - 1,459
+     - 719
+
+The earlier cloning of ``packer-cts-1`` (copies of at most 16 or 40 registers beside each gate) cost setup on the enables.
+Three copies per gate, each at its stretch's centre, cost none on ``eg_ready`` (-82.2 ps against -94.8 ps at global route).
+
+Detailed route
+~~~~~~~~~~~~~~
+
+.. list-table:: Markers after each router iteration
+   :header-rows: 1
+
+   * - iteration
+     - packer-route-4
+     - plain
+     - split
+   * - 0
+     - 36,225
+     - 35,064
+     - 34,225
+   * - 1
+     - 11,256
+     - 10,239
+     - 9,957
+   * - 2
+     - 9,528
+     - 8,898
+     - 7,818
+   * - 3
+     - 2,715
+     - 2,179
+     - 1,390
+   * - 4
+     - 1,604
+     - 1,115
+     - 543
+   * - 5
+     - 1,331
+     - 819
+     - 350
+   * - 6
+     - 1,182
+     - 662
+     - 224
+   * - 7
+     - 1,102
+     - 575
+     - 203
+   * - 8
+     - 1,003
+     - 514
+     - 186
+   * - 9
+     - 849
+     - 399
+     - 95
+   * - 10
+     - 626
+     - 272
+     - 61
+   * - 11
+     - 513
+     - 143
+     - 43
+   * - 12
+     - 465
+     - 129
+     - 43
+   * - router time to iteration 12, peak memory
+     - about 3.5 h on eight threads
+     - 1 h 51 min, 17.9 GB
+     - 2 h 39 min, 17.7 GB
+
+Both runs took the rounds after iteration 4 in about three minutes each, where ``packer-route-4`` took ten or more, since
+their markers were fewer. The mend round then made both worse. Taking the wires off the nets of the markers left and routing
+them again with the rest standing put them back across the same spot:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - markers before
+     - nets rerouted
+     - after its iterations 0 to 6
+   * - plain
+     - 129
+     - 87
+     - 2,235, 771, 638, 426, 365, 333, 306
+   * - split
+     - 43
+     - 37
+     - 909, 266, 253, 171, 162, 145, 138
+
+So the packer's setup no longer sets the mend, and lets the router go on to iteration 20 instead. Antenna repair found
+nothing. The split run saved its routed database with 138 markers, and the stage went on within its limit of 1,000::
+
+   route: 138 markers left, at most 1000 allowed, for sign-off to count
+
+125 of the 138 lie in one 10 x 10 um square at x 130 to 140 um, y 20 to 30 um (40 M2 shorts, 21 M2 end-of-line keep-out,
+12 M3 spacing, 11 M3 shorts), still over FIFO 1's crossing, but north of where ``packer-route-4`` stalled; 12 more are M6
+rect-only markers at the north pins. On global-route parasitics the routed split packer stands at -82.2 ps setup on
+``eg_ready`` (open budget) and +5.0 ps hold.
+
+.. image:: packer-route-6.png
+
+Where this stands
+~~~~~~~~~~~~~~~~~
+
+The split run is the packer's first routed layout. It is not clean (138 markers), and it was made by hand from
+``packer-route-4``'s placement with commit 842e67d's setup, which differs from the packer's present setup in the router's
+end iteration and the mend round, so ``make`` builds the packer again from its clock tree and routes it differently. Its ECO
+(extracted parasitics, repair, reroute) started right after, and the plain run's ECO an hour before it. On the plain run,
+the first extraction read -54.2 ps of setup from other starts and -10.2 ps of hold, 474 pins over their slew or capacitance
+limit and 457 hold endpoints; repair_design and hold repair touched 4,175 nets, and the router began their reroute at 49,552
+markers (11,895 after its second iteration). Fill, GDS, views and the full sign-off follow the ECO; the README gives how far
+they got.

@@ -587,3 +587,10 @@ such a pin (``mend_block_pin_hold``); the bus's channel repeaters refuse one ahe
 u_packer/scan_in[15] was left to repair. repair_design added 124 buffers, and 309 nets were rerouted: 2,521, 143, 46 and 0
 router markers in four iterations (79 minutes). The stage then stopped at its routing check on three clock pad nets without
 wires (clk_pad_net_1098, clk_pad_net_1101 and clk_pad_net_1109), before saving its database. Its timing was not read.
+
+Cause of the three open pad nets, read from the stage's log and script: ``rebalance_branches`` added 26 branch pads
+(``trunk: register groups against 546.5 ps at SS (pad 27.1 ps): ... east_0 457.0 ps +3 ...``) before the stage opened its
+incremental global route. A net made ahead of it is not marked for routing; the pads that detailed placement then moved
+had their nets marked by the move, and the three that stood where they were made had theirs left without guides, so the
+router did not route them. The pads are now made inside the incremental route (commit 163ddbb). The stage has not run
+again since, because both packer runs of ``packer-route-6`` held the memory, so the fix is not yet seen to work.

@@ -64,14 +64,15 @@ set routing_adjustment 0.10
 # Hold repair before routing stops about 30 ps short on paths that setup also binds, and its buffers cost other paths about 23 ps of setup. The ECO on extracted parasitics takes up both.
 set route_setup_limit 30
 set route_hold_limit 35
-# FIFO 1's eight entry subtrees start from one spot, and the 20 clock nets driven there lose the tree's double spacing before
-# the route. With it off, the router's first three iterations left 35,311, 10,487 and 8,337 markers against 36,225, 11,256
-# and 9,528 (packer-route-5).
+# The clock nets driven over FIFO 1's crossing lose the tree's double spacing before the route (20 nets, with the gates split
+# as well as without). Before the split, with it off, the router's first three iterations left 35,311, 10,487 and 8,337
+# markers against 36,225, 11,256 and 9,528 (packer-route-5).
 set plain_clock_regions {{120 3 145 24}}
-# The router gains almost nothing after its twelfth iteration on this block (465 markers after the 13th in packer-route-4,
-# 370 after the 17th, at ten minutes or more a round), so it stops there, the nets of the markers left are routed once
-# more, and for this first full pass the route goes on with what remains, for sign-off to count and list.
-set route_end_iteration 12
-set route_mend_rounds 1
-set route_mend_iterations 6
+# The router stops after its twentieth iteration. With the split clock gates it took off a third a round up to the
+# twelfth and then held (95, 61, 43 and 43 markers after iterations 9 to 12, at about three minutes each on seven threads,
+# packer-route-6); rounds at this count take minutes.
+# For this first full pass the route goes on with what remains, for sign-off to count and list.
+set route_end_iteration 20
 set route_markers_allowed 1000
+# Not set: route_mend_rounds. Routing the nets of the markers left once more, the rest standing, took the run with the plain
+# clock nets from 129 markers to 2,235 and back down only to 306 in six iterations (packer-route-6).

@@ -21,9 +21,10 @@ The design is **not signed off**. Figures of the group are from sign-off run 8 a
 packer's and the top's are from the runs that their records name. The group is routed, through both ECO rounds and a
 threshold swap for its last slew pin, to GDS and views; its eighth full `signoff run` passes every check but `rtl` (8
 register names, listed) and one stale pending row, which is removed and whose check (`electrical`) then passes on its own.
-The packer still has no routed layout: its detailed route stalls in one spot of FIFO 1 where the crossbar's horizontal
-traffic crosses, and lowering the global route's capacity there overflowed (packer-route-5). The top routes clean on the
-partitions' own abstracts, but its ECO, GDS and sign-off wait for the packer.
+The packer has its first routed layout, not clean: with its clock gates split by place, so that the FIFO entries' subtrees
+no longer all start from one spot over FIFO 1, the detailed route came to 43 markers, and a mend round left 138
+(packer-route-6); its ECO, GDS, views and sign-off had not finished at this commit. The top routes clean on the
+partitions' own abstracts, but its ECO, GDS and sign-off wait for the packer's views.
 
 | item | state |
 |---|---|
@@ -35,7 +36,7 @@ partitions' own abstracts, but its ECO, GDS and sign-off wait for the packer.
 | mutants | in CI: 26 of 30 over all modules and 19 of 20 in control logic (default draw); a second draw (`--seed 2`) catches 26 of 30 and 17 of 20 |
 | coverage | in CI at every level, 90% of lines and branches required: top 99.8% and 98.6%, group 99.7% and 98.4%, packer 100% and 98.5% |
 | group | rebuilt on the new grid: routed, two ECO rounds, one SLVT swap for the last slew pin, fill, GDS, abstract, netlist and Liberty per corner; sign-off run 8 passes all but rtl (open, listed) and one stale pending row (removed; its check passes alone): setup +6.6 ps, hold met, IR 0.31% (group-route-5) |
-| packer | the widened netlist's detailed route did not converge and was stopped at 370 markers after 16 iterations, most in one spot where FIFO 1's clock gates and subtree roots meet ; a variant with padded clock cells routed no better (packer-route-4); less global-route capacity over the spot overflowed (packer-route-5); no layout |
+| packer | clock gates split by place (FIFO entries and crossbar stages in three, egress slices in two); routed with 138 router markers after 13 router iterations (43) and one mend round, most in one 10 x 10 um square over FIFO 1 (packer-route-6); ECO under way, no GDS, views or sign-off yet |
 | top | routed clean (0 router markers) on the partitions' own abstracts and the group's own views, with M7 kept off the partitions' side edges; no ECO, GDS or sign-off until the packer has a layout (top-route, fourth round) |
 | own checks | flat timing of the chip in OpenSTA, clock insertion and skew across the hierarchy, SLVT share, starting utilization, top outline and channels, four-state check, scan shift at every level, each seen to fail on its bad case |
 
@@ -54,11 +55,12 @@ packer's global route with estimated parasitics.
 | group hold at SS and FF | 0 ps | +16.9 / +10.2 / +4.4 ps at SS / TT / FF in both modes | group-route-5, sign-off run 8 |
 | stamp loop slack at SS | positive | +99.6 ps after the ECO | group-route-4 |
 | group routing, DRC, LVS | clean | pass | group-route-5, sign-off run 8 |
-| packer routing gate | -30 ps setup, -35 ps hold | -3.7 ps setup from other starts, -10.0 ps hold on the widened netlist (-7.8 and -21.4 ps on the un-widened one, whose route then stalled) | packer-route-3 |
+| packer routing gate | -30 ps setup, -35 ps hold | -25.6 ps setup from other starts, +5.0 ps hold, with the clock gates split (-3.7 and -10.0 ps without) | packer-route-6 |
+| packer after detailed route | clean | 138 router markers | packer-route-6 |
 | top after detailed route | clean | 0 router markers (fourth round) | top-route |
 | clock insertion across the hierarchy | at most 595 ps | 752.9 ps at SS (the packer's registers on global-route estimates), 519.7 ps at FF | flat run |
 | skew across the hierarchy | at most 100 ps | 297.4 ps at SS, 247.6 ps at FF; the groups and the top alone within 95 ps | flat run |
-| register skew inside a partition | at most 35 ps | group 57.6 ps in sign-off run 7 (60.4 ps at SS in the flow's report), packer 107.3 ps at SS on global-route parasitics | group-route-5, packer-route-3 |
+| register skew inside a partition | at most 35 ps | group 57.6 ps in sign-off run 7 (60.4 ps at SS in the flow's report), packer 90.9 ps at SS on global-route parasitics | group-route-5, packer-route-6 |
 | static IR drop | 0.5% per partition, 3% in all | group 0.31% (2.15 mV) on the new grid | group-route-5, sign-off run 8 |
 | SLVT share | at most 25% | 2.0% of the chip, 2.5% of the group | flat run's netlists |
 | group starting utilization | 50% | 52.5% at the 373.7 x 100.7 um core | target check |
@@ -122,23 +124,23 @@ are to take a load enable in place of their clock gates.
 
 ## Open
 
-- The packer has no routed layout. The widened netlist's detailed route did not converge (370 markers after 16 iterations,
-  packer-route-4); 1,068 of the fifth iteration's 1,331 markers lay in one 10 x 18 um spot where FIFO 1's eight entry clock
-  gates, the top of their subtrees and the FIFO's read multiplexer meet. A variant with the clock cells padded by 8 sites
-  (`clock_cell_padding`) routed no better (1,850 markers after five iterations against 1,604) and was stopped.
-  Less global-route capacity over the spot (`route_relief_regions`) overflowed at every setting tried, down to 0.12, because
-  the spot is a cut that the crossbar's horizontal traffic must cross (M4 61% used, M5 14%); a detailed route of the old
-  global route with the non-default rule taken off the subtree roots in the spot is a probe only (packer-route-5): 35,311,
-  10,487 and 8,337 markers after its first three iterations, against 36,225, 11,256 and 9,528 without, and still running
-  when this README was written.
-  Without the packer's layout the top has no ECO, GDS, LVS, power or IR result, and flat timing reads the packer on
-  global-route estimates.
-- The top routes clean (fourth round), but its ECO, fill, GDS and sign-off wait for the packer's views and layout. Its ECO
-  ran once on the packer's budget views: repair_timing cannot put a hold buffer ahead of a partition pin (RSZ-3009), so the
-  ECO now puts delay cells ahead of the buffer that drives such a pin; the bus's channel repeaters refuse one ahead of
-  them (RSZ-3017), which leaves u_packer/scan_in[15] to the next round. The rehearsal's reroute came out clean (2,521, 143,
-  46 and 0 markers), but the stage then stopped on three clock pad nets left without wires (clk_pad_net_1098, 1101 and
-  1109), before saving, so its cause is the next fix there (top-route, ECO rehearsal).
+- The packer's layout is routed but not clean: 138 router markers (packer-route-6). Its detailed route had stalled at 370
+  markers (packer-route-4) where FIFO 1's eight entry clock gates, the top of their subtrees and the FIFO's read multiplexer
+  meet, over a cut that the crossbar's horizontal traffic must cross; padding the clock cells and lowering the global
+  route's capacity there did not help (packer-route-4, packer-route-5). Each FIFO entry gate drives 271 registers across
+  the whole FIFO, so the clock-tree stage now splits such gates by place (`clock_gate_split`): three copies, each at the
+  centre of its stretch. With that the router reached 43 markers after 13 iterations, against 465 before. A mend round that
+  reroutes the markers' nets made it 138, so the setup now lets the router go on to iteration 20 instead. The routed layout
+  was made by hand with commit 842e67d's setup (end iteration 12, mend round), and `make` would route it again with the
+  present one. Its ECO was under way at this commit; fill, GDS, views and the packer's sign-off follow it, so flat timing
+  still reads the packer on global-route estimates.
+- The top routes clean (fourth round), but its ECO, fill, GDS and sign-off wait for the packer's views. Its ECO ran once
+  on the packer's budget views and stopped at its routing check on three branch pad nets without wires, before saving
+  (top-route, ECO rehearsal). The pads were made ahead of the stage's incremental global route, which then left the nets of
+  the three that detailed placement did not move without guides; they are now made inside it. That fix has not run yet.
+  repair_timing cannot put a hold buffer ahead of a partition pin (RSZ-3009), so the ECO puts delay cells ahead of the buffer
+  that drives such a pin; the bus's channel repeaters refuse one ahead of them (RSZ-3017), which leaves u_packer/scan_in[15]
+  to the next round.
 - `eg_ready` misses its budget inside the packer and hold at the top, as described under RTL freeze.
 - The group's sign-off (run 8) keeps 8 register names that memory widening renames (rtl open); its register skew is 57.6 ps
   against 35 ps. Without widening the names are kept, but
