@@ -592,5 +592,38 @@ Cause of the three open pad nets, read from the stage's log and script: ``rebala
 (``trunk: register groups against 546.5 ps at SS (pad 27.1 ps): ... east_0 457.0 ps +3 ...``) before the stage opened its
 incremental global route. A net made ahead of it is not marked for routing; the pads that detailed placement then moved
 had their nets marked by the move, and the three that stood where they were made had theirs left without guides, so the
-router did not route them. The pads are now made inside the incremental route (commit 163ddbb). The stage has not run
-again since, because both packer runs of ``packer-route-6`` held the memory, so the fix is not yet seen to work.
+router did not route them. The pads are now made inside the incremental route (commit 163ddbb).
+
+The stage ran again with commit a952153's scripts on seven threads, from the same clean route and the same views (the
+group's own, the packer's budget views), in 44 minutes. The same six delay cells and hold buffers went in, 309 nets were
+rerouted (2,606, 136, 46 and 0 markers), the routing check passed and the database was saved. After the ECO, on its own
+extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before the ECO
+     - after the ECO
+   * - worst hold slack (ps)
+     - -78.5
+     - +5.1
+   * - pins over their slew or capacitance limit
+     - 166
+     - 9 (worst place3828/A, 385.6 ps against 320)
+   * - setup of the top's own logic (ps)
+     - not read apart
+     - +201.9
+   * - setup of the groups' buses into the packer (ps)
+     - not read apart
+     - +183.0, +298.4, +333.9, +282.8
+   * - setup of the egress outputs (ps)
+     - not read apart
+     - -41.3, 1,152 endpoints
+   * - setup of ``eg_ready`` into the packer (ps, open budget)
+     - not read apart
+     - -248.9
+
+The egress outputs and ``eg_ready`` are timed against the packer's budget view, and are to be read again on its own views.
+The nine slew pins are left by the ECO's reroute; the top's stage has no second pass on the new extraction, as the
+partitions' has.

@@ -37,7 +37,7 @@ partitions' own abstracts, but its ECO, GDS and sign-off wait for the packer's v
 | coverage | in CI at every level, 90% of lines and branches required: top 99.8% and 98.6%, group 99.7% and 98.4%, packer 100% and 98.5% |
 | group | rebuilt on the new grid: routed, two ECO rounds, one SLVT swap for the last slew pin, fill, GDS, abstract, netlist and Liberty per corner; sign-off run 8 passes all but rtl (open, listed) and one stale pending row (removed; its check passes alone): setup +6.6 ps, hold met, IR 0.31% (group-route-5) |
 | packer | clock gates split by place (FIFO entries and crossbar stages in three, egress slices in two); routed with 138 router markers after 13 router iterations (43) and one mend round, most in one 10 x 10 um square over FIFO 1 (packer-route-6); ECO under way, no GDS, views or sign-off yet |
-| top | routed clean (0 router markers) on the partitions' own abstracts and the group's own views, with M7 kept off the partitions' side edges; no ECO, GDS or sign-off until the packer has a layout (top-route, fourth round) |
+| top | routed clean (0 router markers) on the partitions' own abstracts and the group's own views, with M7 kept off the partitions' side edges; ECO rehearsed on the packer's budget views, rerouted clean; no GDS or sign-off until the packer has its views (top-route) |
 | own checks | flat timing of the chip in OpenSTA, clock insertion and skew across the hierarchy, SLVT share, starting utilization, top outline and channels, four-state check, scan shift at every level, each seen to fail on its bad case |
 
 ## Targets against measured results
@@ -88,7 +88,8 @@ model's unit tests. The group lane runs the group's flow through placement, `sig
 check and the flow's own stage checks (the routing gate among them). The packer lane runs the packer's flow through
 placement, `signoff run --early` on the placed packer and on the top's netlist, the packer's scan shift, the four-state
 check, the scan-out proof and the target checks' bad cases. On a clean checkout, `make ci` took 713 s on eight threads at commit
-a98f1a7, 3,614 s on three threads beside two routing runs at commit 0ed36b6, and 1,366 s on five threads beside two routing runs at commit 232939f. Open items stand in `signoff/pending`.
+a98f1a7, 3,614 s on three threads beside two routing runs at commit 0ed36b6, 1,366 s on five threads beside two routing runs at commit 232939f, and 4,090 s on two threads beside the packer's and the
+top's ECO at commit a952153. Open items stand in `signoff/pending`.
 
 Every level builds in `build/NAME/VARIANT`, where VARIANT is `base` unless it is given to make. The top
 reads the group's views from its own variant and the packer's from `base`, as its sign-off configuration
@@ -134,13 +135,13 @@ are to take a load enable in place of their clock gates.
   was made by hand with commit 842e67d's setup (end iteration 12, mend round), and `make` would route it again with the
   present one. Its ECO was under way at this commit; fill, GDS, views and the packer's sign-off follow it, so flat timing
   still reads the packer on global-route estimates.
-- The top routes clean (fourth round), but its ECO, fill, GDS and sign-off wait for the packer's views. Its ECO ran once
-  on the packer's budget views and stopped at its routing check on three branch pad nets without wires, before saving
-  (top-route, ECO rehearsal). The pads were made ahead of the stage's incremental global route, which then left the nets of
-  the three that detailed placement did not move without guides; they are now made inside it. That fix has not run yet.
-  repair_timing cannot put a hold buffer ahead of a partition pin (RSZ-3009), so the ECO puts delay cells ahead of the buffer
-  that drives such a pin; the bus's channel repeaters refuse one ahead of them (RSZ-3017), which leaves u_packer/scan_in[15]
-  to the next round.
+- The top routes clean (fourth round), but its ECO on the packer's own views, fill, GDS and sign-off wait for them. Its ECO
+  on the packer's budget views first stopped on three branch pad nets left without wires, because the pads were made ahead
+  of the stage's incremental global route; made inside it, the ECO ran through: 0 router markers, hold +5.1 ps, the top's
+  own logic +201.9 ps, the groups' buses into the packer +183.0 ps or more, and 9 slew pins left that the stage has no
+  second pass for (top-route, ECO rehearsal). The egress outputs (-41.3 ps) and `eg_ready` (-248.9 ps) are read against the
+  packer's budget view. The bus's channel repeaters refuse a hold cell ahead of them (RSZ-3017), which leaves
+  u_packer/scan_in[15] to the repair that follows.
 - `eg_ready` misses its budget inside the packer and hold at the top, as described under RTL freeze.
 - The group's sign-off (run 8) keeps 8 register names that memory widening renames (rtl open); its register skew is 57.6 ps
   against 35 ps. Without widening the names are kept, but
