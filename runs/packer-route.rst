@@ -1035,3 +1035,90 @@ the first extraction read -54.2 ps of setup from other starts and -10.2 ps of ho
 limit and 457 hold endpoints; repair_design and hold repair touched 4,175 nets, and the router began their reroute at 49,552
 markers (11,895 after its second iteration). Fill, GDS, views and the full sign-off follow the ECO; the README gives how far
 they got.
+
+packer-eco-1 and packer-eco-2: the ECO, fill, GDS, views and the first full sign-off
+-------------------------------------------------------------------------------------
+
+Both start from ``packer-route-6``'s split layout (138 router markers).
+
+packer-eco-1, the ECO with its reroute (stopped)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first extraction read -69.0 ps of setup from other starts than ``eg_ready``, -1.8 ps of hold and 440 pins over their
+slew or capacitance limit. Hold cells and repair_design's buffers touched 2,553 nets, and the router began their reroute at
+28,052 markers (4,980 after its second iteration). In the third iteration it stopped::
+
+   [ERROR DRT-1231] Pin u_fifo3.entry_word\[1070\]$_DFF_P_/SE does not have access point
+   Error: eco.tcl, 144 DRT-1231
+
+The flop did not move (the ECO locks every cell that keeps its master); its scan-enable net was one of those rerouted. The
+run took about an hour and wrote no database.
+
+packer-eco-2, threshold swaps only
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO stage now takes ``eco_reroute``. The packer sets it to 0, so its ECO makes only the threshold swaps, which keep every
+wire, and the hold and slew that need new cells stay open::
+
+   eco: no reroute (eco_reroute 0), threshold swaps only
+   slew_vt_swap: 113 cells to SLVT (...), 197 slew violations left
+   fast_vt_swap: 69 cells to SLVT, worst setup -106.8 ps
+
+The -106.8 ps is ``eg_ready`` to the crossbar's select gate (open budget). Fill, the final database, GDS and the views (LEF,
+and Liberty for each corner, each in a session of its own) followed, 10 minutes in all on eight threads. The views replaced
+the packer's budget views in ``build/enping_packer/base``, which the top reads; the routing abstract differs from the budget
+abstract only in its SLVT implant obstructions (same size, same 2,297 pins). The scan shift on the final netlist passes
+(``make scan-shift-final-enping_packer``: every chain shifts).
+
+The first full sign-off (``signoff run signoff/enping_packer.toml``, 21 minutes) failed structure and crossings on
+configuration: ``eg_sop[7]`` is zero by construction (a word's first half, which alone carries SOP, lands on slice 6 at the
+latest), and the packer's ring node has the same five crossings as the group's. Both are now in the packer's configuration,
+and a run of those two checks passes them (structure 7 of 7, crossings 7 of 7). The other misses, each in signoff/pending:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+     - cause
+   * - routing, lvs, drc
+     - 95 markers (41 shorts), 15 LVS shorts, 4 bent M4 wires
+     - the route's markers: all but 6 in x 130 to 138 um, y 20 to 28 um; 6 M6 rect-only at two north pins
+   * - slack, setup at SS
+     - -75.6 ps, 5 endpoints
+     - ``eg_ready`` to clock-gate enables (open budget); every other setup path at SS meets
+   * - slack, output setup at SS
+     - -28.2 ps at ``scan_out[5]``, -15.3 ps at ``scan_out[1]``
+     - the chains' last flops, in functional mode against the 564 ps budget
+   * - slack, hold
+     - -17.1 ps at FF (661 endpoints), -14.6 ps at SS (28) in func; -47.6 ps at SS in shift (``rst_n`` to the core
+       reset synchronizer)
+     - no reroute, so no hold cells; see below
+   * - clocks, port skew at SS
+     - 51.6 ps against 44.45 ps
+     - the tree's skew
+   * - electrical
+     - 185 pins over 320 ps at SS; ``scan_in[0]`` and ``scan_in[1]`` with no port buffer
+     - no reroute, so no buffers; the chains are stitched after the port buffers are placed
+   * - ir
+     - 0.512% (VDD), 0.526% (VSS) against 0.5%
+     - the grid drawn at the packer's first placement
+
+Why sign-off reads 18 ps less hold than the flow
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+654 of the 661 hold misses at FF run from an input port (``in0_data``, ``in1_data``, ``in1_bytes``) to FIFO entry D pins. The
+port's input delay counts from the clock pin of the register nearest the mean arrival. Sign-off times each corner in a
+session of its own, so at FF it takes the register nearest the FF mean; the flow times both corners in one session, where the
+same proc takes the register nearest the mean at both corners together. On the worst path::
+
+   sign-off, FF:  u_fifo2.entry_word[90]$_DFF_P_/CLK   0.1791 v input external delay      slack -0.0171
+   flow, fast:    u_fifo1.entry_word[372]$_DFF_P_/CLK  197.23 v input external delay       slack  1.01
+
+So every hold figure that the flow reads on input paths at FF is 18 ps too kind on this tree, and the same holds for the SS
+reference in shift mode. The ECO must take its hold endpoints from a session with one corner. At SS the flow's reading was the
+harsher one: after the swaps it read -24.3 ps at ``u_regs.accepted_event[2]``, which sign-off passes.
+
+The final layout (``6_final``, the same wires as ``packer-route-6``'s split route):
+
+.. image:: packer-final.png

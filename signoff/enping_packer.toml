@@ -70,6 +70,43 @@ model = ["rtl/macros/fakeram_256x128.sv"]
 name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.sv"]
 
+# eg_sop[7] is zero by construction: a group's word fills two neighbouring slices, and its first half, which alone carries
+# SOP, goes to slice 2g at the latest, so no first half reaches slice 7.
+[[allow]]
+what = "constant_output"
+names = ["eg_sop[7]"]
+reason = "a word's first half carries SOP and lands at most on slice 6, since its second half takes the slice after it"
+
+# Ring node crossings between ring_clk and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.core_ack", "u_ring_node.core_ready", "u_ring_node.core_up", "u_ring_node.ring_request"]
+reason = "four-phase handshake and status levels, each through a two-stage enping_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_node.u_ring_reset.stage1"]
+reason = "ring_rst_n is asserted asynchronously and released through the ring reset synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage1"]
+reason = "rst_n is asserted asynchronously and released through the core reset synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.ring_addr", "u_ring_node.ring_wdata", "u_ring_node.ring_write"]
+to = ["reg_addr", "reg_wdata", "reg_write"]
+reason = "held on the ring side while ring_request is high; the core loads them on accept, which follows the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.core_rdata", "u_ring_node.core_err"]
+to = ["u_ring_node.read_data", "u_ring_node.frame_error"]
+reason = "held on the core side while core_ack is high; the ring side loads them on answer_taken, which follows the synchronized acknowledge"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -76,3 +76,10 @@ set route_end_iteration 20
 set route_markers_allowed 1000
 # Not set: route_mend_rounds. Routing the nets of the markers left once more, the rest standing, took the run with the plain
 # clock nets from 129 markers to 2,235 and back down only to 306 in six iterations (packer-route-6).
+
+# ECO
+# The ECO's reroute (hold cells and the buffers for 440 pins over their slew limit, 2,553 nets) took the detailed route to
+# 28,052 and then 4,980 markers, and the router stopped in its third iteration on a scan-enable pin that had lost its access
+# point (DRT-1231, packer-eco-1). The packer's ECO makes threshold swaps alone, which keep every wire; what they leave of
+# the hold and slew misses stands for sign-off to list.
+set eco_reroute 0

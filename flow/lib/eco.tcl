@@ -118,7 +118,14 @@ puts "eco: $electrical pins over their slew or capacitance limit"
 # The round
 # Setup is left to the threshold swaps after the route. ECO_PASS=hold runs only the hold pass below, on a database that has had its round.
 set pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : "all"}]
-if {$pass eq "all" && ($hold < 0 || $electrical > 0 || [info exists shift_hold_pins])} {
+# A block that sets eco_reroute to 0 gets the threshold swaps alone, which keep every wire; its hold and slew misses stand for sign-off to list.
+if {![info exists eco_reroute]} {
+  set eco_reroute 1
+}
+if {!$eco_reroute} {
+  puts "eco: no reroute (eco_reroute 0), threshold swaps only"
+}
+if {$eco_reroute && $pass eq "all" && ($hold < 0 || $electrical > 0 || [info exists shift_hold_pins])} {
   # Hold endpoints under half the margin
   # repair_timing left the worst of them where they were in the first round (RSZ-0064), so they get a delay cell first.
   set short_pins [short_hold_pins [expr {$hold_margin / 2.0}] 60]
@@ -152,7 +159,7 @@ if {$pass eq "all" && ($hold < 0 || $electrical > 0 || [info exists shift_hold_p
 slew_vt_swap
 set short_pins [short_hold_pins [expr {$hold_margin / 2.0}] 60]
 set trims [hold_stem_trims $eco_setup_margin]
-if {[llength $short_pins] || [slew_violations] > 0 || [llength $trims]} {
+if {$eco_reroute && ([llength $short_pins] || [slew_violations] > 0 || [llength $trims])} {
   reroute_after {
     if {[llength $trims]} {
       drop_buffers $trims
