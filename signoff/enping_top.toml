@@ -77,8 +77,14 @@ reason = "ring_rst_n is asserted asynchronously and released through the ring he
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "ring_rst_n"]
-to = ["u_group*.rst_n", "u_group*.ring_rst_n"]
-reason = "each group releases both resets through its own reset synchronizers, which the group's own crossings check judges"
+to = ["u_group*.rst_n", "u_group*.ring_rst_n", "u_packer.rst_n", "u_packer.ring_rst_n"]
+reason = "each group and the packer release both resets through their own reset synchronizers, which each partition's own crossings check judges"
+
+[[crossing]]
+scheme = "static"
+from = ["u_packer.eg_sop[7]"]
+to = ["eg_sop[7]"]
+reason = "the packer holds eg_sop[7] at zero: a word's first half, which alone carries SOP, lands on slice 6 at the latest, and the packer's own structure check lists the constant"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -104,3 +104,9 @@ set open_budget_ports {eg_ready scan_in*}
 # Global-route parasitics read the long runs over the partitions 20 to 45 ps slower than extraction does, so detailed routing starts
 # within 30 ps of setup, as in the packer, and the ECO takes up what is left.
 set route_setup_limit 30
+
+# Hold at each corner on its own (flow/lib/corner_hold.tcl): the link inputs count from the register nearest the mean arrival,
+# which a session with both corners takes apart from sign-off's, so the top's ECO read +2.6 ps of hold where sign-off read
+# -23.7 ps at FF and -10.0 ps at SS on 373 and 271 endpoints (top-route, final). Those sessions read the partitions' views.
+set eco_corner_hold 1
+set corner_hold_views {source flow/enping_top/views.tcl; rename_colliding_nets; read_partition_views tree}

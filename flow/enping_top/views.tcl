@@ -81,3 +81,21 @@ proc report_interface_slack {stage} {
   }
   close $handle
 }
+
+# Nets named like an instance
+# Each bus repeater and each clock branch pad drives a net of its own name. A SPEF names the net's inner nodes NAME:N, which
+# the reader takes for pins of the instance: on the top's routed database 1,001 such lines (the warnings' limit) went
+# unread, among them the clock branch nets, so the first ECO on the packer's own views timed those nets without their
+# wires. A Verilog netlist cannot hold both names either. The nets take a suffix, ahead of any extraction.
+proc rename_colliding_nets {} {
+  set design_block [ord::get_db_block]
+  set renamed 0
+  foreach net [$design_block getNets] {
+    if {[$design_block findInst [$net getName]] ne "NULL"} {
+      $net rename [$net getName]_net
+      incr renamed
+    }
+  }
+  puts "top: $renamed nets renamed apart from the instances of the same name"
+  return $renamed
+}

@@ -150,6 +150,20 @@ if {$eco_reroute && $pass eq "all" && ($hold < 0 || $electrical > 0 || [info exi
   extract_apart 5_3_eco
 }
 
+# Hold at each corner on its own, and port buffers for bare inputs (eco_corner_hold in the block's setup)
+if {[info exists eco_corner_hold] && $eco_corner_hold} {
+  source flow/lib/corner_hold.tcl
+  set fixes [corner_hold_fixes $source_stage $out_dir/$source_stage.spef $hold_margin $setup_margin]
+  reroute_after {
+    buffer_bare_inputs
+    foreach {pin cell} $fixes {
+      delay_pins [list $pin] [list ${cell}_ASAP7_75t_$main_vt] corner_hold
+    }
+  }
+  save_design 5_3_eco
+  extract_apart 5_3_eco
+}
+
 # Hold pass on the new extraction
 # repair_design speeds up the flop outputs it buffers, and the hold repair after it still sees their old parasitics, so on the group two paths from those flops came out 20.3 and 2.2 ps short of hold at FF. Each endpoint under half the margin with the setup slack to spare gets delay cells.
 # The slew that the first pass's buffers leave shows only on the new extraction too (15 scan inputs of the group in its second round), so repair_design runs again ahead of the delay cells.

@@ -7,23 +7,35 @@ source flow/lib/route_gate.tcl
 source flow/enping_top/views.tcl
 source flow/enping_top/trunk.tcl
 load_top_design 5_2_route tree
-set ::clock_tree_built 1
-read_constraints func
-set_propagated_clock [all_clocks]
+rename_colliding_nets
 source flow/enping_top/routing_layers.tcl
 
 # Parasitics of the routed database come from a session of their own, as in the partitions' ECO.
 exec openroad -no_init -exit -threads [ord::thread_count] << {
   source flow/lib/common.tcl
+  source flow/enping_top/views.tcl
   load_design 5_2_route
+  rename_colliding_nets
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $out_dir/5_2_route.spef
 } >@ stdout 2>@ stderr
 foreach corner [dict keys $corners] {
   read_spef -corner $corner $out_dir/5_2_route.spef
 }
+# The constraints follow the parasitics, as in sign-off, since the input delays count from the register nearest the mean
+# arrival that they find.
+set ::clock_tree_built 1
+read_constraints func
+set_propagated_clock [all_clocks]
 lassign [closable_slack $open_budget_ports] setup hold
 puts [format "eco: extracted worst setup %.1f ps, worst hold %.1f ps" $setup $hold]
+
+# Hold at each corner on its own, read from the routed database ahead of any edit
+set corner_fixes {}
+if {[info exists eco_corner_hold] && $eco_corner_hold} {
+  source flow/lib/corner_hold.tcl
+  set corner_fixes [corner_hold_fixes 5_2_route $out_dir/5_2_route.spef $hold_margin $setup_margin]
+}
 report_trunk 5_2_route_extracted
 
 proc cell_state {inst} {
@@ -100,9 +112,15 @@ set rebalanced [rebalance_branches]
 # route 224 pins were over the 320 ps limit at SS.
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "eco: $electrical pins over their slew or capacitance limit"
-if {$rebalanced || $setup < 0 || $hold < 0 || $electrical > 0} {
+if {$rebalanced || $setup < 0 || $hold < 0 || $electrical > 0 || [llength $corner_fixes]} {
   repair_design -max_utilization $max_utilization
   repair_timing -setup -setup_margin 0 -max_utilization $max_utilization
+  # The cells that hold at each corner asks for go in ahead of the repair, which then sees them.
+  foreach {pin cell} $corner_fixes {
+    if {[catch {delay_pins [list $pin] [list ${cell}_ASAP7_75t_$main_vt] corner_hold} message]} {
+      puts "corner hold: $pin: no cell ahead of it ([lindex [split $message \n] 0]), left to the repair"
+    }
+  }
   mend_block_pin_hold
   hold_repair eco
 
