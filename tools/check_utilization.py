@@ -43,7 +43,8 @@ def main():
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--pending")
     arguments = parser.parse_args()
-    verdicts = Verdicts(arguments.pending, "utilization.")
+    # Each block judges its own row only, so that a row of the other block is not taken for one never judged.
+    verdicts = Verdicts(arguments.pending, f"utilization.{arguments.block}")
 
     try:
         block = load(arguments)
@@ -78,7 +79,7 @@ def main():
 
     target = TARGETS[arguments.block]
     utilization = (cells + macros) / core_area
-    verdicts.check(arguments.block, abs(utilization - target) <= TOLERANCE,
+    verdicts.check("", abs(utilization - target) <= TOLERANCE,
                    f"{arguments.block}: utilization {100 * utilization:.1f}% against {100 * target:.0f}% "
                    f"(within {100 * TOLERANCE:.0f} points), cells {cells:.0f} um2, macros {macros:.0f} um2, "
                    f"core {core_area:.0f} um2, taps and end caps {physical:.0f} um2 left out")
