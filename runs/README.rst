@@ -58,3 +58,8 @@ clocks up to placement and propagated clocks from the clock tree on.
    "group-route-5", "enping_group", "rebuild on the new grid: two ECO rounds with stem trims, final, GDS, views", "+6.6 (sign-off)", "0", "+4.4", "0 (0.25, M5 and M6 0.1)", "0 router markers, 0 judged DRC markers", "37,639", "55,926"
    "packer-route-6 (plain)", "enping_packer", "detailed route of packer-route-4's global route with 20 clock nets plain, 13 iterations and one mend round", "-94.1 (global route)", "-562.1", "-10.2 (extracted, ECO's first read)", "0 (adjustment 0.10)", "306 router markers (129 before the mend)", "12,008", "not counted"
    "packer-route-6 (split)", "enping_packer", "clock gates split by place: clock tree, global route, detailed route, 13 iterations and one mend round; first routed layout", "-82.2 (eg_ready, global route)", "-609.6", "+5.0 (global route)", "0 (adjustment 0.10)", "138 router markers (43 before the mend)", "12,008", "not counted"
+   "packer-eco-1", "enping_packer", "ECO with its reroute, stopped in the router's third iteration (DRT-1231)", "-69.0 (extracted, other starts)", "not read", "-1.8 (extracted, two-corner session)", "0 (adjustment 0.10)", "4,980 router markers after the second iteration", "12,008", "not counted"
+   "packer-eco-2", "enping_packer", "ECO by threshold swaps only, fill, GDS, views, first full sign-off", "-75.6 (sign-off, eg_ready; other paths met)", "-237.7", "-17.1 (sign-off, FF)", "0 (adjustment 0.10)", "95 router markers, 4 DRC markers", "12,008", "36,189"
+   "packer-eco-3", "enping_packer", "ECO with hold cells at each corner, stopped in the router's third iteration (DRT-1231)", "not timed", "not read", "not timed", "0 (adjustment 0.10)", "1,469 router markers after the second iteration", "12,008", "not counted"
+   "top-route (final, first ECO)", "enping_top", "ECO on the partitions' own views, fill, GDS, first full sign-off", "-174.0 (sign-off, eg_ready)", "not read", "-23.7 (sign-off, FF; 373 endpoints)", "0", "0 router markers", "200,490", "not counted"
+   "top-route (final)", "enping_top", "ECO with hold at each corner, fill, final database over the partitions' abstracts, GDS, sign-off (--record)", "-34.3 (sign-off, eg_ready)", "-34.3", "-48.7 (shift, rst_n; func met at every corner)", "0", "0 router markers, 4 DRC markers", "200,490", "17,026"

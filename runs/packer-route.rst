@@ -1122,3 +1122,26 @@ harsher one: after the swaps it read -24.3 ps at ``u_regs.accepted_event[2]``, w
 The final layout (``6_final``, the same wires as ``packer-route-6``'s split route):
 
 .. image:: packer-final.png
+
+packer-eco-3: hold at each corner on its own (two attempts, neither finished)
+---------------------------------------------------------------------------
+
+Variant ``hold``, from ``packer-route-6``'s split layout, with ``eco_corner_hold`` set (commit d3a4326's ``corner_hold.tcl``;
+the packer's ECO still makes no other reroute). A one-corner session on the swapped database first reproduced sign-off's
+figure: 661 endpoints short at FF in func, worst -17.15 ps at ``hold9441/A``, the stem of ``in1_data[109]``. The pass read
+the routed database in func and shift at SS and FF and chose 557 hold cells (486 HB1, 64 HB2, 6 HB3, 1 HB4); 7 targets were
+left, five input stems that need 17.7 to 21.5 ps at FF with only 51 to 56 ps of setup at SS, the stem of ``rst_n``'s core
+synchronizer path (``input1095/A``, 62.1 ps short at SS, more than one cell) and one with 12.9 ps of setup. Port buffers went on
+``scan_in[0]``, ``scan_in[1]``, ``scan_en`` and ``test_mode``, which reached logic bare. 2,268 nets were rerouted.
+
+- First attempt: the kernel ended the router at 80% of its first iteration (2,944 markers so far, 18.5 GB), since the top's
+  ECO, the top's sign-off and CI ran beside it on the 47 GB machine.
+- Second attempt, alone with the top's final stage and sign-off: 7,131 markers after the first iteration and 1,469 after
+  the second; in the third the router stopped as ``packer-eco-1`` did::
+
+     [ERROR DRT-1231] Pin u_fifo3.entry_word\[1484\]$_DFF_P_/SI does not have access point
+     [ERROR DRT-1231] Pin u_fifo3.entry_word\[975\]$_DFF_P_/SI does not have access point
+
+  Both flops kept their place; their scan inputs' nets were among those rerouted. ``packer-eco-1`` stopped in the same
+  iteration on a scan-enable pin in the same FIFO. Both stops came in the third iteration, on pins of unmoved FIFO 3 flops
+  whose nets were rerouted; the cause is not yet understood, and the packer keeps ``packer-eco-2``'s layout.

@@ -627,3 +627,117 @@ extraction:
 The egress outputs and ``eg_ready`` are timed against the packer's budget view, and are to be read again on its own views.
 The nine slew pins are left by the ECO's reroute; the top's stage has no second pass on the new extraction, as the
 partitions' has.
+
+top-route, final: ECO on the partitions' own views, fill, GDS and the first full sign-off
+------------------------------------------------------------------------------------------
+
+The packer's own views (packer-eco-2) replaced its budget views, and the top's ECO stage ran from the fourth round's clean
+route, twice.
+
+First run (commit 0d4bd6b's scripts, seven threads, 40 minutes): 33 hold buffers, 391 nets rerouted, router markers 2,481,
+100, 64, 3, 3 and 0. On its own extraction the stage read hold +2.6 ps and only ``eg_ready`` short of setup (-111.3 ps). The
+final stage read -23.7 ps of hold, and the first full sign-off (``signoff run signoff/enping_top.toml``) failed hold at every
+corner: -23.7 ps at FF on 373 endpoints, -10.0 ps at SS on 271, nearly all from the link inputs to the retiming registers.
+Two causes, both read from the logs and scripts:
+
+- The stage read the routed SPEF with 1,001 warnings (the limit), such as::
+
+     [WARNING STA-1652] build/enping_top/base/5_2_route.spef line 50791, pin clk_branch_west_0:20 not found.
+
+  Each bus repeater and clock branch pad drives a net of its own name, and the SPEF's inner nodes of such a net
+  (``NAME:N``) were read as pins of the instance, so those nets, the clock branches among them, went without their wires.
+  The final stage renamed these nets (for the Verilog netlist) before its extraction, which is why it read other figures.
+- The link inputs' delays count from the register nearest the mean clock arrival (the same cause as the packer's hold,
+  packer-eco-2). A session with both corners, its constraints read before the parasitics, takes another register than
+  sign-off, which reads one corner a session after the parasitics.
+
+Fixes (commit d3a4326): the nets named like an instance take a suffix before any extraction (``rename_colliding_nets``), the
+ECO reads its constraints after the parasitics, and hold is read at each corner in a session of its own from the routed
+database (``corner_hold.tcl``): each endpoint short of 5 ps, or the stem of the input port it starts from, gets the smallest
+hold cell that covers it at both corners within 10 ps of setup at SS. A one-corner session on the first run's final database
+reproduced sign-off's FF figures exactly (373 endpoints, worst -23.73 ps at ``wrk_valid_q[1]`` SI).
+
+Second run (commit d3a4326, seven threads, 47 minutes): 1,982 nets renamed; the trunk's register groups rebalanced on the
+now complete clock parasitics (three branches lost pads, two gained one); 311 hold cells from the corner pass (221 HB1, 89
+HB2, 1 HB3), one target left (``input11/A``, the buffer of ``rst_n``, 76.9 ps short at SS in shift mode, more than one cell
+gives); 3 hold buffers from the repair; 907 nets rerouted, router markers 2,455, 197, 129, 1 and 0. On its own extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first run
+     - second run
+   * - worst hold slack (ps, the flow's two-corner session)
+     - +2.6
+     - +5.1
+   * - ``eg_ready`` into the packer (ps, open budget)
+     - -111.3
+     - -33.9
+   * - egress outputs (ps)
+     - +30.6
+     - +23.6
+   * - the top's own logic (ps)
+     - +201.3
+     - +190.6
+   * - the groups' buses into the packer (ps)
+     - +376.3, +451.5, +533.2, +442.7
+     - +271.3, +394.7, +499.0, +441.2
+   * - trunk at SS: insertion, spread between partition pins
+     - 311.9, 26.0 ps
+     - 312.0, 24.9 ps
+   * - pins over their slew limit
+     - 8
+     - 8
+
+The final stage now reads the database back from its DEF over the partitions' present abstracts. The top's database still
+held the packer's budget abstract and the group's abstract from before its SLVT swap, and sign-off's macro check found 10 and
+2 differences. The budget abstract left the packer's 1.08 um side margins open on M1 to M6; a scan of the routed DEF's wires
+found none of the top's there. The GDS merges the partitions' own GDS (38 s).
+
+Sign-off on the second ECO, 66 minutes, most of it DRC: the first pass found only rows of old misses failing beside the
+misses below; with the pending rows brought up to date, the recorded run (``--record``, commit 4340864) ends in SIGNOFF OPEN
+with 23 checks passing, among them crossings (after the packer's resets and ``eg_sop[7]`` were listed), macros, routing,
+clocks, lvs and corners. What stays open, each with its row in signoff/pending:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+     - cause
+   * - slack
+     - setup -34.3 ps at SS (``eg_ready``); hold -48.7 ps at SS in shift mode, one endpoint (``rst_n`` to the core reset
+       synchronizer); every other hold endpoint meets at SS, TT and FF in both modes
+     - ``eg_ready``: the RTL change after the freeze; ``rst_n``: more than one hold cell needed
+   * - electrical
+     - 8 pins over 320 ps at SS, worst 339.1 ps
+     - left by the ECO's reroute; the stage has no second repair pass
+   * - constrained
+     - ``eg_sop[7]`` untimed in both modes
+     - zero by construction in the packer, so its view has no arc
+   * - drc
+     - 4 bent M6 wires at the packer's north pins ``eg_data[376]`` and ``eg_chan[14]``
+     - the packer's own route (its M6 rect-only markers there)
+   * - ir
+     - 24.2% on VDD, 6.9% on VSS, against 2.5%
+     - see below
+   * - levels
+     - the group's own run says FAIL, the packer's OPEN
+     - the group's rtl check (8 register names); the packer's listed misses
+
+IR: the committed bump feed points came from an earlier, taller floorplan, and one VDD point lay at y 514.3 um, off the
+513 um die (``power.sources: ['M9', 18.58, 514.255] lies on no wire of VDD``). Regenerated from the present grid
+(``make bumps-enping_top``: 150 VDD and 150 VSS pads in 20 rows), the run reads 24.2% on VDD at (284.8, 470.6) um and 6.9%
+on VSS at group 1's supply node. Of the 15,466 VDD nodes over 2.5%, all but the five partitions' own supply nodes lie in
+the rows of the four channels between the partitions (y 124, 240 to 244, 350 to 357 and 471 um); on VSS only the five
+partitions' nodes are over. The channel at
+y 347 to 358 um has VDD and VSS straps alike on M5 (73 each) and M6 (3 and 4), so the cause is not the count of straps
+there, and is not found yet.
+
+Flat timing on every level's final data (``make flat-timing``, the slow corner and then the fast one in runs of their own):
+setup -60.6 ps at SS (``eg_ready`` into the packer's select gate), hold +6.0 ps at SS; setup +114.7 ps and hold -1.8 ps at FF,
+inside the packer (its own hold misses). Clock insertion across the hierarchy is 687.8 ps at SS and 444.6 ps at FF, skew
+197.2 ps at SS and 132.5 ps at FF (``make targets``), against 752.9 and 297.4 ps on the earlier data.
+
+.. image:: top-final.png

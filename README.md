@@ -8,23 +8,26 @@ partition placed four times, a packer partition and a top. The specification is 
 and registers are in `doc/interface.rst`, the review table is in `doc/design_review.rst` and the
 integration notes are in `doc/integration.rst`.
 
-![The top after its fourth detailed route, clean (run top-route, fourth round)](runs/top-route-4.png)
+![The top's final layout (run top-route, final)](runs/top-final.png)
 
-The picture shows the top after its fourth detailed route on the partitions' own abstracts, with 0 router markers (run
-top-route, fourth round): the four groups stacked from the south and the packer at the north edge. Each group's output bus
-jogs east or west in the channel just above the group and runs north on M7 over the groups above it into its quarter of the
-packer.
+The picture shows the top's final layout (run top-route, final): the four groups stacked from the south and the packer at
+the north edge. Each group's output bus jogs east or west in the channel just above the group and runs north on M7 over the
+groups above it into its quarter of the packer.
 
 ## State
 
-The design is **not signed off**. Figures of the group are from sign-off run 8 at commit b5d5fe3 (group-route-5); the
-packer's and the top's are from the runs that their records name. The group is routed, through both ECO rounds and a
-threshold swap for its last slew pin, to GDS and views; its eighth full `signoff run` passes every check but `rtl` (8
-register names, listed) and one stale pending row, which is removed and whose check (`electrical`) then passes on its own.
-The packer has its first routed layout, not clean: with its clock gates split by place, so that the FIFO entries' subtrees
-no longer all start from one spot over FIFO 1, the detailed route came to 43 markers, and a mend round left 138
-(packer-route-6); its ECO, GDS, views and sign-off had not finished at this commit. The top routes clean on the
-partitions' own abstracts, but its ECO, GDS and sign-off wait for the packer's views.
+The design is **not signed off**. Every level now has a routed database, a GDS and a full `signoff run` at the frozen RTL,
+with its misses in `signoff/pending`; no level says SIGNOFF PASS. The figures below come from these runs: the group's
+sign-off run 8 at commit b5d5fe3 (group-route-5), the packer's at commit 0d4bd6b (packer-eco-2) and the top's at commit
+4340864 (top-route, final, recorded), whose records name the scripts that made each layout; flat timing (commit 9f5be2e)
+and the target checks (commit 4340864) ran on the same data.
+
+- Group: SIGNOFF FAIL only on `rtl` (8 register names, listed) and one stale pending row, since removed.
+- Packer: SIGNOFF OPEN, 19 checks pass, all misses listed: the route left 95 markers (41 shorts) over FIFO 1, and the ECO
+  makes threshold swaps only, because its reroute stops in the router (DRT-1231), so hold (-17.1 ps at FF), 185 slew pins
+  and IR (0.53%) stay open.
+- Top: SIGNOFF OPEN, 23 checks pass, all misses listed: setup misses only on `eg_ready` (-34.3 ps), hold only on one
+  shift-mode path (-48.7 ps), and IR is 24.2% on VDD in the channels between the partitions.
 
 | item | state |
 |---|---|
@@ -36,16 +39,16 @@ partitions' own abstracts, but its ECO, GDS and sign-off wait for the packer's v
 | mutants | in CI: 26 of 30 over all modules and 19 of 20 in control logic (default draw); a second draw (`--seed 2`) catches 26 of 30 and 17 of 20 |
 | coverage | in CI at every level, 90% of lines and branches required: top 99.8% and 98.6%, group 99.7% and 98.4%, packer 100% and 98.5% |
 | group | rebuilt on the new grid: routed, two ECO rounds, one SLVT swap for the last slew pin, fill, GDS, abstract, netlist and Liberty per corner; sign-off run 8 passes all but rtl (open, listed) and one stale pending row (removed; its check passes alone): setup +6.6 ps, hold met, IR 0.31% (group-route-5) |
-| packer | clock gates split by place (FIFO entries and crossbar stages in three, egress slices in two); routed with 138 router markers after 13 router iterations (43) and one mend round, most in one 10 x 10 um square over FIFO 1 (packer-route-6); ECO under way, no GDS, views or sign-off yet |
-| top | routed clean (0 router markers) on the partitions' own abstracts and the group's own views, with M7 kept off the partitions' side edges; ECO rehearsed on the packer's budget views, rerouted clean; no GDS or sign-off until the packer has its views (top-route) |
+| packer | clock gates split by place (FIFO entries and crossbar stages in three, egress slices in two); routed with 138 router markers, most in one 10 x 10 um square over FIFO 1 (packer-route-6); ECO by threshold swaps only, fill, GDS, abstract, netlist and Liberty per corner; first full sign-off OPEN with every miss listed (packer-eco-2); the ECO with hold cells at each corner stopped twice in the router (packer-eco-3) |
+| top | routed clean on the partitions' own abstracts; ECO on the partitions' own views with hold read at each corner on its own, rerouted clean; fill, final database over the partitions' present abstracts, GDS with the partitions' GDS merged; full sign-off OPEN, 23 checks passing, every miss listed (top-route, final) |
 | own checks | flat timing of the chip in OpenSTA, clock insertion and skew across the hierarchy, SLVT share, starting utilization, top outline and channels, four-state check, scan shift at every level, each seen to fail on its bad case |
 
 ## Targets against measured results
 
 The bench figures come from CI on the commit that last changed this README. Each flow figure names its run in
 `runs/README.rst`, where the run's record gives the commit of the scripts that made it. The flat figures come from
-`make flat-timing` on the top's first-round final database (provisional abstracts), the group's final views and the
-packer's global route with estimated parasitics.
+`make flat-timing` (commit 9f5be2e) and `make targets` (commit 4340864) on every level's final netlist and parasitics (group-route-5,
+packer-eco-2, top-route final).
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -55,19 +58,22 @@ packer's global route with estimated parasitics.
 | group hold at SS and FF | 0 ps | +16.9 / +10.2 / +4.4 ps at SS / TT / FF in both modes | group-route-5, sign-off run 8 |
 | stamp loop slack at SS | positive | +99.6 ps after the ECO | group-route-4 |
 | group routing, DRC, LVS | clean | pass | group-route-5, sign-off run 8 |
-| packer routing gate | -30 ps setup, -35 ps hold | -25.6 ps setup from other starts, +5.0 ps hold, with the clock gates split (-3.7 and -10.0 ps without) | packer-route-6 |
-| packer after detailed route | clean | 138 router markers | packer-route-6 |
-| top after detailed route | clean | 0 router markers (fourth round) | top-route |
-| clock insertion across the hierarchy | at most 595 ps | 752.9 ps at SS (the packer's registers on global-route estimates), 519.7 ps at FF | flat run |
-| skew across the hierarchy | at most 100 ps | 297.4 ps at SS, 247.6 ps at FF; the groups and the top alone within 95 ps | flat run |
-| register skew inside a partition | at most 35 ps | group 57.6 ps in sign-off run 7 (60.4 ps at SS in the flow's report), packer 90.9 ps at SS on global-route parasitics | group-route-5, packer-route-6 |
-| static IR drop | 0.5% per partition, 3% in all | group 0.31% (2.15 mV) on the new grid | group-route-5, sign-off run 8 |
-| SLVT share | at most 25% | 2.0% of the chip, 2.5% of the group | flat run's netlists |
-| group starting utilization | 50% | 52.5% at the 373.7 x 100.7 um core | target check |
+| packer setup at SS | 0 ps | -75.6 ps in sign-off, 5 endpoints, all from `eg_ready` (open budget); every other path meets | packer-eco-2 |
+| packer hold | 0 ps | -14.6 / -11.5 / -17.1 ps at SS / TT / FF in func (661 endpoints at FF, 654 of them from input ports), -47.6 ps at SS in shift | packer-eco-2 |
+| packer routing, DRC, LVS | clean | 95 router markers (41 shorts), 4 DRC markers, 15 LVS shorts | packer-eco-2 |
+| top setup and hold | 0 ps | setup -34.3 ps at SS (`eg_ready` only); hold -48.7 ps at SS in shift mode on one path (`rst_n`), every other endpoint met at SS, TT and FF | top-route, final |
+| top routing, DRC, LVS | clean | routing and LVS pass; 4 DRC markers at the packer's north pins | top-route, final |
+| flat timing of the chip | 0 ps | setup -60.6 ps at SS (`eg_ready`), +114.7 ps at FF; hold +6.0 ps at SS, -1.8 ps at FF inside the packer | flat run |
+| clock insertion across the hierarchy | at most 595 ps | 687.8 ps at SS (the packer's FIFO 1 read select), 444.6 ps at FF | flat run |
+| skew across the hierarchy | at most 100 ps | 197.2 ps at SS, 132.5 ps at FF | flat run |
+| register skew inside a partition | at most 35 ps | group 57.6 ps in sign-off run 7, packer 100.3 ps in sign-off | group-route-5, packer-eco-2 |
+| static IR drop | 0.5% per partition, 3% in all (sign-off's bar at the top: 2.5%) | group 0.31%, packer 0.53%, top 24.2% on VDD in the channels' rows and 6.9% on VSS | group-route-5, packer-eco-2, top-route final |
+| SLVT share | at most 25% | 2.2% of the chip, 2.7% of the group, 0.5% of the packer, none in the top's own logic | target check |
+| starting utilization | group 50%, packer 48% | group 52.5% at the 373.7 x 100.7 um core, packer 49.4% | target check |
 | top outline | 1.3:1, channels at most 12 um | 1.2999, 394.6 x 513.0 um, channels 10.03 um | top-route |
-| power | | group 144.4 mW | group-route-5, sign-off run 8 |
+| power | | group 144.4 mW, packer 27.5 mW, chip 622.4 mW with each copy's own run | group-route-5, packer-eco-2, top-route final |
 | group size | 21,000 cells (estimate) | 52,259 cells at synthesis, 55,969 in sign-off | group-route-4 |
-| packer size | 23,000 cells (estimate) | 36,321 cells at synthesis | packer-place-1 |
+| packer size | 23,000 cells (estimate) | 36,321 cells at synthesis, 36,189 placed in sign-off | packer-place-1, packer-eco-2 |
 | top's own size | 9,000 cells (estimate) | 5,890 cells at synthesis, 20,798 in the final database (taps aside) | top-route |
 
 Every miss stands in `signoff/pending` with its figure.
@@ -120,33 +126,33 @@ The RTL is frozen at commit 4787f5c, the last commit that changed `rtl/`. Its be
 branches at every level) and mutants run in CI. From here on, an RTL change needs a reason from a report, a review or a
 failing test, and names it in its commit message. One such change is known to be needed: `eg_ready` reaches the packer's
 egress clock-gate enables, which are clocked early by their subtrees, and misses its budget by 94.8 ps in the packer
-(packer-route-2). Cloning the gates in the flow made it worse (packer-cts), so the egress registers that `eg_ready` holds
+(packer-route-2); in the packer's sign-off it misses by 75.6 ps and at the top by 34.3 ps (packer-eco-2, top-route final). Cloning the gates in the flow made it worse (packer-cts), so the egress registers that `eg_ready` holds
 are to take a load enable in place of their clock gates.
 
 ## Open
 
-- The packer's layout is routed but not clean: 138 router markers (packer-route-6). Its detailed route had stalled at 370
-  markers (packer-route-4) where FIFO 1's eight entry clock gates, the top of their subtrees and the FIFO's read multiplexer
-  meet, over a cut that the crossbar's horizontal traffic must cross; padding the clock cells and lowering the global
-  route's capacity there did not help (packer-route-4, packer-route-5). Each FIFO entry gate drives 271 registers across
-  the whole FIFO, so the clock-tree stage now splits such gates by place (`clock_gate_split`): three copies, each at the
-  centre of its stretch. With that the router reached 43 markers after 13 iterations, against 465 before. A mend round that
-  reroutes the markers' nets made it 138, so the setup now lets the router go on to iteration 20 instead. The routed layout
-  was made by hand with commit 842e67d's setup (end iteration 12, mend round), and `make` would route it again with the
-  present one. Its ECO was under way at this commit; fill, GDS, views and the packer's sign-off follow it, so flat timing
-  still reads the packer on global-route estimates.
-- The top routes clean (fourth round), but its ECO on the packer's own views, fill, GDS and sign-off wait for them. Its ECO
-  on the packer's budget views first stopped on three branch pad nets left without wires, because the pads were made ahead
-  of the stage's incremental global route; made inside it, the ECO ran through: 0 router markers, hold +5.1 ps, the top's
-  own logic +201.9 ps, the groups' buses into the packer +183.0 ps or more, and 9 slew pins left that the stage has no
-  second pass for (top-route, ECO rehearsal). The egress outputs (-41.3 ps) and `eg_ready` (-248.9 ps) are read against the
-  packer's budget view. The bus's channel repeaters refuse a hold cell ahead of them (RSZ-3017), which leaves
-  u_packer/scan_in[15] to the repair that follows.
-- `eg_ready` misses its budget inside the packer and hold at the top, as described under RTL freeze.
-- The group's sign-off (run 8) keeps 8 register names that memory widening renames (rtl open); its register skew is 57.6 ps
-  against 35 ps. Without widening the names are kept, but
-  that netlist's tree came out with 109 ps of skew (group-route-4).
-- Clock insertion and skew across the hierarchy miss (752.9 ps and 297.4 ps at SS in the flat run on first-round data).
-- The group's starting utilization is 52.5% against 50%.
+- Packer layout: 95 router markers (41 shorts) in one square over FIFO 1's crossing (x 130 to 138 um, y 20 to 28 um) and
+  six M6 rect-only markers at two north pins, left by the detailed route after the clock gates were split by place
+  (packer-route-6). That routed layout was made by hand with commit 842e67d's setup, and `make` would route it again with
+  the present one (router to iteration 20, no mend round).
+- Packer ECO: its reroute stops in the router's third iteration with DRT-1231 (a pin without an access point) on unmoved
+  FIFO 3 flops whose nets were rerouted, with the full repair (packer-eco-1) and with hold cells alone (packer-eco-3), so the
+  packer's ECO makes threshold swaps only (`eco_reroute 0`). Its hold misses (-17.1 ps at FF, 654 of 661 endpoints from
+  input ports), 185 slew pins and `scan_in[0]`/`scan_in[1]` without a port buffer stay open; the corner hold pass that
+  would mend them is written and set (`eco_corner_hold`), and waits for a route that finishes.
+- The flow timed hold with both corners in one session, where an input delay's reference register (the one nearest the mean
+  arrival) is not the one sign-off takes at each corner: 18 ps kinder at FF on the packer, and on the top's link inputs
+  -23.7 ps in sign-off against +2.6 ps in the flow. The ECOs now read hold at each corner on its own (`corner_hold.tcl`);
+  the group's layout predates this, and its sign-off meets hold at every corner.
+- `eg_ready` misses setup inside the packer (-75.6 ps) and at the top (-34.3 ps), as described under RTL freeze.
+- Top: IR 24.2% on VDD in the rows of the channels between the partitions and 6.9% on VSS at the partitions' supply nodes,
+  against 2.5%; the bump feed points were stale (one off the die) and are regenerated, and the grid's fault in the channels
+  is not found yet. One shift-mode hold path (`rst_n`, -48.7 ps at SS) needs more than the one cell the corner pass places.
+  Eight slew pins remain, since the top's ECO has no second repair pass. `eg_sop[7]` is zero by construction and so untimed.
+- Clock insertion (687.8 ps at SS) and skew across the hierarchy (197.2 ps at SS, 132.5 ps at FF) miss; register skew is
+  57.6 ps in the group and 100.3 ps in the packer against 35 ps.
+- The group keeps 8 register names that memory widening renames (rtl open), so the top's `levels` check is open too.
+  Without widening the names are kept, but that netlist's tree came out with 109 ps of skew (group-route-4).
+- Starting utilization: group 52.5% against 50%, packer 49.4% against 48%.
 - The stages after global route ran by hand with the Makefile's commands, as the run records say. `make signoff` has not
   run whole, and the `-D variant=eco1/eco2` setting does not reach the RTL yet, so every variant builds as the base revision.
