@@ -94,8 +94,9 @@ model's unit tests. The group lane runs the group's flow through placement, `sig
 check and the flow's own stage checks (the routing gate among them). The packer lane runs the packer's flow through
 placement, `signoff run --early` on the placed packer and on the top's netlist, the packer's scan shift, the four-state
 check, the scan-out proof and the target checks' bad cases. On a clean checkout, `make ci` took 713 s on eight threads at commit
-a98f1a7, 3,614 s on three threads beside two routing runs at commit 0ed36b6, 1,366 s on five threads beside two routing runs at commit 232939f, and 4,090 s on two threads beside the packer's and the
-top's ECO at commit a952153. Open items stand in `signoff/pending`.
+a98f1a7, 3,614 s on three threads beside two routing runs at commit 0ed36b6, 1,366 s on five threads beside two routing runs at commit 232939f, 4,090 s on two threads beside the packer's and the
+top's ECO at commit a952153, 4,016 s on two threads beside sign-off runs at commit 0d4bd6b, and 792 s on eight threads at
+commit e68c69b. Open items stand in `signoff/pending`.
 
 Every level builds in `build/NAME/VARIANT`, where VARIANT is `base` unless it is given to make. The top
 reads the group's views from its own variant and the packer's from `base`, as its sign-off configuration
