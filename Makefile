@@ -146,7 +146,7 @@ $$(D_$(1))/6_final.gds: $$(D_$(1))/6_final.odb
 
 # Views, the timing models each in a session of its own
 # The abstract is not a target here, because the top's provisional abstract rule owns that path and keeps what this writes.
-$$(D_$(1))/$(1)_fast.lib: $$(D_$(1))/6_final.odb flow/lib/views.tcl constraints/$(1).func.sdc
+$$(D_$(1))/$(1)_fast.lib: $$(D_$(1))/6_final.odb flow/lib/views.tcl flow/lib/view_limits.tcl constraints/$(1).func.sdc
 	$$(call run_stage,$(1),views,$(OPENROAD) flow/lib/views.tcl)
 	$$(call run_stage,$(1),views_slow,VIEW_CORNER=slow $(OPENROAD) flow/lib/views.tcl)
 	$$(call run_stage,$(1),views_typical,VIEW_CORNER=typical $(OPENROAD) flow/lib/views.tcl)

@@ -106,3 +106,15 @@ read_constraints func $sdc
 read_extracted ${block}_$corner
 
 write_timing_model -library_name ${block}_$corner -cell_name $block $out_dir/${block}_$corner.lib
+
+# Input slew budget
+# The model's arcs are taken with ideal input edges, since the driving cell is left out, so a slow edge at a pin would make the
+# block's first stage slower than its view says: the top drove group 3's scan_in[1] at 564 ps over 450 um from one buffer and
+# the view checked nothing there (top-route-2, final). Every data input gets max_transition, which the level above repairs to and
+# which sign-off checks there. Clock pins are left to the level above's clock tree.
+source flow/lib/view_limits.tcl
+if {![info exists view_input_transition]} {
+  set view_input_transition 80
+}
+set limited [limit_input_transition $out_dir/${block}_$corner.lib $view_input_transition]
+puts "views: max_transition $view_input_transition ps on $limited input pins and buses of $out_dir/${block}_$corner.lib"

@@ -72,6 +72,36 @@ set_input_delay 1200 -clock [get_clocks clk] [get_ports {wrk_data[0]}]
 expect "routing gate at 20 ps, late input" fails { check_route_ready 20 {} }
 expect "routing gate at 10 ns" passes { check_route_ready 10000 {} }
 
+# Input slew limits of a partition's view
+# A view with one data input and one clock input gets the limit on the data input alone; a view with outputs only stops.
+source flow/lib/view_limits.tcl
+set view $out_dir/checks_fail_view.lib
+proc write_view {path pins} {
+  set handle [open $path w]
+  puts $handle "library (v) {\n  time_unit : \"1ps\";\n  cell (v) {"
+  foreach {name direction clock} $pins {
+    puts $handle "    pin(\"$name\") {\n      direction : $direction;[expr {$clock ? "\n      clock : true;" : ""}]\n      capacitance : 1.0;\n    }"
+  }
+  puts $handle "  }\n}"
+  close $handle
+}
+write_view $view {d input 0 clk input 1 q output 0}
+expect "view with a data input" passes {
+  if {[limit_input_transition $view 80] != 1} {
+    error "limited [limit_input_transition $view 80] pins, not 1"
+  }
+}
+set handle [open $view]
+set text [read $handle]
+close $handle
+expect "limit on the data input only" passes {
+  if {[regexp -all {max_transition : 80;} $text] != 1 || ![regexp {pin\("d"\) \{\n\s*direction : input;\n\s*max_transition : 80;} $text]} {
+    error "limit not where it belongs:\n$text"
+  }
+}
+write_view $view {clk input 1 q output 0}
+expect "view with no data input" fails { limit_input_transition $view 80 }
+
 if {$failures} {
   error "$failures checks did not behave"
 }
