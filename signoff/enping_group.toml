@@ -101,6 +101,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after synthesis and the chains are stitched after global placement"
 
+[[retimed]]
+registers = ["u_stamp_table.guard_epoch*"]
+reason = "synthesis widens the 64-entry guard_epoch array (Yosys opt_mem_widen) into two 96-bit words, so the netlist's guard_epoch[w][b] holds entry 32w + b/3 and only entry 0 keeps its RTL name"
+
 [[coverage.exclude]]
 module = "enping_selector"
 text = ["default: state_d = STATE_IDLE"]
