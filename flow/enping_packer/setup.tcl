@@ -91,7 +91,8 @@ set route_markers_allowed 1000
 # point (DRT-1231, packer-eco-1). The packer's ECO makes threshold swaps alone, which keep every wire; what they leave of
 # the hold and slew misses stands for sign-off to list.
 set eco_reroute 0
-# Hold is read at each corner in a session of its own, as sign-off reads it, and each short endpoint, or the stem of the
-# input port it starts from, gets the smallest hold cell that covers it at both corners within the setup margin. Timed in one
-# session with both corners, 654 endpoints from input ports read up to 18 ps more hold than sign-off gave them (packer-eco-2).
-set eco_corner_hold 1
+# eco_corner_hold is off. Its pass reads hold at each corner in a session of its own, as sign-off reads it, and gave 557
+# hold cells for the 661 endpoints that sign-off finds short at FF (654 from input ports, which a session with both corners
+# reads up to 18 ps too kindly, packer-eco-2); their reroute stopped in the router's third iteration on a FIFO 3 scan pin
+# with no access point (DRT-1231), as the full ECO had (packer-eco-1, packer-eco-3). The ECO keeps to threshold swaps.
+set eco_corner_hold 0
