@@ -16,3 +16,8 @@ module ICGx1_ASAP7_75t_L (output GCLK, input ENA, input SE, input CLK);
       `ICG_UNKNOWN_ENABLE;
 `endif
 endmodule
+
+// The SLVT clock gate has the same function; the clock-tree stage swaps some gates to it for speed.
+module ICGx1_ASAP7_75t_SL (output GCLK, input ENA, input SE, input CLK);
+  ICGx1_ASAP7_75t_L gate (.GCLK(GCLK), .ENA(ENA), .SE(SE), .CLK(CLK));
+endmodule
