@@ -183,10 +183,16 @@ proc slew_vt_swap {{rounds 3}} {
       }
     }
     if {![llength $cells]} break
+    # A cell kept from repair (dont_touch, such as the top's bus repeaters) is swapped too, since the swap keeps its place,
+    # footprint and wires, and it stays dont_touch.
     foreach name $cells {
       set inst [get_cells $name]
       regexp {^(.*)_ASAP7_75t_[LR]$} [get_property $inst ref_name] -> base
+      set db_inst [sta::sta_to_db_inst $inst]
+      set kept [$db_inst isDoNotTouch]
+      $db_inst setDoNotTouch 0
       replace_cell $inst [lindex [get_lib_cells */${base}_ASAP7_75t_SL] 0]
+      $db_inst setDoNotTouch $kept
       lappend swapped $name
     }
   }

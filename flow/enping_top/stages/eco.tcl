@@ -207,7 +207,11 @@ if {[llength $swapped]} {
       source flow/lib/common.tcl
       load_design 5_3_eco
       foreach {name master} SWAPS {
-        [[ord::get_db_block] findInst $name] swapMaster [[ord::get_db] findMaster $master]
+        set inst [[ord::get_db_block] findInst $name]
+        set kept [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        $inst setDoNotTouch $kept
       }
       save_design 5_3_eco
     } message]} {
