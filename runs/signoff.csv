@@ -17,19 +17,19 @@ enping_group-base,timed_endpoints,33390
 enping_group-base,wire_length_um,597947
 enping_packer-base,bench_egress_gbps,1145.2
 enping_packer-base,bench_latency_cycles,12
-enping_packer-base,cell_area_um2,7196.51
+enping_packer-base,cell_area_um2,7276.32
 enping_packer-base,core_area_um2,12008.1
 enping_packer-base,die_area_um2,12889.4
 enping_packer-base,excepted_endpoints,320
 enping_packer-base,exceptions,14
-enping_packer-base,hold_slack_ns,-0.047607
+enping_packer-base,hold_slack_ns,-0.034398
 enping_packer-base,max_delays_ns,0.889
 enping_packer-base,period_ns,0.889
-enping_packer-base,power_mw,27.5119
-enping_packer-base,setup_slack_ns,-0.07558
+enping_packer-base,power_mw,27.6377
+enping_packer-base,setup_slack_ns,-0.001345
 enping_packer-base,synth_cells,25617
 enping_packer-base,timed_endpoints,48658
-enping_packer-base,wire_length_um,447682
+enping_packer-base,wire_length_um,449957
 enping_top-base,bench_egress_gbps,1145.2
 enping_top-base,bench_latency_cycles,12
 enping_top-base,cell_area_um2,2311.22
