@@ -67,3 +67,4 @@ clocks up to placement and propagated clocks from the clock tree on.
    "packer-cts-6", "enping_packer", "clock tree and global route (variant ready)", "+13.7 (eg_ready +25.0) at the tree, +11.6 at global route", "0", "-10.4 at the tree, -18.0 at global route", "0 (adjustment 0.10)", "not run", "12,008", "not counted"
    "top-route-2", "enping_top", "final, GDS and sign-off", "-74.7 (eg_ready; own logic +185.9)", "-104.6", "+5.3, met in sign-off", "0", "0 router markers in the ECO; 29,895 in sign-off (lost patches), 2 shorts", "200,490", "16,998"
    "packer-route-7", "enping_packer", "detailed route of packer-cts-6, ECO by threshold swaps, fill, GDS, views, sign-off (--record)", "-1.3 (sign-off, in1_data[202]; eg_ready met)", "-1.8", "-4.0 (sign-off, FF; 53 endpoints)", "0 (adjustment 0.10)", "9 router markers, 4 DRC markers", "12,008", "not counted"
+   "top-route-3", "enping_top", "rebuild from the grid on the partitions' new views, ECO, final, GDS, sign-off (--record)", "-25.2 (sign-off, scan inputs into the packer; eg_ready met)", "-39.2", "+6.1, met in sign-off", "0", "0 router markers, 0 judged DRC markers", "200,490", "17,382"
