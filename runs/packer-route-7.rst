@@ -102,8 +102,12 @@ Sign-off
 The run said FAIL, with 19 checks passing: besides the listed misses it found three pending rows with nothing left
 under them (scan output setup, port skew, port buffers), which were then taken out, and the two new M4 spacing markers,
 which are now listed. A run of the seven checks concerned with the rows corrected (``--only``, 32 minutes on two
-threads) then said OPEN for routing, IR, DRC, LVS, slack and electrical and PASS for clocks; the full run was not
-repeated. The worst setup path runs from ``in1_data[202]`` through two HB4 cells that the route's hold
+threads) then said OPEN for routing, IR, DRC, LVS, slack and electrical and PASS for clocks, and a second full run
+(``-j 7 --record``, commit 5c4aa53, 17 minutes beside CI) said OPEN with 20 checks passing::
+
+   SIGNOFF OPEN enping_packer-base (not signed off): 20 passed; open: routing, ir, drc, lvs, slack, electrical
+
+The worst setup path runs from ``in1_data[202]`` through two HB4 cells that the route's hold
 repair put on the port's stem, one ahead of the port buffer and one after it::
 
    0.5640    0.8916 v input external delay

@@ -114,8 +114,8 @@ packer's pins) that had nothing left under them; they are taken out. Against ``t
      - 621.9 mW
 
 The scan inputs' stems now carry buffers for the views' input slew limit, which lengthened them; the packer's view times
-them in functional mode although scan enable holds its flops on their data inputs there. The top's ``levels`` check reads
-the packer's recorded run, which said FAIL (see ``packer-route-7``).
+them in functional mode although scan enable holds its flops on their data inputs there. The top's ``levels`` check read
+the packer's first recorded run, which said FAIL; its second says OPEN (see ``packer-route-7``).
 
 Flat timing and target checks
 -----------------------------

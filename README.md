@@ -18,15 +18,15 @@ groups above it into its quarter of the packer.
 
 The design is **not signed off as a whole**. The group says **SIGNOFF PASS**; the packer and the top have routed
 databases, GDS and full `signoff run`s at the frozen RTL, with their misses in `signoff/pending`. The figures below come
-from these runs: the group's sign-off run 9 at commit 5c95eb6 (group-route-5), the packer's at commit fc43fcf
-(packer-route-7) and the top's at commit 7d085e6 (top-route-3), whose records name the scripts that made each layout;
+from these runs: the group's sign-off run 9 at commit 5c95eb6 (group-route-5), the packer's at commits fc43fcf and
+5c4aa53 (packer-route-7) and the top's at commit 7d085e6 (top-route-3), whose records name the scripts that made each layout;
 flat timing and the target checks ran on the same data at commit 7d085e6.
 
 - Group: **SIGNOFF PASS**, 27 checks (run 9). The 64-entry `guard_epoch` array that synthesis widens into two words is
   listed in its sign-off configuration as registers that synthesis moved, so `rtl` proves what they feed on random runs.
-- Packer: routed again on the clock tree that fixed `eg_ready` (packer-route-7). Its recorded sign-off said FAIL with 19
-  checks passing, on three pending rows that had nothing left under them and two new M4 spacing markers; with the rows
-  corrected, the seven checks concerned say OPEN or PASS. `eg_ready` now meets setup; setup misses by 1.3 ps on one input
+- Packer: routed again on the clock tree that fixed `eg_ready` (packer-route-7). Its first recorded sign-off said FAIL on
+  three pending rows that had nothing left under them and two new M4 spacing markers; with the rows corrected, the second
+  says SIGNOFF OPEN with 20 checks passing and every miss listed. `eg_ready` now meets setup; setup misses by 1.3 ps on one input
   stem, hold by 4.0 ps at FF in func and by 34.4 ps at SS in shift, the route left 9 markers (3 shorts) over FIFO 1's
   crossing, and 209 slew pins and IR (0.52%) stay open.
 - Top: rebuilt from its grid on the partitions' new views (top-route-3). Routing, LVS and IR pass (no router marker, no
@@ -102,8 +102,8 @@ check, the scan-out proof and the target checks' bad cases. On a clean checkout,
 a98f1a7, 3,614 s on three threads beside two routing runs at commit 0ed36b6, 1,366 s on five threads beside two routing runs at commit 232939f, 4,090 s on two threads beside the packer's and the
 top's ECO at commit a952153, 4,016 s on two threads beside sign-off runs at commit 0d4bd6b, 792 s on eight threads at
 commit e68c69b, 3,409 s on three threads beside a sign-off run and a routing run at commit cf87baa, 896 s on seven threads beside a
-routing run at commit 228c9ec, 1,141 s on six threads beside a routing run at commit fc43fcf, and 1,829 s on four threads
-beside a sign-off run at commit c17ca89. Open items stand in `signoff/pending`.
+routing run at commit 228c9ec, 1,141 s on six threads beside a routing run at commit fc43fcf, 1,829 s on four threads
+beside a sign-off run at commit c17ca89, and 829 s on seven threads beside a sign-off run at commit 5c4aa53. Open items stand in `signoff/pending`.
 
 Every level builds in `build/NAME/VARIANT`, where VARIANT is `base` unless it is given to make. The top
 reads the group's views from its own variant and the packer's from `base`, as its sign-off configuration
