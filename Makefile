@@ -315,6 +315,19 @@ check-scan-out-fails:
 	@mkdir -p build/targets
 	$(call expect_failure,scan_out_readers_bad,a cell of the top reads its scan_out wire,CASE=tests/cases/scan_out_readers_bad/enping_top.sv $(YOSYS) -c flow/enping_group/scan_out_readers.tcl)
 
+# Scan inputs in functional mode
+# The top's functional constraints make its scan inputs a false path, which holds while no cell of the chip's final netlists reads them with scan enable and test mode low.
+.PHONY: check-scan-in check-scan-in-fails
+check-scan-in: build/platform/lib.stamp
+	@mkdir -p build/targets
+	NETLISTS="$(D_TOP)/6_final.v $(call partition_dir,enping_group)/enping_group.v $(call partition_dir,enping_packer)/enping_packer.v" \
+	  $(YOSYS) -c flow/enping_top/scan_in_readers.tcl > build/targets/scan_in_readers.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL)|^scan inputs:' build/targets/scan_in_readers.log; exit $$status
+
+check-scan-in-fails: build/platform/lib.stamp
+	@mkdir -p build/targets
+	$(call expect_failure,scan_in_readers_bad,1 cells read a scan input,NETLISTS=tests/cases/scan_in_readers_bad/netlist.v $(YOSYS) -c flow/enping_top/scan_in_readers.tcl)
+
 # Flat timing
 # The chip is timed in OpenSTA with the top's final netlist and each partition copy's own, each with its own parasitics, one corner a run.
 # The FLAT_ variables name other inputs, for example a layout still at global route. CORNER in a partition's SPEF stands for the corner.
@@ -498,7 +511,7 @@ signoff:
 	-$(MAKE) --no-print-directory flat-timing; echo $$? > build/signoff_steps/flat-timing
 	-$(MAKE) --no-print-directory targets; echo $$? > build/signoff_steps/targets
 	-$(MAKE) --no-print-directory -k scan-shift-final; echo $$? > build/signoff_steps/scan-shift-final
-	-$(MAKE) --no-print-directory xcheck check-scan-out; echo $$? > build/signoff_steps/rtl-checks
+	-$(MAKE) --no-print-directory xcheck check-scan-out check-scan-in; echo $$? > build/signoff_steps/rtl-checks
 	python3 tools/signoff_summary.py --csv runs/signoff.csv --commit $$(git rev-parse --short=12 HEAD)$$(git diff --quiet HEAD || echo +) \
 	  $(foreach block,$(BLOCKS),--report build/signoff/$(block)$(if $(filter base,$(VARIANT)),,-$(VARIANT))/report.json) \
 	  $(foreach corner,$(FLAT_CORNERS),--flat build/flat_timing/$(corner)/summary.tsv) \
@@ -542,7 +555,7 @@ ci-lane-group:
 
 ci-lane-packer:
 	$(call ci_lane,1,place-enping_packer early-enping_packer early-enping_top scan-shift-enping_packer targets-fails xcheck xcheck-fails \
-	  scan-shift-fails check-scan-out check-scan-out-fails)
+	  scan-shift-fails check-scan-out check-scan-out-fails check-scan-in-fails)
 
 model-test:
 	python3 -m unittest tests/test_model.py

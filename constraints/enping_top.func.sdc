@@ -55,6 +55,12 @@ set_output_delay {*}$core -max 445 $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
 set_input_delay {*}$ring -max 4000 $ring_scan_in
 set_input_delay {*}$ring -min 0 $ring_scan_in
+# Functional mode holds scan enable low, so every scan flop takes its data input and no register or output reads a scan
+# input. The partitions' timing views cannot say so, since their scan-input arcs carry no condition on scan enable, and timed
+# them as data paths (25.2 ps short at SS into the packer, top-route-3). The proof is `make check-scan-in`: with scan enable
+# and test mode tied low, no cell of the chip's final netlists reads a scan input. Setup alone is taken off, so that the
+# ports keep their hold check.
+set_false_path -setup -from [concat $core_scan_in $ring_scan_in]
 set_output_delay {*}$ring -max 4000 $ring_scan_out
 set_output_delay {*}$ring -min 0 $ring_scan_out
 # The tester reads the scan outputs in shift mode alone, and the packer's chains end 500 um from their pins on the south edge, so in this mode their paths get a second cycle.

@@ -12,10 +12,17 @@ proc check_constraints {} {
   }
   set unconstrained {}
   set untimed {}
+  set hold_only {}
   foreach pin [sta::endpoints] {
     if {[get_property $pin slack_max] ne "INF"} continue
     if {[sta::pin_sim_logic_value $pin] in {0 1} || [sta::is_clock $pin]} continue
     if {[sta::Pin_is_driver $pin] && ![sta::Pin_is_top_level_port $pin]} continue
+    # An endpoint that keeps its hold check, where the mode's constraints take setup off by a false path with its proof (the
+    # top's scan inputs in functional mode), is listed and not counted.
+    if {[get_property $pin slack_min] ne "INF"} {
+      lappend hold_only [get_full_name $pin]
+      continue
+    }
     # An output that a hardened partition drives, through buffers at most, from a pin that its timing view gives no arc (a pin
     # that the partition holds constant, as the packer holds eg_sop[7]), is listed and not counted.
     set source [partition_source_pin $pin]
@@ -27,6 +34,9 @@ proc check_constraints {} {
   }
   if {[llength $untimed]} {
     puts "Endpoints driven by partition pins without timing arcs: $untimed"
+  }
+  if {[llength $hold_only]} {
+    puts "Endpoints with a hold check alone ([llength $hold_only]): [lrange $hold_only 0 19]"
   }
   if {[llength $unconstrained]} {
     puts "Unconstrained endpoints: [lrange $unconstrained 0 19]"
