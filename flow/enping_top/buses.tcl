@@ -183,9 +183,11 @@ proc jog_density {spans} {
 # Each group's output bus jogs into its quarter of the packer in the channel just above the group and then runs north on M7
 # in that quarter, over the groups above it. Over a partition the top has M7 alone, which is vertical, so a jog anywhere else
 # would have to share the upper channels with the other groups' jogs. A repeater in the group's own channel fixes where the
-# jog ends, and one at the same x in each further channel below the packer's keeps the run straight. That x is the free M7
-# track nearest the packer pin, since a run under an M7 strap could only step aside in a channel. The packer's own channel
-# gets no repeater of a lower group, because it lies within 10 um of the packer's pins and is where group 3 jogs.
+# jog ends, and one at the same x in each further channel, the packer's own included, keeps the run straight. That x is the
+# free M7 track nearest the packer pin, since a run under an M7 strap could only step aside in a channel. Without a repeater
+# in the packer's own channel, groups 0 to 2 reached the packer's inputs at the end of 118 um runs over group 3, at up to
+# 159.0 ps of slew at SS against the 80 ps that the packer's view sets on its data inputs (top-route-3); in that channel the
+# last run is under 10 um long.
 proc steer_group_buses {} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::bus_repeater]
@@ -206,7 +208,7 @@ proc steer_group_buses {} {
   }
   set occupied [row_occupancy [concat {*}$channels]]
   set tracks [free_vertical_tracks $::bus_strap_margin]
-  set last_channel [expr {[llength $channels] - 2}]
+  set last_channel [expr {[llength $channels] - 1}]
 
   set inserted 0
   set jogs [dict create]
