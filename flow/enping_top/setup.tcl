@@ -65,6 +65,9 @@ set centre_strap_spacing 0.3
 set place_density 0.60
 set watched_paths {}
 set constant_ports {scan_en test_mode}
+# Starts whose paths the functional constraints take setup off, with their proof (make check-scan-in): their endpoints keep a
+# hold check alone, which the flow's constraint check lists without counting.
+set setup_false_path_starts {scan_in*}
 set setup_margin 10
 # Repair's utilization counts the partitions, which fill 83% of the core.
 set max_utilization 90

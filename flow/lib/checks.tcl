@@ -17,11 +17,20 @@ proc check_constraints {} {
     if {[get_property $pin slack_max] ne "INF"} continue
     if {[sta::pin_sim_logic_value $pin] in {0 1} || [sta::is_clock $pin]} continue
     if {[sta::Pin_is_driver $pin] && ![sta::Pin_is_top_level_port $pin]} continue
-    # An endpoint that keeps its hold check, where the mode's constraints take setup off by a false path with its proof (the
-    # top's scan inputs in functional mode), is listed and not counted.
-    if {[get_property $pin slack_min] ne "INF"} {
-      lappend hold_only [get_full_name $pin]
-      continue
+    # An endpoint that keeps its hold check, where the mode's constraints take setup off by a false path with its proof from
+    # a start that the block's setup names (setup_false_path_starts: the top's scan inputs in functional mode), is listed and
+    # not counted.
+    if {[get_property $pin slack_min] ne "INF" && [info exists ::setup_false_path_starts]} {
+      set path [lindex [find_timing_paths -path_delay min -to $pin] 0]
+      set start [expr {$path eq "" ? "" : [get_full_name [get_property $path startpoint]]}]
+      set allowed 0
+      foreach pattern $::setup_false_path_starts {
+        if {[string match $pattern $start]} { set allowed 1 }
+      }
+      if {$allowed} {
+        lappend hold_only [get_full_name $pin]
+        continue
+      }
     }
     # An output that a hardened partition drives, through buffers at most, from a pin that its timing view gives no arc (a pin
     # that the partition holds constant, as the packer holds eg_sop[7]), is listed and not counted.

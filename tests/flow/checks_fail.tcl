@@ -26,8 +26,12 @@ expect "misspelt port in a list" fails { read_constraints func $bad_sdc }
 read_constraints func
 expect "clean constraints" passes { check_constraints }
 
-# Unconstrained endpoint
+# Endpoint with its hold check alone, from a start that the setup does not name
 set output [lindex [get_ports {out_data*}] 0]
+set_false_path -setup -to $output
+expect "output with its setup taken off" fails { check_constraints }
+
+# Unconstrained endpoint
 unset_output_delay -clock clk $output
 expect "output without a delay" fails { check_constraints }
 
