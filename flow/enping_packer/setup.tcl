@@ -94,5 +94,8 @@ set eco_reroute 0
 # eco_corner_hold is off. Its pass reads hold at each corner in a session of its own, as sign-off reads it, and gave 557
 # hold cells for the 661 endpoints that sign-off finds short at FF (654 from input ports, which a session with both corners
 # reads up to 18 ps too kindly, packer-eco-2); their reroute stopped in the router's third iteration on a FIFO 3 scan pin
-# with no access point (DRT-1231), as the full ECO had (packer-eco-1, packer-eco-3). The ECO keeps to threshold swaps.
+# with no access point (DRT-1231), as the full ECO had (packer-eco-1, packer-eco-3). On packer-route-7 the pass gave 180
+# endpoints their delay cells (908 nets rerouted); with the ECO route taking out the named pin's net and routing again, the
+# router stopped three times on three other untouched flop pins, once in its first iteration and twice in its third, with
+# 6,634 and 7,540 markers after the first (packer-eco-4, stopped). The ECO keeps to threshold swaps.
 set eco_corner_hold 0

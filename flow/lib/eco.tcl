@@ -57,6 +57,52 @@ proc cell_state {inst} {
   return [list [$inst getLocation] [[$inst getMaster] getName] $nets]
 }
 
+# Detailed route of an ECO, again after a pin without an access point
+# The router can stop in a later iteration with DRT-1231 on a pin whose net the ECO did not touch, when every access point of
+# the pin lies outside the routing window of that iteration (packer-eco-1, packer-eco-3). The wires of those pins' nets are
+# then taken out as well, and the route runs again from the same database, which the stopped run has not written, up to
+# eco_route_attempts times. Any other error, a message that names no pin, or a pin that is not in the design stops the stage.
+proc eco_detailed_route {args} {
+  set attempts [expr {[info exists ::eco_route_attempts] ? $::eco_route_attempts : 4}]
+  set design_block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    set log $::out_dir/5_3_eco.route_attempt$attempt.log
+    file delete $log
+    if {![catch {tee -file $log [list detailed_route {*}$args]} message]} {
+      return
+    }
+    if {$message ne "DRT-1231" || $attempt >= $attempts} {
+      error "eco: detailed route attempt $attempt stopped: $message"
+    }
+    set handle [open $log]
+    set pins [regexp -all -inline -line {^\[ERROR DRT-1231\] Pin (\S+) does not have access point} [read $handle]]
+    close $handle
+    set nets {}
+    foreach {line pin} $pins {
+      # The router prints the name as the database holds it, with the brackets escaped.
+      set split [string last / $pin]
+      set inst [$design_block findInst [string range $pin 0 [expr {$split - 1}]]]
+      if {$inst eq "NULL"} {
+        error "eco: DRT-1231 names $pin, which is not in the design"
+      }
+      set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "eco: DRT-1231 names $pin, which has no net"
+      }
+      dict set nets [[$iterm getNet] getName] [$iterm getNet]
+    }
+    if {![dict size $nets]} {
+      error "eco: detailed route attempt $attempt stopped on DRT-1231 without naming a pin"
+    }
+    foreach net [dict values $nets] {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "eco: DRT-1231 in attempt $attempt on [expr {[llength $pins] / 2}] pins; the wires of [dict size $nets] nets ([join [dict keys $nets] {, }]) taken out, route again"
+  }
+}
+
 # Edits inside an incremental route, then the reroute of every net they touched
 proc reroute_after {edits} {
   set design_block [ord::get_db_block]
@@ -103,11 +149,11 @@ proc reroute_after {edits} {
   puts "eco: [dict size $touched] nets rerouted"
   global_route -end_incremental
   set end_iteration [expr {[info exists ::route_end_iteration] ? [list -droute_end_iter $::route_end_iteration] : {}}]
-  detailed_route -output_drc $::out_dir/5_3_eco.drc.rpt -verbose 1 {*}$end_iteration
+  eco_detailed_route -output_drc $::out_dir/5_3_eco.drc.rpt -verbose 1 {*}$end_iteration
   for {set round 1} {[check_antennas -report_file $::out_dir/5_3_eco.antenna.rpt] && $round <= 3} {incr round} {
     repair_antennas
     detailed_placement
-    detailed_route -output_drc $::out_dir/5_3_eco.drc.rpt -verbose 1 {*}$end_iteration
+    eco_detailed_route -output_drc $::out_dir/5_3_eco.drc.rpt -verbose 1 {*}$end_iteration
   }
   check_routed [expr {[info exists ::route_markers_allowed] ? $::route_markers_allowed : 0}]
 }
