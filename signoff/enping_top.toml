@@ -80,6 +80,14 @@ from = ["rst_n", "ring_rst_n"]
 to = ["u_group*.rst_n", "u_group*.ring_rst_n", "u_packer.rst_n", "u_packer.ring_rst_n"]
 reason = "each group and the packer release both resets through their own reset synchronizers, which each partition's own crossings check judges"
 
+# Scan inputs in functional mode, where the constraints take their setup off and so leave them unclocked
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_group*.scan_in", "u_packer.scan_in"]
+modes = ["func"]
+reason = "functional mode holds scan enable and test mode low, so no cell of the chip reads a scan input; make check-scan-in proves it on the final netlists, and shift mode times the chains against the clocks"
+
 [[crossing]]
 scheme = "static"
 from = ["u_packer.eg_sop[7]"]

@@ -100,6 +100,8 @@ foreach {label side} {setup max hold min} {
   report_wns -$side -digits 1 >> $out/report.txt
   report_tns -$side -digits 1 >> $out/report.txt
   report_checks -path_delay $side -format end -group_path_count 1 -digits 1 -no_line_splits >> $out/report.txt
+  # The worst path in full, so that its start can be read
+  report_checks -path_delay $side -format full_clock -digits 1 -no_line_splits >> $out/report.txt
   set report [open $out/report.txt a]
 }
 
