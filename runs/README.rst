@@ -68,3 +68,5 @@ clocks up to placement and propagated clocks from the clock tree on.
    "top-route-2", "enping_top", "final, GDS and sign-off", "-74.7 (eg_ready; own logic +185.9)", "-104.6", "+5.3, met in sign-off", "0", "0 router markers in the ECO; 29,895 in sign-off (lost patches), 2 shorts", "200,490", "16,998"
    "packer-route-7", "enping_packer", "detailed route of packer-cts-6, ECO by threshold swaps, fill, GDS, views, sign-off (--record)", "-1.3 (sign-off, in1_data[202]; eg_ready met)", "-1.8", "-4.0 (sign-off, FF; 53 endpoints)", "0 (adjustment 0.10)", "9 router markers, 4 DRC markers", "12,008", "not counted"
    "top-route-3", "enping_top", "rebuild from the grid on the partitions' new views, ECO, final, GDS, sign-off (--record)", "-25.2 (sign-off, scan inputs into the packer; eg_ready met)", "-39.2", "+6.1, met in sign-off", "0", "0 router markers, 0 judged DRC markers", "200,490", "17,382"
+   "packer-eco-4", "enping_packer", "ECO with hold cells at each corner and the route going on after DRT-1231, stopped after three stops on three pins", "not timed", "not read", "not timed", "0 (adjustment 0.10)", "4,508 router markers after the second iteration of the third attempt", "12,008", "not counted"
+   "top-route-4", "enping_top", "rebuild from global placement with bus repeaters under the packer and the scan inputs' functional false path, ECO, final, GDS, sign-off (--record)", "+21.4 (sign-off, eg_ready)", "0.0", "+5.2, met in sign-off", "0", "0 router markers, 0 judged DRC markers", "200,490", "18,263"

@@ -32,17 +32,17 @@ enping_packer-base,timed_endpoints,48658
 enping_packer-base,wire_length_um,449957
 enping_top-base,bench_egress_gbps,1145.2
 enping_top-base,bench_latency_cycles,12
-enping_top-base,cell_area_um2,2352.7
+enping_top-base,cell_area_um2,2489.3
 enping_top-base,core_area_um2,200490
 enping_top-base,die_area_um2,202446
-enping_top-base,excepted_endpoints,444
-enping_top-base,exceptions,16
-enping_top-base,hold_slack_ns,0.005935
+enping_top-base,excepted_endpoints,496
+enping_top-base,exceptions,17
+enping_top-base,hold_slack_ns,0.005235
 enping_top-base,max_delays_ns,0.889
 enping_top-base,multicycles,3
 enping_top-base,period_ns,0.889
-enping_top-base,power_mw,621.931
-enping_top-base,setup_slack_ns,-0.025219
+enping_top-base,power_mw,622.584
+enping_top-base,setup_slack_ns,0.021371
 enping_top-base,synth_cells,5890
-enping_top-base,timed_endpoints,19390
-enping_top-base,wire_length_um,407837
+enping_top-base,timed_endpoints,19338
+enping_top-base,wire_length_um,408884

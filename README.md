@@ -8,19 +8,19 @@ partition placed four times, a packer partition and a top. The specification is 
 and registers are in `doc/interface.rst`, the review table is in `doc/design_review.rst` and the
 integration notes are in `doc/integration.rst`.
 
-![The top's final layout (run top-route-3, final)](runs/top-route-3.png)
+![The top's final layout (run top-route-4, final)](runs/top-route-4-final.png)
 
-The picture shows the top's final layout (run top-route-3, final): the four groups stacked from the south and the packer at
-the north edge. Each group's output bus jogs east or west in the channel just above the group and runs north on M7 over the
-groups above it into its quarter of the packer.
+The picture shows the top's final layout (run top-route-4, final): the four groups stacked from the south and the packer at
+the north edge. Each group's output bus jogs east or west in the channel just above the group, runs north on M7 over the
+groups above it into its quarter of the packer, and ends in a repeater in the channel under the packer.
 
 ## State
 
 The design is **not signed off as a whole**. The group says **SIGNOFF PASS**; the packer and the top have routed
 databases, GDS and full `signoff run`s at the frozen RTL, with their misses in `signoff/pending`. The figures below come
 from these runs: the group's sign-off run 9 at commit 5c95eb6 (group-route-5), the packer's at commits fc43fcf and
-5c4aa53 (packer-route-7) and the top's at commit 7d085e6 (top-route-3), whose records name the scripts that made each layout;
-flat timing and the target checks ran on the same data at commit 7d085e6.
+5c4aa53 (packer-route-7) and the top's at commit 83f8cf2 (top-route-4), whose records name the scripts that made each layout;
+flat timing and the target checks ran on the same data at commit 279e7ca.
 
 - Group: **SIGNOFF PASS**, 27 checks (run 9). The 64-entry `guard_epoch` array that synthesis widens into two words is
   listed in its sign-off configuration as registers that synthesis moved, so `rtl` proves what they feed on random runs.
@@ -29,10 +29,11 @@ flat timing and the target checks ran on the same data at commit 7d085e6.
   says SIGNOFF OPEN with 20 checks passing and every miss listed. `eg_ready` now meets setup; setup misses by 1.3 ps on one input
   stem, hold by 4.0 ps at FF in func and by 34.4 ps at SS in shift, the route left 9 markers (3 shorts) over FIFO 1's
   crossing, and 209 slew pins and IR (0.52%) stay open.
-- Top: rebuilt from its grid on the partitions' new views (top-route-3). Routing, LVS and IR pass (no router marker, no
-  short), hold is met at every corner in both modes and `eg_ready` meets setup. Setup misses by 25.2 ps on scan inputs into
-  the packer, which the packer's view times in functional mode, and 260 pins are over their slew limit, 249 of them the
-  packer's inputs at the end of 118 um bus runs over group 3 against the new 80 ps limit of the partitions' views.
+- Top: rebuilt from global placement (top-route-4) with a bus repeater in the channel under the packer for groups 0 to 2,
+  whose runs over group 3 had reached the packer's inputs at up to 159 ps against the views' 80 ps, and with the scan
+  inputs a setup false path in functional mode, which `make check-scan-in` proves (the views timed them as data paths).
+  Its sign-off says **SIGNOFF OPEN** with 26 checks passing: setup (+21.4 ps at SS), hold, routing, DRC, LVS, IR and
+  crossings pass; 9 slew pins (from 260), the untimed `eg_sop[7]` and the packer's level stay open, all listed.
 
 | item | state |
 |---|---|
@@ -45,15 +46,15 @@ flat timing and the target checks ran on the same data at commit 7d085e6.
 | coverage | in CI at every level, 90% of lines and branches required: top 99.8% and 98.6%, group 99.7% and 98.4%, packer 100% and 98.5% |
 | group | rebuilt on the new grid: routed, two ECO rounds, one SLVT swap for the last slew pin, fill, GDS, abstract, netlist and Liberty per corner; sign-off run 9 says SIGNOFF PASS (27 checks): setup +6.6 ps, hold met, IR 0.31% (group-route-5) |
 | packer | clock gates split by place; clock tree with the eg_ready gates on the SLVT clock gate and their enable logic beside them (packer-cts-6); routed to 9 router markers in one square over FIFO 1 (packer-route-7); ECO by threshold swaps only, fill, GDS, abstract, netlist and Liberty per corner; sign-off with every miss listed (packer-route-7) |
-| top | rebuilt from its power grid with the M5 keep-out over the partitions, on the partitions' views with an 80 ps input slew limit; routed clean, ECO with hold cells at each corner and slew swaps, fill, GDS; full sign-off with routing, LVS, IR and hold passing, setup on scan inputs into the packer and slew at the packer's inputs listed (top-route-3) |
-| own checks | flat timing of the chip in OpenSTA, clock insertion and skew across the hierarchy, SLVT share, starting utilization, top outline and channels, four-state check, scan shift at every level, each seen to fail on its bad case |
+| top | rebuilt from global placement on the grid of top-route-3, with bus repeaters in the channel under the packer and the scan inputs a setup false path in functional mode (proved by `make check-scan-in`); routed clean, ECO with hold cells at each corner, slew buffers and swaps, fill, GDS; full sign-off says SIGNOFF OPEN (26 checks), with 9 slew pins, `eg_sop[7]` and the packer's level open (top-route-4) |
+| own checks | flat timing of the chip in OpenSTA, clock insertion and skew across the hierarchy, SLVT share, starting utilization, top outline and channels, four-state check, scan shift at every level, the scan-input proof behind the functional false path, each seen to fail on its bad case |
 
 ## Targets against measured results
 
 The bench figures come from CI on the commit that last changed this README. Each flow figure names its run in
 `runs/README.rst`, where the run's record gives the commit of the scripts that made it. The flat figures come from
-`make flat-timing` and `make targets` (commit 7d085e6) on every level's final netlist and parasitics (group-route-5,
-packer-route-7, top-route-3).
+`make flat-timing` and `make targets` (commit 279e7ca) on every level's final netlist and parasitics (group-route-5,
+packer-route-7, top-route-4).
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -66,20 +67,20 @@ packer-route-7, top-route-3).
 | packer setup at SS | 0 ps | -1.3 ps in sign-off, 2 endpoints from `in1_data[202]` through two hold cells on its stem; `eg_ready` meets | packer-route-7 |
 | packer hold | 0 ps | +8.8 / +4.8 / -4.0 ps at SS / TT / FF in func (53 endpoints at FF, all from input ports); -34.4 / -24.9 / -19.3 ps in shift (`rst_n` to the core reset synchronizer) | packer-route-7 |
 | packer routing, DRC, LVS | clean | 9 router markers (3 shorts), 4 DRC markers, 3 LVS shorts, all in one square over FIFO 1's crossing | packer-route-7 |
-| top setup and hold | 0 ps | setup -25.2 ps at SS on scan inputs into the packer (5 endpoints); `eg_ready` meets; hold met at SS, TT and FF in both modes | top-route-3 |
-| top routing, DRC, LVS | clean | LVS passes; 29,895 router markers (lost patches) and 2 shorts (grid straps over the packer); DRC 17,054 V1 enclosure and corner-spacing markers from the lost patches, 4 at the packer's north pins | top-route-2 |
-| flat timing of the chip | 0 ps | setup -58.9 ps at SS at the first scan flop of a packer chain (a scan input, timed in functional mode), +137.2 ps at FF; hold +8.8 ps at SS, -2.9 ps at FF inside the packer | flat run |
-| clock insertion across the hierarchy | at most 595 ps | 691.2 ps at SS (the packer's FIFO 2 read select), 467.3 ps at FF | flat run |
-| skew across the hierarchy | at most 100 ps | 185.4 ps at SS, 154.2 ps at FF | flat run |
+| top setup and hold | 0 ps | setup +21.4 / +117.9 / +171.1 ps at SS / TT / FF (`eg_ready` into the packer the worst); hold met at every corner in both modes (+5.2 ps at FF) | top-route-4 |
+| top routing, DRC, LVS | clean | pass: no router marker, 0 judged DRC markers, LVS clean | top-route-4 |
+| flat timing of the chip | 0 ps | setup -5.2 ps at SS from `eg_ready` to the enable of a packer crossbar clock gate, through a hold cell on the port's stem at the top, +146.3 ps at FF; hold +8.8 ps at SS, -2.9 ps at FF inside the packer | flat run |
+| clock insertion across the hierarchy | at most 595 ps | 668.0 ps at SS (the packer's FIFO 2 read select), 448.2 ps at FF | flat run |
+| skew across the hierarchy | at most 100 ps | 168.3 ps at SS, 135.3 ps at FF | flat run |
 | register skew inside a partition | at most 35 ps | group 57.6 ps and packer 78.8 ps in sign-off | group-route-5 (run 9), packer-route-7 |
-| static IR drop | 0.5% per partition, 3% in all (sign-off's bar at the top: 2.5%) | group 0.31%, packer 0.53%, top 2.16% on VDD and 1.65% on VSS at the groups' supply nodes | group-route-5, packer-eco-2, top-route-2 |
-| SLVT share | at most 25% | 2.3% of the chip, 2.7% of the group, 0.5% of the packer, 1.6% of the top's own cells (270, mostly bus repeaters swapped for slew) | target check |
+| static IR drop | 0.5% per partition, 3% in all (sign-off's bar at the top: 2.5%) | group 0.31%, packer 0.516% on VDD and 0.524% on VSS, top 2.16% on VDD and 1.65% on VSS at group 3's supply nodes | group-route-5, packer-route-7, top-route-4 |
+| SLVT share | at most 25% | 2.2% of the chip (6,133 of 278,950 cells), 2.7% of the group, 0.5% of the packer, 4 of the top's own 18,263 cells | target check |
 | starting utilization | group 50%, packer 48% | group 52.5% at the 373.7 x 100.7 um core, packer 49.4% | target check |
-| top outline | 1.3:1, channels at most 12 um | 1.2999, 394.6 x 513.0 um, channels 10.03 um | top-route-2 |
-| power | | group 144.4 mW, packer 27.5 mW, chip 621.6 mW with each copy's own run | group-route-5, packer-eco-2, top-route-2 |
+| top outline | 1.3:1, channels at most 12 um | 1.2999, 394.6 x 513.0 um, channels 10.03 um | top-route-4 |
+| power | | group 144.4 mW, packer 27.6 mW, chip 622.6 mW with each copy's own run | group-route-5, packer-route-7, top-route-4 |
 | group size | 21,000 cells (estimate) | 52,259 cells at synthesis, 55,969 in sign-off | group-route-4 |
 | packer size | 23,000 cells (estimate) | 36,321 cells at synthesis, 36,983 placed in sign-off | packer-place-1, packer-route-7 |
-| top's own size | 9,000 cells (estimate) | 5,890 cells at synthesis, 20,798 in the final database (taps aside) | top-route |
+| top's own size | 9,000 cells (estimate) | 5,890 cells at synthesis, 18,263 in the final netlist with 2,720 bus repeaters | top-route-4 |
 
 Every miss stands in `signoff/pending` with its figure.
 
@@ -103,7 +104,7 @@ a98f1a7, 3,614 s on three threads beside two routing runs at commit 0ed36b6, 1,3
 top's ECO at commit a952153, 4,016 s on two threads beside sign-off runs at commit 0d4bd6b, 792 s on eight threads at
 commit e68c69b, 3,409 s on three threads beside a sign-off run and a routing run at commit cf87baa, 896 s on seven threads beside a
 routing run at commit 228c9ec, 1,141 s on six threads beside a routing run at commit fc43fcf, 1,829 s on four threads
-beside a sign-off run at commit c17ca89, and 829 s on seven threads beside a sign-off run at commit 5c4aa53. Open items stand in `signoff/pending`.
+beside a sign-off run at commit c17ca89, 829 s on seven threads beside a sign-off run at commit 5c4aa53, and 1,744 s on four threads beside a sign-off run and a routing run at commit 83f8cf2. Open items stand in `signoff/pending`.
 
 Every level builds in `build/NAME/VARIANT`, where VARIANT is `base` unless it is given to make. The top
 reads the group's views from its own variant and the packer's from `base`, as its sign-off configuration
@@ -112,7 +113,11 @@ does, and plans with provisional abstracts at those paths until `make views-NAME
 `make signoff` builds every level from a clean checkout to GDS and views, the partitions first and the top on their
 views, then runs a full `signoff run` at each level, flat timing, the target checks, scan shift on the final netlists
 and the RTL checks, going on after a failure, and writes one row per level and run into `runs/signoff.csv`. It has not
-been run whole yet; the figures above come from the stages run one by one, as their records say.
+been run whole yet; the figures above come from the stages run one by one, as their records say. A run from a clean
+checkout has been started in a build folder of its own: at commit a33b90f the group's detailed route was killed for lack of
+memory (it peaks at 24.4 GB, the packer's at 18.5 GB, beside an ECO of 17 GB), and at commit 1d87eea the group's was
+stopped by hand for the same reason while the packer's went on. The stages' content stamps let a later run take up what
+finished.
 
 The project's own checks run apart from sign-off:
 
@@ -123,8 +128,9 @@ The project's own checks run apart from sign-off:
 | `make xcheck` | no control output of the top is unknown after reset, in a four-state Icarus run of the RTL |
 | `make scan-shift`, `make scan-shift-top` | a pattern passes through every scan chain of each partition, and through the whole chip's 52 chains from the top's scan ports |
 | `make check-scan-out` | the group's scan outputs reach nothing in the top's RTL but its scan_out pins, which is the proof behind their second cycle in the functional constraints |
+| `make check-scan-in` | with scan enable and test mode tied low, no cell, register or output of the chip's final netlists (every kit cell by its Liberty function, clock gates and SRAMs as black boxes, constants propagated and the logic after the scan inputs minimized) reads a scan input, which is the proof behind their setup false path in the functional constraints |
 
-Each has a bad case, and `targets-fails`, `xcheck-fails`, `scan-shift-fails` and `check-scan-out-fails` show it
+Each has a bad case, and `targets-fails`, `xcheck-fails`, `scan-shift-fails`, `check-scan-out-fails` and `check-scan-in-fails` show it
 failing in `make ci`. A target check's miss stands in `signoff/pending` under a key without a colon; a listed
 item that passes fails its check, so that the row is taken out. `make model` runs the protocol models outside CI.
 
@@ -144,23 +150,24 @@ is planned.
 - Packer layout: 9 router markers (3 shorts) in one square over FIFO 1's crossing (x 130.9 to 132.0 um, y 23.2 to 27.9 um),
   where the crossbar's horizontal traffic passes the supply via stacks of an M5 strap, with 4 DRC markers and 3 LVS shorts
   there (packer-route-7). The ECO does not reroute.
-- Packer ECO: its reroute stops in the router's third iteration with DRT-1231 (a pin without an access point) on unmoved
-  FIFO 3 flops whose nets were rerouted (packer-eco-1, packer-eco-3), so the packer's ECO makes threshold swaps only. Its
-  hold misses (-4.0 ps at FF on 53 input paths, -34.4 ps at SS in shift on `rst_n`) and 209 slew pins stay open. The
-  route's hold repair reads both corners in one session, where an input delay's reference register is about 18 ps kinder at
-  FF than sign-off's; choosing those hold cells from one-corner sessions before the route would need no reroute, and is
-  not built yet.
+- Packer ECO: its reroute stops with DRT-1231 (a pin without an access point) on untouched flops (packer-eco-1,
+  packer-eco-3). The ECO route now takes out the named pin's net and routes again, but on the 180 hold cells of the corner
+  pass it stopped three times on three other pins, in the first and twice in the third iteration (packer-eco-4), so the
+  packer's ECO makes threshold swaps only. Its hold misses (-4.0 ps at FF on 53 input paths, -34.4 ps at SS in shift on
+  `rst_n`) and 209 slew pins stay open. The route's hold repair reads both corners in one session, where an input delay's
+  reference register is about 18 ps kinder at FF than sign-off's; choosing those hold cells from one-corner sessions before
+  the route would need no reroute, and is not built yet.
 - Packer setup: -1.3 ps on `in1_data[202]`, through two HB4 cells that the route's hold repair put on its stem. Packer IR:
   0.516% and 0.524% against 0.5%, on the grid drawn at its first placement.
-- Top slew: the partitions' views now limit every data input to 80 ps, since they are written with ideal input edges.
-  249 packer inputs miss it at the end of 118 um M7 runs over group 3 from the last repeaters of groups 0 to 2's buses,
-  which the bus plan keeps from repair (dont_touch); a repeater in the channel below the packer, or views written at a
-  nominal input slew with a wider limit, would mend them. Eight first channel repeaters see 322 to 328 ps against 320 ps.
-- Top setup: scan inputs into the packer miss by up to 25.2 ps in functional mode, where the packer's view times them
-  though scan enable holds the flops on their data inputs; flat timing reads the same paths at -58.9 ps. A false path from
-  the scan inputs in functional mode would need its own proof, which is not written. `eg_sop[7]` is zero by construction
-  and so untimed.
-- Clock insertion (691.2 ps at SS) and skew across the hierarchy (185.4 ps at SS, 154.2 ps at FF) miss; register skew is
+- Top slew: 9 pins at SS (top-route-4). Seven are the first channel repeaters of group 0's bus, at up to 361.5 ps against
+  320 ps, driven by group 0's output pins over their jogs in the channel above it; group 3's `rst_n` (96.0 ps) and group 2's
+  `stb_lane_up[1]` (80.8 ps) miss the 80 ps of the groups' views. The packer's inputs now meet it.
+- Flat timing: setup -5.2 ps at SS from `eg_ready` into a packer clock-gate enable, through a hold cell that the top's ECO
+  put on the port's stem against the packer's view, which reads the path as met; hold -2.9 ps at FF inside the packer.
+  `eg_sop[7]` is zero by construction and so untimed.
+- The top's flow stages after a repair (clock tree, global route, ECO) report the scan-input paths as timed in their own
+  sessions, though a fresh session on the same database does not; the cause is not found.
+- Clock insertion (668.0 ps at SS) and skew across the hierarchy (168.3 ps at SS, 135.3 ps at FF) miss; register skew is
   57.6 ps in the group and 78.8 ps in the packer against 35 ps.
 - The top's `levels` check stays open while the packer's run is not a PASS.
 - Starting utilization: group 52.5% against 50%, packer 49.4% against 48%.
