@@ -454,7 +454,8 @@ line carries idle symbols (0x00). A frame is 14 symbols.
      - some node saw bad parity. No write is performed after it.
    * - 6
      - bad command
-     - command 3
+     - command 3, set by the target node. A frame with command 3 and hop 6
+       to 15 returns status 0.
 
 Path and hop addressing
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -501,7 +502,9 @@ A read puts the register value into the data symbols, with status 1, or
 status 2 if the address does not exist. A write takes its status from that
 same read handshake, then performs the write as a second handshake after the
 parity symbol, only when the parity was good and the address exists (posted
-write). A read of the same register in the next frame returns the new value.
+write). A write is performed only when its frame returns status 1, and one
+that returns status 4 is never performed later. A read of the same register in
+the next frame returns the new value.
 
 A read returns the register as it stood in the one ``clk`` cycle in which the
 core side took the request, about one ``ring_clk`` cycle after the address
@@ -515,9 +518,11 @@ Attention
 
 Each node has an attention input from its core side. A group's attention is
 ``EVENTS & ATTN_MASK`` ORed over the bits. The head and the packer have no
-attention source and hold it at 0. Every node ORs its attention into header
-bit 4 of every frame it forwards, so any frame that comes back shows whether
-some node wants service.
+attention source and hold it at 0 after a core reset. The attention of every
+node is registered on ``clk`` and is unknown until a core reset has acted with
+``clk`` running. Every node ORs its attention into header bit 4 of every frame
+it forwards, so any frame that comes back shows whether some node wants
+service.
 
 An attention-summary frame (command 2) then tells which one, in the manner of
 the attention summary register of a Massbus controller (RH11/RH70 workbook,
@@ -659,9 +664,11 @@ Group (hops 1 to 4)
      - resynchronizations, in the base revision also a stamp that wraps in
        catch-up
    * - 0x13
-     - working CRC24 errors (words)
+     - working CRC24 errors (words). Every word with ``valid`` and
+       ``crc24_err`` set counts, whether the ingress keeps or drops it
+       (outside a packet, or while a lane is down).
    * - 0x14
-     - standby CRC24 errors (words)
+     - standby CRC24 errors (words), counted as 0x13
    * - 0x15
      - working CRC32 errors (packets)
    * - 0x16

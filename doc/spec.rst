@@ -168,7 +168,7 @@ are still in the packet at the egress, and the traffic manager strips both.
      - segments registered at the north pins
    * - Total
      -
-     - 12 to 13
+     - 11 to 13
      - pins to pins without contention, against the specification's 15
 
 The second buffer-write cycle is taken only when the word meets a read in its
@@ -204,7 +204,10 @@ truncated in three cases:
   and the words up to the next SOP are dropped.
 
 A one-word packet (SOP and EOP together) is a runt. It is delivered with
-``err`` and treated as truncated. A word with ``valid`` set outside a packet
+``err`` and treated as truncated. Like any packet that ends in EOP, a runt is
+residue-checked, and when the check fails it also counts as a CRC32 error
+(0x15 or 0x16) and toward signal degrade. A packet cut short without EOP
+counts as truncated only. A word with ``valid`` set outside a packet
 is dropped. While any lane of a link is down, its words are dropped, and the
 ingress takes the next packet only at a SOP after every lane is up again.
 
@@ -676,7 +679,8 @@ The code is the winning request in ``STATUS[7:5]``. Apart from lockout, which
 takes the standby out of service, a copy with signal fail is never selected
 while the other is good. When both links fail together, SF-P outranks SF-W and
 the working copy is selected. SD counts only when exactly one copy is
-degraded, and with both degraded the group stays where it is.
+degraded. With both degraded the group stays where it is, and
+``STATUS[7:5]`` shows SD (3).
 
 Signal fail of a copy is any of its eight lanes down, as seen after the group's
 port register. Signal degrade of a copy is set in the cycle its CRC24 errors
@@ -1045,7 +1049,8 @@ A group forgets its buffers and queues (the pointers reset, the SRAM contents
 stay), clears the valid bits of the stamp table, returns its registers and
 counters to their reset values, selects the working copy with no request
 pending, and holds eight credits. The packer empties its FIFOs and clears its
-egress register. The ring keeps running.
+egress register. The head and the packer also return their registers and
+counters to their reset values. The ring keeps running.
 
 .. list-table::
    :header-rows: 1
