@@ -354,6 +354,7 @@ flat-timing: build/platform/lib.stamp
 
 # Project targets
 # Each check reads the final results of every level, and the clock check the arrivals of the last make flat-timing. An input that is not built yet fails its check.
+# The register skew of each partition is timed on the netlist and parasitics that flat timing reads for it.
 # A miss listed in signoff/pending, under a key without a colon, is shown and does not fail the rule.
 .PHONY: targets targets-fails
 KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
@@ -366,11 +367,17 @@ define target_check
 	[ $$status -eq 0 ] || failed=1;
 endef
 
-targets:
+targets: build/platform/lib.stamp
 	@mkdir -p build/targets
 	@failed=0; \
 	$(call target_check,clock insertion and skew across the hierarchy,clock_tree,python3 tools/check_clock_tree.py --pending signoff/pending \
 	  $(foreach corner,$(FLAT_CORNERS),--corner $(corner)=build/flat_timing/$(corner)/clock_arrivals.tsv)) \
+	$(call target_check,enping_group register skew,register_skew_enping_group,python3 tools/check_register_skew.py --block enping_group \
+	  --netlist $(FLAT_GROUP_NETLIST) $(foreach corner,$(FLAT_CORNERS),--corner $(corner)=$(subst CORNER,$(corner),$(FLAT_GROUP_SPEF))) \
+	  --out build/register_skew/enping_group --threads $(THREADS) --pending signoff/pending) \
+	$(call target_check,enping_packer register skew,register_skew_enping_packer,python3 tools/check_register_skew.py --block enping_packer \
+	  --netlist $(FLAT_PACKER_NETLIST) $(foreach corner,$(FLAT_CORNERS),--corner $(corner)=$(subst CORNER,$(corner),$(FLAT_PACKER_SPEF))) \
+	  --out build/register_skew/enping_packer --threads $(THREADS) --pending signoff/pending) \
 	$(call target_check,SLVT share,vt_share,python3 tools/check_vt_share.py --pending signoff/pending \
 	  $(foreach block,$(BLOCKS),$(call block_dir,$(block))/6_final.v)) \
 	$(foreach block,$(PARTITIONS),$(call target_check,$(block) starting utilization,utilization_$(block),$(PYTHON_ODB) tools/check_utilization.py \
@@ -395,6 +402,10 @@ FLAT_CASE_DIR := tests/cases/flat_timing
 FLAT_CASE = --sdc $(FLAT_CASE_DIR)/top.sdc --top $(FLAT_CASE_DIR)/top.v $(FLAT_CASE_DIR)/top.spef --copies enping_group=2 \
   --partition enping_packer $(FLAT_CASE_DIR)/packer.v $(FLAT_CASE_DIR)/packer.spef
 
+# The small partition case: a group with two branches of its register tree and a memory tapped ahead of them, under the group's own
+# functional constraints. Its bad case reads parasitics that slow one branch by about 50 ps at SS.
+SKEW_CASE_DIR := tests/cases/register_skew_bad
+
 targets-fails: build/platform/lib.stamp
 	@mkdir -p build/targets
 	python3 tools/check_clock_tree.py --corner slow=tests/cases/clock_tree_good/slow.tsv --corner fast=tests/cases/clock_tree_good/fast.tsv
@@ -411,6 +422,15 @@ targets-fails: build/platform/lib.stamp
 	python3 tools/flat_timing.py --corner slow --out build/targets/flat_timing_good $(FLAT_CASE) --partition enping_group $(FLAT_CASE_DIR)/group.v $(FLAT_CASE_DIR)/group.spef
 	$(call expect_failure,flat_timing_bad,slow: 4 drivers without parasitics,python3 tools/flat_timing.py --corner slow --out build/targets/flat_timing_bad \
 	  $(FLAT_CASE) --partition enping_group $(FLAT_CASE_DIR)/group.v $(FLAT_CASE_DIR)/packer.spef)
+	python3 tools/check_register_skew.py --block enping_group --netlist $(SKEW_CASE_DIR)/group.v \
+	  --corner slow=$(SKEW_CASE_DIR)/balanced.spef --corner fast=$(SKEW_CASE_DIR)/balanced.spef --out build/targets/register_skew_good
+	$(call expect_failure,register_skew_bad,enping_group register skew 52,python3 tools/check_register_skew.py --block enping_group \
+	  --netlist $(SKEW_CASE_DIR)/group.v --corner slow=$(SKEW_CASE_DIR)/group.spef --corner fast=$(SKEW_CASE_DIR)/group.spef --out build/targets/register_skew_bad)
+	$(call expect_failure,register_skew_pending,.*listed in the pending file as open,python3 tools/check_register_skew.py --block enping_group \
+	  --netlist $(SKEW_CASE_DIR)/group.v --corner slow=$(SKEW_CASE_DIR)/balanced.spef --corner fast=$(SKEW_CASE_DIR)/balanced.spef \
+	  --out build/targets/register_skew_pending --pending $(SKEW_CASE_DIR)/pending)
+	$(call expect_failure,register_skew_missing,enping_group: inputs missing,python3 tools/check_register_skew.py --block enping_group \
+	  --netlist $(SKEW_CASE_DIR)/group.v --corner slow=$(SKEW_CASE_DIR)/group_slow.spef --out build/targets/register_skew_missing)
 	@echo "targets-fails: every target check rejects its bad case"
 
 # Four-state check

@@ -76,4 +76,5 @@ def main():
     sys.exit(verdicts.finish())
 
 
-main()
+if __name__ == "__main__":
+    main()
