@@ -1,19 +1,28 @@
 # Hold repair
 # The kit's HB hold buffers fall under the fractional sizes that the flow keeps out, and are freed for hold repair alone, where one can stand for a chain of plain buffers.
 # A hold buffer is taken back only when it lowers the design's worst setup slack, so setup from the open-budget ports, which is the worst, is set aside during the repair. Otherwise a buffer could take any other path down to that slack (in0_eop to -43.5 ps in the packer).
+# The exception that sets them aside ends at the clocks. OpenSTA's unset takes every exception whose -from meets the ports, the constraints' own among them, unless it is given an end as well; with -to the clocks it takes only exceptions that name both, which the constraints do not use.
+proc set_aside_open_ports {ports} {
+  if {[llength $ports]} {
+    set_false_path -setup -from $ports -to [all_clocks]
+  }
+}
+
+proc restore_open_ports {ports} {
+  if {[llength $ports]} {
+    unset_path_exceptions -setup -from $ports -to [all_clocks]
+  }
+}
+
 proc hold_repair {stage} {
   set hold_cells [get_lib_cells HB*_ASAP7_75t_$::main_vt]
   unset_dont_use $hold_cells
   set open_ports [get_ports -quiet [expr {[info exists ::open_budget_ports] ? $::open_budget_ports : {}}]]
-  if {[llength $open_ports]} {
-    set_false_path -setup -from $open_ports
-  }
+  set_aside_open_ports $open_ports
   set cells_before [llength [get_cells *]]
   repair_timing -hold -hold_margin $::hold_margin -max_utilization $::max_utilization -max_buffer_percent 25
   puts "$stage: [expr {[llength [get_cells *]] - $cells_before}] hold buffers"
-  if {[llength $open_ports]} {
-    unset_path_exceptions -setup -from $open_ports
-  }
+  restore_open_ports $open_ports
   set_dont_use $hold_cells
 }
 

@@ -67,6 +67,23 @@ $iterm disconnect
 expect "flop without VDD" fails { check_supplies }
 $iterm connect $net
 
+# Open-budget ports set aside for hold repair
+# The constraints' own setup false path from a port must outlive the repair's exception on a list of ports that includes it, and the repair's must go. An unset by -from alone takes the constraints' with it.
+source flow/lib/repair.tcl
+set kept [get_ports {wrk_data[1]}]
+set open [get_ports {wrk_data[1] wrk_data[2]}]
+proc setup_timed {port} { expr {[llength [find_timing_paths -from $port -path_delay max]] > 0} }
+set_false_path -setup -from $kept
+expect "false path of the constraints" passes { if {[setup_timed $kept]} { error "setup timed from wrk_data\[1\]" } }
+set_aside_open_ports $open
+restore_open_ports $open
+expect "false path of the constraints after the repair" passes { if {[setup_timed $kept]} { error "setup timed from wrk_data\[1\]" } }
+expect "repair's exception taken off" passes { if {![setup_timed [get_ports {wrk_data[2]}]]} { error "no setup from wrk_data\[2\]" } }
+set_aside_open_ports $open
+unset_path_exceptions -setup -from $open
+expect "false path of the constraints after an unset by -from alone" fails { if {[setup_timed $kept]} { error "setup timed from wrk_data\[1\]" } }
+unset_path_exceptions -setup -from $open -to [all_clocks]
+
 # Detailed routing gate
 # The placed group now meets its period, so the damaged copy gets one link data input arriving 1,200 ps after the clock edge, later than the 889 ps period. The gate must refuse it, and must let it pass with a limit as wide as that.
 source flow/lib/route_gate.tcl
