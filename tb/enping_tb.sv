@@ -189,11 +189,15 @@ module enping_tb;
   localparam int SIZE_MIX = 0;
   localparam int SIZE_FIXED = 1;
   localparam int SIZE_SHORT = 2;
+  localparam int SIZE_WORDS = 3;
 
   bit generate_on [GROUPS];
   int size_mode [GROUPS];
   int fixed_size [GROUPS];
   int largest_size [GROUPS];
+  int min_words [GROUPS];
+  int max_words [GROUPS];
+  int gap_min [GROUPS];
   int gap_max [GROUPS];
   int chan_span [GROUPS];
   int chan_base [GROUPS];
@@ -217,6 +221,8 @@ module enping_tb;
   int unsigned trigger_tag [LINKS];
   int trigger_word [LINKS];
   logic [7:0] trigger_mask [LINKS];
+  int trigger_span [LINKS];
+  int drop_left [LINKS];
   bit trigger_fired [LINKS];
   longint trigger_cycle [LINKS];
 
@@ -253,6 +259,8 @@ module enping_tb;
   bit measuring = 0;
   bit measure_latency = 0;
   int max_latency = 0;
+  bit track_latency [GROUPS];
+  int group_latency [GROUPS];
 
   logic [7:0] previous_valid = 0;
   bit previous_stalled = 0;
@@ -309,6 +317,11 @@ module enping_tb;
     case (size_mode[group])
       SIZE_FIXED: return fixed_size[group];
       SIZE_SHORT: return 64 + 32 * int'(random_below(3));
+      SIZE_WORDS: begin
+        int words;
+        words = min_words[group] + int'(random_below(max_words[group] - min_words[group] + 1));
+        return words == 2 ? 64 : 32 * words - int'(random_below(32));
+      end
       default: begin
         int size;
         size = int'(size_table[random_below(256)]);
@@ -332,7 +345,8 @@ module enping_tb;
   // A link may leave idle cycles inside a packet, and both copies carry the same ones
   function automatic void generate_one(int group);
     packet_t packet;
-    packet = make_packet(group, pick_chan(group), pick_size(group), int'(random_below(gap_max[group] + 1)));
+    packet = make_packet(group, pick_chan(group), pick_size(group),
+                         gap_min[group] + int'(random_below(gap_max[group] - gap_min[group] + 1)));
     if (hole_percent[group] > 0 && packet.words > 2 && random_below(100) < hole_percent[group]) begin
       packet.hole_word = 1 + int'(random_below(packet.words - 1));
       packet.hole_cycles = 1 + int'(random_below(6));
@@ -401,6 +415,7 @@ module enping_tb;
           trigger_armed[link] = 0;
           trigger_fired[link] = 1;
           trigger_cycle[link] = cycle;
+          drop_left[link] = trigger_span[link];
         end
 
         if (word_index[link] == 0) begin
@@ -434,6 +449,13 @@ module enping_tb;
     end
 
     link_lane_up[link] <= lane_up[link];
+
+    // A drop with a span ends by itself after that many cycles
+    if (drop_left[link] > 0) begin
+      drop_left[link]--;
+      if (drop_left[link] == 0)
+        lane_up[link] = 8'hFF;
+    end
   endtask
 
   // Egress segment check
@@ -594,11 +616,13 @@ module enping_tb;
       last_word_cycle[group] = cycle;
       low_half_cycle[group] = cycle;
       group_words[group]++;
-      if (measure_latency && packet.sop_cycle[WRK] >= 0) begin
+      if ((measure_latency || track_latency[group]) && packet.sop_cycle[WRK] >= 0) begin
         longint latency;
         latency = (cycle - 1) - (packet.sop_cycle[WRK] + offset / 32);
-        if (latency > max_latency)
+        if (measure_latency && latency > max_latency)
           max_latency = int'(latency);
+        if (track_latency[group] && latency > group_latency[group])
+          group_latency[group] = int'(latency);
       end
     end
     open_offset[group] = offset + count;

@@ -248,6 +248,7 @@
   task automatic traffic(int group, int mode, int gap, int span, int skew, int size = 64);
     size_mode[group] = mode;
     fixed_size[group] = size;
+    gap_min[group] = 0;
     gap_max[group] = gap;
     chan_span[group] = span;
     chan_base[group] = 0;
@@ -291,12 +292,14 @@
     trigger_fired[link] = 0;
   endtask
 
-  task automatic arm_lane_failure(int group, int copy, packet_t packet, int word, logic [7:0] mask);
+  // With a span the lanes come back by themselves after that many cycles, else they stay down
+  task automatic arm_lane_failure(int group, int copy, packet_t packet, int word, logic [7:0] mask, int span = 0);
     trigger_armed[2*group+copy] = 1;
     trigger_fired[2*group+copy] = 0;
     trigger_tag[2*group+copy] = packet.tag;
     trigger_word[2*group+copy] = word;
     trigger_mask[2*group+copy] = mask;
+    trigger_span[2*group+copy] = span;
   endtask
 
   task automatic drain(int quiet_cycles = 400);
@@ -1511,8 +1514,94 @@
       expect_selection(group, 0, REQ_NR, "after wait-to-restore");
   endtask
 
+  // One channel of short packets with 5 to 8 idle cycles before each SOP. The lanes of the active copy drop for one
+  // to three cycles on the SOP word of a packet, which drops that packet on this copy alone. The other copy still
+  // holds it, the standby 60 words ahead or, under a forced switch, the working copy 350 words ahead.
+  task automatic sop_lane_drop(int group, bit forced);
+    packet_t target;
+    int copy;
+    int last_span;
+    start_case(forced ? "sop_lane_drop_forced" : "sop_lane_drop");
+    copy = forced ? STB : WRK;
+    last_span = forced ? 3 : 2;
+    write_reg(group + 1, REG_TICK, 32'd99);
+    write_reg(group + 1, REG_HOLDOFF, 32'd0);
+    write_reg(group + 1, REG_WTR, 32'd1);
+    traffic(group, SIZE_WORDS, 8, 1, forced ? 350 : -60);
+    gap_min[group] = 5;
+    min_words[group] = 2;
+    max_words[group] = 5;
+    generate_on[group] = 1;
+    wait_cycles(800);
+    if (forced) begin
+      command(group, CMD_FORCED);
+      wait_cycles(600);
+      expect_selection(group, 1, REQ_FS, "forced switch");
+    end
+
+    for (int span = 1; span <= last_span; span++) begin
+      generate_on[group] = 0;
+      repeat (3)
+        generate_one(group);
+      target = schedule[group][schedule[group].size() - 1];
+      arm_lane_failure(group, copy, target, 0, forced ? 8'hFD : 8'h7F, span);
+      generate_on[group] = 1;
+      wait_fired(2*group + copy);
+      wait_cycles(1000);
+      if (target.delivered != 2 || target.mismatch)
+        fail($sformatf("group %0d: packet %0d dropped by a %0d-cycle lane drop on its SOP word on the %s copy was not delivered clean from the other copy",
+                       group, target.serial, span, forced ? "standby" : "working"));
+      expect_selection(group, forced, forced ? REQ_FS : REQ_NR, "after a lane drop on a SOP word");
+    end
+
+    if (forced) begin
+      command(group, CMD_CLEAR);
+      wait_cycles(600);
+      expect_selection(group, 0, REQ_NR, "after clear");
+    end
+    generate_on[group] = 0;
+  endtask
+
+  // One channel of 64-byte packets. The copy that fails comes back ahead of the active copy, which still has to
+  // deliver the packets that the failure dropped: the working copy 200 words ahead after wait-to-restore, or the
+  // standby 350 words ahead when SF-P clears under a forced switch.
+  task automatic return_after_short_failure(int group, bit forced);
+    int spans [3];
+    int link;
+    start_case(forced ? "return_after_short_failure_forced" : "return_after_short_failure");
+    link = forced ? 2*group + 1 : 2*group;
+    spans = forced ? '{1, 60, 200} : '{40, 90, 150};
+    write_reg(group + 1, REG_TICK, 32'd99);
+    write_reg(group + 1, REG_HOLDOFF, 32'd0);
+    write_reg(group + 1, REG_WTR, 32'd1);
+    traffic(group, SIZE_FIXED, 2, 1, forced ? -350 : 200, 64);
+    generate_on[group] = 1;
+    wait_cycles(800);
+    if (forced) begin
+      command(group, CMD_FORCED);
+      wait_cycles(600);
+      expect_selection(group, 1, REQ_FS, "forced switch");
+    end
+
+    foreach (spans[k]) begin
+      lane_up[link] = 8'h00;
+      wait_cycles(spans[k]);
+      lane_up[link] = 8'hFF;
+      wait_cycles(1400);
+      expect_selection(group, forced, forced ? REQ_FS : REQ_NR, "after the return to a copy back from a lane failure");
+    end
+
+    if (forced) begin
+      command(group, CMD_CLEAR);
+      wait_cycles(600);
+      expect_selection(group, 0, REQ_NR, "after clear");
+    end
+    generate_on[group] = 0;
+  endtask
+
   task automatic test_holdoff();
     bit [31:0] value;
+    bit [31:0] lost_before [GROUPS];
     int missing;
     power_up(READY_HIGH);
     identify();
@@ -1548,6 +1637,20 @@
       check_delivered_counter(group);
 
     idle_switching();
+
+    for (int group = 0; group < GROUPS; group++)
+      read_reg(group + 1, CNT_LOST, lost_before[group]);
+    fork
+      sop_lane_drop(0, 0);
+      sop_lane_drop(1, 1);
+      return_after_short_failure(2, 0);
+      return_after_short_failure(3, 1);
+    join
+    drain();
+    for (int group = 0; group < GROUPS; group++) begin
+      expect_reg(group + 1, CNT_LOST, lost_before[group], 32'hFFFF_FFFF, "(packets lost to short lane drops)");
+      check_delivered_counter(group);
+    end
   endtask
 
   // Long egress stalls
@@ -1625,6 +1728,54 @@
     lane_up[2*group] = 8'hFF;
     wait_cycles(1500);
     expect_selection(group, 0, REQ_NR, "after wait-to-restore");
+  endtask
+
+  // Every group fails its working lanes for 3,000 cycles with the standby 300 to 450 cycles behind, and the egress
+  // stalls for the last 560 of them. The working copy then returns ahead of a standby that still holds the stall's
+  // backlog, so its buffer fills and heads are discarded out of window while the return waits. The standby holds
+  // every packet that the working copy lacks, so none may be lost.
+  task automatic return_over_backlog(int stall_cycles);
+    int lags [GROUPS];
+    bit [31:0] lost_before [GROUPS];
+    longint down_cycle;
+    start_case("return_over_backlog");
+    lags = '{300, 350, 400, 450};
+    for (int group = 0; group < GROUPS; group++) begin
+      write_reg(group + 1, REG_TICK, 32'd99);
+      write_reg(group + 1, REG_HOLDOFF, 32'd0);
+      write_reg(group + 1, REG_WTR, 32'd1);
+      read_reg(group + 1, CNT_LOST, lost_before[group]);
+    end
+    for (int group = 0; group < GROUPS; group++) begin
+      traffic(group, SIZE_WORDS, 1, 16, lags[group]);
+      gap_min[group] = 1;
+      min_words[group] = 3;
+      max_words[group] = 5;
+      generate_on[group] = 1;
+    end
+    wait_cycles(800);
+
+    for (int group = 0; group < GROUPS; group++)
+      lane_up[2*group] = 8'h00;
+    down_cycle = cycle;
+    wait_cycles(600);
+    for (int group = 0; group < GROUPS; group++)
+      expect_selection(group, 1, REQ_SF_W, "working lanes down");
+    while (cycle < down_cycle + 3000 - stall_cycles)
+      @(posedge clk);
+    stall_left = stall_cycles;
+    wait_cycles(stall_cycles);
+    for (int group = 0; group < GROUPS; group++)
+      lane_up[2*group] = 8'hFF;
+
+    wait_cycles(3500);
+    for (int group = 0; group < GROUPS; group++)
+      expect_selection(group, 0, REQ_NR, "after a return behind the standby's backlog");
+    drain();
+    for (int group = 0; group < GROUPS; group++) begin
+      expect_reg(group + 1, CNT_LOST, lost_before[group], 32'hFFFF_FFFF, "(packets lost in a return behind a backlog)");
+      check_delivered_counter(group);
+    end
   endtask
 
   task automatic test_stall();
@@ -1740,6 +1891,8 @@
         fail($sformatf("group %0d: no standby head counted out of window after stalls of up to 2,250 cycles", group));
       expect_reg(group + 1, REG_EVENTS, 32'h8, 32'h8, "(standby out of window)");
     end
+
+    return_over_backlog(560);
   endtask
 
   // Ring frames, attention, registers, sinks that hold ready
@@ -2484,6 +2637,101 @@
       check_delivered_counter(group);
   endtask
 
+  // Switching at full link load: both links of a group carry a word in every cycle, so a cycle in which the
+  // selector does not read is never won back. The latency is taken only from 300 cycles after each command on.
+
+  task automatic switches_in_step(int group, int rounds);
+    start_case("full_load_in_step");
+    traffic(group, SIZE_MIX, 0, CHANNELS, 0);
+    generate_on[group] = 1;
+    wait_cycles(600);
+    track_latency[group] = 1;
+    wait_cycles(600);
+    if (group_latency[group] > 15)
+      fail($sformatf("group %0d: latency %0d cycles at full link load before any switch, more than 15",
+                     group, group_latency[group]));
+
+    for (int round = 0; round < rounds; round++) begin
+      track_latency[group] = 0;
+      command(group, CMD_FORCED);
+      wait_cycles(300);
+      track_latency[group] = 1;
+      wait_cycles(600);
+      expect_selection(group, 1, REQ_FS, "forced switch at full link load");
+      track_latency[group] = 0;
+      command(group, CMD_CLEAR);
+      wait_cycles(300);
+      track_latency[group] = 1;
+      wait_cycles(600);
+      expect_selection(group, 0, REQ_NR, "after clear at full link load");
+    end
+    track_latency[group] = 0;
+    if (group_latency[group] > 15)
+      fail($sformatf("group %0d: latency %0d cycles from link pins to egress pins after %0d switches between copies in step at full link load, more than 15",
+                     group, group_latency[group], 2 * rounds));
+    generate_on[group] = 0;
+  endtask
+
+  // The standby is 490 words ahead, inside the skew tolerance, and the working lanes fail twice
+  task automatic failure_near_tolerance(int group);
+    bit [31:0] out_of_window;
+    start_case("full_load_standby_ahead");
+    write_reg(group + 1, REG_TICK, 32'd99);
+    write_reg(group + 1, REG_HOLDOFF, 32'd0);
+    write_reg(group + 1, REG_WTR, 32'd2);
+    traffic(group, SIZE_MIX, 0, CHANNELS, -490);
+    generate_on[group] = 1;
+    wait_cycles(1200);
+    read_reg(group + 1, CNT_OUT_OF_WINDOW, out_of_window);
+
+    lane_up[2*group] = 8'h00;
+    wait_cycles(3000);
+    lane_up[2*group] = 8'hFF;
+    wait_cycles(1500);
+    expect_selection(group, 0, REQ_NR, "after wait-to-restore at full link load");
+    expect_reg(group + 1, CNT_OUT_OF_WINDOW, out_of_window, 32'hFFFF_FFFF,
+               "(standby out of window 490 words ahead after a switch and return at full link load)");
+
+    lane_up[2*group] = 8'hF7;
+    wait_cycles(1500);
+    lane_up[2*group] = 8'hFF;
+    wait_cycles(1500);
+    expect_selection(group, 0, REQ_NR, "after the second wait-to-restore");
+    generate_on[group] = 0;
+  endtask
+
+  // The standby is 450 words behind, and forced switches come and clear again and again
+  task automatic switches_behind(int group, int rounds);
+    start_case("full_load_standby_behind");
+    traffic(group, SIZE_MIX, 0, CHANNELS, 450);
+    generate_on[group] = 1;
+    wait_cycles(1000);
+    for (int round = 0; round < rounds; round++) begin
+      command(group, CMD_FORCED);
+      wait_cycles(1000);
+      expect_selection(group, 1, REQ_FS, "forced switch to a standby 450 words behind");
+      command(group, CMD_CLEAR);
+      wait_cycles(700);
+    end
+    expect_selection(group, 0, REQ_NR, "after clear");
+    generate_on[group] = 0;
+  endtask
+
+  task automatic test_full_load();
+    power_up(READY_HIGH);
+    identify();
+    fork
+      switches_in_step(0, 3);
+      failure_near_tolerance(1);
+      switches_behind(2, 12);
+    join
+    drain();
+    for (int group = 0; group < 3; group++) begin
+      expect_reg(group + 1, CNT_LOST, 32'h0, 32'hFFFF_FFFF, "(packets lost at full link load)");
+      check_delivered_counter(group);
+    end
+  endtask
+
   // Run selection
 
   initial begin
@@ -2500,6 +2748,9 @@
       size_mode[group] = SIZE_MIX;
       fixed_size[group] = 64;
       largest_size[group] = MAX_LEN;
+      min_words[group] = 2;
+      max_words[group] = 5;
+      gap_min[group] = 0;
       gap_max[group] = 0;
       chan_span[group] = CHANNELS;
       chan_base[group] = 0;
@@ -2525,6 +2776,8 @@
       cached_tag[group] = 0;
       cached_index[group] = -1;
       command_of[group] = 0;
+      track_latency[group] = 0;
+      group_latency[group] = 0;
       for (int chan = 0; chan < CHANNELS; chan++) begin
         stamp_next[group][chan] = random_below(40000);
         next_index[group][chan] = 0;
@@ -2543,6 +2796,8 @@
       lane_up[link] = 8'hFF;
       trigger_armed[link] = 0;
       trigger_fired[link] = 0;
+      trigger_span[link] = 0;
+      drop_left[link] = 0;
     end
 
     case (test_name)
@@ -2551,12 +2806,13 @@
       "wrap": begin watchdog_cycles = 55000; test_wrap(); end
       "long_packets": begin watchdog_cycles = 50000; test_long_packets(); end
       "errors": begin watchdog_cycles = 40000; test_errors(); end
-      "holdoff": begin watchdog_cycles = 70000; test_holdoff(); end
-      "stall": begin watchdog_cycles = 60000; test_stall(); end
+      "holdoff": begin watchdog_cycles = 90000; test_holdoff(); end
+      "stall": begin watchdog_cycles = 75000; test_stall(); end
       "ring": begin watchdog_cycles = 100000; test_ring(); end
       "resets": begin watchdog_cycles = 80000; test_resets(); end
       "random": begin watchdog_cycles = 40000; test_random(); end
       "model": begin watchdog_cycles = 40000; test_model(); end
+      "full_load": begin watchdog_cycles = 60000; test_full_load(); end
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
