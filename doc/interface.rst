@@ -799,8 +799,9 @@ Requests that meet
        ``clk`` cycles from the start of every core reset, so even a reset of
        four cycles is seen.
    * - Switch away from a good copy to a copy not in step
-     - The switch waits, at most 2 x ``BUFFER_WORDS`` cycles, while the old
-       copy delivers. ``STATUS[0]`` shows the old copy and ``STATUS[7:5]`` the
+     - The switch waits while the old copy delivers, and ends its wait once
+       the old copy has had nothing to read for 2 x ``BUFFER_WORDS`` cycles.
+       ``STATUS[0]`` shows the old copy and ``STATUS[7:5]`` the
        new request. Standby heads discarded on a full buffer meanwhile count
        in 0x1A, not 0x1B. If the request returns to the active copy, nothing
        happens.

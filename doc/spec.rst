@@ -559,19 +559,27 @@ A switch away from a copy that has no signal fail also waits until the new
 copy is in step. The new copy is in step when the last packet that the
 tracker decided on it is the packet in progress, the next packet the selector
 takes (while the selector is between packets), a packet already delivered or
-an older one, and that packet is not truncated. A later new packet means that
-the new copy leads and may lack the packets in front of it. This is the
-normal state of a copy that has just come back from a signal fail. A copy
-that has just come back, or that a switch has just left, is out of step until
-the tracker has decided a packet on it. While the
-switch waits, the old copy goes on delivering, and the switch takes effect
-when the active copy reaches that packet, which then continues from the new
-copy at its word offset. The wait lasts at most 2 x ``BUFFER_WORDS`` cycles
-(1,024 cycles, about 0.9 us), after which the switch takes effect as above.
-The bound is needed because a packet that the active copy skipped, or carried
-with a corrupted stamp, would otherwise hold the new copy out of step until
-the tracker happened to discard it. A switch away from a copy with signal
-fail never waits.
+an older one, that packet is not truncated, and it does not lie in front of a
+gap. A copy whose lanes went down has missed every packet whose SOP came
+during the drop, so no packet in front of its first packet after the drop
+counts. A later new packet means that the new copy leads and may lack the
+packets in front of it. This is the normal state of a copy that has just come
+back from a signal fail. A copy that has just come back, or that a switch has
+just left, is out of step until the tracker has decided a packet on it, and a
+packet that the tracker discards for a full buffer takes the copy out of step
+with it. While the switch waits, the old copy goes on delivering, and the
+switch takes effect when the active copy reaches that packet, which then
+continues from the new copy at its word offset.
+
+While the active copy has words to send, the wait has no bound, because a
+switch would lose the packets between the two copies. Once the active copy
+has had nothing to read for 2 x ``BUFFER_WORDS`` cycles (1,024 cycles, about
+0.9 us), longer than any lag between the links, the switch takes effect as
+above. That bound is needed because a packet that the active copy skipped, or
+carried with a corrupted stamp, would otherwise hold the new copy out of step
+on an idle link, where the tracker never discards it. A switch away from a
+copy with signal fail never waits, even when the fail has already cleared as
+the selector takes the switch (a drop of one cycle with hold-off 0).
 
 For example, the working copy comes back from a lane failure 300 words ahead
 of the standby, and wait-to-restore ends 100 cycles after the working copy's
@@ -724,13 +732,16 @@ waits until the returning copy is in step (Switching, Taking effect). This
 holds for the end of wait-to-restore, for the revertive return when FS or MS
 is cleared, and for the switch to the standby when SF-P clears under FS. The
 returning copy has missed every packet whose SOP came while a lane was down,
-and it starts again only at a SOP after every lane is up. The return is
-hitless when the active copy reaches the returning copy's first packet within
-2 x ``BUFFER_WORDS`` cycles of the request. That holds while the returning
-copy's lead, the packet in progress at lane-up (at most 304 words at the
-default ``MAXLEN``) and any backlog of the active copy together stay under
-1,024 words. Beyond that the return takes effect when the wait ends, and the
-packets in between are lost. A wait-to-restore longer than that sum lets the
+and it starts again only at a SOP after every lane is up. The return takes
+effect when the active copy reaches the returning copy's first packet after
+that, so it loses nothing. While it waits, the returning copy keeps its lead
+and the active copy's backlog in its own buffer. When the two together exceed
+the buffer less the tracker's margin, the tracker discards the returning
+copy's oldest packets, which the active copy still delivers (counted out of
+window), and the return waits until the active copy reaches the packets kept.
+The active copy gains on them only in the idle cycles of its link, so at full
+link load such a return waits until the load falls. A wait-to-restore long
+enough for the active copy to reach the returning copy's first packet lets the
 return take effect without waiting.
 
 The hitless limit

@@ -104,6 +104,8 @@ module enping_group
   logic [9:0]   wrk_wr_ptr;
   logic [9:0]   wrk_arrived_ptr;
   logic [8:0]   wrk_desc_ptr;
+  logic         wrk_gap_open;
+  logic [8:0]   wrk_gap_index;
   logic         wrk_ev_crc24_err;
   logic         wrk_ev_crc32_err;
   logic         wrk_ev_truncated;
@@ -147,6 +149,8 @@ module enping_group
     .wr_ptr         (wrk_wr_ptr),
     .arrived_ptr    (wrk_arrived_ptr),
     .desc_ptr       (wrk_desc_ptr),
+    .gap_open       (wrk_gap_open),
+    .gap_index      (wrk_gap_index),
     .ev_crc24_err   (wrk_ev_crc24_err),
     .ev_crc32_err   (wrk_ev_crc32_err),
     .ev_truncated   (wrk_ev_truncated),
@@ -178,6 +182,8 @@ module enping_group
   logic [9:0]   stb_wr_ptr;
   logic [9:0]   stb_arrived_ptr;
   logic [8:0]   stb_desc_ptr;
+  logic         stb_gap_open;
+  logic [8:0]   stb_gap_index;
   logic         stb_ev_crc24_err;
   logic         stb_ev_crc32_err;
   logic         stb_ev_truncated;
@@ -221,6 +227,8 @@ module enping_group
     .wr_ptr         (stb_wr_ptr),
     .arrived_ptr    (stb_arrived_ptr),
     .desc_ptr       (stb_desc_ptr),
+    .gap_open       (stb_gap_open),
+    .gap_index      (stb_gap_index),
     .ev_crc24_err   (stb_ev_crc24_err),
     .ev_crc32_err   (stb_ev_crc32_err),
     .ev_truncated   (stb_ev_truncated),
@@ -488,6 +496,7 @@ module enping_group
   // Switch control
   logic        select_copy;
   logic        switch_pending;
+  logic        fail_switch;
   logic        sf_wrk;
   logic        sf_stb;
   logic        sd_wrk;
@@ -522,6 +531,7 @@ module enping_group
     .active            (active),
     .select_copy       (select_copy),
     .switch_pending    (switch_pending),
+    .fail_switch       (fail_switch),
     .sf_wrk            (sf_wrk),
     .sf_stb            (sf_stb),
     .sd_wrk            (sd_wrk),
@@ -559,8 +569,13 @@ module enping_group
   logic [5:0]  passed_chan;
   logic [15:0] passed_stamp;
 
-  assign active_failed  = active_select_view[6] ? sf_stb : sf_wrk;
-  assign standby_failed = active ? sf_wrk : sf_stb;
+  logic        standby_gap_open;
+  logic [8:0]  standby_gap_index;
+
+  assign active_failed     = (active_select_view[6] ? sf_stb : sf_wrk) || fail_switch;
+  assign standby_failed    = active ? sf_wrk : sf_stb;
+  assign standby_gap_open  = active ? wrk_gap_open : stb_gap_open;
+  assign standby_gap_index = active ? wrk_gap_index : stb_gap_index;
 
   enping_selector #(
     .BUFFER_WORDS (BUFFER_WORDS)
@@ -691,6 +706,8 @@ module enping_group
     .switch_pending      (switch_pending),
     .switch_wait         (switch_wait),
     .standby_failed      (standby_failed),
+    .gap_open            (standby_gap_open),
+    .gap_index           (standby_gap_index),
     .selector_done_index (select_done_index),
     .selector_free_ptr   (select_free_ptr),
     .table_chan          (track_table_chan),

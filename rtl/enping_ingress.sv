@@ -56,6 +56,8 @@ module enping_ingress
   output logic [WORD_PTR_WIDTH-1:0] wr_ptr,
   output logic [WORD_PTR_WIDTH-1:0] arrived_ptr,
   output logic [DESC_PTR_WIDTH-1:0] desc_ptr,
+  output logic                      gap_open,
+  output logic [DESC_PTR_WIDTH-1:0] gap_index,
 
   // Event pulses
   output logic                      ev_crc24_err,
@@ -230,6 +232,25 @@ module enping_ingress
         desc_next <= desc_next + 1'b1;
         packet_index <= desc_next;
       end
+    end
+  end
+
+  // First packet after a lane drop
+  // No SOP is accepted while a lane is down, so desc_next then holds the index of the first packet after the gap.
+  // The mark stands until the copy's reader has freed that descriptor.
+  logic [DESC_PTR_WIDTH-1:0] gap_freed;
+
+  assign gap_freed = desc_free_ptr - gap_index;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      gap_open <= 1'b0;
+      gap_index <= '0;
+    end else if (lane_down) begin
+      gap_open <= 1'b1;
+      gap_index <= desc_next;
+    end else if (gap_freed != '0 && !gap_freed[DESC_PTR_WIDTH-1]) begin
+      gap_open <= 1'b0;
     end
   end
 

@@ -262,20 +262,25 @@ module enping_selector
   assign head_hold = head_trailer_now[TRL_TRUNCATED] && head_trailer_now[TRL_LANE_DOWN] && switch_pending;
 
   // Switch wait
-  // The wait is bounded, because a new packet that the active copy skipped or carried with a
-  // corrupted stamp keeps the standby out of step until the tracker discards it, and an idle
-  // link never fills the standby buffer that would make it do so.
+  // A new packet that the active copy skipped or carried with a corrupted stamp keeps the standby
+  // out of step until the tracker discards it, and an idle link never fills the standby buffer that
+  // would make it do so. The wait therefore ends once the active copy has had nothing to read for
+  // 2 x BUFFER_WORDS cycles, longer than any lag between the links. While the active copy still
+  // has words to send, the switch waits for the standby however long that takes, because a switch
+  // then would lose every packet between the two.
   localparam int WAIT_WIDTH = $clog2(2 * BUFFER_WORDS) + 1;
 
   logic [WAIT_WIDTH-1:0] wait_count_q;
   logic                  wait_over;
   logic                  switch_copy_q;
+  logic                  nothing_to_read;
 
-  assign wait_over   = wait_count_q[WAIT_WIDTH-1];
-  assign switch_wait = select_copy != switch_copy_q && !active_failed && !standby_in_step && !wait_over;
+  assign nothing_to_read = (state_q == STATE_IDLE && !head_valid) || (state_q == STATE_OPEN && !open_resolve_q);
+  assign wait_over       = wait_count_q[WAIT_WIDTH-1];
+  assign switch_wait     = select_copy != switch_copy_q && !active_failed && !standby_in_step && !wait_over;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || select_copy == switch_copy_q) begin
+    if (!rst_n || select_copy == switch_copy_q || !nothing_to_read) begin
       wait_count_q <= '0;
     end else if (!wait_over) begin
       wait_count_q <= wait_count_q + 1'b1;

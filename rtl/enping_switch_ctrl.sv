@@ -26,6 +26,7 @@ module enping_switch_ctrl
   input  logic        active,
   output logic        select_copy,
   output logic        switch_pending,
+  output logic        fail_switch,
 
   output logic        sf_wrk,
   output logic        sf_stb,
@@ -188,15 +189,37 @@ module enping_switch_ctrl
     end
   end
 
+  // A selection away from a failed copy stands until the switch has taken effect, unless a fail of the other copy or
+  // lockout overrules it. Under FS the standby's fail may clear after a cycle, and the selection would then return to
+  // the standby before the selector had left it, with the packets that the standby missed.
+  logic fail_switch_q;
+  logic hold_away;
+
+  assign hold_away = fail_switch_q && select_q != active && winner[2:0] != REQUEST_LO
+                     && winner[2:0] != REQUEST_SF_P && winner[2:0] != REQUEST_SF_W;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       select_q <= 1'b0;
-    end else begin
+    end else if (!hold_away) begin
       select_q <= winner[3];
     end
   end
 
+  // Switch away from a failed copy
+  // With no hold-off a drop of one cycle has cleared again before the selector sees the new selection, so the move
+  // is remembered as one away from a failed copy, which never waits, until it has taken effect or been withdrawn.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fail_switch_q <= 1'b0;
+    end else begin
+      fail_switch_q <= ((winner[2:0] == REQUEST_SF_W || winner[2:0] == REQUEST_SF_P) && winner[3] != active)
+                       || (fail_switch_q && select_q != active);
+    end
+  end
+
   assign select_copy    = select_q;
+  assign fail_switch    = fail_switch_q;
   assign switch_pending = select_q != active || winner_raw[3] != active;
   assign request        = winner[2:0];
   assign sf_wrk         = defects[0];

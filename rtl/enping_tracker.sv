@@ -37,6 +37,8 @@ module enping_tracker
   input  logic        switch_pending,
   input  logic        switch_wait,
   input  logic        standby_failed,
+  input  logic        gap_open,
+  input  logic [8:0]  gap_index,
   input  logic [8:0]  selector_done_index,
   input  logic [9:0]  selector_free_ptr,
 
@@ -239,25 +241,34 @@ module enping_tracker
   // The last packet decided on the standby tells where it stands. A packet the selector is
   // sending, has sent or takes next from idle, or an old one, puts it level with or behind the
   // active copy. Any other new packet shows a lead, and maybe a gap in front of it, which we wait for.
-  // The flag lags a pop by a cycle, which is safe because the standby has no gap behind a
-  // whole packet: a new packet right behind an old one was skipped by the active copy, and a
-  // switch in that cycle only takes it up as catch-up does. A truncated packet counts as a
-  // lead, because a lane drop that cut it usually took the packets behind it too. A guarded
-  // channel says nothing about position.
-  logic head_next;
-  logic level;
-  logic in_step_q;
+  // A copy whose lanes went down lacks every packet whose SOP came during the drop, so a head in
+  // front of its first packet after the drop says nothing about the packets behind it, and only
+  // that packet or a later one can bring the copy in step. A truncated packet counts as a lead,
+  // because a lane drop that cut it usually took the packets behind it too. A guarded channel says
+  // nothing about position. A head discarded for a full buffer leaves the copy, so it takes the
+  // flag down with it. Otherwise the flag lags a pop by a cycle, which is safe outside a gap: a new
+  // packet right behind an old one was skipped by the active copy, and a switch in that cycle only
+  // takes it up as catch-up does.
+  logic [8:0] gap_distance;
+  logic       before_gap;
+  logic       head_next;
+  logic       level;
+  logic       in_step_q;
 
-  assign head_next = !cur_valid && next_valid && head_chan == next_chan && head_stamp == next_stamp;
-  assign level     = !head_truncated
-                     && (head_matched || head_next || head_finished || (!head_new && !guarded));
+  assign gap_distance = gap_index - head_index;
+  assign before_gap   = gap_open && gap_distance != 9'd0 && !gap_distance[8];
+  assign head_next    = !cur_valid && next_valid && head_chan == next_chan && head_stamp == next_stamp;
+  assign level        = !before_gap && !head_truncated
+                        && (head_matched || head_next || head_finished || (!head_new && !guarded));
 
   always_ff @(posedge clk) begin
     if (!rst_n || switch_now || standby_failed) begin
       in_step_q <= 1'b0;
+    end else if (pop && drop_full) begin
+      in_step_q <= 1'b0;
     end else if (head_ready && level) begin
       in_step_q <= 1'b1;
-    end else if (head_ready && !guarded) begin
+    end else if (head_ready && (!guarded || before_gap)) begin
       in_step_q <= 1'b0;
     end
   end
