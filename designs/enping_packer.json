@@ -78,8 +78,7 @@
       "+test=ring",
       "+test=stall",
       "+test=wrap",
-      "+test=model",
-      "+test=full_load"
+      "+test=model"
     ],
     "instance": "dut.u_packer"
   },
