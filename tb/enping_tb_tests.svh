@@ -1599,6 +1599,36 @@
     generate_on[group] = 0;
   endtask
 
+  // Manual switch and return between copies in step, in every group. Both links carry packets of two to four words
+  // with up to two idle cycles in front of each, so the active copy never runs dry, and the standby is at most 6 words
+  // from the working copy. Each switch must then take effect within a packet or two, and STATUS must show it at the
+  // read that follows the write, about 300 cycles later. The pairs of a group start 384 packets apart, which meets
+  // the 9-bit descriptor index at four points 128 apart.
+  task automatic manual_switches_in_step();
+    int skews [GROUPS];
+    int start;
+
+    start_case("manual_switch_in_step");
+    skews = '{4, -4, 6, -6};
+    for (int group = 0; group < GROUPS; group++) begin
+      traffic(group, SIZE_SHORT, 2, CHANNELS, skews[group]);
+      generate_on[group] = 1;
+    end
+    wait_cycles(600);
+
+    for (int group = 0; group < GROUPS; group++) begin
+      start = pos[2*group];
+      for (int pair = 0; pair < 4; pair++) begin
+        while (pos[2*group] < start + 384 * pair)
+          @(posedge clk);
+        command(group, CMD_MANUAL);
+        expect_selection(group, 1, REQ_MS, "manual switch to a standby in step");
+        command(group, CMD_CLEAR);
+        expect_selection(group, 0, REQ_NR, "return to a working copy in step");
+      end
+    end
+  endtask
+
   task automatic test_holdoff();
     bit [31:0] value;
     bit [31:0] lost_before [GROUPS];
@@ -1649,6 +1679,13 @@
     drain();
     for (int group = 0; group < GROUPS; group++) begin
       expect_reg(group + 1, CNT_LOST, lost_before[group], 32'hFFFF_FFFF, "(packets lost to short lane drops)");
+      check_delivered_counter(group);
+    end
+
+    manual_switches_in_step();
+    drain();
+    for (int group = 0; group < GROUPS; group++) begin
+      expect_reg(group + 1, CNT_LOST, lost_before[group], 32'hFFFF_FFFF, "(packets lost to manual switches in step)");
       check_delivered_counter(group);
     end
   endtask
@@ -2806,7 +2843,7 @@
       "wrap": begin watchdog_cycles = 55000; test_wrap(); end
       "long_packets": begin watchdog_cycles = 50000; test_long_packets(); end
       "errors": begin watchdog_cycles = 40000; test_errors(); end
-      "holdoff": begin watchdog_cycles = 90000; test_holdoff(); end
+      "holdoff": begin watchdog_cycles = 120000; test_holdoff(); end
       "stall": begin watchdog_cycles = 75000; test_stall(); end
       "ring": begin watchdog_cycles = 100000; test_ring(); end
       "resets": begin watchdog_cycles = 80000; test_resets(); end
