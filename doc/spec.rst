@@ -579,7 +579,10 @@ above. That bound is needed because a packet that the active copy skipped, or
 carried with a corrupted stamp, would otherwise hold the new copy out of step
 on an idle link, where the tracker never discards it. A switch away from a
 copy with signal fail never waits, even when the fail has already cleared as
-the selector takes the switch (a drop of one cycle with hold-off 0).
+the selector takes the switch (a drop of one cycle with hold-off 0). The
+selection then stays on the other copy until that switch has taken effect,
+unless lockout or a signal fail of the other copy overrules it, so a fail that
+clears at once under FS still moves the group off the standby and back.
 
 For example, the working copy comes back from a lane failure 300 words ahead
 of the standby, and wait-to-restore ends 100 cycles after the working copy's
