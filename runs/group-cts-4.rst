@@ -1,0 +1,59 @@
+group-cts-4
+===========
+
+The group's placement, clock tree and global route at the switching RTL of commit 5f4aaf4, on the scripts of commit
+435938d, four threads (three for the clock tree). Two side runs on the same placements compared it with the frozen RTL and
+with leaf taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - setup (ps)
+     - hold (ps)
+     - clk register skew at SS / FF (ps)
+     - hold buffers at the tree
+   * - frozen RTL (4787f5c), clock tree
+     - -2.5
+     - +2.6
+     - 54.7 / 42.6
+     - 1,364
+   * - first switching RTL (without the held fail selection), clock tree
+     - -52.0
+     - +3.1
+     - 85.1 / 69.8
+     - 2,242
+   * - the same, global route
+     - -90.3
+     - -21.7
+     -
+     -
+   * - switching RTL of 5f4aaf4, clock tree
+     - +2.5
+     - +3.5
+     - 64.0 / 48.7
+     - 1,579
+   * - the same with leaf taps at 50 um (reach 70 um), clock tree
+     - +8.5
+     - +1.4
+     - 79.7 / 57.4
+     - 1,658
+   * - switching RTL of 5f4aaf4, global route
+     - -10.5
+     - -18.7
+     -
+     -
+
+The frozen RTL gave ``group-cts-3``'s figures again exactly (-2.5 ps, 1,364 hold buffers), so the flow repeats on this
+machine. The first switching RTL adds 21 registers to 7,328 and moved the placement enough that the tree clocked the
+working ingress's port registers about 62 ps later than before (398.0 ps against 335.9 ps at SS, estimated parasitics),
+and their reads into the buffer's CRC terms became the worst setup paths::
+
+   stb_rd_term[3]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1075.93 1127.92  -51.99 (VIOLATED)
+   u_buffer_wrk.rd_crc_term[21]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1065.13 1111.35  -46.22 (VIOLATED)
+
+The RTL of 5f4aaf4, one register more, gave a tree close to the frozen one's. The tree builder's result thus moves by tens of
+picoseconds with small changes of the netlist, which the next layout at a changed RTL has to check at the clock tree.
+Leaf taps, which cured far leaves in the packer, made the group's spread wider (79.7 ps against 64.0 ps at SS) and are not
+taken. The global route at 5f4aaf4 (-10.5 ps setup, -18.7 ps hold) is better than ``group-route-5``'s (-17.1 ps and
+-22.8 ps), and the detailed route follows from it.

@@ -16,9 +16,11 @@ groups above it into its quarter of the packer, and ends in a repeater in the ch
 
 ## State
 
-The design is **not signed off as a whole**. The group says **SIGNOFF PASS**; the packer and the top have routed
-databases, GDS and full `signoff run`s at the frozen RTL, with their misses in `signoff/pending`. The figures below come
-from these runs: the group's sign-off run 9 at commit 5c95eb6 (group-route-5), the packer's at commits fc43fcf and
+The design is **not signed off as a whole**. The layouts and sign-off figures below were made at the RTL of commit 4787f5c.
+Commit 5f4aaf4 changed the group's switching logic for three packet losses that new testbench cases show (RTL freeze below),
+and neither the group nor the top has been laid out at that RTL yet, so their rows describe the earlier RTL. The packer's RTL
+is unchanged. At the earlier RTL the group says **SIGNOFF PASS**, and the packer and the top have routed databases, GDS and
+full `signoff run`s with their misses in `signoff/pending`. The figures below come from these runs: the group's sign-off run 9 at commit 5c95eb6 (group-route-5), the packer's at commits fc43fcf and
 5c4aa53 (packer-route-7) and the top's at commit 83f8cf2 (top-route-4), whose records name the scripts that made each layout;
 flat timing and the target checks ran on the same data at commit 279e7ca.
 
@@ -40,8 +42,8 @@ flat timing and the target checks ran on the same data at commit 279e7ca.
 | specification, interface, review table, integration notes | written; sizes corrected to the measured synthesis; the stamp rules settled by the protocol models; the top's floorplan at the packer's measured height |
 | reference model (model/) | follows the settled stamp rules, 42 unit tests pass |
 | protocol models (formal/) | message and pipeline models run (`make model`, outside CI) |
-| RTL | frozen at commit 4787f5c (see RTL freeze below) |
-| testbench (tb/) | 11 runs, every run passes at all three levels |
+| RTL | frozen at commit 4787f5c, changed at commit 5f4aaf4 for three switching losses (see RTL freeze below) |
+| testbench (tb/) | 11 runs in the sign-off bench, every run passes at all three levels; a twelfth, `full_load`, runs apart in `make full-load` and fails, listed in `signoff/pending` |
 | mutants | in CI: 26 of 30 over all modules and 19 of 20 in control logic (default draw); a second draw (`--seed 2`) catches 26 of 30 and 17 of 20 |
 | coverage | in CI at every level, 90% of lines and branches required: top 99.8% and 98.6%, group 99.7% and 98.4%, packer 100% and 98.5% |
 | group | rebuilt on the new grid: routed, two ECO rounds, one SLVT swap for the last slew pin, fill, GDS, abstract, netlist and Liberty per corner; sign-off run 9 says SIGNOFF PASS (27 checks): setup +6.6 ps, hold met, IR 0.31% (group-route-5) |
@@ -72,7 +74,7 @@ packer-route-7, top-route-4).
 | flat timing of the chip | 0 ps | setup -5.2 ps at SS from `eg_ready` to the enable of a packer crossbar clock gate, through a hold cell on the port's stem at the top, +146.3 ps at FF; hold +8.8 ps at SS, -2.9 ps at FF inside the packer | flat run |
 | clock insertion across the hierarchy | at most 595 ps | 668.0 ps at SS (the packer's FIFO 2 read select), 448.2 ps at FF | flat run |
 | skew across the hierarchy | at most 100 ps | 168.3 ps at SS, 135.3 ps at FF | flat run |
-| register skew inside a partition | at most 35 ps | group 57.6 ps and packer 78.8 ps in sign-off | group-route-5 (run 9), packer-route-7 |
+| register skew inside a partition | at most 35 ps | group 57.6 ps and packer 78.8 ps in sign-off; `make targets` now judges it on each partition's final netlist and parasitics, and has not yet run on a layout | group-route-5 (run 9), packer-route-7 |
 | static IR drop | 0.5% per partition, 3% in all (sign-off's bar at the top: 2.5%) | group 0.31%, packer 0.516% on VDD and 0.524% on VSS, top 2.16% on VDD and 1.65% on VSS at group 3's supply nodes | group-route-5, packer-route-7, top-route-4 |
 | SLVT share | at most 25% | 2.2% of the chip (6,133 of 278,950 cells), 2.7% of the group, 0.5% of the packer, 4 of the top's own 18,263 cells | target check |
 | starting utilization | group 50%, packer 48% | group 52.5% at the 373.7 x 100.7 um core, packer 49.4% | target check |
@@ -95,8 +97,8 @@ platform of OpenROAD-flow-scripts under `$FLOW_HOME`. The protocol models need t
     make ci
 
 This runs three lanes side by side and prints each step's time. The function lane runs `signoff run` with the bench
-and coverage at the group and packer levels and with the bench, coverage and mutants at the top, and the reference
-model's unit tests. The group lane runs the group's flow through placement, `signoff run --early` on it, the floorplan
+and coverage at the group and packer levels and with the bench, coverage and mutants at the top, the full-load run
+(`make full-load`) and the reference model's unit tests. The group lane runs the group's flow through placement, `signoff run --early` on it, the floorplan
 check and the flow's own stage checks (the routing gate among them). The packer lane runs the packer's flow through
 placement, `signoff run --early` on the placed packer and on the top's netlist, the packer's scan shift, the four-state
 check, the scan-out proof and the target checks' bad cases. On a clean checkout, `make ci` took 713 s on eight threads at commit
@@ -124,14 +126,16 @@ The project's own checks run apart from sign-off:
 | rule | what it holds |
 |---|---|
 | `make flat-timing` | setup and hold of the whole chip in OpenSTA at SS and at FF, one corner a run, from each level's final netlist and each partition copy's own SPEF, with the paths between partitions and from the top's registers into the groups |
-| `make targets` | clock insertion and skew across the hierarchy from the flat run's register arrivals, SLVT share on the final netlists, the partitions' starting utilization, and the top's aspect ratio and channels; an input not built yet fails |
+| `make targets` | clock insertion and skew across the hierarchy from the flat run's register arrivals, register skew inside each partition (the spread of `clk`'s late arrival over its register clock pins, macro clock pins left out, at SS and FF on its final netlist and parasitics), SLVT share on the final netlists, the partitions' starting utilization, and the top's aspect ratio and channels; an input not built yet fails |
+| `make full-load` | the testbench's `full_load` run, built apart from the sign-off bench: switches at full link load keep the latency within 15 cycles and the skew tolerance |
 | `make xcheck` | no control output of the top is unknown after reset, in a four-state Icarus run of the RTL |
 | `make scan-shift`, `make scan-shift-top` | a pattern passes through every scan chain of each partition, and through the whole chip's 52 chains from the top's scan ports |
 | `make check-scan-out` | the group's scan outputs reach nothing in the top's RTL but its scan_out pins, which is the proof behind their second cycle in the functional constraints |
 | `make check-scan-in` | with scan enable and test mode tied low, no cell, register or output of the chip's final netlists (every kit cell by its Liberty function, clock gates and SRAMs as black boxes, constants propagated and the logic after the scan inputs minimized) reads a scan input, which is the proof behind their setup false path in the functional constraints |
 
 Each has a bad case, and `targets-fails`, `xcheck-fails`, `scan-shift-fails`, `check-scan-out-fails` and `check-scan-in-fails` show it
-failing in `make ci`. A target check's miss stands in `signoff/pending` under a key without a colon; a listed
+failing in `make ci`; `make full-load` fails on its own run while the design misses it, and passes in CI only through its
+listed row. A target check's miss stands in `signoff/pending` under a key without a colon; a listed
 item that passes fails its check, so that the row is taken out. `make model` runs the protocol models outside CI.
 
 ## RTL freeze
@@ -144,6 +148,15 @@ planned for it, but the loss lay in the layout: the enable cells stood up to 80 
 term 45 um from its pin. The clock-tree stage now places them beside the gates and at the pin and gives those gates the
 SLVT cell (packer-cts-6), and on the routed packer `eg_ready` meets setup in sign-off (packer-route-7), so no RTL change
 is planned.
+
+After the freeze, commit 5f4aaf4 changed the group's switch control, tracker, selector and ingress for three packet losses
+that new cases of the testbench show, each failing before the change and passing after it:
+
+| case (run) | loss | change |
+|---|---|---|
+| `sop_lane_drop`, `sop_lane_drop_forced` (holdoff) | a lane drop of one or two cycles on an active SOP word lost that packet, since with hold-off 0 the fail had cleared when the selector took the switch, which then waited as for a good copy | a switch away from a failed copy is remembered until it has taken effect, never waits, and holds its selection against lower requests |
+| `return_after_short_failure` and its forced case (holdoff) | a return to a copy back from a lane drop took effect in front of the packets it missed during the drop | each ingress marks its first packet after a drop, and no head in front of it brings the copy in step |
+| `return_over_backlog` (stall) | a return whose lead plus the active copy's backlog exceeded the buffer took effect when the 1,024-cycle wait ran out, losing packets that the active copy held | the wait bound counts only cycles in which the active copy has nothing to read, and a head discarded for a full buffer takes the in-step flag down |
 
 ## Open
 
@@ -165,8 +178,17 @@ is planned.
 - Flat timing: setup -5.2 ps at SS from `eg_ready` into a packer clock-gate enable, through a hold cell that the top's ECO
   put on the port's stem against the packer's view, which reads the path as met; hold -2.9 ps at FF inside the packer.
   `eg_sop[7]` is zero by construction and so untimed.
-- The top's flow stages after a repair (clock tree, global route, ECO) report the scan-input paths as timed in their own
-  sessions, though a fresh session on the same database does not; the cause is not found.
+- Switching at full link load (`make full-load`, listed as `bench.full_load`): a switch costs the selector about six read
+  cycles (it restarts its descriptor fetch on the new copy, waits for the head's table entry and spends a cycle in the skip
+  before its first read), and a packet continued across the switch waits two more for the sent CRC32 before it commits. A
+  link that is never idle never gives them back, so latency reaches 52 cycles after six switches between copies in step and
+  the standby's headroom shrinks with each switch. The mend needs descriptor fetches bound to the copies, so that a switch
+  hands the tracker's fetched heads to the selector, a continue on the new copy in the cycle after the switch, and a commit
+  of a continued packet that does not hold up the next SOP. It reaches the selector's stamp loop and read path and is not made.
+- The group and the top are to be laid out and signed off again at the changed RTL. The stage figures in top-route-4's
+  record for the clock tree, global route and ECO timed the scan inputs after each hold repair, because the repair's
+  exception was taken off with OpenSTA's unset by `-from` alone, which also removed the constraints' own false path
+  (mended at commit 435938d). The next top layout gives those figures again.
 - Clock insertion (668.0 ps at SS) and skew across the hierarchy (168.3 ps at SS, 135.3 ps at FF) miss; register skew is
   57.6 ps in the group and 78.8 ps in the packer against 35 ps.
 - The top's `levels` check stays open while the packer's run is not a PASS.
