@@ -347,7 +347,12 @@ module enping_top (
   );
 
   // Packer
+  // A word's first half, which alone carries SOP, lands on slice 6 at the latest, so the packer holds its eg_sop[7] at
+  // zero. The port takes its zero here instead, where the timer sees a constant, and the packer's pin is left unread.
   logic [7:0] packer_ring_out;
+  logic [7:0] packer_sop;
+
+  assign eg_sop = {1'b0, packer_sop[6:0]};
 
   enping_packer u_packer (
     .clk         (clk),
@@ -394,7 +399,7 @@ module enping_top (
     .ring_out    (packer_ring_out),
     .eg_data     (eg_data),
     .eg_valid    (eg_valid),
-    .eg_sop      (eg_sop),
+    .eg_sop      (packer_sop),
     .eg_eop      (eg_eop),
     .eg_err      (eg_err),
     .eg_bytes    (eg_bytes),

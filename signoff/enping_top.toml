@@ -88,12 +88,6 @@ to = ["u_group*.scan_in", "u_packer.scan_in"]
 modes = ["func"]
 reason = "functional mode holds scan enable and test mode low, so no cell of the chip reads a scan input; make check-scan-in proves it on the final netlists, and shift mode times the chains against the clocks"
 
-[[crossing]]
-scheme = "static"
-from = ["u_packer.eg_sop[7]"]
-to = ["eg_sop[7]"]
-reason = "the packer holds eg_sop[7] at zero: a word's first half, which alone carries SOP, lands on slice 6 at the latest, and the packer's own structure check lists the constant"
-
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
