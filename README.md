@@ -158,6 +158,10 @@ that new cases of the testbench show, each failing before the change and passing
 | `return_after_short_failure` and its forced case (holdoff) | a return to a copy back from a lane drop took effect in front of the packets it missed during the drop | each ingress marks its first packet after a drop, and no head in front of it brings the copy in step |
 | `return_over_backlog` (stall) | a return whose lead plus the active copy's backlog exceeded the buffer took effect when the 1,024-cycle wait ran out, losing packets that the active copy held | the wait bound counts only cycles in which the active copy has nothing to read, and a head discarded for a full buffer takes the in-step flag down |
 
+Commit 589a6b2 drives the top's `eg_sop[7]` from a constant at the top instead of from the packer's pin, which the packer
+holds at zero and whose timing view has no arc, so that the port is a constant for the timer and not an unconstrained
+endpoint (constrained, top-route-4).
+
 ## Open
 
 - Packer layout: 9 router markers (3 shorts) in one square over FIFO 1's crossing (x 130.9 to 132.0 um, y 23.2 to 27.9 um),
@@ -177,7 +181,9 @@ that new cases of the testbench show, each failing before the change and passing
   `stb_lane_up[1]` (80.8 ps) miss the 80 ps of the groups' views. The packer's inputs now meet it.
 - Flat timing: setup -5.2 ps at SS from `eg_ready` into a packer clock-gate enable, through a hold cell that the top's ECO
   put on the port's stem against the packer's view, which reads the path as met; hold -2.9 ps at FF inside the packer.
-  `eg_sop[7]` is zero by construction and so untimed.
+  `eg_sop[7]` is zero by construction and was untimed in top-route-4. The top now drives that port from a constant of its
+  own, which the timer takes as a constant, and leaves the packer's pin unread (commit 589a6b2); the next top layout
+  shows it.
 - Switching at full link load (`make full-load`, listed as `bench.full_load`): a switch costs the selector about six read
   cycles (it restarts its descriptor fetch on the new copy, waits for the head's table entry and spends a cycle in the skip
   before its first read), and a packet continued across the switch waits two more for the sent CRC32 before it commits. A
