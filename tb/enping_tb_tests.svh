@@ -1677,6 +1677,20 @@
       return_after_short_failure(3, 1);
     join
     drain();
+
+    // Every copy of every group once more behind a lane drop of its own
+    fork
+      return_after_short_failure(0, 0);
+      return_after_short_failure(1, 1);
+      return_after_short_failure(2, 1);
+      return_after_short_failure(3, 0);
+    join
+    drain();
+    fork
+      return_after_short_failure(0, 1);
+      return_after_short_failure(1, 0);
+    join
+    drain();
     for (int group = 0; group < GROUPS; group++) begin
       expect_reg(group + 1, CNT_LOST, lost_before[group], 32'hFFFF_FFFF, "(packets lost to short lane drops)");
       check_delivered_counter(group);
@@ -2843,7 +2857,7 @@
       "wrap": begin watchdog_cycles = 55000; test_wrap(); end
       "long_packets": begin watchdog_cycles = 50000; test_long_packets(); end
       "errors": begin watchdog_cycles = 40000; test_errors(); end
-      "holdoff": begin watchdog_cycles = 120000; test_holdoff(); end
+      "holdoff": begin watchdog_cycles = 160000; test_holdoff(); end
       "stall": begin watchdog_cycles = 75000; test_stall(); end
       "ring": begin watchdog_cycles = 100000; test_ring(); end
       "resets": begin watchdog_cycles = 80000; test_resets(); end
