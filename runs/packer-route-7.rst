@@ -120,3 +120,24 @@ The hold misses at FF in func all start at input ports. The route's hold repair 
 the input delays count from a register about 18 ps kinder at FF than the one that sign-off takes (``packer-eco-2``), so
 the repair stops short there. The fix is to choose those hold cells from one-corner sessions before the route, where no
 reroute is needed; that is not yet built.
+
+Rebuild from a clean build folder
+---------------------------------
+
+The packer was built again from synthesis to views in an empty build folder, with ``make final-enping_packer
+views-enping_packer THREADS=9`` and the scripts of commit 435938d, whose hold repair sets the open-budget port
+``eg_ready`` aside with an exception that ends at the clocks (the packer's constraints have no exception from that port,
+so the repair acts as before). Every stage repeated the run above: 1,236 hold buffers before the route, a routing gate of
+-1.8 ps setup and -10.9 ps hold, the same marker count after each of the twenty iterations, ending at 9. Stage times on
+nine threads: clock tree 181 s, global route 348 s, detailed route 10,359 s, ECO 197 s.
+
+``signoff run signoff/enping_packer.toml -j 6`` at commit cde3fab (19 minutes, not recorded) gave the same figures, with the
+hold rows now narrowed to the four items that miss::
+
+   SIGNOFF OPEN enping_packer-base (not signed off): 21 passed; open: routing, ir, drc, lvs, slack, electrical
+   fail hold/func/FF: -0.004041 ns (at least 0), in0_data[57] to u_fifo0.entry_word[1137]$_DFF_P_/D; 53 of 23147 endpoints miss
+   fail hold/shift/SS: -0.034398 ns (at least 0), rst_n to u_core_reset.stage1$_DFF_P_/D; 2 of 23149 endpoints miss
+
+The register skew check of ``make targets`` measured 85.6 ps at SS and 63.1 ps at FF on the final netlist and parasitics
+(``u_fifo2.read_select[2]`` at 368.6 ps against ``u_ring_node.access_state[1]`` at 283.0 ps at SS), against sign-off's
+78.8 ps.

@@ -14,3 +14,4 @@ enping_packer,packer-route-7 (--record),fc43fcf,FAIL,19,"failed: drc (2 new M4.S
 enping_top,top-route-3 (--record),7d085e6,FAIL,23,"failed: routing and drc (six pending rows of top-route-2 with nothing left under them, now removed); open: slack (scan inputs into the packer), electrical (260 slew pins, 249 at the packer inputs against the new 80 ps limit), constrained, levels",-25.2 / +93.1 / +166.8,-39.2,+13.2 / +12.8 / +6.1,+598.2 / +680.3 / +726.1,+13.2 / +11.0 / +5.9,0 judged,0,621.9
 enping_packer,packer-route-7 (run 2 --record; rows corrected),5c4aa53,OPEN,20,"6 open (listed): routing, ir, drc, lvs, slack, electrical",-1.3 / +78.8 / +119.7,-1.8,+8.8 / +4.8 / -4.0,+623.7 / +709.0 / +757.9,-34.4 / -24.9 / -19.3,4 (2 M4.AUX.3 and 2 M4.S.1),9,27.6
 enping_top,top-route-4 (--record; scan-input crossing listed),83f8cf2,OPEN,26,"3 open (listed): electrical (9 slew pins), constrained (eg_sop[7]), levels (the packer is OPEN)",+21.4 / +117.9 / +171.1,0.0,+7.2 / +12.2 / +5.2,+585.1 / +673.2 / +721.9,+7.2 / +10.4 / +5.2,0 judged,0,622.6
+enping_packer,packer-route-7 rebuilt from a clean build folder (not recorded; hold rows narrowed),cde3fab,OPEN,21,"6 open (listed): routing, ir, drc, lvs, slack, electrical",-1.3 / +78.8 / +119.7,-1.8,+8.8 / +4.8 / -4.0,+623.7 / +709.0 / +757.9,-34.4 / -24.9 / -19.3,4 (2 M4.AUX.3 and 2 M4.S.1),9,27.6
