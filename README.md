@@ -26,7 +26,8 @@ flat timing and the target checks ran on the same data at commit 279e7ca.
 
 - Group: **SIGNOFF PASS**, 27 checks (run 9). The 64-entry `guard_epoch` array that synthesis widens into two words is
   listed in its sign-off configuration as registers that synthesis moved, so `rtl` proves what they feed on random runs.
-- Packer: routed again on the clock tree that fixed `eg_ready` (packer-route-7). Its first recorded sign-off said FAIL on
+- Packer: routed again on the clock tree that fixed `eg_ready` (packer-route-7), and built again from a clean build folder
+  with the same result at every stage and in sign-off. Its first recorded sign-off said FAIL on
   three pending rows that had nothing left under them and two new M4 spacing markers; with the rows corrected, the second
   says SIGNOFF OPEN with 20 checks passing and every miss listed. `eg_ready` now meets setup; setup misses by 1.3 ps on one input
   stem, hold by 4.0 ps at FF in func and by 34.4 ps at SS in shift, the route left 9 markers (3 shorts) over FIFO 1's
@@ -44,8 +45,8 @@ flat timing and the target checks ran on the same data at commit 279e7ca.
 | protocol models (formal/) | message and pipeline models run (`make model`, outside CI) |
 | RTL | frozen at commit 4787f5c, changed at commit 5f4aaf4 for three switching losses (see RTL freeze below) |
 | testbench (tb/) | 11 runs in the sign-off bench, every run passes at all three levels; a twelfth, `full_load`, runs apart in `make full-load` and fails, listed in `signoff/pending` |
-| mutants | in CI: 26 of 30 over all modules and 19 of 20 in control logic (default draw); a second draw (`--seed 2`) catches 26 of 30 and 17 of 20 |
-| coverage | in CI at every level, 90% of lines and branches required: top 99.8% and 98.6%, group 99.7% and 98.4%, packer 100% and 98.5% |
+| mutants | in CI: 26 of 30 over all modules and 19 of 20 in control logic (default draw, commit a377d5b); a second draw (`--seed 2`) caught 26 of 30 and 17 of 20 at the frozen RTL |
+| coverage | in CI at every level, 90% of lines and branches required: top 99.8% and 98.6%, group 99.7% and 98.5%, packer 100% and 98.5% (commit a377d5b) |
 | group | rebuilt on the new grid: routed, two ECO rounds, one SLVT swap for the last slew pin, fill, GDS, abstract, netlist and Liberty per corner; sign-off run 9 says SIGNOFF PASS (27 checks): setup +6.6 ps, hold met, IR 0.31% (group-route-5) |
 | packer | clock gates split by place; clock tree with the eg_ready gates on the SLVT clock gate and their enable logic beside them (packer-cts-6); routed to 9 router markers in one square over FIFO 1 (packer-route-7); ECO by threshold swaps only, fill, GDS, abstract, netlist and Liberty per corner; sign-off with every miss listed (packer-route-7) |
 | top | rebuilt from global placement on the grid of top-route-3, with bus repeaters in the channel under the packer and the scan inputs a setup false path in functional mode (proved by `make check-scan-in`); routed clean, ECO with hold cells at each corner, slew buffers and swaps, fill, GDS; full sign-off says SIGNOFF OPEN (26 checks), with 9 slew pins, `eg_sop[7]` and the packer's level open (top-route-4) |
@@ -74,7 +75,7 @@ packer-route-7, top-route-4).
 | flat timing of the chip | 0 ps | setup -5.2 ps at SS from `eg_ready` to the enable of a packer crossbar clock gate, through a hold cell on the port's stem at the top, +146.3 ps at FF; hold +8.8 ps at SS, -2.9 ps at FF inside the packer | flat run |
 | clock insertion across the hierarchy | at most 595 ps | 668.0 ps at SS (the packer's FIFO 2 read select), 448.2 ps at FF | flat run |
 | skew across the hierarchy | at most 100 ps | 168.3 ps at SS, 135.3 ps at FF | flat run |
-| register skew inside a partition | at most 35 ps | group 57.6 ps and packer 78.8 ps in sign-off; `make targets` now judges it on each partition's final netlist and parasitics, and has not yet run on a layout | group-route-5 (run 9), packer-route-7 |
+| register skew inside a partition | at most 35 ps | group 57.6 ps and packer 78.8 ps in sign-off; `make targets` measures the packer at 85.6 ps at SS and 63.1 ps at FF, and has not run on a group layout yet | group-route-5 (run 9), packer-route-7 (rebuilt) |
 | static IR drop | 0.5% per partition, 3% in all (sign-off's bar at the top: 2.5%) | group 0.31%, packer 0.516% on VDD and 0.524% on VSS, top 2.16% on VDD and 1.65% on VSS at group 3's supply nodes | group-route-5, packer-route-7, top-route-4 |
 | SLVT share | at most 25% | 2.2% of the chip (6,133 of 278,950 cells), 2.7% of the group, 0.5% of the packer, 4 of the top's own 18,263 cells | target check |
 | starting utilization | group 50%, packer 48% | group 52.5% at the 373.7 x 100.7 um core, packer 49.4% | target check |
@@ -106,7 +107,7 @@ a98f1a7, 3,614 s on three threads beside two routing runs at commit 0ed36b6, 1,3
 top's ECO at commit a952153, 4,016 s on two threads beside sign-off runs at commit 0d4bd6b, 792 s on eight threads at
 commit e68c69b, 3,409 s on three threads beside a sign-off run and a routing run at commit cf87baa, 896 s on seven threads beside a
 routing run at commit 228c9ec, 1,141 s on six threads beside a routing run at commit fc43fcf, 1,829 s on four threads
-beside a sign-off run at commit c17ca89, 829 s on seven threads beside a sign-off run at commit 5c4aa53, and 1,744 s on four threads beside a sign-off run and a routing run at commit 83f8cf2. Open items stand in `signoff/pending`.
+beside a sign-off run at commit c17ca89, 829 s on seven threads beside a sign-off run at commit 5c4aa53, 1,744 s on four threads beside a sign-off run and a routing run at commit 83f8cf2, and 1,940 s on four threads beside the group's ECO at commit a377d5b. Open items stand in `signoff/pending`.
 
 Every level builds in `build/NAME/VARIANT`, where VARIANT is `base` unless it is given to make. The top
 reads the group's views from its own variant and the packer's from `base`, as its sign-off configuration
