@@ -57,3 +57,19 @@ picoseconds with small changes of the netlist, which the next layout at a change
 Leaf taps, which cured far leaves in the packer, made the group's spread wider (79.7 ps against 64.0 ps at SS) and are not
 taken. The global route at 5f4aaf4 (-10.5 ps setup, -18.7 ps hold) is better than ``group-route-5``'s (-17.1 ps and
 -22.8 ps), and the detailed route follows from it.
+
+Detailed route and ECO
+----------------------
+
+The detailed route stage (four threads, beside the packer's rebuild) added 200 hold buffers and passed its gate
+(-16.2 ps setup from other starts, -0.5 ps hold against limits of 20 ps)::
+
+   route gate: worst setup slack from other starts -16.2 ps, worst hold slack -0.5 ps
+
+It routed clean in seven iterations (17,247, 2,193, 1,282, 27, 9, 9, 0) in 5,342 s at a peak of 24.2 GB, against
+``group-route-5``'s 17,817, 2,008, 1,091, 29, 4, 4, 0. The ECO's first round found 262 pins over their slew or
+capacitance limit, added 40 hold buffers and rerouted 800 nets. Its route stopped once on DRT-1231 at one pin, took out
+that net's wires (``net10164``) as the stage does, and routed again. The second round's stem trim took one hold cell off
+each of ``scan_in[0]`` (setup -30.7 ps) and ``scan_in[6]`` (setup -89.2 ps) and rerouted 21 nets; that route was still in
+its first iteration (102 markers) when this record was written, so the ECO's result, the final stage, views and sign-off
+at this RTL are not known yet.
