@@ -73,3 +73,8 @@ that net's wires (``net10164``) as the stage does, and routed again. The second 
 each of ``scan_in[0]`` (setup -30.7 ps) and ``scan_in[6]`` (setup -89.2 ps) and rerouted 21 nets; that route was still in
 its first iteration (102 markers) when this record was written, so the ECO's result, the final stage, views and sign-off
 at this RTL are not known yet.
+
+.. image:: group-cts-4-route.png
+
+The routed group (``5_2_route``): the buffer and queue macros of the two copies west and east, the selector, tracker and
+ingress logic between them, and the clock root at the centre of the south edge.
