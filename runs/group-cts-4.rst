@@ -78,3 +78,47 @@ at this RTL are not known yet.
 
 The routed group (``5_2_route``): the buffer and queue macros of the two copies west and east, the selector, tracker and
 ingress logic between them, and the clock root at the centre of the south edge.
+
+ECO, final stage and sign-off
+-----------------------------
+
+The ECO's second route ended clean (161, 4, 0 markers), and the stage took 6,876 s in all. The flow's own session then read
++10.2 ps of setup and +3.2 ps of hold. The final stage, GDS and the views followed on eight threads.
+
+``signoff run signoff/enping_group.toml -j 8`` at commit 4dabf04 (18 minutes, not recorded) says::
+
+   SIGNOFF FAIL enping_group-base (not signed off): 27 passed; failed: clocks
+   fail port_skew/func/SS/clk: 0.048464 ns (at most 0.04445), u_ingress_stb.port_data[42]$_DFF_P_/CLK at 0.2784, mean 0.2299; 61 of 823 port registers over
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - group-route-5 (frozen RTL, run 9)
+     - group-cts-4 (RTL of 5f4aaf4)
+   * - setup at SS / TT / FF (ps)
+     - +6.6 / not read / not read
+     - +10.3 / +105.3 / +154.1
+   * - hold at SS / TT / FF (ps)
+     - +16.9 / +10.2 / +4.4
+     - +9.9 / +5.9 / +3.2
+   * - port skew (ps, at most 44.45)
+     - within the limit
+     - 48.5 / 48.6 / 49.7 at SS / TT / FF, 61 of 823 port registers over
+   * - register skew in sign-off (ps)
+     - 57.6
+     - 78.2
+   * - IR drop
+     - 0.31%
+     - 0.41%
+   * - routing, DRC, LVS
+     - clean
+     - clean
+   * - power (mW)
+     - 144.4
+     - 144.5
+
+Every check but ``clocks`` passes, slack among them. The port registers of the standby ingress (``u_ingress_stb.port_data``)
+are clocked up to 48.5 ps after the mean of the partition's port registers at SS, against the 44.45 ps that the group's port
+budgets allow. It is the tree's spread that ``group-cts-4`` showed at the clock tree (64.0 ps of register skew, against
+54.7 ps on the frozen RTL), and it is left for the layout that takes in the full-load change as well.

@@ -18,8 +18,9 @@ groups above it into its quarter of the packer, and ends in a repeater in the ch
 
 The design is **not signed off as a whole**. The layouts and sign-off figures below were made at the RTL of commit 4787f5c.
 Commit 5f4aaf4 changed the group's switching logic for three packet losses that new testbench cases show (RTL freeze below),
-and neither the group nor the top has been signed off at that RTL yet, so their rows describe the earlier RTL. The group
-is routed clean at it (group-cts-4), and its ECO, final stage, views and sign-off had not finished at this commit. The packer's RTL
+and the top has not been laid out at that RTL yet. The group has (group-cts-4): its sign-off there passes 27 checks, slack
+(+10.3 ps setup, +3.2 ps hold) and routing among them, and fails `clocks` on port skew (48.5 ps at SS against 44.45 ps,
+61 of 823 port registers of the standby ingress), now listed. The table below keeps the frozen RTL's runs. The packer's RTL
 is unchanged. At the earlier RTL the group says **SIGNOFF PASS**, and the packer and the top have routed databases, GDS and
 full `signoff run`s with their misses in `signoff/pending`. The figures below come from these runs: the group's sign-off run 9 at commit 5c95eb6 (group-route-5), the packer's at commits fc43fcf and
 5c4aa53 (packer-route-7) and the top's at commit 83f8cf2 (top-route-4), whose records name the scripts that made each layout;
@@ -193,7 +194,10 @@ endpoint (constrained, top-route-4).
   the standby's headroom shrinks with each switch. The mend needs descriptor fetches bound to the copies, so that a switch
   hands the tracker's fetched heads to the selector, a continue on the new copy in the cycle after the switch, and a commit
   of a continued packet that does not hold up the next SOP. It reaches the selector's stamp loop and read path and is not made.
-- The group is to be finished and signed off, and the top laid out and signed off, at the changed RTL. The stage figures in top-route-4's
+- The group at the changed RTL misses port skew (48.5 ps against 44.45 ps, group-cts-4), from the clock tree's wider spread
+  there (64.0 ps at the tree against 54.7 ps at the frozen RTL; register skew 78.2 ps in sign-off). The top is to be laid
+  out and signed off at that RTL. An early run of the top's netlist at commit 589a6b2 on the rebuilt partitions' views
+  finds no unconstrained endpoint in either mode, so `eg_sop[7]` needs no row. The stage figures in top-route-4's
   record for the clock tree, global route and ECO timed the scan inputs after each hold repair, because the repair's
   exception was taken off with OpenSTA's unset by `-from` alone, which also removed the constraints' own false path
   (mended at commit 435938d). The next top layout gives those figures again.
