@@ -70,4 +70,4 @@ clocks up to placement and propagated clocks from the clock tree on.
    "top-route-3", "enping_top", "rebuild from the grid on the partitions' new views, ECO, final, GDS, sign-off (--record)", "-25.2 (sign-off, scan inputs into the packer; eg_ready met)", "-39.2", "+6.1, met in sign-off", "0", "0 router markers, 0 judged DRC markers", "200,490", "17,382"
    "packer-eco-4", "enping_packer", "ECO with hold cells at each corner and the route going on after DRT-1231, stopped after three stops on three pins", "not timed", "not read", "not timed", "0 (adjustment 0.10)", "4,508 router markers after the second iteration of the third attempt", "12,008", "not counted"
    "top-route-4", "enping_top", "rebuild from global placement with bus repeaters under the packer and the scan inputs' functional false path, ECO, final, GDS, sign-off (--record)", "+21.4 (sign-off, eg_ready)", "0.0", "+5.2, met in sign-off", "0", "0 router markers, 0 judged DRC markers", "200,490", "18,263"
-   "group-cts-4", "enping_group", "clock tree, global and detailed route at the switching RTL (5f4aaf4), ECO not finished", "-10.5 (global route); -16.2 (route gate)", "-58.9 (global route)", "-18.7 (global route); -0.5 (route gate)", "0", "0 router markers", "37,639", "not counted"
+   "group-cts-4", "enping_group", "clock tree to sign-off at the switching RTL (5f4aaf4); sign-off fails clocks on port skew", "+10.3 (sign-off); -10.5 at global route", "0 (sign-off)", "+3.2 (sign-off, FF)", "0", "0 router markers, 0 DRC markers", "37,639", "56,302"
