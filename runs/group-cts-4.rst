@@ -121,4 +121,5 @@ The ECO's second route ended clean (161, 4, 0 markers), and the stage took 6,876
 Every check but ``clocks`` passes, slack among them. The port registers of the standby ingress (``u_ingress_stb.port_data``)
 are clocked up to 48.5 ps after the mean of the partition's port registers at SS, against the 44.45 ps that the group's port
 budgets allow. It is the tree's spread that ``group-cts-4`` showed at the clock tree (64.0 ps of register skew, against
-54.7 ps on the frozen RTL), and it is left for the layout that takes in the full-load change as well.
+54.7 ps on the frozen RTL), and it is left for the layout that takes in the full-load change as well. With the three items listed in signoff/pending,
+a ``--only clocks`` run reads OPEN on exactly those items.
