@@ -365,8 +365,11 @@ module enping_group
   // copy toggles on its own output at a switch, which keeps synthesis from merging them back.
   logic [1:0]  active_wrk_side;
   logic [1:0]  active_stb_side;
-  logic [8:0]  active_select_view;
-  logic [10:0] active_track_view;
+  logic [2:0]  active_select_view;
+  logic [5:0]  active_track_view;
+  logic [3:0]  active_select_head;
+  logic [3:0]  active_track_head;
+  logic [1:0]  active_fetch;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
@@ -374,79 +377,140 @@ module enping_group
       active_stb_side    <= '0;
       active_select_view <= '0;
       active_track_view  <= '0;
+      active_select_head <= '0;
+      active_track_head  <= '0;
+      active_fetch       <= '0;
     end else begin
       active_wrk_side    <= active_wrk_side ^ {2{switch_now}};
       active_stb_side    <= active_stb_side ^ {2{switch_now}};
-      active_select_view <= active_select_view ^ {9{switch_now}};
-      active_track_view  <= active_track_view ^ {11{switch_now}};
+      active_select_view <= active_select_view ^ {3{switch_now}};
+      active_track_view  <= active_track_view ^ {6{switch_now}};
+      active_select_head <= active_select_head ^ {4{switch_now}};
+      active_track_head  <= active_track_head ^ {4{switch_now}};
+      active_fetch       <= active_fetch ^ {2{switch_now}};
     end
   end
 
-  logic [8:0]  active_desc_ptr;
-  logic        active_hdr_valid;
-  logic [8:0]  active_hdr_index;
-  logic [33:0] active_hdr_word;
   logic        active_trl_valid;
   logic [8:0]  active_trl_index;
   logic [20:0] active_trl_word;
-  logic [63:0] active_queue_rd_data;
   logic [1:0]  active_rd_refused;
 
   logic [8:0]  standby_desc_ptr;
-  logic        standby_hdr_valid;
-  logic [8:0]  standby_hdr_index;
-  logic [33:0] standby_hdr_word;
   logic        standby_trl_valid;
   logic [8:0]  standby_trl_index;
   logic [20:0] standby_trl_word;
-  logic [63:0] standby_queue_rd_data;
   logic [9:0]  standby_wr_ptr;
   logic [9:0]  standby_arrived_ptr;
   logic [9:0]  standby_wr_done;
 
-  assign active_desc_ptr              = active_select_view[0] ? stb_desc_ptr : wrk_desc_ptr;
-  assign active_hdr_valid             = active_select_view[1] ? stb_hdr_valid : wrk_hdr_valid;
-  assign active_hdr_index             = active_select_view[1] ? stb_hdr_index : wrk_hdr_index;
-  assign active_hdr_word[15:0]        = active_select_view[2] ? stb_hdr_word[15:0] : wrk_hdr_word[15:0];
-  assign active_hdr_word[33:16]       = active_select_view[3] ? stb_hdr_word[33:16] : wrk_hdr_word[33:16];
-  assign active_trl_valid             = active_select_view[4] ? stb_snoop_trl_valid : wrk_snoop_trl_valid;
-  assign active_trl_index             = active_select_view[4] ? stb_snoop_trl_index : wrk_snoop_trl_index;
-  assign active_trl_word              = active_select_view[5] ? stb_trl_word : wrk_trl_word;
-  assign active_rd_refused            = active_select_view[6] ? stb_rd_refused : wrk_rd_refused;
-  assign active_queue_rd_data[31:0]   = active_select_view[7] ? stb_queue_rd_data[31:0] : wrk_queue_rd_data[31:0];
-  assign active_queue_rd_data[63:32]  = active_select_view[8] ? stb_queue_rd_data[63:32] : wrk_queue_rd_data[63:32];
+  assign active_trl_valid     = active_select_view[0] ? stb_snoop_trl_valid : wrk_snoop_trl_valid;
+  assign active_trl_index     = active_select_view[0] ? stb_snoop_trl_index : wrk_snoop_trl_index;
+  assign active_trl_word      = active_select_view[1] ? stb_trl_word : wrk_trl_word;
+  assign active_rd_refused    = active_select_view[2] ? stb_rd_refused : wrk_rd_refused;
 
-  assign standby_desc_ptr             = active_track_view[0] ? wrk_desc_ptr : stb_desc_ptr;
-  assign standby_hdr_valid            = active_track_view[1] ? wrk_hdr_valid : stb_hdr_valid;
-  assign standby_hdr_index            = active_track_view[1] ? wrk_hdr_index : stb_hdr_index;
-  assign standby_hdr_word[15:0]       = active_track_view[2] ? wrk_hdr_word[15:0] : stb_hdr_word[15:0];
-  assign standby_hdr_word[33:16]      = active_track_view[3] ? wrk_hdr_word[33:16] : stb_hdr_word[33:16];
-  assign standby_trl_valid            = active_track_view[4] ? wrk_snoop_trl_valid : stb_snoop_trl_valid;
-  assign standby_trl_index            = active_track_view[4] ? wrk_snoop_trl_index : stb_snoop_trl_index;
-  assign standby_trl_word             = active_track_view[5] ? wrk_trl_word : stb_trl_word;
-  assign standby_queue_rd_data[31:0]  = active_track_view[6] ? wrk_queue_rd_data[31:0] : stb_queue_rd_data[31:0];
-  assign standby_queue_rd_data[63:32] = active_track_view[7] ? wrk_queue_rd_data[63:32] : stb_queue_rd_data[63:32];
-  assign standby_wr_ptr               = active_track_view[8] ? wrk_wr_ptr : stb_wr_ptr;
-  assign standby_arrived_ptr          = active_track_view[8] ? wrk_arrived_ptr : stb_arrived_ptr;
-  assign standby_wr_done              = active_track_view[9] ? wrk_wr_done : stb_wr_done;
+  assign standby_desc_ptr     = active_track_view[0] ? wrk_desc_ptr : stb_desc_ptr;
+  assign standby_trl_valid    = active_track_view[1] ? wrk_snoop_trl_valid : stb_snoop_trl_valid;
+  assign standby_trl_index    = active_track_view[1] ? wrk_snoop_trl_index : stb_snoop_trl_index;
+  assign standby_trl_word     = active_track_view[2] ? wrk_trl_word : stb_trl_word;
+  assign standby_wr_ptr       = active_track_view[3] ? wrk_wr_ptr : stb_wr_ptr;
+  assign standby_arrived_ptr  = active_track_view[3] ? wrk_arrived_ptr : stb_arrived_ptr;
+  assign standby_wr_done      = active_track_view[4] ? wrk_wr_done : stb_wr_done;
+
+  // Descriptor fetches
+  // Each copy has its own fetch, which the selector reads while the copy is active and the tracker
+  // while it is the standby. A switch hands the new copy's fetch to the selector as the tracker
+  // left it, and restarts the old copy's fetch at the selector's packet in progress for the tracker.
+  logic        wrk_head_valid;
+  logic        wrk_head_ready;
+  logic [8:0]  wrk_head_index;
+  logic [33:0] wrk_head_header;
+  logic [20:0] wrk_head_trailer;
+  logic        wrk_head_entry_valid;
+  logic [15:0] wrk_head_difference;
+  logic        wrk_head_borrow;
+  logic        wrk_head_equal;
+  logic        wrk_head_guard_active;
+  logic        wrk_head_guard_copy;
+  logic        stb_head_valid;
+  logic        stb_head_ready;
+  logic [8:0]  stb_head_index;
+  logic [33:0] stb_head_header;
+  logic [20:0] stb_head_trailer;
+  logic        stb_head_entry_valid;
+  logic [15:0] stb_head_difference;
+  logic        stb_head_borrow;
+  logic        stb_head_equal;
+  logic        stb_head_guard_active;
+  logic        stb_head_guard_copy;
+
+  logic        select_head_valid;
+  logic        select_head_ready;
+  logic [8:0]  select_head_index;
+  logic [33:0] select_head_header;
+  logic [20:0] select_head_trailer;
+  logic        select_head_entry_valid;
+  logic [15:0] select_head_difference;
+  logic        select_head_borrow;
+  logic        select_head_equal;
+  logic        select_head_guard_active;
+  logic        select_head_guard_copy;
+  logic        track_head_valid;
+  logic        track_head_ready;
+  logic [8:0]  track_head_index;
+  logic [33:0] track_head_header;
+  logic [20:0] track_head_trailer;
+  logic        track_head_entry_valid;
+  logic        track_head_borrow;
+  logic        track_head_equal;
+  logic        track_head_guard_active;
+  logic        track_head_guard_copy;
+
+  assign select_head_valid        = active_select_head[0] ? stb_head_valid : wrk_head_valid;
+  assign select_head_ready        = active_select_head[0] ? stb_head_ready : wrk_head_ready;
+  assign select_head_index        = active_select_head[0] ? stb_head_index : wrk_head_index;
+  assign select_head_header[21:0] = active_select_head[1] ? stb_head_header[21:0] : wrk_head_header[21:0];
+  assign select_head_header[33:22] = active_select_head[2] ? stb_head_header[33:22] : wrk_head_header[33:22];
+  assign select_head_trailer      = active_select_head[2] ? stb_head_trailer : wrk_head_trailer;
+  assign select_head_entry_valid  = active_select_head[3] ? stb_head_entry_valid : wrk_head_entry_valid;
+  assign select_head_difference   = active_select_head[3] ? stb_head_difference : wrk_head_difference;
+  assign select_head_borrow       = active_select_head[3] ? stb_head_borrow : wrk_head_borrow;
+  assign select_head_equal        = active_select_head[3] ? stb_head_equal : wrk_head_equal;
+  assign select_head_guard_active = active_select_head[0] ? stb_head_guard_active : wrk_head_guard_active;
+  assign select_head_guard_copy   = active_select_head[0] ? stb_head_guard_copy : wrk_head_guard_copy;
+
+  assign track_head_valid         = active_track_head[0] ? wrk_head_valid : stb_head_valid;
+  assign track_head_ready         = active_track_head[0] ? wrk_head_ready : stb_head_ready;
+  assign track_head_index         = active_track_head[0] ? wrk_head_index : stb_head_index;
+  assign track_head_header[21:0]  = active_track_head[1] ? wrk_head_header[21:0] : stb_head_header[21:0];
+  assign track_head_header[33:22] = active_track_head[2] ? wrk_head_header[33:22] : stb_head_header[33:22];
+  assign track_head_trailer       = active_track_head[2] ? wrk_head_trailer : stb_head_trailer;
+  assign track_head_entry_valid   = active_track_head[3] ? wrk_head_entry_valid : stb_head_entry_valid;
+  assign track_head_borrow        = active_track_head[3] ? wrk_head_borrow : stb_head_borrow;
+  assign track_head_equal         = active_track_head[3] ? wrk_head_equal : stb_head_equal;
+  assign track_head_guard_active  = active_track_head[3] ? wrk_head_guard_active : stb_head_guard_active;
+  assign track_head_guard_copy    = active_track_head[3] ? wrk_head_guard_copy : stb_head_guard_copy;
 
   // Selector and tracker outputs back to the copies
-  logic        select_queue_rd_en;
-  logic [8:0]  select_queue_rd_index;
+  logic        select_pop;
+  logic        select_take;
   logic [9:0]  select_free_ptr;
   logic [8:0]  select_done_index;
-  logic        track_queue_rd_en;
-  logic [8:0]  track_queue_rd_index;
+  logic        track_pop;
   logic [9:0]  track_free_ptr;
   logic [8:0]  track_done_index;
   logic [9:0]  track_restart_ptr;
   logic [8:0]  track_restart_index;
+  logic        wrk_pop;
+  logic        stb_pop;
+  logic        wrk_restart;
+  logic        stb_restart;
 
-
-  assign wrk_queue_rd_en    = active_wrk_side[0] ? track_queue_rd_en : select_queue_rd_en;
-  assign wrk_queue_rd_index = active_wrk_side[0] ? track_queue_rd_index : select_queue_rd_index;
-  assign stb_queue_rd_en    = active_stb_side[0] ? select_queue_rd_en : track_queue_rd_en;
-  assign stb_queue_rd_index = active_stb_side[0] ? select_queue_rd_index : track_queue_rd_index;
+  // In the switch cycle the selector may take the standby's head, which the tracker then leaves.
+  assign wrk_pop     = active_fetch[0] ? track_pop || select_take : select_pop;
+  assign stb_pop     = active_fetch[1] ? select_pop : track_pop || select_take;
+  assign wrk_restart = switch_now && !active_fetch[0];
+  assign stb_restart = switch_now && active_fetch[1];
 
   assign wrk_free_ptr  = active_wrk_side[1] ? track_free_ptr : select_free_ptr;
   assign stb_free_ptr  = active_stb_side[1] ? select_free_ptr : track_free_ptr;
@@ -459,12 +523,12 @@ module enping_group
   logic [15:0] commit_stamp;
   logic        guard_start;
   logic        guard_suspect;
-  logic [5:0]  select_table_chan;
-  logic        select_table_valid;
-  logic [15:0] select_table_stamp;
-  logic [5:0]  track_table_chan;
-  logic        track_table_valid;
-  logic [15:0] track_table_stamp;
+  logic [5:0]  wrk_table_chan;
+  logic        wrk_table_valid;
+  logic [15:0] wrk_table_stamp;
+  logic [5:0]  stb_table_chan;
+  logic        stb_table_valid;
+  logic [15:0] stb_table_stamp;
   logic [63:0] guard_kept;
   logic [63:0] guard_copy_held;
 
@@ -483,12 +547,12 @@ module enping_group
     .wrk_hdr_guarded (wrk_hdr_guarded),
     .stb_hdr_chan    (stb_hdr_chan),
     .stb_hdr_guarded (stb_hdr_guarded),
-    .read_a_chan    (select_table_chan),
-    .read_a_valid   (select_table_valid),
-    .read_a_stamp   (select_table_stamp),
-    .read_b_chan    (track_table_chan),
-    .read_b_valid   (track_table_valid),
-    .read_b_stamp   (track_table_stamp),
+    .read_a_chan    (wrk_table_chan),
+    .read_a_valid   (wrk_table_valid),
+    .read_a_stamp   (wrk_table_stamp),
+    .read_b_chan    (stb_table_chan),
+    .read_b_valid   (stb_table_valid),
+    .read_b_stamp   (stb_table_stamp),
     .guard_kept      (guard_kept),
     .guard_copy_held (guard_copy_held)
   );
@@ -572,7 +636,18 @@ module enping_group
   logic        standby_gap_open;
   logic [8:0]  standby_gap_index;
 
-  assign active_failed     = (active_select_view[6] ? sf_stb : sf_wrk) || fail_switch;
+  logic        take_valid;
+  logic        take_matched;
+  logic        take_next;
+  logic [8:0]  take_index;
+  logic [20:0] take_trailer;
+  logic [9:0]  take_start_next;
+  logic [9:0]  take_passed;
+  logic [9:0]  take_passed_next;
+  logic [9:0]  take_end_next;
+  logic        take_busy;
+
+  assign active_failed     = (active_select_view[2] ? sf_stb : sf_wrk) || fail_switch;
   assign standby_failed    = active ? sf_wrk : sf_stb;
   assign standby_gap_open  = active ? wrk_gap_open : stb_gap_open;
   assign standby_gap_index = active ? wrk_gap_index : stb_gap_index;
@@ -583,16 +658,9 @@ module enping_group
     .clk                (clk),
     .rst_n              (rst_sync_n),
     .scan_en            (scan_en),
-    .desc_ptr           (active_desc_ptr),
-    .hdr_valid          (active_hdr_valid),
-    .hdr_index          (active_hdr_index),
-    .hdr_word           (active_hdr_word),
     .trl_valid          (active_trl_valid),
     .trl_index          (active_trl_index),
     .trl_word           (active_trl_word),
-    .queue_rd_en        (select_queue_rd_en),
-    .queue_rd_index     (select_queue_rd_index),
-    .queue_rd_data      (active_queue_rd_data),
     .wrk_wr_done        (wrk_wr_done),
     .stb_wr_done        (stb_wr_done),
     .wrk_rd_req         (wrk_rd_req),
@@ -607,17 +675,38 @@ module enping_group
     .stb_rd_term        (stb_rd_term),
     .free_ptr           (select_free_ptr),
     .done_index         (select_done_index),
+    .head_valid         (select_head_valid),
+    .head_ready         (select_head_ready),
+    .head_index         (select_head_index),
+    .head_header        (select_head_header),
+    .head_trailer       (select_head_trailer),
+    .head_entry_valid   (select_head_entry_valid),
+    .head_difference    (select_head_difference),
+    .head_borrow        (select_head_borrow),
+    .head_equal         (select_head_equal),
+    .head_guard_active  (select_head_guard_active),
+    .head_guard_copy    (select_head_guard_copy),
+    .fetch_pop          (select_pop),
     .standby_arrived    (standby_arrived_ptr),
     .tracker_done_index (track_restart_index),
     .tracker_free_ptr   (track_restart_ptr),
     .passed_valid       (passed_valid),
     .passed_chan        (passed_chan),
     .passed_stamp       (passed_stamp),
-    .table_chan         (select_table_chan),
-    .table_valid        (select_table_valid),
-    .table_stamp        (select_table_stamp),
-    .guard_kept         (guard_kept),
-    .guard_copy_held    (guard_copy_held),
+    .standby_trl_valid  (standby_trl_valid),
+    .standby_trl_index  (standby_trl_index),
+    .standby_trl_word   (standby_trl_word),
+    .take_valid         (take_valid),
+    .take_matched       (take_matched),
+    .take_next          (take_next),
+    .take_index         (take_index),
+    .take_trailer       (take_trailer),
+    .take_start_next    (take_start_next),
+    .take_passed        (take_passed),
+    .take_passed_next   (take_passed_next),
+    .take_end_next      (take_end_next),
+    .take_busy          (take_busy),
+    .standby_take       (select_take),
     .commit_valid       (commit_valid),
     .commit_chan        (commit_chan),
     .commit_stamp       (commit_stamp),
@@ -686,22 +775,37 @@ module enping_group
     .clk                 (clk),
     .rst_n               (rst_sync_n),
     .desc_ptr            (standby_desc_ptr),
-    .hdr_valid           (standby_hdr_valid),
-    .hdr_index           (standby_hdr_index),
-    .hdr_word            (standby_hdr_word),
     .trl_valid           (standby_trl_valid),
     .trl_index           (standby_trl_index),
     .trl_word            (standby_trl_word),
-    .queue_rd_en         (track_queue_rd_en),
-    .queue_rd_index      (track_queue_rd_index),
-    .queue_rd_data       (standby_queue_rd_data),
     .wr_ptr              (standby_wr_ptr),
     .wr_done_ptr         (standby_wr_done),
     .free_ptr            (track_free_ptr),
     .done_index          (track_done_index),
     .restart_ptr         (track_restart_ptr),
     .restart_index       (track_restart_index),
-    .active              (active_track_view[10]),
+    .head_valid          (track_head_valid),
+    .head_ready          (track_head_ready),
+    .head_index          (track_head_index),
+    .head_header         (track_head_header),
+    .head_trailer        (track_head_trailer),
+    .head_entry_valid    (track_head_entry_valid),
+    .head_borrow         (track_head_borrow),
+    .head_equal          (track_head_equal),
+    .head_guard_active   (track_head_guard_active),
+    .head_guard_copy     (track_head_guard_copy),
+    .pop                 (track_pop),
+    .take_valid          (take_valid),
+    .take_matched        (take_matched),
+    .take_next           (take_next),
+    .take_index          (take_index),
+    .take_trailer        (take_trailer),
+    .take_start_next     (take_start_next),
+    .take_passed         (take_passed),
+    .take_passed_next    (take_passed_next),
+    .take_end_next       (take_end_next),
+    .take_busy           (take_busy),
+    .active              (active_track_view[5]),
     .switch_now          (switch_now),
     .switch_pending      (switch_pending),
     .switch_wait         (switch_wait),
@@ -710,15 +814,6 @@ module enping_group
     .gap_index           (standby_gap_index),
     .selector_done_index (select_done_index),
     .selector_free_ptr   (select_free_ptr),
-    .table_chan          (track_table_chan),
-    .table_valid         (track_table_valid),
-    .table_stamp         (track_table_stamp),
-    .guard_kept          (guard_kept),
-    .guard_copy_held     (guard_copy_held),
-    .guard_start         (guard_start),
-    .guard_suspect       (guard_suspect),
-    .commit_valid        (commit_valid),
-    .commit_stamp        (commit_stamp),
     .cur_valid           (cur_valid),
     .cur_chan            (cur_chan),
     .cur_stamp           (cur_stamp),
@@ -737,6 +832,86 @@ module enping_group
     .ev_discard          (ev_discard),
     .ev_out_of_window    (ev_out_of_window),
     .ev_lost             (ev_tracker_lost)
+  );
+
+  enping_desc_fetch u_fetch_wrk (
+    .clk               (clk),
+    .rst_n             (rst_sync_n),
+    .restart           (wrk_restart),
+    .restart_index     (select_done_index),
+    .desc_ptr          (wrk_desc_ptr),
+    .hdr_valid         (wrk_hdr_valid),
+    .hdr_index         (wrk_hdr_index),
+    .hdr_word          (wrk_hdr_word),
+    .trl_valid         (wrk_snoop_trl_valid),
+    .trl_index         (wrk_snoop_trl_index),
+    .trl_word          (wrk_trl_word),
+    .queue_rd_en       (wrk_queue_rd_en),
+    .queue_rd_index    (wrk_queue_rd_index),
+    .queue_rd_data     (wrk_queue_rd_data),
+    .table_chan        (wrk_table_chan),
+    .table_valid       (wrk_table_valid),
+    .table_stamp       (wrk_table_stamp),
+    .commit_valid      (commit_valid),
+    .commit_stamp      (commit_stamp),
+    .next_commit_chan  (cur_chan),
+    .next_commit_stamp (cur_stamp),
+    .guard_start       (guard_start),
+    .guard_copy        (guard_suspect),
+    .guard_kept        (guard_kept),
+    .guard_copy_held   (guard_copy_held),
+    .pop               (wrk_pop),
+    .head_valid        (wrk_head_valid),
+    .head_ready        (wrk_head_ready),
+    .head_index        (wrk_head_index),
+    .head_header       (wrk_head_header),
+    .head_trailer      (wrk_head_trailer),
+    .head_entry_valid  (wrk_head_entry_valid),
+    .head_difference   (wrk_head_difference),
+    .head_borrow       (wrk_head_borrow),
+    .head_equal        (wrk_head_equal),
+    .head_guard_active (wrk_head_guard_active),
+    .head_guard_copy   (wrk_head_guard_copy)
+  );
+
+  enping_desc_fetch u_fetch_stb (
+    .clk               (clk),
+    .rst_n             (rst_sync_n),
+    .restart           (stb_restart),
+    .restart_index     (select_done_index),
+    .desc_ptr          (stb_desc_ptr),
+    .hdr_valid         (stb_hdr_valid),
+    .hdr_index         (stb_hdr_index),
+    .hdr_word          (stb_hdr_word),
+    .trl_valid         (stb_snoop_trl_valid),
+    .trl_index         (stb_snoop_trl_index),
+    .trl_word          (stb_trl_word),
+    .queue_rd_en       (stb_queue_rd_en),
+    .queue_rd_index    (stb_queue_rd_index),
+    .queue_rd_data     (stb_queue_rd_data),
+    .table_chan        (stb_table_chan),
+    .table_valid       (stb_table_valid),
+    .table_stamp       (stb_table_stamp),
+    .commit_valid      (commit_valid),
+    .commit_stamp      (commit_stamp),
+    .next_commit_chan  (cur_chan),
+    .next_commit_stamp (cur_stamp),
+    .guard_start       (guard_start),
+    .guard_copy        (guard_suspect),
+    .guard_kept        (guard_kept),
+    .guard_copy_held   (guard_copy_held),
+    .pop               (stb_pop),
+    .head_valid        (stb_head_valid),
+    .head_ready        (stb_head_ready),
+    .head_index        (stb_head_index),
+    .head_header       (stb_head_header),
+    .head_trailer      (stb_head_trailer),
+    .head_entry_valid  (stb_head_entry_valid),
+    .head_difference   (stb_head_difference),
+    .head_borrow       (stb_head_borrow),
+    .head_equal        (stb_head_equal),
+    .head_guard_active (stb_head_guard_active),
+    .head_guard_copy   (stb_head_guard_copy)
   );
 
   // Counters and events

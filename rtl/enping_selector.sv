@@ -3,8 +3,10 @@
 // two-cycle buffer read into the output register, one word per credit. We issue the SOP read in
 // the decision cycle and drop that word at the output if the packet turns out to be discarded,
 // so the decision never drives the SRAM pins. The stamp commits when the EOP word is issued.
-// A switch lands between two issued words. A packet in progress stays open and is continued on
-// the new copy at the same word offset when its channel and stamp turn up there first. A switch
+// The descriptors come from the active copy's fetch, which the group hands over at a switch.
+// A switch lands between two issued words: the word of the switch cycle still comes from the old
+// copy. A packet in progress goes on from the new copy at the next word offset, at once when the
+// tracker holds it there and otherwise once its channel and stamp turn up there first. A switch
 // away from a copy without signal fail waits while the new copy holds a packet we have not
 // reached yet, so that the packets in between still come from the old copy.
 module enping_selector
@@ -20,16 +22,9 @@ module enping_selector
   input  logic         scan_en,
 
   // Active copy
-  input  logic [8:0]   desc_ptr,
-  input  logic         hdr_valid,
-  input  logic [8:0]   hdr_index,
-  input  logic [33:0]  hdr_word,
   input  logic         trl_valid,
   input  logic [8:0]   trl_index,
   input  logic [20:0]  trl_word,
-  output logic         queue_rd_en,
-  output logic [8:0]   queue_rd_index,
-  input  logic [63:0]  queue_rd_data,
   input  logic [9:0]   wrk_wr_done,
   input  logic [9:0]   stb_wr_done,
   output logic         wrk_rd_req,
@@ -45,6 +40,20 @@ module enping_selector
   output logic [9:0]   free_ptr,
   output logic [8:0]   done_index,
 
+  // Head of the active copy's descriptor fetch
+  input  logic         head_valid,
+  input  logic         head_ready,
+  input  logic [8:0]   head_index,
+  input  logic [33:0]  head_header,
+  input  logic [20:0]  head_trailer,
+  input  logic         head_entry_valid,
+  input  logic [15:0]  head_difference,
+  input  logic         head_borrow,
+  input  logic         head_equal,
+  input  logic         head_guard_active,
+  input  logic         head_guard_copy,
+  output logic         fetch_pop,
+
   // Standby copy, taken over at a switch
   input  logic [9:0]   standby_arrived,
   input  logic [8:0]   tracker_done_index,
@@ -52,13 +61,24 @@ module enping_selector
   input  logic         passed_valid,
   input  logic [5:0]   passed_chan,
   input  logic [15:0]  passed_stamp,
+  input  logic         standby_trl_valid,
+  input  logic [8:0]   standby_trl_index,
+  input  logic [20:0]  standby_trl_word,
+
+  // The tracker's head, which the selector takes at a switch
+  input  logic         take_valid,
+  input  logic         take_matched,
+  input  logic         take_next,
+  input  logic [8:0]   take_index,
+  input  logic [20:0]  take_trailer,
+  input  logic [9:0]   take_start_next,
+  input  logic [9:0]   take_passed,
+  input  logic [9:0]   take_passed_next,
+  input  logic [9:0]   take_end_next,
+  input  logic         take_busy,
+  output logic         standby_take,
 
   // Stamp table
-  output logic [5:0]   table_chan,
-  input  logic         table_valid,
-  input  logic [15:0]  table_stamp,
-  input  logic [63:0]  guard_kept,
-  input  logic [63:0]  guard_copy_held,
   output logic         commit_valid,
   output logic [5:0]   commit_chan,
   output logic [15:0]  commit_stamp,
@@ -147,61 +167,6 @@ module enping_selector
   logic        open_resolve_q;
   logic        skip_active_q;
   logic [9:0]  skip_target_q;
-
-  // Head of the active queue
-  logic        head_valid;
-  logic        head_ready;
-  logic [8:0]  head_index;
-  logic [33:0] head_header;
-  logic [20:0] head_trailer;
-  logic        head_entry_valid;
-  logic [15:0] head_difference;
-  logic        head_borrow;
-  logic        head_equal;
-  logic        head_guard_active;
-  logic        head_guard_copy;
-  logic        fetch_pop;
-  logic        fetch_restart;
-
-  enping_desc_fetch u_fetch (
-    .clk              (clk),
-    .rst_n            (rst_n),
-    .restart          (fetch_restart),
-    .restart_index    (tracker_done_index),
-    .desc_ptr         (desc_ptr),
-    .hdr_valid        (hdr_valid),
-    .hdr_index        (hdr_index),
-    .hdr_word         (hdr_word),
-    .trl_valid        (trl_valid),
-    .trl_index        (trl_index),
-    .trl_word         (trl_word),
-    .queue_rd_en      (queue_rd_en),
-    .queue_rd_index   (queue_rd_index),
-    .queue_rd_data    (queue_rd_data),
-    .table_chan       (table_chan),
-    .table_valid      (table_valid),
-    .table_stamp      (table_stamp),
-    .commit_valid     (commit_valid),
-    .commit_stamp     (commit_stamp),
-    .next_commit_chan (cur_chan_q),
-    .next_commit_stamp (cur_stamp_q),
-    .guard_start      (guard_start),
-    .guard_copy       (guard_suspect),
-    .guard_kept       (guard_kept),
-    .guard_copy_held  (guard_copy_held),
-    .pop              (fetch_pop),
-    .head_valid       (head_valid),
-    .head_ready       (head_ready),
-    .head_index       (head_index),
-    .head_header      (head_header),
-    .head_trailer     (head_trailer),
-    .head_entry_valid (head_entry_valid),
-    .head_difference  (head_difference),
-    .head_borrow      (head_borrow),
-    .head_equal       (head_equal),
-    .head_guard_active (head_guard_active),
-    .head_guard_copy  (head_guard_copy)
-  );
 
   logic [15:0] head_stamp;
   logic [5:0]  head_chan;
@@ -317,7 +282,34 @@ module enping_selector
 
   assign wr_done_ptr = done_copy_q ? stb_wr_done : wrk_wr_done;
 
-  assign switch_request = select_copy != switch_copy_q && state_q != STATE_CRC_WAIT && !switch_wait;
+  // Commit of a continued packet
+  // A continued packet took its words from two copies. When both copies' own trailers say that the
+  // packet closed whole and passed CRC32 there, the two are the same packet and so is every mix of
+  // their words, and it commits when its EOP word is issued, as any other packet does. Otherwise its
+  // commit waits for the CRC32 of the words sent (STATE_CRC_WAIT). The old copy's trailer is taken at
+  // the switch and follows that copy's trailer bus from then on.
+  logic        old_valid_q;
+  logic [8:0]  old_index_q;
+  logic [20:0] old_trailer_q;
+  logic        crc_wait_needed;
+  logic        eop_commit;
+
+  assign crc_wait_needed = cur_continued_q
+                           && !(old_valid_q && old_trailer_q[TRL_CLOSED] && !old_trailer_q[TRL_TRUNCATED]
+                                && !old_trailer_q[TRL_TOO_LONG] && !old_trailer_q[TRL_CRC32]
+                                && !cur_trailer_q[TRL_CRC32]);
+  assign eop_commit      = !cur_cut && (!(cur_trailer_q[TRL_CRC24] || cur_crc24_seen_q || cur_trailer_q[TRL_CRC32])
+                                        || (cur_new_q && cur_one_past_q));
+
+  // A switch lands between two issued words and issues a word in its own cycle, so that a switch
+  // between copies in step costs no read cycle. It waits where the word it would issue is a
+  // continued packet's EOP whose commit needs the CRC32 of the words sent. A switch away from a
+  // copy without signal fail also waits while the tracker discards its head, which is mostly the
+  // packet that the selector finished in the cycle before: the tracker's next head is then the
+  // one that the selector takes up, and the old copy goes on delivering meanwhile.
+  assign switch_request = select_copy != switch_copy_q && state_q != STATE_CRC_WAIT && !switch_wait
+                          && !(state_q == STATE_READ && is_last && crc_wait_needed && !cur_hold)
+                          && !(take_busy && !active_failed);
   assign credit_ok      = credit_q != 4'd0;
   assign sop_written    = done_copy_q ? word_ahead(stb_wr_done, head_start) : word_ahead(wrk_wr_done, head_start);
   assign word_written   = done_copy_q ? word_ahead(stb_wr_done, read_ptr_q) : word_ahead(wrk_wr_done, read_ptr_q);
@@ -343,7 +335,7 @@ module enping_selector
     end
   end
 
-  assign ask         = !switch_request && credit_ok
+  assign ask         = credit_ok
                        && (state_q == STATE_IDLE && head_ready
                            || state_q == STATE_READ && !skip_active_q && !all_read);
   assign wrk_written = state_q == STATE_READ ? word_ahead(wrk_wr_done, read_ptr_q) : word_ahead(wrk_wr_done, head_start);
@@ -354,8 +346,28 @@ module enping_selector
 
   // The grant is worked out for each kind of read from its own pointer, so that the state does
   // not first select the pointer whose half is looked up.
-  assign start_now   = !switch_request && start_ready && !rd_refused[head_start[0]];
-  assign read_now    = !switch_request && read_ready && !rd_refused[issue_ptr_q[0]];
+  assign start_now   = start_ready && !rd_refused[head_start[0]];
+  assign read_now    = read_ready && !rd_refused[issue_ptr_q[0]];
+
+  // Taking the tracker's head at a switch
+  // The tracker's head is the new copy's descriptor of the packet in progress (take_matched) or
+  // of the packet that the selector starts in the switch cycle (take_next), and the new copy's
+  // descriptor fetch is handed over with it. The packet then goes on from the new copy in the
+  // next cycle at the word after the one issued in the switch cycle. A packet that finishes with
+  // a commit in the switch cycle leaves its new copy's descriptor behind it. Any other switch
+  // looks for the packet in progress on the new copy (STATE_OPEN).
+  logic finishing;
+  logic take_cont;
+  logic take_done;
+  logic take_start;
+
+  assign finishing  = state_q == STATE_READ && !skip_active_q && read_now && is_last && !cur_hold;
+  assign take_cont  = switch_request && take_valid && take_matched && !finishing
+                      && (state_q == STATE_READ && !skip_active_q || state_q == STATE_OPEN && !open_resolve_q);
+  assign take_done  = switch_request && take_valid && take_matched && finishing && eop_commit;
+  assign take_start = switch_request && take_valid && take_next && start_now && head_deliver && !head_last
+                      && !head_hold && !head_header_err;
+  assign standby_take = take_cont || take_done || take_start;
 
   // Sent CRC result of a continued packet
   logic crc_result_valid;
@@ -381,8 +393,12 @@ module enping_selector
   logic        open_resolve_d;
   logic        skip_active_d;
   logic [9:0]  skip_limit;
+  logic        switch_issue;
 
   assign skip_limit = cur_closed ? cur_end + 10'd1 : wr_done_ptr;
+  // States in which the switch cycle still issues a word on the old copy
+  assign switch_issue = state_q == STATE_IDLE || (state_q == STATE_READ && !skip_active_q)
+                        || (state_q == STATE_OPEN && !open_resolve_q);
 
   always_comb begin
     state_d        = state_q;
@@ -391,7 +407,6 @@ module enping_selector
     open_resolve_d = open_resolve_q;
     skip_active_d  = skip_active_q;
     fetch_pop      = 1'b0;
-    fetch_restart  = 1'b0;
     finish         = 1'b0;
     commit         = 1'b0;
     decided        = 1'b0;
@@ -405,18 +420,7 @@ module enping_selector
     issue_err      = 1'b0;
     issue_bytes    = 5'd31;
 
-    if (switch_request) begin
-      fetch_restart = 1'b1;
-      done_index_d  = tracker_done_index;
-      rd_ptr_d      = tracker_free_ptr;
-      skip_active_d = 1'b0;
-      if (state_q == STATE_READ || state_q == STATE_OPEN) begin
-        state_d        = STATE_OPEN;
-        open_resolve_d = 1'b1;
-      end else begin
-        state_d = STATE_IDLE;
-      end
-    end else begin
+    if (!switch_request || switch_issue) begin
       case (state_q)
         STATE_IDLE: begin
           if (start_now) begin
@@ -475,17 +479,17 @@ module enping_selector
               if (cur_hold) begin
                 state_d        = STATE_OPEN;
                 open_resolve_d = 1'b0;
-              end else if (cur_continued_q) begin
+              end else if (crc_wait_needed) begin
                 state_d = STATE_CRC_WAIT;
               end else begin
                 finish       = 1'b1;
-                commit       = !cur_cut && (!(cur_trailer_q[TRL_CRC24] || cur_trailer_q[TRL_CRC32])
-                                            || (cur_new_q && cur_one_past_q));
+                commit       = eop_commit;
                 done_index_d = cur_index_q + 9'd1;
                 state_d      = STATE_IDLE;
               end
             end
-          end else if (all_read) begin
+          end else if (all_read && !switch_request) begin
+            // A switch in this cycle continues the packet from the new copy instead.
             if (cur_hold) begin
               state_d        = STATE_OPEN;
               open_resolve_d = 1'b0;
@@ -511,7 +515,7 @@ module enping_selector
 
         STATE_OPEN: begin
           if (!open_resolve_q) begin
-            if (!switch_pending && credit_ok) begin
+            if (!switch_pending && !switch_request && credit_ok) begin
               issue        = 1'b1;
               issue_eop    = 1'b1;
               issue_filler = 1'b1;
@@ -574,6 +578,31 @@ module enping_selector
         default: state_d = STATE_IDLE;
       endcase
     end
+
+    // Switch
+    // The word of this cycle came from the old copy. The read pointer, the descriptor index and
+    // the state now turn to the new copy.
+    if (switch_request) begin
+      skip_active_d = 1'b0;
+      if (take_cont) begin
+        state_d      = STATE_READ;
+        rd_ptr_d     = read_now ? take_passed_next : take_passed;
+        done_index_d = take_index;
+      end else if (take_start) begin
+        state_d      = STATE_READ;
+        rd_ptr_d     = take_start_next;
+        done_index_d = take_index;
+      end else if (state_d == STATE_READ || state_d == STATE_OPEN) begin
+        state_d        = STATE_OPEN;
+        open_resolve_d = 1'b1;
+        rd_ptr_d       = tracker_free_ptr;
+        done_index_d   = tracker_done_index;
+      end else begin
+        state_d      = STATE_IDLE;
+        rd_ptr_d     = take_done && take_trailer[TRL_CLOSED] ? take_end_next : tracker_free_ptr;
+        done_index_d = take_done ? take_index + 9'd1 : tracker_done_index;
+      end
+    end
   end
 
   // Control registers
@@ -614,42 +643,80 @@ module enping_selector
     end
   end
 
+  // The free pointer never passes the new copy's written words: after a switch it starts at the
+  // tracker's and waits there for the first word read on the new copy, since a packet taken over
+  // may go on at a word that has not yet arrived there.
+  logic free_hold_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_hold_q <= 1'b0;
+    end else if (switch_request) begin
+      free_hold_q <= take_cont || take_start;
+    end else if (read_now || start_now || finish) begin
+      free_hold_q <= 1'b0;
+    end
+  end
+
   (* keep *) always_ff @(posedge clk) begin
     if (!rst_n) begin
       free_ptr_q <= 10'd0;
-    end else begin
+    end else if (switch_request) begin
+      free_ptr_q <= tracker_free_ptr;
+    end else if (!free_hold_q || read_now || start_now || finish) begin
       free_ptr_q <= rd_ptr_d;
     end
   end
 
   // Packet registers
+  logic [20:0] cur_trailer_now;
+
+  assign cur_trailer_now = state_q != STATE_OPEN && trl_valid && trl_index == cur_index_q ? trl_word : cur_trailer_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cur_offset_q <= 10'd0;
     end else if (start_now) begin
-      cur_index_q      <= head_index;
+      cur_index_q      <= take_start ? take_index : head_index;
       cur_chan_q       <= head_chan;
       cur_stamp_q      <= head_stamp;
-      cur_trailer_q    <= head_trailer_now;
+      cur_trailer_q    <= take_start ? take_trailer : head_trailer_now;
       cur_new_q        <= head_new;
       cur_one_past_q   <= head_one_past;
-      cur_continued_q  <= 1'b0;
+      cur_continued_q  <= take_start;
       cur_crc24_seen_q <= 1'b0;
       cur_header_err_q <= head_header_err;
       cur_offset_q     <= 10'd1;
-    end else if (continue_now) begin
-      cur_index_q      <= head_index;
-      cur_trailer_q    <= head_trailer_now;
+    end else if (continue_now || take_cont) begin
+      cur_index_q      <= take_cont ? take_index : head_index;
+      cur_trailer_q    <= take_cont ? take_trailer : head_trailer_now;
       cur_continued_q  <= 1'b1;
-      cur_crc24_seen_q <= cur_crc24_seen_q || cur_trailer_q[TRL_CRC24];
+      cur_crc24_seen_q <= cur_crc24_seen_q || cur_trailer_now[TRL_CRC24];
       skip_target_q    <= head_start + cur_offset_q;
-    end else begin
-      if (state_q != STATE_OPEN && trl_valid && trl_index == cur_index_q) begin
-        cur_trailer_q <= trl_word;
-      end
       if (read_now) begin
         cur_offset_q <= cur_offset_q + 10'd1;
       end
+    end else begin
+      cur_trailer_q <= cur_trailer_now;
+      if (read_now) begin
+        cur_offset_q <= cur_offset_q + 10'd1;
+      end
+    end
+  end
+
+  // Old copy of a packet in progress at a switch
+  // A switch in the middle of a packet that was never found on the copy it leaves takes no trailer.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      old_valid_q <= 1'b0;
+    end else if (switch_request) begin
+      old_valid_q <= !(state_q == STATE_OPEN && open_resolve_q);
+    end
+    if (switch_request) begin
+      old_index_q   <= start_now ? head_index : cur_index_q;
+      old_trailer_q <= start_now ? head_trailer_now : cur_trailer_now;
+    end else if (standby_trl_valid && standby_trl_index == old_index_q) begin
+      old_trailer_q <= standby_trl_word;
     end
   end
 
@@ -658,8 +725,8 @@ module enping_selector
   // offset, and those words were freed before the switch, so they are not part of the count.
   // The registers hold the count and mark as they stood a cycle ago, and the current ones are
   // worked out from them and rd_ptr_q, which is the last cycle's rd_ptr_d, so the late rd_ptr_d
-  // never reaches the count. After a switch rd_ptr_q equals the new mark, so the loaded count
-  // passes unchanged. The last word of catch-up (mark plus count less one, 12 bits) is kept in
+  // never reaches the count. After a switch rd_ptr_q equals the new mark, or lies a few words past
+  // it in a packet taken over, and catch-up still ends at the same word. The last word of catch-up (mark plus count less one, 12 bits) is kept in
   // a register of its own, so the flag is one subtractor from rd_ptr_q.
   logic [9:0]  catchup_mark_q;
   logic [11:0] catchup_last_q;

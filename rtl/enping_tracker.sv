@@ -4,7 +4,8 @@
 // freed up to the selector's word offset, and it is discarded once the selector finishes it.
 // When the standby buffer or queue is nearly full the head is discarded whatever it is. We also
 // tell the selector whether the standby is in step, that is not holding a new packet the active
-// copy has yet to reach, so that a switch away from a good copy can wait for it.
+// copy has yet to reach, so that a switch away from a good copy can wait for it. The descriptors
+// come from the standby copy's fetch, and at a switch the selector may take our head with it.
 module enping_tracker
   import enping_group_pkg::*;
 #(
@@ -15,21 +16,40 @@ module enping_tracker
 
   // Standby copy
   input  logic [8:0]  desc_ptr,
-  input  logic        hdr_valid,
-  input  logic [8:0]  hdr_index,
-  input  logic [33:0] hdr_word,
   input  logic        trl_valid,
   input  logic [8:0]  trl_index,
   input  logic [20:0] trl_word,
-  output logic        queue_rd_en,
-  output logic [8:0]  queue_rd_index,
-  input  logic [63:0] queue_rd_data,
   input  logic [9:0]  wr_ptr,
   input  logic [9:0]  wr_done_ptr,
   output logic [9:0]  free_ptr,
   output logic [8:0]  done_index,
   output logic [9:0]  restart_ptr,
   output logic [8:0]  restart_index,
+
+  // Head of the standby copy's descriptor fetch
+  input  logic        head_valid,
+  input  logic        head_ready,
+  input  logic [8:0]  head_index,
+  input  logic [33:0] head_header,
+  input  logic [20:0] head_trailer,
+  input  logic        head_entry_valid,
+  input  logic        head_borrow,
+  input  logic        head_equal,
+  input  logic        head_guard_active,
+  input  logic        head_guard_copy,
+  output logic        pop,
+
+  // Head offered to the selector at a switch
+  output logic        take_valid,
+  output logic        take_matched,
+  output logic        take_next,
+  output logic [8:0]  take_index,
+  output logic [20:0] take_trailer,
+  output logic [9:0]  take_start_next,
+  output logic [9:0]  take_passed,
+  output logic [9:0]  take_passed_next,
+  output logic [9:0]  take_end_next,
+  output logic        take_busy,
 
   // Switch
   input  logic        active,
@@ -41,17 +61,6 @@ module enping_tracker
   input  logic [8:0]  gap_index,
   input  logic [8:0]  selector_done_index,
   input  logic [9:0]  selector_free_ptr,
-
-  // Stamp table
-  output logic [5:0]  table_chan,
-  input  logic        table_valid,
-  input  logic [15:0] table_stamp,
-  input  logic [63:0] guard_kept,
-  input  logic [63:0] guard_copy_held,
-  input  logic        guard_start,
-  input  logic        guard_suspect,
-  input  logic        commit_valid,
-  input  logic [15:0] commit_stamp,
 
   // Packet in progress on the active copy
   input  logic        cur_valid,
@@ -83,66 +92,6 @@ module enping_tracker
   logic [9:0] free_q;
   logic [8:0] done_q;
 
-  // Head of the standby queue
-  logic        head_valid;
-  logic        head_ready;
-  logic [8:0]  head_index;
-  logic [33:0] head_header;
-  // The tracker needs only the end and the closed and truncated flags of a trailer.
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [20:0] head_trailer;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic        head_entry_valid;
-  // The tracker needs only the top bit of the difference, and only for the serial-number rule.
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [15:0] head_difference;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic        head_borrow;
-  logic        head_equal;
-  logic        head_guard_active;
-  logic        head_guard_copy;
-  logic        pop;
-
-  enping_desc_fetch u_fetch (
-    .clk              (clk),
-    .rst_n            (rst_n),
-    .restart          (switch_now),
-    .restart_index    (selector_done_index),
-    .desc_ptr         (desc_ptr),
-    .hdr_valid        (hdr_valid),
-    .hdr_index        (hdr_index),
-    .hdr_word         (hdr_word),
-    .trl_valid        (trl_valid),
-    .trl_index        (trl_index),
-    .trl_word         (trl_word),
-    .queue_rd_en      (queue_rd_en),
-    .queue_rd_index   (queue_rd_index),
-    .queue_rd_data    (queue_rd_data),
-    .table_chan       (table_chan),
-    .table_valid      (table_valid),
-    .table_stamp      (table_stamp),
-    .commit_valid     (commit_valid),
-    .commit_stamp     (commit_stamp),
-    .next_commit_chan (cur_chan),
-    .next_commit_stamp (cur_stamp),
-    .guard_start      (guard_start),
-    .guard_copy       (guard_suspect),
-    .guard_kept       (guard_kept),
-    .guard_copy_held  (guard_copy_held),
-    .pop              (pop),
-    .head_valid       (head_valid),
-    .head_ready       (head_ready),
-    .head_index       (head_index),
-    .head_header      (head_header),
-    .head_trailer     (head_trailer),
-    .head_entry_valid (head_entry_valid),
-    .head_difference  (head_difference),
-    .head_borrow      (head_borrow),
-    .head_equal       (head_equal),
-    .head_guard_active (head_guard_active),
-    .head_guard_copy  (head_guard_copy)
-  );
-
   logic [15:0] head_stamp;
   logic [5:0]  head_chan;
   logic [9:0]  head_start;
@@ -158,6 +107,10 @@ module enping_tracker
   assign head_closed    = head_trailer[20];
   assign head_truncated = head_trailer[17];
   assign head_marked    = head_header[33];
+
+  // The discard and in-step logic read the trailer as registered in the fetch. The head offered to
+  // the selector also takes a trailer written in this cycle.
+  assign take_trailer = trl_valid && trl_index == head_index ? trl_word : head_trailer;
 
   // Stamp decision
   logic        head_newer;
@@ -199,7 +152,9 @@ module enping_tracker
   assign guarded    = (head_guard_active && head_guard_copy != active) || head_marked;
   assign drop_old   = guarded || !head_new || head_finished;
   assign drop_full  = !drop_old && full;
-  assign pop        = head_ready && head_closed && (drop_old || drop_full) && !switch_now;
+  // A head is never discarded for a full buffer in the switch cycle, since that buffer is then the
+  // active one. The selector's switch waits for an old head's discard (take_busy).
+  assign pop        = head_ready && head_closed && (drop_old || (drop_full && !switch_now));
 
   // Words passed by the selector
   logic [9:0] passed;
@@ -207,6 +162,16 @@ module enping_tracker
 
   assign passed       = head_start + cur_offset;
   assign passed_limit = head_closed ? head_end + 10'd1 : wr_done_ptr;
+
+  assign take_busy        = head_ready && head_closed && drop_old;
+  assign take_valid       = head_valid && !take_busy;
+  assign take_matched     = head_matched;
+  assign take_next        = head_next;
+  assign take_index       = head_index;
+  assign take_start_next  = head_start + 10'd1;
+  assign take_passed      = passed;
+  assign take_passed_next = head_start + cur_offset + 10'd1;
+  assign take_end_next    = take_trailer[9:0] + 10'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -280,13 +245,11 @@ module enping_tracker
   assign free_ptr         = free_q;
   assign done_index       = done_q;
 
-  // The selector's finish reaches us a cycle late, so a switch in that cycle takes the standby over
-  // from behind the finished head, as if it had already left.
-  logic finished_pop;
-
-  assign finished_pop  = head_valid && head_closed && head_finished;
-  assign restart_ptr   = finished_pop ? head_end + 10'd1 : free_q;
-  assign restart_index = finished_pop ? head_index + 9'd1 : done_q;
+  // A switch hands the standby's fetch to the selector as it stands after this cycle's pop, so the
+  // selector starts behind a head discarded in the switch cycle. The selector's finish reaches us a
+  // cycle late, which such a pop covers for a head that the selector has just finished.
+  assign restart_ptr   = pop ? head_end + 10'd1 : free_q;
+  assign restart_index = pop ? head_index + 9'd1 : done_q;
   assign ev_discard       = pop && drop_old;
   // While a switch waits for the standby the active copy still delivers, so nothing is lost.
   assign ev_out_of_window = pop && drop_full && !(switch_pending && !switch_wait);
