@@ -78,7 +78,8 @@
       "+test=ring",
       "+test=stall",
       "+test=wrap",
-      "+test=model"
+      "+test=model",
+      "+test=full_load"
     ],
     "instance": "dut.u_group0"
   },
