@@ -163,15 +163,6 @@ module enping_tracker
   assign passed       = head_start + cur_offset;
   assign passed_limit = head_closed ? head_end + 10'd1 : wr_done_ptr;
 
-  assign take_busy        = head_ready && head_closed && drop_old;
-  assign take_valid       = head_valid && !take_busy;
-  assign take_matched     = head_matched;
-  assign take_next        = head_next;
-  assign take_index       = head_index;
-  assign take_start_next  = head_start + 10'd1;
-  assign take_passed      = passed;
-  assign take_passed_next = head_start + cur_offset + 10'd1;
-  assign take_end_next    = take_trailer[9:0] + 10'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -239,6 +230,19 @@ module enping_tracker
   end
 
   assign in_step          = in_step_q;
+
+  // Head offered to the selector at a switch
+  // An old head that we discard in this cycle is not offered, and the selector's switch waits for it.
+  assign take_busy        = head_ready && head_closed && drop_old;
+  assign take_valid       = head_valid && !take_busy;
+  assign take_matched     = head_matched;
+  assign take_next        = head_next;
+  assign take_index       = head_index;
+  assign take_start_next  = head_start + 10'd1;
+  assign take_passed      = passed;
+  assign take_passed_next = head_start + cur_offset + 10'd1;
+  assign take_end_next    = take_trailer[9:0] + 10'd1;
+
   assign passed_valid     = finished_valid;
   assign passed_chan      = finished_chan;
   assign passed_stamp     = finished_stamp;
