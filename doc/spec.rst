@@ -419,9 +419,10 @@ The stamp loop
 ~~~~~~~~~~~~~~
 
 The decision at SOP must see the commit of the packet before it, because the
-next packet may be on the same channel. Each reader prefetches the next two
-descriptors, reads the channel's entry for each and folds every later commit
-into it. A cycle ahead of the decision it compares each prefetched stamp with
+next packet may be on the same channel. Each copy has a descriptor fetch,
+which the selector reads while the copy is active and the tracker while it is
+the standby. Each fetch prefetches the next two descriptors, reads the
+channel's entry for each and folds every later commit into it. A cycle ahead of the decision it compares each prefetched stamp with
 the entry and with the stamp that is about to be committed, registers both
 results and looks up the channel's guard the same way. The commit leaves the selector through a register, and in the
 decision cycle it only chooses the second result when it is on the head's
@@ -494,6 +495,13 @@ the ingress check. For a packet continued from the other copy it is the only
 check that covers the words actually sent, so a continued packet whose two
 parts do not join is never marked clean.
 
+A continued packet commits when its EOP word is issued if both copies' own
+trailers say that the packet closed whole there and passed CRC32. Both copies
+then carry the same packet, and so does any mix of their words. Otherwise its
+commit waits two cycles for the fold of the words sent, and the next packet
+waits with it. That is the case after a switch away from a copy that cut the
+packet, and when either copy's packet failed CRC32.
+
 
 Standby tracker
 ---------------
@@ -517,7 +525,8 @@ the standby keeps its 7:101, and a switch before the working copy's own 7:101
 still delivers it.
 
 When the standby buffer or queue is full, the tracker discards its head packet
-and counts the standby out of window. This also clears a head that the active
+and counts the standby out of window, except in the cycle of a switch, when
+that buffer becomes the active one. This also clears a head that the active
 copy skipped. If a switch to the standby is pending (hold-off running), the
 discarded packet is counted as lost instead. While a switch waits for the
 standby to come in step (Switching, Taking effect), the old copy still
@@ -554,6 +563,21 @@ waiting for an EOP. The new copy's first new packet is then one of two:
 If the new copy lags, the selector waits for the packet in progress to reach
 it. The lag is at most the skew tolerance, so the wait ends within about
 441 ns.
+
+A switch costs no read cycle where the tracker already holds the packet on
+the new copy. The cycle in which the switch takes effect still issues a word
+from the old copy, and the new copy's descriptor fetch passes to the selector
+as the tracker left it. When the tracker's head is the packet in progress, or
+the packet whose SOP the selector issues in that cycle, the packet goes on
+from the new copy in the next cycle at the next word offset. When the word
+issued is the EOP of a packet that commits, the new copy's copy of it is
+dropped with it, and the selector starts the packet behind it. A switch away
+from a copy without signal fail waits a cycle while the tracker discards an
+old head, mostly the packet that the selector finished a cycle before, so that
+the tracker's head is the packet taken up. It also waits while the word to be
+issued is the EOP of a continued packet whose commit waits for the fold of the
+words sent (Errors on the output). Any other switch looks for the packet in
+progress on the new copy as above, which costs a few cycles.
 
 A switch away from a copy that has no signal fail also waits until the new
 copy is in step. The new copy is in step when the last packet that the
@@ -761,7 +785,10 @@ until the selector reads the new copy at one word per cycle. That covers the
 retiming and port registers, the switch control, the words in the pipeline
 between the pins and the buffer, the tracker's margin below a full buffer,
 and every cycle in which the selector does not read around the switch. At
-full link load none of it is won back later. A switch without signal fail
+full link load none of it is won back later. A switch into a copy whose
+tracker holds the packet in progress reads in every cycle, but after a signal
+fail the packet's EOP waits two cycles for the fold of the words sent, since
+the failed copy cut it (Errors on the output). A switch without signal fail
 into a leading copy has no detection time, but the rest of this count still
 comes out of that copy's free buffer.
 
