@@ -645,7 +645,6 @@ module enping_group
   logic [9:0]  take_passed;
   logic [9:0]  take_passed_next;
   logic [9:0]  take_end_next;
-  logic        take_busy;
 
   assign active_failed     = (active_select_view[2] ? sf_stb : sf_wrk) || fail_switch;
   assign standby_failed    = active ? sf_wrk : sf_stb;
@@ -705,7 +704,6 @@ module enping_group
     .take_passed        (take_passed),
     .take_passed_next   (take_passed_next),
     .take_end_next      (take_end_next),
-    .take_busy          (take_busy),
     .standby_take       (select_take),
     .commit_valid       (commit_valid),
     .commit_chan        (commit_chan),
@@ -804,7 +802,7 @@ module enping_group
     .take_passed         (take_passed),
     .take_passed_next    (take_passed_next),
     .take_end_next       (take_end_next),
-    .take_busy           (take_busy),
+    .taken               (select_take),
     .active              (active_track_view[5]),
     .switch_now          (switch_now),
     .switch_pending      (switch_pending),

@@ -75,7 +75,6 @@ module enping_selector
   input  logic [9:0]   take_passed,
   input  logic [9:0]   take_passed_next,
   input  logic [9:0]   take_end_next,
-  input  logic         take_busy,
   output logic         standby_take,
 
   // Stamp table
@@ -204,7 +203,7 @@ module enping_selector
   assign head_one_past = head_entry_valid && head_difference == 16'd1 && !head_header_err;
   assign head_guarded  = (head_guard_active && head_guard_copy == active_q) || head_marked;
   assign head_deliver  = !head_guarded && (head_new || head_ahead || !catchup);
-  assign head_match    = head_chan == cur_chan_q && head_stamp == cur_stamp_q;
+  assign head_match    = !head_header_err && head_chan == cur_chan_q && head_stamp == cur_stamp_q;
   assign head_passed   = passed_valid && head_chan == passed_chan && head_stamp == passed_stamp;
 
   // Current packet
@@ -304,12 +303,14 @@ module enping_selector
   // A switch lands between two issued words and issues a word in its own cycle, so that a switch
   // between copies in step costs no read cycle. It waits where the word it would issue is a
   // continued packet's EOP whose commit needs the CRC32 of the words sent. A switch away from a
-  // copy without signal fail also waits while the tracker discards its head, which is mostly the
-  // packet that the selector finished in the cycle before: the tracker's next head is then the
-  // one that the selector takes up, and the old copy goes on delivering meanwhile.
+  // copy without signal fail also waits in the cycle after a packet finishes, because the tracker
+  // learns of the finish a cycle late and is discarding that packet's standby copy, so its head
+  // is not yet the packet that the selector starts. The old copy goes on delivering meanwhile.
+  logic finished_q;
+
   assign switch_request = select_copy != switch_copy_q && state_q != STATE_CRC_WAIT && !switch_wait
                           && !(state_q == STATE_READ && is_last && crc_wait_needed && !cur_hold)
-                          && !(take_busy && !active_failed);
+                          && !(finished_q && !active_failed);
   assign credit_ok      = credit_q != 4'd0;
   assign sop_written    = done_copy_q ? word_ahead(stb_wr_done, head_start) : word_ahead(wrk_wr_done, head_start);
   assign word_written   = done_copy_q ? word_ahead(stb_wr_done, read_ptr_q) : word_ahead(wrk_wr_done, read_ptr_q);
@@ -665,6 +666,14 @@ module enping_selector
       free_ptr_q <= tracker_free_ptr;
     end else if (!free_hold_q || read_now || start_now || finish) begin
       free_ptr_q <= rd_ptr_d;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      finished_q <= 1'b0;
+    end else begin
+      finished_q <= finish;
     end
   end
 

@@ -49,7 +49,7 @@ module enping_tracker
   output logic [9:0]  take_passed,
   output logic [9:0]  take_passed_next,
   output logic [9:0]  take_end_next,
-  output logic        take_busy,
+  input  logic        taken,
 
   // Switch
   input  logic        active,
@@ -136,7 +136,9 @@ module enping_tracker
   assign finished_uncommitted = cur_done && !done_commit;
   assign head_recorded = finished_valid && head_chan == finished_chan && head_stamp == finished_stamp;
   assign head_finished = head_recorded || (cur_done && head_chan == done_chan && head_stamp == done_stamp);
-  assign head_matched  = cur_valid && head_chan == cur_chan && head_stamp == cur_stamp;
+  // A head whose SOP word had a CRC24 error may carry any channel and stamp, so it is never taken
+  // for the packet in progress or the next one.
+  assign head_matched  = cur_valid && !head_header[32] && head_chan == cur_chan && head_stamp == cur_stamp;
 
   // Discard
   logic [9:0] words_used;
@@ -153,7 +155,7 @@ module enping_tracker
   assign drop_old   = guarded || !head_new || head_finished;
   assign drop_full  = !drop_old && full;
   // A head is never discarded for a full buffer in the switch cycle, since that buffer is then the
-  // active one. The selector's switch waits for an old head's discard (take_busy).
+  // active one.
   assign pop        = head_ready && head_closed && (drop_old || (drop_full && !switch_now));
 
   // Words passed by the selector
@@ -213,7 +215,7 @@ module enping_tracker
 
   assign gap_distance = gap_index - head_index;
   assign before_gap   = gap_open && gap_distance != 9'd0 && !gap_distance[8];
-  assign head_next    = !cur_valid && next_valid && head_chan == next_chan && head_stamp == next_stamp;
+  assign head_next    = !cur_valid && next_valid && !head_header[32] && head_chan == next_chan && head_stamp == next_stamp;
   assign level        = !before_gap && !head_truncated
                         && (head_matched || head_next || head_finished || (!head_new && !guarded));
 
@@ -232,9 +234,10 @@ module enping_tracker
   assign in_step          = in_step_q;
 
   // Head offered to the selector at a switch
-  // An old head that we discard in this cycle is not offered, and the selector's switch waits for it.
-  assign take_busy        = head_ready && head_closed && drop_old;
-  assign take_valid       = head_valid && !take_busy;
+  // The selector takes the packet in progress or the one it starts, whatever our own stamp decision
+  // on it, as it would once it found the packet on the new copy. Our discard of a head that it takes
+  // is not counted.
+  assign take_valid       = head_valid;
   assign take_matched     = head_matched;
   assign take_next        = head_next;
   assign take_index       = head_index;
@@ -254,7 +257,7 @@ module enping_tracker
   // cycle late, which such a pop covers for a head that the selector has just finished.
   assign restart_ptr   = pop ? head_end + 10'd1 : free_q;
   assign restart_index = pop ? head_index + 9'd1 : done_q;
-  assign ev_discard       = pop && drop_old;
+  assign ev_discard       = pop && drop_old && !taken;
   // While a switch waits for the standby the active copy still delivers, so nothing is lost.
   assign ev_out_of_window = pop && drop_full && !(switch_pending && !switch_wait);
   assign ev_lost          = pop && drop_full && switch_pending && !switch_wait;

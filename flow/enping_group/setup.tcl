@@ -32,13 +32,14 @@ set grid_edge_reach 1.35
 set grid_macro_straps {fakeregfile_128x64 1.39}
 
 # Placement
-# The stamp loop runs from the delivered stamp, its valid bit and the packet's stamp (header bits 15:0) held in the selector's prefetch slots, through the compares that the slots register a cycle ahead against the entry and against the stamp about to be committed, and from the registered commit and the channel match that select between them at the head, through the decision, to the selector's packet registers and to the commit that is forwarded into both readers' prefetch slots and written into the table.
+# The stamp loop runs from the delivered stamp, its valid bit and the packet's stamp (header bits 15:0) held in each copy's prefetch slots, through the compares that the slots register a cycle ahead against the entry and against the stamp about to be committed, and from the registered commit and the channel match that select between them at the head, through the copy select and the decision, to the selector's packet registers and to the commit that is forwarded into both copies' prefetch slots and written into the table.
 set watched_paths [list {stamp loop} \
-  [concat u_selector.u_fetch.slot_delivered* u_selector.u_fetch.slot_entry_valid* u_selector.u_fetch.held_* u_selector.u_fetch.hit_* u_selector.u_fetch.forward_* u_selector.u_fetch.chan_match_q* u_selector.u_fetch.head_copy* u_selector.u_fetch.head_slot* \
-     commit_valid* commit_chan* commit_stamp* guard_start* cur_chan* cur_stamp* \
-     [lmap bit {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} { string cat u_selector.u_fetch.slot_header\[0\]\[ $bit \]* }] \
-     [lmap bit {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} { string cat u_selector.u_fetch.slot_header\[1\]\[ $bit \]* }]] \
-  {u_selector.u_fetch.slot_* u_selector.u_fetch.held_* u_selector.u_fetch.hit_* u_selector.u_fetch.forward_* u_selector.u_fetch.chan_match_q* u_selector.u_fetch.guard_* u_selector.u_fetch.head_* u_selector.cur_* u_selector.state_q* u_selector.s1_keep* u_tracker.u_fetch.slot_* u_tracker.u_fetch.held_* u_tracker.u_fetch.hit_* u_tracker.u_fetch.forward_* u_tracker.u_fetch.chan_match_q* u_tracker.u_fetch.guard_* u_tracker.u_fetch.head_* u_stamp_table.*}]
+  [concat {*}[lmap fetch {u_fetch_wrk u_fetch_stb} {
+       concat $fetch.slot_delivered* $fetch.slot_entry_valid* $fetch.held_* $fetch.hit_* $fetch.forward_* $fetch.chan_match_q* $fetch.head_copy* $fetch.head_slot* \
+         [lmap bit {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} { string cat $fetch.slot_header\[0\]\[ $bit \]* }] \
+         [lmap bit {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} { string cat $fetch.slot_header\[1\]\[ $bit \]* }] }] \
+     commit_valid* commit_chan* commit_stamp* guard_start* cur_chan* cur_stamp*] \
+  {u_fetch_wrk.slot_* u_fetch_wrk.held_* u_fetch_wrk.hit_* u_fetch_wrk.forward_* u_fetch_wrk.chan_match_q* u_fetch_wrk.guard_* u_fetch_wrk.head_* u_fetch_stb.slot_* u_fetch_stb.held_* u_fetch_stb.hit_* u_fetch_stb.forward_* u_fetch_stb.chan_match_q* u_fetch_stb.guard_* u_fetch_stb.head_* u_selector.cur_* u_selector.state_q* u_selector.s1_keep* u_stamp_table.*}]
 set constant_ports {scan_en test_mode}
 set place_density 0.62
 set setup_margin 10
