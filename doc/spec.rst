@@ -180,6 +180,16 @@ selector's prefetch for its stamp compare (The stamp loop) before the SOP is
 decided and read. The testbench measures the latency on every word of the runs
 without contention.
 
+At full link load a cycle in which the selector does not read is never won
+back, so every such cycle around a switch stays in the latency until the link
+has idle cycles. A switch between copies in step loses none (Switching,
+Taking effect). A switch after a signal fail loses the detection time that its
+buffered words do not cover and two cycles at the EOP of the packet in
+progress, and so does a continued packet that failed CRC32 on either copy. A
+switch to a copy that leads adds its lead, because the words were waiting in
+its buffer. The bound of 15 cycles is kept for switches between copies in step
+with clean packets.
+
 
 Ingress
 -------
@@ -489,8 +499,11 @@ Errors on the output
 
 The selector folds its own CRC32 over the words it sends. ``out_err`` is set
 on the EOP word when that fold fails, when a descriptor that supplied words of
-the packet shows a CRC24 error or truncation, or when the selector closes the
-packet itself. For a packet sent from one copy this gives the same result as
+the packet shows a CRC24 error, when the descriptor that supplies the EOP word
+shows truncation, or when the selector closes the packet itself. A copy that
+was left in the middle of the packet counts with its CRC24 flag as it stood
+at the switch, which may already cover words after the switch point. Its
+truncation does not count, since the words it supplied had all arrived. For a packet sent from one copy this gives the same result as
 the ingress check. For a packet continued from the other copy it is the only
 check that covers the words actually sent, so a continued packet whose two
 parts do not join is never marked clean.
@@ -514,7 +527,10 @@ frees its words as the active copy passes them, and discards it when the
 active copy finishes it.
 
 A packet on the active copy whose SOP word had a CRC24 error is never taken
-for a standby packet, because its channel and stamp cannot be trusted. The
+for a standby packet, because its channel and stamp cannot be trusted. For the
+same reason a standby packet whose SOP word had a CRC24 error is never taken
+for the packet in progress or the next one, by the tracker or by the selector
+when it looks for the packet on the new copy after a switch. The
 tracker neither frees nor discards standby words for it, and does not count
 it as the packet in progress or the next one when it judges whether the
 standby is in step. A switch closes such a packet at once with ``err`` and
@@ -571,7 +587,10 @@ as the tracker left it. When the tracker's head is the packet in progress, or
 the packet whose SOP the selector issues in that cycle, the packet goes on
 from the new copy in the next cycle at the next word offset. When the word
 issued is the EOP of a packet that commits, the new copy's copy of it is
-dropped with it, and the selector starts the packet behind it. A switch away
+dropped with it, and the selector starts the packet behind it. That drop is
+not a decision, so the stamp-gap flag (ECO 2) looks at the packet behind it.
+Without a credit the switch cycle issues nothing, and the packet goes on from
+the first word not yet issued. A switch away
 from a copy without signal fail waits a cycle while the tracker discards an
 old head, mostly the packet that the selector finished a cycle before, so that
 the tracker's head is the packet taken up. It also waits while the word to be
