@@ -52,6 +52,7 @@ module enping_desc_fetch
   output logic [8:0]  head_index,
   output logic [33:0] head_header,
   output logic [20:0] head_trailer,
+  output logic [20:0] head_trailer_now,
   output logic        head_entry_valid,
   output logic [15:0] head_difference,
   output logic        head_borrow,
@@ -395,6 +396,9 @@ module enping_desc_fetch
   assign head_header[33:32]  = slot_header[head_copy[3]][33:32];
   assign head_trailer[9:0]   = slot_trailer[head_copy[4]][9:0];
   assign head_trailer[20:10] = slot_trailer[head_copy[5]][20:10];
+  // With a trailer written in this cycle, snooped behind each slot's own index and not the head's
+  assign head_trailer_now[9:0]   = snoop_trailer[head_copy[4]][9:0];
+  assign head_trailer_now[20:10] = snoop_trailer[head_copy[5]][20:10];
   assign head_difference = head_forward ? forward_difference[head_copy[7]]
                            : hit_q[head_copy[6]] ? hit_difference[head_copy[6]] : held_difference[head_copy[6]];
   assign head_borrow     = head_forward ? forward_borrow[head_copy[7]]

@@ -426,6 +426,7 @@ module enping_group
   logic [8:0]  wrk_head_index;
   logic [33:0] wrk_head_header;
   logic [20:0] wrk_head_trailer;
+  logic [20:0] wrk_head_trailer_now;
   logic        wrk_head_entry_valid;
   logic [15:0] wrk_head_difference;
   logic        wrk_head_borrow;
@@ -437,6 +438,7 @@ module enping_group
   logic [8:0]  stb_head_index;
   logic [33:0] stb_head_header;
   logic [20:0] stb_head_trailer;
+  logic [20:0] stb_head_trailer_now;
   logic        stb_head_entry_valid;
   logic [15:0] stb_head_difference;
   logic        stb_head_borrow;
@@ -448,7 +450,7 @@ module enping_group
   logic        select_head_ready;
   logic [8:0]  select_head_index;
   logic [33:0] select_head_header;
-  logic [20:0] select_head_trailer;
+  logic [20:0] select_head_trailer_now;
   logic        select_head_entry_valid;
   logic [15:0] select_head_difference;
   logic        select_head_borrow;
@@ -460,6 +462,7 @@ module enping_group
   logic [8:0]  track_head_index;
   logic [33:0] track_head_header;
   logic [20:0] track_head_trailer;
+  logic [20:0] track_head_trailer_now;
   logic        track_head_entry_valid;
   logic        track_head_borrow;
   logic        track_head_equal;
@@ -471,7 +474,7 @@ module enping_group
   assign select_head_index        = active_select_head[0] ? stb_head_index : wrk_head_index;
   assign select_head_header[21:0] = active_select_head[1] ? stb_head_header[21:0] : wrk_head_header[21:0];
   assign select_head_header[33:22] = active_select_head[2] ? stb_head_header[33:22] : wrk_head_header[33:22];
-  assign select_head_trailer      = active_select_head[2] ? stb_head_trailer : wrk_head_trailer;
+  assign select_head_trailer_now  = active_select_head[2] ? stb_head_trailer_now : wrk_head_trailer_now;
   assign select_head_entry_valid  = active_select_head[3] ? stb_head_entry_valid : wrk_head_entry_valid;
   assign select_head_difference   = active_select_head[3] ? stb_head_difference : wrk_head_difference;
   assign select_head_borrow       = active_select_head[3] ? stb_head_borrow : wrk_head_borrow;
@@ -485,6 +488,7 @@ module enping_group
   assign track_head_header[21:0]  = active_track_head[1] ? wrk_head_header[21:0] : stb_head_header[21:0];
   assign track_head_header[33:22] = active_track_head[2] ? wrk_head_header[33:22] : stb_head_header[33:22];
   assign track_head_trailer       = active_track_head[2] ? wrk_head_trailer : stb_head_trailer;
+  assign track_head_trailer_now   = active_track_head[1] ? wrk_head_trailer_now : stb_head_trailer_now;
   assign track_head_entry_valid   = active_track_head[3] ? wrk_head_entry_valid : stb_head_entry_valid;
   assign track_head_borrow        = active_track_head[3] ? wrk_head_borrow : stb_head_borrow;
   assign track_head_equal         = active_track_head[3] ? wrk_head_equal : stb_head_equal;
@@ -678,7 +682,7 @@ module enping_group
     .head_ready         (select_head_ready),
     .head_index         (select_head_index),
     .head_header        (select_head_header),
-    .head_trailer       (select_head_trailer),
+    .head_trailer_now   (select_head_trailer_now),
     .head_entry_valid   (select_head_entry_valid),
     .head_difference    (select_head_difference),
     .head_borrow        (select_head_borrow),
@@ -773,9 +777,6 @@ module enping_group
     .clk                 (clk),
     .rst_n               (rst_sync_n),
     .desc_ptr            (standby_desc_ptr),
-    .trl_valid           (standby_trl_valid),
-    .trl_index           (standby_trl_index),
-    .trl_word            (standby_trl_word),
     .wr_ptr              (standby_wr_ptr),
     .wr_done_ptr         (standby_wr_done),
     .free_ptr            (track_free_ptr),
@@ -787,6 +788,7 @@ module enping_group
     .head_index          (track_head_index),
     .head_header         (track_head_header),
     .head_trailer        (track_head_trailer),
+    .head_trailer_now    (track_head_trailer_now),
     .head_entry_valid    (track_head_entry_valid),
     .head_borrow         (track_head_borrow),
     .head_equal          (track_head_equal),
@@ -864,6 +866,7 @@ module enping_group
     .head_index        (wrk_head_index),
     .head_header       (wrk_head_header),
     .head_trailer      (wrk_head_trailer),
+    .head_trailer_now  (wrk_head_trailer_now),
     .head_entry_valid  (wrk_head_entry_valid),
     .head_difference   (wrk_head_difference),
     .head_borrow       (wrk_head_borrow),
@@ -904,6 +907,7 @@ module enping_group
     .head_index        (stb_head_index),
     .head_header       (stb_head_header),
     .head_trailer      (stb_head_trailer),
+    .head_trailer_now  (stb_head_trailer_now),
     .head_entry_valid  (stb_head_entry_valid),
     .head_difference   (stb_head_difference),
     .head_borrow       (stb_head_borrow),

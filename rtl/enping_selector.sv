@@ -45,7 +45,7 @@ module enping_selector
   input  logic         head_ready,
   input  logic [8:0]   head_index,
   input  logic [33:0]  head_header,
-  input  logic [20:0]  head_trailer,
+  input  logic [20:0]  head_trailer_now,
   input  logic         head_entry_valid,
   input  logic [15:0]  head_difference,
   input  logic         head_borrow,
@@ -173,14 +173,12 @@ module enping_selector
   logic        head_header_err;
   logic        head_marked;
   logic [9:0]  head_end;
-  logic [20:0] head_trailer_now;
 
   assign head_stamp = head_header[15:0];
   assign head_chan  = head_header[21:16];
   assign head_start = head_header[31:22];
   assign head_header_err = head_header[32];
   assign head_marked = head_header[33];
-  assign head_trailer_now = trl_valid && trl_index == head_index ? trl_word : head_trailer;
   assign head_end   = head_trailer_now[9:0];
 
   // Stamp decision

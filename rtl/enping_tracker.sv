@@ -16,9 +16,6 @@ module enping_tracker
 
   // Standby copy
   input  logic [8:0]  desc_ptr,
-  input  logic        trl_valid,
-  input  logic [8:0]  trl_index,
-  input  logic [20:0] trl_word,
   input  logic [9:0]  wr_ptr,
   input  logic [9:0]  wr_done_ptr,
   output logic [9:0]  free_ptr,
@@ -31,7 +28,11 @@ module enping_tracker
   input  logic        head_ready,
   input  logic [8:0]  head_index,
   input  logic [33:0] head_header,
+  // The discard needs only the end and the closed and truncated flags of a trailer.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [20:0] head_trailer,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [20:0] head_trailer_now,
   input  logic        head_entry_valid,
   input  logic        head_borrow,
   input  logic        head_equal,
@@ -110,7 +111,7 @@ module enping_tracker
 
   // The discard and in-step logic read the trailer as registered in the fetch. The head offered to
   // the selector also takes a trailer written in this cycle.
-  assign take_trailer = trl_valid && trl_index == head_index ? trl_word : head_trailer;
+  assign take_trailer = head_trailer_now;
 
   // Stamp decision
   logic        head_newer;
