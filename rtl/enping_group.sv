@@ -642,10 +642,8 @@ module enping_group
 
   logic        take_valid;
   logic        take_matched;
-  logic        take_next;
   logic [8:0]  take_index;
   logic [20:0] take_trailer;
-  logic [9:0]  take_start_next;
   logic [9:0]  take_passed;
   logic [9:0]  take_passed_next;
   logic [9:0]  take_end_next;
@@ -701,10 +699,8 @@ module enping_group
     .standby_trl_word   (standby_trl_word),
     .take_valid         (take_valid),
     .take_matched       (take_matched),
-    .take_next          (take_next),
     .take_index         (take_index),
     .take_trailer       (take_trailer),
-    .take_start_next    (take_start_next),
     .take_passed        (take_passed),
     .take_passed_next   (take_passed_next),
     .take_end_next      (take_end_next),
@@ -797,10 +793,8 @@ module enping_group
     .pop                 (track_pop),
     .take_valid          (take_valid),
     .take_matched        (take_matched),
-    .take_next           (take_next),
     .take_index          (take_index),
     .take_trailer        (take_trailer),
-    .take_start_next     (take_start_next),
     .take_passed         (take_passed),
     .take_passed_next    (take_passed_next),
     .take_end_next       (take_end_next),

@@ -68,10 +68,8 @@ module enping_selector
   // The tracker's head, which the selector takes at a switch
   input  logic         take_valid,
   input  logic         take_matched,
-  input  logic         take_next,
   input  logic [8:0]   take_index,
   input  logic [20:0]  take_trailer,
-  input  logic [9:0]   take_start_next,
   input  logic [9:0]   take_passed,
   input  logic [9:0]   take_passed_next,
   input  logic [9:0]   take_end_next,
@@ -299,15 +297,13 @@ module enping_selector
                                         || (cur_new_q && cur_one_past_q));
 
   // A switch lands between two issued words and issues a word in its own cycle, so that a switch
-  // between copies in step costs no read cycle. It waits where the word it would issue is a
-  // continued packet's EOP whose commit needs the CRC32 of the words sent. A switch away from a
-  // copy without signal fail also waits in the cycle after a packet finishes, because the tracker
-  // learns of the finish a cycle late and is discarding that packet's standby copy, so its head
-  // is not yet the packet that the selector starts. The old copy goes on delivering meanwhile.
+  // between copies in step costs no read cycle. A switch away from a copy without signal fail
+  // waits in the cycle after a packet finishes, because the tracker learns of the finish a cycle
+  // late and is discarding that packet's standby copy, so its head is not yet the packet that the
+  // selector starts. The old copy goes on delivering meanwhile.
   logic finished_q;
 
   assign switch_request = select_copy != switch_copy_q && state_q != STATE_CRC_WAIT && !switch_wait
-                          && !(state_q == STATE_READ && is_last && crc_wait_needed && !cur_hold)
                           && !(finished_q && !active_failed);
   assign credit_ok      = credit_q != 4'd0;
   assign sop_written    = done_copy_q ? word_ahead(stb_wr_done, head_start) : word_ahead(wrk_wr_done, head_start);
@@ -349,24 +345,21 @@ module enping_selector
   assign read_now    = read_ready && !rd_refused[issue_ptr_q[0]];
 
   // Taking the tracker's head at a switch
-  // The tracker's head is the new copy's descriptor of the packet in progress (take_matched) or
-  // of the packet that the selector starts in the switch cycle (take_next), and the new copy's
-  // descriptor fetch is handed over with it. The packet then goes on from the new copy in the
-  // next cycle at the word after the one issued in the switch cycle. A packet that finishes with
-  // a commit in the switch cycle leaves its new copy's descriptor behind it. Any other switch
+  // When the tracker's head is the new copy's descriptor of the packet in progress, the packet
+  // goes on from the new copy in the next cycle at the word after the one issued in the switch
+  // cycle, and the new copy's descriptor fetch is handed over behind it. A packet that finishes
+  // with a commit in the switch cycle takes its new copy's descriptor with it. Any other switch
   // looks for the packet in progress on the new copy (STATE_OPEN).
   logic finishing;
   logic take_cont;
   logic take_done;
-  logic take_start;
 
   assign finishing  = state_q == STATE_READ && !skip_active_q && read_now && is_last && !cur_hold;
   assign take_cont  = switch_request && take_valid && take_matched && !finishing
                       && (state_q == STATE_READ && !skip_active_q || state_q == STATE_OPEN && !open_resolve_q);
-  assign take_done  = switch_request && take_valid && take_matched && finishing && eop_commit;
-  assign take_start = switch_request && take_valid && take_next && start_now && head_deliver && !head_last
-                      && !head_hold && !head_header_err;
-  assign standby_take = take_cont || take_done || take_start;
+  assign take_done  = switch_request && take_valid && take_matched && finishing && !crc_wait_needed
+                      && eop_commit;
+  assign standby_take = take_cont || take_done;
 
   // Sent CRC result of a continued packet
   logic crc_result_valid;
@@ -393,6 +386,7 @@ module enping_selector
   logic        skip_active_d;
   logic [9:0]  skip_limit;
   logic        switch_issue;
+  logic        crc_switched_q;
 
   assign skip_limit = cur_closed ? cur_end + 10'd1 : wr_done_ptr;
   // States in which the switch cycle still issues a word on the old copy
@@ -569,7 +563,7 @@ module enping_selector
             finish       = 1'b1;
             commit       = !cur_cut && (!(crc_result_bad || cur_trailer_q[TRL_CRC24] || cur_crc24_seen_q)
                                         || (cur_new_q && cur_one_past_q));
-            done_index_d = cur_index_q + 9'd1;
+            done_index_d = crc_switched_q ? done_index_q : cur_index_q + 9'd1;
             state_d      = STATE_IDLE;
           end
         end
@@ -580,17 +574,17 @@ module enping_selector
 
     // Switch
     // The word of this cycle came from the old copy. The read pointer, the descriptor index and
-    // the state now turn to the new copy.
+    // the state now turn to the new copy. A continued packet whose EOP went out in this cycle still
+    // waits for its fold, and its commit then leaves the new copy's descriptor index alone.
     if (switch_request) begin
       skip_active_d = 1'b0;
       if (take_cont) begin
         state_d      = STATE_READ;
         rd_ptr_d     = read_now ? take_passed_next : take_passed;
         done_index_d = take_index;
-      end else if (take_start) begin
-        state_d      = STATE_READ;
-        rd_ptr_d     = take_start_next;
-        done_index_d = take_index;
+      end else if (state_d == STATE_CRC_WAIT) begin
+        rd_ptr_d     = tracker_free_ptr;
+        done_index_d = tracker_done_index;
       end else if (state_d == STATE_READ || state_d == STATE_OPEN) begin
         state_d        = STATE_OPEN;
         open_resolve_d = 1'b1;
@@ -651,7 +645,7 @@ module enping_selector
     if (!rst_n) begin
       free_hold_q <= 1'b0;
     end else if (switch_request) begin
-      free_hold_q <= take_cont || take_start;
+      free_hold_q <= take_cont;
     end else if (read_now || start_now || finish) begin
       free_hold_q <= 1'b0;
     end
@@ -669,9 +663,15 @@ module enping_selector
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      finished_q <= 1'b0;
+      finished_q     <= 1'b0;
+      crc_switched_q <= 1'b0;
     end else begin
-      finished_q <= finish;
+      finished_q     <= finish;
+      if (switch_request) begin
+        crc_switched_q <= 1'b1;
+      end else if (state_q != STATE_CRC_WAIT) begin
+        crc_switched_q <= 1'b0;
+      end
     end
   end
 
@@ -684,13 +684,13 @@ module enping_selector
     if (!rst_n) begin
       cur_offset_q <= 10'd0;
     end else if (start_now) begin
-      cur_index_q      <= take_start ? take_index : head_index;
+      cur_index_q      <= head_index;
       cur_chan_q       <= head_chan;
       cur_stamp_q      <= head_stamp;
-      cur_trailer_q    <= take_start ? take_trailer : head_trailer_now;
+      cur_trailer_q    <= head_trailer_now;
       cur_new_q        <= head_new;
       cur_one_past_q   <= head_one_past;
-      cur_continued_q  <= take_start;
+      cur_continued_q  <= 1'b0;
       cur_crc24_seen_q <= 1'b0;
       cur_header_err_q <= head_header_err;
       cur_offset_q     <= 10'd1;

@@ -43,10 +43,8 @@ module enping_tracker
   // Head offered to the selector at a switch
   output logic        take_valid,
   output logic        take_matched,
-  output logic        take_next,
   output logic [8:0]  take_index,
   output logic [20:0] take_trailer,
-  output logic [9:0]  take_start_next,
   output logic [9:0]  take_passed,
   output logic [9:0]  take_passed_next,
   output logic [9:0]  take_end_next,
@@ -235,14 +233,11 @@ module enping_tracker
   assign in_step          = in_step_q;
 
   // Head offered to the selector at a switch
-  // The selector takes the packet in progress or the one it starts, whatever our own stamp decision
-  // on it, as it would once it found the packet on the new copy. Our discard of a head that it takes
-  // is not counted.
+  // The selector takes the packet in progress whatever our own stamp decision on it, as it would
+  // once it found the packet on the new copy. Our discard of a head that it takes is not counted.
   assign take_valid       = head_valid;
   assign take_matched     = head_matched;
-  assign take_next        = head_next;
   assign take_index       = head_index;
-  assign take_start_next  = head_start + 10'd1;
   assign take_passed      = passed;
   assign take_passed_next = head_start + cur_offset + 10'd1;
   assign take_end_next    = take_trailer[9:0] + 10'd1;
