@@ -583,20 +583,18 @@ it. The lag is at most the skew tolerance, so the wait ends within about
 A switch costs no read cycle where the tracker already holds the packet on
 the new copy. The cycle in which the switch takes effect still issues a word
 from the old copy, and the new copy's descriptor fetch passes to the selector
-as the tracker left it. When the tracker's head is the packet in progress, or
-the packet whose SOP the selector issues in that cycle, the packet goes on
-from the new copy in the next cycle at the next word offset. When the word
-issued is the EOP of a packet that commits, the new copy's copy of it is
-dropped with it, and the selector starts the packet behind it. That drop is
-not a decision, so the stamp-gap flag (ECO 2) looks at the packet behind it.
-Without a credit the switch cycle issues nothing, and the packet goes on from
-the first word not yet issued. A switch away
-from a copy without signal fail waits a cycle while the tracker discards an
-old head, mostly the packet that the selector finished a cycle before, so that
-the tracker's head is the packet taken up. It also waits while the word to be
-issued is the EOP of a continued packet whose commit waits for the fold of the
-words sent (Errors on the output). Any other switch looks for the packet in
-progress on the new copy as above, which costs a few cycles.
+as the tracker left it. When the tracker's head is the packet in progress,
+the packet goes on from the new copy in the next cycle at the next word
+offset. When the word issued is the EOP of a packet that commits, the new
+copy's copy of it is dropped with it, and the selector starts the packet
+behind it. That drop is not a decision, so the stamp-gap flag (ECO 2) looks at
+the packet behind it. Without a credit the switch cycle issues nothing, and
+the packet goes on from the first word not yet issued. A switch away from a
+copy without signal fail waits in the cycle after a packet finishes, because
+the tracker is then still discarding that packet's standby copy and does not
+yet hold the next one. At full link load the switch therefore lands inside a
+packet or on its EOP. Any other switch looks for the packet in progress on
+the new copy as above, which costs a few cycles.
 
 A switch away from a copy that has no signal fail also waits until the new
 copy is in step. The new copy is in step when the last packet that the
