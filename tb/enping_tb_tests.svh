@@ -2768,6 +2768,79 @@
     generate_on[group] = 0;
   endtask
 
+  // A ring frame leaves on the falling ring edge after its request, and a command reaches the core a fixed number
+  // of cycles after that edge only while the edge falls in the same part of the core cycle. Commands that must land
+  // on a given word are therefore requested on a falling edge in the first quarter of a core cycle.
+  function automatic bit early_in_core_cycle();
+    longint period;
+    longint phase;
+    period = clk_low_ps + clk_high_ps;
+    phase = (longint'($realtime * 1000.0) - clk_low_ps) % period;
+    return 4 * phase < period;
+  endfunction
+
+  task automatic command_at_word(int group, int value, int word);
+    forever begin
+      @(negedge ring_clk);
+      if (!ring_busy && early_in_core_cycle() && word_index[2*group] == word)
+        break;
+    end
+    command(group, value);
+  endtask
+
+  // Switches in step, each command one word further into the packet than in the round before, so that the switches
+  // take effect on SOP words, EOP words and the words between them
+  task automatic switches_word_by_word(string name, int group, int span, int size, int rounds);
+    int commands [2];
+    string names [2];
+    string what;
+    int words;
+    int latency_before;
+    int err_before;
+    bit [31:0] out_of_window;
+    bit [31:0] lost_before;
+
+    start_case(name);
+    commands = '{CMD_FORCED, CMD_CLEAR};
+    names = '{"forced switch", "clear"};
+    words = (size + 31) / 32;
+    traffic(group, SIZE_FIXED, 0, span, 0, size);
+    group_latency[group] = 0;
+    err_before = delivered_err[group];
+    read_reg(group + 1, CNT_OUT_OF_WINDOW, out_of_window);
+    read_reg(group + 1, CNT_LOST, lost_before);
+    generate_on[group] = 1;
+    wait_cycles(600);
+    track_latency[group] = 1;
+    wait_cycles(300);
+
+    for (int round = 0; round < rounds; round++)
+      foreach (commands[k]) begin
+        latency_before = group_latency[group];
+        track_latency[group] = 0;
+        command_at_word(group, commands[k], round % words);
+        wait_cycles(300);
+        track_latency[group] = 1;
+        wait_cycles(300);
+        what = $sformatf("%s requested at word %0d of %0d", names[k], round % words, words);
+        expect_selection(group, k == 0, k == 0 ? REQ_FS : REQ_NR, what);
+        if (group_latency[group] > latency_before)
+          note($sformatf("group %0d: latency %0d cycles after the %s, %0d before", group, group_latency[group], what,
+                         latency_before));
+      end
+    track_latency[group] = 0;
+    generate_on[group] = 0;
+
+    if (group_latency[group] > 15)
+      fail($sformatf("group %0d: latency %0d cycles after %0d switches in step at full link load (%s), more than 15",
+                     group, group_latency[group], 2 * rounds, name));
+    if (delivered_err[group] != err_before)
+      fail($sformatf("group %0d: %0d packets delivered with err by switches in step in %0d-byte packets",
+                     group, delivered_err[group] - err_before, size));
+    expect_reg(group + 1, CNT_OUT_OF_WINDOW, out_of_window, 32'hFFFF_FFFF, "(standby out of window, switches in step)");
+    expect_reg(group + 1, CNT_LOST, lost_before, 32'hFFFF_FFFF, "(packets lost, switches in step)");
+  endtask
+
   task automatic test_full_load();
     power_up(READY_HIGH);
     identify();
@@ -2775,9 +2848,12 @@
       switches_in_step(0, 3);
       failure_near_tolerance(1);
       switches_behind(2, 12);
+      switches_word_by_word("full_load_one_channel", 3, 1, 100, 8);
     join
     drain();
-    for (int group = 0; group < 3; group++) begin
+    switches_word_by_word("full_load_64_bytes", 1, 2, 64, 8);
+    drain();
+    for (int group = 0; group < GROUPS; group++) begin
       expect_reg(group + 1, CNT_LOST, 32'h0, 32'hFFFF_FFFF, "(packets lost at full link load)");
       check_delivered_counter(group);
     end
@@ -2863,7 +2939,7 @@
       "resets": begin watchdog_cycles = 80000; test_resets(); end
       "random": begin watchdog_cycles = 40000; test_random(); end
       "model": begin watchdog_cycles = 40000; test_model(); end
-      "full_load": begin watchdog_cycles = 60000; test_full_load(); end
+      "full_load": begin watchdog_cycles = 100000; test_full_load(); end
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
