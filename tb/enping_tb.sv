@@ -260,6 +260,7 @@ module enping_tb;
   bit measure_latency = 0;
   int max_latency = 0;
   bit track_latency [GROUPS];
+  bit latency_from_lagging [GROUPS];
   int group_latency [GROUPS];
 
   logic [7:0] previous_valid = 0;
@@ -617,8 +618,18 @@ module enping_tb;
       low_half_cycle[group] = cycle;
       group_words[group]++;
       if ((measure_latency || track_latency[group]) && packet.sop_cycle[WRK] >= 0) begin
+        longint origin;
         longint latency;
-        latency = (cycle - 1) - (packet.sop_cycle[WRK] + offset / 32);
+        // A copy that leads keeps its lead in its buffer after a switch back to it, so with skew the group is
+        // timed from the link that lags. A word that leaves before that link has sent it counts as early.
+        origin = packet.sop_cycle[WRK];
+        if (latency_from_lagging[group]) begin
+          if (packet.sop_cycle[STB] < 0)
+            origin = cycle;
+          else if (packet.sop_cycle[STB] > origin)
+            origin = packet.sop_cycle[STB];
+        end
+        latency = (cycle - 1) - (origin + offset / 32);
         if (measure_latency && latency > max_latency)
           max_latency = int'(latency);
         if (track_latency[group] && latency > group_latency[group])

@@ -2841,6 +2841,70 @@
     expect_reg(group + 1, CNT_LOST, lost_before, 32'hFFFF_FFFF, "(packets lost, switches in step)");
   endtask
 
+  // The standby lags by 1, 3, 7 and 20 words, and each command goes one word further into the 100-byte packets than
+  // the one before. A switch to the standby waits for the packet in progress to reach it, and after the return the
+  // working copy keeps its lead in its buffer, so the latency is taken from the standby's pins.
+  task automatic switches_lagging(int group, int rounds);
+    int lags [4];
+    int commands [2];
+    string names [2];
+    string what;
+    int latency_before;
+    int err_before;
+    bit reported;
+    bit [31:0] out_of_window;
+    bit [31:0] lost_before;
+
+    start_case("full_load_standby_lagging");
+    lags = '{1, 3, 7, 20};
+    commands = '{CMD_FORCED, CMD_CLEAR};
+    names = '{"forced switch", "clear"};
+    traffic(group, SIZE_FIXED, 0, 8, lags[0], 100);
+    latency_from_lagging[group] = 1;
+    group_latency[group] = 0;
+    reported = 0;
+    err_before = delivered_err[group];
+    read_reg(group + 1, CNT_OUT_OF_WINDOW, out_of_window);
+    read_reg(group + 1, CNT_LOST, lost_before);
+    generate_on[group] = 1;
+    wait_cycles(600);
+
+    foreach (lags[level]) begin
+      set_skew(group, lags[level]);
+      wait_cycles(300);
+      track_latency[group] = 1;
+      wait_cycles(300);
+      for (int round = 0; round < rounds; round++)
+        foreach (commands[k]) begin
+          latency_before = group_latency[group];
+          track_latency[group] = 0;
+          command_at_word(group, commands[k], round % 4);
+          wait_cycles(300);
+          track_latency[group] = 1;
+          wait_cycles(300);
+          what = $sformatf("%s with a %0d-word standby lag", names[k], lags[level]);
+          expect_selection(group, k == 0, k == 0 ? REQ_FS : REQ_NR, what);
+          if (group_latency[group] > latency_before)
+            note($sformatf("group %0d: latency %0d cycles after the %s, %0d before", group, group_latency[group], what,
+                           latency_before));
+        end
+      track_latency[group] = 0;
+      if (group_latency[group] > 15 && !reported) begin
+        reported = 1;
+        fail($sformatf("group %0d: latency %0d cycles from the lagging link's pins after switches with a %0d-word standby lag at full link load, more than 15",
+                       group, group_latency[group], lags[level]));
+      end
+    end
+    generate_on[group] = 0;
+    latency_from_lagging[group] = 0;
+
+    if (delivered_err[group] != err_before)
+      fail($sformatf("group %0d: %0d packets delivered with err by switches to a lagging standby",
+                     group, delivered_err[group] - err_before));
+    expect_reg(group + 1, CNT_OUT_OF_WINDOW, out_of_window, 32'hFFFF_FFFF, "(standby out of window, lagging standby)");
+    expect_reg(group + 1, CNT_LOST, lost_before, 32'hFFFF_FFFF, "(packets lost, lagging standby)");
+  endtask
+
   task automatic test_full_load();
     power_up(READY_HIGH);
     identify();
@@ -2851,7 +2915,10 @@
       switches_word_by_word("full_load_one_channel", 3, 1, 100, 8);
     join
     drain();
-    switches_word_by_word("full_load_64_bytes", 1, 2, 64, 8);
+    fork
+      switches_lagging(0, 4);
+      switches_word_by_word("full_load_64_bytes", 1, 2, 64, 8);
+    join
     drain();
     for (int group = 0; group < GROUPS; group++) begin
       expect_reg(group + 1, CNT_LOST, 32'h0, 32'hFFFF_FFFF, "(packets lost at full link load)");
@@ -2904,6 +2971,7 @@
       cached_index[group] = -1;
       command_of[group] = 0;
       track_latency[group] = 0;
+      latency_from_lagging[group] = 0;
       group_latency[group] = 0;
       for (int chan = 0; chan < CHANNELS; chan++) begin
         stamp_next[group][chan] = random_below(40000);
@@ -2939,7 +3007,7 @@
       "resets": begin watchdog_cycles = 80000; test_resets(); end
       "random": begin watchdog_cycles = 40000; test_random(); end
       "model": begin watchdog_cycles = 40000; test_model(); end
-      "full_load": begin watchdog_cycles = 100000; test_full_load(); end
+      "full_load": begin watchdog_cycles = 120000; test_full_load(); end
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
