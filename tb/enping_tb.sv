@@ -483,6 +483,7 @@ module enping_tb;
 
     group = packet.group;
     delivered_packets[group]++;
+    packet.deliveries++;
     if (jump_armed[group] && packet.serial > last_serial[group] + 1) begin
       jump_armed[group] = 0;
       jump_cycle[group] = cycle;
@@ -578,6 +579,7 @@ module enping_tb;
       open_packet[group] = packet;
       open_offset[group] = 0;
       open_mismatch[group] = 0;
+      packet.egress_sop_cycle = cycle;
     end else if (open_packet[group] == null) begin
       fail($sformatf("group %0d: segment %0d without SOP", group, segment));
       return;

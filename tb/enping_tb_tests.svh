@@ -2788,6 +2788,43 @@
     command(group, value);
   endtask
 
+  // Words the working link sends before the SOP of a packet, negative once that SOP has gone
+  function automatic int words_before(int group, packet_t packet);
+    int count;
+    if (pos[2*group] > packet.serial)
+      return -1;
+    count = -word_index[2*group];
+    for (int serial = pos[2*group]; serial < packet.serial; serial++)
+      count += schedule[group][serial].words;
+    return count;
+  endfunction
+
+  // A frame for another node keeps the ring for a few hundred cycles, so the ring is held from before the packets
+  // are made until the edge, or the command could miss its window
+  task automatic hold_ring();
+    while (ring_busy)
+      @(posedge ring_clk);
+    ring_busy = 1;
+  endtask
+
+  task automatic command_ahead_of(int group, int value, packet_t packet, int most, int least);
+    int ahead;
+    forever begin
+      @(negedge ring_clk);
+      ahead = words_before(group, packet);
+      if (ahead < least) begin
+        ring_busy = 0;
+        fail($sformatf("group %0d: no ring edge for the command while packet %0d was %0d to %0d words ahead",
+                       group, packet.serial, most, least));
+        return;
+      end
+      if (ahead <= most && early_in_core_cycle())
+        break;
+    end
+    ring_busy = 0;
+    command(group, value);
+  endtask
+
   // Switches in step, each command one word further into the packet than in the round before, so that the switches
   // take effect on SOP words, EOP words and the words between them
   task automatic switches_word_by_word(string name, int group, int span, int size, int rounds);
@@ -2905,6 +2942,85 @@
     expect_reg(group + 1, CNT_LOST, lost_before, 32'hFFFF_FFFF, "(packets lost, lagging standby)");
   endtask
 
+  // A 9,728-byte packet on channel 12 is continued from the other copy in step while the working copy alone has a
+  // bit error in it. The copies' trailers then disagree, so its commit waits for the fold of the words sent. In group
+  // 3 a switch takes effect about 273 words after the ring edge of its command, so the command goes 153 to 213 words
+  // ahead of the packet's SOP and the switch lands between words 60 and 120.
+  task automatic continued_over_unsent_error(int group);
+    int commands [3];
+    int error_words [3];
+    int ahead;
+    int stall;
+    packet_t target;
+    packet_t follower;
+    packet_t last;
+    bit [31:0] crc32_before [2];
+    bit [31:0] resyncs;
+
+    start_case("full_load_unsent_crc32_error");
+    read_reg(group + 1, CNT_WRK_CRC32, crc32_before[WRK]);
+    read_reg(group + 1, CNT_STB_CRC32, crc32_before[STB]);
+    read_reg(group + 1, CNT_RESYNCS, resyncs);
+    traffic(group, SIZE_WORDS, 0, 8, 0);
+    generate_on[group] = 1;
+    wait_cycles(600);
+
+    // Leave the error behind, enter the copy after it, then leave the copy after sending it
+    commands = '{CMD_FORCED, CMD_CLEAR, CMD_FORCED};
+    error_words = '{290, 5, 5};
+    foreach (commands[variant]) begin
+      hold_ring();
+      generate_on[group] = 0;
+      ahead = 0;
+      while (ahead < 320) begin
+        last = make_packet(group, pick_chan(group), pick_size(group));
+        ahead += last.words;
+      end
+      target = make_packet(group, 12, MAX_LEN);
+      target.fault[WRK] = FAULT_BIT;
+      target.fault_word[WRK] = error_words[variant];
+      follower = make_packet(group, 12, 96);
+      last = make_packet(group, pick_chan(group), pick_size(group));
+      last = make_packet(group, 12, 64);
+      generate_on[group] = 1;
+
+      command_ahead_of(group, commands[variant], target, 213, 153);
+      wait_sent(last, STB);
+      wait_cycles(200);
+
+      if (variant < 2 && (target.delivered != 2 || target.mismatch))
+        fail($sformatf("group %0d: continued packet %0d with a CRC32 error on the working copy in a word not sent from it did not leave clean (%s)",
+                       group, target.serial, target.mismatch ? "its words did not match" : "err set"));
+      if (variant == 2 && target.delivered != 1)
+        fail($sformatf("group %0d: continued packet %0d with a CRC32 error in a word sent from the working copy left without err",
+                       group, target.serial));
+      if (target.deliveries != 1)
+        fail($sformatf("group %0d: continued packet %0d left %0d times", group, target.serial, target.deliveries));
+      if (follower.delivered != 2 || last.delivered != 2)
+        fail($sformatf("group %0d: packets %0d and %0d of channel 12 behind the continued packet were not delivered clean",
+                       group, follower.serial, last.serial));
+
+      // The fold's two cycles are the only read cycles that the switch may cost at full link load
+      stall = int'(follower.egress_sop_cycle - target.egress_sop_cycle) - target.words;
+      note($sformatf("group %0d: continued packet %0d and the packet behind it took %0d cycles more than their words",
+                     group, target.serial, stall));
+      if (stall > 2)
+        fail($sformatf("group %0d: the switch inside packet %0d cost %0d read cycles at full link load, more than the two of the fold",
+                       group, target.serial, stall));
+      if (stall < 1)
+        fail($sformatf("group %0d: the packet behind continued packet %0d did not wait for the fold, although the copies' trailers disagree",
+                       group, target.serial));
+    end
+    command(group, CMD_CLEAR);
+    wait_cycles(600);
+    generate_on[group] = 0;
+
+    expect_selection(group, 0, REQ_NR, "after the switches over CRC32 errors");
+    expect_reg(group + 1, CNT_WRK_CRC32, crc32_before[WRK] + 3, 32'hFFFF_FFFF, "(working CRC32 packets)");
+    expect_reg(group + 1, CNT_STB_CRC32, crc32_before[STB], 32'hFFFF_FFFF, "(standby CRC32 packets)");
+    expect_reg(group + 1, CNT_RESYNCS, resyncs, 32'hFFFF_FFFF, "(resyncs after the continued packets)");
+  endtask
+
   task automatic test_full_load();
     power_up(READY_HIGH);
     identify();
@@ -2912,7 +3028,10 @@
       switches_in_step(0, 3);
       failure_near_tolerance(1);
       switches_behind(2, 12);
-      switches_word_by_word("full_load_one_channel", 3, 1, 100, 8);
+      begin
+        switches_word_by_word("full_load_one_channel", 3, 1, 100, 8);
+        continued_over_unsent_error(3);
+      end
     join
     drain();
     fork
