@@ -647,6 +647,7 @@ module enping_group
   logic [9:0]  take_passed;
   logic [9:0]  take_passed_next;
   logic [9:0]  take_end_next;
+  logic        finish_commit;
 
   assign active_failed     = (active_select_view[2] ? sf_stb : sf_wrk) || fail_switch;
   assign standby_failed    = active ? sf_wrk : sf_stb;
@@ -705,6 +706,7 @@ module enping_group
     .take_passed_next   (take_passed_next),
     .take_end_next      (take_end_next),
     .standby_take       (select_take),
+    .finish_commit      (finish_commit),
     .commit_valid       (commit_valid),
     .commit_chan        (commit_chan),
     .commit_stamp       (commit_stamp),
@@ -799,6 +801,7 @@ module enping_group
     .take_passed_next    (take_passed_next),
     .take_end_next       (take_end_next),
     .taken               (select_take),
+    .finish_commit       (finish_commit),
     .active              (active_track_view[5]),
     .switch_now          (switch_now),
     .switch_pending      (switch_pending),

@@ -74,6 +74,7 @@ module enping_selector
   input  logic [9:0]   take_passed_next,
   input  logic [9:0]   take_end_next,
   output logic         standby_take,
+  output logic         finish_commit,
 
   // Stamp table
   output logic         commit_valid,
@@ -360,6 +361,9 @@ module enping_selector
   assign take_done  = switch_request && take_valid && take_matched && finishing && !crc_wait_needed
                       && eop_commit;
   assign standby_take = take_cont || take_done;
+
+  // A packet read from one copy and committed at its EOP word, for the tracker in the same cycle
+  assign finish_commit = finishing && !crc_wait_needed && eop_commit;
 
   // Sent CRC result of a continued packet
   logic crc_result_valid;

@@ -49,6 +49,7 @@ module enping_tracker
   output logic [9:0]  take_passed_next,
   output logic [9:0]  take_end_next,
   input  logic        taken,
+  input  logic        finish_commit,
 
   // Switch
   input  logic        active,
@@ -154,8 +155,13 @@ module enping_tracker
   assign drop_old   = guarded || !head_new || head_finished;
   assign drop_full  = !drop_old && full;
   // A head is never discarded for a full buffer in the switch cycle, since that buffer is then the
-  // active one.
-  assign pop        = head_ready && head_closed && (drop_old || (drop_full && !switch_now));
+  // active one. The packet in progress goes in the cycle in which the selector commits it, not a
+  // cycle later with the finish, because the two prefetch slots must already hold the next packet
+  // but one when a switch at full link load hands them over.
+  logic pop_finished;
+
+  assign pop_finished = head_valid && head_closed && head_matched && finish_commit;
+  assign pop          = head_ready && head_closed && (drop_old || (drop_full && !switch_now)) || pop_finished;
 
   // Words passed by the selector
   logic [9:0] passed;
@@ -253,7 +259,7 @@ module enping_tracker
   // cycle late, which such a pop covers for a head that the selector has just finished.
   assign restart_ptr   = pop ? head_end + 10'd1 : free_q;
   assign restart_index = pop ? head_index + 9'd1 : done_q;
-  assign ev_discard       = pop && drop_old && !taken;
+  assign ev_discard       = pop && (drop_old || pop_finished) && !(taken && !pop_finished);
   // While a switch waits for the standby the active copy still delivers, so nothing is lost.
   assign ev_out_of_window = pop && drop_full && !(switch_pending && !switch_wait);
   assign ev_lost          = pop && drop_full && switch_pending && !switch_wait;
