@@ -497,7 +497,6 @@ module enping_group
 
   // Selector and tracker outputs back to the copies
   logic        select_pop;
-  logic        select_take;
   logic [9:0]  select_free_ptr;
   logic [8:0]  select_done_index;
   logic        track_pop;
@@ -510,9 +509,8 @@ module enping_group
   logic        wrk_restart;
   logic        stb_restart;
 
-  // In the switch cycle the selector may take the standby's head, which the tracker then leaves.
-  assign wrk_pop     = active_fetch[0] ? track_pop || select_take : select_pop;
-  assign stb_pop     = active_fetch[1] ? select_pop : track_pop || select_take;
+  assign wrk_pop     = active_fetch[0] ? track_pop : select_pop;
+  assign stb_pop     = active_fetch[1] ? select_pop : track_pop;
   assign wrk_restart = switch_now && !active_fetch[0];
   assign stb_restart = switch_now && active_fetch[1];
 
@@ -646,8 +644,7 @@ module enping_group
   logic [20:0] take_trailer;
   logic [9:0]  take_passed;
   logic [9:0]  take_passed_next;
-  logic [9:0]  take_end_next;
-  logic        finish_commit;
+  logic        finish_now;
 
   assign active_failed     = (active_select_view[2] ? sf_stb : sf_wrk) || fail_switch;
   assign standby_failed    = active ? sf_wrk : sf_stb;
@@ -704,9 +701,7 @@ module enping_group
     .take_trailer       (take_trailer),
     .take_passed        (take_passed),
     .take_passed_next   (take_passed_next),
-    .take_end_next      (take_end_next),
-    .standby_take       (select_take),
-    .finish_commit      (finish_commit),
+    .finish_now         (finish_now),
     .commit_valid       (commit_valid),
     .commit_chan        (commit_chan),
     .commit_stamp       (commit_stamp),
@@ -799,9 +794,7 @@ module enping_group
     .take_trailer        (take_trailer),
     .take_passed         (take_passed),
     .take_passed_next    (take_passed_next),
-    .take_end_next       (take_end_next),
-    .taken               (select_take),
-    .finish_commit       (finish_commit),
+    .finish_now          (finish_now),
     .active              (active_track_view[5]),
     .switch_now          (switch_now),
     .switch_pending      (switch_pending),

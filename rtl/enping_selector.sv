@@ -72,9 +72,7 @@ module enping_selector
   input  logic [20:0]  take_trailer,
   input  logic [9:0]   take_passed,
   input  logic [9:0]   take_passed_next,
-  input  logic [9:0]   take_end_next,
-  output logic         standby_take,
-  output logic         finish_commit,
+  output logic         finish_now,
 
   // Stamp table
   output logic         commit_valid,
@@ -189,6 +187,7 @@ module enping_selector
   logic        head_deliver;
   logic        head_match;
   logic        head_passed;
+  logic        head_behind;
 
 
   // Base revision: new when the stamp is above the delivered one as an unsigned number
@@ -202,6 +201,9 @@ module enping_selector
   assign head_deliver  = !head_guarded && (head_new || head_ahead || !catchup);
   assign head_match    = !head_header_err && head_chan == cur_chan_q && head_stamp == cur_stamp_q;
   assign head_passed   = passed_valid && head_chan == passed_chan && head_stamp == passed_stamp;
+  // A head that starts behind the read pointer was passed on the other copy before a switch, and
+  // the tracker freed its first words, so it is dropped and the pointer never steps back.
+  assign head_behind   = word_ahead(rd_ptr_q, head_start);
 
   // Current packet
   logic       cur_closed;
@@ -348,22 +350,26 @@ module enping_selector
   // Taking the tracker's head at a switch
   // When the tracker's head is the new copy's descriptor of the packet in progress, the packet
   // goes on from the new copy in the next cycle at the word after the one issued in the switch
-  // cycle, and the new copy's descriptor fetch is handed over behind it. A packet that finishes
-  // with a commit in the switch cycle takes its new copy's descriptor with it. Any other switch
-  // looks for the packet in progress on the new copy (STATE_OPEN).
+  // cycle, and the new copy's descriptor fetch is handed over with that head still in it, which
+  // we pop in the next cycle. Any other switch looks for the packet in progress on the new copy
+  // (STATE_OPEN). The tracker drops its copy of a packet whose EOP word goes out, in the same
+  // cycle (finish_now), so a switch on an EOP finds the packet behind it.
   logic finishing;
   logic take_cont;
-  logic take_done;
+  logic take_pop_q;
 
   assign finishing  = state_q == STATE_READ && !skip_active_q && read_now && is_last && !cur_hold;
   assign take_cont  = switch_request && take_valid && take_matched && !finishing
                       && (state_q == STATE_READ && !skip_active_q || state_q == STATE_OPEN && !open_resolve_q);
-  assign take_done  = switch_request && take_valid && take_matched && finishing && !crc_wait_needed
-                      && eop_commit;
-  assign standby_take = take_cont || take_done;
+  assign finish_now = finishing;
 
-  // A packet read from one copy and committed at its EOP word, for the tracker in the same cycle
-  assign finish_commit = finishing && !crc_wait_needed && eop_commit;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      take_pop_q <= 1'b0;
+    end else begin
+      take_pop_q <= take_cont;
+    end
+  end
 
   // Sent CRC result of a continued packet
   logic crc_result_valid;
@@ -403,7 +409,7 @@ module enping_selector
     done_index_d   = done_index_q;
     open_resolve_d = open_resolve_q;
     skip_active_d  = skip_active_q;
-    fetch_pop      = 1'b0;
+    fetch_pop      = take_pop_q;
     finish         = 1'b0;
     commit         = 1'b0;
     decided        = 1'b0;
@@ -424,13 +430,13 @@ module enping_selector
             fetch_pop   = 1'b1;
             decided     = 1'b1;
             issue       = 1'b1;
-            issue_keep  = head_deliver;
+            issue_keep  = head_deliver && !head_behind;
             issue_sop   = 1'b1;
             issue_eop   = head_last && !head_hold;
             issue_err   = head_cut || head_trailer_now[TRL_CRC24] || head_trailer_now[TRL_CRC32];
             issue_bytes = head_cut ? 5'd31 : head_trailer_now[14:10];
             rd_ptr_d    = head_start + 10'd1;
-            if (!head_deliver) begin
+            if (!head_deliver || head_behind) begin
               duplicate = 1'b1;
               if (head_trailer_now[TRL_CLOSED]) begin
                 rd_ptr_d     = head_end + 10'd1;
@@ -596,8 +602,8 @@ module enping_selector
         done_index_d   = tracker_done_index;
       end else begin
         state_d      = STATE_IDLE;
-        rd_ptr_d     = take_done && take_trailer[TRL_CLOSED] ? take_end_next : tracker_free_ptr;
-        done_index_d = take_done ? take_index + 9'd1 : tracker_done_index;
+        rd_ptr_d     = tracker_free_ptr;
+        done_index_d = tracker_done_index;
       end
     end
   end

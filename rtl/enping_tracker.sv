@@ -47,9 +47,7 @@ module enping_tracker
   output logic [20:0] take_trailer,
   output logic [9:0]  take_passed,
   output logic [9:0]  take_passed_next,
-  output logic [9:0]  take_end_next,
-  input  logic        taken,
-  input  logic        finish_commit,
+  input  logic        finish_now,
 
   // Switch
   input  logic        active,
@@ -152,15 +150,16 @@ module enping_tracker
   assign descs_used = desc_ptr - done_q;
   assign full       = words_used >= FULL_WORDS || descs_used >= FULL_DESCS;
   assign guarded    = (head_guard_active && head_guard_copy != active) || head_marked;
-  assign drop_old   = guarded || !head_new || head_finished;
+  // The packet in progress stays until its EOP word goes out, whatever its stamp decision.
+  assign drop_old   = (guarded || !head_new || head_finished) && !head_matched;
   assign drop_full  = !drop_old && full;
   // A head is never discarded for a full buffer in the switch cycle, since that buffer is then the
-  // active one. The packet in progress goes in the cycle in which the selector commits it, not a
-  // cycle later with the finish, because the two prefetch slots must already hold the next packet
-  // but one when a switch at full link load hands them over.
+  // active one. The packet in progress goes in the cycle in which the selector issues its EOP word,
+  // not a cycle later with the finish, because the two prefetch slots must already hold the next
+  // packet but one when a switch at full link load hands them over.
   logic pop_finished;
 
-  assign pop_finished = head_valid && head_closed && head_matched && finish_commit;
+  assign pop_finished = head_valid && head_closed && head_matched && finish_now;
   assign pop          = head_ready && head_closed && (drop_old || (drop_full && !switch_now)) || pop_finished;
 
   // Words passed by the selector
@@ -239,14 +238,11 @@ module enping_tracker
   assign in_step          = in_step_q;
 
   // Head offered to the selector at a switch
-  // The selector takes the packet in progress whatever our own stamp decision on it, as it would
-  // once it found the packet on the new copy. Our discard of a head that it takes is not counted.
   assign take_valid       = head_valid;
   assign take_matched     = head_matched;
   assign take_index       = head_index;
   assign take_passed      = passed;
   assign take_passed_next = head_start + cur_offset + 10'd1;
-  assign take_end_next    = take_trailer[9:0] + 10'd1;
 
   assign passed_valid     = finished_valid;
   assign passed_chan      = finished_chan;
@@ -259,7 +255,7 @@ module enping_tracker
   // cycle late, which such a pop covers for a head that the selector has just finished.
   assign restart_ptr   = pop ? head_end + 10'd1 : free_q;
   assign restart_index = pop ? head_index + 9'd1 : done_q;
-  assign ev_discard       = pop && (drop_old || pop_finished) && !(taken && !pop_finished);
+  assign ev_discard       = pop && (drop_old || pop_finished);
   // While a switch waits for the standby the active copy still delivers, so nothing is lost.
   assign ev_out_of_window = pop && drop_full && !(switch_pending && !switch_wait);
   assign ev_lost          = pop && drop_full && switch_pending && !switch_wait;
