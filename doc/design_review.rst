@@ -5,7 +5,9 @@ The plan was reviewed before design work by working concrete cases through
 it: ordinary traffic, limits, errors and mode changes, and the area, timing,
 clock and power budgets. Every finding below has its failing case and the fix
 taken into the plan. A second review of the plan added the cases R-1 to R-6.
-Later changes to the architecture get the same review.
+Later changes to the architecture get the same review. The review of the
+switch that costs no read cycle at full link load, with descriptor fetches
+per copy, added R-7 to R-10.
 
 Testbench cases are named by run (the ``+test`` argument) and case. Every case
 prints a line ``CASE name`` when it starts, so its log shows that it ran.
@@ -202,6 +204,51 @@ prints a line ``CASE name`` when it starts, so its log shows that it ran.
        switch and those ``BUFFER_WORDS`` later ones has been read or
        discarded.
      - run stall, case catchup_end
+   * - R-7
+     - A lane drop cuts packet 5:10 on the working copy after four of its ten
+       words, and the signal-fail switch continues it from the standby. The
+       plan set ``err`` for any descriptor that supplied words and showed
+       truncation, so the packet left with ``err`` although every word sent
+       was good.
+     - critical
+     - The plan now says what the selector does: only the truncation of the
+       copy that supplies the EOP word counts, and a copy that was left keeps
+       its CRC24 flag as it stood at the switch.
+     - run long_packets, case lane_drop_mid_packet
+   * - R-8
+     - The standby's 7:100 carries a CRC24 error on its SOP word that turns
+       its stamp into 101, while the working copy sends 7:101. The tracker
+       took it for the packet in progress, a manual switch continued 7:101
+       with 7:100's words, and the standby's own 7:101 was then dropped as a
+       duplicate.
+     - major
+     - A standby packet whose SOP word had a CRC24 error is never the packet
+       in progress or the next one, for the tracker and for the selector's
+       search after a switch.
+     - run model, case standby_header_matches_progress
+   * - R-9
+     - At full link load each switch after a lane drop, or into a packet that
+       failed CRC32 on one copy, loses two read cycles at the packet's EOP,
+       and nothing wins them back, so a few such switches take the latency
+       past 15 cycles.
+     - minor
+     - The plan states the bound: 15 cycles hold for switches between copies
+       in step with clean packets, and every other switch's lost cycles stay
+       until the link has idle cycles (Data flow and latency).
+     - run full_load, cases full_load_in_step, full_load_one_channel,
+       full_load_64_bytes, full_load_standby_lagging,
+       full_load_unsent_crc32_error
+   * - R-10
+     - The standby missed 5:10 in a lane drop, and a later signal-fail
+       switch in the middle of the working copy's 5:10 finds 6:20 first. The
+       packet is closed with ``err``, and the stamp-gap flag stays clear,
+       since the first packet decided after the switch is one past on its
+       own channel.
+     - minor
+     - None. The plan reads requirement 10 as the first packet decided after
+       the switch, and the gap on channel 5 leaves as the packet closed with
+       ``err``.
+     - none
 
 Further testbench cases
 -----------------------
