@@ -76,7 +76,10 @@ type
     commits: 0..2;        -- commits since the read, for the check only
   end;
 
-  phase_t: enum { IDLE, READ, SKIP, OPEN, HOLD };
+  phase_t: enum { IDLE, READ, SKIP, OPEN, HOLD, CRC_WAIT };
+
+  -- the old copy's trailer of a packet continued at a switch
+  trailer_t: enum { NO_TRAILER, TRAILER_OPEN, TRAILER_WHOLE, TRAILER_BROKEN };
 
   selector_t: record
     phase: phase_t;
@@ -93,6 +96,11 @@ type
     err: boolean;
     first: packet_t;
     packet: packet_t;
+    continued: boolean;
+    old_trailer: trailer_t;
+    old_index: index_t;
+    free_hold: boolean;   -- free pointer held after a take-over
+    held_free: pointer_t;
   end;
 
   tracker_t: record
@@ -100,6 +108,12 @@ type
     done: index_t;
     fetch: index_t;
     head: head_t;
+    last_done: boolean;   -- finish without a commit in the cycle before
+    last_chan: chan_t;
+    last_stamp: stamp_t;
+    finished: boolean;    -- last packet finished without a commit
+    finished_chan: chan_t;
+    finished_stamp: stamp_t;
   end;
 
 var
@@ -114,6 +128,7 @@ var
   trk: tracker_t;
   credits: 0..CREDITS;
   switch_request: boolean;
+  switch_failed: boolean;
   hold_released: boolean;
 
   sent: count_t;
@@ -140,6 +155,7 @@ var
   done_chan: chan_t;
   done_stamp: stamp_t;
   read_valid: boolean;
+  read_copy: copy_t;
   read_ptr: pointer_t;
 
 -- compares
@@ -206,10 +222,12 @@ end;
 
 function free_ptr(x: copy_t): pointer_t;
 begin
-  if x = active then
-    return sel.rd_ptr;
+  if x != active then
+    return trk.free_ptr;
+  elsif sel.free_hold then
+    return sel.held_free;
   endif;
-  return trk.free_ptr;
+  return sel.rd_ptr;
 end;
 
 function done_index(x: copy_t): index_t;
@@ -286,11 +304,11 @@ end;
 procedure forward(var h: head_t; x: copy_t; selector: boolean);
 begin
   if h.valid & commit_valid then
-    if selector then
+    if !selector then
+      undefine h.commits;
+    elsif !isundefined(h.commits) then
       assert h.commits < 2 "more than two commits between the table read and the decision";
       h.commits := h.commits + 1;
-    else
-      undefine h.commits;
     endif;
     if links[x].queue[slot(h.index)].chan = commit_chan then
       h.entry_valid := true;
@@ -316,6 +334,7 @@ begin
   endif;
 
   if !err & !truncated then
+    assert sel.offset = WORDS "packet delivered clean without all its words";
     deliver_clean(sel.packet);
   else
     excused[sel.first] := true;
@@ -326,13 +345,14 @@ begin
   done_chan := sel.chan;
   done_stamp := sel.stamp;
   sel.phase := IDLE;
+  sel.free_hold := false;
+  undefine sel.held_free;
 end;
 
 procedure release_current();
 begin
   sel.done := next_index(sel.index);
   sel.fetch := sel.done;
-  undefine links[active].queue[slot(sel.index)];
   undefine sel.index;
   undefine sel.chan;
   undefine sel.stamp;
@@ -342,6 +362,9 @@ begin
   undefine sel.err;
   undefine sel.first;
   undefine sel.packet;
+  undefine sel.continued;
+  sel.old_trailer := NO_TRAILER;
+  undefine sel.old_index;
 end;
 
 -- Drop the head descriptor of the active copy, now or once it closes.
@@ -368,10 +391,13 @@ begin
       sel.err := true;
     endif;
     read_valid := true;
+    read_copy := x;
     read_ptr := sel.rd_ptr;
     sel.rd_ptr := next_pointer(sel.rd_ptr, 1);
     sel.offset := sel.offset + 1;
     credits := credits - 1;
+    sel.free_hold := false;
+    undefine sel.held_free;
   endalias;
 end;
 
@@ -398,6 +424,7 @@ begin
     sel.err := false;
     sel.first := d.packet;
     sel.packet := d.packet;
+    sel.continued := false;
     sel.rd_ptr := d.start;
     sel.fetch := next_index(sel.head.index);
     undefine sel.head;
@@ -440,6 +467,16 @@ begin
   endalias;
 end;
 
+-- A continued packet commits at its EOP when both copies' own trailers say
+-- that it closed whole without a CRC error. Otherwise its commit waits for
+-- the fold of the words sent.
+function fold_needed(): boolean;
+begin
+  return sel.continued
+       & !(sel.old_trailer = TRAILER_WHOLE
+           & links[active].queue[slot(sel.index)].bad = WORDS);
+end;
+
 procedure end_of_descriptor();
 begin
   alias d: links[active].queue[slot(sel.index)] do
@@ -465,7 +502,14 @@ begin
     elsif written(active, sel.rd_ptr, d.start) & credits > 0 & granted(active, sel.rd_ptr) then
       issue(active);
       if all_read() & !d.truncated then
-        end_of_descriptor();
+        if fold_needed() then
+          cover "continued packet waits for the fold" true;
+          sel.phase := CRC_WAIT;
+        else
+          cover "continued packet commits from both trailers" sel.continued;
+          assert !sel.continued | !sel.err "packet committed from both trailers sent a word in error";
+          end_of_descriptor();
+        endif;
       endif;
     endif;
   endalias;
@@ -484,6 +528,9 @@ begin
   undefine sel.err;
   undefine sel.first;
   undefine sel.packet;
+  undefine sel.continued;
+  sel.old_trailer := NO_TRAILER;
+  undefine sel.old_index;
 end;
 
 -- packet in progress after a switch
@@ -530,6 +577,7 @@ begin
         endif;
         sel.index := h.index;
         sel.fetch := next_index(h.index);
+        sel.continued := true;
         undefine sel.head;
         sel.head.valid := false;
         sel.phase := READ;
@@ -578,15 +626,82 @@ begin
     endif;
   case OPEN:
     open_step();
+  case CRC_WAIT:
+    end_of_descriptor();
   endswitch;
 end;
 
 -- standby tracker
 
+-- The tracker discards such a head whatever else happens, in the switch
+-- cycle too. It learns of the selector's finish a cycle late, and of a
+-- commit through the table.
+function track_head_old(): boolean;
+var y: copy_t;
+begin
+  y := 1 - active;
+  alias h: trk.head do
+  alias d: links[y].queue[slot(h.index)] do
+    if guarded(d.chan, y) | d.guarded | !head_new(h, d.stamp) then
+      return true;
+    endif;
+    if trk.last_done then
+      if d.chan = trk.last_chan & d.stamp = trk.last_stamp then
+        return true;
+      endif;
+    endif;
+    if trk.finished then
+      if d.chan = trk.finished_chan & d.stamp = trk.finished_stamp then
+        return true;
+      endif;
+    endif;
+    return false;
+  endalias;
+  endalias;
+end;
+
+procedure count_track_loss();
+var y: copy_t;
+begin
+  y := 1 - active;
+  alias h: trk.head do
+  alias d: links[y].queue[slot(h.index)] do
+    if guarded(d.chan, y) | d.guarded | ended then
+      counted[d.packet] := true;
+    elsif !head_new(h, d.stamp) & ECO = 0 & h.entry_valid then
+      if ahead(d.stamp, h.delivered) then
+        counted[d.packet] := true;
+      endif;
+    endif;
+  endalias;
+  endalias;
+end;
+
+procedure pop_track_head();
+var y: copy_t;
+begin
+  y := 1 - active;
+  alias h: trk.head do
+  alias d: links[y].queue[slot(h.index)] do
+    if trk.finished then
+      if d.chan = trk.finished_chan & d.stamp = trk.finished_stamp then
+        trk.finished := false;
+        undefine trk.finished_chan;
+        undefine trk.finished_stamp;
+      endif;
+    endif;
+    trk.free_ptr := next_pointer(d.last, 1);
+    trk.done := next_index(h.index);
+    trk.fetch := trk.done;
+  endalias;
+  endalias;
+  undefine trk.head;
+  trk.head.valid := false;
+end;
+
 procedure tracker_step(sop_arrives: boolean);
 var y: copy_t;
     limit: pointer_t;
-    finished: boolean;
     full: boolean;
 begin
   y := 1 - active;
@@ -595,25 +710,13 @@ begin
   endif;
   alias h: trk.head do
   alias d: links[y].queue[slot(h.index)] do
-    finished := done_valid & d.chan = done_chan & d.stamp = done_stamp;
-    if guarded(d.chan, y) | d.guarded | ended then
-      counted[d.packet] := true;
-    elsif !head_new(h, d.stamp) & ECO = 0 & h.entry_valid then
-      if ahead(d.stamp, h.delivered) then
-        counted[d.packet] := true;
-      endif;
-    endif;
+    count_track_loss();
     full := sop_arrives & (used_words(y) + 2 > BUFFER_WORDS | used_descriptors(y) = DESCRIPTORS);
-    if d.closed & (guarded(d.chan, y) | d.guarded | !head_new(h, d.stamp) | finished | ended | full) then
+    if d.closed & (track_head_old() | ended | full) then
       if full then
         counted[d.packet] := true;
       endif;
-      trk.free_ptr := next_pointer(d.last, 1);
-      trk.done := next_index(h.index);
-      trk.fetch := trk.done;
-      undefine links[y].queue[slot(h.index)];
-      undefine trk.head;
-      trk.head.valid := false;
+      pop_track_head();
     elsif sel.phase = READ & d.chan = sel.chan & d.stamp = sel.stamp then
       limit := wr_done_ptr(y);
       if d.closed then
@@ -660,6 +763,30 @@ begin
   endfor;
 end;
 
+function trailer_of(d: descriptor_t): trailer_t;
+begin
+  if !d.closed then
+    return TRAILER_OPEN;
+  elsif d.truncated | d.bad != WORDS then
+    return TRAILER_BROKEN;
+  endif;
+  return TRAILER_WHOLE;
+end;
+
+-- The old copy's trailer of a continued packet follows that copy's trailer
+-- bus after the switch.
+procedure trailer_written(x: copy_t);
+var i: index_t;
+begin
+  i := (links[x].desc_ptr + INDEXES - 1) % INDEXES;
+  if x != active & sel.old_trailer = TRAILER_OPEN then
+    if sel.old_index = i then
+      sel.old_trailer := trailer_of(links[x].queue[slot(i)]);
+      undefine sel.old_index;
+    endif;
+  endif;
+end;
+
 procedure close_open(x: copy_t; lane_down: boolean);
 begin
   alias l: links[x] do
@@ -672,12 +799,13 @@ begin
     l.open := false;
   endalias;
   endalias;
+  trailer_written(x);
 end;
 
 procedure write_word(x: copy_t);
 begin
   alias l: links[x] do
-    l.holding := read_valid & x = active & read_ptr % 2 = l.wr_ptr % 2;
+    l.holding := read_valid & x = read_copy & read_ptr % 2 = l.wr_ptr % 2;
     l.wr_ptr := next_pointer(l.wr_ptr, 1);
   endalias;
 end;
@@ -781,6 +909,7 @@ begin
         d.last := (l.wr_ptr + POINTERS - 1) % POINTERS;
       endalias;
       l.open := false;
+      trailer_written(x);
     endif;
   endalias;
 end;
@@ -793,38 +922,207 @@ end;
 
 -- switching
 
-procedure switch_copies();
-var rd_ptr: pointer_t;
-    done: index_t;
+-- the next word is the EOP of a packet that closed whole on the active copy
+function eop_next(): boolean;
 begin
-  rd_ptr := sel.rd_ptr;
-  done := sel.done;
-  if sel.phase = READ | sel.phase = HOLD then
-    done := sel.index;
+  alias d: links[active].queue[slot(sel.index)] do
+    return d.closed & !d.truncated
+         & distance(sel.rd_ptr, d.start) = distance(d.last, d.start);
+  endalias;
+end;
+
+-- the selector issues the EOP in this cycle and finishes the packet
+function finishing(): boolean;
+begin
+  if sel.phase != READ then
+    return false;
+  elsif all_read() | !eop_next() then
+    return false;
   endif;
-  sel.rd_ptr := trk.free_ptr;
-  sel.done := trk.done;
-  sel.fetch := trk.done;
-  trk.free_ptr := rd_ptr;
-  trk.done := done;
-  trk.fetch := done;
-  undefine sel.head;
-  sel.head.valid := false;
+  return credits > 0 & granted(active, sel.rd_ptr)
+       & written(active, sel.rd_ptr, links[active].queue[slot(sel.index)].start);
+end;
+
+-- packet in progress for the tracker (cur_valid)
+function in_progress(): boolean;
+begin
+  return sel.phase = READ | sel.phase = HOLD | sel.phase = OPEN | sel.phase = CRC_WAIT;
+end;
+
+-- the tracker discards an old head in this cycle
+function take_busy(): boolean;
+begin
+  if !trk.head.valid then
+    return false;
+  endif;
+  return links[1 - active].queue[slot(trk.head.index)].closed & track_head_old();
+end;
+
+-- A switch away from a copy without signal fail waits for the tracker's
+-- discard. No switch lands in the fold of a continued packet or on its EOP
+-- word while that waits for the fold.
+function switch_now(): boolean;
+begin
+  if !switch_request | sel.phase = CRC_WAIT then
+    return false;
+  elsif sel.phase = READ then
+    if eop_next() & fold_needed() then
+      return false;
+    endif;
+  endif;
+  return switch_failed | !links[active].lane_up | !take_busy();
+end;
+
+procedure switch_cycle();
+var x: copy_t;
+    y: copy_t;
+    phase: phase_t;
+    free_before: pointer_t;
+    done_before: index_t;
+    busy: boolean;
+    matched: boolean;
+    finished: boolean;
+    started: boolean;
+    take_cont: boolean;
+    take_start: boolean;
+    take_done: boolean;
+    restart_ptr: pointer_t;
+    restart_index: index_t;
+    i: index_t;
+    d: descriptor_t;
+begin
+  x := active;
+  y := 1 - active;
+
+  -- registers before the cycle
+  phase := sel.phase;
+  free_before := free_ptr(x);
+  done_before := sel.done;
+  if phase = READ | phase = HOLD then
+    done_before := sel.index;
+  endif;
+  finished := finishing();
+  matched := false;
+  if trk.head.valid & in_progress() then
+    d := links[y].queue[slot(trk.head.index)];
+    matched := d.chan = sel.chan & d.stamp = sel.stamp;
+  endif;
+
+  -- The tracker discards an old head, never one for a full buffer. It works
+  -- from registers, so a guard that this cycle's commit starts is not seen.
+  busy := take_busy();
+  cover "tracker discards its head in the switch cycle" busy;
+  if busy then
+    count_track_loss();
+    pop_track_head();
+  endif;
+  restart_ptr := trk.free_ptr;
+  restart_index := trk.done;
+
+  -- The switch cycle still issues a word on the old copy. A truncated packet
+  -- whose words are all read goes on from the new copy instead.
+  if phase = IDLE then
+    if sel.head.valid then
+      decide();
+    endif;
+  elsif phase = READ then
+    if !all_read() then
+      read_step();
+    endif;
+  endif;
+  started := phase = IDLE & sel.phase = READ;
+
+  -- take paths
+  take_cont := false;
+  take_start := false;
+  take_done := false;
+  if trk.head.valid then
+    i := trk.head.index;
+    d := links[y].queue[slot(i)];
+    if matched then
+      take_cont := !finished & (phase = READ | phase = HOLD);
+      take_done := finished & commit_valid;
+    elsif started & d.chan = sel.chan & d.stamp = sel.stamp then
+      -- not a one-word packet nor one cut by a lane drop
+      alias s: links[x].queue[slot(sel.index)] do
+        take_start := !s.lane_down & !(s.closed & s.last = s.start);
+      endalias;
+    endif;
+  endif;
+  cover "packet in progress goes on from the new copy (take_cont)" take_cont;
+  cover "packet started in the switch cycle goes on from the new copy (take_start)" take_start;
+  cover "packet finished in the switch cycle takes its new copy along (take_done)" take_done;
+
+  -- old copy's trailer, followed from now on
+  if sel.phase = READ | sel.phase = HOLD then
+    sel.old_trailer := trailer_of(links[x].queue[slot(sel.index)]);
+    if sel.old_trailer = TRAILER_OPEN then
+      sel.old_index := sel.index;
+    else
+      undefine sel.old_index;
+    endif;
+  else
+    sel.old_trailer := NO_TRAILER;
+    undefine sel.old_index;
+  endif;
+
+  -- new copy's fetch passes to the selector as the tracker left it
+  sel.free_hold := false;
+  undefine sel.held_free;
+  if take_cont | take_start then
+    if d.packet != sel.packet then
+      sel.err := true;
+      sel.packet := d.packet;
+    endif;
+    sel.phase := READ;
+    sel.index := i;
+    sel.continued := true;
+    sel.rd_ptr := next_pointer(d.start, sel.offset);
+    sel.done := i;
+    sel.fetch := next_index(i);
+    sel.free_hold := true;
+    sel.held_free := restart_ptr;
+    undefine sel.head;
+    sel.head.valid := false;
+  elsif take_done then
+    if d.closed then
+      sel.rd_ptr := next_pointer(d.last, 1);
+    else
+      sel.rd_ptr := restart_ptr;
+    endif;
+    sel.done := next_index(i);
+    sel.fetch := sel.done;
+    undefine sel.head;
+    sel.head.valid := false;
+  else
+    sel.rd_ptr := restart_ptr;
+    sel.done := restart_index;
+    sel.fetch := trk.fetch;
+    sel.head := trk.head;
+    switch sel.phase
+    case READ, HOLD:
+      sel.phase := OPEN;
+      undefine sel.index;
+    case SKIP:
+      -- the dropped head is left to the tracker
+      sel.phase := IDLE;
+      release_open();
+    else
+    endswitch;
+  endif;
+
+  -- old copy's fetch restarts for the tracker at the selector's registers
+  trk.free_ptr := free_before;
+  trk.done := done_before;
+  trk.fetch := done_before;
   undefine trk.head;
   trk.head.valid := false;
-  switch sel.phase
-  case IDLE, OPEN:
-  case READ, HOLD:
-    sel.phase := OPEN;
-    undefine sel.index;
-  case SKIP:
-    -- the dropped head is left to the tracker
-    sel.phase := IDLE;
-    release_open();
-  endswitch;
-  active := 1 - active;
-  catchup := used_words(active) + BUFFER_WORDS;
+
+  active := y;
+  catchup := BUFFER_WORDS + distance(links[y].wr_ptr, restart_ptr)
+           - distance(sel.rd_ptr, restart_ptr);
   switch_request := false;
+  switch_failed := false;
   hold_released := false;
 end;
 
@@ -839,7 +1137,27 @@ begin
   undefine done_chan;
   undefine done_stamp;
   read_valid := false;
+  undefine read_copy;
   undefine read_ptr;
+end;
+
+-- A descriptor that neither reader will see again is forgotten once it has
+-- closed. One taken along at a switch may still be open.
+procedure forget_released();
+var last: index_t;
+    i: index_t;
+begin
+  for x: copy_t do
+    last := (links[x].desc_ptr + INDEXES - 1) % INDEXES;
+    for s: slot_t do
+      i := (last + INDEXES - (last + DESCRIPTORS - s) % DESCRIPTORS) % INDEXES;
+      if !isundefined(links[x].queue[s].packet) & !queued(x, i) then
+        if links[x].queue[s].closed then
+          undefine links[x].queue[s];
+        endif;
+      endif;
+    endfor;
+  endfor;
 end;
 
 -- A packet that no link will bring again and no queue holds is settled.
@@ -879,15 +1197,31 @@ begin
   rd_before := sel.rd_ptr;
   active_before := active;
 
-  if switch_request then
-    switch_copies();
+  if switch_now() then
+    switch_cycle();
   else
+    cover "switch waits for the tracker's discard"
+      switch_request & !switch_failed & links[active].lane_up & take_busy();
     selector_step();
+    if active = 0 then
+      tracker_step(a1 & links[1].word = 0 & may_arrive(1));
+    else
+      tracker_step(a0 & links[0].word = 0 & may_arrive(0));
+    endif;
   endif;
-  if active = 0 then
-    tracker_step(a1 & links[1].word = 0 & may_arrive(1));
+  -- the tracker learns of a finish a cycle late
+  if trk.last_done then
+    trk.finished := true;
+    trk.finished_chan := trk.last_chan;
+    trk.finished_stamp := trk.last_stamp;
+  endif;
+  trk.last_done := done_valid & !commit_valid;
+  if trk.last_done then
+    trk.last_chan := done_chan;
+    trk.last_stamp := done_stamp;
   else
-    tracker_step(a0 & links[0].word = 0 & may_arrive(0));
+    undefine trk.last_chan;
+    undefine trk.last_stamp;
   endif;
 
   -- catch-up counts the words the selector reads or drops
@@ -914,6 +1248,7 @@ begin
     credits := credits + 1;
   endif;
   clear_cycle();
+  forget_released();
   retire();
 end;
 
@@ -951,13 +1286,18 @@ begin
   sel.done := 0;
   sel.fetch := 0;
   sel.head.valid := false;
+  sel.old_trailer := NO_TRAILER;
+  sel.free_hold := false;
   undefine trk;
   trk.free_ptr := 0;
   trk.done := 0;
   trk.fetch := 0;
   trk.head.valid := false;
+  trk.last_done := false;
+  trk.finished := false;
   credits := CREDITS;
   switch_request := false;
+  switch_failed := false;
   hold_released := false;
   sent := 0;
   undefine source_chan;
@@ -1041,14 +1381,19 @@ ruleset x: copy_t do
   end;
 endruleset;
 
-rule "switch requested"
-  !switch_request & switches > 0 & !ended
-  & (links[1 - active].lane_up | !links[active].lane_up & active = 1)
-==>
-begin
-  switches := switches - 1;
-  switch_request := true;
-end;
+-- A signal fail can clear before its switch takes effect, so any switch may
+-- be one that does not wait for the tracker.
+ruleset failed: boolean do
+  rule "switch requested"
+    !switch_request & switches > 0 & !ended
+    & (links[1 - active].lane_up | !links[active].lane_up & active = 1)
+  ==>
+  begin
+    switches := switches - 1;
+    switch_request := true;
+    switch_failed := failed;
+  end;
+endruleset;
 
 -- Lockout, a failed standby or a fail that cleared in the hold-off can each
 -- end the hold at any time.
@@ -1099,6 +1444,11 @@ invariant "packet in progress read from the active copy only"
   sel.phase = READ ->
     links[active].queue[slot(sel.index)].chan = sel.chan
     & links[active].queue[slot(sel.index)].stamp = sel.stamp;
+
+invariant "free pointer never passes the written words"
+  forall x: copy_t do
+    used_words(x) <= BUFFER_WORDS
+  endforall;
 
 invariant "every packet delivered or its loss counted"
   drained() ->
