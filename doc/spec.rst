@@ -840,7 +840,7 @@ Two Murphi models sit in ``formal/``. The message model (``copies.m``) moves
 one word, one decision or one switch per step. The pipeline model
 (``pipeline.m``) moves the whole selector one clock cycle per step. ``make
 model`` builds every run with ``cc -O2 -mcx16`` and checks it on two threads,
-in about 12 minutes. The runs of the stamp rules above must pass, and the runs
+in about 17 minutes. The runs of the stamp rules above must pass, and the runs
 of the rules they replaced must fail on the property that shows the hole. Any
 other outcome fails, and so does any run longer than five minutes. It keeps
 going after a failure so that every run reports.
@@ -888,7 +888,9 @@ in a 3-bit space, just as they cannot alias in 16 bits with 256 descriptors.
 Each run allows one fault of one kind: a CRC error in a word or in the SOP
 header (which can then show any channel and stamp), the rest of a packet lost
 on a link, or a lane drop. Any switch can be requested at any time, except a
-switch to a copy with a failed lane while the other copy is up.
+switch to a copy with a failed lane while the other copy is up. In the
+pipeline model any switch can also be one away from a signal fail that has
+cleared, which does not wait for the tracker's discard.
 
 Both models leave out the request priorities, hold-off, wait-to-restore,
 degrade, ``MAXLEN`` and CRC32 errors without a CRC24 error. Traffic of other
@@ -897,7 +899,8 @@ packet with the next SOP, lets catch-up end after the words still buffered and
 pushes the standby's held head out. In the message model the tracker acts
 within the step that gives it work. The pipeline model leaves out header
 corruption, long packets and the two-cycle read latency. It checks a word when
-its read is issued, and a discarded packet takes no credit.
+its read is issued, a discarded packet takes no credit, and the fold of a
+continued packet takes one cycle.
 
 Properties
 ~~~~~~~~~~
@@ -919,14 +922,25 @@ Every run checks the following:
 * A state that no rule expects (a second close of a packet, a switch or
   finish in an unknown phase, freed words ahead of the selector) is an error.
 
-The pipeline model adds three checks. The table entry used at a decision must
-equal the table. At most two commits may fall between the table read and the
-decision. No word may be read before it is written. Covers must be reached in
-every run: a packet continued on the other copy, on a copy that was behind and
-after a lane drop, a held packet, a resync, a guard discard, a duplicate
-discarded in catch-up, a packet dropped or truncated on a full buffer, and a
-later packet closing the packet in progress. A base compare without its
-equality term is caught by both models (``make -C formal broken``) as a packet
+The pipeline model adds its own checks. The table entry used at a decision
+must equal the table. At most two commits may fall between the selector's
+table read and the decision. A head that the selector takes over from the
+tracker at a switch was read by the tracker, so it is not counted. No word may
+be read before it is written, and a packet leaves clean only with all its
+words sent. A free pointer never passes its copy's written words, and a
+continued packet that commits from both copies' trailers must not have sent a
+word in error. With two-word packets neither of these two can fail, because a
+packet is never taken over ahead of the new copy's written words and only its
+last word can be in error. They bite with three-word packets (``WORDS=3``),
+which no run uses. Covers must be reached in every run: a packet continued on
+the other copy, on a copy that was behind and after a lane drop, a held
+packet, a resync, a guard discard, a duplicate discarded in catch-up, a packet
+dropped or truncated on a full buffer, a later packet closing the packet in
+progress, each of the three take-overs at a switch (``take_cont``,
+``take_start``, ``take_done``), a continued packet committed from both
+trailers and one that waits for the fold, a tracker discard in the switch
+cycle, and a switch that waits for one. A base compare without its equality
+term is caught by both models (``make -C formal broken``) as a packet
 delivered twice.
 
 Results
@@ -961,16 +975,16 @@ specification``), every run passes in both compares.
      - 2,070,852, 32
    * - pipeline model
      - CRC error
-     - 432,024, 10
-     - 418,846, 9
+     - 669,508, 25
+     - 649,601, 22
    * - pipeline model
      - rest of packet lost
-     - 579,033, 14
-     - 560,153, 13
+     - 951,870, 33
+     - 915,379, 32
    * - pipeline model
      - lane drop
-     - 1,863,405, 42
-     - 1,795,123, 35
+     - 3,149,272, 97
+     - 3,028,186, 99
 
 Three of the stamp rules were added because the models found holes in the
 rules before them. Each earlier rule is kept as a run with the other rules as
