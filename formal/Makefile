@@ -1,7 +1,7 @@
 # Protocol models, checked with rumur outside CI
 
 THREADS ?= 2
-LIMIT := 300
+LIMIT := 480
 BUILD := ../build/formal
 
 RUMUR := rumur --quiet --threads $(THREADS) --deadlock-detection stuck
@@ -23,6 +23,7 @@ COPIES_LANES := LANE_DROPS=1 LONG_PACKETS=0
 PIPELINE_ERRORS :=
 PIPELINE_CUTS := ERRORS=0 CUTS=1
 PIPELINE_LANES := ERRORS=0 LANE_DROPS=1
+PIPELINE_LONG := WORDS=3
 
 # One run: $(1) name, $(2) model, $(3) constants as NAME=VALUE, $(4) the
 # property it must fail on, empty when it must pass. The threads can meet
@@ -71,6 +72,11 @@ $$(eval $$(call check,pipeline-$(1)-lanes,pipeline,ECO=$(2) WRAP_RULE=1 GUARD_RU
 endef
 $(eval $(call specification_runs,base,0))
 $(eval $(call specification_runs,eco1,1))
+
+# Three-word packets, where a word in error can come before the EOP and a
+# packet can be taken over ahead of the new copy's written words
+SPECIFICATION_RUNS += pipeline-base-long
+$(eval $(call check,pipeline-base-long,pipeline,ECO=0 WRAP_RULE=1 GUARD_RULE=1 $(PIPELINE_LONG)))
 
 # The rules they replaced, one per run with the others kept, must fail
 REPLACED_RUNS := copies-header-commits-base copies-header-commits-eco1 copies-header-matched \

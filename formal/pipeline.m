@@ -101,6 +101,9 @@ type
     old_index: index_t;
     free_hold: boolean;   -- free pointer held after a take-over
     held_free: pointer_t;
+    take_pop: boolean;    -- taken head still in the fetch
+    switched: boolean;    -- fold wait entered in a switch cycle
+    finished: boolean;    -- finish in the cycle before
   end;
 
   tracker_t: record
@@ -157,6 +160,7 @@ var
   read_valid: boolean;
   read_copy: copy_t;
   read_ptr: pointer_t;
+  eop_issued: boolean;
 
 -- compares
 
@@ -433,6 +437,15 @@ begin
   issue(active);
 end;
 
+-- A head that starts behind the read pointer had its first words freed by
+-- the tracker while the other copy sent them. It is dropped so that the
+-- read pointer never steps back.
+function behind(d: descriptor_t): boolean;
+begin
+  return distance(sel.rd_ptr, d.start) > 0
+       & distance(sel.rd_ptr, d.start) <= BUFFER_WORDS;
+end;
+
 procedure decide();
 var x: copy_t;
 begin
@@ -444,6 +457,10 @@ begin
     endif;
     if guarded(d.chan, x) | d.guarded then
       counted[d.packet] := true;
+      drop_head(d);
+    elsif behind(d) then
+      cover "head behind the read pointer dropped" true;
+      check_duplicate(d);
       drop_head(d);
     elsif head_new(h, d.stamp) then
       if credits > 0 & granted(x, d.start) then
@@ -502,8 +519,13 @@ begin
     elsif written(active, sel.rd_ptr, d.start) & credits > 0 & granted(active, sel.rd_ptr) then
       issue(active);
       if all_read() & !d.truncated then
+        eop_issued := true;
         if fold_needed() then
           cover "continued packet waits for the fold" true;
+          -- a switch may leave this copy before the commit
+          if d.bad != WORDS then
+            sel.err := true;
+          endif;
           sel.phase := CRC_WAIT;
         else
           cover "continued packet commits from both trailers" sel.continued;
@@ -627,15 +649,39 @@ begin
   case OPEN:
     open_step();
   case CRC_WAIT:
-    end_of_descriptor();
+    finish(sel.err, false);
+    if sel.switched then
+      sel.switched := false;
+      release_open();
+    else
+      release_current();
+    endif;
   endswitch;
 end;
 
 -- standby tracker
 
--- The tracker discards such a head whatever else happens, in the switch
--- cycle too. It learns of the selector's finish a cycle late, and of a
--- commit through the table.
+-- packet in progress
+function in_progress(): boolean;
+begin
+  return sel.phase = READ | sel.phase = HOLD | sel.phase = OPEN | sel.phase = CRC_WAIT;
+end;
+
+-- the tracker's head is the packet in progress, from the registers before
+-- the cycle
+function track_matched(): boolean;
+begin
+  if !trk.head.valid | !in_progress() then
+    return false;
+  endif;
+  alias d: links[1 - active].queue[slot(trk.head.index)] do
+    return d.chan = sel.chan & d.stamp = sel.stamp;
+  endalias;
+end;
+
+-- The tracker discards such a head in any cycle, the switch cycle too, but
+-- never the packet in progress. It learns of the selector's finish a cycle
+-- late, and of a commit through the table.
 function track_head_old(): boolean;
 var y: copy_t;
 begin
@@ -699,7 +745,9 @@ begin
   trk.head.valid := false;
 end;
 
-procedure tracker_step(sop_arrives: boolean);
+-- The packet in progress leaves the tracker in the cycle its EOP word is
+-- issued, with or without a commit.
+procedure tracker_step(sop_arrives: boolean; matched: boolean);
 var y: copy_t;
     limit: pointer_t;
     full: boolean;
@@ -710,9 +758,12 @@ begin
   endif;
   alias h: trk.head do
   alias d: links[y].queue[slot(h.index)] do
-    count_track_loss();
     full := sop_arrives & (used_words(y) + 2 > BUFFER_WORDS | used_descriptors(y) = DESCRIPTORS);
-    if d.closed & (track_head_old() | ended | full) then
+    if d.closed & matched & eop_issued then
+      cover "tracker drops the packet in progress at its EOP" true;
+      pop_track_head();
+    elsif d.closed & (!matched & track_head_old() | ended | full) then
+      count_track_loss();
       if full then
         counted[d.packet] := true;
       endif;
@@ -738,7 +789,7 @@ procedure fetch_step();
 var y: copy_t;
 begin
   if !sel.head.valid & sel.phase != SKIP & queued(active, sel.fetch)
-     & (sel.phase = IDLE | sel.phase = OPEN | sel.fetch != sel.index) then
+     & (sel.phase = IDLE | sel.phase = OPEN | sel.switched | sel.fetch != sel.index) then
     load_head(sel.head, active, sel.fetch);
   endif;
   y := 1 - active;
@@ -922,55 +973,14 @@ end;
 
 -- switching
 
--- the next word is the EOP of a packet that closed whole on the active copy
-function eop_next(): boolean;
-begin
-  alias d: links[active].queue[slot(sel.index)] do
-    return d.closed & !d.truncated
-         & distance(sel.rd_ptr, d.start) = distance(d.last, d.start);
-  endalias;
-end;
-
--- the selector issues the EOP in this cycle and finishes the packet
-function finishing(): boolean;
-begin
-  if sel.phase != READ then
-    return false;
-  elsif all_read() | !eop_next() then
-    return false;
-  endif;
-  return credits > 0 & granted(active, sel.rd_ptr)
-       & written(active, sel.rd_ptr, links[active].queue[slot(sel.index)].start);
-end;
-
--- packet in progress for the tracker (cur_valid)
-function in_progress(): boolean;
-begin
-  return sel.phase = READ | sel.phase = HOLD | sel.phase = OPEN | sel.phase = CRC_WAIT;
-end;
-
--- the tracker discards an old head in this cycle
-function take_busy(): boolean;
-begin
-  if !trk.head.valid then
-    return false;
-  endif;
-  return links[1 - active].queue[slot(trk.head.index)].closed & track_head_old();
-end;
-
--- A switch away from a copy without signal fail waits for the tracker's
--- discard. No switch lands in the fold of a continued packet or on its EOP
--- word while that waits for the fold.
+-- A switch away from a copy without signal fail waits in the cycle after a
+-- finish. No switch lands in the fold of a continued packet.
 function switch_now(): boolean;
 begin
   if !switch_request | sel.phase = CRC_WAIT then
     return false;
-  elsif sel.phase = READ then
-    if eop_next() & fold_needed() then
-      return false;
-    endif;
   endif;
-  return switch_failed | !links[active].lane_up | !take_busy();
+  return switch_failed | !links[active].lane_up | !sel.finished;
 end;
 
 procedure switch_cycle();
@@ -979,16 +989,10 @@ var x: copy_t;
     phase: phase_t;
     free_before: pointer_t;
     done_before: index_t;
-    busy: boolean;
     matched: boolean;
-    finished: boolean;
-    started: boolean;
     take_cont: boolean;
-    take_start: boolean;
-    take_done: boolean;
     restart_ptr: pointer_t;
     restart_index: index_t;
-    i: index_t;
     d: descriptor_t;
 begin
   x := active;
@@ -1001,23 +1005,17 @@ begin
   if phase = READ | phase = HOLD then
     done_before := sel.index;
   endif;
-  finished := finishing();
-  matched := false;
-  if trk.head.valid & in_progress() then
-    d := links[y].queue[slot(trk.head.index)];
-    matched := d.chan = sel.chan & d.stamp = sel.stamp;
-  endif;
+  matched := track_matched();
 
   -- The tracker discards an old head, never one for a full buffer. It works
   -- from registers, so a guard that this cycle's commit starts is not seen.
-  busy := take_busy();
-  cover "tracker discards its head in the switch cycle" busy;
-  if busy then
-    count_track_loss();
-    pop_track_head();
+  if trk.head.valid then
+    if links[y].queue[slot(trk.head.index)].closed & !matched & track_head_old() then
+      cover "tracker discards its head in the switch cycle" true;
+      count_track_loss();
+      pop_track_head();
+    endif;
   endif;
-  restart_ptr := trk.free_ptr;
-  restart_index := trk.done;
 
   -- The switch cycle still issues a word on the old copy. A truncated packet
   -- whose words are all read goes on from the new copy instead.
@@ -1030,28 +1028,20 @@ begin
       read_step();
     endif;
   endif;
-  started := phase = IDLE & sel.phase = READ;
 
-  -- take paths
-  take_cont := false;
-  take_start := false;
-  take_done := false;
-  if trk.head.valid then
-    i := trk.head.index;
-    d := links[y].queue[slot(i)];
-    if matched then
-      take_cont := !finished & (phase = READ | phase = HOLD);
-      take_done := finished & commit_valid;
-    elsif started & d.chan = sel.chan & d.stamp = sel.stamp then
-      -- not a one-word packet nor one cut by a lane drop
-      alias s: links[x].queue[slot(sel.index)] do
-        take_start := !s.lane_down & !(s.closed & s.last = s.start);
-      endalias;
+  -- the packet in progress leaves the tracker with its EOP word
+  if matched & eop_issued then
+    if links[y].queue[slot(trk.head.index)].closed then
+      cover "switch on an EOP finds the packet behind it" true;
+      pop_track_head();
     endif;
   endif;
+  restart_ptr := trk.free_ptr;
+  restart_index := trk.done;
+
+  take_cont := matched & !eop_issued & (phase = READ | phase = HOLD);
   cover "packet in progress goes on from the new copy (take_cont)" take_cont;
-  cover "packet started in the switch cycle goes on from the new copy (take_start)" take_start;
-  cover "packet finished in the switch cycle takes its new copy along (take_done)" take_done;
+  cover "held packet goes on from the new copy" LANE_DROPS = 0 | take_cont & phase = HOLD;
 
   -- old copy's trailer, followed from now on
   if sel.phase = READ | sel.phase = HOLD then
@@ -1066,39 +1056,29 @@ begin
     undefine sel.old_index;
   endif;
 
-  -- new copy's fetch passes to the selector as the tracker left it
+  -- New copy's fetch passes to the selector as the tracker left it. A taken
+  -- head stays in it for a cycle.
   sel.free_hold := false;
   undefine sel.held_free;
-  if take_cont | take_start then
+  sel.fetch := trk.fetch;
+  sel.head := trk.head;
+  if take_cont then
+    d := links[y].queue[slot(trk.head.index)];
     if d.packet != sel.packet then
       sel.err := true;
       sel.packet := d.packet;
     endif;
     sel.phase := READ;
-    sel.index := i;
+    sel.index := trk.head.index;
     sel.continued := true;
     sel.rd_ptr := next_pointer(d.start, sel.offset);
-    sel.done := i;
-    sel.fetch := next_index(i);
+    sel.done := trk.head.index;
     sel.free_hold := true;
     sel.held_free := restart_ptr;
-    undefine sel.head;
-    sel.head.valid := false;
-  elsif take_done then
-    if d.closed then
-      sel.rd_ptr := next_pointer(d.last, 1);
-    else
-      sel.rd_ptr := restart_ptr;
-    endif;
-    sel.done := next_index(i);
-    sel.fetch := sel.done;
-    undefine sel.head;
-    sel.head.valid := false;
+    sel.take_pop := true;
   else
     sel.rd_ptr := restart_ptr;
     sel.done := restart_index;
-    sel.fetch := trk.fetch;
-    sel.head := trk.head;
     switch sel.phase
     case READ, HOLD:
       sel.phase := OPEN;
@@ -1107,6 +1087,11 @@ begin
       -- the dropped head is left to the tracker
       sel.phase := IDLE;
       release_open();
+    case CRC_WAIT:
+      -- the commit leaves the new copy's descriptor index alone
+      cover "switch on an EOP that waits for the fold" true;
+      sel.switched := true;
+      undefine sel.index;
     else
     endswitch;
   endif;
@@ -1139,6 +1124,7 @@ begin
   read_valid := false;
   undefine read_copy;
   undefine read_ptr;
+  eop_issued := false;
 end;
 
 -- A descriptor that neither reader will see again is forgotten once it has
@@ -1193,22 +1179,33 @@ end;
 procedure cycle(a0: boolean; a1: boolean; credit: boolean);
 var rd_before: pointer_t;
     active_before: copy_t;
+    matched: boolean;
 begin
   rd_before := sel.rd_ptr;
   active_before := active;
 
+  -- taken head popped
+  if sel.take_pop then
+    sel.fetch := next_index(sel.head.index);
+    undefine sel.head;
+    sel.head.valid := false;
+    sel.take_pop := false;
+  endif;
+
   if switch_now() then
     switch_cycle();
   else
-    cover "switch waits for the tracker's discard"
-      switch_request & !switch_failed & links[active].lane_up & take_busy();
+    cover "switch waits a cycle after a finish"
+      switch_request & sel.phase != CRC_WAIT & !switch_failed & links[active].lane_up & sel.finished;
+    matched := track_matched();
     selector_step();
     if active = 0 then
-      tracker_step(a1 & links[1].word = 0 & may_arrive(1));
+      tracker_step(a1 & links[1].word = 0 & may_arrive(1), matched);
     else
-      tracker_step(a0 & links[0].word = 0 & may_arrive(0));
+      tracker_step(a0 & links[0].word = 0 & may_arrive(0), matched);
     endif;
   endif;
+  sel.finished := done_valid;
   -- the tracker learns of a finish a cycle late
   if trk.last_done then
     trk.finished := true;
@@ -1288,6 +1285,9 @@ begin
   sel.head.valid := false;
   sel.old_trailer := NO_TRAILER;
   sel.free_hold := false;
+  sel.take_pop := false;
+  sel.switched := false;
+  sel.finished := false;
   undefine trk;
   trk.free_ptr := 0;
   trk.done := 0;
