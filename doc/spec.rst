@@ -840,9 +840,9 @@ Two Murphi models sit in ``formal/``. The message model (``copies.m``) moves
 one word, one decision or one switch per step. The pipeline model
 (``pipeline.m``) moves the whole selector one clock cycle per step. ``make
 model`` builds every run with ``cc -O2 -mcx16`` and checks it on two threads,
-in about 17 minutes. The runs of the stamp rules above must pass, and the runs
+in about 21 minutes. The runs of the stamp rules above must pass, and the runs
 of the rules they replaced must fail on the property that shows the hole. Any
-other outcome fails, and so does any run longer than five minutes. It keeps
+other outcome fails, and so does any run longer than eight minutes. It keeps
 going after a failure so that every run reports.
 
 Sizes
@@ -869,7 +869,7 @@ the buffers, a stamp wraps and a packet is continued at a word offset.
      - 3
    * - packet length in words
      - 2, one packet of 3 in the runs without faults
-     - 2
+     - 2, all 3 in one run
    * - buffer words and descriptors per copy
      - 4 and 2
      - 4 and 2
@@ -890,7 +890,7 @@ header (which can then show any channel and stamp), the rest of a packet lost
 on a link, or a lane drop. Any switch can be requested at any time, except a
 switch to a copy with a failed lane while the other copy is up. In the
 pipeline model any switch can also be one away from a signal fail that has
-cleared, which does not wait for the tracker's discard.
+cleared, which does not wait after a finish.
 
 Both models leave out the request priorities, hold-off, wait-to-restore,
 degrade, ``MAXLEN`` and CRC32 errors without a CRC24 error. Traffic of other
@@ -898,9 +898,9 @@ channels after the last packet is represented by one step. It closes a cut
 packet with the next SOP, lets catch-up end after the words still buffered and
 pushes the standby's held head out. In the message model the tracker acts
 within the step that gives it work. The pipeline model leaves out header
-corruption, long packets and the two-cycle read latency. It checks a word when
-its read is issued, a discarded packet takes no credit, and the fold of a
-continued packet takes one cycle.
+corruption, packets of mixed length and the two-cycle read latency. It checks
+a word when its read is issued, a discarded packet takes no credit, and the
+fold of a continued packet takes one cycle.
 
 Properties
 ~~~~~~~~~~
@@ -931,17 +931,37 @@ words sent. A free pointer never passes its copy's written words, and a
 continued packet that commits from both copies' trailers must not have sent a
 word in error. With two-word packets neither of these two can fail, because a
 packet is never taken over ahead of the new copy's written words and only its
-last word can be in error. They bite with three-word packets (``WORDS=3``),
-which no run uses. Covers must be reached in every run: a packet continued on
-the other copy, on a copy that was behind and after a lane drop, a held
-packet, a resync, a guard discard, a duplicate discarded in catch-up, a packet
-dropped or truncated on a full buffer, a later packet closing the packet in
-progress, each of the three take-overs at a switch (``take_cont``,
-``take_start``, ``take_done``), a continued packet committed from both
-trailers and one that waits for the fold, a tracker discard in the switch
-cycle, and a switch that waits for one. A base compare without its equality
-term is caught by both models (``make -C formal broken``) as a packet
-delivered twice.
+last word can be in error. They bite with three-word packets, so the base run
+with CRC errors is also checked with ``WORDS=3`` (``pipeline-base-long``).
+With three words the free pointer check found a hole. A switch found the
+packet in progress missing on the new copy and closed it there with ``err``,
+and a fail switch straight back found that packet as the old copy's head,
+with its first words already sent and freed. It had not committed, so it was
+still new, and the selector started it again at its SOP, behind the free
+pointer and over words that the ingress had since overwritten. A head that
+starts behind the read pointer is now dropped, and the model checks that such
+a head is never a new packet that was not delivered.
+
+Covers must be reached in every run:
+
+* a packet continued on the other copy, on a copy that was behind and after a
+  lane drop, and a held packet
+* a resync, a guard discard, a duplicate discarded in catch-up, and a packet
+  dropped or truncated on a full buffer
+* a later packet closing the packet in progress
+* the packet in progress going on from the new copy (``take_cont``), also
+  from a held packet
+* a continued packet committed from both trailers, one that waits for the
+  fold, and a switch on such an EOP word, after which the packet waits for
+  the fold on the new copy
+* the tracker dropping the packet in progress at its EOP word, and a switch
+  on an EOP that finds the packet behind it as the new copy's head
+* a tracker discard in the switch cycle, and a switch that waits a cycle
+  after a finish
+* a head behind the read pointer dropped
+
+A base compare without its equality term is caught by both models (``make -C
+formal broken``) as a packet delivered twice.
 
 Results
 ~~~~~~~
@@ -959,32 +979,36 @@ specification``), every run passes in both compares.
      - ECO 1: states, s
    * - message model
      - none
-     - 1,444,555, 22
-     - 1,467,651, 25
+     - 1,444,555, 20
+     - 1,467,651, 20
    * - message model
      - CRC error
-     - 6,173,933, 102
-     - 7,226,713, 124
+     - 6,173,933, 94
+     - 7,226,713, 109
    * - message model
      - rest of packet lost
-     - 866,422, 13
-     - 864,326, 13
+     - 866,422, 12
+     - 864,326, 11
    * - message model
      - lane drop
-     - 2,063,853, 31
-     - 2,070,852, 32
+     - 2,063,853, 30
+     - 2,070,852, 30
    * - pipeline model
      - CRC error
-     - 669,508, 25
-     - 649,601, 22
+     - 751,605, 23
+     - 743,553, 23
    * - pipeline model
      - rest of packet lost
-     - 951,870, 33
-     - 915,379, 32
+     - 1,089,818, 32
+     - 1,071,515, 32
    * - pipeline model
      - lane drop
-     - 3,149,272, 97
-     - 3,028,186, 99
+     - 3,481,790, 95
+     - 3,421,095, 93
+   * - pipeline model, three-word packets
+     - CRC error
+     - 9,537,484, 279
+     -
 
 Three of the stamp rules were added because the models found holes in the
 rules before them. Each earlier rule is kept as a run with the other rules as
@@ -1044,8 +1068,9 @@ Where the rules above leave a case open, the models take the following
 choices:
 
 * The tracker looks at its held head again after every commit and discards it
-  once it is no longer new. It discards a head for a full standby only when
-  the next SOP would not fit.
+  once it is no longer new, except the packet in progress, which it keeps
+  until the selector issues its EOP word. It discards a head for a full
+  standby only when the next SOP would not fit.
 * In the base revision, while the standby leads, its tracker discards packets
   whose stamps have wrapped before the active copy resynchronizes. A switch
   in that window loses them, and the resync that follows on the new copy is
