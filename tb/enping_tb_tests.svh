@@ -2615,6 +2615,99 @@
     expect_selection(group, 0, REQ_NR, "after wait-to-restore");
   endtask
 
+  // One manual switch against 7:n+1 on the working link, while the standby's copy of 7:n carries stamp n+1 and a
+  // CRC24 error on its SOP word. The links are left idle up to the ring edge of the command, so that the packets can
+  // be placed against it to the cycle. A manual switch takes effect on the word that the working link sends
+  // switch_cycles after that edge, give or take two cycles. With back_to_back set, eight 64-byte packets without
+  // gaps go in front of 7:n.
+  task automatic header_on_progress_round(int group, int skew, int word, int first_words, int second_words,
+                                         bit back_to_back);
+    int switch_cycles [GROUPS];
+    int lead_in;
+    packet_t first;
+    packet_t second;
+    packet_t packet;
+    packet_t later [2];
+
+    switch_cycles = '{209, 231, 253, 276};
+    generate_on[group] = 0;
+    hold_ring();
+    while (pos[2*group] < schedule[group].size() || pos[2*group+1] < schedule[group].size() ||
+           pause[2*group] > 0 || pause[2*group+1] > 0)
+      @(posedge clk);
+    do
+      @(negedge ring_clk);
+    while (!early_in_core_cycle());
+
+    lead_in = switch_cycles[group] - 1 - first_words - word;
+    if (skew > 0)
+      pause[2*group+1] = skew;
+    else begin
+      pause[2*group] = -skew;
+      lead_in += skew;
+    end
+    if (back_to_back) begin
+      lead_in -= 16;
+      for (int k = 0; k < 8; k++)
+        packet = make_packet(group, 8 + k, 64, k == 0 ? lead_in : 0);
+      lead_in = 0;
+    end
+    first = make_packet(group, 7, 32 * first_words, lead_in);
+    first.fault[STB] = FAULT_HEADER;
+    first.fault_stamp[STB] = stamp_next[group][7];
+    second = make_packet(group, 7, 32 * second_words);
+    for (int k = 0; k < 4; k++)
+      packet = make_packet(group, 8 + k, 128);
+    later[0] = make_packet(group, 7, 192);
+    for (int k = 0; k < 4; k++)
+      packet = make_packet(group, 12 + k, 96);
+    later[1] = make_packet(group, 7, 128, 1);
+    ring_busy = 0;
+    command(group, CMD_MANUAL);
+    generate_on[group] = 1;
+    wait_sent(later[1], WRK);
+    wait_sent(later[1], STB);
+    wait_cycles(300);
+
+    expect_selection(group, 1, REQ_MS, "manual switch inside a packet whose stamp an errored standby header carries");
+    if (second.delivered != 2 || second.deliveries != 1)
+      fail($sformatf("group %0d: packet 7:%0d left %0d times, %0s clean, after a switch on its word %0d with standby skew %0d and the standby's 7:%0d carrying its stamp with a CRC24 error",
+                     group, second.stamp, second.deliveries, second.delivered == 2 ? "once" : "never", word, skew,
+                     first.stamp));
+    if (first.delivered != 2)
+      fail($sformatf("group %0d: packet 7:%0d not delivered clean from the working copy", group, first.stamp));
+    foreach (later[k])
+      if (later[k].delivered != 2)
+        fail($sformatf("group %0d: packet 7:%0d behind the switch not delivered clean", group, later[k].stamp));
+    command(group, CMD_CLEAR);
+    wait_cycles(600);
+    expect_selection(group, 0, REQ_NR, "after clear");
+  endtask
+
+  // Channel 7 has delivered 99, and the standby's 7:100 arrives as 7:101 with a CRC24 error on its SOP word. The
+  // last two rounds run 64-byte packets back to back into a 2-word 7:100 and switch on the second and third words
+  // of 7:101, a window of about two cycles.
+  task automatic standby_header_matches_progress(int group);
+    bit [31:0] lost_before;
+    packet_t packet;
+    start_case("standby_header_matches_progress");
+    write_reg(group + 1, REG_TICK, 32'd0);
+    read_reg(group + 1, CNT_LOST, lost_before);
+    stamp_next[group][7] = 99;
+    traffic(group, SIZE_SHORT, 1, 40, 0);
+    chan_base[group] = 8;
+    packet = make_packet(group, 7, 128, 1);
+    generate_on[group] = 1;
+    wait_cycles(400);
+
+    header_on_progress_round(group, 0, 5, 10, 10, 0);
+    header_on_progress_round(group, -3, 5, 10, 10, 0);
+    header_on_progress_round(group, 3, 5, 10, 10, 0);
+    header_on_progress_round(group, 0, 1, 2, 10, 1);
+    header_on_progress_round(group, 0, 2, 2, 10, 1);
+    expect_reg(group + 1, CNT_LOST, lost_before, 32'hFFFF_FFFF, "(packets lost, errored standby header on the packet in progress)");
+  endtask
+
   // Channel 5 wraps during catch-up after a manual switch, and stays busy
   task automatic wrap_in_catchup(int group);
     packet_t packet;
@@ -2683,6 +2776,9 @@
       header_one_past(2);
     join
     guard_behind_stall(3);
+
+    // Channel 7 of groups 0, 1 and 3 has already gone past 101, and a step back would start a resync
+    standby_header_matches_progress(2);
     drain();
     for (int group = 0; group < GROUPS; group++)
       check_delivered_counter(group);
@@ -3125,7 +3221,7 @@
       "ring": begin watchdog_cycles = 100000; test_ring(); end
       "resets": begin watchdog_cycles = 80000; test_resets(); end
       "random": begin watchdog_cycles = 40000; test_random(); end
-      "model": begin watchdog_cycles = 40000; test_model(); end
+      "model": begin watchdog_cycles = 50000; test_model(); end
       "full_load": begin watchdog_cycles = 120000; test_full_load(); end
       default: fail($sformatf("unknown run %s", test_name));
     endcase
