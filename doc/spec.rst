@@ -530,7 +530,9 @@ A packet on the active copy whose SOP word had a CRC24 error is never taken
 for a standby packet, because its channel and stamp cannot be trusted. For the
 same reason a standby packet whose SOP word had a CRC24 error is never taken
 for the packet in progress or the next one, by the tracker or by the selector
-when it looks for the packet on the new copy after a switch. The
+when it looks for the packet on the new copy after a switch. The selector's
+search drops such a head, as it drops a duplicate, and does not take it for a
+later packet that would close the one in progress. The
 tracker neither frees nor discards standby words for it, and does not count
 it as the packet in progress or the next one when it judges whether the
 standby is in step. A switch closes such a packet at once with ``err`` and
@@ -585,9 +587,9 @@ the new copy. The cycle in which the switch takes effect still issues a word
 from the old copy, and the new copy's descriptor fetch passes to the selector
 as the tracker left it. When the tracker's head is the packet in progress,
 the packet goes on from the new copy in the next cycle at the next word
-offset. When the word issued is the EOP of a packet that commits, the new
-copy's copy of it is dropped with it, and the selector starts the packet
-behind it. That drop is not a decision, so the stamp-gap flag (ECO 2) looks at
+offset. When the word issued is a packet's EOP, the tracker drops the new
+copy's copy of it in the same cycle, and the selector starts the packet behind
+it. That drop is not a decision, so the stamp-gap flag (ECO 2) looks at
 the packet behind it. Without a credit the switch cycle issues nothing, and
 the packet goes on from the first word not yet issued. A switch away from a
 copy without signal fail waits in the cycle after a packet finishes, because

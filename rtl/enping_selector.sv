@@ -547,10 +547,11 @@ module enping_selector
               state_d       = STATE_READ;
             end else if (!head_ready) begin
               // The head's table entry lands in the next cycle.
-            end else if (!head_deliver || head_passed) begin
+            end else if (!head_deliver || head_passed || head_header_err) begin
               // A packet that the old copy finished without a commit is still new here, but
               // it lies behind the packet in progress, so it is dropped and not taken as a
-              // later packet that would close the one in progress.
+              // later packet that would close the one in progress. A head whose SOP word had a
+              // CRC24 error may name any channel and stamp, so it is dropped the same way.
               if (head_trailer_now[TRL_CLOSED]) begin
                 fetch_pop    = 1'b1;
                 decided      = 1'b1;
