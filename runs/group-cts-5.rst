@@ -58,7 +58,10 @@ at group-cts-4. The late registers are the ungated data paths of both ingresses 
 registers, the buffers' write and hold data), which stand in the channels between the RAM banks out to the east and west
 edges, up to 180 um from the clock pin at the middle of the south edge. A session with the platform's clock wire estimate
 finds the latest at the standby ingress's CRC state at (369.3, 13.2) um. The tree builder's ``-balance_levels`` gave the
-same tree to the picosecond and is not taken. The next step is a trunk of our own to the banks' channels.
+same tree to the picosecond (the option is obsolete in this OpenROAD and does nothing). The tree builder chose sink
+clusters of 10 within 50 um here and of 20 within 50 um at group-cts-4. Pinned to 20 and 50, the median came 12 ps earlier
+and the 95th percentile 24 ps earlier, but the tail went out to 352.2 ps, a spread of 137.8 ps, and setup stayed at -47.1 ps
+(1,860 hold buffers), so it is not taken either. The next step is a trunk of our own to the banks' channels.
 
 .. image:: group-cts-5-placement.png
 
