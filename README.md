@@ -17,14 +17,17 @@ groups above it into its quarter of the packer, and ends in a repeater in the ch
 ## State
 
 The design is **not signed off as a whole**. The layouts and sign-off figures below were made at the RTL of commit 4787f5c.
-Commit 5f4aaf4 changed the group's switching logic for three packet losses that new testbench cases show (RTL freeze below),
-and the top has not been laid out at that RTL yet. The group has (group-cts-4): its sign-off there passes 27 checks, slack
-(+10.3 ps setup, +3.2 ps hold) and routing among them, and fails `clocks` on port skew (48.5 ps at SS against 44.45 ps,
-61 of 823 port registers of the standby ingress), now listed. The table below keeps the frozen RTL's runs. The packer's RTL
-is unchanged. At the earlier RTL the group says **SIGNOFF PASS**, and the packer and the top have routed databases, GDS and
-full `signoff run`s with their misses in `signoff/pending`. The figures below come from these runs: the group's sign-off run 9 at commit 5c95eb6 (group-route-5), the packer's at commits fc43fcf and
-5c4aa53 (packer-route-7) and the top's at commit 83f8cf2 (top-route-4), whose records name the scripts that made each layout;
-flat timing and the target checks ran on the same data at commit 279e7ca.
+Two changes to the group's RTL came after them, for the packet losses and the full-load latency that new testbench cases
+show (RTL freeze below). Commit 5f4aaf4 mended three losses, and the group was laid out and signed off there (group-cts-4):
+27 checks pass, slack (+10.3 ps setup, +3.2 ps hold) and routing among them, and `clocks` fails on port skew (48.5 ps at SS
+against 44.45 ps, 61 of 823 port registers of the standby ingress), listed. Commits 2ea290d to fa976dc make a switch between
+copies in step cost no read cycle, with a descriptor fetch for each copy. The group places clean at that RTL (+8.1 ps setup),
+but its clock tree spreads the registers over 99.3 ps and leaves setup at -47.3 ps (group-cts-5), so it has not been routed
+there, and the top has not been laid out on it. The packer's RTL is unchanged. At the frozen RTL the group says **SIGNOFF
+PASS**, and the packer and the top have routed databases, GDS and full `signoff run`s with their misses in
+`signoff/pending`. The figures below come from these runs: the group's sign-off run 9 at commit 5c95eb6 (group-route-5), the
+packer's at commits fc43fcf and 5c4aa53 (packer-route-7) and the top's at commit 83f8cf2 (top-route-4), whose records name
+the scripts that made each layout; flat timing and the target checks ran on the same data at commit 279e7ca.
 
 - Group: **SIGNOFF PASS**, 27 checks (run 9). The 64-entry `guard_epoch` array that synthesis widens into two words is
   listed in its sign-off configuration as registers that synthesis moved, so `rtl` proves what they feed on random runs.
@@ -44,9 +47,9 @@ flat timing and the target checks ran on the same data at commit 279e7ca.
 |---|---|
 | specification, interface, review table, integration notes | written; sizes corrected to the measured synthesis; the stamp rules settled by the protocol models; the top's floorplan at the packer's measured height |
 | reference model (model/) | follows the settled stamp rules, 42 unit tests pass |
-| protocol models (formal/) | message and pipeline models run (`make model`, outside CI) |
-| RTL | frozen at commit 4787f5c, changed at commit 5f4aaf4 for three switching losses (see RTL freeze below) |
-| testbench (tb/) | 11 runs in the sign-off bench, every run passes at all three levels; a twelfth, `full_load`, runs apart in `make full-load` and fails, listed in `signoff/pending` |
+| protocol models (formal/) | message and pipeline models run (`make model`, outside CI); the pipeline model follows the switch of commit ebd7816, with a run of three-word packets |
+| RTL | frozen at commit 4787f5c, changed at commit 5f4aaf4 for three switching losses and at commits 2ea290d to fa976dc for switches at full link load (see RTL freeze below) |
+| testbench (tb/) | 12 runs in the sign-off bench, `full_load` among them, every run passes at all three levels |
 | mutants | in CI: 26 of 30 over all modules and 19 of 20 in control logic (default draw, commit a377d5b); a second draw (`--seed 2`) caught 26 of 30 and 17 of 20 at the frozen RTL |
 | coverage | in CI at every level, 90% of lines and branches required: top 99.8% and 98.6%, group 99.7% and 98.5%, packer 100% and 98.5% (commit a377d5b) |
 | group | rebuilt on the new grid: routed, two ECO rounds, one SLVT swap for the last slew pin, fill, GDS, abstract, netlist and Liberty per corner; sign-off run 9 says SIGNOFF PASS (27 checks): setup +6.6 ps, hold met, IR 0.31% (group-route-5) |
@@ -67,7 +70,8 @@ packer-route-7, top-route-4).
 | pins-to-pins latency without contention | at most 15 cycles | 12 cycles | bench run latency |
 | group setup at SS, extracted | 0 ps | +6.6 ps in sign-off, after the ECO's stem trim took one hold cell off each of the two scan inputs that missed | group-route-5, sign-off run 9 |
 | group hold at SS and FF | 0 ps | +16.9 / +10.2 / +4.4 ps at SS / TT / FF in both modes | group-route-5, sign-off run 9 |
-| stamp loop slack at SS | positive | +99.6 ps after the ECO | group-route-4 |
+| stamp loop slack at SS | positive (the specification plans 100 ps) | +99.6 ps after the ECO at the frozen RTL; +23.9 ps at placement with a fetch per copy | group-route-4, group-cts-5 |
+| latency after switches in step at full link load | at most 15 cycles | within 15 over 6 switches of mixed packets, 16 on one channel, 16 of 64-byte packets and 32 with the standby 1 to 20 words behind; with 64-byte packets the first switch costs three cycles (12 to 15), the later ones none | bench run full_load |
 | group routing, DRC, LVS | clean | pass | group-route-5, sign-off run 9 |
 | packer setup at SS | 0 ps | -1.3 ps in sign-off, 2 endpoints from `in1_data[202]` through two hold cells on its stem; `eg_ready` meets | packer-route-7 |
 | packer hold | 0 ps | +8.8 / +4.8 / -4.0 ps at SS / TT / FF in func (53 endpoints at FF, all from input ports); -34.4 / -24.9 / -19.3 ps in shift (`rst_n` to the core reset synchronizer) | packer-route-7 |
@@ -100,8 +104,8 @@ platform of OpenROAD-flow-scripts under `$FLOW_HOME`. The protocol models need t
     make ci
 
 This runs three lanes side by side and prints each step's time. The function lane runs `signoff run` with the bench
-and coverage at the group and packer levels and with the bench, coverage and mutants at the top, the full-load run
-(`make full-load`) and the reference model's unit tests. The group lane runs the group's flow through placement, `signoff run --early` on it, the floorplan
+and coverage at the group and packer levels and with the bench, coverage and mutants at the top, and the reference model's
+unit tests. The group lane runs the group's flow through placement, `signoff run --early` on it, the floorplan
 check and the flow's own stage checks (the routing gate among them). The packer lane runs the packer's flow through
 placement, `signoff run --early` on the placed packer and on the top's netlist, the packer's scan shift, the four-state
 check, the scan-out proof and the target checks' bad cases. On a clean checkout, `make ci` took 713 s on eight threads at commit
@@ -130,15 +134,13 @@ The project's own checks run apart from sign-off:
 |---|---|
 | `make flat-timing` | setup and hold of the whole chip in OpenSTA at SS and at FF, one corner a run, from each level's final netlist and each partition copy's own SPEF, with the paths between partitions and from the top's registers into the groups |
 | `make targets` | clock insertion and skew across the hierarchy from the flat run's register arrivals, register skew inside each partition (the spread of `clk`'s late arrival over its register clock pins, macro clock pins left out, at SS and FF on its final netlist and parasitics), SLVT share on the final netlists, the partitions' starting utilization, and the top's aspect ratio and channels; an input not built yet fails |
-| `make full-load` | the testbench's `full_load` run, built apart from the sign-off bench: switches at full link load keep the latency within 15 cycles and the skew tolerance |
 | `make xcheck` | no control output of the top is unknown after reset, in a four-state Icarus run of the RTL |
 | `make scan-shift`, `make scan-shift-top` | a pattern passes through every scan chain of each partition, and through the whole chip's 52 chains from the top's scan ports |
 | `make check-scan-out` | the group's scan outputs reach nothing in the top's RTL but its scan_out pins, which is the proof behind their second cycle in the functional constraints |
 | `make check-scan-in` | with scan enable and test mode tied low, no cell, register or output of the chip's final netlists (every kit cell by its Liberty function, clock gates and SRAMs as black boxes, constants propagated and the logic after the scan inputs minimized) reads a scan input, which is the proof behind their setup false path in the functional constraints |
 
 Each has a bad case, and `targets-fails`, `xcheck-fails`, `scan-shift-fails`, `check-scan-out-fails` and `check-scan-in-fails` show it
-failing in `make ci`; `make full-load` fails on its own run while the design misses it, and passes in CI only through its
-listed row. A target check's miss stands in `signoff/pending` under a key without a colon; a listed
+failing in `make ci`. A target check's miss stands in `signoff/pending` under a key without a colon; a listed
 item that passes fails its check, so that the row is taken out. `make model` runs the protocol models outside CI.
 
 ## RTL freeze
@@ -160,6 +162,21 @@ that new cases of the testbench show, each failing before the change and passing
 | `sop_lane_drop`, `sop_lane_drop_forced` (holdoff) | a lane drop of one or two cycles on an active SOP word lost that packet, since with hold-off 0 the fail had cleared when the selector took the switch, which then waited as for a good copy | a switch away from a failed copy is remembered until it has taken effect, never waits, and holds its selection against lower requests |
 | `return_after_short_failure` and its forced case (holdoff) | a return to a copy back from a lane drop took effect in front of the packets it missed during the drop | each ingress marks its first packet after a drop, and no head in front of it brings the copy in step |
 | `return_over_backlog` (stall) | a return whose lead plus the active copy's backlog exceeded the buffer took effect when the 1,024-cycle wait ran out, losing packets that the active copy held | the wait bound counts only cycles in which the active copy has nothing to read, and a head discarded for a full buffer takes the in-step flag down |
+
+Commits 2ea290d to fa976dc change the group, its selector and tracker for the full-load latency (a switch cost about six
+read cycles and a continued packet two more, so latency reached 52 cycles after six switches in step):
+
+| change | what it gains |
+|---|---|
+| a descriptor fetch for each copy in the group, read by the selector while the copy is active and by the tracker while it is the standby; a switch hands the new copy's fetch over and restarts only the old one | no restart and no table read at a switch |
+| the switch cycle issues its word on the old copy, and the packet in progress goes on from the new copy in the next cycle when the tracker holds it | a switch between copies in step costs no read cycle |
+| a continued packet commits at its EOP word when both copies' trailers say it closed whole and passed CRC32 | no fold wait at the EOP after a switch between good copies |
+| the tracker drops its copy of the packet in progress in the cycle its EOP word goes out, and a good switch waits a cycle after a finish | a switch on an EOP finds the next packet, also with 64-byte packets |
+| a standby SOP with a CRC24 error is never taken for the packet in progress, by the tracker or by the selector's search after a switch (review case R-8) | no packet continued with another packet's words |
+| a head that starts behind the read pointer is dropped (found in the pipeline model with three-word packets) | the free pointer never steps back after a return |
+
+The testbench's `full_load` run, now in the sign-off bench, checks the latency and the skew tolerance at full link load, and
+its cases fail on the RTL before 2ea290d. The review of the change added R-7 to R-10 to the review table.
 
 Commit 589a6b2 drives the top's `eg_sop[7]` from a constant at the top instead of from the packer's pin, which the packer
 holds at zero and whose timing view has no arc, so that the port is a constant for the timer and not an unconstrained
@@ -187,20 +204,25 @@ endpoint (constrained, top-route-4).
   `eg_sop[7]` is zero by construction and was untimed in top-route-4. The top now drives that port from a constant of its
   own, which the timer takes as a constant, and leaves the packer's pin unread (commit 589a6b2); the next top layout
   shows it.
-- Switching at full link load (`make full-load`, listed as `bench.full_load`): a switch costs the selector about six read
-  cycles (it restarts its descriptor fetch on the new copy, waits for the head's table entry and spends a cycle in the skip
-  before its first read), and a packet continued across the switch waits two more for the sent CRC32 before it commits. A
-  link that is never idle never gives them back, so latency reaches 52 cycles after six switches between copies in step and
-  the standby's headroom shrinks with each switch. The mend needs descriptor fetches bound to the copies, so that a switch
-  hands the tracker's fetched heads to the selector, a continue on the new copy in the cycle after the switch, and a commit
-  of a continued packet that does not hold up the next SOP. It reaches the selector's stamp loop and read path and is not made.
-- The group at the changed RTL misses port skew (48.5 ps against 44.45 ps, group-cts-4), from the clock tree's wider spread
-  there (64.0 ps at the tree against 54.7 ps at the frozen RTL; register skew 78.2 ps in sign-off). The top is to be laid
-  out and signed off at that RTL. An early run of the top's netlist at commit 589a6b2 on the rebuilt partitions' views
-  finds no unconstrained endpoint in either mode, so `eg_sop[7]` needs no row. The stage figures in top-route-4's
-  record for the clock tree, global route and ECO timed the scan inputs after each hold repair, because the repair's
-  exception was taken off with OpenSTA's unset by `-from` alone, which also removed the constraints' own false path
-  (mended at commit 435938d). The next top layout gives those figures again.
+- The group at the RTL of fa976dc is not laid out. It places clean, but the clock tree spreads the registers over 99.3 ps
+  at SS, from the ungated data paths of both ingresses and buffers in the channels between the RAM banks, and setup stays at
+  -47.3 ps with 2,307 hold buffers (group-cts-5). Two tree options gave no better tree. A trunk of our own to the banks'
+  channels is the next step. The stamp loop places at +23.9 ps, short of the 100 ps the specification plans for it, since
+  the copy select in front of the selector's head costs about 55 ps. The group and then the top are to be laid out and
+  signed off at this RTL. The ECO scripts of the earlier layouts stay as they are.
+- At full link load with 64-byte packets the tracker can trail the selector by one packet, because its two prefetch slots
+  then hold the packet in progress and the next one only. A switch in that state takes the slower search and costs three
+  read cycles, once: the backlog it leaves lets the tracker lead from then on (12 to 15 cycles in the `full_load` run).
+- A switch after a signal fail, or into a packet that failed CRC32 on one copy, still loses two read cycles at the packet's
+  EOP for the fold of the words sent, and at full link load they stay in the latency (review case R-9).
+- The stamp-gap flag looks at the first packet decided after a switch only, so a switch that closes a packet with `err`
+  because the new copy missed it does not set the flag for that packet's channel (review case R-10).
+- The group at the RTL of 5f4aaf4 missed port skew (48.5 ps against 44.45 ps, group-cts-4), from the clock tree's wider spread
+  there (64.0 ps at the tree against 54.7 ps at the frozen RTL; register skew 78.2 ps in sign-off). An early run of the top's
+  netlist at commit 589a6b2 on the rebuilt partitions' views finds no unconstrained endpoint in either mode, so `eg_sop[7]`
+  needs no row. The stage figures in top-route-4's record for the clock tree, global route and ECO timed the scan inputs
+  after each hold repair, because the repair's exception was taken off with OpenSTA's unset by `-from` alone, which also
+  removed the constraints' own false path (mended at commit 435938d).
 - Clock insertion (668.0 ps at SS) and skew across the hierarchy (168.3 ps at SS, 135.3 ps at FF) miss; register skew is
   57.6 ps in the group and 78.8 ps in the packer against 35 ps.
 - The top's `levels` check stays open while the packer's run is not a PASS.
