@@ -301,9 +301,9 @@ module enping_selector
 
   // A switch lands between two issued words and issues a word in its own cycle, so that a switch
   // between copies in step costs no read cycle. A switch away from a copy without signal fail
-  // waits in the cycle after a packet finishes, because the tracker learns of the finish a cycle
-  // late and is discarding that packet's standby copy, so its head is not yet the packet that the
-  // selector starts. The old copy goes on delivering meanwhile.
+  // waits in the cycle after a packet finishes, which at full link load issues the next SOP: the
+  // take-over does not cover a SOP, and a cycle later that packet is in progress and goes on from
+  // the new copy at once. The old copy goes on delivering meanwhile.
   logic finished_q;
 
   assign switch_request = select_copy != switch_copy_q && state_q != STATE_CRC_WAIT && !switch_wait
