@@ -592,11 +592,11 @@ copy's copy of it in the same cycle, and the selector starts the packet behind
 it. That drop is not a decision, so the stamp-gap flag (ECO 2) looks at
 the packet behind it. Without a credit the switch cycle issues nothing, and
 the packet goes on from the first word not yet issued. A switch away from a
-copy without signal fail waits in the cycle after a packet finishes, because
-the tracker is then still discarding that packet's standby copy and does not
-yet hold the next one. At full link load the switch therefore lands inside a
-packet or on its EOP. Any other switch looks for the packet in progress on
-the new copy as above, which costs a few cycles.
+copy without signal fail waits in the cycle after a packet finishes, which at
+full link load issues the next SOP. The take-over does not cover a SOP, and a
+cycle later that packet is in progress. At full link load the switch therefore
+lands inside a packet or on its EOP. Any other switch looks for the packet in
+progress on the new copy as above, which costs a few cycles.
 
 A switch away from a copy that has no signal fail also waits until the new
 copy is in step. The new copy is in step when the last packet that the
