@@ -2684,10 +2684,13 @@
     expect_selection(group, 0, REQ_NR, "after clear");
   endtask
 
-  // Channel 7 has delivered 99, and the standby's 7:100 arrives as 7:101 with a CRC24 error on its SOP word. The
-  // last two rounds run 64-byte packets back to back into a 2-word 7:100 and switch on the second and third words
-  // of 7:101, a window of about two cycles.
+  // Channel 7 has delivered 99, and the standby's 7:100 arrives as 7:101 with a CRC24 error on its SOP word. Two
+  // rounds run 64-byte packets back to back into a 2-word 7:100 and switch on the second and third words of 7:101,
+  // a window of about two cycles. In the last rounds the standby lags by 12 to 50 words, so that the search on
+  // the new copy meets the altered head before 7:101 and must drop it rather than close 7:101 on it.
   task automatic standby_header_matches_progress(int group);
+    int lags [4] = '{12, 16, 30, 50};
+    int words [3] = '{1, 3, 5};
     bit [31:0] lost_before;
     packet_t packet;
     start_case("standby_header_matches_progress");
@@ -2705,6 +2708,11 @@
     header_on_progress_round(group, 3, 5, 10, 10, 0);
     header_on_progress_round(group, 0, 1, 2, 10, 1);
     header_on_progress_round(group, 0, 2, 2, 10, 1);
+
+    // Standby far behind
+    foreach (lags[m])
+      foreach (words[n])
+        header_on_progress_round(group, lags[m], words[n], 10, 10, 0);
     expect_reg(group + 1, CNT_LOST, lost_before, 32'hFFFF_FFFF, "(packets lost, errored standby header on the packet in progress)");
   endtask
 
@@ -3221,7 +3229,7 @@
       "ring": begin watchdog_cycles = 100000; test_ring(); end
       "resets": begin watchdog_cycles = 80000; test_resets(); end
       "random": begin watchdog_cycles = 40000; test_random(); end
-      "model": begin watchdog_cycles = 50000; test_model(); end
+      "model": begin watchdog_cycles = 85000; test_model(); end
       "full_load": begin watchdog_cycles = 120000; test_full_load(); end
       default: fail($sformatf("unknown run %s", test_name));
     endcase
