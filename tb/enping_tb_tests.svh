@@ -1265,6 +1265,41 @@
     expect_reg(group + 1, CNT_RESYNCS, resyncs + 8, 32'hFFFF_FFFF, "(resyncs at eight steps back of channel 60)");
   endtask
 
+  // Channel 61 runs in triples of 64-byte packets: a clean one, one stamp further with a CRC32 error on both copies,
+  // then that stamp again clean. The errored packet is one past the delivered stamp, so it commits, and the clean
+  // repeat behind it is not new and resynchronizes. The errored packet is decided in the commit cycle of the packet
+  // before it or up to three cycles later, and the triples put it in both prefetch slots.
+  task automatic errored_one_past(int group);
+    packet_t errored [8];
+    packet_t packet;
+    int unsigned repeated;
+    bit [31:0] resyncs;
+    start_case("errored_one_past");
+    read_reg(group + 1, CNT_RESYNCS, resyncs);
+    generate_on[group] = 0;
+    stamp_next[group][61] = 20000;
+    foreach (errored[k]) begin
+      packet = make_packet(group, 61, 64, 2);
+      repeated = stamp_next[group][61];
+      errored[k] = make_packet(group, 61, 64, k / 2);
+      errored[k].fault[WRK] = FAULT_BIT;
+      errored[k].fault_word[WRK] = 1;
+      errored[k].fault[STB] = FAULT_BIT;
+      errored[k].fault_word[STB] = 1;
+      stamp_next[group][61] = repeated;
+      packet = make_packet(group, 61, 64);
+    end
+    wait_sent(packet, WRK);
+    wait_sent(packet, STB);
+    wait_cycles(200);
+    foreach (errored[k])
+      if (errored[k].delivered != 1)
+        fail($sformatf("group %0d: packet %0d with a CRC32 error one past the delivered stamp not delivered with err",
+                       group, errored[k].serial));
+    expect_reg(group + 1, CNT_RESYNCS, resyncs + 8, 32'hFFFF_FFFF,
+               "(resyncs at clean repeats of eight errored packets one past the delivered stamp)");
+  endtask
+
   task automatic test_errors();
     power_up(READY_HIGH);
     identify();
@@ -1281,10 +1316,22 @@
       sop_error_switch(3);
     join
     fork
-      stamp_step_back(0);
-      stamp_step_back(1);
-      stamp_step_back(2);
-      stamp_step_back(3);
+      begin
+        stamp_step_back(0);
+        errored_one_past(0);
+      end
+      begin
+        stamp_step_back(1);
+        errored_one_past(1);
+      end
+      begin
+        stamp_step_back(2);
+        errored_one_past(2);
+      end
+      begin
+        stamp_step_back(3);
+        errored_one_past(3);
+      end
     join
     drain();
     for (int group = 0; group < GROUPS; group++)
