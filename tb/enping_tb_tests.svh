@@ -3177,7 +3177,13 @@
     identify();
     fork
       switches_in_step(0, 3);
-      failure_near_tolerance(1);
+      begin
+        failure_near_tolerance(1);
+        // Back in step first, because the standby still leads by 490 words
+        set_skew(1, 0);
+        wait_cycles(600);
+        switches_word_by_word("full_load_160_bytes", 1, 4, 160, 5);
+      end
       switches_behind(2, 12);
       begin
         switches_word_by_word("full_load_one_channel", 3, 1, 100, 8);
@@ -3188,6 +3194,7 @@
     fork
       switches_lagging(0, 4);
       switches_word_by_word("full_load_64_bytes", 1, 2, 64, 8);
+      switches_word_by_word("full_load_128_bytes", 2, 3, 128, 4);
     join
     drain();
     for (int group = 0; group < GROUPS; group++) begin
@@ -3277,7 +3284,7 @@
       "resets": begin watchdog_cycles = 80000; test_resets(); end
       "random": begin watchdog_cycles = 40000; test_random(); end
       "model": begin watchdog_cycles = 85000; test_model(); end
-      "full_load": begin watchdog_cycles = 120000; test_full_load(); end
+      "full_load": begin watchdog_cycles = 150000; test_full_load(); end
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
