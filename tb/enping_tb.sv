@@ -643,6 +643,7 @@ module enping_tb;
     if (eg_eop[segment]) begin
       if (open_offset[group] != packet.length)
         open_mismatch[group] = 1;
+      packet.egress_eop_cycle = cycle;
       finish_packet(packet, open_mismatch[group], eg_err[segment]);
       open_packet[group] = null;
     end

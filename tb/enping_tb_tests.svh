@@ -3172,11 +3172,62 @@
     expect_reg(group + 1, CNT_RESYNCS, resyncs, 32'hFFFF_FFFF, "(resyncs after the continued packets)");
   endtask
 
+  // A switch in step that lands in the cycle of a SOP sends that word from the old copy and then finds the packet on
+  // the new copy. Both copies' trailers say the packet closed whole and clean, so it commits at its EOP without the
+  // fold wait, and the packet behind it leaves in the next cycle. The links are idle up to the packet, whose SOP is
+  // placed from three words before to three words after the word on which the command takes effect. The packet
+  // behind is long, so its trailer comes in on the old copy only after the EOP in front of it has gone out.
+  task automatic switch_on_sop(int group);
+    int switch_cycles [GROUPS];
+    int commands [2];
+    int requests [2];
+    int gap;
+    packet_t target;
+    packet_t follower;
+
+    start_case("switch_on_sop");
+    switch_cycles = '{209, 231, 253, 276};
+    commands = '{CMD_FORCED, CMD_CLEAR};
+    requests = '{REQ_FS, REQ_NR};
+    generate_on[group] = 0;
+    for (int offset = -3; offset <= 3; offset++)
+      foreach (commands[k]) begin
+        hold_ring();
+        while (pos[2*group] < schedule[group].size() || pos[2*group+1] < schedule[group].size() ||
+               pause[2*group] > 0 || pause[2*group+1] > 0)
+          @(posedge clk);
+        wait_cycles(40);
+        do
+          @(negedge ring_clk);
+        while (!early_in_core_cycle());
+
+        target = make_packet(group, 40 + k, 320, switch_cycles[group] - 1 + offset);
+        follower = make_packet(group, 40 + k, 1280);
+        ring_busy = 0;
+        command(group, commands[k]);
+        wait_sent(follower, WRK);
+        wait_sent(follower, STB);
+        wait_cycles(100);
+
+        expect_selection(group, k == 0, requests[k], $sformatf("switch near the SOP of packet %0d", target.serial));
+        if (target.delivered != 2 || target.deliveries != 1 || follower.delivered != 2)
+          fail($sformatf("group %0d: packet %0d with the switch %0d words from its SOP, or the packet behind it, not delivered once and clean",
+                         group, target.serial, -offset));
+        gap = int'(follower.egress_sop_cycle - target.egress_eop_cycle);
+        if (gap != 1)
+          fail($sformatf("group %0d: packet %0d left %0d cycles after the EOP of packet %0d, which the switch %0d words from its SOP continued clean on both copies",
+                         group, follower.serial, gap, target.serial, -offset));
+      end
+  endtask
+
   task automatic test_full_load();
     power_up(READY_HIGH);
     identify();
     fork
-      switches_in_step(0, 3);
+      begin
+        switches_in_step(0, 3);
+        switch_on_sop(0);
+      end
       begin
         failure_near_tolerance(1);
         // Back in step first, because the standby still leads by 490 words
