@@ -71,7 +71,7 @@ packer-route-7, top-route-4).
 | group setup at SS, extracted | 0 ps | +6.6 ps in sign-off, after the ECO's stem trim took one hold cell off each of the two scan inputs that missed | group-route-5, sign-off run 9 |
 | group hold at SS and FF | 0 ps | +16.9 / +10.2 / +4.4 ps at SS / TT / FF in both modes | group-route-5, sign-off run 9 |
 | stamp loop slack at SS | positive (the specification plans 100 ps) | +99.6 ps after the ECO at the frozen RTL; +23.9 ps at placement with a fetch per copy | group-route-4, group-cts-5 |
-| latency after switches in step at full link load | at most 15 cycles | within 15 over 6 switches of mixed packets, 16 on one channel, 16 of 64-byte packets and 32 with the standby 1 to 20 words behind; with 64-byte packets the first switch costs three cycles (12 to 15), the later ones none | bench run full_load |
+| latency after switches in step at full link load | at most 15 cycles | within 15 in every case of the run: 6 switches of mixed packets, 16 on one channel, 16 each of 64-, 128- and 160-byte packets and 32 with the standby 1 to 20 words behind; with 64-byte packets the first switch costs three cycles (12 to 15), the later ones none | bench run full_load |
 | group routing, DRC, LVS | clean | pass | group-route-5, sign-off run 9 |
 | packer setup at SS | 0 ps | -1.3 ps in sign-off, 2 endpoints from `in1_data[202]` through two hold cells on its stem; `eg_ready` meets | packer-route-7 |
 | packer hold | 0 ps | +8.8 / +4.8 / -4.0 ps at SS / TT / FF in func (53 endpoints at FF, all from input ports); -34.4 / -24.9 / -19.3 ps in shift (`rst_n` to the core reset synchronizer) | packer-route-7 |
@@ -213,6 +213,9 @@ endpoint (constrained, top-route-4).
 - At full link load with 64-byte packets the tracker can trail the selector by one packet, because its two prefetch slots
   then hold the packet in progress and the next one only. A switch in that state takes the slower search and costs three
   read cycles, once: the backlog it leaves lets the tracker lead from then on (12 to 15 cycles in the `full_load` run).
+- Near the skew tolerance the margin is a few words. With the standby 490 words ahead, left so by the `full_load` run's
+  failure case, switches in step inside 160-byte packets took the latency to 17 cycles; the committed case sets the skew
+  back to 0 first, and the cause has not been looked into.
 - A switch after a signal fail, or into a packet that failed CRC32 on one copy, still loses two read cycles at the packet's
   EOP for the fold of the words sent, and at full link load they stay in the latency (review case R-9).
 - The stamp-gap flag looks at the first packet decided after a switch only, so a switch that closes a packet with `err`
