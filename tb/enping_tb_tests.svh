@@ -3254,6 +3254,38 @@
     end
   endtask
 
+  // Group 1 goes on from full_load_standby_ahead without an idle cycle, so that the standby stays 490 words ahead
+  // and nothing drains the latency that the two signal-fail switches and returns left. Full link load never gives
+  // back a lost read cycle, so the latency is checked before the first switch in step as well as after the switches.
+  task automatic test_full_load_edge();
+    int lead;
+
+    power_up(READY_HIGH);
+    identify();
+    failure_near_tolerance(1);
+    generate_on[1] = 1;
+    traffic(1, SIZE_FIXED, 0, 4, 0, 160);
+    lead = standby_lead(1);
+    if (lead != 490)
+      fail($sformatf("group 1: standby %0d words ahead after the failures, expected 490", lead));
+
+    // Before any switch in step
+    group_latency[1] = 0;
+    wait_cycles(600);
+    track_latency[1] = 1;
+    wait_cycles(600);
+    track_latency[1] = 0;
+    if (group_latency[1] > 15)
+      fail($sformatf("group 1: latency %0d cycles at full link load with the standby %0d words ahead, after two working-lane failures and wait-to-restore returns and before any switch in step, more than 15",
+                     group_latency[1], lead));
+
+    switches_word_by_word("full_load_160_bytes_standby_ahead", 1, 4, 160, 5);
+    drain();
+    expect_reg(2, CNT_OUT_OF_WINDOW, 32'h0, 32'hFFFF_FFFF, "(standby out of window 490 words ahead at full link load)");
+    expect_reg(2, CNT_LOST, 32'h0, 32'hFFFF_FFFF, "(packets lost 490 words ahead at full link load)");
+    check_delivered_counter(1);
+  endtask
+
   // Run selection
 
   initial begin
@@ -3336,6 +3368,7 @@
       "random": begin watchdog_cycles = 40000; test_random(); end
       "model": begin watchdog_cycles = 85000; test_model(); end
       "full_load": begin watchdog_cycles = 150000; test_full_load(); end
+      "full_load_edge": begin watchdog_cycles = 60000; test_full_load_edge(); end
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
