@@ -104,8 +104,8 @@ platform of OpenROAD-flow-scripts under `$FLOW_HOME`. The protocol models need t
     make ci
 
 This runs three lanes side by side and prints each step's time. The function lane runs `signoff run` with the bench
-and coverage at the group and packer levels and with the bench, coverage and mutants at the top, and the reference model's
-unit tests. The group lane runs the group's flow through placement, `signoff run --early` on it, the floorplan
+and coverage at the group and packer levels and with the bench, coverage and mutants at the top, the full-load-edge run
+(`make full-load-edge`) and the reference model's unit tests. The group lane runs the group's flow through placement, `signoff run --early` on it, the floorplan
 check and the flow's own stage checks (the routing gate among them). The packer lane runs the packer's flow through
 placement, `signoff run --early` on the placed packer and on the top's netlist, the packer's scan shift, the four-state
 check, the scan-out proof and the target checks' bad cases. On a clean checkout, `make ci` took 713 s on eight threads at commit
@@ -134,13 +134,15 @@ The project's own checks run apart from sign-off:
 |---|---|
 | `make flat-timing` | setup and hold of the whole chip in OpenSTA at SS and at FF, one corner a run, from each level's final netlist and each partition copy's own SPEF, with the paths between partitions and from the top's registers into the groups |
 | `make targets` | clock insertion and skew across the hierarchy from the flat run's register arrivals, register skew inside each partition (the spread of `clk`'s late arrival over its register clock pins, macro clock pins left out, at SS and FF on its final netlist and parasitics), SLVT share on the final netlists, the partitions' starting utilization, and the top's aspect ratio and channels; an input not built yet fails |
+| `make full-load-edge` | the testbench's `full_load_edge` run, built apart from the sign-off bench: after signal-fail switches and returns at full link load the latency stays within 15 cycles |
 | `make xcheck` | no control output of the top is unknown after reset, in a four-state Icarus run of the RTL |
 | `make scan-shift`, `make scan-shift-top` | a pattern passes through every scan chain of each partition, and through the whole chip's 52 chains from the top's scan ports |
 | `make check-scan-out` | the group's scan outputs reach nothing in the top's RTL but its scan_out pins, which is the proof behind their second cycle in the functional constraints |
 | `make check-scan-in` | with scan enable and test mode tied low, no cell, register or output of the chip's final netlists (every kit cell by its Liberty function, clock gates and SRAMs as black boxes, constants propagated and the logic after the scan inputs minimized) reads a scan input, which is the proof behind their setup false path in the functional constraints |
 
 Each has a bad case, and `targets-fails`, `xcheck-fails`, `scan-shift-fails`, `check-scan-out-fails` and `check-scan-in-fails` show it
-failing in `make ci`. A target check's miss stands in `signoff/pending` under a key without a colon; a listed
+failing in `make ci`; `make full-load-edge` fails on its own run while the design misses it, and passes in CI only through
+its listed row. A target check's miss stands in `signoff/pending` under a key without a colon; a listed
 item that passes fails its check, so that the row is taken out. `make model` runs the protocol models outside CI.
 
 ## RTL freeze
@@ -213,11 +215,11 @@ endpoint (constrained, top-route-4).
 - At full link load with 64-byte packets the tracker can trail the selector by one packet, because its two prefetch slots
   then hold the packet in progress and the next one only. A switch in that state takes the slower search and costs three
   read cycles, once: the backlog it leaves lets the tracker lead from then on (12 to 15 cycles in the `full_load` run).
-- Near the skew tolerance the margin is a few words. With the standby 490 words ahead, left so by the `full_load` run's
-  failure case, switches in step inside 160-byte packets took the latency to 17 cycles; the committed case sets the skew
-  back to 0 first, and the cause has not been looked into.
 - A switch after a signal fail, or into a packet that failed CRC32 on one copy, still loses two read cycles at the packet's
-  EOP for the fold of the words sent, and at full link load they stay in the latency (review case R-9).
+  EOP for the fold of the words sent, and at full link load they stay in the latency (review case R-9). The testbench's
+  `full_load_edge` run shows it: after two working-lane failures and wait-to-restore returns at full link load, group 1's
+  latency is 17 cycles before any switch in step, and stays there through ten switches in step. It runs apart in `make
+  full-load-edge`, since every run of the sign-off bench must pass for the mutants, and is listed as `bench.full_load_edge`.
 - The stamp-gap flag looks at the first packet decided after a switch only, so a switch that closes a packet with `err`
   because the new copy missed it does not set the flag for that packet's channel (review case R-10).
 - The group at the RTL of 5f4aaf4 missed port skew (48.5 ps against 44.45 ps, group-cts-4), from the clock tree's wider spread
