@@ -15,7 +15,7 @@ MAKEFLAGS += --keep-going --no-print-directory
 all: specification replaced broken
 
 # Run settings
-RULES := HEADER_RULE=2 WRAP_RULE=1 GUARD_RULE=1
+RULES := HEADER_RULE=2 STANDBY_RULE=2 WRAP_RULE=1 GUARD_RULE=1
 COPIES_QUIET :=
 COPIES_ERRORS := ERRORS=1 LONG_PACKETS=0
 COPIES_CUTS := CUTS=1 LONG_PACKETS=0
@@ -80,13 +80,16 @@ $(eval $(call check,pipeline-base-long,pipeline,ECO=0 WRAP_RULE=1 GUARD_RULE=1 $
 
 # The rules they replaced, one per run with the others kept, must fail
 REPLACED_RUNS := copies-header-commits-base copies-header-commits-eco1 copies-header-matched \
-  copies-wrap-duplicates pipeline-wrap-duplicates copies-guard-received-words
-$(eval $(call check,copies-header-commits-base,copies,ECO=0 HEADER_RULE=0 WRAP_RULE=1 GUARD_RULE=1 $(COPIES_ERRORS),new packet discarded as a duplicate))
-$(eval $(call check,copies-header-commits-eco1,copies,ECO=1 HEADER_RULE=0 WRAP_RULE=1 GUARD_RULE=1 $(COPIES_ERRORS),new packet discarded as a duplicate))
-$(eval $(call check,copies-header-matched,copies,ECO=1 HEADER_RULE=1 WRAP_RULE=1 GUARD_RULE=1 $(COPIES_ERRORS),every packet delivered or its loss counted))
-$(eval $(call check,copies-wrap-duplicates,copies,ECO=0 HEADER_RULE=2 WRAP_RULE=0 GUARD_RULE=1 $(COPIES_QUIET),new packet discarded as a duplicate))
+  copies-header-standby copies-header-search copies-wrap-duplicates pipeline-wrap-duplicates \
+  copies-guard-received-words
+$(eval $(call check,copies-header-commits-base,copies,ECO=0 HEADER_RULE=0 STANDBY_RULE=2 WRAP_RULE=1 GUARD_RULE=1 $(COPIES_ERRORS),new packet discarded as a duplicate))
+$(eval $(call check,copies-header-commits-eco1,copies,ECO=1 HEADER_RULE=0 STANDBY_RULE=2 WRAP_RULE=1 GUARD_RULE=1 $(COPIES_ERRORS),new packet discarded as a duplicate))
+$(eval $(call check,copies-header-matched,copies,ECO=1 HEADER_RULE=1 STANDBY_RULE=2 WRAP_RULE=1 GUARD_RULE=1 $(COPIES_ERRORS),every packet delivered or its loss counted))
+$(eval $(call check,copies-header-standby,copies,ECO=0 HEADER_RULE=2 STANDBY_RULE=0 WRAP_RULE=1 GUARD_RULE=1 $(COPIES_ERRORS),closed a packet that arrived whole))
+$(eval $(call check,copies-header-search,copies,ECO=0 HEADER_RULE=2 STANDBY_RULE=1 WRAP_RULE=1 GUARD_RULE=1 $(COPIES_ERRORS),closed a packet that arrived whole))
+$(eval $(call check,copies-wrap-duplicates,copies,ECO=0 HEADER_RULE=2 STANDBY_RULE=2 WRAP_RULE=0 GUARD_RULE=1 $(COPIES_QUIET),new packet discarded as a duplicate))
 $(eval $(call check,pipeline-wrap-duplicates,pipeline,ECO=0 WRAP_RULE=0 GUARD_RULE=1 $(PIPELINE_CUTS),new packet discarded as a duplicate))
-$(eval $(call check,copies-guard-received-words,copies,ECO=0 HEADER_RULE=2 WRAP_RULE=1 GUARD_RULE=0 $(COPIES_QUIET),delivered twice\|delivered out of order))
+$(eval $(call check,copies-guard-received-words,copies,ECO=0 HEADER_RULE=2 STANDBY_RULE=2 WRAP_RULE=1 GUARD_RULE=0 $(COPIES_QUIET),delivered twice\|delivered out of order))
 
 # A base compare without its equality term must be caught
 BROKEN_RUNS := copies-broken pipeline-broken

@@ -4,6 +4,7 @@ const
   ECO: 0;                 -- 0 base compare, 1 ECO 1 compare
   -- the specification's rules, and the earlier ones at 0
   HEADER_RULE: 2;         -- errored SOP: 0 commits at d = 1, 1 no commit, 2 also never matched
+  STANDBY_RULE: 2;        -- errored standby SOP: 0 matched, 1 never matched, 2 also dropped in the search
   WRAP_RULE: 1;           -- base stamp that wraps during catch-up: 0 duplicate, 1 resync
   GUARD_RULE: 1;          -- resync guard: 0 words received, 1 words written and headers marked
 
@@ -108,6 +109,8 @@ var
   excused: array[packet_t] of boolean;
   counted: array[packet_t] of boolean;
   last_good: array[chan_t] of last_t;
+  whole: array[packet_t] of boolean;
+  spoiled: array[packet_t] of boolean;
 
 -- compares
 
@@ -169,10 +172,15 @@ begin
 end;
 
 -- The head of copy x as the packet in progress when the other copy looks
--- for it. A header that had a CRC error is never trusted.
+-- for it. A header that had a CRC error is never trusted, on either copy.
+-- Under the earlier header rules a packet in progress with a bad header must
+-- still match its own descriptor, so the standby rule skips it. With one
+-- error a run no other bad header can meet it.
 function matches(x: copy_t): boolean;
 begin
-  return in_progress(x) & (HEADER_RULE < 2 | !sel.header_bad);
+  return in_progress(x)
+       & (HEADER_RULE < 2 | !sel.header_bad)
+       & (STANDBY_RULE = 0 | sel.header_bad | !links[x].queue[0].header_bad);
 end;
 
 function drained(): boolean;
@@ -540,6 +548,10 @@ begin
     if eop then
       h.closed := true;
       links[x].ingress := BETWEEN;
+      if !h.bad & !h.truncated then
+        whole[p] := true;
+        assert !spoiled[p] "standby header error closed a packet that arrived whole";
+      endif;
       if h.discarded then
         pop(x);
       endif;
@@ -577,6 +589,8 @@ begin
         good[p] := good[p] | excused[p] | counted[p];
         excused[p] := false;
         counted[p] := false;
+        whole[p] := false;
+        spoiled[p] := false;
         undefine source_chan[p];
         undefine source_stamp[p];
         undefine source_length[p];
@@ -631,6 +645,8 @@ begin
     good[p] := false;
     excused[p] := false;
     counted[p] := false;
+    whole[p] := false;
+    spoiled[p] := false;
   endfor;
 end;
 
@@ -772,8 +788,19 @@ rule "packet in progress meets the new copy"
   & !(matches(active) & !links[active].queue[0].closed
       & links[active].queue[0].written < sel.offset)
 ==>
+var p: packet_t;
+    err: boolean;
+    spoiler: boolean;
 begin
+  p := sel.packet;
+  err := sel.err;
   alias h: links[active].queue[0] do
+    -- another packet whose SOP word had a CRC error
+    spoiler := h.header_bad & h.packet != p;
+    cover "standby header error met in the search" ERRORS = 0 | h.header_bad;
+    cover "standby header error names the packet in progress"
+      ERRORS = 0 | h.header_bad & in_progress(active);
+
     if guarded(h.chan, active) | h.guarded then
       drop_counted(active);
     elsif matches(active) then
@@ -799,11 +826,22 @@ begin
       endif;
     elsif duplicate(h.chan, h.stamp) then
       drop_old(active);
+    elsif STANDBY_RULE = 2 & h.header_bad then
+      -- it may name any channel and stamp, so it neither continues nor closes
+      -- the packet in progress
+      discard(active);
     else
       cover "later packet closes the packet in progress" true;
       finish(true, true);
     endif;
   endalias;
+
+  -- Whatever the branch, a packet in progress that gets err from another
+  -- packet's bad header must not have arrived whole on either copy.
+  if spoiler & (sel.phase = IDLE | sel.err & !err) then
+    spoiled[p] := true;
+    assert !whole[p] "standby header error closed a packet that arrived whole";
+  endif;
   tidy();
 end;
 
