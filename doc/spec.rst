@@ -842,7 +842,7 @@ Two Murphi models sit in ``formal/``. The message model (``copies.m``) moves
 one word, one decision or one switch per step. The pipeline model
 (``pipeline.m``) moves the whole selector one clock cycle per step. ``make
 model`` builds every run with ``cc -O2 -mcx16`` and checks it on two threads,
-in about 21 minutes. The runs of the stamp rules above must pass, and the runs
+in about 22 minutes. The runs of the stamp rules above must pass, and the runs
 of the rules they replaced must fail on the property that shows the hole. Any
 other outcome fails, and so does any run longer than eight minutes. It keeps
 going after a failure so that every run reports.
@@ -902,7 +902,9 @@ pushes the standby's held head out. In the message model the tracker acts
 within the step that gives it work. The pipeline model leaves out header
 corruption, packets of mixed length and the two-cycle read latency. It checks
 a word when its read is issued, a discarded packet takes no credit, and the
-fold of a continued packet takes one cycle.
+fold of a continued packet takes one cycle. The message model does not wait
+for the new copy to come in step, so the part of the header rule that concerns
+the tracker's next packet is not modelled.
 
 Properties
 ~~~~~~~~~~
@@ -923,6 +925,15 @@ Every run checks the following:
   deadlock.
 * A state that no rule expects (a second close of a packet, a switch or
   finish in an unknown phase, freed words ahead of the selector) is an error.
+
+The message model also checks the header rule of the standby. When a switch
+looks for the packet in progress and meets another packet whose SOP word had
+a CRC error, the packet in progress must not come out of that step with
+``err`` if it arrived whole and clean on either copy. The check is made in
+that step and again when an EOP word is written, because the rest of the
+packet may still be arriving on the old copy. With the rule in place such a
+head never continues or closes the packet in progress, so the check guards
+the rule, and it fails on the earlier rules (Results).
 
 The pipeline model adds its own checks. The table entry used at a decision
 must equal the table. At most two commits may fall between the selector's
@@ -961,6 +972,8 @@ Covers must be reached in every run:
 * a tracker discard in the switch cycle, and a switch that waits a cycle
   after a finish
 * a head behind the read pointer dropped
+* a head whose SOP word had a CRC error met in the search after a switch, also
+  one that shows the channel and stamp of the packet in progress
 
 A base compare without its equality term is caught by both models (``make -C
 formal broken``) as a packet delivered twice.
@@ -981,40 +994,42 @@ specification``), every run passes in both compares.
      - ECO 1: states, s
    * - message model
      - none
-     - 1,444,555, 20
-     - 1,467,651, 20
+     - 1,465,634, 22
+     - 1,484,556, 21
    * - message model
      - CRC error
-     - 6,173,933, 94
-     - 7,226,713, 109
+     - 5,877,416, 89
+     - 6,663,525, 106
    * - message model
      - rest of packet lost
-     - 866,422, 12
-     - 864,326, 11
+     - 871,767, 13
+     - 866,525, 13
    * - message model
      - lane drop
-     - 2,063,853, 30
-     - 2,070,852, 30
+     - 2,074,743, 30
+     - 2,075,670, 32
    * - pipeline model
      - CRC error
-     - 751,605, 23
-     - 743,553, 23
+     - 751,605, 24
+     - 743,553, 24
    * - pipeline model
      - rest of packet lost
      - 1,089,818, 32
-     - 1,071,515, 32
+     - 1,071,515, 33
    * - pipeline model
      - lane drop
-     - 3,481,790, 95
-     - 3,421,095, 93
+     - 3,481,790, 99
+     - 3,421,095, 100
    * - pipeline model, three-word packets
      - CRC error
-     - 9,537,484, 279
+     - 9,537,484, 286
      -
 
 Three of the stamp rules were added because the models found holes in the
-rules before them. Each earlier rule is kept as a run with the other rules as
-they are now (``make -C formal replaced``), and each of these runs must fail.
+rules before them. The header rule of the standby came from the design review
+(R-8), and the message model now shows its hole as well. Each earlier rule is
+kept as a run with the other rules as they are now (``make -C formal
+replaced``), and each of these runs must fail.
 The threads meet the states in a different order each time, so the number of
 states to the failure varies, from about 10,000 to about 1,000,000.
 
@@ -1031,6 +1046,9 @@ states to the failure varies, from about 10,000 to about 1,000,000.
    * - ``copies-header-matched``
      - ECO 1
      - a packet lost and not counted
+   * - ``copies-header-standby``, ``copies-header-search``
+     - base
+     - a packet that arrived whole closed with ``err`` on a standby header
    * - ``copies-wrap-duplicates``, ``pipeline-wrap-duplicates``
      - base
      - new packet discarded as a duplicate
@@ -1063,6 +1081,19 @@ that arrive while the lanes are up, including words dropped for lack of room.
 Hence the guard counts words written into its copy's buffer and marks the
 headers that arrive while it runs. The models fail with either half alone.
 
+The fourth hole is the same header on the standby. In a short trace of both
+runs, channel 1 sends packets 0 and 1 with stamps 6 and 7, and both arrive
+whole on the working copy. The standby's packet 0 arrives with a SOP CRC
+error that shows stamp 7, as 7:100 arrives as 7:101 in R-8. While the
+selector sends the first word of packet 1, the tracker takes the standby's
+head for it and frees that word, and a switch then continues packet 1 with
+packet 0's words, so packet 1 leaves with ``err`` (``copies-header-standby``).
+With the standby's head never matched but the search as it was, the same
+switch takes the head for a later packet and closes packet 1 with ``err``
+(``copies-header-search``). That close does not commit, so the new copy's own
+packet 1 would leave a second time. Hence the search drops such a head as it
+drops a duplicate.
+
 Decisions
 ~~~~~~~~~
 
@@ -1083,8 +1114,8 @@ choices:
   because lockout, a standby failure or a fail that clears in the hold-off can
   each end the hold.
 * A packet in progress that waits for the new copy is closed with ``err`` by
-  the first new packet that is not it, even when that packet only arrives with
-  later traffic.
+  the first new packet that is not it and whose SOP word had no CRC error,
+  even when that packet only arrives with later traffic.
 
 Packer
 ------
