@@ -47,7 +47,7 @@ the scripts that made each layout; flat timing and the target checks ran on the 
 |---|---|
 | specification, interface, review table, integration notes | written; sizes corrected to the measured synthesis; the stamp rules settled by the protocol models; the top's floorplan at the packer's measured height |
 | reference model (model/) | follows the settled stamp rules, 42 unit tests pass |
-| protocol models (formal/) | message and pipeline models run (`make model`, outside CI); the pipeline model follows the switch of commit ebd7816, with a run of three-word packets |
+| protocol models (formal/) | message and pipeline models run (`make model`, outside CI, 25 runs in about 22 minutes, each with its expected result); the pipeline model follows the switch of commit ebd7816, with a run of three-word packets, and the message model the rule for a standby SOP with a CRC24 error |
 | RTL | frozen at commit 4787f5c, changed at commit 5f4aaf4 for three switching losses and at commits 2ea290d to fa976dc for switches at full link load (see RTL freeze below) |
 | testbench (tb/) | 12 runs in the sign-off bench, `full_load` among them, every run passes at all three levels |
 | mutants | in CI: 26 of 30 over all modules and 19 of 20 in control logic (default draw, commit a377d5b); a second draw (`--seed 2`) caught 26 of 30 and 17 of 20 at the frozen RTL |
