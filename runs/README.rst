@@ -72,3 +72,4 @@ clocks up to placement and propagated clocks from the clock tree on.
    "top-route-4", "enping_top", "rebuild from global placement with bus repeaters under the packer and the scan inputs' functional false path, ECO, final, GDS, sign-off (--record)", "+21.4 (sign-off, eg_ready)", "0.0", "+5.2, met in sign-off", "0", "0 router markers, 0 judged DRC markers", "200,490", "18,263"
    "group-cts-4", "enping_group", "clock tree to sign-off at the switching RTL (5f4aaf4); sign-off fails clocks on port skew", "+10.3 (sign-off); -10.5 at global route", "0 (sign-off)", "+3.2 (sign-off, FF)", "0", "0 router markers, 0 DRC markers", "37,639", "56,302"
    "group-cts-5", "enping_group", "placement at each step of the full-load RTL (a6299a5 to ebd7816), clock tree at ebd7816; not routed", "+8.1 at placement; -47.3 at the tree", "0 at placement; -1,256.5 at the tree", "+3.6 at the tree (2,307 hold buffers)", "not run", "not run", "37,639", "not counted"
+   "top-route-5", "enping_top", "rebuild from synthesis on group-cts-4's views (group RTL 5f4aaf4), ECO, final, GDS, sign-off (not recorded)", "+5.8 (sign-off, eg_ready)", "0.0", "+5.8, met in sign-off", "0", "0 router markers, 0 judged DRC markers", "200,490", "18,282"

@@ -16,3 +16,4 @@ enping_packer,packer-route-7 (run 2 --record; rows corrected),5c4aa53,OPEN,20,"6
 enping_top,top-route-4 (--record; scan-input crossing listed),83f8cf2,OPEN,26,"3 open (listed): electrical (9 slew pins), constrained (eg_sop[7]), levels (the packer is OPEN)",+21.4 / +117.9 / +171.1,0.0,+7.2 / +12.2 / +5.2,+585.1 / +673.2 / +721.9,+7.2 / +10.4 / +5.2,0 judged,0,622.6
 enping_packer,packer-route-7 rebuilt from a clean build folder (not recorded; hold rows narrowed),cde3fab,OPEN,21,"6 open (listed): routing, ir, drc, lvs, slack, electrical",-1.3 / +78.8 / +119.7,-1.8,+8.8 / +4.8 / -4.0,+623.7 / +709.0 / +757.9,-34.4 / -24.9 / -19.3,4 (2 M4.AUX.3 and 2 M4.S.1),9,27.6
 enping_group,group-cts-4 at the switching RTL 5f4aaf4 (not recorded),4dabf04,FAIL,27,"1 failed: clocks (port skew 48.5 / 48.6 / 49.7 ps against 44.45 ps, 61 of 823 port registers), now listed",+10.3 / +105.3 / +154.1,0.0,+9.9 / +5.9 / +3.2,+700.5 / +761.4 / +793.5,+9.9 / +5.9 / +3.2,0,0,144.5
+enping_top,top-route-5 on group-cts-4's views (not recorded),0dfbafc,FAIL,27,"failed: structure (eg_sop[7] as a constant output, now allowed), levels (group FAIL, packer OPEN); open: electrical (15 slew pins, listed)",+5.8 / +110.4 / +169.2,0.0,+6.7 / +12.7 / +5.8,+549.5 / +658.2 / +717.8,+6.7 / +9.2 / +5.8,0 judged,0,623.0

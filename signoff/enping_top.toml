@@ -88,6 +88,12 @@ to = ["u_group*.scan_in", "u_packer.scan_in"]
 modes = ["func"]
 reason = "functional mode holds scan enable and test mode low, so no cell of the chip reads a scan input; make check-scan-in proves it on the final netlists, and shift mode times the chains against the clocks"
 
+# eg_sop[7] is zero by construction, and the top drives it from a tie of its own rather than from the packer's pin.
+[[allow]]
+what = "constant_output"
+names = ["eg_sop[7]"]
+reason = "a word's first half carries SOP and lands at most on slice 6, since its second half takes the slice after it; the packer's pin for it is left unread"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
