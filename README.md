@@ -25,9 +25,9 @@ copies in step cost no read cycle, with a descriptor fetch for each copy. The gr
 but its clock tree spreads the registers over 99.3 ps and leaves setup at -47.3 ps (group-cts-5), so it has not been routed
 there, and the top has not been laid out on it. The top was laid out again on the group's views at 5f4aaf4 (top-route-5): its
 sign-off passes slack (+5.8 ps setup, +5.8 ps hold), routing, DRC, LVS and IR, and stays open on 15 slew pins, on `levels` and
-on `eg_sop[7]` as a constant output, which the sign-off configuration now allows. The packer's RTL is unchanged. At the frozen RTL the group says **SIGNOFF
-PASS**, and the packer and the top have routed databases, GDS and full `signoff run`s with their misses in
-`signoff/pending`. The figures below come from these runs: the group's sign-off run 9 at commit 5c95eb6 (group-route-5), the
+on `eg_sop[7]` as a constant output, which the sign-off configuration now allows. The packer's RTL is unchanged. At the
+frozen RTL the group says **SIGNOFF PASS**, and the packer and the top have routed databases, GDS and full `signoff run`s
+with their misses in `signoff/pending`. The figures below come from these runs: the group's sign-off run 9 at commit 5c95eb6 (group-route-5), the
 packer's at commits fc43fcf and 5c4aa53 (packer-route-7) and the top's at commit 83f8cf2 (top-route-4), whose records name
 the scripts that made each layout; flat timing and the target checks ran on the same data at commit 279e7ca.
 
