@@ -3220,6 +3220,117 @@
       end
   endtask
 
+  // Fillers of two to five words on channels 0 to 7, back to back, exactly this many words in all
+  function automatic void fill_words(int group, int words);
+    int size;
+    while (words > 0) begin
+      size = words <= 5 ? words : 2 + int'(random_below(words == 6 ? 3 : 4));
+      void'(make_packet(group, int'(random_below(8)), size == 2 ? 64 : 32 * size - int'(random_below(32))));
+      words -= size;
+    end
+  endfunction
+
+  // A 9,728-byte packet on channel 44 carries a bit error in word 150 of one copy, so its commit waits for the fold
+  // at its EOP. A forced switch in step lands on its word 4 and continues it from the standby, and the clear lands
+  // from three words before its EOP word to three words after it. The clear's header cannot leave until the forced
+  // switch's frame has come back, about 315 cycles later, and the packet lasts only 304 cycles. The links therefore
+  // leave the same idle cycles inside it at word 280, as many as place its EOP against the clear. They are counted
+  // once the clear's edge is known. The clear lands on the word that the working link sends one cycle before
+  // switch_cycles after that edge. The links are idle between rounds, so that no fold wait of an earlier round
+  // stays in the selector's lag behind the link pins.
+  task automatic switch_on_fold_eop(int group);
+    int switch_cycles [GROUPS];
+    int stall;
+    string what;
+    packet_t target;
+    packet_t follower;
+    packet_t last;
+    packet_t missed;
+    bit [31:0] crc32_before [2];
+    bit [31:0] out_of_window;
+    bit [31:0] lost_before;
+
+    start_case("full_load_switch_on_fold_eop");
+    switch_cycles = '{209, 231, 253, 276};
+    generate_on[group] = 0;
+    read_reg(group + 1, CNT_WRK_CRC32, crc32_before[WRK]);
+    read_reg(group + 1, CNT_STB_CRC32, crc32_before[STB]);
+    read_reg(group + 1, CNT_OUT_OF_WINDOW, out_of_window);
+    read_reg(group + 1, CNT_LOST, lost_before);
+
+    // One packet the standby misses, so that the copies' descriptor indices differ by one
+    missed = make_packet(group, 45, 64, 4);
+    arm_lane_failure(group, STB, missed, 0, 8'hEF, 1);
+    wait_fired(2*group + 1);
+    wait_sent(missed, WRK);
+
+    for (int copy = WRK; copy <= STB; copy++)
+      for (int landing = -3; landing <= 3; landing++) begin
+        hold_ring();
+        while (pos[2*group] < schedule[group].size() || pos[2*group+1] < schedule[group].size() ||
+               pause[2*group] > 0 || pause[2*group+1] > 0)
+          @(posedge clk);
+        wait_cycles(40);
+        do
+          @(negedge ring_clk);
+        while (!early_in_core_cycle());
+
+        fill_words(group, switch_cycles[group] - 5);
+        target = make_packet(group, 44, MAX_LEN);
+        target.fault[copy] = FAULT_BIT;
+        target.fault_word[copy] = 150;
+        target.hole_word = 280;
+        follower = make_packet(group, 44, 96);
+        fill_words(group, 3);
+        last = make_packet(group, 44, 64);
+        fill_words(group, 20);
+
+        ring_busy = 0;
+        command(group, CMD_FORCED);
+        ring_busy = 1;
+        @(negedge ring_clk);
+        what = $sformatf("clear on word %0d of packet %0d", target.words - 1 + landing, target.serial);
+        if (pos[2*group] != target.serial || word_index[2*group] >= target.hole_word) begin
+          ring_busy = 0;
+          fail($sformatf("group %0d: no ring edge for the %s before its word %0d", group, what, target.hole_word));
+          return;
+        end
+        target.hole_cycles = switch_cycles[group] - 1 - landing - (target.words - word_index[2*group]);
+        ring_busy = 0;
+        command(group, CMD_CLEAR);
+        wait_sent(last, WRK);
+        wait_sent(last, STB);
+        wait_cycles(100);
+        expect_selection(group, 0, REQ_NR, what);
+
+        if (copy == WRK && (target.delivered != 2 || target.mismatch))
+          fail($sformatf("group %0d: packet %0d, continued from the standby with a CRC32 error only in a working word not sent, did not leave clean with the %s (%s)",
+                         group, target.serial, what, target.mismatch ? "its words did not match" : "err set"));
+        if (copy == STB && target.delivered != 1)
+          fail($sformatf("group %0d: packet %0d with a CRC32 error in a standby word sent left without err with the %s",
+                         group, target.serial, what));
+        if (target.deliveries != 1)
+          fail($sformatf("group %0d: packet %0d left %0d times with the %s", group, target.serial, target.deliveries, what));
+        if (follower.delivered != 2 || follower.deliveries != 1 || last.delivered != 2 || last.deliveries != 1)
+          fail($sformatf("group %0d: packets %0d and %0d of channel 44 behind packet %0d not delivered once and clean with the %s",
+                         group, follower.serial, last.serial, target.serial, what));
+
+        // Switches into a copy that holds the packet cost no read cycle, so only the fold's two remain
+        stall = int'(follower.egress_sop_cycle - target.egress_sop_cycle) - target.words - target.hole_cycles;
+        if (stall > 2)
+          fail($sformatf("group %0d: packet %0d and the packet behind it took %0d cycles more than their words and idle cycles with the %s, more than the two of the fold",
+                         group, target.serial, stall, what));
+        if (stall < 1)
+          fail($sformatf("group %0d: packet %0d left right behind continued packet %0d, which waits for the fold, with the %s",
+                         group, follower.serial, target.serial, what));
+      end
+
+    expect_reg(group + 1, CNT_WRK_CRC32, crc32_before[WRK] + 7, 32'hFFFF_FFFF, "(working CRC32 packets, clear on the fold EOP)");
+    expect_reg(group + 1, CNT_STB_CRC32, crc32_before[STB] + 7, 32'hFFFF_FFFF, "(standby CRC32 packets, clear on the fold EOP)");
+    expect_reg(group + 1, CNT_OUT_OF_WINDOW, out_of_window, 32'hFFFF_FFFF, "(standby out of window, clear on the fold EOP)");
+    expect_reg(group + 1, CNT_LOST, lost_before, 32'hFFFF_FFFF, "(packets lost, clear on the fold EOP)");
+  endtask
+
   task automatic test_full_load();
     power_up(READY_HIGH);
     identify();
@@ -3227,6 +3338,7 @@
       begin
         switches_in_step(0, 3);
         switch_on_sop(0);
+        switch_on_fold_eop(0);
       end
       begin
         failure_near_tolerance(1);
