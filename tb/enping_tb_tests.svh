@@ -1300,6 +1300,20 @@
                "(resyncs at clean repeats of eight errored packets one past the delivered stamp)");
   endtask
 
+  // The steps back and the clean repeats with the standby selected, so that its own descriptor fetch makes every
+  // decision in the cycle after a commit of the same channel
+  task automatic repeats_on_standby(int group);
+    start_case("stamp_repeats_on_standby");
+    command(group, CMD_FORCED);
+    wait_cycles(1200);
+    expect_selection(group, 1, REQ_FS, "before the steps back on the standby");
+    stamp_step_back(group);
+    errored_one_past(group);
+    command(group, CMD_CLEAR);
+    wait_cycles(300);
+    expect_selection(group, 0, REQ_NR, "after the steps back on the standby");
+  endtask
+
   task automatic test_errors();
     power_up(READY_HIGH);
     identify();
@@ -1328,10 +1342,7 @@
         stamp_step_back(2);
         errored_one_past(2);
       end
-      begin
-        stamp_step_back(3);
-        errored_one_past(3);
-      end
+      repeats_on_standby(3);
     join
     drain();
     for (int group = 0; group < GROUPS; group++)
