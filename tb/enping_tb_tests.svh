@@ -1687,6 +1687,63 @@
     end
   endtask
 
+  // One channel of 1,024-byte packets at full link load, with the standby 40 words behind. A forced switch lands
+  // inside a packet, so the selector looks for that packet on the standby and waits for it there. The standby's
+  // lanes then drop at word 10 of the next packet for longer than the hold-off of 60 cycles, and the selector must
+  // hold that packet open and continue it whole from working at the same offset.
+  task automatic search_into_held_packet(int group);
+    int switch_cycles [GROUPS];
+    int ahead;
+    int serial;
+    packet_t held;
+    bit [31:0] lost_before;
+
+    start_case("holdoff_after_search");
+    switch_cycles = '{209, 231, 253, 276};
+    read_reg(group + 1, CNT_LOST, lost_before);
+    write_reg(group + 1, REG_TICK, 32'd0);
+    write_reg(group + 1, REG_HOLDOFF, 32'd60);
+    traffic(group, SIZE_FIXED, 0, 1, 40, 1024);
+    chan_base[group] = 11;
+    generate_on[group] = 1;
+    wait_cycles(600);
+
+    for (int round = 0; round < 4; round++) begin
+      hold_ring();
+      do
+        @(negedge ring_clk);
+      while (!early_in_core_cycle());
+
+      // The packet after the one the switch lands in
+      ahead = switch_cycles[group] + word_index[2*group];
+      serial = pos[2*group];
+      while (ahead >= 32) begin
+        ahead -= 32;
+        serial++;
+      end
+      while (schedule[group].size() < serial + 2)
+        generate_one(group);
+      held = schedule[group][serial + 1];
+      arm_lane_failure(group, STB, held, 10, 8'hEF, 200);
+      ring_busy = 0;
+      command(group, CMD_FORCED);
+      wait_fired(2*group + 1);
+      wait_cycles(600);
+      command(group, CMD_CLEAR);
+      wait_cycles(600);
+      expect_selection(group, 0, REQ_NR, $sformatf("clear after a standby drop in packet %0d", held.serial));
+
+      if (held.delivered != 2 || held.mismatch || held.deliveries != 1)
+        fail($sformatf("group %0d: packet %0d, started after a search on the standby 40 words behind and cut there, was not continued once and whole from working",
+                       group, held.serial));
+    end
+    generate_on[group] = 0;
+    set_skew(group, 0);
+    write_reg(group + 1, REG_HOLDOFF, 32'd0);
+    write_reg(group + 1, REG_TICK, 32'd1124);
+    expect_reg(group + 1, CNT_LOST, lost_before, 32'hFFFF_FFFF, "(packets lost, hold-off after a search)");
+  endtask
+
   task automatic test_holdoff();
     bit [31:0] value;
     bit [31:0] lost_before [GROUPS];
@@ -1748,6 +1805,8 @@
       return_after_short_failure(0, 1);
       return_after_short_failure(1, 0);
     join
+    drain();
+    search_into_held_packet(3);
     drain();
     for (int group = 0; group < GROUPS; group++) begin
       expect_reg(group + 1, CNT_LOST, lost_before[group], 32'hFFFF_FFFF, "(packets lost to short lane drops)");
