@@ -52,8 +52,8 @@ the scripts that made each layout; flat timing and the target checks ran on the 
 | protocol models (formal/) | message and pipeline models run (`make model`, outside CI, 25 runs in about 22 minutes, each with its expected result); the pipeline model follows the switch of commit ebd7816, with a run of three-word packets, and the message model the rule for a standby SOP with a CRC24 error |
 | RTL | frozen at commit 4787f5c, changed at commit 5f4aaf4 for three switching losses and at commits 2ea290d to fa976dc for switches at full link load (see RTL freeze below) |
 | testbench (tb/) | 12 runs in the sign-off bench, `full_load` among them, every run passes at all three levels |
-| mutants | in CI: 27 of 30 over all modules and 16 of 20 in control logic (default draw, commit 8f4de30); the survivors are the head's scratch decode bit 5, the packer's accepted-count reset and a register-file read enable, which no port shows, and in control logic a fetch slot's commit-hit register, the selector's flag for a fold wait after a switch, a counter's upper bits and the start arm of the search flag, which no case reaches yet |
-| coverage | in CI at every level, 90% of lines and branches required: top 99.6% and 98.3%, group 99.5% and 98.1%, packer 100% and 98.5% (commit 8f4de30); no case reaches a switch on the EOP of a continued packet that waits for its fold (rtl/enping_selector.sv lines 577 and 596) |
+| mutants | in CI: 27 of 30 over all modules and 16 of 20 in control logic (default draw, commit 8f4de30); the survivors are the head's scratch decode bit 5, the packer's accepted-count reset and a register-file read enable, which no port shows, and in control logic the selector's flag for a fold wait after a switch, a counter's upper bits and the start arm of the search flag, which no case catches yet; the case `stamp_repeats_on_standby` (errors run) catches a fetch slot's commit-hit register, and `full_load_switch_on_fold_eop` reaches a switch on a continued packet's EOP that waits for its fold, but does not catch the flag's mutant |
+| coverage | in CI at every level, 90% of lines and branches required: top 99.6% and 98.3%, group 99.5% and 98.1%, packer 100% and 98.5% (commit 8f4de30) |
 | group | rebuilt on the new grid: routed, two ECO rounds, one SLVT swap for the last slew pin, fill, GDS, abstract, netlist and Liberty per corner; sign-off run 9 says SIGNOFF PASS (27 checks): setup +6.6 ps, hold met, IR 0.31% (group-route-5) |
 | packer | clock gates split by place; clock tree with the eg_ready gates on the SLVT clock gate and their enable logic beside them (packer-cts-6); routed to 9 router markers in one square over FIFO 1 (packer-route-7); ECO by threshold swaps only, fill, GDS, abstract, netlist and Liberty per corner; sign-off with every miss listed (packer-route-7) |
 | top | rebuilt from global placement on the grid of top-route-3, with bus repeaters in the channel under the packer and the scan inputs a setup false path in functional mode (proved by `make check-scan-in`); routed clean, ECO with hold cells at each corner, slew buffers and swaps, fill, GDS; full sign-off says SIGNOFF OPEN (26 checks), with 9 slew pins, `eg_sop[7]` and the packer's level open (top-route-4) |
@@ -224,6 +224,10 @@ endpoint (constrained, top-route-4).
   full-load-edge`, since every run of the sign-off bench must pass for the mutants, and is listed as `bench.full_load_edge`.
 - The stamp-gap flag looks at the first packet decided after a switch only, so a switch that closes a packet with `err`
   because the new copy missed it does not set the flag for that packet's channel (review case R-10).
+- A second round of eight steps back and eight errored packets one past the delivered stamp on group 3, decided on the
+  standby under a forced switch right after a first round, did not resynchronize, lost a packet of channel 63 and left the
+  group on the standby with catch-up running. Whether a resync guard of the first round rightly holds the second has not been
+  judged against the stamp rules, and the case is not in the testbench.
 - The group at the RTL of 5f4aaf4 missed port skew (48.5 ps against 44.45 ps, group-cts-4), from the clock tree's wider spread
   there (64.0 ps at the tree against 54.7 ps at the frozen RTL; register skew 78.2 ps in sign-off). An early run of the top's
   netlist at commit 589a6b2 on the rebuilt partitions' views finds no unconstrained endpoint in either mode, so `eg_sop[7]`
