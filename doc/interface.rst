@@ -804,7 +804,8 @@ Requests that meet
        ``STATUS[0]`` shows the old copy and ``STATUS[7:5]`` the
        new request. Standby heads discarded on a full buffer meanwhile count
        in 0x1A, not 0x1B. If the request returns to the active copy, nothing
-       happens. Lockout onto a working copy with signal fail does not wait.
+       happens. A lane drop of the new copy while the switch waits does not
+       end the wait. Lockout onto a working copy with signal fail does not wait.
    * - Switch away from a copy with signal fail
      - The switch never waits for the new copy to come in step.
    * - Switch while the packet in progress had a CRC24 error on its SOP word

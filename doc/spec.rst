@@ -510,9 +510,15 @@ trailers say that the packet closed whole there and passed CRC32. Both copies
 then carry the same packet, and so does any mix of their words. Otherwise the
 packet still finishes at its EOP word, and its commit waits two cycles in a
 pending slot for the fold of the words sent while the selector goes on with
-the next packet. A head on the pending packet's channel waits until that
-commit is made, and a commit that the next packet makes in the cycle of the
-fold result is made a cycle later. No switch is taken while the slot is full.
+the next packet. A head on the pending packet's channel starts at once when
+its stamp is above the pending packet's and that packet was new, because its
+decision is then the same whether the commit is made or not. It keeps its
+one-past flag and its gap compare for both outcomes until the fold result is
+in, and if it carries an error its EOP word waits for that result. Any other
+head on that channel waits until the commit is made. A commit that the next
+packet makes in the cycle of the fold result is made a cycle later, and a head
+on that packet's channel waits that cycle. No switch is taken while the slot
+is full.
 The slot fills after a switch away from a copy that cut the packet, and when
 either copy's packet failed CRC32.
 
@@ -602,9 +608,11 @@ lands inside a packet or on its EOP. Any other switch looks for the packet in
 progress on the new copy as above, which costs a few cycles.
 
 A switch away from a copy that has no signal fail also waits until the new
-copy is in step, unless the new copy has signal fail itself. Only lockout makes
-such a switch, and a copy with signal fail never comes in step, so it takes
-effect as a switch away from a signal fail does. The new copy is in step when the last packet that the
+copy is in step. Lockout onto a copy with signal fail is the exception. That
+copy never comes in step, so the switch takes effect as a switch away from a
+signal fail does. Any other switch goes on waiting through a lane drop of the
+new copy, however short, since that copy then misses the packets whose SOP
+came during the drop. The new copy is in step when the last packet that the
 tracker decided on it is the packet in progress, the next packet the selector
 takes (while the selector is between packets), a packet already delivered or
 an older one, that packet is not truncated, and it does not lie in front of a

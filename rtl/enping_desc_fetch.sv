@@ -59,7 +59,11 @@ module enping_desc_fetch
   output logic        head_equal,
   output logic        head_guard_active,
   output logic        head_guard_copy,
-  output logic        head_commit_match
+  output logic        head_commit_match,
+  output logic        head_next_behind,
+  output logic [15:0] head_next_difference,
+  output logic        head_next_borrow,
+  output logic        head_next_equal
 );
 
   logic [1:0]  slot_valid;
@@ -121,7 +125,9 @@ module enping_desc_fetch
   logic [20:0] load_trailer;
 
   assign occupied  = {2'b0, slot_valid[0]} + {2'b0, slot_valid[1]} + {2'b0, stage_valid} + {2'b0, inflight};
-  assign room      = occupied < 3'd3 && !restart;
+  // A restart clears the slots, the stage and the read in flight, so a read or load in its cycle is
+  // dropped there, and the switch that makes the restart stays out of this logic.
+  assign room      = occupied < 3'd3;
   assign slot_free = !(slot_valid[0] && slot_valid[1]);
 
   // desc_ptr already counts a header in the cycle it is written, when the queue still
@@ -130,7 +136,7 @@ module enping_desc_fetch
   assign header_now = hdr_valid && hdr_index == fetch_index;
   assign queue_rd_en = room && fetch_index != desc_ptr && !header_now;
   assign queue_rd_index = fetch_index;
-  assign bypass = slot_free && !stage_valid && !inflight && !pending_q && header_now && !restart;
+  assign bypass = slot_free && !stage_valid && !inflight && !pending_q && header_now;
 
   // A trailer written in the cycle of the read is missing from the read data, so it is held.
   always_ff @(posedge clk) begin
@@ -367,17 +373,17 @@ module enping_desc_fetch
 
   // The head's start pointer addresses the buffer read of a SOP, so it has a register of its
   // own, loaded with the next head's start, instead of sitting behind the ring's select.
-  logic       next_head_slot;
+  // Both candidates are formed ahead of the pop, which then only selects between them, because
+  // the pop comes late out of the reader's decision.
   logic [9:0] head_start_q;
+  logic [9:0] start_kept;
+  logic [9:0] start_popped;
 
-  assign next_head_slot = pop ? !head_slot : head_slot;
+  assign start_kept   = load && tail_slot == head_slot ? load_header[31:22] : slot_header[head_slot][31:22];
+  assign start_popped = load && tail_slot != head_slot ? load_header[31:22] : slot_header[!head_slot][31:22];
 
   always_ff @(posedge clk) begin
-    if (load && tail_slot == next_head_slot) begin
-      head_start_q <= load_header[31:22];
-    end else begin
-      head_start_q <= slot_header[next_head_slot][31:22];
-    end
+    head_start_q <= pop ? start_popped : start_kept;
   end
 
   // Head
@@ -413,5 +419,13 @@ module enping_desc_fetch
 
   // The head is on the channel that the commit bus carries in this cycle
   assign head_commit_match = chan_match_q[head_copy[0]];
+
+  // Head against the stamp that the commit bus carries next, which is the pending commit's while
+  // the selector's slot is full. The head on that channel and not above that stamp is worked out
+  // from the head's own registers, beside the channel match.
+  assign head_next_behind     = chan_match_q[head_copy[0]] && (forward_borrow[head_copy[0]] || forward_equal[head_copy[0]]);
+  assign head_next_difference = forward_difference[head_copy[7]];
+  assign head_next_borrow     = forward_borrow[head_copy[7]];
+  assign head_next_equal      = forward_equal[head_copy[7]];
 
 endmodule

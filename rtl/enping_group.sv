@@ -434,6 +434,10 @@ module enping_group
   logic        wrk_head_guard_active;
   logic        wrk_head_guard_copy;
   logic        wrk_head_commit_match;
+  logic        wrk_head_next_behind;
+  logic [15:0] wrk_head_next_difference;
+  logic        wrk_head_next_borrow;
+  logic        wrk_head_next_equal;
   logic        stb_head_valid;
   logic        stb_head_ready;
   logic [8:0]  stb_head_index;
@@ -447,6 +451,10 @@ module enping_group
   logic        stb_head_guard_active;
   logic        stb_head_guard_copy;
   logic        stb_head_commit_match;
+  logic        stb_head_next_behind;
+  logic [15:0] stb_head_next_difference;
+  logic        stb_head_next_borrow;
+  logic        stb_head_next_equal;
 
   logic        select_head_valid;
   logic        select_head_ready;
@@ -460,6 +468,10 @@ module enping_group
   logic        select_head_guard_active;
   logic        select_head_guard_copy;
   logic        select_head_commit_match;
+  logic        select_head_next_behind;
+  logic [15:0] select_head_next_difference;
+  logic        select_head_next_borrow;
+  logic        select_head_next_equal;
   logic        track_head_valid;
   logic        track_head_ready;
   logic [8:0]  track_head_index;
@@ -485,6 +497,10 @@ module enping_group
   assign select_head_guard_active = active_select_head[0] ? stb_head_guard_active : wrk_head_guard_active;
   assign select_head_guard_copy   = active_select_head[0] ? stb_head_guard_copy : wrk_head_guard_copy;
   assign select_head_commit_match = active_select_head[0] ? stb_head_commit_match : wrk_head_commit_match;
+  assign select_head_next_behind  = active_select_head[0] ? stb_head_next_behind : wrk_head_next_behind;
+  assign select_head_next_difference = active_select_head[3] ? stb_head_next_difference : wrk_head_next_difference;
+  assign select_head_next_borrow  = active_select_head[3] ? stb_head_next_borrow : wrk_head_next_borrow;
+  assign select_head_next_equal   = active_select_head[3] ? stb_head_next_equal : wrk_head_next_equal;
 
   assign track_head_valid         = active_track_head[0] ? wrk_head_valid : stb_head_valid;
   assign track_head_ready         = active_track_head[0] ? wrk_head_ready : stb_head_ready;
@@ -616,6 +632,7 @@ module enping_group
   // Selector
   logic        active_failed;
   logic        standby_failed;
+  logic        lockout_failed;
   logic        standby_in_step;
   logic        switch_wait;
   logic        catchup;
@@ -659,6 +676,8 @@ module enping_group
 
   assign active_failed     = (active_select_view[2] ? sf_stb : sf_wrk) || fail_switch;
   assign standby_failed    = active ? sf_wrk : sf_stb;
+  // A short drop on a returning copy must not end its wait, so only lockout onto a failed copy skips it.
+  assign lockout_failed    = standby_failed && request == REQUEST_LO;
   assign standby_gap_open  = active ? wrk_gap_open : stb_gap_open;
   assign standby_gap_index = active ? wrk_gap_index : stb_gap_index;
 
@@ -697,6 +716,10 @@ module enping_group
     .head_guard_active  (select_head_guard_active),
     .head_guard_copy    (select_head_guard_copy),
     .head_commit_match  (select_head_commit_match),
+    .head_next_behind   (select_head_next_behind),
+    .head_next_difference (select_head_next_difference),
+    .head_next_borrow   (select_head_next_borrow),
+    .head_next_equal    (select_head_next_equal),
     .fetch_pop          (select_pop),
     .standby_arrived    (standby_arrived_ptr),
     .tracker_done_index (track_restart_index),
@@ -724,7 +747,7 @@ module enping_group
     .select_copy        (select_copy),
     .switch_pending     (switch_pending),
     .active_failed      (active_failed),
-    .standby_failed     (standby_failed),
+    .lockout_failed     (lockout_failed),
     .standby_in_step    (standby_in_step),
     .active             (active),
     .switch_now         (switch_now),
@@ -890,7 +913,11 @@ module enping_group
     .head_equal        (wrk_head_equal),
     .head_guard_active (wrk_head_guard_active),
     .head_guard_copy   (wrk_head_guard_copy),
-    .head_commit_match (wrk_head_commit_match)
+    .head_commit_match (wrk_head_commit_match),
+    .head_next_behind  (wrk_head_next_behind),
+    .head_next_difference (wrk_head_next_difference),
+    .head_next_borrow  (wrk_head_next_borrow),
+    .head_next_equal   (wrk_head_next_equal)
   );
 
   enping_desc_fetch u_fetch_stb (
@@ -932,7 +959,11 @@ module enping_group
     .head_equal        (stb_head_equal),
     .head_guard_active (stb_head_guard_active),
     .head_guard_copy   (stb_head_guard_copy),
-    .head_commit_match (stb_head_commit_match)
+    .head_commit_match (stb_head_commit_match),
+    .head_next_behind  (stb_head_next_behind),
+    .head_next_difference (stb_head_next_difference),
+    .head_next_borrow  (stb_head_next_borrow),
+    .head_next_equal   (stb_head_next_equal)
   );
 
   // Counters and events

@@ -55,6 +55,10 @@ module enping_selector
   input  logic         head_guard_active,
   input  logic         head_guard_copy,
   input  logic         head_commit_match,
+  input  logic         head_next_behind,
+  input  logic [15:0]  head_next_difference,
+  input  logic         head_next_borrow,
+  input  logic         head_next_equal,
   output logic         fetch_pop,
 
   // Standby copy, taken over at a switch
@@ -90,7 +94,7 @@ module enping_selector
   input  logic         select_copy,
   input  logic         switch_pending,
   input  logic         active_failed,
-  input  logic         standby_failed,
+  input  logic         lockout_failed,
   input  logic         standby_in_step,
   output logic         active,
   output logic         switch_now,
@@ -166,6 +170,8 @@ module enping_selector
   logic [20:0] cur_trailer_q;
   logic        cur_new_q;
   logic        cur_one_past_q;
+  logic        cur_one_past_pend_q;
+  logic        cur_after_pend_q;
   logic        cur_continued_q;
   logic        cur_crc24_seen_q;
   logic        cur_header_err_q;
@@ -193,6 +199,7 @@ module enping_selector
   logic        head_new;
   logic        head_ahead;
   logic        head_one_past;
+  logic        head_pend_one_past;
   logic        head_guarded;
   logic        head_deliver;
   logic        head_match;
@@ -207,6 +214,8 @@ module enping_selector
   // Up to 32,767 ahead. In catch-up such a stamp has wrapped, which is a resync, not a duplicate.
   assign head_ahead    = !head_difference[15] && !head_equal;
   assign head_one_past = head_entry_valid && head_difference == 16'd1 && !head_header_err;
+  // The same against the pending commit, as the entry will stand if it is made
+  assign head_pend_one_past = head_next_difference == 16'd1 && !head_header_err;
   assign head_guarded  = (head_guard_active && head_guard_copy == active_q) || head_marked;
   assign head_deliver  = !head_guarded && (head_new || head_ahead || !catchup);
   assign head_match    = !head_header_err && head_chan == cur_chan_q && head_stamp == cur_stamp_q;
@@ -240,8 +249,8 @@ module enping_selector
   // would make it do so. The wait therefore ends once the active copy has had nothing to read for
   // 2 x BUFFER_WORDS cycles, longer than any lag between the links. While the active copy still
   // has words to send, the switch waits for the standby however long that takes, because a switch
-  // then would lose every packet between the two. A switch to a copy with signal fail, which only
-  // lockout makes, never comes in step and never waits.
+  // then would lose every packet between the two. Lockout onto a copy with signal fail never comes
+  // in step, so it never waits. Any other switch keeps waiting through a drop of the new copy.
   localparam int WAIT_WIDTH = $clog2(2 * BUFFER_WORDS) + 1;
 
   logic [WAIT_WIDTH-1:0] wait_count_q;
@@ -251,7 +260,7 @@ module enping_selector
 
   assign nothing_to_read = (state_q == STATE_IDLE && !head_valid) || (state_q == STATE_OPEN && !open_resolve_q);
   assign wait_over       = wait_count_q[WAIT_WIDTH-1];
-  assign switch_wait     = select_copy != switch_copy_q && !active_failed && !standby_failed && !standby_in_step
+  assign switch_wait     = select_copy != switch_copy_q && !active_failed && !lockout_failed && !standby_in_step
                           && !wait_over;
 
   always_ff @(posedge clk) begin
@@ -325,15 +334,21 @@ module enping_selector
   logic        pend_resolve;
   logic        pend_commit;
 
-  // Heads held for a commit
-  // A head on the pending packet's channel waits until the commit is on the bus, where its compares
-  // see it. The fetch registers each slot's channel against the channel that the bus carries next,
-  // which is the slot's while it is full (head_commit_match). An own commit made in the cycle of the
-  // fold result goes out a cycle later, and a head on its channel waits that cycle (defer_hold_q).
+  // Heads on the pending packet's channel
+  // A head on the pending packet's channel starts at once when it is newer than the pending packet
+  // and that packet was new, because its stamp decision and guard then come out the same whether
+  // the commit is made or not. Only its one-past flag and the gap compare differ, and both are kept
+  // for the two outcomes until the fold result is in. Any other head on that channel waits until
+  // the commit is on the bus, where its compares see it. The fetch registers each slot's channel
+  // and stamp against those that the bus carries next, which are the slot's while it is full
+  // (head_commit_match, head_next_*). An own commit made in the cycle of the fold result goes out
+  // a cycle later, and a head on its channel waits that cycle (defer_hold_q).
+  logic head_on_pend;
   logic head_wait;
   logic defer_hold_q;
 
-  assign head_wait = (pend_valid_q && head_commit_match) || defer_hold_q;
+  assign head_on_pend = pend_valid_q && head_commit_match;
+  assign head_wait    = (pend_valid_q && (head_commit_match && !pend_new_q || head_next_behind)) || defer_hold_q;
 
   // A switch lands between two issued words and issues a word in its own cycle, so that a switch
   // between copies in step costs no read cycle. The take-over does not cover a SOP, so a switch
@@ -352,7 +367,13 @@ module enping_selector
   assign all_read       = cur_closed && word_ahead(read_ptr_q, cur_end);
 
   assign start_ready = state_q == STATE_IDLE && head_ready && !head_wait && sop_written && credit_ok;
-  assign read_ready  = state_q == STATE_READ && !skip_active_q && word_written && credit_ok && !all_read;
+  // A packet with an error that started behind the pending packet on its channel may commit only
+  // as the one past it, so its EOP waits for the fold result.
+  logic eop_hold;
+
+  assign eop_hold    = cur_after_pend_q && pend_valid_q && is_last && !cur_cut
+                       && (cur_trailer_q[TRL_CRC24] || cur_crc24_seen_q || cur_trailer_q[TRL_CRC32]);
+  assign read_ready  = state_q == STATE_READ && !skip_active_q && word_written && credit_ok && !all_read && !eop_hold;
 
   // Each buffer's request checks only its own written pointer and leaves the common request
   // and its load out of the way to the macros. For the active buffer it is the start or read
@@ -713,7 +734,6 @@ module enping_selector
       cur_stamp_q      <= head_stamp;
       cur_trailer_q    <= head_trailer_now;
       cur_new_q        <= head_new;
-      cur_one_past_q   <= head_one_past;
       cur_continued_q  <= 1'b0;
       cur_crc24_seen_q <= 1'b0;
       cur_header_err_q <= head_header_err;
@@ -918,6 +938,25 @@ module enping_selector
     end
   end
 
+  // One-past flag of the packet in progress
+  // A packet that starts behind the pending one on its channel takes the flag for both outcomes
+  // and keeps the one that the fold result makes true.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cur_after_pend_q <= 1'b0;
+    end else if (start_now) begin
+      cur_after_pend_q <= head_on_pend && !pend_resolve;
+    end else if (pend_resolve) begin
+      cur_after_pend_q <= 1'b0;
+    end
+    if (start_now) begin
+      cur_one_past_q      <= head_on_pend && pend_commit ? head_pend_one_past : head_one_past;
+      cur_one_past_pend_q <= head_pend_one_past;
+    end else if (cur_after_pend_q && pend_commit) begin
+      cur_one_past_q <= cur_one_past_pend_q;
+    end
+  end
+
   // Output register
   logic data_clk;
 
@@ -976,10 +1015,30 @@ module enping_selector
     end
   end
 
-  assign gap_valid      = decided && gap_armed_q;
-  assign gap_difference = head_difference;
-  assign gap_borrow     = head_borrow;
-  assign gap_equal      = head_equal;
+  // A decision on the pending packet's channel keeps its compare both against the entry and
+  // against the pending commit, and reports the one that holds with the fold result.
+  logic        gap_now;
+  logic        gap_held_q;
+  logic [17:0] gap_entry_q;
+  logic [17:0] gap_pend_q;
+
+  assign gap_now = decided && gap_armed_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      gap_held_q <= 1'b0;
+    end else begin
+      gap_held_q <= (gap_now && head_on_pend) || (gap_held_q && !pend_done_q);
+    end
+    if (gap_now) begin
+      gap_entry_q <= {head_equal, head_borrow, head_difference};
+      gap_pend_q  <= {head_next_equal, head_next_borrow, head_next_difference};
+    end
+  end
+
+  assign gap_valid = (gap_now && !head_on_pend) || (gap_held_q && pend_done_q);
+  assign {gap_equal, gap_borrow, gap_difference} = !gap_held_q ? {head_equal, head_borrow, head_difference}
+                                                   : pend_committed_q ? gap_pend_q : gap_entry_q;
 
   // Commit
   // The commit leaves through registers, so the table and both fetches take it a cycle after it is

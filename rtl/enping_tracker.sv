@@ -128,8 +128,8 @@ module enping_tracker
   // committed one as not new. Clean packets finishing in between, which a standby behind the
   // active copy sees many of, then cannot push it out before its own copy closes here. A packet
   // whose commit waits for the selector's fold is finished either way, so its copy here goes at
-  // once, and it is kept if it ends without a commit. A packet that the selector finishes in that
-  // cycle came after it and is kept instead.
+  // once, and it is kept if it ends without a commit. A packet that the selector finishes without
+  // a commit while that fold is still out came after it and is kept instead.
   logic        finished_valid;
   logic [5:0]  finished_chan;
   logic [15:0] finished_stamp;
@@ -195,6 +195,16 @@ module enping_tracker
     end
   end
 
+  logic pend_outlived_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !pend_valid) begin
+      pend_outlived_q <= 1'b0;
+    end else if (finished_uncommitted) begin
+      pend_outlived_q <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       finished_valid <= 1'b0;
@@ -206,7 +216,7 @@ module enping_tracker
     if (finished_uncommitted) begin
       finished_chan  <= done_chan;
       finished_stamp <= done_stamp;
-    end else if (pend_uncommitted) begin
+    end else if (pend_uncommitted && !pend_outlived_q) begin
       finished_chan  <= pend_chan;
       finished_stamp <= pend_stamp;
     end
