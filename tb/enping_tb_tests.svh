@@ -1973,6 +1973,113 @@
     generate_on[group] = 0;
   endtask
 
+  // A packet that leaves the egress less than 8 cycles after the standby link sent its SOP was read from the
+  // working copy, because the path through the standby takes at least 11
+  function automatic packet_t first_from_working(int group, longint since);
+    foreach (schedule[group][serial]) begin
+      packet_t packet;
+      packet = schedule[group][serial];
+      if (packet.sop_cycle[WRK] >= since && packet.sop_cycle[STB] >= 0 && packet.egress_sop_cycle >= 0 &&
+          packet.egress_sop_cycle - packet.sop_cycle[STB] < 8)
+        return packet;
+    end
+    return null;
+  endfunction
+
+  // One channel of two- to four-word packets at 0.6 load, the standby lag words behind. The working lanes fail for
+  // 600 cycles, and 250 cycles after they come back, while the return still waits for the standby to reach the
+  // working copy's first packet after lane-up, lane 7 drops for span cycles. That copy has then missed the packets
+  // of the drop, so the return must wait on for its first packet after the second lane-up. Under a hold-off the
+  // short drop is no new request at all, and with hold-off 0 it withdraws the return until a new wait-to-restore
+  // has run. The standby never fails, so every packet must leave clean exactly once.
+  //
+  // The four groups run side by side, each shifted by 875 cycles, and a group holds the ring from lane-up until its
+  // STATUS read after the drop is back. The read then samples the group within about 100 cycles of the drop, well
+  // before the return, and the shift keeps every other group's frames out of that window.
+  task automatic return_drop_while_waiting(int group, int holdoff, int span, int lag, int rounds, int shift);
+    longint start;
+    longint round_start;
+    longint up_cycle;
+    longint drop_cycle;
+    int first_serial;
+    int unclean;
+    packet_t back;
+    bit [31:0] status;
+    bit [31:0] lost_before;
+    bit [31:0] switches_before;
+
+    start_case("return_drop_while_waiting");
+    start = cycle + 8000 + shift;
+    write_reg(group + 1, REG_TICK, 32'd99);
+    write_reg(group + 1, REG_HOLDOFF, 32'(holdoff));
+    write_reg(group + 1, REG_WTR, 32'd1);
+    read_reg(group + 1, CNT_LOST, lost_before);
+    read_reg(group + 1, CNT_SWITCHES, switches_before);
+    traffic(group, SIZE_WORDS, 4, 1, lag);
+    min_words[group] = 2;
+    max_words[group] = 4;
+    first_serial = schedule[group].size();
+    generate_on[group] = 1;
+    if (cycle > start - 1000)
+      fail($sformatf("group %0d: setup for the lane drops while a return waits ended %0d cycles before the first round, less than 1,000",
+                     group, start - cycle));
+
+    for (int round = 0; round < rounds; round++) begin
+      round_start = start + 3500 * round;
+      wait_cycles(int'(round_start - cycle));
+      lane_up[2*group] = 8'h00;
+      wait_cycles(600);
+      lane_up[2*group] = 8'hFF;
+      up_cycle = cycle;
+      hold_ring();
+      wait_cycles(int'(round_start + 850 - cycle));
+      drop_cycle = cycle;
+      lane_up[2*group] = 8'h7F;
+      wait_cycles(span);
+      lane_up[2*group] = 8'hFF;
+      ring_busy = 0;
+      read_reg(group + 1, REG_STATUS, status);
+      if (holdoff > 0 && (status[0] != 1'b1 || status[7:5] != REQ_NR))
+        fail($sformatf("group %0d: STATUS %08h after a %0d-cycle lane drop under hold-off %0d in round %0d, while the return to working waits, expected the standby active and request 0",
+                       group, status, span, holdoff, round + 1));
+      if (holdoff == 0 && (status[0] != 1'b1 || (status[7:5] != REQ_NR && status[7:5] != REQ_WTR)))
+        fail($sformatf("group %0d: STATUS %08h after a %0d-cycle lane drop under hold-off 0 in round %0d, while the return to working waits, expected the standby active and request 0 or 1",
+                       group, status, span, round + 1));
+
+      wait_cycles(int'(round_start + 3000 - cycle));
+      back = first_from_working(group, up_cycle);
+      if (back == null)
+        fail($sformatf("group %0d: round %0d never returned to working after wait-to-restore, lane drop of %0d cycles under hold-off %0d",
+                       group, round + 1, span, holdoff));
+      else if (back.sop_cycle[WRK] < drop_cycle)
+        fail($sformatf("group %0d: round %0d returned to working by packet %0d, which the working link sent %0d cycles after lane-up and before the %0d-cycle lane drop, with the standby %0d words behind",
+                       group, round + 1, back.serial, back.sop_cycle[WRK] - up_cycle, span, lag));
+      else
+        note($sformatf("group %0d: back on working in round %0d from packet %0d, sent %0d cycles after the lane drop, which left the egress %0d cycles after it",
+                       group, round + 1, back.serial, back.sop_cycle[WRK] - drop_cycle, back.egress_sop_cycle - drop_cycle));
+    end
+    generate_on[group] = 0;
+
+    wait_cycles(1000);
+    unclean = 0;
+    for (int serial = first_serial; serial < schedule[group].size(); serial++)
+      if (schedule[group][serial].sop_cycle[STB] >= 0 &&
+          (schedule[group][serial].delivered != 2 || schedule[group][serial].deliveries != 1)) begin
+        if (unclean == 0)
+          fail($sformatf("group %0d: packet %0d left %0d times, last %s, with a lane drop on the working copy while its return waits",
+                         group, serial, schedule[group][serial].deliveries,
+                         schedule[group][serial].delivered == 2 ? "clean" : "with err or not at all"));
+        unclean++;
+      end
+    if (unclean > 1)
+      fail($sformatf("group %0d: %0d packets not delivered clean exactly once with a lane drop on the working copy while its return waits",
+                     group, unclean));
+    expect_reg(group + 1, REG_STATUS, 32'h0, 32'h7FF, "(after lane drops while a return waits)");
+    expect_reg(group + 1, CNT_SWITCHES, switches_before + 32'(2 * rounds), 32'hFFFF_FFFF,
+               "(switches, lane drops while a return waits)");
+    expect_reg(group + 1, CNT_LOST, lost_before, 32'hFFFF_FFFF, "(packets lost, lane drops while a return waits)");
+  endtask
+
   task automatic test_holdoff();
     bit [31:0] value;
     bit [31:0] lost_before [GROUPS];
@@ -2057,6 +2164,17 @@
       expect_reg(group + 1, CNT_LOST, lost_before[group], 32'hFFFF_FFFF, "(packets lost to manual switches in step)");
       check_delivered_counter(group);
     end
+
+    // Lane drops on the working copy while its return waits
+    fork
+      return_drop_while_waiting(0, 2, 5, 400, 3, 0);
+      return_drop_while_waiting(1, 2, 1, 300, 3, 875);
+      return_drop_while_waiting(2, 0, 1, 300, 3, 1750);
+      return_drop_while_waiting(3, 3, 20, 450, 3, 2625);
+    join
+    drain();
+    for (int group = 0; group < GROUPS; group++)
+      check_delivered_counter(group);
   endtask
 
   // Long egress stalls
@@ -3715,8 +3833,10 @@
   // Both links carry a word in every cycle, the standby level with the working copy or ahead of it by lead words.
   // The working lanes fail eight times for 600 cycles, all of them or lane 4 alone, and each time the group goes
   // to the standby and comes back after wait-to-restore. Full link load never gives back a cycle that the selector
-  // does not read, so the latency from the working pins is checked after every return.
-  task automatic failures_at_full_load(int group, int lead);
+  // does not read, so the latency from the working pins is checked after every return. With channels below 64 the
+  // packets take only that many channels, so the packet behind a continued one is often on its channel.
+  task automatic failures_at_full_load(int group, int lead, int channels = CHANNELS);
+    string setting;
     int latency;
     int first_over;
     int first_latency;
@@ -3726,14 +3846,19 @@
     bit [31:0] lost_before;
     bit [31:0] switches_before;
 
-    start_case("full_load_failure_returns");
+    start_case(channels == CHANNELS ? "full_load_failure_returns" :
+               channels == 1 ? "full_load_one_channel_returns" : "full_load_few_channel_returns");
+    setting = $sformatf("with the standby %0d words ahead", lead);
+    if (channels < CHANNELS)
+      setting = {setting, channels == 1 ? " and every packet on one channel" :
+                                          $sformatf(" and the packets on %0d channels", channels)};
     write_reg(group + 1, REG_TICK, 32'd99);
     write_reg(group + 1, REG_HOLDOFF, 32'd0);
     write_reg(group + 1, REG_WTR, 32'd2);
     read_reg(group + 1, CNT_OUT_OF_WINDOW, out_of_window);
     read_reg(group + 1, CNT_LOST, lost_before);
     read_reg(group + 1, CNT_SWITCHES, switches_before);
-    traffic(group, SIZE_MIX, 0, CHANNELS, -lead);
+    traffic(group, SIZE_MIX, 0, channels, -lead);
     first_serial = schedule[group].size();
     generate_on[group] = 1;
     wait_cycles(600);
@@ -3741,11 +3866,10 @@
     track_latency[group] = 1;
     wait_cycles(600);
     track_latency[group] = 0;
-    note($sformatf("group %0d: latency %0d cycles before the first failure with the standby %0d words ahead", group,
-                   group_latency[group], lead));
+    note($sformatf("group %0d: latency %0d cycles before the first failure %s", group, group_latency[group], setting));
     if (group_latency[group] > 15)
-      fail($sformatf("group %0d: latency %0d cycles at full link load with the standby %0d words ahead before any failure, more than 15",
-                     group, group_latency[group], lead));
+      fail($sformatf("group %0d: latency %0d cycles at full link load %s before any failure, more than 15",
+                     group, group_latency[group], setting));
 
     first_over = -1;
     for (int round = 0; round < 8; round++) begin
@@ -3758,8 +3882,7 @@
       wait_cycles(700);
       track_latency[group] = 0;
       latency = group_latency[group];
-      note($sformatf("group %0d: latency %0d cycles after return %0d with the standby %0d words ahead", group, latency,
-                     round + 1, lead));
+      note($sformatf("group %0d: latency %0d cycles after return %0d %s", group, latency, round + 1, setting));
       if (latency > 15 && first_over < 0) begin
         first_over = round;
         first_latency = latency;
@@ -3768,8 +3891,8 @@
     end
     generate_on[group] = 0;
     if (first_over >= 0)
-      fail($sformatf("group %0d: latency from the working pins %0d cycles after return %0d of 8 from a signal fail at full link load with the standby %0d words ahead, more than 15, and %0d after the last",
-                     group, first_latency, first_over + 1, lead, latency));
+      fail($sformatf("group %0d: latency from the working pins %0d cycles after return %0d of 8 from a signal fail at full link load %s, more than 15, and %0d after the last",
+                     group, first_latency, first_over + 1, setting, latency));
 
     // Every packet arrived whole on the standby at least, so each must leave clean exactly once
     wait_cycles(1000);
@@ -3935,6 +4058,17 @@
     drain();
     for (int group = 0; group < GROUPS; group++)
       check_delivered_counter(group);
+
+    // Every packet on one channel or on three
+    fork
+      failures_at_full_load(0, 0, 1);
+      failures_at_full_load(1, 20, 1);
+      failures_at_full_load(2, 0, 3);
+      failures_at_full_load(3, 100, 3);
+    join
+    drain();
+    for (int group = 0; group < GROUPS; group++)
+      check_delivered_counter(group);
   endtask
 
   // Run selection
@@ -4012,13 +4146,13 @@
       "wrap": begin watchdog_cycles = 55000; test_wrap(); end
       "long_packets": begin watchdog_cycles = 50000; test_long_packets(); end
       "errors": begin watchdog_cycles = 48000; test_errors(); end
-      "holdoff": begin watchdog_cycles = 160000; test_holdoff(); end
+      "holdoff": begin watchdog_cycles = 190000; test_holdoff(); end
       "stall": begin watchdog_cycles = 75000; test_stall(); end
       "ring": begin watchdog_cycles = 100000; test_ring(); end
       "resets": begin watchdog_cycles = 80000; test_resets(); end
       "random": begin watchdog_cycles = 40000; test_random(); end
       "model": begin watchdog_cycles = 85000; test_model(); end
-      "full_load": begin watchdog_cycles = 280000; test_full_load(); test_full_load_edge(); end
+      "full_load": begin watchdog_cycles = 330000; test_full_load(); test_full_load_edge(); end
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
