@@ -373,17 +373,17 @@ module enping_desc_fetch
 
   // The head's start pointer addresses the buffer read of a SOP, so it has a register of its
   // own, loaded with the next head's start, instead of sitting behind the ring's select.
-  // Both candidates are formed ahead of the pop, which then only selects between them, because
-  // the pop comes late out of the reader's decision.
+  logic       next_head_slot;
   logic [9:0] head_start_q;
-  logic [9:0] start_kept;
-  logic [9:0] start_popped;
 
-  assign start_kept   = load && tail_slot == head_slot ? load_header[31:22] : slot_header[head_slot][31:22];
-  assign start_popped = load && tail_slot != head_slot ? load_header[31:22] : slot_header[!head_slot][31:22];
+  assign next_head_slot = pop ? !head_slot : head_slot;
 
   always_ff @(posedge clk) begin
-    head_start_q <= pop ? start_popped : start_kept;
+    if (load && tail_slot == next_head_slot) begin
+      head_start_q <= load_header[31:22];
+    end else begin
+      head_start_q <= slot_header[next_head_slot][31:22];
+    end
   end
 
   // Head
