@@ -3520,9 +3520,10 @@
   endtask
 
   // A 9,728-byte packet on channel 12 is continued from the other copy in step while the working copy alone has a
-  // bit error in it. The copies' trailers then disagree, so its commit waits for the fold of the words sent. In group
-  // 3 a switch takes effect about 273 words after the ring edge of its command, so the command goes 153 to 213 words
-  // ahead of the packet's SOP and the switch lands between words 60 and 120.
+  // bit error in it. The copies' trailers then disagree, so its commit waits for the fold of the words sent. The
+  // packet behind it on channel 12 is newer, so it starts at once and is the first decision after the switch. In
+  // group 3 a switch takes effect about 273 words after the ring edge of its command, so the command goes 153 to 213
+  // words ahead of the packet's SOP and the switch lands between words 60 and 120.
   task automatic continued_over_unsent_error(int group);
     int commands [3];
     int error_words [3];
@@ -3530,6 +3531,7 @@
     int stall;
     packet_t target;
     packet_t follower;
+    packet_t carrier;
     packet_t last;
     bit [31:0] crc32_before [2];
     bit [31:0] resyncs;
@@ -3577,24 +3579,79 @@
         fail($sformatf("group %0d: packets %0d and %0d of channel 12 behind the continued packet were not delivered clean",
                        group, follower.serial, last.serial));
 
-      // The fold's two cycles are the only read cycles that the switch may cost at full link load
+      // A switch in step costs no read cycle, and the fold costs none to a newer packet behind
       stall = int'(follower.egress_sop_cycle - target.egress_sop_cycle) - target.words;
-      note($sformatf("group %0d: continued packet %0d and the packet behind it took %0d cycles more than their words",
-                     group, target.serial, stall));
-      if (stall > 2)
-        fail($sformatf("group %0d: the switch inside packet %0d cost %0d read cycles at full link load, more than the two of the fold",
-                       group, target.serial, stall));
-      if (stall < 1)
-        fail($sformatf("group %0d: the packet behind continued packet %0d did not wait for the fold, although the copies' trailers disagree",
-                       group, target.serial));
+      if (stall > 0)
+        fail($sformatf("group %0d: packet %0d, newer on the channel of continued packet %0d, left %0d cycles late at full link load, although it need not wait for the fold",
+                       group, follower.serial, target.serial, stall));
+
+      // The follower is one past the target, which commits in every variant
+      expect_reg(group + 1, REG_SWITCH_GAP, 32'h1, 32'h3_FFFF,
+                 $sformatf("(gap of packet %0d, decided while the commit of packet %0d waited)", follower.serial,
+                           target.serial));
     end
+
+    // Errored follower
+    // The clear continues a target whose working copy has the error in front of the switch, and the 64-byte
+    // follower fails CRC32 on both copies. Its EOP falls in the cycle of the fold result and waits for it, and it
+    // commits as one past the target. A forced switch inside a long packet of channel 13 then makes the last packet
+    // of channel 12 the first decision after a switch, so the gap register shows whether that commit was made.
+    hold_ring();
+    generate_on[group] = 0;
+    ahead = 0;
+    while (ahead < 320) begin
+      last = make_packet(group, pick_chan(group), pick_size(group));
+      ahead += last.words;
+    end
+    target = make_packet(group, 12, MAX_LEN);
+    target.fault[WRK] = FAULT_BIT;
+    target.fault_word[WRK] = 5;
+    follower = make_packet(group, 12, 64);
+    for (int copy = WRK; copy <= STB; copy++) begin
+      follower.fault[copy] = FAULT_BIT;
+      follower.fault_word[copy] = 1;
+    end
+    ahead = 0;
+    while (ahead < 100) begin
+      last = make_packet(group, pick_chan(group), pick_size(group));
+      ahead += last.words;
+    end
+    carrier = make_packet(group, 13, MAX_LEN);
+    last = make_packet(group, 12, 64);
+    generate_on[group] = 1;
+
+    command_ahead_of(group, CMD_CLEAR, target, 213, 153);
+    hold_ring();
+    command_ahead_of(group, CMD_FORCED, carrier, 213, 153);
+    wait_sent(last, STB);
+    wait_cycles(200);
+
+    if (target.delivered != 2 || target.deliveries != 1)
+      fail($sformatf("group %0d: continued packet %0d with a CRC32 error on the working copy in a word not sent was not delivered once and clean",
+                     group, target.serial));
+    if (follower.delivered != 1 || follower.deliveries != 1)
+      fail($sformatf("group %0d: packet %0d with a CRC32 error on both copies behind continued packet %0d was not delivered once with err",
+                     group, follower.serial, target.serial));
+    if (carrier.delivered != 2 || last.delivered != 2 || last.deliveries != 1)
+      fail($sformatf("group %0d: packets %0d and %0d behind errored packet %0d were not delivered once and clean",
+                     group, carrier.serial, last.serial, follower.serial));
+    stall = int'(follower.egress_sop_cycle - target.egress_sop_cycle) - target.words;
+    if (stall > 0)
+      fail($sformatf("group %0d: errored packet %0d, newer on the channel of continued packet %0d, left %0d cycles late at full link load, although only its EOP waits for the fold",
+                     group, follower.serial, target.serial, stall));
+    note($sformatf("group %0d: EOP of errored packet %0d left %0d cycles after that of continued packet %0d", group,
+                   follower.serial, int'(follower.egress_eop_cycle - target.egress_eop_cycle), target.serial));
+    expect_reg(group + 1, REG_SWITCH_GAP, 32'h1, 32'h3_FFFF,
+               $sformatf("(gap of packet %0d behind errored packet %0d, which commits as one past continued packet %0d)",
+                         last.serial, follower.serial, target.serial));
+
     command(group, CMD_CLEAR);
     wait_cycles(600);
     generate_on[group] = 0;
 
     expect_selection(group, 0, REQ_NR, "after the switches over CRC32 errors");
-    expect_reg(group + 1, CNT_WRK_CRC32, crc32_before[WRK] + 3, 32'hFFFF_FFFF, "(working CRC32 packets)");
-    expect_reg(group + 1, CNT_STB_CRC32, crc32_before[STB], 32'hFFFF_FFFF, "(standby CRC32 packets)");
+    expect_reg(group + 1, CNT_WRK_CRC32, crc32_before[WRK] + 5, 32'hFFFF_FFFF, "(working CRC32 packets)");
+    expect_reg(group + 1, CNT_STB_CRC32, crc32_before[STB] + 1, 32'hFFFF_FFFF, "(standby CRC32 packets)");
     expect_reg(group + 1, CNT_RESYNCS, resyncs, 32'hFFFF_FFFF, "(resyncs after the continued packets)");
   endtask
 
@@ -3664,12 +3721,13 @@
 
   // A 9,728-byte packet on channel 44 carries a bit error in word 150 of one copy, so its commit waits for the fold
   // at its EOP. A forced switch in step lands on its word 4 and continues it from the standby, and the clear lands
-  // from three words before its EOP word to three words after it. The clear's header cannot leave until the forced
-  // switch's frame has come back, about 315 cycles later, and the packet lasts only 304 cycles. The links therefore
-  // leave the same idle cycles inside it at word 280, as many as place its EOP against the clear. They are counted
-  // once the clear's edge is known. The clear lands on the word that the working link sends one cycle before
-  // switch_cycles after that edge. The links are idle between rounds, so that no fold wait of an earlier round
-  // stays in the selector's lag behind the link pins.
+  // from three words before its EOP word to three words after it. The follower on channel 44 is newer, so it starts
+  // at once while the commit waits, and it is the first decision after a clear that lands inside the packet or on
+  // its EOP. The clear's header cannot leave until the forced switch's frame has come back, about 315 cycles later,
+  // and the packet lasts only 304 cycles. The links therefore leave the same idle cycles inside it at word 280, as
+  // many as place its EOP against the clear. They are counted once the clear's edge is known. The clear lands on the
+  // word that the working link sends one cycle before switch_cycles after that edge. The links are idle between
+  // rounds, so that no fold wait of an earlier round stays in the selector's lag behind the link pins.
   //
   // With from_standby the group starts each round on the standby, the clear continues the packet from working and
   // the forced switch lands around the EOP in the same way. The copy left at the EOP then runs ahead of the new
@@ -3769,17 +3827,18 @@
           fail($sformatf("group %0d: packets %0d and %0d of channel 44 behind packet %0d not delivered once and clean with the %s",
                          group, follower.serial, last.serial, target.serial, what));
 
-        // Switches into a copy that holds the packet cost no read cycle, so only the fold's two remain. An idle gap
-        // in front of the follower hides them.
+        // Switches into a copy that holds the packet cost no read cycle, and the fold costs none to the newer
+        // follower. An idle gap in front of the follower would hide a lost cycle.
         if (follower_gap == 0) begin
           stall = int'(follower.egress_sop_cycle - target.egress_sop_cycle) - target.words - target.hole_cycles;
-          if (stall > 2)
-            fail($sformatf("group %0d: packet %0d and the packet behind it took %0d cycles more than their words and idle cycles with the %s, more than the two of the fold",
-                           group, target.serial, stall, what));
-          if (stall < 1)
-            fail($sformatf("group %0d: packet %0d left right behind continued packet %0d, which waits for the fold, with the %s",
-                           group, follower.serial, target.serial, what));
+          if (stall > 0)
+            fail($sformatf("group %0d: packet %0d, newer on the channel of continued packet %0d, left %0d cycles late with the %s, although it need not wait for the fold",
+                           group, follower.serial, target.serial, stall, what));
         end
+
+        // The first decision after the switch is one past on its channel, the follower against the pending commit
+        // or a filler
+        expect_reg(group + 1, REG_SWITCH_GAP, 32'h1, 32'h3_FFFF, $sformatf("(gap after the %s)", what));
       end
 
     if (from_standby) begin
@@ -3838,7 +3897,10 @@
   task automatic failures_at_full_load(int group, int lead, int channels = CHANNELS);
     string setting;
     int latency;
+    int bound;
+    int cut;
     int first_over;
+    int first_bound;
     int first_latency;
     int first_serial;
     int unclean;
@@ -3872,8 +3934,18 @@
                      group, group_latency[group], setting));
 
     first_over = -1;
+    bound = 15;
     for (int round = 0; round < 8; round++) begin
       lane_up[2*group] = round % 3 == 1 ? 8'hEF : 8'h00;
+
+      // The drop cuts the packet on the working link, whose commit then waits for the fold. A two-word packet
+      // behind it commits in the cycle of the fold result, so that commit goes a cycle later and a head on its
+      // channel waits that cycle, which full link load never gives back.
+      cut = pos[2*group];
+      if (word_index[2*group] > 0 && schedule[group].size() > cut + 2 && schedule[group][cut + 1].words == 2 &&
+          schedule[group][cut + 2].chan == schedule[group][cut + 1].chan)
+        bound++;
+
       wait_cycles(600);
       lane_up[2*group] = 8'hFF;
       wait_cycles(500);
@@ -3883,16 +3955,17 @@
       track_latency[group] = 0;
       latency = group_latency[group];
       note($sformatf("group %0d: latency %0d cycles after return %0d %s", group, latency, round + 1, setting));
-      if (latency > 15 && first_over < 0) begin
+      if (latency > bound && first_over < 0) begin
         first_over = round;
+        first_bound = bound;
         first_latency = latency;
       end
       expect_reg(group + 1, REG_STATUS, 32'h0, 32'h7FF, $sformatf("(return %0d from a signal fail at full link load)", round + 1));
     end
     generate_on[group] = 0;
     if (first_over >= 0)
-      fail($sformatf("group %0d: latency from the working pins %0d cycles after return %0d of 8 from a signal fail at full link load %s, more than 15, and %0d after the last",
-                     group, first_latency, first_over + 1, setting, latency));
+      fail($sformatf("group %0d: latency from the working pins %0d cycles after return %0d of 8 from a signal fail at full link load %s, more than %0d (15 and a cycle for each commit deferred by the fold so far), and %0d after the last",
+                     group, first_latency, first_over + 1, setting, first_bound, latency));
 
     // Every packet arrived whole on the standby at least, so each must leave clean exactly once
     wait_cycles(1000);
