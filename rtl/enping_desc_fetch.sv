@@ -41,6 +41,8 @@ module enping_desc_fetch
   input  logic [15:0] commit_stamp,
   input  logic [5:0]  next_commit_chan,
   input  logic [15:0] next_commit_stamp,
+  input  logic [15:0] next_commit_cur_stamp,
+  input  logic        commit_cur,
   input  logic        guard_start,
   input  logic        guard_copy,
   input  logic [63:0] guard_kept,
@@ -317,6 +319,9 @@ module enping_desc_fetch
   logic [15:0] forward_difference [2];
   logic [1:0]  forward_borrow;
   logic [1:0]  forward_equal;
+  logic [15:0] cur_difference [2];
+  logic [1:0]  cur_borrow;
+  logic [1:0]  cur_equal;
   logic [1:0]  guard_active_q;
   logic [1:0]  guard_copy_q;
 
@@ -330,6 +335,9 @@ module enping_desc_fetch
     logic [15:0] forward_difference_d;
     logic        forward_borrow_d;
     logic        forward_equal_d;
+    logic [15:0] cur_difference_d;
+    logic        cur_borrow_d;
+    logic        cur_equal_d;
 
     enping_stamp_compare u_held (
       .stamp      (slot_header[slot][15:0]),
@@ -355,6 +363,14 @@ module enping_desc_fetch
       .equal      (forward_equal_d)
     );
 
+    enping_stamp_compare u_cur (
+      .stamp      (slot_header[slot][15:0]),
+      .delivered  (next_commit_cur_stamp),
+      .difference (cur_difference_d),
+      .borrow     (cur_borrow_d),
+      .equal      (cur_equal_d)
+    );
+
     always_ff @(posedge clk) begin
       held_difference[slot]    <= held_difference_d;
       held_borrow[slot]        <= held_borrow_d;
@@ -366,6 +382,9 @@ module enping_desc_fetch
       forward_difference[slot] <= forward_difference_d;
       forward_borrow[slot]     <= forward_borrow_d;
       forward_equal[slot]      <= forward_equal_d;
+      cur_difference[slot]     <= cur_difference_d;
+      cur_borrow[slot]         <= cur_borrow_d;
+      cur_equal[slot]          <= cur_equal_d;
       guard_active_q[slot]     <= (commit_hit[slot] && guard_start) || guard_kept[slot_header[slot][21:16]];
       guard_copy_q[slot]       <= commit_hit[slot] && guard_start ? guard_copy : guard_copy_held[slot_header[slot][21:16]];
     end
@@ -406,11 +425,21 @@ module enping_desc_fetch
   // With a trailer written in this cycle, snooped behind each slot's own index and not the head's
   assign head_trailer_now[9:0]   = snoop_trailer[head_copy[4]][9:0];
   assign head_trailer_now[20:10] = snoop_trailer[head_copy[5]][20:10];
-  assign head_difference = head_forward ? forward_difference[head_copy[7]]
+  // The bus carries the selector's packet in progress instead of the stamp it named a cycle ahead
+  // when that packet commits in the last cycle of the pending slot on the same channel (commit_cur).
+  logic [15:0] next_difference;
+  logic        next_borrow;
+  logic        next_equal;
+
+  assign next_difference = commit_cur ? cur_difference[head_copy[7]] : forward_difference[head_copy[7]];
+  assign next_borrow     = commit_cur ? cur_borrow[head_copy[7]] : forward_borrow[head_copy[7]];
+  assign next_equal      = commit_cur ? cur_equal[head_copy[7]] : forward_equal[head_copy[7]];
+
+  assign head_difference = head_forward ? next_difference
                            : hit_q[head_copy[6]] ? hit_difference[head_copy[6]] : held_difference[head_copy[6]];
-  assign head_borrow     = head_forward ? forward_borrow[head_copy[7]]
+  assign head_borrow     = head_forward ? next_borrow
                            : hit_q[head_copy[6]] ? hit_borrow[head_copy[6]] : held_borrow[head_copy[6]];
-  assign head_equal      = head_forward ? forward_equal[head_copy[7]]
+  assign head_equal      = head_forward ? next_equal
                            : hit_q[head_copy[6]] ? hit_equal[head_copy[6]] : held_equal[head_copy[6]];
 
   assign head_guard_hit    = head_forward && guard_start;

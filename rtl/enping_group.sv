@@ -547,6 +547,8 @@ module enping_group
   logic        guard_suspect;
   logic [5:0]  next_commit_chan;
   logic [15:0] next_commit_stamp;
+  logic [15:0] next_commit_cur_stamp;
+  logic        commit_cur;
   logic [5:0]  wrk_table_chan;
   logic        wrk_table_valid;
   logic [15:0] wrk_table_stamp;
@@ -744,6 +746,8 @@ module enping_group
     .guard_suspect      (guard_suspect),
     .next_commit_chan   (next_commit_chan),
     .next_commit_stamp  (next_commit_stamp),
+    .next_commit_cur_stamp (next_commit_cur_stamp),
+    .commit_cur         (commit_cur),
     .select_copy        (select_copy),
     .switch_pending     (switch_pending),
     .active_failed      (active_failed),
@@ -896,6 +900,8 @@ module enping_group
     .commit_stamp      (commit_stamp),
     .next_commit_chan  (next_commit_chan),
     .next_commit_stamp (next_commit_stamp),
+    .next_commit_cur_stamp (next_commit_cur_stamp),
+    .commit_cur        (commit_cur),
     .guard_start       (guard_start),
     .guard_copy        (guard_suspect),
     .guard_kept        (guard_kept),
@@ -942,6 +948,8 @@ module enping_group
     .commit_stamp      (commit_stamp),
     .next_commit_chan  (next_commit_chan),
     .next_commit_stamp (next_commit_stamp),
+    .next_commit_cur_stamp (next_commit_cur_stamp),
+    .commit_cur        (commit_cur),
     .guard_start       (guard_start),
     .guard_copy        (guard_suspect),
     .guard_kept        (guard_kept),

@@ -89,6 +89,8 @@ module enping_selector
   output logic         guard_suspect,
   output logic [5:0]   next_commit_chan,
   output logic [15:0]  next_commit_stamp,
+  output logic [15:0]  next_commit_cur_stamp,
+  output logic         commit_cur,
 
   // Switch control
   input  logic         select_copy,
@@ -1045,30 +1047,40 @@ module enping_selector
   // made. The table's read ports and the head of each fetch forward it until then, and the fetches
   // compare their slots a cycle ahead against the channel and stamp that the bus carries next.
   // While the pending slot is full the bus is kept for it. Our own commit can fall only in the
-  // slot's last cycle, as the EOP of a two-word packet, and it then goes out a cycle later, where
-  // none of our own can come because a packet starts there at the earliest.
+  // slot's last cycle, as the EOP of a two-word packet. On the pending packet's channel it takes the
+  // bus in place of the pending commit, since it started behind that packet as newer and leaves the
+  // entry where both commits would, and the fetches take its stamp from a compare of their own
+  // (commit_cur). On another channel it goes out a cycle later, where none of our own can come
+  // because a packet starts there at the earliest.
   logic commit_defer_q;
   logic commit_next;
+  logic commit_over_pend;
+  logic commit_cur_q;
   logic guard_next;
 
-  assign next_commit_chan  = pend_valid_q ? pend_chan_q : cur_chan_q;
-  assign next_commit_stamp = pend_valid_q ? pend_stamp_q : cur_stamp_q;
-  assign commit_next       = pend_valid_q ? pend_commit : commit || commit_defer_q;
-  assign guard_next        = pend_valid_q ? !pend_new_q : !cur_new_q;
+  assign commit_over_pend      = pend_valid_q && commit && cur_after_pend_q;
+  assign next_commit_chan      = pend_valid_q ? pend_chan_q : cur_chan_q;
+  assign next_commit_stamp     = pend_valid_q ? pend_stamp_q : cur_stamp_q;
+  assign next_commit_cur_stamp = cur_stamp_q;
+  assign commit_next           = pend_valid_q ? pend_commit || commit_over_pend : commit || commit_defer_q;
+  assign guard_next            = pend_valid_q ? !pend_new_q : !cur_new_q;
+  assign commit_cur            = commit_cur_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       commit_valid   <= 1'b0;
       commit_defer_q <= 1'b0;
       defer_hold_q   <= 1'b0;
+      commit_cur_q   <= 1'b0;
     end else begin
       commit_valid   <= commit_next;
-      commit_defer_q <= pend_valid_q && commit;
+      commit_defer_q <= pend_valid_q && commit && !cur_after_pend_q;
       // No pop can come in that cycle, so the head is the same one in the next.
-      defer_hold_q   <= pend_valid_q && commit && head_chan == cur_chan_q;
+      defer_hold_q   <= pend_valid_q && commit && !cur_after_pend_q && head_chan == cur_chan_q;
+      commit_cur_q   <= commit_over_pend;
     end
     commit_chan   <= next_commit_chan;
-    commit_stamp  <= next_commit_stamp;
+    commit_stamp  <= commit_over_pend ? cur_stamp_q : next_commit_stamp;
     guard_start   <= guard_next;
     guard_suspect <= !active_q;
   end

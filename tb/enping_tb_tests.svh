@@ -3897,10 +3897,7 @@
   task automatic failures_at_full_load(int group, int lead, int channels = CHANNELS);
     string setting;
     int latency;
-    int bound;
-    int cut;
     int first_over;
-    int first_bound;
     int first_latency;
     int first_serial;
     int unclean;
@@ -3934,18 +3931,8 @@
                      group, group_latency[group], setting));
 
     first_over = -1;
-    bound = 15;
     for (int round = 0; round < 8; round++) begin
       lane_up[2*group] = round % 3 == 1 ? 8'hEF : 8'h00;
-
-      // The drop cuts the packet on the working link, whose commit then waits for the fold. A two-word packet
-      // behind it commits in the cycle of the fold result, so that commit goes a cycle later and a head on its
-      // channel waits that cycle, which full link load never gives back.
-      cut = pos[2*group];
-      if (word_index[2*group] > 0 && schedule[group].size() > cut + 2 && schedule[group][cut + 1].words == 2 &&
-          schedule[group][cut + 2].chan == schedule[group][cut + 1].chan)
-        bound++;
-
       wait_cycles(600);
       lane_up[2*group] = 8'hFF;
       wait_cycles(500);
@@ -3955,17 +3942,16 @@
       track_latency[group] = 0;
       latency = group_latency[group];
       note($sformatf("group %0d: latency %0d cycles after return %0d %s", group, latency, round + 1, setting));
-      if (latency > bound && first_over < 0) begin
+      if (latency > 15 && first_over < 0) begin
         first_over = round;
-        first_bound = bound;
         first_latency = latency;
       end
       expect_reg(group + 1, REG_STATUS, 32'h0, 32'h7FF, $sformatf("(return %0d from a signal fail at full link load)", round + 1));
     end
     generate_on[group] = 0;
     if (first_over >= 0)
-      fail($sformatf("group %0d: latency from the working pins %0d cycles after return %0d of 8 from a signal fail at full link load %s, more than %0d (15 and a cycle for each commit deferred by the fold so far), and %0d after the last",
-                     group, first_latency, first_over + 1, setting, first_bound, latency));
+      fail($sformatf("group %0d: latency from the working pins %0d cycles after return %0d of 8 from a signal fail at full link load %s, more than 15, and %0d after the last",
+                     group, first_latency, first_over + 1, setting, latency));
 
     // Every packet arrived whole on the standby at least, so each must leave clean exactly once
     wait_cycles(1000);
