@@ -228,13 +228,14 @@ prints a line ``CASE name`` when it starts, so its log shows that it ran.
      - run model, case standby_header_matches_progress
    * - R-9
      - At full link load each switch after a lane drop, or into a packet that
-       failed CRC32 on one copy, loses two read cycles at the packet's EOP,
-       and nothing wins them back, so a few such switches take the latency
+       failed CRC32 on one copy, lost two read cycles at the packet's EOP,
+       and nothing won them back, so a few such switches took the latency
        past 15 cycles.
      - minor
-     - The plan states the bound: 15 cycles hold for switches between copies
-       in step with clean packets, and every other switch's lost cycles stay
-       until the link has idle cycles (Data flow and latency).
+     - The packet finishes at its EOP word and its commit waits in a pending
+       slot while the selector reads on, and a newer head on its channel
+       starts at once (Errors on the output). Switches after a lane drop
+       read 12 cycles after every return.
      - run full_load, cases full_load_in_step, full_load_one_channel,
        full_load_64_bytes, full_load_standby_lagging,
        full_load_unsent_crc32_error

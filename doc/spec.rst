@@ -184,8 +184,10 @@ At full link load a cycle in which the selector does not read is never won
 back, so every such cycle around a switch stays in the latency until the link
 has idle cycles. A switch between copies in step loses none (Switching,
 Taking effect). A switch after a signal fail loses the detection time that its
-buffered words do not cover. A switch to a copy that leads adds its lead,
-because the words were waiting in its buffer.
+buffered words do not cover. It loses one more cycle when the packet behind
+the continued one has two words on another channel and the next head is on
+that channel too (Errors on the output). A switch to a copy that
+leads adds its lead, because the words were waiting in its buffer.
 
 
 Ingress
@@ -516,9 +518,11 @@ decision is then the same whether the commit is made or not. It keeps its
 one-past flag and its gap compare for both outcomes until the fold result is
 in, and if it carries an error its EOP word waits for that result. Any other
 head on that channel waits until the commit is made. A commit that the next
-packet makes in the cycle of the fold result is made a cycle later, and a head
-on that packet's channel waits that cycle. No switch is taken while the slot
-is full.
+packet makes in the cycle of the fold result takes the bus in place of the
+pending commit when both are on one channel, because it leaves the entry
+where both would. On another channel it is made a cycle later, and a head on
+that packet's channel waits that cycle. No switch is taken while the slot is
+full.
 The slot fills after a switch away from a copy that cut the packet, and when
 either copy's packet failed CRC32.
 
