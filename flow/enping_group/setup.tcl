@@ -83,8 +83,9 @@ set route_mend_reach 1.0
 
 # ECO
 # The ECO's route of the nets on its 34 hold cells and slew repairs at the RTL of 6fbf2cf left 1,142 markers (shorts and
-# spacing on M2 to M6, 105 of them against the supply) that none of its 63 later iterations worked on, so the block is
-# routed again whole on the global route's guides.
+# spacing on M2 to M6, 105 of them against the supply) that none of its 63 later iterations worked on, so its first round
+# routes the block again whole on the global route's guides. A whole route takes about 47 minutes on eight threads, so a
+# later pass routes only its touched nets and falls back to the whole block when they leave markers.
 set eco_reroute_all 1
 
 # Routing

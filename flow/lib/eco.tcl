@@ -130,7 +130,10 @@ proc reroute_after {edits} {
   }
 
   # The wires of every net on a new, moved, resized or reconnected cell are taken out, so that the router connects them afresh.
-  # A block that sets eco_reroute_all takes out every signal wire and routes the block again on the global route's guides.
+  # A block that sets eco_reroute_all takes out every signal wire in the stage's first round and routes the block again on the
+  # global route's guides. A later pass routes its touched nets on that fresh route, and the whole block again only where
+  # that route leaves markers.
+  set whole [expr {[info exists ::eco_reroute_all] && $::eco_reroute_all && ![info exists ::eco_rerouted]}]
   set touched {}
   foreach inst [$design_block getInsts] {
     set name [$inst getName]
@@ -142,12 +145,8 @@ proc reroute_after {edits} {
       }
     }
   }
-  if {[info exists ::eco_reroute_all] && $::eco_reroute_all} {
-    foreach net [$design_block getNets] {
-      if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-        dict set touched [$net getName] $net
-      }
-    }
+  if {$whole} {
+    set touched [signal_nets]
   }
   foreach net [dict values $touched] {
     if {[$net getWire] ne "NULL"} {
@@ -156,6 +155,35 @@ proc reroute_after {edits} {
   }
   puts "eco: [dict size $touched] nets rerouted"
   global_route -end_incremental
+  eco_route_with_antennas
+
+  set allowed [expr {[info exists ::route_markers_allowed] ? $::route_markers_allowed : 0}]
+  if {!$whole && [info exists ::eco_reroute_all] && $::eco_reroute_all && [drt::detailed_route_num_drvs] > $allowed} {
+    puts "eco: [drt::detailed_route_num_drvs] markers after the route of the touched nets, the whole block routed again"
+    global_route -start_incremental
+    foreach net [dict values [signal_nets]] {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+    eco_route_with_antennas
+  }
+  set ::eco_rerouted 1
+  check_routed $allowed
+}
+
+proc signal_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] $net
+    }
+  }
+  return $nets
+}
+
+proc eco_route_with_antennas {} {
   set end_iteration [expr {[info exists ::route_end_iteration] ? [list -droute_end_iter $::route_end_iteration] : {}}]
   eco_detailed_route -output_drc $::out_dir/5_3_eco.drc.rpt -verbose 1 {*}$end_iteration
   for {set round 1} {[check_antennas -report_file $::out_dir/5_3_eco.antenna.rpt] && $round <= 3} {incr round} {
@@ -163,7 +191,6 @@ proc reroute_after {edits} {
     detailed_placement
     eco_detailed_route -output_drc $::out_dir/5_3_eco.drc.rpt -verbose 1 {*}$end_iteration
   }
-  check_routed [expr {[info exists ::route_markers_allowed] ? $::route_markers_allowed : 0}]
 }
 
 set electrical [slew_violations]
