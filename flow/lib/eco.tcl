@@ -30,8 +30,10 @@ proc extract_apart {stage} {
   }
 }
 extract_apart $source_stage
-report_stage 5_3_eco.before
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/5_3_eco.before.electrical.txt
+set pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : "all"}]
+set before [expr {$pass eq "all" ? "5_3_eco.before" : "5_3_eco.$pass.before"}]
+report_stage $before
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/$before.electrical.txt
 
 # Slack before the round, with the paths from the open ports reported apart
 source flow/lib/route_gate.tcl
@@ -104,7 +106,7 @@ proc eco_detailed_route {args} {
 }
 
 # Edits inside an incremental route, then the reroute of every net they touched
-proc reroute_after {edits} {
+proc reroute_after {whole edits} {
   set design_block [ord::get_db_block]
   set before {}
   foreach inst [$design_block getInsts] {
@@ -130,10 +132,8 @@ proc reroute_after {edits} {
   }
 
   # The wires of every net on a new, moved, resized or reconnected cell are taken out, so that the router connects them afresh.
-  # A block that sets eco_reroute_all takes out every signal wire in the stage's first round and routes the block again on the
-  # global route's guides. A later pass routes its touched nets on that fresh route, and the whole block again only where
-  # that route leaves markers.
-  set whole [expr {[info exists ::eco_reroute_all] && $::eco_reroute_all && ![info exists ::eco_rerouted]}]
+  # With whole set, every signal wire is taken out and the block routed again on the global route's guides. A pass that
+  # routes its touched nets falls back to that when they leave markers, in a block that sets eco_reroute_all.
   set touched {}
   foreach inst [$design_block getInsts] {
     set name [$inst getName]
@@ -169,7 +169,6 @@ proc reroute_after {edits} {
     global_route -end_incremental
     eco_route_with_antennas
   }
-  set ::eco_rerouted 1
   check_routed $allowed
 }
 
@@ -198,7 +197,7 @@ puts "eco: $electrical pins over their slew or capacitance limit"
 
 # The round
 # Setup is left to the threshold swaps after the route. ECO_PASS=hold runs only the hold pass below, on a database that has had its round.
-set pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : "all"}]
+# A block that sets eco_reroute_all routes the whole block again in the round.
 # A block that sets eco_reroute to 0 gets the threshold swaps alone, which keep every wire; its hold and slew misses stand for sign-off to list.
 if {![info exists eco_reroute]} {
   set eco_reroute 1
@@ -211,7 +210,7 @@ if {$eco_reroute && $pass eq "all" && ($hold < 0 || $electrical > 0 || [info exi
   # repair_timing left the worst of them where they were in the first round (RSZ-0064), so they get a delay cell first.
   set short_pins [short_hold_pins [expr {$hold_margin / 2.0}] 60]
 
-  reroute_after {
+  reroute_after [expr {[info exists eco_reroute_all] && $eco_reroute_all}] {
     if {[llength $short_pins]} {
       delay_pins $short_pins [list HB2xp67_ASAP7_75t_$main_vt] hold_mend
     }
@@ -227,15 +226,20 @@ if {$eco_reroute && $pass eq "all" && ($hold < 0 || $electrical > 0 || [info exi
     repair_design -max_utilization $max_utilization
     hold_repair eco
   }
-  save_design 5_3_eco
-  extract_apart 5_3_eco
+
+  # The rest runs in a session of its own on the saved round, because the router crashed in its pin access (signal 11 in
+  # FlexPA) when the hold pass routed again in the session of a whole-block route (group-route-7). The round's database
+  # also outlives a failure of the stage there.
+  save_design 5_3_1_eco
+  exec env ECO_SOURCE=5_3_1_eco ECO_PASS=hold openroad -no_init -exit -threads [ord::thread_count] flow/lib/eco.tcl >@ stdout 2>@ stderr
+  exit
 }
 
 # Hold at each corner on its own, and port buffers for bare inputs (eco_corner_hold in the block's setup)
 if {[info exists eco_corner_hold] && $eco_corner_hold} {
   source flow/lib/corner_hold.tcl
   set fixes [corner_hold_fixes $source_stage $out_dir/$source_stage.spef $hold_margin $setup_margin]
-  reroute_after {
+  reroute_after 0 {
     buffer_bare_inputs
     foreach {pin cells} $fixes {
       delay_pins [list $pin] [lmap cell $cells { string cat $cell _ASAP7_75t_ $main_vt }] corner_hold
@@ -255,7 +259,7 @@ slew_vt_swap
 set short_pins [short_hold_pins [expr {$hold_margin / 2.0}] 60]
 set trims [hold_stem_trims $eco_setup_margin]
 if {$eco_reroute && ([llength $short_pins] || [slew_violations] > 0 || [llength $trims])} {
-  reroute_after {
+  reroute_after 0 {
     if {[llength $trims]} {
       drop_buffers $trims
     }
