@@ -314,6 +314,24 @@ module enping_tb;
     return packet;
   endfunction
 
+  // The far end sends a packet again with the same channel and stamp. It keeps the original's place in the
+  // channel, so a clean delivery of it fails as a repeat.
+  function automatic packet_t make_repeat(packet_t original, int length);
+    packet_t packet;
+    packet = new();
+    packet.group = original.group;
+    packet.chan = original.chan;
+    packet.length = length;
+    packet.words = (length + 31) / 32;
+    packet.serial = schedule[original.group].size();
+    packet.tag = {original.group[1:0], 30'(packet.serial)};
+    packet.stamp = original.stamp;
+    packet.index = original.index;
+    seal(packet);
+    schedule[original.group].push_back(packet);
+    return packet;
+  endfunction
+
   function automatic int pick_size(int group);
     case (size_mode[group])
       SIZE_FIXED: return fixed_size[group];

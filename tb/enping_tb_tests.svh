@@ -3660,20 +3660,30 @@
   // fold wait, and the packet behind it leaves in the next cycle. The links are idle up to the packet, whose SOP is
   // placed from three words before to three words after the word on which the command takes effect. The packet
   // behind is long, so its trailer comes in on the old copy only after the EOP in front of it has gone out.
-  task automatic switch_on_sop(int group);
+  //
+  // With beside_cut the packet behind is a two-word packet on another channel, cut after its SOP word on the copy
+  // that the switch leaves, and a long packet on that channel follows it. A pending commit of the first packet
+  // would take the bus in the two-word packet's EOP cycle and put its commit off by a cycle, and the long packet
+  // would wait that cycle. The old copy's trailer that the selector follows after the switch must be the first
+  // packet's own and not that of a descriptor beside it. Only the placements from three words to one word before
+  // the switch word are run, since the switch lands in the cycle that starts the SOP among them.
+  task automatic switch_on_sop(int group, bit beside_cut = 0);
     int switch_cycles [GROUPS];
     int commands [2];
     int requests [2];
     int gap;
+    int second_gap;
     packet_t target;
+    packet_t second;
     packet_t follower;
 
-    start_case("switch_on_sop");
+    start_case(beside_cut ? "switch_on_sop_beside_cut" : "switch_on_sop");
     switch_cycles = '{209, 231, 253, 276};
     commands = '{CMD_FORCED, CMD_CLEAR};
     requests = '{REQ_FS, REQ_NR};
     generate_on[group] = 0;
-    for (int offset = -3; offset <= 3; offset++)
+    set_skew(group, 0);
+    for (int offset = -3; offset <= (beside_cut ? -1 : 3); offset++)
       foreach (commands[k]) begin
         hold_ring();
         while (pos[2*group] < schedule[group].size() || pos[2*group+1] < schedule[group].size() ||
@@ -3684,22 +3694,42 @@
           @(negedge ring_clk);
         while (!early_in_core_cycle());
 
+        // The copy that the switch leaves is working for the forced switch (k = 0) and standby for the clear
         target = make_packet(group, 40 + k, 320, switch_cycles[group] - 1 + offset);
-        follower = make_packet(group, 40 + k, 1280);
+        if (beside_cut) begin
+          second = make_packet(group, 42 + k, 64);
+          second.fault[k] = FAULT_CUT;
+          second.fault_word[k] = 1;
+        end
+        follower = make_packet(group, beside_cut ? 42 + k : 40 + k, 1280);
         ring_busy = 0;
         command(group, commands[k]);
         wait_sent(follower, WRK);
         wait_sent(follower, STB);
         wait_cycles(100);
 
-        expect_selection(group, k == 0, requests[k], $sformatf("switch near the SOP of packet %0d", target.serial));
-        if (target.delivered != 2 || target.deliveries != 1 || follower.delivered != 2)
-          fail($sformatf("group %0d: packet %0d with the switch %0d words from its SOP, or the packet behind it, not delivered once and clean",
-                         group, target.serial, -offset));
-        gap = int'(follower.egress_sop_cycle - target.egress_eop_cycle);
-        if (gap != 1)
-          fail($sformatf("group %0d: packet %0d left %0d cycles after the EOP of packet %0d, which the switch %0d words from its SOP continued clean on both copies",
-                         group, follower.serial, gap, target.serial, -offset));
+        // With beside_cut a switch that comes late or not at all sends the cut packet with err, so those rounds
+        // skip the STATUS read and its ring frame
+        if (!beside_cut)
+          expect_selection(group, k == 0, requests[k], $sformatf("switch near the SOP of packet %0d", target.serial));
+        if (target.delivered != 2 || target.deliveries != 1 || follower.delivered != 2 || follower.deliveries != 1)
+          fail($sformatf("group %0d: packet %0d with the switch %0d words from its SOP, or packet %0d behind it, not delivered once and clean",
+                         group, target.serial, -offset, follower.serial));
+        if (!beside_cut) begin
+          gap = int'(follower.egress_sop_cycle - target.egress_eop_cycle);
+          if (gap != 1)
+            fail($sformatf("group %0d: packet %0d left %0d cycles after the EOP of packet %0d, which the switch %0d words from its SOP continued clean on both copies",
+                           group, follower.serial, gap, target.serial, -offset));
+        end else begin
+          if (second.delivered != 2 || second.deliveries != 1)
+            fail($sformatf("group %0d: packet %0d, cut only on the %s copy that the switch left, not delivered once and clean",
+                           group, second.serial, copy_name(k)));
+          gap = int'(second.egress_sop_cycle - target.egress_eop_cycle);
+          second_gap = int'(follower.egress_sop_cycle - second.egress_eop_cycle);
+          if (gap != 1 || second_gap != 1)
+            fail($sformatf("group %0d: packets %0d and %0d of channel %0d left %0d and %0d cycles after the EOP in front, behind packet %0d that the switch %0d words from its SOP continued clean on both copies",
+                           group, second.serial, follower.serial, 42 + k, gap, second_gap, target.serial, -offset));
+        end
       end
   endtask
 
@@ -3851,6 +3881,108 @@
     expect_reg(group + 1, CNT_STB_CRC32, crc32_before[STB] + 7, 32'hFFFF_FFFF, $sformatf("(standby CRC32 packets, %s)", what));
     expect_reg(group + 1, CNT_OUT_OF_WINDOW, out_of_window, 32'hFFFF_FFFF, $sformatf("(standby out of window, %s)", what));
     expect_reg(group + 1, CNT_LOST, lost_before, 32'hFFFF_FFFF, $sformatf("(packets lost, %s)", what));
+  endtask
+
+  // A 1,280-byte packet on channel 50 is continued from the other copy by a switch in step on its word 4, and the
+  // copy it leaves cuts it at word 30, so its commit waits for the fold. The packet is cut rather than corrupted
+  // because a cut does not count toward signal degrade, which the CRC32 errors of the earlier cases already bring
+  // close to its threshold in group 0. Forced switches and clears take turns, so that the decisions behind the
+  // packet come from both copies' fetches. In most rounds the packet behind it on channel 50 is one past it. That
+  // packet starts at once and is the first decision after the switch, so SWITCH_GAP shows it against the pending
+  // commit. In the third pair of rounds the far end sends the continued packet again right behind it, whole and
+  // clean. The repeat must wait for the commit and is then a duplicate in catch-up, which is counted and never
+  // delivered. Each round takes two ring frames, the command and the gap read.
+  task automatic heads_behind_pending(int group);
+    int switch_cycles [GROUPS];
+    int commands [2];
+    string names [2];
+    int repeats;
+    int stall;
+    bit repeat_round;
+    string what;
+    packet_t target;
+    packet_t repeated;
+    packet_t follower;
+    packet_t last;
+    bit [31:0] truncated_before [2];
+    bit [31:0] duplicates;
+    bit [31:0] resyncs;
+
+    start_case("full_load_heads_behind_pending");
+    switch_cycles = '{209, 231, 253, 276};
+    commands = '{CMD_FORCED, CMD_CLEAR};
+    names = '{"forced switch", "clear"};
+    generate_on[group] = 0;
+    set_skew(group, 0);
+    read_reg(group + 1, CNT_WRK_TRUNCATED, truncated_before[WRK]);
+    read_reg(group + 1, CNT_STB_TRUNCATED, truncated_before[STB]);
+    read_reg(group + 1, CNT_DUPLICATES, duplicates);
+    read_reg(group + 1, CNT_RESYNCS, resyncs);
+    repeats = 0;
+
+    for (int round = 0; round < 10; round++) begin
+      int k;
+      k = round % 2;
+      repeat_round = round / 2 == 2;
+      while (pos[2*group] < schedule[group].size() || pos[2*group+1] < schedule[group].size() ||
+             pause[2*group] > 0 || pause[2*group+1] > 0)
+        @(posedge clk);
+      hold_ring();
+      wait_cycles(40);
+      do
+        @(negedge ring_clk);
+      while (!early_in_core_cycle());
+
+      // The copy that the switch leaves is working for the forced switch (k = 0) and standby for the clear
+      fill_words(group, switch_cycles[group] - 5);
+      target = make_packet(group, 50, 1280);
+      target.fault[k] = FAULT_CUT;
+      target.fault_word[k] = 30;
+      if (repeat_round) begin
+        start_case("full_load_repeat_behind_pending");
+        repeated = make_repeat(target, k == 0 ? 64 : 1280);
+        repeats++;
+      end
+      follower = make_packet(group, 50, 96);
+      fill_words(group, 20);
+      last = schedule[group][schedule[group].size() - 1];
+      ring_busy = 0;
+      command(group, commands[k]);
+      wait_sent(last, WRK);
+      wait_sent(last, STB);
+      wait_cycles(100);
+
+      what = $sformatf("%s on word 4 of packet %0d", names[k], target.serial);
+      if (target.delivered != 2 || target.deliveries != 1 || target.mismatch)
+        fail($sformatf("group %0d: packet %0d, continued and cut only on the %s copy after the switch, not delivered once and clean with the %s",
+                       group, target.serial, copy_name(k), what));
+      if (follower.delivered != 2 || follower.deliveries != 1)
+        fail($sformatf("group %0d: packet %0d, one past continued packet %0d on its channel, not delivered once and clean with the %s",
+                       group, follower.serial, target.serial, what));
+      if (repeat_round) begin
+        if (repeated.deliveries != 0)
+          fail($sformatf("group %0d: packet %0d, a repeat of continued packet %0d (channel %0d, stamp %0d) sent right behind it, delivered %0d times, while it should wait for the pending commit and be discarded as a duplicate, with the %s",
+                         group, repeated.serial, target.serial, target.chan, target.stamp, repeated.deliveries, what));
+        expect_reg(group + 1, REG_SWITCH_GAP, 32'h2_0000, 32'h3_FFFF,
+                   $sformatf("(gap of repeat %0d, equal to the committed stamp after the %s)", repeated.serial, what));
+      end else begin
+        stall = int'(follower.egress_sop_cycle - target.egress_sop_cycle) - target.words;
+        if (stall > 0)
+          fail($sformatf("group %0d: packet %0d, one past continued packet %0d, left %0d cycles late with the %s, although it need not wait for the fold",
+                         group, follower.serial, target.serial, stall, what));
+        expect_reg(group + 1, REG_SWITCH_GAP, 32'h1, 32'h3_FFFF,
+                   $sformatf("(gap of packet %0d against the pending commit of packet %0d after the %s)", follower.serial,
+                             target.serial, what));
+      end
+    end
+
+    expect_selection(group, 0, REQ_NR, "after the rounds behind a pending commit");
+    expect_reg(group + 1, CNT_DUPLICATES, duplicates + repeats, 32'hFFFF_FFFF, "(duplicates, repeats behind a pending commit)");
+    expect_reg(group + 1, CNT_RESYNCS, resyncs, 32'hFFFF_FFFF, "(resyncs, repeats behind a pending commit)");
+    expect_reg(group + 1, CNT_WRK_TRUNCATED, truncated_before[WRK] + 5, 32'hFFFF_FFFF,
+               "(working truncated packets, heads behind a pending commit)");
+    expect_reg(group + 1, CNT_STB_TRUNCATED, truncated_before[STB] + 5, 32'hFFFF_FFFF,
+               "(standby truncated packets, heads behind a pending commit)");
   endtask
 
   task automatic test_full_load();
@@ -4130,6 +4262,34 @@
       check_delivered_counter(group);
   endtask
 
+  // Heads behind a pending commit in every group. The rounds keep the ring busy, so they run apart from the cases
+  // that place a command on a given word, and last, so that the traffic of the cases before them stays as it was.
+  task automatic test_full_load_pending();
+    fork
+      begin
+        switch_on_sop(0, 1);
+        heads_behind_pending(0);
+      end
+      begin
+        switch_on_sop(1, 1);
+        heads_behind_pending(1);
+      end
+      begin
+        switch_on_sop(2, 1);
+        heads_behind_pending(2);
+      end
+      begin
+        switch_on_sop(3, 1);
+        heads_behind_pending(3);
+      end
+    join
+    drain();
+    for (int group = 0; group < GROUPS; group++) begin
+      expect_reg(group + 1, CNT_LOST, 32'h0, 32'hFFFF_FFFF, "(packets lost behind pending commits)");
+      check_delivered_counter(group);
+    end
+  endtask
+
   // Run selection
 
   initial begin
@@ -4211,7 +4371,7 @@
       "resets": begin watchdog_cycles = 80000; test_resets(); end
       "random": begin watchdog_cycles = 40000; test_random(); end
       "model": begin watchdog_cycles = 85000; test_model(); end
-      "full_load": begin watchdog_cycles = 330000; test_full_load(); test_full_load_edge(); end
+      "full_load": begin watchdog_cycles = 380000; test_full_load(); test_full_load_edge(); test_full_load_pending(); end
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
