@@ -85,7 +85,15 @@ proc delay_pins {pins cells prefix} {
   unset_dont_use $lib_cells
   set count 0
   foreach pin [get_pins $pins] {
-    set location [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
+    # A macro's origin lies at its corner, up to 84 um from a pin on its edge, and a delay cell left there drove that wire
+    # at 411 ps of slew and took 230 ps of setup from the group's RAM write data (group-route-7), so it goes to the pin.
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lassign [$iterm getAvgXY] found x y
+      set location [list $x $y]
+    } else {
+      set location [[$iterm getInst] getLocation]
+    }
     set location [lmap value $location { ord::dbu_to_microns $value }]
     foreach cell $cells {
       while {[$design_block findInst ${prefix}_$count] ne "NULL" || [$design_block findNet ${prefix}_net_$count] ne "NULL"} {
