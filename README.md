@@ -21,16 +21,16 @@ Changes to the group's RTL came after them, for the packet losses, the full-load
 cases show (RTL freeze below). Commit 5f4aaf4 mended three losses, and the group was laid out and signed off there (group-cts-4):
 27 checks pass, slack (+10.3 ps setup, +3.2 ps hold) and routing among them, and `clocks` fails on port skew (48.5 ps at SS
 against 44.45 ps, 61 of 823 port registers of the standby ingress), listed. Commits 2ea290d to fa976dc make a switch between
-copies in step cost no read cycle, with a descriptor fetch for each copy, and commits 74201b0 to 6fbf2cf let lockout onto
-a failed copy take effect at once and take the last read cycles out of signal-fail switches at full link load. The group's
-clock tree at fa976dc spread the registers over 99.3 ps (group-cts-5), because the tree builder's obstruction-aware mode
-had pulled the branch points over the RAM banks back toward the centre. Without it, and with useful skew on the few
-registers that still miss after repair, the tree spreads them over about 69 ps (group-cts-6). At the RTL of 6fbf2cf the
-group is placed (+1.3 ps setup), clocked (-3.0 ps), routed globally (-18.6 ps) and detailed-routed clean (group-route-6).
-The route of its ECO (34 hold cells and slew repairs, -22.8 ps setup and -27.9 ps hold on extracted parasitics before it)
-stopped at 1,142 markers that no later iteration worked on. The ECO now routes the block again whole, and its first round
-routed clean; its hold pass at each corner was still routing when this was written, so the group's ECO figures, views and
-sign-off and the top's layout at this RTL are still to come. The top was laid out again on the group's views at 5f4aaf4 (top-route-5): its
+copies in step cost no read cycle, with a descriptor fetch for each copy, commits 74201b0 to 6fbf2cf let lockout onto
+a failed copy take effect at once and take most read cycles out of signal-fail switches at full link load, and commits
+1d9910f to 7568c53 keep a return waiting through a lane drop of the returning copy and let a newer head on a continued
+packet's channel start while that packet's commit waits for the fold. At the RTL of 7568c53 the group is placed (-7.7 ps
+setup, stamp loop +47.7 ps), clocked (-15.4 ps), routed globally (-17.4 ps, registers over 89.4 ps at SS) and
+detailed-routed clean (group-route-7). Its ECO's round routed the whole block again clean; the ECO's later pass, the
+views and the group's sign-off at this RTL were still running when this was written, and the top is not laid out on it.
+The last finished layouts are the group at 5f4aaf4 (group-cts-4) and the top on its views (top-route-5). The packer was
+built again from a clean build folder with the scripts of commit 5e8628d, with the same figures at every stage and in
+sign-off as packer-route-7 (SIGNOFF OPEN, 21 checks passing, every miss listed). The top was laid out again on the group's views at 5f4aaf4 (top-route-5): its
 sign-off passes slack (+5.8 ps setup, +5.8 ps hold), routing, DRC, LVS and IR, and stays open on 15 slew pins, on `levels` and
 on `eg_sop[7]` as a constant output, which the sign-off configuration now allows. The packer's RTL is unchanged. At the
 frozen RTL the group says **SIGNOFF PASS**, and the packer and the top have routed databases, GDS and full `signoff run`s
@@ -57,11 +57,11 @@ the scripts that made each layout; flat timing and the target checks ran on the 
 | specification, interface, review table, integration notes | written; sizes corrected to the measured synthesis; the stamp rules settled by the protocol models; the top's floorplan at the packer's measured height |
 | reference model (model/) | follows the settled stamp rules, 42 unit tests pass |
 | protocol models (formal/) | message and pipeline models run (`make model`, outside CI, 25 runs in about 22 minutes, each with its expected result); the pipeline model follows the switch of commit ebd7816, with a run of three-word packets, and the message model the rule for a standby SOP with a CRC24 error |
-| RTL | frozen at commit 4787f5c, changed at commit 5f4aaf4 for three switching losses at commits 2ea290d to fa976dc for switches at full link load, and at commits 74201b0 to 6fbf2cf for lockout onto a failed copy and signal-fail switches at full link load (see RTL freeze below) |
-| testbench (tb/) | 12 runs in the sign-off bench, `full_load` among them with the signal-fail switches at full link load, every run passes at RTL (commit 6fbf2cf) |
-| mutants | in CI: 27 of 30 over all modules and 19 of 20 in control logic (default draw, commit d5cdd58); the survivors are the head's scratch decode bit 5, the packer's accepted-count reset and a register-file read enable, which no port shows, and in control logic bit 27 of group 2's switch counter, which only a count past 2^27 reaches (reset and clear zero it, and the RTL has no other way to load it); the lockout case runs in every group with the working lanes dropped inside a packet, so that the new copy's signal fail is what ends the wait |
-| coverage | in CI at every level, 90% of lines and branches required: top 99.6% and 98.4%, group 99.5% and 98.3%, packer 100% and 98.5% (commit d5cdd58) |
-| group | rebuilt on the new grid: routed, two ECO rounds, one SLVT swap for the last slew pin, fill, GDS, abstract, netlist and Liberty per corner; sign-off run 9 says SIGNOFF PASS (27 checks): setup +6.6 ps, hold met, IR 0.31% (group-route-5), at the frozen RTL; at the RTL of 6fbf2cf, placed, clocked and routed clean; the ECO's route of the touched nets stopped at 1,142 markers, and the first round of its rerun of the whole block routed clean (group-route-6) |
+| RTL | frozen at commit 4787f5c, changed at commit 5f4aaf4 for three switching losses at commits 2ea290d to fa976dc for switches at full link load, at commits 74201b0 to 6fbf2cf for lockout onto a failed copy and signal-fail switches at full link load, and at commits 1d9910f to 7568c53 for a lane drop on a returning copy and heads behind a pending commit (see RTL freeze below) |
+| testbench (tb/) | 12 runs in the sign-off bench, `full_load` among them with the signal-fail switches at full link load on mixed, one and three channels, every run passes at RTL (commit 1ba2ae5) |
+| mutants | in CI: 27 of 30 over all modules and 19 of 20 in control logic (default draw, commit 1ba2ae5; the RTL of 7568c53 first left 24 of 30, with three survivors in the new pending-commit logic that the `full_load` run's heads behind a pending commit and switches on a SOP now catch); the survivors are the head's scratch decode bit 5, the packer's accepted-count reset and a register-file read enable, which no port shows, and in control logic bit 27 of group 2's switch counter, which only a count past 2^27 reaches (reset and clear zero it, and the RTL has no other way to load it); the lockout case runs in every group with the working lanes dropped inside a packet, so that the new copy's signal fail is what ends the wait |
+| coverage | in CI at every level, 90% of lines and branches required: top 99.5% and 98.4%, group 99.4% and 98.2%, packer 100% and 98.5% (commit 1ba2ae5) |
+| group | rebuilt on the new grid: routed, two ECO rounds, one SLVT swap for the last slew pin, fill, GDS, abstract, netlist and Liberty per corner; sign-off run 9 says SIGNOFF PASS (27 checks): setup +6.6 ps, hold met, IR 0.31% (group-route-5), at the frozen RTL; at the RTL of 7568c53, placed, clocked and routed clean, and the ECO's round routed the whole block again clean (group-route-7) |
 | packer | clock gates split by place; clock tree with the eg_ready gates on the SLVT clock gate and their enable logic beside them (packer-cts-6); routed to 9 router markers in one square over FIFO 1 (packer-route-7); ECO by threshold swaps only, fill, GDS, abstract, netlist and Liberty per corner; sign-off with every miss listed (packer-route-7) |
 | top | rebuilt from global placement on the grid of top-route-3, with bus repeaters in the channel under the packer and the scan inputs a setup false path in functional mode (proved by `make check-scan-in`); routed clean, ECO with hold cells at each corner, slew buffers and swaps, fill, GDS; full sign-off says SIGNOFF OPEN (26 checks), with 9 slew pins, `eg_sop[7]` and the packer's level open (top-route-4) |
 | own checks | flat timing of the chip in OpenSTA, clock insertion and skew across the hierarchy, SLVT share, starting utilization, top outline and channels, four-state check, scan shift at every level, the scan-input proof behind the functional false path, each seen to fail on its bad case |
@@ -79,8 +79,8 @@ packer-route-7, top-route-4).
 | pins-to-pins latency without contention | at most 15 cycles | 12 cycles | bench run latency |
 | group setup at SS, extracted | 0 ps | +6.6 ps in sign-off, after the ECO's stem trim took one hold cell off each of the two scan inputs that missed | group-route-5, sign-off run 9 |
 | group hold at SS and FF | 0 ps | +16.9 / +10.2 / +4.4 ps at SS / TT / FF in both modes | group-route-5, sign-off run 9 |
-| stamp loop slack at SS | at least 100 ps (specification, The stamp loop) | +99.6 ps after the ECO at the frozen RTL; at the RTL of 6fbf2cf +26.2 ps at placement and -12.4 ps at global route | group-route-4, group-route-6 |
-| latency after switches at full link load | at most 15 cycles | within 15 in every case of the run: 6 switches of mixed packets, 16 on one channel, 16 each of 64-, 128- and 160-byte packets and 32 with the standby 1 to 20 words behind; with 64-byte packets the first switch costs three cycles (12 to 15), the later ones none; after each of eight signal-fail switches and wait-to-restore returns in every group, 12 cycles with 160-byte and mixed packets and at most 15 with 64-byte packets | bench run full_load |
+| stamp loop slack at SS | at least 100 ps (specification, The stamp loop) | +99.6 ps after the ECO at the frozen RTL; at the RTL of 7568c53 +47.7 ps at placement, +27.2 ps at the tree and +18.4 ps at global route | group-route-4, group-route-7 |
+| latency after switches at full link load | at most 15 cycles | within 15 in every case of the run: 6 switches of mixed packets, 16 on one channel, 16 each of 64-, 128- and 160-byte packets and 32 with the standby 1 to 20 words behind; with 64-byte packets the first switch costs three cycles (12 to 15), the later ones none; after each of eight signal-fail switches and wait-to-restore returns in every group, 12 cycles with 160-byte and mixed packets, 12 on one channel, 12 or 13 on three channels and at most 15 with 64-byte packets; one traffic sequence on three channels read 16 (see Open) | bench run full_load |
 | group routing, DRC, LVS | clean | pass | group-route-5, sign-off run 9 |
 | packer setup at SS | 0 ps | -1.3 ps in sign-off, 2 endpoints from `in1_data[202]` through two hold cells on its stem; `eg_ready` meets | packer-route-7 |
 | packer hold | 0 ps | +8.8 / +4.8 / -4.0 ps at SS / TT / FF in func (53 endpoints at FF, all from input ports); -34.4 / -24.9 / -19.3 ps in shift (`rst_n` to the core reset synchronizer) | packer-route-7 |
@@ -239,17 +239,21 @@ endpoint (constrained, top-route-4).
   `eg_sop[7]` is zero by construction and was untimed in top-route-4. The top now drives that port from a constant of its
   own, which the timer takes as a constant, and leaves the packer's pin unread (commit 589a6b2); the next top layout
   shows it.
-- The group at the RTL of 6fbf2cf is routed clean (group-route-6), but the route of its ECO stopped at 1,142 markers (shorts
-  and spacing on M2 to M6, 105 of them against the supply) that none of its later iterations worked on, for a cause not
-  found. The ECO now routes the block again whole, and its first round routed clean (0 markers) with no slew miss left. The
-  end of that run, the views and sign-off and then the top's layout and sign-off are to come at this RTL. Its tree is built without the tree builder's obstruction-aware mode, clocks 14
-  registers one stage early and gives 14 leaf nets a late buffer of their own, at the tree and at global route, where setup
-  is -18.6 ps on the working fetch's head-start register, clocked 30 ps before the register that starts the path. On
-  global-route parasitics the registers spread over 94.8 ps at SS against 68.8 ps at the tree, from the clock wires over
-  the RAM banks, so port skew (44.45 ps) and register skew are at risk in sign-off, as they were at group-cts-4.
-- The stamp loop misses the specification's 100 ps: +26.2 ps at placement and -12.4 ps at global route at the RTL of
-  6fbf2cf (group-route-6), against +80.8 ps at placement at the frozen RTL. With a fetch for each copy the copy select
-  stands in front of the decision, and the decision's pop goes to both fetches' head registers.
+- The group at the RTL of 7568c53 is routed clean (group-route-7), and the ECO's round routed the whole block again clean.
+  The ECO's pass after it, the views, the group's sign-off and then the top's layout and sign-off on the new views are to
+  come. Its tree is built without the tree builder's obstruction-aware mode, clocks 12 registers one stage early and gives
+  42 leaf nets a late buffer of their own at the tree and at global route, where setup is -17.4 ps on the standby fetch's
+  head registers. On global-route parasitics the registers spread over 89.4 ps at SS against 71.3 ps at the tree, from the
+  clock wires in and over the RAM banks, so port skew (44.45 ps) and register skew are at risk in sign-off, as they were
+  at group-cts-4. On another tree of the same RTL the global route spread them over 170.3 ps, with two branch nets
+  between the working buffer's banks taking four times their span in wire.
+- The route of the ECO at the RTL of 6fbf2cf stopped at 1,142 markers that none of its later iterations worked on, for a
+  cause not found (group-route-6), so the ECO's round routes the whole block again. A pass that routes only its touched
+  nets crashed the router in the round's session (group-route-7), so it runs in a session of its own.
+- The stamp loop misses the specification's 100 ps: +47.7 ps at placement, +27.2 ps at the tree and +18.4 ps at global
+  route at the RTL of 7568c53 (group-route-7), against +80.8 ps at placement at the frozen RTL. With a fetch for each copy
+  the copy select stands in front of the decision, and the decision's pop goes to both fetches' head registers. Taking
+  the fetch's restart off its read and load logic (commit a14167b) took the placed loop from -19.1 ps to +53.9 ps.
 - At the RTL of fa976dc the detailed route held one EOL keep-out marker on M4 beside the working queue's first register
   file, between bit 54's wire and the next pins, through its mend rounds, also with the unused pins off their nets and with
   the neighbours' nets routed again (group-cts-6). The placement of group-route-6 routed clean there. The ECO scripts of the
