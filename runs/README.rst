@@ -75,3 +75,4 @@ clocks up to placement and propagated clocks from the clock tree on.
    "top-route-5", "enping_top", "rebuild from synthesis on group-cts-4's views (group RTL 5f4aaf4), ECO, final, GDS, sign-off (not recorded)", "+5.8 (sign-off, eg_ready)", "0.0", "+5.8, met in sign-off", "0", "0 router markers, 0 judged DRC markers", "200,490", "18,282"
    "group-cts-6", "enping_group", "clock tree, global route and detailed route at the full-load RTL (fa976dc); the route held one marker and its two mend rounds ended at three", "+6.9 at the tree; -22.4 at global route and at the route gate", "0 at the tree; -99.9 at global route", "+1.6 at the tree (1,316 hold buffers); +4.1 at the route gate (513 more)", "0", "3 router markers after the mend rounds (EOL keep-out on M4)", "37,639", "not counted"
    "group-route-6", "enping_group", "detailed route at the RTL of 6fbf2cf; the ECO's route of the touched nets stopped at 1,142 markers, and the first round of its rerun of the whole block routed clean", "+1.3 at placement; -3.0 at the tree; -18.6 at global route and at the route gate", "0 at placement; -4.5 at the tree; -292.4 at global route", "+2.8 at the tree (1,461 hold buffers); +5.0 at the route gate (246 more)", "0", "0 router markers after the detailed route; 1,142 after the ECO's route of the touched nets; 0 after its first round routing the whole block", "37,639", "57,646 placed after global route"
+   "group-route-7", "enping_group", "placement to the ECO at the RTL of 7568c53; the ECO's round routed the whole block again clean", "-7.7 at placement; -15.4 at the tree; -17.4 at global route and at the route gate; -16.4 extracted before the ECO", "-8.2 at placement; -186.6 at the tree; -327.7 at global route", "-1.8 at the tree (1,472 hold buffers); +3.6 at the route gate (115 more); -20.7 extracted before the ECO", "0", "0 router markers after the detailed route and after the ECO's round", "37,639", "not counted"

@@ -141,3 +141,10 @@ hold rows now narrowed to the four items that miss::
 The register skew check of ``make targets`` measured 85.6 ps at SS and 63.1 ps at FF on the final netlist and parasitics
 (``u_fifo2.read_select[2]`` at 368.6 ps against ``u_ring_node.access_state[1]`` at 283.0 ps at SS), against sign-off's
 78.8 ps.
+
+A second rebuild from an empty build folder on a new machine, with ``make route-enping_packer THREADS=8`` and ``make
+final-enping_packer views-enping_packer THREADS=8`` and the scripts of commit 5e8628d, beside the group's layout, repeated
+it again: the same marker counts through the twentieth iteration, ending at 9, setup +2.1 ps and hold -8.2 ps after the
+ECO in the flow's session. Stage times on eight threads: clock tree 147 s, global route 387 s, detailed route 9,392 s at a
+peak of 18.0 GB, ECO 154 s. ``make signoff-enping_packer THREADS=3`` at commit 5e8628d (not recorded) said SIGNOFF OPEN
+with 21 checks passing and the same figures in every open row.
