@@ -119,8 +119,11 @@ $$(D_$(1))/5_2_route.odb: $$(D_$(1))/stamps/detail_route
 
 $$(D_$(1))/stamps/eco: $$(D_$(1))/5_2_route.odb $(call stage_script,$(1),eco) flow/lib/pins.tcl flow/lib/route_gate.tcl flow/lib/routing_layers.tcl flow/lib/repair.tcl flow/lib/checks.tcl flow/lib/reports.tcl $(FLOW_COMMON) flow/$(1)/setup.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc FORCE
 	$$(call write_stamp,Placement|Routing|ECO)
+# An ECO whose round routes the whole block again saves it as 5_3_1_eco and leaves its hold pass to a second session.
 $$(D_$(1))/5_3_eco.odb: $$(D_$(1))/stamps/eco
+	@rm -f $$(D_$(1))/5_3_1_eco.odb
 	$$(call run_stage,$(1),eco,$(OPENROAD) $(call stage_script,$(1),eco))
+	$$(call run_stage,$(1),eco_hold,sh -c 'if [ -f $$(D_$(1))/5_3_1_eco.odb ]; then ECO_SOURCE=5_3_1_eco ECO_PASS=hold $(OPENROAD) $(call stage_script,$(1),eco); fi')
 
 $$(D_$(1))/stamps/final: $$(D_$(1))/5_3_eco.odb $(call stage_script,$(1),final) flow/lib/checks.tcl flow/lib/reports.tcl $(FLOW_COMMON) flow/$(1)/setup.tcl constraints/$(1).func.sdc FORCE
 	$$(call write_stamp,Floorplan)

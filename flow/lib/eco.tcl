@@ -227,11 +227,11 @@ if {$eco_reroute && $pass eq "all" && ($hold < 0 || $electrical > 0 || [info exi
     hold_repair eco
   }
 
-  # The rest runs in a session of its own on the saved round, because the router crashed in its pin access (signal 11 in
-  # FlexPA) when the hold pass routed again in the session of a whole-block route (group-route-7). The round's database
+  # The rest runs in a session of its own on the saved round (ECO_PASS=hold, the stage's second command), because the
+  # router crashed in its pin access (signal 11 in FlexPA) when the hold pass routed again in the session of a whole-block
+  # route, and a second session started from this one ran out of memory beside it (group-route-7). The round's database
   # also outlives a failure of the stage there.
   save_design 5_3_1_eco
-  exec env ECO_SOURCE=5_3_1_eco ECO_PASS=hold openroad -no_init -exit -threads [ord::thread_count] flow/lib/eco.tcl >@ stdout 2>@ stderr
   exit
 }
 
