@@ -112,3 +112,13 @@ capacitance limit. The round put in 20 hold cells and its slew repairs and route
   their wires up to pins as far as 75 um above it on the macro's east edge. A delay cell ahead of a macro pin now goes to the pin (commit f3436d5),
   and the ECO ran again from the route. The clock tree, global route and detailed route take no such cell (their logs have
   no ``ahead`` line), so their stamps were refreshed for the new script without a run.
+
+In the third run the round put in the same 20 hold cells, now beside their pins, and routed the whole block again:
+17,728 markers to 0. On its extraction setup read -29.3 ps and hold -18.4 ps with 18 slew pins. The session of its own
+for the hold pass, started from the round's session, was killed by the kernel at 24.9 GB while the round's session still
+held its own memory (``child killed: kill signal``). That pass is now the stage's second command, on the saved round
+(commit 1fb5954), and it was started by hand on this run's round with the same command line
+(``ECO_SOURCE=5_3_1_eco ECO_PASS=hold``). Its route of the 287 nets on its hold cells and slew repairs went from 390
+markers to 286 in two iterations of about seven minutes each, and it was still routing when this record was written, so
+the ECO's figures, the final stage, the views, the group's sign-off and the top's layout on the new views are still to
+come. The ECO stage has not yet run whole as two commands from make.

@@ -26,8 +26,9 @@ a failed copy take effect at once and take most read cycles out of signal-fail s
 1d9910f to 7568c53 keep a return waiting through a lane drop of the returning copy and let a newer head on a continued
 packet's channel start while that packet's commit waits for the fold. At the RTL of 7568c53 the group is placed (-7.7 ps
 setup, stamp loop +47.7 ps), clocked (-15.4 ps), routed globally (-17.4 ps, registers over 89.4 ps at SS) and
-detailed-routed clean (group-route-7). Its ECO's round routed the whole block again clean; the ECO's later pass, the
-views and the group's sign-off at this RTL were still running when this was written, and the top is not laid out on it.
+detailed-routed clean (group-route-7). Its ECO's round routed the whole block again clean. The ECO's hold pass was
+still routing its touched nets when this was written (286 markers after two iterations), so the group's ECO figures,
+views and sign-off at this RTL are not in, and the top is not laid out on it.
 The last finished layouts are the group at 5f4aaf4 (group-cts-4) and the top on its views (top-route-5). The packer was
 built again from a clean build folder with the scripts of commit 5e8628d, with the same figures at every stage and in
 sign-off as packer-route-7 (SIGNOFF OPEN, 21 checks passing, every miss listed). The top was laid out again on the group's views at 5f4aaf4 (top-route-5): its
@@ -240,8 +241,8 @@ endpoint (constrained, top-route-4).
   own, which the timer takes as a constant, and leaves the packer's pin unread (commit 589a6b2); the next top layout
   shows it.
 - The group at the RTL of 7568c53 is routed clean (group-route-7), and the ECO's round routed the whole block again clean.
-  The ECO's pass after it, the views, the group's sign-off and then the top's layout and sign-off on the new views are to
-  come. Its tree is built without the tree builder's obstruction-aware mode, clocks 12 registers one stage early and gives
+  The ECO's hold pass (a route of its 287 touched nets, 390 and 286 markers after its first two iterations), the views,
+  the group's sign-off and then the top's layout and sign-off on the new views are to come. Its tree is built without the tree builder's obstruction-aware mode, clocks 12 registers one stage early and gives
   42 leaf nets a late buffer of their own at the tree and at global route, where setup is -17.4 ps on the standby fetch's
   head registers. On global-route parasitics the registers spread over 89.4 ps at SS against 71.3 ps at the tree, from the
   clock wires in and over the RAM banks, so port skew (44.45 ps) and register skew are at risk in sign-off, as they were
