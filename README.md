@@ -69,7 +69,7 @@ the scripts that made each layout; flat timing and the target checks ran on the 
 
 ## Targets against measured results
 
-The bench figures come from CI at commit d5cdd58, the last commit that changed the RTL or the testbench. Each flow figure names its run in
+The bench figures come from CI at commit 1ba2ae5, the last commit that changed the RTL or the testbench. Each flow figure names its run in
 `runs/README.rst`, where the run's record gives the commit of the scripts that made it. The flat figures come from
 `make flat-timing` and `make targets` (commit 279e7ca) on every level's final netlist and parasitics (group-route-5,
 packer-route-7, top-route-4).
@@ -123,7 +123,7 @@ a98f1a7, 3,614 s on three threads beside two routing runs at commit 0ed36b6, 1,3
 top's ECO at commit a952153, 4,016 s on two threads beside sign-off runs at commit 0d4bd6b, 792 s on eight threads at
 commit e68c69b, 3,409 s on three threads beside a sign-off run and a routing run at commit cf87baa, 896 s on seven threads beside a
 routing run at commit 228c9ec, 1,141 s on six threads beside a routing run at commit fc43fcf, 1,829 s on four threads
-beside a sign-off run at commit c17ca89, 829 s on seven threads beside a sign-off run at commit 5c4aa53, 1,744 s on four threads beside a sign-off run and a routing run at commit 83f8cf2, 1,940 s on four threads beside the group's ECO at commit a377d5b, 1,489 s on six threads beside the top's sign-off at commit 8f4de30, 978 s on eight threads at commit 135a7bb, 2,100 s on four threads beside the group's detailed route at commit 6a384c0, 2,032 s on four threads beside the group's ECO at commit d5cdd58, and 2,170 s on four threads beside the group's second ECO at commit 5e61437. Open items stand in `signoff/pending`.
+beside a sign-off run at commit c17ca89, 829 s on seven threads beside a sign-off run at commit 5c4aa53, 1,744 s on four threads beside a sign-off run and a routing run at commit 83f8cf2, 1,940 s on four threads beside the group's ECO at commit a377d5b, 1,489 s on six threads beside the top's sign-off at commit 8f4de30, 978 s on eight threads at commit 135a7bb, 2,100 s on four threads beside the group's detailed route at commit 6a384c0, 2,032 s on four threads beside the group's ECO at commit d5cdd58, 2,170 s on four threads beside the group's second ECO at commit 5e61437, 1,775 s on four threads beside the group's ECO at commit 1ba2ae5, and 1,794 s on four threads beside the group's ECO at commit 7d7cc61. Open items stand in `signoff/pending`.
 
 Every level builds in `build/NAME/VARIANT`, where VARIANT is `base` unless it is given to make. The top
 reads the group's views from its own variant and the packer's from `base`, as its sign-off configuration
