@@ -193,8 +193,8 @@ signal-fail switches at full link load. Each case fails before its change and pa
 
 | case (run) | miss | change |
 |---|---|---|
-| `lockout_onto_failed_working` (holdoff) | lockout written under FS while the working copy has signal fail left the group on the standby for as long as traffic ran, because the switch waited for a copy that never comes in step | a switch to a copy with signal fail does not wait |
-| `full_load_failure_returns` (full_load) | each signal-fail switch at full link load lost two read cycles at the continued packet's EOP, waiting for the fold of the words sent, and the latency went from 12 to 27 cycles over eight failures | the packet finishes at its EOP word, and its commit waits two cycles in a pending slot while the selector reads on; a head on its channel waits for the commit |
+| `lockout_onto_failed_working` (holdoff) | lockout written under FS while the working copy has signal fail left the group on the standby for as long as traffic ran, because the switch waited for a copy that never comes in step | lockout onto a copy with signal fail does not wait |
+| `full_load_failure_returns` (full_load) | each signal-fail switch at full link load lost two read cycles at the continued packet's EOP, waiting for the fold of the words sent, and the latency went from 12 to 27 cycles over eight failures | the packet finishes at its EOP word, and its commit waits two cycles in a pending slot while the selector reads on |
 | `full_load_short_packet_returns` (full_load) | with 64-byte packets a signal-fail switch landed on the SOP that the old copy had just started and searched the new copy for it, two read cycles each time, 12 to 21 cycles over eight failures | a signal-fail switch waits in the cycle after a finish when the old copy starts a SOP there, so that it lands inside that packet and takes it over at once |
 
 The cases of the former `full_load_edge` run are now part of the `full_load` run of the sign-off bench, whose configuration
